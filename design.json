@@ -1,0 +1,109 @@
+{
+  "top": "riftia_doa",
+  "files": [
+    "rtl/riftia_angle_unit.sv",
+    "rtl/riftia_bank_array.sv",
+    "rtl/riftia_clock_gate.sv",
+    "rtl/riftia_cmul.sv",
+    "rtl/riftia_config_crossing.sv",
+    "rtl/riftia_cordic.sv",
+    "rtl/riftia_doa.sv",
+    "rtl/riftia_engine.sv",
+    "rtl/riftia_event_crossing.sv",
+    "rtl/riftia_givens.sv",
+    "rtl/riftia_input_queue.sv",
+    "rtl/riftia_lane.sv",
+    "rtl/riftia_lane_control.sv",
+    "rtl/riftia_loader.sv",
+    "rtl/riftia_normalizer.sv",
+    "rtl/riftia_reduction_tree.sv",
+    "rtl/riftia_result_queue.sv",
+    "rtl/riftia_rf128x64.sv",
+    "rtl/riftia_rf32x46.sv",
+    "rtl/riftia_ring_slice.sv",
+    "rtl/riftia_rotation_unit.sv",
+    "rtl/riftia_rsqrt.sv",
+    "rtl/riftia_rsqrt_table.sv",
+    "rtl/riftia_scalar_pipe.sv",
+    "rtl/riftia_schedule_rom.sv",
+    "rtl/riftia_sequencer.sv",
+    "rtl/riftia_sync2.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.952,
+      "target_ns": 0.952
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "riftia_tb",
+    "files": [
+      "tb/riftia_tb_pkg.sv",
+      "tb/riftia_detection_driver.sv",
+      "tb/riftia_result_monitor.sv",
+      "tb/riftia_ring_bfm.sv",
+      "tb/riftia_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure",
+      "+test=compute_reset",
+      "+test=ring_reset",
+      "+test=registers",
+      "+test=framing",
+      "+test=sources",
+      "+test=no_source",
+      "+test=saturation",
+      "+test=sweep_limit"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/esprit_program.py",
+  "macros": [
+    "fakeregfile_32x46",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "detection_cycles_over_budget",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Development of Parallel Architectures for Sensor Array Processing"
+    ]
+  }
+}
