@@ -1,0 +1,193 @@
+# ----------------------------------------------------------------------------
+# Makefile : build of the block from RTL to hand-off views
+# ----------------------------------------------------------------------------
+
+DESIGN_TOP   ?= riftia_doa
+RTL_FILES    ?= $(sort $(wildcard rtl/*.sv))
+BUILD        ?= build/$(DESIGN_TOP)
+FLOW_THREADS ?= 4
+SIGNOFF_CONFIG ?= signoff/$(DESIGN_TOP).toml
+
+include tools/tools.mk
+
+FUNC_SDC     := constraints/func.sdc
+SHIFT_SDC    := constraints/shift.sdc
+STAMPS       := $(BUILD)/stamps
+LOGS         := $(BUILD)/logs
+
+export DESIGN_TOP RTL_FILES FUNC_SDC SHIFT_SDC FLOW_THREADS
+export FLOW_BUILD := $(BUILD)
+export SYNTH_DIR  := $(BUILD)/synth
+export SYNTH_THREADS := $(FLOW_THREADS)
+
+.PHONY: all synth floorplan place cts route gds views signoff ci-flow checks run-checks equivalence picture ci scan-sim clean FORCE
+all: gds
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+# A stamp holds the hashes of a stage's inputs and settings, and is rewritten only when they change, so a
+# stage reruns on a change of content and never on a date alone. Inputs built by an earlier stage are
+# order-only prerequisites of the stamp, so that they are hashed once they are up to date.
+define content_stamp
+	@mkdir -p $(STAMPS)
+	@{ echo '$(2)'; sha256sum $(3); } > $(STAMPS)/$(1).new
+	@if cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1).sum; then rm $(STAMPS)/$(1).new; \
+	 else mv $(STAMPS)/$(1).new $(STAMPS)/$(1).sum; echo "inputs of $(1) changed"; fi
+endef
+
+# Tool command lines enter a stamp as text, so that an unrelated edit of the tool settings reruns nothing.
+SYNTH_TOOL_SETTINGS := $(SYNTHESIS) $(SLOW_LIBS) $(MACRO_LIBS)
+FLOW_TOOL_SETTINGS  := $(LAYOUT) $(CTS_TOOL_OPTIONS) $(GDS_MERGE_COMMAND) $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS) \
+                       $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(CELL_GDS)
+FLOW_SETTINGS       := flow/config.tcl $(FUNC_SDC) $(SHIFT_SDC)
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
+
+$(STAMPS)/synth.sum: FORCE
+	$(call content_stamp,synth,$(DESIGN_TOP) $(SYNTH_TOOL_SETTINGS),$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl)
+
+$(NETLIST): $(STAMPS)/synth.sum
+	@mkdir -p $(SYNTH_DIR) $(LOGS)
+	$(call run_synthesis,$(LOGS)/synth.log)
+
+synth: $(NETLIST)
+
+# ============================================================================
+# Layout stages
+# ============================================================================
+# Each stage reads the database of the one before and writes its own.
+LAYOUT_STAGES := floorplan scan_swap pdn slice_place place scan_stitch cts route finish
+
+stage_db = $(BUILD)/$(1).odb
+
+define layout_stage
+$(STAMPS)/$(1).sum: FORCE | $(2)
+	$$(call content_stamp,$(1),$(1) $(FLOW_TOOL_SETTINGS),flow/$(1).tcl $(FLOW_SETTINGS) $(2))
+
+$(call stage_db,$(1)): $(STAMPS)/$(1).sum $(2)
+	@mkdir -p $(LOGS)
+	$$(call run_layout,$(1),$(LOGS)/$(1).log)
+endef
+
+$(eval $(call layout_stage,floorplan,$(NETLIST)))
+$(eval $(call layout_stage,scan_swap,$(call stage_db,floorplan)))
+$(eval $(call layout_stage,pdn,$(call stage_db,scan_swap)))
+$(eval $(call layout_stage,slice_place,$(call stage_db,pdn)))
+$(eval $(call layout_stage,place,$(call stage_db,slice_place)))
+$(eval $(call layout_stage,scan_stitch,$(call stage_db,place)))
+$(eval $(call layout_stage,cts,$(call stage_db,scan_stitch)))
+$(eval $(call layout_stage,route,$(call stage_db,cts)))
+$(eval $(call layout_stage,finish,$(call stage_db,route) flow/merge_gds.py))
+
+floorplan: $(call stage_db,slice_place)
+place:     $(call stage_db,scan_stitch)
+cts:       $(call stage_db,cts)
+route:     $(call stage_db,route)
+gds:       $(call stage_db,finish)
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+VIEWS := $(foreach corner,slow typical fast,$(BUILD)/views/$(DESIGN_TOP)_$(corner).lib)
+
+$(BUILD)/views/$(DESIGN_TOP)_%.lib: $(call stage_db,finish) flow/views.tcl
+	@mkdir -p $(LOGS)
+	VIEW_CORNER=$* $(call run_layout,views,$(LOGS)/views_$*.log)
+
+views: $(VIEWS)
+	python3 scripts/abstract_check.py $(BUILD)/views/$(DESIGN_TOP).lef $(TECH_LEF)
+
+$(BUILD)/layout.png: $(call stage_db,finish) flow/picture.tcl
+	$(call run_picture,flow/picture.tcl) > $(LOGS)/picture.log 2>&1
+
+picture: $(BUILD)/layout.png
+
+# ============================================================================
+# Own checks
+# ============================================================================
+# run-checks reads the database of CHECK_STAGE as it stands and builds nothing.
+CHECK_STAGE ?= finish
+export CHECK_STAGE
+
+checks: $(call stage_db,finish)
+	$(MAKE) run-checks CHECK_STAGE=finish
+
+OWN_CHECKS ?= floorplan_check slice_check cell_check clock_check
+
+run-checks:
+	@mkdir -p $(LOGS)
+	@failed=; for check in $(OWN_CHECKS); do \
+	  $(call run_layout_script,scripts/$$check.tcl) > $(LOGS)/$$check.log 2>&1 || failed="$$failed $$check"; \
+	  grep -E '^(pass|FAIL|note|[a-z ]+ check:|[A-Z ]+ CHECK)' $(LOGS)/$$check.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+# Steps run in order and stop at the first failure; a sign-off verdict of OPEN or PARTIAL exits 0 and
+# counts as passed. The flow runs on a fixed thread count so that its results repeat.
+CI_THREADS  := 8
+CI_STAGE    := route
+MODEL_TESTS ?= $(wildcard tests/unit/test_*.py)
+CI_SIGNOFF  := build/signoff-ci
+
+define ci_step
+	if [ -z "$$stop" ]; then \
+	  if ( $(2) ) > $(LOGS)/ci_$(1).log 2>&1; then passed=$$((passed + 1)); echo "ci: $(1) passed"; \
+	  else failed=$$((failed + 1)); stop=1; echo "ci: $(1) FAILED, log $(LOGS)/ci_$(1).log"; fi; \
+	fi;
+endef
+
+ci:
+	@mkdir -p $(LOGS); passed=0; failed=0; stop=; \
+	$(call ci_step,model,for test in $(MODEL_TESTS); do python3 $$test || exit 1; done) \
+	$(call ci_step,function,signoff run $(SIGNOFF_CONFIG) --only lock$(comma)design$(comma)bench$(comma)mutants --out $(CI_SIGNOFF)-function) \
+	$(call ci_step,flow,$(MAKE) $(call stage_db,$(CI_STAGE)) FLOW_THREADS=$(CI_THREADS)) \
+	$(call ci_step,early,signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/scan_stitch.def --out $(CI_SIGNOFF)-early) \
+	$(call ci_step,floorplan,$(MAKE) run-checks CHECK_STAGE=$(CI_STAGE) OWN_CHECKS="floorplan_check slice_check") \
+	$(call ci_step,equivalence,$(MAKE) equivalence FLOW_THREADS=$(CI_THREADS)) \
+	echo "ci: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+# ============================================================================
+# Scan shift simulation
+# ============================================================================
+# Every chain is flushed on the final netlist in shift mode, in both simulators. A run passes only when its
+# log holds the pass line, which the testbench prints only when every check passed.
+SCAN_SIM := $(BUILD)/scan_shift
+
+scan-sim: $(call stage_db,finish)
+	@rm -rf $(SCAN_SIM) && mkdir -p $(SCAN_SIM)
+	awk '$$1 == "chain" { print $$2, $$3 }' $(BUILD)/scan_chains.txt > $(SCAN_SIM)/chains.txt
+	$(call run_cell_models,$(SCAN_SIM)/cells.v,$(SCAN_SIM)/cell_models.log)
+	python3 scripts/clock_gate_models.py $(BUILD)/final.v $(SCAN_SIM)/clock_gates.v
+	printf '%s\n' $(SCAN_SIM)/cells.v $(SCAN_SIM)/clock_gates.v macros/fakeregfile_32x46.sv \
+	  macros/fakeregfile_128x64.sv $(BUILD)/final.v scripts/scan_shift_tb.sv > $(SCAN_SIM)/files.f
+	$(call run_scan_simulator,$(SCAN_SIM)/files.f,$(SCAN_SIM)/chains.txt,$(SCAN_SIM)/four_state.log)
+	grep -q '^SCAN SHIFT PASS' $(SCAN_SIM)/four_state.log || { tail -20 $(SCAN_SIM)/four_state.log; exit 1; }
+	$(call run_scan_verilator,$(SCAN_SIM)/files.f,$(SCAN_SIM),$(SCAN_SIM)/chains.txt,$(SCAN_SIM)/two_state.log)
+	grep -q '^SCAN SHIFT PASS' $(SCAN_SIM)/two_state.log || { tail -20 $(SCAN_SIM)/two_state.log; exit 1; }
+	@grep '^SCAN SHIFT' $(SCAN_SIM)/four_state.log
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+equivalence: $(call stage_db,route)
+	$(call run_equivalence,$(BUILD)/route.v,$(BUILD)/equivalence)
+
+ci-flow: $(call stage_db,route)
+	$(MAKE) run-checks CHECK_STAGE=route
+	$(MAKE) equivalence
+
+signoff: gds views checks scan-sim
+	signoff run $(SIGNOFF_CONFIG)
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,110 @@
+# ----------------------------------------------------------------------------
+# func.sdc : functional mode constraints
+# ----------------------------------------------------------------------------
+# Times in ps and capacitances in fF, as the ASAP7 libraries give them.
+
+# ============================================================================
+# Clocks
+# ============================================================================
+set clk_period  952.0
+set ring_period 4000.0
+
+create_clock -name clk      -period $clk_period  [get_ports clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+
+set_clock_uncertainty -setup [expr {0.03 * $clk_period}]  [get_clocks clk]
+set_clock_uncertainty -hold  8.0                           [get_clocks clk]
+set_clock_uncertainty -setup [expr {0.03 * $ring_period}] [get_clocks ring_clk]
+set_clock_uncertainty -hold  8.0                           [get_clocks ring_clk]
+
+# ============================================================================
+# Mode
+# ============================================================================
+# Scan shift is held off in functional mode. Layout reads this file with scan_en left free, so that hold
+# repair also covers the shift paths.
+if {![info exists ::scan_enable_free] || !$::scan_enable_free} {
+  set_case_analysis 0 [get_ports scan_en] ;# functional mode, scan shift held off
+}
+
+# ============================================================================
+# Drivers and loads
+# ============================================================================
+# The block's timing views are written without the port driver, which would otherwise be counted into
+# every arc of the model.
+if {![info exists ::writing_views] || !$::writing_views} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4.0  [get_ports {det_ready ring_out_data[*] ring_out_frame scan_out[*]}]
+set_load 10.0 [get_ports {res_valid res_data[*]}]
+
+# ============================================================================
+# Derates
+# ============================================================================
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The register files come with a typical view only, so their arcs get a wider derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_32x46 */fakeregfile_128x64}]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeregfile_32x46 */fakeregfile_128x64}]
+
+# ============================================================================
+# Compute clock ports
+# ============================================================================
+source /opt/signoff/sdc.tcl
+set compute_clock [at_mean_arrival clk]
+
+# detection input
+set detection_inputs [get_ports {det_valid det_first det_data[*] det_tag[*]}]
+set_input_delay  {*}$compute_clock -max [expr {0.40 * $clk_period}] $detection_inputs
+set_input_delay  {*}$compute_clock -min 0.0                          $detection_inputs
+set_output_delay {*}$compute_clock -max [expr {0.50 * $clk_period}] [get_ports det_ready]
+set_output_delay {*}$compute_clock -min 0.0                          [get_ports det_ready]
+
+# results
+set_input_delay  {*}$compute_clock -max [expr {0.55 * $clk_period}] [get_ports res_ready]
+set_input_delay  {*}$compute_clock -min 0.0                          [get_ports res_ready]
+set_output_delay {*}$compute_clock -max [expr {0.55 * $clk_period}] [get_ports {res_valid res_data[*]}]
+set_output_delay {*}$compute_clock -min 0.0                          [get_ports {res_valid res_data[*]}]
+
+# reset, scan enable and compute scan chains
+set compute_inputs [get_ports {rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
+                               scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12]
+                               scan_in[13] scan_in[14] scan_in[15]}]
+set compute_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
+                                scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]
+                                scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set_input_delay  {*}$compute_clock -max [expr {0.40 * $clk_period}] $compute_inputs
+set_input_delay  {*}$compute_clock -min 0.0                          $compute_inputs
+set_output_delay {*}$compute_clock -max [expr {0.50 * $clk_period}] $compute_outputs
+set_output_delay {*}$compute_clock -min 0.0                          $compute_outputs
+
+# ============================================================================
+# Ring clock ports
+# ============================================================================
+set ring_clock [at_mean_arrival ring_clk]
+
+set ring_inputs  [get_ports {ring_rst_n ring_in_data[*] ring_in_frame}]
+set ring_outputs [get_ports {ring_out_data[*] ring_out_frame}]
+set_input_delay  {*}$ring_clock -max [expr {0.50 * $ring_period}] $ring_inputs
+set_input_delay  {*}$ring_clock -min 0.0                           $ring_inputs
+set_output_delay {*}$ring_clock -max [expr {0.50 * $ring_period}] $ring_outputs
+set_output_delay {*}$ring_clock -min 0.0                           $ring_outputs
+
+# ring scan chain
+set_input_delay  {*}$ring_clock -max [expr {0.40 * $ring_period}] [get_ports {scan_in[16]}]
+set_input_delay  {*}$ring_clock -min 0.0                           [get_ports {scan_in[16]}]
+set_output_delay {*}$ring_clock -max [expr {0.50 * $ring_period}] [get_ports {scan_out[16]}]
+set_output_delay {*}$ring_clock -min 0.0                           [get_ports {scan_out[16]}]
+
+# ============================================================================
+# Clock domain crossings
+# ============================================================================
+# Configuration (ring to compute) and event counts (compute to ring) cross through request and acknowledge
+# pairs of two-flop synchronizers, with the data held stable across the handshake. Each path is bounded to
+# one compute period, and hold is not checked because the clocks are asynchronous.
+set_max_delay 952.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 952.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk] ;# asynchronous clocks, bounded above
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk] ;# asynchronous clocks, bounded above

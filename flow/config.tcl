@@ -1,0 +1,152 @@
+# ----------------------------------------------------------------------------
+# config.tcl : layout settings by stage
+# ----------------------------------------------------------------------------
+
+set design_top  $::env(DESIGN_TOP)
+set build       $::env(FLOW_BUILD)
+set netlist     $::env(SYNTH_DIR)/$design_top.v
+set func_sdc    $::env(FUNC_SDC)
+
+# ============================================================================
+# Libraries and corners
+# ============================================================================
+# The register files have a typical view only, which serves both corners.
+proc read_corner_libraries {} {
+  define_corners slow fast
+  foreach lib $::env(SLOW_LIBS) { read_liberty -corner slow $lib }
+  foreach lib $::env(FAST_LIBS) { read_liberty -corner fast $lib }
+  foreach lib $::env(MACRO_LIBS) {
+    read_liberty -corner slow $lib
+    read_liberty -corner fast $lib
+  }
+}
+
+# Behind the clock tree the clocks are propagated and the port budgets count from the registers' mean
+# clock arrival, so the constraints are read with the tree marked as built.
+proc read_stage {stage} {
+  read_corner_libraries
+  read_db $::build/$stage.odb
+  set ::scan_enable_free 1
+  set ::clock_tree_built [expr {$stage in {cts route finish}}]
+  read_sdc $::func_sdc
+  if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+  set_dont_use $::dont_use_cells
+}
+
+# RVT cells are read only for the port driver of the constraints.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* *_ASAP7_75t_R}
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+set core_utilization   0.63
+set die_aspect         1.6
+set core_margin        2.16
+set row_height         0.270
+set site_width         0.054
+set site_name          asap7sc7p5t
+
+# Macro origins snap to steps that keep pins on the M4 and M5 tracks and the rows.
+set macro_step_x       0.432
+set macro_step_y       2.160
+
+# instance names of the banks; the number in the name gives the order along the edge
+set matrix_bank_master    fakeregfile_32x46
+set matrix_bank_pattern   {*g_matrix*}
+set vector_bank_master    fakeregfile_32x46
+set vector_bank_pattern   {*g_vector*}
+set snapshot_bank_master  fakeregfile_128x64
+set snapshot_bank_pattern {*u_input_queue*}
+
+# bank rows: four mirrored pairs, pin edges facing a channel that opens into the lane area
+set bank_channel       6.48
+set bank_row_inset     24.0
+set macro_halo         1.08
+set snapshot_gap       2.16
+
+# pins by edge
+set west_pins          {det_valid det_ready det_first det_data* det_tag*}
+set east_pins          {res_valid res_ready res_data*}
+set south_pins         {clk rst_n ring_clk ring_rst_n ring_in_* ring_out_* scan_en scan_in* scan_out*}
+set clock_pin_window   4.0
+set pin_layer_horizontal M4
+set pin_layer_vertical   M5
+
+set tap_cell           TAPCELL_ASAP7_75t_L
+set tap_distance       25
+
+# routing layers; every third M7 track stays free for buses of the chip
+set signal_layers      M2-M7
+set clock_layers       M4-M7
+set reserved_layer     M7
+set reserved_period    3
+
+# ============================================================================
+# Power grid
+# ============================================================================
+set rail_width         0.018
+set core_ring          1
+set ring_m5_width      0.504
+set ring_m6_width      0.544
+set ring_spacing       0.096
+set ring_offset        0.300
+set m5_width           0.120
+set m5_spacing         0.072
+set m5_pitch           2.700
+set m5_offset          0.300
+set m6_width           0.288
+set m6_spacing         2.412
+set m6_pitch           5.400
+set m6_offset          0.900
+set m8_width           1.600
+set m9_width           1.600
+set m9_spacing         2.000
+set m9_pitch           10.800
+set m9_offset          2.000
+set m7_via_step        2
+
+# ============================================================================
+# Scan
+# ============================================================================
+set scan_chains_compute 16
+set scan_chain_limit    600
+set scan_enable_port    scan_en
+set scan_in_port        scan_in
+set scan_out_port       scan_out
+set ring_clock_port     ring_clk
+set ring_chain          16
+set synchronizer_first_stage {*.meta}
+
+# ============================================================================
+# Slice placement
+# ============================================================================
+set lane_pattern       {g_lane[%d].u_lane.}
+set lane_registers     {operand_q broadcast_q accumulator0_q accumulator1_q}
+set lane_center_gap    24.0
+set slice_column_gap   2.16
+
+# ============================================================================
+# Placement
+# ============================================================================
+set place_density      0.68
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+set cts_buffers        {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set cts_root_buffer    BUFx16f_ASAP7_75t_L
+set bank_clock_levels  2
+set hold_margin        15
+
+# ============================================================================
+# Routing and finish
+# ============================================================================
+set fill_cells {}
+foreach flavor {L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavor
+  }
+}

@@ -1,0 +1,34 @@
+# ----------------------------------------------------------------------------
+# route.tcl : global route, repair on routes, detailed route
+# ----------------------------------------------------------------------------
+
+source flow/config.tcl
+read_stage cts
+
+# ============================================================================
+# Global route
+# ============================================================================
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-M7 0.15
+global_route -congestion_report_file $build/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_route -start_incremental
+global_route -end_incremental
+
+report_worst_slack -max
+report_worst_slack -min
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+detailed_route -output_drc $build/route_drc.rpt -verbose 1
+
+report_wire_length -net * -summary
+write_db      $build/route.odb
+write_verilog $build/route.v

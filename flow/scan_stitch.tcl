@@ -1,0 +1,162 @@
+# ----------------------------------------------------------------------------
+# scan_stitch.tcl : scan chains by location, then legal placement
+# ----------------------------------------------------------------------------
+
+source flow/config.tcl
+read_stage place
+
+set block [ord::get_db_block]
+
+# ============================================================================
+# Scan flip-flops by clock domain
+# ============================================================================
+proc scan_flops {clock_name} {
+  set flops {}
+  foreach cell [all_registers -clock [get_clocks $clock_name] -cells] {
+    set inst [$::block findInst [get_full_name $cell]]
+    if {$inst ne "NULL" && [string match SDFH* [[$inst getMaster] getName]]} { lappend flops $inst }
+  }
+  return $flops
+}
+set compute_flops [scan_flops clk]
+set ring_flops    [scan_flops $ring_clock_port]
+set total [llength [lsearch -all -inline -glob [lmap inst [$block getInsts] { [$inst getMaster] getName }] SDFH*]]
+if {[llength $compute_flops] + [llength $ring_flops] != $total} {
+  error "scan_stitch: [llength $compute_flops] compute and [llength $ring_flops] ring flip-flops of $total"
+}
+
+# ============================================================================
+# Order by location
+# ============================================================================
+# Compute flip-flops are cut into vertical strips of equal count, one chain each, and each strip is walked
+# up and down in bands. The ring chain is walked the same way.
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc walk {flops bands} {
+  set points [lmap inst $flops { concat [center $inst] [list $inst] }]
+  set points [lsort -integer -index 1 $points]
+  set per_band [expr {max(1, int(ceil([llength $points] / double($bands))))}]
+  set order {}
+  for {set band 0} {$band * $per_band < [llength $points]} {incr band} {
+    set slice [lsort -integer -index 0 [lrange $points [expr {$band * $per_band}] [expr {($band + 1) * $per_band - 1}]]]
+    if {$band % 2} { set slice [lreverse $slice] }
+    foreach point $slice { lappend order [lindex $point 2] }
+  }
+  return $order
+}
+
+# A synchronizer's first stage is followed in its chain by its own second stage, so that it feeds only
+# that flip-flop and never ends a chain.
+# the flip-flop whose D the first stage drives, through the inverter or buffers that synthesis may put
+proc second_stage {inst} {
+  set nets [list [[$inst findITerm QN] getNet]]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set next_nets {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set reader [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "D"} { return $reader }
+        if {[regexp {^(BUF|INV|HB)} [[$reader getMaster] getName]]} {
+          foreach output [$reader getITerms] {
+            if {[$output isOutputSignal]} { lappend next_nets [$output getNet] }
+          }
+        }
+      }
+    }
+    set nets $next_nets
+  }
+  return ""
+}
+
+proc keep_synchronizers {order} {
+  set second_of {}
+  foreach inst $order {
+    set name [regsub {\$.*$} [string map {\\ {}} [$inst getName]] {}]
+    if {![string match $::synchronizer_first_stage $name]} continue
+    set second [second_stage $inst]
+    if {$second eq ""} { error "scan_stitch: $name has no second stage" }
+    dict set second_of $inst $second
+  }
+  set seconds [dict values $second_of]
+  set result {}
+  foreach inst $order {
+    if {$inst in $seconds} continue
+    lappend result $inst
+    if {[dict exists $second_of $inst]} { lappend result [dict get $second_of $inst] }
+  }
+  return $result
+}
+
+set points [lsort -integer -index 0 [lmap inst $compute_flops { concat [center $inst] [list $inst] }]]
+set per_chain [expr {int(ceil([llength $points] / double($scan_chains_compute)))}]
+if {$per_chain > $scan_chain_limit} { error "scan_stitch: $per_chain flip-flops a chain, over $scan_chain_limit" }
+set chains {}
+for {set chain 0} {$chain < $scan_chains_compute} {incr chain} {
+  set strip [lmap point [lrange $points [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]] { lindex $point 2 }]
+  dict set chains $chain [walk $strip 8]
+}
+dict set chains $ring_chain [walk $ring_flops 4]
+
+# ============================================================================
+# Stitch
+# ============================================================================
+proc port_net {name} {
+  set bterm [$::block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc tie_off_output {name} {
+  # the source ties scan outputs low; the tie cells go once the port has a chain
+  set bterm [$::block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} return
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match TIELO* [[$inst getMaster] getName]] || [string match BUF* [[$inst getMaster] getName]]} {
+      if {[llength [$net getITerms]] <= 2} { odb::dbInst_destroy $inst }
+    }
+  }
+  $bterm disconnect
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }
+}
+
+set record [open $build/scan_chains.txt w]
+dict for {chain flops} $chains {
+  set flops [keep_synchronizers $flops]
+  set previous [port_net "$scan_in_port\[$chain\]"]
+  foreach inst $flops {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_chain_${chain}_[$inst getId]"]
+      [$inst findITerm QN] connect $previous
+    }
+  }
+  set out_name "$scan_out_port\[$chain\]"
+  tie_off_output $out_name
+  [$block findBTerm $out_name] connect $previous
+  puts $record "chain $chain [llength $flops] [join [lmap inst $flops { string map {\\ {}} [$inst getName] }] { }]"
+  puts "scan_stitch: chain $chain has [llength $flops] flip-flops"
+}
+close $record
+
+# ============================================================================
+# Legal placement
+# ============================================================================
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement
+
+write_db  $build/scan_stitch.odb
+write_def $build/scan_stitch.def
