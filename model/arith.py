@@ -292,13 +292,6 @@ def scalar_real(a):
     return pack(exponent, 0, field0), False
 
 
-def scalar_absolute(a):
-    """Absolute value of the real part; field1 cleared."""
-    exponent, _, field0 = unpack(a)
-    field0, saturated = saturate(abs(field0), FIELD_BITS)
-    return pack(exponent, 0, field0), saturated
-
-
 def scalar_scale(a, power):
     """a * 2**power, through the normaliser (power in -128..127)."""
     exponent, field1, field0 = unpack(a)

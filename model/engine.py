@@ -46,9 +46,10 @@ LANE_TREE           = 7    # VA entry written at the end of t + 7
 LANE_WRITE          = 8    # normalised word written in t + 8
 LANE_DRAIN          = 9    # every effect of a micro-op emitted in t has landed by t + 9
 LOADER_LATENCY      = 2
-LOAD_READY          = 19
-GIVENS_COEFFICIENTS = 10
-GIVENS_LOOP         = 13
+LOAD_READY          = 20
+GIVENS_COEFFICIENTS = 12
+GIVENS_LOOP         = 14
+GIVENS_SETTLE       = 18
 SOURCE_SELECT       = 74
 ANGLE_LATENCY       = 23
 
@@ -57,8 +58,8 @@ ANGLE_LATENCY       = 23
 # ----------------------------------------------------------------------------
 OPCODES = {
     "nop": 0x00, "jmp": 0x01, "br": 0x02, "loop": 0x03, "setx": 0x04, "addx": 0x05,
-    "waitrq": 0x06, "sync": 0x07, "load": 0x08, "done": 0x09,
-    "smov": 0x10, "sneg": 0x11, "sconj": 0x12, "sre": 0x13, "sabs": 0x14, "sadd": 0x15,
+    "waitrq": 0x06, "load": 0x08, "done": 0x09,
+    "smov": 0x10, "sneg": 0x11, "sconj": 0x12, "sre": 0x13, "sadd": 0x15,
     "ssub": 0x16, "smul": 0x17, "smulc": 0x18, "smag": 0x19, "smax": 0x1A, "sscale": 0x1B,
     "srsqrt": 0x1C, "srecip": 0x1D, "sldi": 0x1E, "sld": 0x1F, "sst": 0x20, "sva": 0x21,
     "svaclr": 0x22, "sxeb": 0x23, "sxew": 0x24, "sxei": 0x25, "strld": 0x26, "strst": 0x27,
@@ -69,13 +70,13 @@ OPCODES = {
 NAMES = {code: name for name, code in OPCODES.items()}
 
 SCALAR_LATENCY = {
-    "smov": 2, "sneg": 2, "sconj": 2, "sre": 2, "sabs": 2, "sldi": 2, "sxew": 2, "sxei": 2,
+    "smov": 2, "sneg": 2, "sconj": 2, "sre": 2, "sldi": 2, "sxew": 2, "sxei": 2,
     "sld": 2, "smax": 3, "sxeb": 5, "smul": 6, "smulc": 6, "smag": 6, "sadd": 6, "ssub": 6,
     "sscale": 6, "sva": 6, "strst": 6, "sxn": 6, "srsqrt": 6, "srecip": 10, "sst": 2, "svaclr": 1,
 }
-SCALAR_WRITES = {"smov", "sneg", "sconj", "sre", "sabs", "sldi", "sld", "smax", "smul", "smulc",
+SCALAR_WRITES = {"smov", "sneg", "sconj", "sre", "sldi", "sld", "smax", "smul", "smulc",
                  "smag", "sadd", "ssub", "sscale", "sva", "strst", "sxn", "srsqrt", "srecip"}
-SCALAR_READS_A = {"smov", "sneg", "sconj", "sre", "sabs", "smax", "smul", "smulc", "smag", "sadd",
+SCALAR_READS_A = {"smov", "sneg", "sconj", "sre", "smax", "smul", "smulc", "smag", "sadd",
                   "ssub", "sscale", "sxn", "srsqrt", "srecip", "sst", "sxeb", "sxew"}
 SCALAR_READS_B = {"sadd", "ssub", "smul", "smulc", "smax", "sxeb"}
 EXPONENT_WRITE = {"sxew": 1, "sxei": 1, "sxeb": 4}
@@ -89,30 +90,25 @@ RESULT_DELAY        = 1
 
 # branch conditions
 BRANCH_QR_DONE      = 0
-BRANCH_SWEEP_LIMIT  = 1
 BRANCH_SOURCES_EQ   = 2
 BRANCH_SOURCES_LT   = 3
-BRANCH_ALWAYS       = 4
 
 # loop and index sources
 COUNT_IMMEDIATE     = 0
 COUNT_QR            = 1
-COUNT_SOURCES       = 2
 COUNT_INDEX         = 3
 INDEX_IMMEDIATE     = 0
 INDEX_SIGNAL        = 1
-INDEX_GIVENS_ROW    = 2
 INDEX_SOURCES       = 3
 
 # lane operand sources
 X_BANK, X_LOADER, X_LREG, X_BROADCAST = 0, 1, 2, 3
 Y_BROADCAST, Y_LREG, Y_ONE, Y_X = 0, 1, 2, 3
-B_SCALAR, B_BANK, B_LOADER, B_NONE = 0, 1, 2, 3
-ACC_ADD, ACC_SUBTRACT, ACC_TREE, ACC_NONE = 0, 1, 2, 3
+B_SCALAR, B_LOADER, B_NONE = 0, 2, 3
+ACC_ADD, ACC_SUBTRACT, ACC_TREE = 0, 1, 2
 W1_NONE, W1_BANK, W1_LREG, W1_DUMP = 0, 1, 2, 3
 W2_NONE, W2_SCALAR, W2_BANK = 0, 1, 2
-PART_WORD, PART_FIELD0, PART_FIELD1 = 0, 1, 2
-VLR_SCALAR, VLR_BANK, VLR_OWN, VLR_GIVENS = 0, 1, 2, 3
+VLR_SCALAR, VLR_OWN = 0, 2
 
 STRIDE_CODES = {0: 0, 1: 1, 2: 2, 3: -1}
 W2_STRIDE_CODES = {0: 1, 1: -1, 2: 2, 3: -2, 4: 4, 5: -4, 6: 0, 7: 3}
@@ -130,7 +126,7 @@ SCALAR_FIELDS = {
 }
 
 FIELDS = {
-    "nop": {}, "sync": {}, "load": {}, "done": {},
+    "nop": {}, "load": {}, "done": {},
     "jmp": {"target": (0, 9, 0, False)},
     "br": {"cond": (0, 57, 55, False), "imm": (0, 54, 52, False), "target": (0, 9, 0, False)},
     "loop": {"source": (0, 57, 56, False), "count": (0, 55, 48, False), "last": (0, 9, 0, False)},
@@ -147,7 +143,7 @@ FIELDS = {
         "axr": (0, 32, 30, False), "alane": (0, 29, 26, True), "ablock": (0, 25, 23, True),
         "astep": (0, 22, 20, True), "xsrc": (0, 19, 18, False), "xpart": (0, 17, 16, False),
         "xconj": (0, 15, 15, False), "ysrc": (0, 14, 13, False), "yconj": (0, 12, 12, False),
-        "lreg": (0, 11, 10, False), "accop": (0, 9, 8, False), "acc": (0, 7, 7, False),
+        "lreg": (0, 11, 10, False), "accop": (0, 9, 8, False),
         "fresh": (0, 6, 6, False), "preload": (0, 5, 5, False), "eacc": (0, 4, 0, False),
         "bsrc": (1, 63, 62, False), "bbank": (1, 61, 58, False), "bidx": (1, 57, 52, False),
         "bxr": (1, 51, 49, False), "bstride": (1, 48, 47, False), "tri": (1, 46, 46, False),
@@ -160,11 +156,10 @@ FIELDS = {
     },
     "vlr": {
         "lanes": (0, 57, 55, False), "lreg": (0, 54, 53, False), "source": (0, 52, 51, False),
-        "conj": (0, 50, 50, False), "idx": (0, 49, 44, False), "x": (0, 43, 41, False),
+        "idx": (0, 49, 44, False), "x": (0, 43, 41, False),
         "lstride": (0, 40, 37, True), "bank": (0, 36, 33, False), "bstride": (0, 32, 31, False),
-        "part": (0, 30, 29, False),
     },
-    "vrot": {"exponent": (0, 57, 53, False), "x": (0, 52, 50, False)},
+    "vrot": {"exponent": (0, 57, 53, False)},
 }
 for _name in SCALAR_LATENCY:
     FIELDS.setdefault(_name, SCALAR_FIELDS)
@@ -322,9 +317,6 @@ class Program:
     def waitrq(self, words):
         self._emit("waitrq", {"words": words})
 
-    def sync(self):
-        self._emit("sync", {})
-
     def load(self):
         self._emit("load", {})
 
@@ -391,27 +383,31 @@ class Program:
             banks = [full["abank"] + lane * full["abank_stride"] for lane in range(lanes)]
             if len(set(banks)) != lanes or max(banks) >= BANKS:
                 raise ValueError("vmac lanes share a bank or leave the bank range: %s" % banks)
-            if full["bsrc"] == B_BANK and full["bbank"] in banks:
-                raise ValueError("vmac broadcast bank is also a lane bank")
         loader = full["xsrc"] == X_LOADER or full["bsrc"] == B_LOADER
-        if loader and (full["xsrc"] == X_BANK or full["preload"] or full["bsrc"] == B_BANK):
+        if full["bsrc"] not in (B_SCALAR, B_LOADER, B_NONE) or full["accop"] not in (ACC_ADD, ACC_SUBTRACT, ACC_TREE):
+            raise ValueError("vmac: no such broadcast source or accumulate operation")
+        if full["bstride"] == 3:
+            raise ValueError("vmac broadcast strides are 0, +1 and +2")
+        if loader and (full["xsrc"] == X_BANK or full["preload"]):
             raise ValueError("vmac with a loader source reads no bank")
         if full["fresh"] and not full["preload"] and full["accop"] == ACC_SUBTRACT:
             raise ValueError("vmac: fresh with subtract is not available (use preload or a negated operand)")
+        if full["xpart"] and not loader or full["xpart"] > 1:
+            raise ValueError("vmac xpart is the forward-backward bit of a loader instruction only")
         if full["xsrc"] == X_LOADER and full["tri"]:
             raise ValueError("vmac with loader lane operands has no triangle mask")
         if full["w1"] == W1_DUMP or full["w2"] != W2_NONE:
             if full["blocks"] != 0 or (full["blkx"] and not full["tstep"]):
                 raise ValueError("vmac W1 dump and W2 need a single block")
 
-    def vlr(self, lreg, source, lanes=None, conj=0, idx=0, x=0, lstride=1, bank=0, bstride=1, part=0):
+    def vlr(self, lreg, source, lanes=None, idx=0, x=0, lstride=1, bank=0, bstride=1):
         lanes = self.lanes if lanes is None else lanes
-        self._emit("vlr", {"lanes": lanes - 1, "lreg": lreg, "source": source, "conj": conj,
+        self._emit("vlr", {"lanes": lanes - 1, "lreg": lreg, "source": source,
                            "idx": idx, "x": x, "lstride": lstride, "bank": bank, "bstride": bstride,
-                           "part": part})
+                           })
 
-    def vrot(self, exponent, x=0):
-        self._emit("vrot", {"exponent": exponent, "x": x})
+    def vrot(self, exponent):
+        self._emit("vrot", {"exponent": exponent})
 
 
 def matrix_location(row, column):
@@ -467,13 +463,6 @@ def _stride(code):
     return STRIDE_CODES[code]
 
 
-def _part(word, part):
-    if part == PART_WORD:
-        return word
-    exponent, field1, field0 = arith.unpack(word)
-    return arith.pack(exponent, 0, field0 if part == PART_FIELD0 else field1)
-
-
 def _loader_channel(subarray, element):
     return (subarray // 5 + element // 4) * 8 + (subarray % 5 + element % 4)
 
@@ -518,6 +507,7 @@ class Machine:
         self.scalar_ready = [0] * SCALARS
         self.exponent_ready = 0
         self.qr_free = 0
+        self.givens_free = 0
         self.qr_ready = 0
         self.givens_ready = 0
         self.sources_ready = 0
@@ -527,7 +517,8 @@ class Machine:
         self.loader_free = 0
         self.lane_free = 0
         self.lane_drained = 0
-        self.lane_scalar_range = (1, 0)
+        self.lane_ranges = []
+        self.lane_queue_free = 0
         self.bank_land = [-1] * BANKS
         self.rotation_done = 0
         self.rotation_free = 0
@@ -597,8 +588,6 @@ class Machine:
                 self.index[fields["reg"]] = arith.wrap(self.index[fields["reg"]] + fields["imm"], 8)
             elif name == "waitrq":
                 pass
-            elif name == "sync":
-                issue = max(issue, self._idle())
             elif name == "load":
                 issue = self._load(issue, pending.pop(0))
             elif name == "done":
@@ -651,20 +640,16 @@ class Machine:
 
     def _branch(self, issue, fields):
         condition = fields["cond"]
-        if condition in (BRANCH_QR_DONE, BRANCH_SWEEP_LIMIT):
+        if condition == BRANCH_QR_DONE:
             issue = max(issue, self.qr_ready)
         elif condition in (BRANCH_SOURCES_EQ, BRANCH_SOURCES_LT):
             issue = max(issue, self.sources_ready)
         if condition == BRANCH_QR_DONE:
             return issue, self.qr["done"]
-        if condition == BRANCH_SWEEP_LIMIT:
-            return issue, self.context["sweep"]
         if condition == BRANCH_SOURCES_EQ:
             return issue, self.sources == fields["imm"]
         if condition == BRANCH_SOURCES_LT:
             return issue, self.sources < fields["imm"]
-        if condition == BRANCH_ALWAYS:
-            return issue, True
         raise ValueError("unknown branch condition %d" % condition)
 
     def _loop_count(self, issue, fields):
@@ -674,10 +659,9 @@ class Machine:
         if source == COUNT_QR:
             issue = max(issue, self.qr_ready)
             return issue, self.qr["count"]
-        if source == COUNT_SOURCES:
-            issue = max(issue, self.sources_ready)
-            return issue, self.sources
-        return issue, max(self.index[fields["count"] & 7], 0)
+        if source == COUNT_INDEX:
+            return issue, max(self.index[fields["count"] & 7], 0)
+        raise ValueError("unknown loop count source %d" % source)
 
     def _setx(self, issue, fields):
         source = fields["source"]
@@ -686,12 +670,11 @@ class Machine:
         elif source == INDEX_SIGNAL:
             issue = max(issue, self.sources_ready)
             value = self.signal[fields["imm"] & 3]
-        elif source == INDEX_GIVENS_ROW:
-            issue = max(issue, self.givens_ready)
-            value = self.givens_row
-        else:
+        elif source == INDEX_SOURCES:
             issue = max(issue, self.sources_ready)
             value = self.sources
+        else:
+            raise ValueError("unknown index source %d" % source)
         if fields["reg"]:
             self.index[fields["reg"]] = arith.wrap(value, 8)
         return issue
@@ -737,7 +720,9 @@ class Machine:
             issue = max(issue, self.lane_free)
         if name in ("sld", "sst", "sva", "svaclr"):
             issue = max(issue, self.lane_drained)
-        if name in QR_OPS or name in ("srsqrt", "srecip"):
+        if name == "sgivens":
+            issue = max(issue, self.givens_free)
+        elif name in QR_OPS or name in ("srsqrt", "srecip"):
             issue = max(issue, self.qr_free)
         if name in ("sxn", "svaclr"):
             issue = max(issue, self.exponent_ready)
@@ -756,9 +741,9 @@ class Machine:
                 when = max(when, self.scalar_ready[kb])
             if writes_scalar:
                 when = max(when, self.scalar_ready[d])
-                low, high = self.lane_scalar_range
-                if low <= d <= high:
-                    when = max(when, self.lane_free)
+                for low, high, end in self.lane_ranges:
+                    if low <= d <= high:
+                        when = max(when, end)
                 while when + latency - 1 in self.pipe_writes:
                     when += 1
             if exponent_delay is not None:
@@ -782,17 +767,22 @@ class Machine:
         if name == "strld":
             self.rotation_free = issue + STRLD_BLOCK
             self.qr_free = issue + STRLD_QR
+            self.givens_free = self.qr_free
         elif name == "sqrinit":
             self.qr_free = max(self.qr_free, issue + 1)
+            self.givens_free = max(self.givens_free, issue + 1)
         elif name == "sqrsweep":
             tests = self.tridiagonal.tests
             self.qr_free = issue + tests + (SWEEP_DONE if self.qr["done"] else SWEEP_CHASE)
             self.qr_ready = self.qr_free
+            self.givens_free = self.qr_free
         elif name == "sgivens":
-            self.qr_free = issue + self.givens_loop
+            self.givens_free = issue + self.givens_loop
+            self.qr_free = issue + GIVENS_SETTLE + self.givens_loop - GIVENS_LOOP
             self.givens_ready = issue + GIVENS_COEFFICIENTS
         elif name == "ssrc":
             self.qr_free = issue + SOURCE_SELECT
+            self.givens_free = self.qr_free
             self.sources_ready = issue + SOURCE_SELECT
         return issue
 
@@ -800,9 +790,9 @@ class Machine:
         S = self.scalars
         if name == "smov":
             return S[a]
-        if name in ("sneg", "sconj", "sre", "sabs", "smag", "srsqrt", "srecip"):
+        if name in ("sneg", "sconj", "sre", "smag", "srsqrt", "srecip"):
             function = {"sneg": arith.scalar_negate, "sconj": arith.scalar_conjugate,
-                        "sre": arith.scalar_real, "sabs": arith.scalar_absolute,
+                        "sre": arith.scalar_real,
                         "smag": arith.scalar_magnitude_squared, "srsqrt": arith.scalar_rsqrt,
                         "srecip": arith.scalar_reciprocal}[name]
             result, saturated = function(S[a])
@@ -971,7 +961,7 @@ class Machine:
     # Lanes
     # ------------------------------------------------------------------------
     def _lane_issue(self, issue, scalar_access=False, loader=False, givens=False):
-        issue = max(issue, self.lane_free - 1, self.exponent_ready)
+        issue = max(issue, self.lane_queue_free, self.exponent_ready)
         if scalar_access:
             issue = max([issue, self.rotation_free] + self.scalar_ready)
         if loader:
@@ -1006,6 +996,9 @@ class Machine:
         if cycles:
             self.lane_free = cycles[-1] + 1
             self.lane_drained = max(self.lane_drained, cycles[-1] + LANE_DRAIN)
+            for entry in self.lane_ranges:
+                if entry[2] is None:
+                    entry[2] = self.lane_free
         return cycles
 
     def _vmac(self, issue, f):
@@ -1054,7 +1047,7 @@ class Machine:
         both_registers = f["xsrc"] == X_LREG and f["ysrc"] == Y_LREG
 
         for block in range(blocks):
-            accumulator = f["acc"] ^ (block & 1)
+            accumulator = block & 1
             for step in range(steps):
                 micro = block * steps + step
                 reads = []
@@ -1063,11 +1056,6 @@ class Machine:
                 broadcast = None
                 if f["bsrc"] == B_SCALAR:
                     broadcast = self.scalars[(f["bidx"] + bx + micro * bstride) % SCALARS]
-                elif f["bsrc"] == B_BANK:
-                    address = (f["bidx"] + bx + micro * bstride) % BANK_WORDS
-                    assert (f["bbank"], address) not in written, "vmac reads its own write"
-                    broadcast = self.banks[f["bbank"]][address]
-                    reads.append(f["bbank"])
                 elif f["bsrc"] == B_LOADER:
                     element = loader_element(f["bidx"] + bx + block * bstride, step)
                     broadcast = self.channels[_loader_channel(step % SUBARRAYS, element)]
@@ -1096,8 +1084,6 @@ class Machine:
                         operand = self.lane_registers[lane][(f["lreg"] + step) & 3]
                     else:
                         operand = broadcast
-                    if not loader:
-                        operand = _part(operand, f["xpart"])
                     if f["ysrc"] == Y_BROADCAST:
                         other = broadcast
                     elif f["ysrc"] == Y_LREG:
@@ -1106,8 +1092,6 @@ class Machine:
                         other = ONE_WORD
                     else:
                         other = operand
-                    if f["accop"] == ACC_NONE:
-                        continue
                     product = arith.complex_multiply(operand, other, bool(xconj), bool(yconj))
                     exponent = arith.unpack(operand)[0] + arith.unpack(other)[0]
                     aligned = arith.align_pair(product, eacc, exponent)
@@ -1153,7 +1137,7 @@ class Machine:
                 slots[(block + 1) * steps][1].extend(writes)
 
         # dump and W2, one lane per cycle after the last block
-        last_accumulator = f["acc"] ^ ((blocks - 1) & 1)
+        last_accumulator = (blocks - 1) & 1
         if f["w1"] == W1_DUMP:
             for lane in range(lanes):
                 if active(lane, blocks - 1):
@@ -1185,10 +1169,10 @@ class Machine:
                 slots.append([[], writes])
 
         reads = [slot[2] for slot in slots if len(slot) > 2]
-        self._scalar_range(f["bidx"] + bx, f["bidx"] + bx + (blocks * steps - 1) * bstride, reads)
+        self._scalar_range(f["bidx"] + bx, bstride, reads)
         if set(reads) & {index for index, _ in scalar_targets}:
             raise ValueError("vmac broadcasts a scalar register that its W2 writes")
-        cycles = self._emit(issue + (2 if loader else 1), slots)
+        cycles = self._emit(self._capture(issue) + (2 if loader else 1), slots)
         for index, slot in scalar_targets:
             self.scalar_ready[index] = cycles[slot] + LANE_WRITE + 1
         if f["w1"] == W1_LREG:
@@ -1222,7 +1206,9 @@ class Machine:
         lanes = f["lanes"] + 1
         x = self._x(f["x"])
         source = f["source"]
-        issue = self._lane_issue(issue, givens=(source == VLR_GIVENS))
+        if source not in (VLR_SCALAR, VLR_OWN) or f["lstride"] < 0:
+            raise ValueError("vlr sources are S and the lanes' own banks, with a lane stride >= 0")
+        issue = self._lane_issue(issue)
         slots = []
         if source == VLR_OWN:
             reads = []
@@ -1232,48 +1218,50 @@ class Machine:
             if len(set(reads)) != len(reads):
                 raise ValueError("vlr lanes share a bank")
             slots.append([reads, []])
-        elif source == VLR_GIVENS:
-            slots.append([[], []])
         for lane in range(lanes):
             address = f["idx"] + x + lane * f["lstride"]
             if source == VLR_SCALAR:
                 word = self.scalars[address % SCALARS]
                 slots.append([[], [], address % SCALARS])
-            elif source == VLR_BANK:
-                word = self.banks[f["bank"]][address % BANK_WORDS]
-                slots.append([[f["bank"]], []])
-            elif source == VLR_OWN:
-                word = self.banks[f["bank"] + lane * f["bstride"]][address % BANK_WORDS]
             else:
-                word = self.givens_word
-            word = _part(word, f["part"])
-            if f["conj"]:
-                word, saturated = arith.scalar_conjugate(word)
-                self._saturate(saturated)
+                word = self.banks[f["bank"] + lane * f["bstride"]][address % BANK_WORDS]
             self.lane_registers[lane][f["lreg"]] = word
         if source == VLR_SCALAR:
-            first = f["idx"] + x
-            last = f["idx"] + x + (lanes - 1) * f["lstride"]
-            self._scalar_range(first, last, [slot[2] for slot in slots if len(slot) > 2])
-        else:
-            self.lane_scalar_range = (1, 0)
-        self._emit(issue + 1, slots)
+            self._scalar_range(f["idx"] + x, f["lstride"], [slot[2] for slot in slots if len(slot) > 2])
+        self._emit(self._capture(issue) + 1, slots)
         return issue
 
-    def _scalar_range(self, first, last, reads):
-        """Scalar registers a lane instruction reads, as one range without wrap."""
+    def _scalar_range(self, first, stride, reads):
+        """Scalar registers a lane instruction may read: from its first one
+        to the end of the file in the direction of its stride.
+
+        A scalar op that writes into the range waits until the instruction has
+        emitted its last micro-op (the range's end, filled in by _emit).
+        """
         if not reads:
-            self.lane_scalar_range = (1, 0)
             return
-        low, high = min(first, last), max(first, last)
-        if low < 0 or high >= SCALARS:
+        first %= SCALARS
+        if stride > 0:
+            low, high = first, SCALARS - 1
+        else:
+            low, high = first, first
+        if min(reads) < low or max(reads) > high:
             raise ValueError("lane scalar reads wrap around the register file")
-        self.lane_scalar_range = (low, high)
+        self.lane_ranges = [entry for entry in self.lane_ranges if entry[2] is None or entry[2] > self.fetch]
+        self.lane_ranges.append([low, high, None])
+
+    def _capture(self, issue):
+        """Cycle in which the lane unit takes the instruction from its queue
+        register: the first cycle after the issue in which the lanes are idle,
+        or emit the last micro-op of the instruction before. The queue takes the
+        next lane instruction from the cycle after."""
+        capture = max(issue + 1, self.lane_free - 1)
+        self.lane_queue_free = capture + 1
+        return capture
 
     def _vrot(self, issue, f):
-        issue = self._lane_issue(issue, givens=(f["x"] == 0))
-        self.lane_scalar_range = (1, 0)
-        row = self.index[f["x"]] if f["x"] else self.givens_row
+        issue = self._lane_issue(issue, givens=True)
+        row = self.givens_row
         exponent = self.exponents[f["exponent"]]
         coefficient = self.givens_word
         groups = (8 + self.lanes - 1) // self.lanes
@@ -1314,7 +1302,7 @@ class Machine:
             slots[index][1].extend(writes_low)
             slots[index + 1][1].extend(writes_high)
         self._vrot_pending = []
-        self._emit(issue + 1, slots)
+        self._emit(self._capture(issue) + 1, slots)
         return issue
 
 

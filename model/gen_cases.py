@@ -127,7 +127,7 @@ def float_reference(detections, tags):
     return expected
 
 
-def exact_reference(detections, tags, lanes=4):
+def exact_reference(detections, tags, lanes=2):
     """Expected words and cycles of the bit-exact program, detections run back to back."""
     import engine
     import esprit_program
@@ -301,6 +301,32 @@ def saturation(rng):
     return cases
 
 
+def corner(rng):
+    """Structured inputs: equal exponents, zero quadrature, extreme samples, equal eigenvalues."""
+    cases = []
+    cases.append(Detection("real_constant", [(0x4000, 0)] * 64))
+    cases.append(Detection("azimuth_pi", [(0x2000 if column % 2 == 0 else -0x2000, 0)
+                                          for row in range(8) for column in range(8)]))
+    cases.append(Detection("elevation_pi", [(0x2000 if row % 2 == 0 else -0x2000, 0)
+                                            for row in range(8) for column in range(8)]))
+    cases.append(Detection("checkerboard", [(0x2000 if (row + column) % 2 == 0 else -0x2000, 0)
+                                            for row in range(8) for column in range(8)]))
+    impulse = [(0, 0)] * 64
+    impulse[27] = (0x7FFF, 0x7FFF)
+    cases.append(Detection("impulse_full_scale", impulse))
+    cases.append(Detection("most_negative", [(-32768, -32768)] * 64))
+    orthogonal = [Source(0, 0, 4096.0, 0.0), Source(16384, 0, 4096.0, 0.0)]
+    cases.append(Detection("orthogonal_pair", synthesize(orthogonal, 0.0, rng), sources=orthogonal))
+    bins = [Source(azimuth, elevation, 2048.0, 0.0) for azimuth in (0, 16384) for elevation in (0, 16384)]
+    cases.append(Detection("orthogonal_four", synthesize(bins, 0.0, rng), sources=bins))
+    pair = [Source(5000, -3000, 3000.0), Source(-8000, 6000, 2000.0)]
+    channels = synthesize(pair, 30.0, rng)
+    cases.append(Detection("pair_limit_one", channels, limit=1, sources=pair))
+    cases.append(Detection("pair_threshold_zero", channels, threshold=0x0000, sources=pair))
+    cases.append(Detection("pair_threshold_full", channels, threshold=0xFFFF, sources=pair))
+    return cases
+
+
 def sweep_limit(rng):
     """Detections run with a small sweep limit so that QR stops early."""
     cases = []
@@ -350,6 +376,7 @@ def main():
         ("config_pairs.txt", config_pairs,      0x6000),
         ("saturation.txt",   saturation,        0x7000),
         ("sweep_limit.txt",  sweep_limit,       0x8000),
+        ("corner.txt",       corner,            0x9000),
     ]
     for index, (name, builder, first_tag) in enumerate(sets):
         rng = np.random.default_rng([arguments.seed, index])

@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # rom_gen.py : writes the schedule table as SystemVerilog
 # ----------------------------------------------------------------------------
-"""Writes rtl/riftia_schedule_rom.sv from the schedule program for one LANES."""
+"""Writes rtl/riftia_schedule_rom.sv from the schedule program for LANES 2..6."""
 
 import argparse
 import importlib
@@ -24,16 +24,18 @@ def build(program, lanes):
     return module.build_program(lanes)
 
 
-def render(words, lanes, program):
+def render(tables, program):
+    """The ROM module for {lanes: words}; LANES selects one table at elaboration."""
     rule = "// " + "-" * 76
+    counts = ", ".join("%d: %d" % (lanes, len(words)) for lanes, words in sorted(tables.items()))
     lines = [
         rule,
         "// riftia_schedule_rom.sv : schedule table (generated, do not edit)",
         rule,
-        "// Written by model/rom_gen.py from the %s program for LANES = %d, %d words."
-        % (program, lanes, len(words)),
+        "// Written by model/rom_gen.py from the %s program; words per LANES value: %s."
+        % (program, counts),
         "module riftia_schedule_rom #(",
-        "  parameter int LANES = %d" % lanes,
+        "  parameter int LANES = %d" % min(tables),
         ") (",
         "  input  logic        clk,",
         "  input  logic        enable,",
@@ -41,24 +43,31 @@ def render(words, lanes, program):
         "  output logic [63:0] word",
         ");",
         "",
-        "  localparam int PROGRAM_LANES = %d;" % lanes,
-        "",
         "  logic [63:0] table_word;",
         "",
-        "  // The table is built for one lane count.",
-        "  always_comb begin",
-        "    assert (LANES == PROGRAM_LANES);",
-        "  end",
-        "",
-        "  always_comb begin",
-        "    case (address)",
     ]
-    for address, value in enumerate(words):
-        if value:
-            lines.append("      10'd%-4d: table_word = 64'h%016x;" % (address, value))
+    for index, (lanes, words) in enumerate(sorted(tables.items())):
+        keyword = "if" if index == 0 else "end else if"
+        lines += [
+            "  %s (LANES == %d) begin : g_lanes_%d" % (keyword, lanes, lanes),
+            "    always_comb begin",
+            "      case (address)",
+        ]
+        for address, value in enumerate(words):
+            if value:
+                lines.append("        10'd%-4d: table_word = 64'h%016x;" % (address, value))
+        lines += [
+            "        default: table_word = 64'h0000000000000000;",
+            "      endcase",
+            "    end",
+        ]
     lines += [
-        "      default: table_word = 64'h0000000000000000;",
-        "    endcase",
+        "  end else begin : g_no_table",
+        "    // The table exists for the lane counts above only.",
+        "    always_comb begin",
+        "      table_word = 64'h0000000000000000;",
+        "      assert (LANES == 0);",
+        "    end",
         "  end",
         "",
         "  always_ff @(posedge clk) begin",
@@ -75,17 +84,20 @@ def render(words, lanes, program):
 
 def main():
     parser = argparse.ArgumentParser(description="write the schedule table")
-    parser.add_argument("--lanes", type=int, default=4)
+    parser.add_argument("--lanes", type=int, nargs="*", default=[2, 3, 4, 5, 6])
     parser.add_argument("--program", choices=("esprit", "example"), default="esprit")
     parser.add_argument("--output", default=DEFAULT_OUTPUT)
     arguments = parser.parse_args()
-    program = build(arguments.program, arguments.lanes)
-    words = program.words()
-    if len(words) > engine.TABLE_WORDS:
-        raise SystemExit("schedule table has %d words, more than %d" % (len(words), engine.TABLE_WORDS))
+    tables = {}
+    for lanes in arguments.lanes:
+        words = build(arguments.program, lanes).words()
+        if len(words) > engine.TABLE_WORDS:
+            raise SystemExit("schedule table has %d words, more than %d" % (len(words), engine.TABLE_WORDS))
+        tables[lanes] = words
     with open(arguments.output, "w") as handle:
-        handle.write(render(words, arguments.lanes, arguments.program))
-    print("%s: %d words for LANES = %d" % (arguments.output, len(words), arguments.lanes))
+        handle.write(render(tables, arguments.program))
+    print("%s: %s" % (arguments.output, ", ".join("LANES %d %d words" % (lanes, len(words))
+                                                   for lanes, words in sorted(tables.items()))))
 
 
 if __name__ == "__main__":

@@ -70,8 +70,19 @@ module riftia_angle_unit (
 
   assign angle_busy = cordic_busy || cordic_done;
 
+  // assertions hold once the reset has been low for two cycles, so that they
+  // never judge the state before the reset has acted
+  logic [1:0] reset_history_q;
+  logic       checking;
+
+  always_ff @(posedge clk) begin
+    reset_history_q <= {reset_history_q[0], reset};
+  end
+
+  assign checking = !reset && (reset_history_q == 2'b00);
+
   always @(posedge clk) begin
-    if (!reset)
+    if (checking)
       assert (!(angle_start && cordic_busy)) else $error("angle unit: start while busy");
   end
 

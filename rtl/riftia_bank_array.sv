@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module riftia_bank_array #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic                   clk,
   input  logic                   reset,
@@ -88,9 +88,18 @@ module riftia_bank_array #(
   end
 
   // One read and one write per bank and cycle: the schedule guarantees it,
-  // so two requests on one bank are a schedule fault.
+  // so two requests on one bank are a schedule fault. The check starts after
+  // a reset has been seen, since the power-up state of the requesters is
+  // arbitrary; synthesis removes the flag, which feeds only the check.
+  logic reset_seen_q;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset)
+      reset_seen_q <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && reset_seen_q === 1'b1) begin
       for (int bank = 0; bank < BANKS; bank++) begin
         assert (read_count[bank] <= 4'd1) else $error("bank %0d: two reads in one cycle", bank);
         assert (write_count[bank] <= 4'd1) else $error("bank %0d: two writes in one cycle", bank);

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module riftia_doa #(
-  parameter int         LANES   = 4,
+  parameter int         LANES   = 2,
   parameter logic [5:0] RING_ID = 6'h01
 ) (
   input  logic         clk,

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module riftia_engine #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic                   clk,
   input  logic                   reset,
@@ -41,15 +41,17 @@ module riftia_engine #(
   // ==========================================================================
   // Sequencer
   // ==========================================================================
-  logic                   lane_issue;
-  logic [1:0]             lane_kind;
-  logic [63:0]            lane_word0;
-  logic [63:0]            lane_word1;
-  logic [7:0]             lane_x_a;
-  logic [7:0]             lane_x_b;
-  logic                   lane_accept;
-  logic                   lane_idle;
-  logic                   lane_drained;
+  logic                   queue_valid;
+  logic [1:0]             queue_kind;
+  logic [63:0]            queue_word0;
+  logic [63:0]            queue_word1;
+  logic [7:0]             queue_x_a;
+  logic [7:0]             queue_x_b;
+  logic [45:0]            queue_givens;
+  logic [3:0]             queue_position;
+  logic                   lane_take;
+  logic                   lane_control_idle;
+  logic                   lane_control_drained;
   logic                   lane_saturated;
   logic [31:0][7:0]       exponent_file;
   logic [63:0]            scalar_pending;
@@ -89,7 +91,6 @@ module riftia_engine #(
 
   logic                   angle_start;
   logic [2:0]             angle_index;
-  logic                   angle_busy;
   logic                   result_request;
   logic [1:0]             result_index;
   logic                   result_last;
@@ -109,15 +110,17 @@ module riftia_engine #(
   ) u_sequencer (
     .clk                     (clk),
     .reset                   (reset),
-    .lane_issue              (lane_issue),
-    .lane_kind               (lane_kind),
-    .lane_word0              (lane_word0),
-    .lane_word1              (lane_word1),
-    .lane_x_a                (lane_x_a),
-    .lane_x_b                (lane_x_b),
-    .lane_accept             (lane_accept),
-    .lane_idle               (lane_idle),
-    .lane_drained            (lane_drained),
+    .queue_valid             (queue_valid),
+    .queue_kind              (queue_kind),
+    .queue_word0             (queue_word0),
+    .queue_word1             (queue_word1),
+    .queue_x_a               (queue_x_a),
+    .queue_x_b               (queue_x_b),
+    .queue_givens            (queue_givens),
+    .queue_position          (queue_position),
+    .lane_take               (lane_take),
+    .lane_control_idle       (lane_control_idle),
+    .lane_control_drained    (lane_control_drained),
     .lane_scalar_write       (scalar_write),
     .lane_scalar_write_index (scalar_write_index),
     .lane_saturated          (lane_saturated),
@@ -135,6 +138,7 @@ module riftia_engine #(
     .exponent_write          (exponent_write),
     .exponent_index          (exponent_index),
     .exponent_value          (exponent_value),
+    .givens_word             (givens_word),
     .givens_position         (givens_position),
     .rotation_count          (rotation_count),
     .qr_done                 (qr_done),
@@ -181,7 +185,6 @@ module riftia_engine #(
   // ==========================================================================
   logic [LANES-1:0]       mac_valid;
   logic [LANES-1:0][1:0]  x_select;
-  logic [LANES-1:0][1:0]  x_part;
   logic [LANES-1:0]       x_conj;
   logic [LANES-1:0][1:0]  y_select;
   logic [LANES-1:0]       y_conj;
@@ -209,9 +212,6 @@ module riftia_engine #(
   logic [LANES-1:0]       read_enable;
   logic [LANES-1:0][3:0]  read_bank;
   logic [LANES-1:0][4:0]  read_address;
-  logic                   shared_read_enable;
-  logic [3:0]             shared_read_bank;
-  logic [4:0]             shared_read_address;
   logic [LANES-1:0]       write_enable;
   logic [LANES-1:0][3:0]  write_bank;
   logic [LANES-1:0][4:0]  write_address;
@@ -225,22 +225,21 @@ module riftia_engine #(
   ) u_lane_control (
     .clk                       (clk),
     .reset                     (reset),
-    .issue                     (lane_issue),
-    .issue_kind                (lane_kind),
-    .issue_word0               (lane_word0),
-    .issue_word1               (lane_word1),
-    .issue_x_a                 (lane_x_a),
-    .issue_x_b                 (lane_x_b),
+    .queue_valid               (queue_valid),
+    .queue_kind                (queue_kind),
+    .queue_word0               (queue_word0),
+    .queue_word1               (queue_word1),
+    .queue_x_a                 (queue_x_a),
+    .queue_x_b                 (queue_x_b),
+    .queue_givens              (queue_givens),
+    .queue_position            (queue_position),
     .exponent_file             (exponent_file),
-    .givens_word               (givens_word),
-    .givens_position           (givens_position),
     .scalar_pending            (scalar_pending),
-    .accept                    (lane_accept),
-    .idle                      (lane_idle),
-    .drained                   (lane_drained),
+    .take                      (lane_take),
+    .idle                      (lane_control_idle),
+    .drained                   (lane_control_drained),
     .mac_valid                 (mac_valid),
     .x_select                  (x_select),
-    .x_part                    (x_part),
     .x_conj                    (x_conj),
     .y_select                  (y_select),
     .y_conj                    (y_conj),
@@ -267,9 +266,6 @@ module riftia_engine #(
     .read_enable               (read_enable),
     .read_bank                 (read_bank),
     .read_address              (read_address),
-    .shared_read_enable        (shared_read_enable),
-    .shared_read_bank          (shared_read_bank),
-    .shared_read_address       (shared_read_address),
     .write_enable              (write_enable),
     .write_bank                (write_bank),
     .write_address             (write_address),
@@ -294,7 +290,6 @@ module riftia_engine #(
   logic [LANES-1:0]       lane_word_valid;
   logic [LANES-1:0]       lane_word_saturated;
 
-  // the shared read port serves the broadcast or, with the lanes drained, a scalar load
   riftia_bank_array #(
     .LANES (LANES)
   ) u_bank_array (
@@ -304,9 +299,9 @@ module riftia_engine #(
     .lane_read_bank      (read_bank),
     .lane_read_address   (read_address),
     .lane_read_word      (lane_read_word),
-    .shared_read_enable  (shared_read_enable | load_enable),
-    .shared_read_bank    (load_enable ? load_bank : shared_read_bank),
-    .shared_read_address (load_enable ? load_address : shared_read_address),
+    .shared_read_enable  (load_enable),
+    .shared_read_bank    (load_bank),
+    .shared_read_address (load_address),
     .shared_read_word    (shared_read_word),
     .lane_write_enable   (write_enable),
     .lane_write_bank     (write_bank),
@@ -327,8 +322,7 @@ module riftia_engine #(
   always_comb begin
     case (broadcast_select)
       2'd0:    broadcast_word = scalar_broadcast;
-      2'd1:    broadcast_word = shared_read_word;
-      2'd2:    broadcast_word = broadcast_sample;
+      2'd1:    broadcast_word = broadcast_sample;
       default: broadcast_word = givens_operand;
     endcase
   end
@@ -350,7 +344,6 @@ module riftia_engine #(
       .broadcast_word   (broadcast_word),
       .mac_valid        (mac_valid[lane]),
       .x_select         (x_select[lane]),
-      .x_part           (x_part[lane]),
       .x_conj           (x_conj[lane]),
       .y_select         (y_select[lane]),
       .y_conj           (y_conj[lane]),
@@ -454,7 +447,7 @@ module riftia_engine #(
     .angle_start       (angle_start),
     .angle_operand     (operand_word),
     .angle_index       (angle_index),
-    .angle_busy        (angle_busy),
+    .angle_busy        (),
     .result_request    (result_request),
     .result_index      (result_index),
     .result_last       (result_last),

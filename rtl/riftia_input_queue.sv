@@ -231,9 +231,20 @@ module riftia_input_queue (
       event_framing_error <= framing_error;
   end
 
+  // assertions hold once the reset has been low for two cycles, so that they
+  // never judge the state before the reset has acted
+  logic [1:0] reset_history_q;
+  logic       checking;
+
+  always_ff @(posedge clk) begin
+    reset_history_q <= {reset_history_q[0], reset};
+  end
+
+  assign checking = !reset && (reset_history_q == 2'b00);
+
   // engine protocol
   always_ff @(posedge clk) begin
-    if (!reset && snapshot_load)
+    if (checking && snapshot_load)
       assert (available_q) else $error("riftia_input_queue: snapshot_load without a waiting detection");
   end
 

@@ -15,7 +15,6 @@ module riftia_lane (
   // product control
   input  logic        mac_valid,
   input  logic [1:0]  x_select,
-  input  logic [1:0]  x_part,
   input  logic        x_conj,
   input  logic [1:0]  y_select,
   input  logic        y_conj,
@@ -58,8 +57,6 @@ module riftia_lane (
   localparam logic [1:0] Y_BROADCAST      = 2'd0;
   localparam logic [1:0] Y_REGISTER       = 2'd1;
   localparam logic [1:0] Y_ONE            = 2'd2;
-  localparam logic [1:0] PART_FIELD0      = 2'd1;
-  localparam logic [1:0] PART_FIELD1      = 2'd2;
   localparam logic [1:0] PAIR_CAPTURE     = 2'd1;
   localparam logic [1:0] PAIR_FIELD0      = 2'd2;
   localparam logic [1:0] PAIR_FIELD1      = 2'd3;
@@ -114,10 +111,6 @@ module riftia_lane (
       x_word = {hold0_q[45:38], bank_word[18:0], hold0_q[18:0]};
     else if (pair == PAIR_FIELD1)
       x_word = {hold0_q[45:38], hold1_q, hold0_q[37:19]};
-    else if (x_part == PART_FIELD0)
-      x_word = {x_source[45:38], 19'd0, x_source[18:0]};
-    else if (x_part == PART_FIELD1)
-      x_word = {x_source[45:38], 19'd0, x_source[37:19]};
     else
       x_word = x_source;
   end
@@ -155,23 +148,16 @@ module riftia_lane (
 
   // lane registers: the operand path writes at the end of c, the normaliser
   // at the end of c+7
-  logic [45:0] lreg_operand;
   logic        word_to_register_q;
   logic [1:0]  word_register_index_q;
   logic [45:0] word_q;
-
-  always_comb begin
-    lreg_operand = x_word;
-    if (x_conj)
-      lreg_operand[37:19] = (x_word[37:19] == 19'h40000) ? 19'h3FFFF : 19'(-x_word[37:19]);
-  end
 
   always_ff @(posedge gated_clk) begin
     for (int index = 0; index < 4; index++) begin
       if (word_to_register_q && word_register_index_q == 2'(index))
         lane_register[index] <= word_q;
       else if (lreg_load && lreg_write_index == 2'(index))
-        lane_register[index] <= lreg_operand;
+        lane_register[index] <= x_word;
     end
   end
 
@@ -301,8 +287,19 @@ module riftia_lane (
     preload_fields_q[2] <= preload_fields_q[1];
   end
 
+  // assertions hold once the reset has been low for two cycles, so that they
+  // never judge the state before the reset has acted
+  logic [1:0] reset_history_q;
+  logic       checking;
+
+  always_ff @(posedge clk) begin
+    reset_history_q <= {reset_history_q[0], reset};
+  end
+
+  assign checking = !reset && (reset_history_q == 2'b00);
+
   always @(posedge clk) begin
-    if (!reset && product_valid_q[1]) begin
+    if (checking && product_valid_q[1]) begin
       assert (product_shift >= 10'sd0)
         else $error("lane: product exponent above the accumulator exponent");
       assert (!preload_q[1] || preload_shift >= 10'sd0)
@@ -317,12 +314,18 @@ module riftia_lane (
   logic signed [47:0] aligned_imaginary_q;
   logic signed [47:0] preload_real_q;
   logic signed [47:0] preload_imaginary_q;
+  logic signed [47:0] preload_real;
+  logic signed [47:0] preload_imaginary;
+
+  // the preload word as a product with ONE: each field times 2^17
+  assign preload_real      = $signed({{12{preload_fields_q[2][18]}}, preload_fields_q[2][18:0], 17'd0});
+  assign preload_imaginary = $signed({{12{preload_fields_q[2][37]}}, preload_fields_q[2][37:19], 17'd0});
 
   always_ff @(posedge gated_clk) begin
     aligned_real_q      <= 48'(product_real) >>> product_shift_q[2];
     aligned_imaginary_q <= 48'(product_imaginary) >>> product_shift_q[2];
-    preload_real_q      <= $signed({{12{preload_fields_q[2][18]}}, preload_fields_q[2][18:0], 17'd0}) >>> preload_shift_q[2];
-    preload_imaginary_q <= $signed({{12{preload_fields_q[2][37]}}, preload_fields_q[2][37:19], 17'd0}) >>> preload_shift_q[2];
+    preload_real_q      <= preload_real >>> preload_shift_q[2];
+    preload_imaginary_q <= preload_imaginary >>> preload_shift_q[2];
   end
 
   // ==========================================================================

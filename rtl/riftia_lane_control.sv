@@ -3,30 +3,29 @@
 // ----------------------------------------------------------------------------
 
 module riftia_lane_control #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic                   clk,
   input  logic                   reset,
 
-  // instruction from the sequencer
-  input  logic                   issue,
-  input  logic [1:0]             issue_kind,
-  input  logic [63:0]            issue_word0,
-  input  logic [63:0]            issue_word1,
-  input  logic [7:0]             issue_x_a,
-  input  logic [7:0]             issue_x_b,
+  // instruction waiting in the sequencer's lane queue register
+  input  logic                   queue_valid,
+  input  logic [1:0]             queue_kind,
+  input  logic [63:0]            queue_word0,
+  input  logic [63:0]            queue_word1,
+  input  logic [7:0]             queue_x_a,
+  input  logic [7:0]             queue_x_b,
+  input  logic [45:0]            queue_givens,
+  input  logic [3:0]             queue_position,
   input  logic [31:0][7:0]       exponent_file,
-  input  logic [45:0]            givens_word,
-  input  logic [3:0]             givens_position,
   input  logic [63:0]            scalar_pending,
-  output logic                   accept,
+  output logic                   take,
   output logic                   idle,
   output logic                   drained,
 
   // lane control in the operand cycle
   output logic [LANES-1:0]       mac_valid,
   output logic [LANES-1:0][1:0]  x_select,
-  output logic [LANES-1:0][1:0]  x_part,
   output logic [LANES-1:0]       x_conj,
   output logic [LANES-1:0][1:0]  y_select,
   output logic [LANES-1:0]       y_conj,
@@ -55,9 +54,6 @@ module riftia_lane_control #(
   output logic [LANES-1:0]       read_enable,
   output logic [LANES-1:0][3:0]  read_bank,
   output logic [LANES-1:0][4:0]  read_address,
-  output logic                   shared_read_enable,
-  output logic [3:0]             shared_read_bank,
-  output logic [4:0]             shared_read_address,
   output logic [LANES-1:0]       write_enable,
   output logic [LANES-1:0][3:0]  write_bank,
   output logic [LANES-1:0][4:0]  write_address,
@@ -102,12 +98,9 @@ module riftia_lane_control #(
   localparam logic [1:0] Y_BROADCAST    = 2'd0;
   localparam logic [1:0] Y_REGISTER     = 2'd1;
   localparam logic [1:0] B_SCALAR       = 2'd0;
-  localparam logic [1:0] B_BANK         = 2'd1;
   localparam logic [1:0] B_LOADER       = 2'd2;
-  localparam logic [1:0] ACC_ADD        = 2'd0;
   localparam logic [1:0] ACC_SUBTRACT   = 2'd1;
   localparam logic [1:0] ACC_TREE       = 2'd2;
-  localparam logic [1:0] ACC_NONE       = 2'd3;
   localparam logic [1:0] OPERATION_HOLD = 2'd0;
   localparam logic [1:0] OPERATION_LOAD = 2'd1;
   localparam logic [1:0] OPERATION_ADD  = 2'd2;
@@ -117,13 +110,10 @@ module riftia_lane_control #(
   localparam logic [1:0] W1_DUMP        = 2'd3;
   localparam logic [1:0] W2_SCALAR      = 2'd1;
   localparam logic [1:0] W2_BANK        = 2'd2;
-  localparam logic [1:0] VLR_SCALAR     = 2'd0;
-  localparam logic [1:0] VLR_BANK       = 2'd1;
   localparam logic [1:0] VLR_OWN        = 2'd2;
   localparam logic [1:0] SELECT_SCALAR  = 2'd0;
-  localparam logic [1:0] SELECT_BANK    = 2'd1;
-  localparam logic [1:0] SELECT_LOADER  = 2'd2;
-  localparam logic [1:0] SELECT_GIVENS  = 2'd3;
+  localparam logic [1:0] SELECT_LOADER  = 2'd1;
+  localparam logic [1:0] SELECT_GIVENS  = 2'd2;
   localparam logic [4:0] AUTOMATIC      = 5'd31;
   localparam int         GROUPS         = (8 + LANES - 1) / LANES;
   localparam int         WRITE_DELAY    = 8;
@@ -132,23 +122,21 @@ module riftia_lane_control #(
   // ==========================================================================
   // Instruction registers
   // ==========================================================================
-  logic [1:0]  kind_q;
   logic [63:0] word0_q;
   logic [63:0] word1_q;
   logic [7:0]  x_a_q;
-  logic [7:0]  x_b_q;
   logic [45:0] givens_q;
   logic [4:0]  row_q;
+  logic        vmac_q;
 
   always_ff @(posedge clk) begin
-    if (issue && accept) begin
-      kind_q   <= issue_kind;
-      word0_q  <= issue_word0;
-      word1_q  <= issue_word1;
-      x_a_q    <= issue_x_a;
-      x_b_q    <= issue_x_b;
-      givens_q <= givens_word;
-      row_q    <= (issue_word0[52:50] != 3'd0) ? issue_x_a[4:0] : {1'b0, givens_position};
+    if (take) begin
+      vmac_q   <= (queue_kind == KIND_VMAC);
+      word0_q  <= queue_word0;
+      word1_q  <= queue_word1;
+      x_a_q    <= queue_x_a;
+      givens_q <= queue_givens;
+      row_q    <= {1'b0, queue_position};
     end
   end
 
@@ -156,9 +144,6 @@ module riftia_lane_control #(
 
   // VMAC fields
   logic [2:0]        f_lanes;
-  logic [3:0]        f_abank;
-  logic [1:0]        f_abank_stride;
-  logic signed [3:0] f_alane;
   logic signed [2:0] f_ablock;
   logic signed [2:0] f_astep;
   logic [1:0]        f_xsrc;
@@ -168,7 +153,6 @@ module riftia_lane_control #(
   logic              f_yconj;
   logic [1:0]        f_lreg;
   logic [1:0]        f_accop;
-  logic              f_acc;
   logic              f_fresh;
   logic              f_preload;
   logic [4:0]        f_eacc;
@@ -192,9 +176,6 @@ module riftia_lane_control #(
   logic              f_lane_reads;
 
   assign f_lanes            = word0_q[57:55];
-  assign f_abank            = word0_q[43:40];
-  assign f_abank_stride     = word0_q[39:38];
-  assign f_alane            = word0_q[29:26];
   assign f_ablock           = word0_q[25:23];
   assign f_astep            = word0_q[22:20];
   assign f_xsrc             = word0_q[19:18];
@@ -204,7 +185,6 @@ module riftia_lane_control #(
   assign f_yconj            = word0_q[12];
   assign f_lreg             = word0_q[11:10];
   assign f_accop            = word0_q[9:8];
-  assign f_acc              = word0_q[7];
   assign f_fresh            = word0_q[6];
   assign f_preload          = word0_q[5];
   assign f_eacc             = word0_q[4:0];
@@ -230,21 +210,17 @@ module riftia_lane_control #(
   // VLR fields
   logic [1:0]        r_lreg;
   logic [1:0]        r_source;
-  logic              r_conj;
   logic [5:0]        r_idx;
-  logic signed [3:0] r_lstride;
+  logic [3:0]        r_lstride;
   logic [3:0]        r_bank;
   logic [1:0]        r_bstride;
-  logic [1:0]        r_part;
 
   assign r_lreg    = word0_q[54:53];
   assign r_source  = word0_q[52:51];
-  assign r_conj    = word0_q[50];
   assign r_idx     = word0_q[49:44];
   assign r_lstride = word0_q[40:37];
   assign r_bank    = word0_q[36:33];
   assign r_bstride = word0_q[32:31];
-  assign r_part    = word0_q[30:29];
 
   // VROT field
   logic [4:0] v_exponent;
@@ -252,14 +228,13 @@ module riftia_lane_control #(
   assign v_exponent = word0_q[57:53];
 
   // ==========================================================================
-  // Sizes and lane constants, fixed at issue
+  // Sizes and lane constants, fixed when the instruction is taken
   // ==========================================================================
-  function automatic logic signed [8:0] stride_value(input logic [1:0] code);
+  function automatic logic [5:0] stride_value(input logic [1:0] code);
     case (code)
-      2'd0:    stride_value = 9'sd0;
-      2'd1:    stride_value = 9'sd1;
-      2'd2:    stride_value = 9'sd2;
-      default: stride_value = -9'sd1;
+      2'd0:    stride_value = 6'd0;
+      2'd1:    stride_value = 6'd1;
+      default: stride_value = 6'd2;
     endcase
   endfunction
 
@@ -276,17 +251,15 @@ module riftia_lane_control #(
     endcase
   endfunction
 
-  logic signed [8:0] issue_x_a_wide;
-  logic signed [8:0] issue_blocks;
-  logic signed [8:0] issue_steps;
-  logic              issue_empty;
+  logic signed [8:0] queue_x_a_wide;
+  logic signed [8:0] queue_blocks;
+  logic signed [8:0] queue_steps;
 
-  assign issue_x_a_wide = 9'($signed(issue_x_a));
-  assign issue_blocks   = 9'sd1 + 9'(issue_word0[54:50])
-                          - ((issue_word1[37] && !issue_word1[26]) ? issue_x_a_wide : 9'sd0);
-  assign issue_steps    = 9'sd1 + 9'(issue_word0[49:44])
-                          - ((issue_word1[37] && issue_word1[26]) ? issue_x_a_wide : 9'sd0);
-  assign issue_empty    = (issue_kind == KIND_VMAC) && (issue_blocks <= 9'sd0 || issue_steps <= 9'sd0);
+  assign queue_x_a_wide = 9'($signed(queue_x_a));
+  assign queue_blocks   = 9'sd1 + 9'(queue_word0[54:50])
+                          - ((queue_word1[37] && !queue_word1[26]) ? queue_x_a_wide : 9'sd0);
+  assign queue_steps    = 9'sd1 + 9'(queue_word0[49:44])
+                          - ((queue_word1[37] && queue_word1[26]) ? queue_x_a_wide : 9'sd0);
 
   logic [5:0]                  blocks_q;
   logic [6:0]                  steps_q;
@@ -298,18 +271,18 @@ module riftia_lane_control #(
   logic [LANES-1:0]            lane_tri_q;
 
   always_ff @(posedge clk) begin
-    if (issue && accept) begin
-      blocks_q <= 6'(issue_blocks);
-      steps_q  <= 7'(issue_steps);
+    if (take) begin
+      blocks_q <= 6'(queue_blocks);
+      steps_q  <= 7'(queue_steps);
       for (int lane = 0; lane < LANES; lane++) begin
-        lane_on_q[lane]      <= (lane <= int'(issue_word0[57:55]));
-        lane_tri_q[lane]     <= issue_word1[46];
-        lane_base_q[lane]    <= 5'(8'(issue_word0[37:33]) + issue_x_a
-                                   + 8'($signed(issue_word0[29:26])) * 8'(lane));
-        lane_bank_q[lane]    <= 4'(issue_word0[43:40] + issue_word0[39:38] * 4'(lane));
-        lane_limit_q[lane]   <= 9'($signed(issue_word1[45:41])) + 9'(issue_word1[40:39]) * 9'(lane)
-                                - (issue_word1[38] ? issue_x_a_wide : 9'sd0);
-        lane_element_q[lane] <= 4'(issue_word1[61:58] + issue_x_a[3:0] + 4'(issue_word1[40:39]) * 4'(lane));
+        lane_on_q[lane]      <= (lane <= int'(queue_word0[57:55]));
+        lane_tri_q[lane]     <= queue_word1[46];
+        lane_base_q[lane]    <= 5'(8'(queue_word0[37:33]) + queue_x_a
+                                   + 8'($signed(queue_word0[29:26])) * 8'(lane));
+        lane_bank_q[lane]    <= 4'(queue_word0[43:40] + queue_word0[39:38] * 4'(lane));
+        lane_limit_q[lane]   <= 9'($signed(queue_word1[45:41])) + 9'(queue_word1[40:39]) * 9'(lane)
+                                - (queue_word1[38] ? queue_x_a_wide : 9'sd0);
+        lane_element_q[lane] <= 4'(queue_word1[61:58] + queue_x_a[3:0] + 4'(queue_word1[40:39]) * 4'(lane));
       end
     end
   end
@@ -341,7 +314,6 @@ module riftia_lane_control #(
 
   // lane activity in a block (step 0) and in the current micro-op
   logic [LANES-1:0] active_now;
-  logic [LANES-1:0] active_block;
   logic [LANES-1:0] active_previous;
   logic [LANES-1:0] active_last;
 
@@ -349,8 +321,6 @@ module riftia_lane_control #(
     for (int lane = 0; lane < LANES; lane++) begin
       active_now[lane]      = lane_on_q[lane] && (!lane_tri_q[lane]
                               || $signed(9'(f_tstep ? {3'd0, step_q} : {3'd0, block_q})) <= $signed(lane_limit_q[lane]));
-      active_block[lane]    = lane_on_q[lane] && (!lane_tri_q[lane]
-                              || $signed(9'(f_tstep ? 9'd0 : {3'd0, block_q})) <= $signed(lane_limit_q[lane]));
       active_previous[lane] = lane_on_q[lane] && (!lane_tri_q[lane]
                               || $signed(9'(f_tstep ? 9'd0 : {3'd0, block_q} - 9'd1)) <= $signed(lane_limit_q[lane]));
       active_last[lane]     = lane_on_q[lane] && (!lane_tri_q[lane]
@@ -386,7 +356,7 @@ module riftia_lane_control #(
       if (reset) begin
         previous_count_q[bank] <= 4'd0;
         own_count_q[bank]      <= 4'd0;
-      end else if (issue && accept) begin
+      end else if (phase_q == PHASE_IDLE || take) begin
         previous_count_q[bank] <= (own_next > previous_next) ? own_next : previous_next;
         own_count_q[bank]      <= 4'd0;
       end else begin
@@ -402,7 +372,6 @@ module riftia_lane_control #(
   // per-lane fields of the slot
   logic [LANES-1:0]      s_mac;
   logic [LANES-1:0][1:0] s_x_select;
-  logic [LANES-1:0][1:0] s_x_part;
   logic [LANES-1:0]      s_x_conj;
   logic [LANES-1:0][1:0] s_y_select;
   logic [LANES-1:0]      s_y_conj;
@@ -429,15 +398,22 @@ module riftia_lane_control #(
   logic                  s_scalar_write;
   logic [5:0]            s_scalar_index;
   logic [2:0]            s_scalar_lane;
-  logic                  s_tree_valid;
   logic [3:0]            s_tree_index;
   logic [1:0]            s_broadcast_select;
 
   logic                  swap;
-  logic [4:0]            subarray_now;
   logic [5:0]            store_target;
-  logic [2:0]            rotate_slot;
-  logic [4:0]            rotate_address;
+
+  // eigenvector bank of each lane in the current and the previous VROT group
+  logic [LANES-1:0][4:0] rotate_current;
+  logic [LANES-1:0][4:0] rotate_previous;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      rotate_current[lane]  = 5'(int'(group_q) * LANES + lane);
+      rotate_previous[lane] = 5'((int'(group_q) - 1) * LANES + lane);
+    end
+  end
 
   function automatic logic [4:0] subarray_of(input logic [5:0] step);
     if (step >= 6'd50)
@@ -449,14 +425,12 @@ module riftia_lane_control #(
   endfunction
 
   assign swap         = f_forward_backward && (step_q >= 6'd25);
-  assign subarray_now = subarray_of(step_q);
   assign store_target = 6'($signed({3'd0, f_w2idx}) + $signed(store_stride_value(f_w2stride)) * $signed({6'd0, counter_q}));
 
   always_comb begin
     // defaults: nothing in the slot
     s_mac              = '0;
     s_x_select         = '0;
-    s_x_part           = '0;
     s_x_conj           = '0;
     s_y_select         = '0;
     s_y_conj           = '0;
@@ -483,44 +457,28 @@ module riftia_lane_control #(
     s_scalar_write     = 1'b0;
     s_scalar_index     = '0;
     s_scalar_lane      = '0;
-    s_tree_valid       = 1'b0;
     s_tree_index       = '0;
     s_broadcast_select = SELECT_SCALAR;
     read_banks         = '0;
     read_enable        = '0;
     read_bank          = '0;
     read_address       = '0;
-    shared_read_enable = 1'b0;
-    shared_read_bank   = '0;
-    shared_read_address = '0;
     scalar_read        = 1'b0;
     scalar_read_index  = '0;
     last_slot          = 1'b0;
-    rotate_slot        = '0;
-    rotate_address     = '0;
 
     case (phase_q)
       // ----------------------------------------------------------------------
       // VMAC products, with the previous block's W1 on step 0
       // ----------------------------------------------------------------------
       PHASE_MAC: begin
-        case (f_bsrc)
-          B_SCALAR: begin
-            scalar_read        = 1'b1;
-            scalar_read_index  = broadcast_index_q;
-            s_broadcast_select = SELECT_SCALAR;
-          end
-          B_BANK: begin
-            shared_read_enable  = 1'b1;
-            shared_read_bank    = f_bbank;
-            shared_read_address = broadcast_index_q[4:0];
-            read_banks[f_bbank] = 1'b1;
-            s_broadcast_select  = SELECT_BANK;
-          end
-          default: begin
-            s_broadcast_select = SELECT_LOADER;
-          end
-        endcase
+        if (f_bsrc == B_SCALAR) begin
+          scalar_read        = 1'b1;
+          scalar_read_index  = broadcast_index_q;
+          s_broadcast_select = SELECT_SCALAR;
+        end else begin
+          s_broadcast_select = SELECT_LOADER;
+        end
         for (int lane = 0; lane < LANES; lane++) begin
           if (f_lane_reads && lane_on_q[lane]) begin
             read_enable[lane]              = 1'b1;
@@ -528,15 +486,14 @@ module riftia_lane_control #(
             read_address[lane]             = lane_base_q[lane] + offset_q;
             read_banks[lane_bank_q[lane]] = 1'b1;
           end
-          s_mac[lane]          = active_now[lane] && (f_accop != ACC_NONE);
+          s_mac[lane]          = active_now[lane];
           s_x_select[lane]     = f_xsrc;
-          s_x_part[lane]       = f_loader ? 2'd0 : f_xpart;
           s_x_conj[lane]       = swap ? f_yconj : f_xconj;
           s_y_select[lane]     = f_ysrc;
           s_y_conj[lane]       = swap ? f_xconj : f_yconj;
           s_lreg[lane]         = f_lreg + 2'(step_q);
           s_y_lreg[lane]       = f_lreg + 2'(step_q) + ((f_xsrc == X_REGISTER && f_ysrc == Y_REGISTER) ? 2'd1 : 2'd0);
-          s_acc[lane]          = f_acc ^ block_q[0];
+          s_acc[lane]          = block_q[0];
           s_acc_exponent[lane] = exponent_file[f_eacc];
           s_tree[lane]         = (f_accop == ACC_TREE);
           s_preload[lane]      = f_preload && (step_q == 6'd0);
@@ -550,7 +507,7 @@ module riftia_lane_control #(
           // W1 of the previous block
           if (step_q == 6'd0 && block_q != 6'd0 && (f_w1 == W1_BANK || f_w1 == W1_REGISTER)) begin
             s_norm[lane]           = active_previous[lane];
-            s_norm_acc[lane]       = f_acc ^ ~block_q[0];
+            s_norm_acc[lane]       = ~block_q[0];
             s_norm_automatic[lane] = f_w1auto;
             s_norm_exponent[lane]  = exponent_file[5'(f_e1 + f_e1stride * 5'(lane))];
             s_norm_lreg[lane]      = (f_w1 == W1_REGISTER);
@@ -559,7 +516,6 @@ module riftia_lane_control #(
             s_write_address[lane]  = lane_base_q[lane] + previous_offset_q;
           end
         end
-        s_tree_valid = (f_accop == ACC_TREE);
         s_tree_index = 4'(f_vbase + block_q[4:0] + (f_vx ? x_a_q[4:0] : 5'd0));
         last_slot    = step_last && block_last && (f_w1 == 2'd0) && (f_w2 == 2'd0);
       end
@@ -571,7 +527,7 @@ module riftia_lane_control #(
         for (int lane = 0; lane < LANES; lane++) begin
           if (f_w1 == W1_BANK || f_w1 == W1_REGISTER) begin
             s_norm[lane]           = active_previous[lane];
-            s_norm_acc[lane]       = f_acc ^ ~block_q[0];
+            s_norm_acc[lane]       = ~block_q[0];
             s_norm_automatic[lane] = f_w1auto;
             s_norm_exponent[lane]  = exponent_file[5'(f_e1 + f_e1stride * 5'(lane))];
             s_norm_lreg[lane]      = (f_w1 == W1_REGISTER);
@@ -591,7 +547,7 @@ module riftia_lane_control #(
           if (3'(lane) == counter_q) begin
             s_norm[lane]      = active_last[lane];
             s_norm_dump[lane] = 1'b1;
-            s_norm_acc[lane]  = f_acc ^ blocks_q[0] ^ 1'b1;
+            s_norm_acc[lane]  = ~blocks_q[0];
           end
         end
         s_tree_index = 4'(f_vbase + 5'(counter_q) * 5'(f_e1stride));
@@ -605,7 +561,7 @@ module riftia_lane_control #(
         for (int lane = 0; lane < LANES; lane++) begin
           if (3'(lane) == counter_q) begin
             s_norm[lane]           = active_last[lane];
-            s_norm_acc[lane]       = f_acc ^ blocks_q[0] ^ 1'b1;
+            s_norm_acc[lane]       = ~blocks_q[0];
             s_norm_automatic[lane] = (f_e2 == AUTOMATIC);
             s_norm_exponent[lane]  = exponent_file[f_e2];
             s_write[lane]          = active_last[lane] && (f_w2 == W2_BANK);
@@ -624,56 +580,31 @@ module riftia_lane_control #(
       // ----------------------------------------------------------------------
       PHASE_REGISTER: begin
         for (int lane = 0; lane < LANES; lane++) begin
-          s_x_part[lane]  = r_part;
-          s_x_conj[lane]  = r_conj;
-          s_lreg[lane]    = r_lreg;
-          s_y_lreg[lane]  = r_lreg;
+          s_lreg[lane]   = r_lreg;
+          s_y_lreg[lane] = r_lreg;
         end
-        case (r_source)
-          VLR_SCALAR: begin
-            scalar_read        = 1'b1;
-            scalar_read_index  = 6'(r_idx + x_a_q[5:0] + 6'($signed(8'($signed(r_lstride))) * $signed(8'(counter_q))));
-            s_broadcast_select = SELECT_SCALAR;
-            for (int lane = 0; lane < LANES; lane++) begin
-              s_lreg_load[lane] = (3'(lane) == counter_q);
-              s_x_select[lane]  = X_BROADCAST;
+        if (r_source == VLR_OWN) begin
+          for (int lane = 0; lane < LANES; lane++) begin
+            if (lane_on_q[lane]) begin
+              read_enable[lane]  = 1'b1;
+              read_bank[lane]    = 4'(r_bank + r_bstride * 4'(lane));
+              read_address[lane] = 5'(r_idx[4:0] + x_a_q[4:0] + 5'(8'(r_lstride) * 8'(lane)));
+              read_banks[4'(r_bank + r_bstride * 4'(lane))] = 1'b1;
+              s_lreg_load[lane]  = 1'b1;
             end
-            last_slot = (counter_q == f_lanes);
+            s_x_select[lane] = X_BANK;
           end
-          VLR_BANK: begin
-            shared_read_enable  = 1'b1;
-            shared_read_bank    = r_bank;
-            shared_read_address = 5'(r_idx[4:0] + x_a_q[4:0] + 5'($signed(8'($signed(r_lstride))) * $signed(8'(counter_q))));
-            read_banks[r_bank]  = 1'b1;
-            s_broadcast_select  = SELECT_BANK;
-            for (int lane = 0; lane < LANES; lane++) begin
-              s_lreg_load[lane] = (3'(lane) == counter_q);
-              s_x_select[lane]  = X_BROADCAST;
-            end
-            last_slot = (counter_q == f_lanes);
+          last_slot = 1'b1;
+        end else begin
+          scalar_read        = 1'b1;
+          scalar_read_index  = 6'(r_idx + x_a_q[5:0] + 6'(8'(r_lstride) * 8'(counter_q)));
+          s_broadcast_select = SELECT_SCALAR;
+          for (int lane = 0; lane < LANES; lane++) begin
+            s_lreg_load[lane] = (3'(lane) == counter_q);
+            s_x_select[lane]  = X_BROADCAST;
           end
-          VLR_OWN: begin
-            for (int lane = 0; lane < LANES; lane++) begin
-              if (lane_on_q[lane]) begin
-                read_enable[lane]  = 1'b1;
-                read_bank[lane]    = 4'(r_bank + r_bstride * 4'(lane));
-                read_address[lane] = 5'(r_idx[4:0] + x_a_q[4:0] + 5'($signed(8'($signed(r_lstride))) * $signed(8'(lane))));
-                read_banks[4'(r_bank + r_bstride * 4'(lane))] = 1'b1;
-                s_lreg_load[lane]  = 1'b1;
-              end
-              s_x_select[lane] = X_BANK;
-            end
-            last_slot = 1'b1;
-          end
-          default: begin
-            s_broadcast_select = SELECT_GIVENS;
-            for (int lane = 0; lane < LANES; lane++) begin
-              s_lreg_load[lane] = lane_on_q[lane];
-              s_x_select[lane]  = X_BROADCAST;
-            end
-            last_slot = 1'b1;
-          end
-        endcase
+          last_slot = (counter_q == f_lanes);
+        end
       end
 
       // ----------------------------------------------------------------------
@@ -683,16 +614,12 @@ module riftia_lane_control #(
       PHASE_ROTATE, PHASE_TAIL: begin
         s_broadcast_select = SELECT_GIVENS;
         for (int lane = 0; lane < LANES; lane++) begin
-          logic [4:0] current;
-          logic [4:0] previous;
-          current  = 5'(int'(group_q) * LANES + lane);
-          previous = 5'((int'(group_q) - 1) * LANES + lane);
-          if (phase_q == PHASE_ROTATE && current < 5'd8) begin
+          if (phase_q == PHASE_ROTATE && rotate_current[lane] < 5'd8) begin
             if (group_slot_q != 2'd2) begin
               read_enable[lane]                      = 1'b1;
-              read_bank[lane]                        = 4'(5'd8 + current);
+              read_bank[lane]                        = 4'(5'd8 + rotate_current[lane]);
               read_address[lane]                     = row_q + 5'(group_slot_q);
-              read_banks[4'(5'd8 + current)]         = 1'b1;
+              read_banks[4'(5'd8 + rotate_current[lane])] = 1'b1;
             end
             s_mac[lane]          = 1'b1;
             s_x_select[lane]     = X_BANK;
@@ -703,12 +630,12 @@ module riftia_lane_control #(
             s_acc_op[lane]       = OPERATION_LOAD;
             s_acc_exponent[lane] = exponent_file[v_exponent];
           end
-          if (group_q != 3'd0 && group_slot_q != 2'd2 && previous < 5'd8) begin
+          if (group_q != 3'd0 && group_slot_q != 2'd2 && rotate_previous[lane] < 5'd8) begin
             s_norm[lane]          = 1'b1;
             s_norm_pair[lane]     = (group_slot_q == 2'd0) ? 2'd2 : 2'd3;
             s_norm_exponent[lane] = exponent_file[v_exponent];
             s_write[lane]         = 1'b1;
-            s_write_bank[lane]    = 4'(5'd8 + previous);
+            s_write_bank[lane]    = 4'(5'd8 + rotate_previous[lane]);
             s_write_address[lane] = row_q + 5'(group_slot_q);
           end
         end
@@ -738,10 +665,10 @@ module riftia_lane_control #(
   logic [3:0] start_phase;
 
   always_comb begin
-    case (issue_kind)
+    case (queue_kind)
       KIND_VLR:  start_phase = PHASE_REGISTER;
       KIND_VROT: start_phase = PHASE_ROTATE;
-      default:   start_phase = ((issue_word0[19:18] == X_LOADER) || (issue_word1[63:62] == B_LOADER))
+      default:   start_phase = ((queue_word0[19:18] == X_LOADER) || (queue_word1[63:62] == B_LOADER))
                                ? PHASE_PREAMBLE : PHASE_MAC;
     endcase
   end
@@ -770,8 +697,8 @@ module riftia_lane_control #(
   always_ff @(posedge clk) begin
     if (reset) begin
       phase_q <= PHASE_IDLE;
-    end else if (issue && accept) begin
-      phase_q             <= issue_empty ? PHASE_IDLE : start_phase;
+    end else if (take) begin
+      phase_q             <= start_phase;
       block_q             <= '0;
       step_q              <= '0;
       offset_q            <= '0;
@@ -780,8 +707,8 @@ module riftia_lane_control #(
       counter_q           <= '0;
       group_q             <= '0;
       group_slot_q        <= '0;
-      broadcast_index_q   <= 6'(issue_word1[57:52] + issue_x_b[5:0]);
-      broadcast_element_q <= 4'(issue_word1[55:52] + issue_x_b[3:0]);
+      broadcast_index_q   <= 6'(queue_word1[57:52] + queue_x_b[5:0]);
+      broadcast_element_q <= 4'(queue_word1[55:52] + queue_x_b[3:0]);
     end else begin
       case (phase_q)
         PHASE_PREAMBLE: begin
@@ -789,7 +716,7 @@ module riftia_lane_control #(
         end
         PHASE_MAC: begin
           if (emit) begin
-            broadcast_index_q <= 6'($signed({1'b0, broadcast_index_q}) + stride_value(f_bstride));
+            broadcast_index_q <= broadcast_index_q + stride_value(f_bstride);
             if (!step_last) begin
               step_q   <= step_q + 6'd1;
               offset_q <= 5'(offset_q + 5'($signed(f_astep)));
@@ -798,7 +725,7 @@ module riftia_lane_control #(
               previous_offset_q   <= block_offset_q;
               block_offset_q      <= 5'(block_offset_q + 5'($signed(f_ablock)));
               offset_q            <= 5'(block_offset_q + 5'($signed(f_ablock)));
-              broadcast_element_q <= 4'($signed({1'b0, broadcast_element_q}) + stride_value(f_bstride));
+              broadcast_element_q <= broadcast_element_q + stride_value(f_bstride)[3:0];
               block_q <= block_q + 6'd1;
               if (block_last)
                 phase_q <= after_products;
@@ -869,11 +796,13 @@ module riftia_lane_control #(
 
   // after the last W1 into a lane register the next instruction waits for it
   // to land (the model's eight cycles)
+  // the next instruction is taken in the cycle of the last micro-op, or at the
+  // end of the wait after a W1 into a lane register, or when the lanes idle
   always_comb begin
     case (phase_q)
-      PHASE_IDLE:  accept = 1'b1;
-      PHASE_DRAIN: accept = (drain_q == 4'd1);
-      default:     accept = emit && last_slot && !(kind_q == KIND_VMAC && f_w1 == W1_REGISTER);
+      PHASE_IDLE:  take = queue_valid;
+      PHASE_DRAIN: take = queue_valid && (drain_q == 4'd1);
+      default:     take = queue_valid && emit && last_slot && !(vmac_q && f_w1 == W1_REGISTER);
     endcase
   end
 
@@ -910,7 +839,7 @@ module riftia_lane_control #(
       loader_broadcast = broadcast_element_q;
     end else begin
       loader_step      = '0;
-      loader_broadcast = 4'($signed({1'b0, broadcast_element_q}) + stride_value(f_bstride));
+      loader_broadcast = broadcast_element_q + stride_value(f_bstride)[3:0];
     end
   end
 
@@ -942,7 +871,6 @@ module riftia_lane_control #(
 
   always_ff @(posedge clk) begin
     x_select         <= s_x_select;
-    x_part           <= s_x_part;
     x_conj           <= s_x_conj;
     y_select         <= s_y_select;
     y_conj           <= s_y_conj;

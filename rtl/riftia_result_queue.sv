@@ -124,9 +124,20 @@ module riftia_result_queue (
       event_result <= pop;
   end
 
+  // assertions hold once the reset has been low for two cycles, so that they
+  // never judge the state before the reset has acted
+  logic [1:0] reset_history_q;
+  logic       checking;
+
+  always_ff @(posedge clk) begin
+    reset_history_q <= {reset_history_q[0], reset};
+  end
+
+  assign checking = !reset && (reset_history_q == 2'b00);
+
   // engine protocol
   always_ff @(posedge clk) begin
-    if (!reset && result_push)
+    if (checking && result_push)
       assert (result_free != 4'd0) else $error("riftia_result_queue: push into a full queue");
   end
 

@@ -111,8 +111,19 @@ module riftia_rotation_unit (
     end
   end
 
+  // assertions hold once the reset has been low for two cycles, so that they
+  // never judge the state before the reset has acted
+  logic [1:0] reset_history_q;
+  logic       checking;
+
+  always_ff @(posedge clk) begin
+    reset_history_q <= {reset_history_q[0], reset};
+  end
+
+  assign checking = !reset && (reset_history_q == 2'b00);
+
   always @(posedge clk) begin
-    if (!reset && pipe_write && lane_write)
+    if (checking && pipe_write && lane_write)
       assert (pipe_write_index != lane_write_index) else $error("rotation unit: two writes to one register");
   end
 
@@ -130,10 +141,15 @@ module riftia_rotation_unit (
 
   assign vector_clear = command_valid && command_op == OP_VACLR;
 
-  // one adder, shared by the sixteen entries
+  // one read port and one adder, shared by the sixteen entries; SVA reads
+  // through the same port because it issues only when the lanes are drained
+  logic [3:0]  vector_index;
+  logic [95:0] vector_read;
   logic [95:0] vector_sum;
 
-  assign vector_sum = {vector_q[tree_index][95:48] + tree_imaginary, vector_q[tree_index][47:0] + tree_real};
+  assign vector_index = tree_valid ? tree_index : command_a[3:0];
+  assign vector_read  = vector_q[vector_index];
+  assign vector_sum   = {vector_read[95:48] + tree_imaginary, vector_read[47:0] + tree_real};
 
   always_ff @(posedge gated_clk) begin
     if (vector_clear)
@@ -147,8 +163,11 @@ module riftia_rotation_unit (
   end
 
   always @(posedge clk) begin
-    if (!reset)
+    if (checking) begin
       assert (!(vector_clear && tree_valid)) else $error("rotation unit: tree sum during a clear");
+      assert (!(command_valid && command_op == OP_VA && tree_valid))
+        else $error("rotation unit: SVA during a tree sum");
+    end
   end
 
   // ==========================================================================
@@ -172,7 +191,7 @@ module riftia_rotation_unit (
   logic [7:0]         common_exponent;
 
   assign givens_command = (command_op == 6'h26) || (command_op >= 6'h28 && command_op <= 6'h2B);
-  assign pipe_command   = (command_op >= 6'h10 && command_op <= 6'h1F) || command_op == OP_VA
+  assign pipe_command   = (command_op >= 6'h10 && command_op <= 6'h1F && command_op != 6'h14) || command_op == OP_VA
                           || (command_op >= OP_XEB && command_op <= OP_XEI) || command_op == OP_TRST
                           || command_op == OP_XN;
 
@@ -191,7 +210,7 @@ module riftia_rotation_unit (
     pipe_a_q                    <= read_a;
     pipe_b_q                    <= read_b;
     pipe_word_q                 <= command_word;
-    pipe_vector_q               <= vector_q[command_a[3:0]];
+    pipe_vector_q               <= vector_read;
     pipe_vector_exponent_q      <= vector_exponent_q;
     pipe_tridiagonal_q          <= store_value;
     pipe_tridiagonal_exponent_q <= common_exponent;
@@ -203,7 +222,7 @@ module riftia_rotation_unit (
   // operations of the sequencer, the lanes and the angle unit (0x00-0x0F,
   // 0x30-0x3F) and SST pass without effect here
   always @(posedge clk) begin
-    if (!reset && command_valid && command_op != OP_ST && command_op[5:4] != 2'b00 && command_op[5:4] != 2'b11)
+    if (checking && command_valid && command_op != OP_ST && command_op[5:4] != 2'b00 && command_op[5:4] != 2'b11)
       assert (pipe_command || givens_command || command_op == OP_VACLR)
         else $error("rotation unit: unknown operation %h", command_op);
   end

@@ -42,7 +42,6 @@ module riftia_scalar_pipe (
   localparam logic [5:0] OP_NEG    = 6'h11;
   localparam logic [5:0] OP_CONJ   = 6'h12;
   localparam logic [5:0] OP_RE     = 6'h13;
-  localparam logic [5:0] OP_ABS    = 6'h14;
   localparam logic [5:0] OP_ADD    = 6'h15;
   localparam logic [5:0] OP_SUB    = 6'h16;
   localparam logic [5:0] OP_MUL    = 6'h17;
@@ -114,10 +113,6 @@ module riftia_scalar_pipe (
       end
       OP_RE: begin
         simple_word = {exponent_a, 19'd0, real_a};
-      end
-      OP_ABS: begin
-        simple_word      = {exponent_a, 19'd0, real_a[18] ? negated_real[18:0] : real_a};
-        simple_saturated = real_a[18] && negated_real[19];
       end
       OP_LDI: begin
         simple_word = immediate_word;
@@ -244,25 +239,21 @@ module riftia_scalar_pipe (
   // exponent bound: floor test of the column diagonal against max * 2^-12
   logic signed [9:0]  floor_exponent;
   logic signed [9:0]  exponent_gap;
-  logic [56:0]        column_scaled;
-  logic [56:0]        floor_scaled;
+  logic [4:0]         column_shift;
+  logic [4:0]         floor_shift;
+  logic [36:0]        column_scaled;
+  logic [36:0]        floor_scaled;
   logic               floored;
 
   assign floor_exponent = 10'(exponent_a) - 10'sd12;
   assign exponent_gap   = 10'(exponent_b) - floor_exponent;
 
-  always_comb begin
-    column_scaled = 57'(real_b[17:0]);
-    floor_scaled  = 57'(real_a[17:0]);
-    if (exponent_gap >= 10'sd19)
-      column_scaled = 57'd1 << 38;
-    else if (exponent_gap > 10'sd0)
-      column_scaled = 57'(real_b[17:0]) << exponent_gap;
-    else if (exponent_gap <= -10'sd19)
-      floor_scaled = 57'd1 << 38;
-    else if (exponent_gap < 10'sd0)
-      floor_scaled = 57'(real_a[17:0]) << (-exponent_gap);
-  end
+  // the mantissa at the larger exponent is shifted up by the gap; both are
+  // below 2^18, so a gap of 19 decides the compare as any larger one does
+  assign column_shift  = exponent_gap[9] ? 5'd0 : ((exponent_gap > 10'sd19) ? 5'd19 : 5'(exponent_gap));
+  assign floor_shift   = exponent_gap[9] ? ((exponent_gap < -10'sd19) ? 5'd19 : 5'(-exponent_gap)) : 5'd0;
+  assign column_scaled = 37'(real_b[17:0]) << column_shift;
+  assign floor_scaled  = 37'(real_a[17:0]) << floor_shift;
 
   assign floored = real_b[18] || (real_b == 19'sd0) || (column_scaled < floor_scaled);
 
@@ -561,8 +552,19 @@ module riftia_scalar_pipe (
     normalised_destination_q[5] <= normalised_destination_q[4];
   end
 
+  // assertions hold once the reset has been low for two cycles, so that they
+  // never judge the state before the reset has acted
+  logic [1:0] reset_history_q;
+  logic       checking;
+
+  always_ff @(posedge clk) begin
+    reset_history_q <= {reset_history_q[0], reset};
+  end
+
+  assign checking = !reset && (reset_history_q == 2'b00);
+
   always @(posedge clk) begin
-    if (!reset)
+    if (checking)
       assert (!(normalise_early && late)) else $error("scalar pipe: two normalisations in one cycle");
   end
 
@@ -594,7 +596,7 @@ module riftia_scalar_pipe (
   end
 
   always @(posedge clk) begin
-    if (!reset)
+    if (checking)
       assert ($countones(writers) <= 1) else $error("scalar pipe: two results in one cycle");
   end
 

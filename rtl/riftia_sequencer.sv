@@ -3,21 +3,23 @@
 // ----------------------------------------------------------------------------
 
 module riftia_sequencer #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic                   clk,
   input  logic                   reset,
 
-  // lane control
-  output logic                   lane_issue,
-  output logic [1:0]             lane_kind,
-  output logic [63:0]            lane_word0,
-  output logic [63:0]            lane_word1,
-  output logic [7:0]             lane_x_a,
-  output logic [7:0]             lane_x_b,
-  input  logic                   lane_accept,
-  input  logic                   lane_idle,
-  input  logic                   lane_drained,
+  // lane queue register and lane control
+  output logic                   queue_valid,
+  output logic [1:0]             queue_kind,
+  output logic [63:0]            queue_word0,
+  output logic [63:0]            queue_word1,
+  output logic [7:0]             queue_x_a,
+  output logic [7:0]             queue_x_b,
+  output logic [45:0]            queue_givens,
+  output logic [3:0]             queue_position,
+  input  logic                   lane_take,
+  input  logic                   lane_control_idle,
+  input  logic                   lane_control_drained,
   input  logic                   lane_scalar_write,
   input  logic [5:0]             lane_scalar_write_index,
   input  logic                   lane_saturated,
@@ -37,6 +39,7 @@ module riftia_sequencer #(
   input  logic                   exponent_write,
   input  logic [4:0]             exponent_index,
   input  logic [7:0]             exponent_value,
+  input  logic [45:0]            givens_word,
   input  logic [3:0]             givens_position,
   input  logic [4:0]             rotation_count,
   input  logic                   qr_done,
@@ -96,10 +99,19 @@ module riftia_sequencer #(
   localparam logic [5:0] OP_SETX     = 6'h04;
   localparam logic [5:0] OP_ADDX     = 6'h05;
   localparam logic [5:0] OP_WAITRQ   = 6'h06;
-  localparam logic [5:0] OP_SYNC     = 6'h07;
   localparam logic [5:0] OP_LOAD     = 6'h08;
   localparam logic [5:0] OP_DONE     = 6'h09;
   localparam logic [5:0] OP_SMOV     = 6'h10;
+  localparam logic [5:0] OP_SNEG     = 6'h11;
+  localparam logic [5:0] OP_SCONJ    = 6'h12;
+  localparam logic [5:0] OP_SRE      = 6'h13;
+  localparam logic [5:0] OP_SADD     = 6'h15;
+  localparam logic [5:0] OP_SSUB     = 6'h16;
+  localparam logic [5:0] OP_SMUL     = 6'h17;
+  localparam logic [5:0] OP_SMULC    = 6'h18;
+  localparam logic [5:0] OP_SMAG     = 6'h19;
+  localparam logic [5:0] OP_SMAX     = 6'h1A;
+  localparam logic [5:0] OP_SSCALE   = 6'h1B;
   localparam logic [5:0] OP_SRSQRT   = 6'h1C;
   localparam logic [5:0] OP_SRECIP   = 6'h1D;
   localparam logic [5:0] OP_SLDI     = 6'h1E;
@@ -112,7 +124,6 @@ module riftia_sequencer #(
   localparam logic [5:0] OP_SXEI     = 6'h25;
   localparam logic [5:0] OP_STRLD    = 6'h26;
   localparam logic [5:0] OP_STRST    = 6'h27;
-  localparam logic [5:0] OP_SQRINIT  = 6'h28;
   localparam logic [5:0] OP_SQRSWEEP = 6'h29;
   localparam logic [5:0] OP_SGIVENS  = 6'h2A;
   localparam logic [5:0] OP_SSRC     = 6'h2B;
@@ -125,8 +136,8 @@ module riftia_sequencer #(
 
   localparam int STRLD_BLOCK   = 63;
   localparam int STRLD_QR      = 65;
-  localparam int GIVENS_READY  = 10;
-  localparam int GIVENS_LOOP   = 13;
+  localparam int GIVENS_READY  = 12;
+  localparam int GIVENS_LOOP   = 14;
   localparam int SOURCE_SELECT = 74;
   localparam int ANGLE_READY   = 23;
   localparam int ANGLE_BUSY    = 22;
@@ -173,6 +184,10 @@ module riftia_sequencer #(
   // Decode
   // ==========================================================================
   logic [5:0]  op;
+  logic        issue;
+  logic        in_lane_range;
+  logic        lane_idle;
+  logic        lane_drained;
   logic [63:0] first_word_q;
   logic        have_first_q;
   logic        is_vmac;
@@ -250,6 +265,9 @@ module riftia_sequencer #(
   logic [4:0]       exponent_schedule_q;
   logic [6:0]       rotation_block_q;
   logic [6:0]       qr_free_q;
+  logic [3:0]       givens_loop_q;
+  logic             givens_chain_q;
+  logic             givens_free;
   logic             sweep_pending_q;
   logic             qr_free;
   logic             qr_state_ready;
@@ -277,7 +295,7 @@ module riftia_sequencer #(
   logic             lane_scalar_access;
   logic [63:0]      lane_targets;
 
-  // scalar op classes (isa.md section 2)
+  // operands, latency and exponent write of each scalar op
   always_comb begin
     writes_scalar   = 1'b0;
     reads_a         = 1'b0;
@@ -286,7 +304,7 @@ module riftia_sequencer #(
     writes_exponent = 1'b0;
     exponent_delay  = 3'd0;
     case (op)
-      6'h10, 6'h11, 6'h12, 6'h13, 6'h14: begin
+      OP_SMOV, OP_SNEG, OP_SCONJ, OP_SRE: begin
         writes_scalar = 1'b1;
         reads_a       = 1'b1;
         latency       = 4'd2;
@@ -299,19 +317,19 @@ module riftia_sequencer #(
         writes_scalar = 1'b1;
         latency       = 4'd2;
       end
-      6'h1A: begin
+      OP_SMAX: begin
         writes_scalar = 1'b1;
         reads_a       = 1'b1;
         reads_b       = 1'b1;
         latency       = 4'd3;
       end
-      6'h15, 6'h16, 6'h17, 6'h18: begin
+      OP_SADD, OP_SSUB, OP_SMUL, OP_SMULC: begin
         writes_scalar = 1'b1;
         reads_a       = 1'b1;
         reads_b       = 1'b1;
         latency       = 4'd6;
       end
-      6'h19, 6'h1B, OP_SXN, OP_SRSQRT: begin
+      OP_SMAG, OP_SSCALE, OP_SXN, OP_SRSQRT: begin
         writes_scalar = 1'b1;
         reads_a       = 1'b1;
         latency       = 4'd6;
@@ -382,6 +400,10 @@ module riftia_sequencer #(
   assign exponent_settled = (exponent_schedule_q == '0);
   assign scalar_pending   = pending_q;
   assign qr_free          = (qr_free_q == '0) && !qr_busy;
+
+  // an SGIVENS that follows an SGIVENS issues inside the unit's busy time,
+  // after the loop; after any other QR op it waits for the unit to be idle
+  assign givens_free      = (qr_free_q == '0) && (givens_loop_q == '0) && (givens_chain_q || !qr_busy);
   assign qr_state_ready   = !(sweep_pending_q && qr_busy);
   assign scalar_settled   = (pending_q == '0);
   assign pipe_slot_free   = !pipe_schedule_q[latency - 4'd1];
@@ -393,7 +415,9 @@ module riftia_sequencer #(
       op_ready = op_ready && lane_idle;
     if (op == OP_SLD || op == OP_SST || op == OP_SVA || op == OP_SVACLR)
       op_ready = op_ready && lane_drained;
-    if ((op >= OP_STRLD && op <= OP_SSRC) || op == OP_SRSQRT || op == OP_SRECIP)
+    if (op == OP_SGIVENS)
+      op_ready = op_ready && givens_free;
+    else if ((op >= OP_STRLD && op <= OP_SSRC) || op == OP_SRSQRT || op == OP_SRECIP)
       op_ready = op_ready && qr_free;
     if (op == OP_SXN || op == OP_SVACLR)
       op_ready = op_ready && exponent_settled;
@@ -449,10 +473,6 @@ module riftia_sequencer #(
         loop_count       = {3'd0, rotation_count};
         loop_count_ready = qr_state_ready;
       end
-      2'd2: begin
-        loop_count       = {5'd0, source_count};
-        loop_count_ready = (sources_ready_q == '0);
-      end
       default: begin
         loop_count       = index_q[ir[50:48]][7] ? 8'd0 : index_q[ir[50:48]];
         loop_count_ready = 1'b1;
@@ -463,17 +483,15 @@ module riftia_sequencer #(
   always_comb begin
     case (ir[57:55])
       3'd0:    branch_condition = qr_done;
-      3'd1:    branch_condition = sweep_limit_hit;
       3'd2:    branch_condition = (source_count == ir[54:52]);
-      3'd3:    branch_condition = (source_count < ir[54:52]);
-      default: branch_condition = 1'b1;
+      default: branch_condition = (source_count < ir[54:52]);
     endcase
   end
 
   assign code_pair_ready = (code_ready_q[{ir[57:56], 1'b0}] == '0) && (code_ready_q[{ir[57:56], 1'b1}] == '0);
 
   always_comb begin
-    everything_idle = lane_drained && lane_idle && qr_free && qr_state_ready
+    everything_idle = lane_drained && lane_idle && qr_free && qr_state_ready && (givens_loop_q == '0)
                       && (givens_ready_q == '0) && (sources_ready_q == '0) && (angle_free_q == '0)
                       && exponent_settled && scalar_settled && (rotation_busy_q == '0)
                       && (pipe_schedule_q == '0) && loader_ready_q;
@@ -491,7 +509,7 @@ module riftia_sequencer #(
 
   assign vmac_word0     = first_word_q;
   assign vmac_word1     = ir;
-  assign lane_x_register = (op == OP_VMAC) ? vmac_word0[32:30] : ((op == OP_VLR) ? ir[43:41] : ir[52:50]);
+  assign lane_x_register = (op == OP_VMAC) ? vmac_word0[32:30] : ir[43:41];
   assign lane_x_a_value  = index_q[lane_x_register];
   assign lane_blocks    = 9'sd1 + 9'(vmac_word0[54:50])
                           - ((vmac_word1[37] && !vmac_word1[26]) ? 9'($signed(lane_x_a_value)) : 9'sd0);
@@ -526,94 +544,81 @@ module riftia_sequencer #(
 
   assign lane_scalar_access = (op == OP_VMAC) && (vmac_word1[25:24] == 2'd1);
 
-  // scalar registers that a lane instruction reads; a scalar op may not
-  // write into the range until the lane instruction has emitted its last read
-  logic [6:0] range_first;
-  logic [6:0] range_last;
+  // scalar registers that a lane instruction may read: from its first one to
+  // the end of the file (one register for stride 0); a scalar op may not write
+  // into the range until the lane instruction has emitted its last read
+  logic [5:0] range_first;
   logic       range_valid;
-  logic [6:0] range_low_q;
-  logic [6:0] range_high_q;
-  logic [10:0] micro_ops;
-
-  assign micro_ops = 11'(lane_blocks) * 11'(lane_steps) - 11'd1;
+  logic       range_up;
+  logic [5:0] range_low_q;
+  logic [5:0] range_high_q;
+  logic       range_on_q;
+  logic [5:0] active_low_q;
+  logic [5:0] active_high_q;
+  logic       active_range_on_q;
 
   always_comb begin
     range_valid = 1'b0;
     range_first = '0;
-    range_last  = '0;
+    range_up    = 1'b0;
     if (op == OP_VMAC && vmac_word1[63:62] == 2'd0 && !lane_empty) begin
       range_valid = 1'b1;
-      range_first = 7'(vmac_word1[57:52]) + 7'(index_q[vmac_word1[51:49]]);
-      case (vmac_word1[48:47])
-        2'd0:    range_last = range_first;
-        2'd1:    range_last = 7'(11'(range_first) + micro_ops);
-        2'd2:    range_last = 7'(11'(range_first) + 11'(micro_ops << 1));
-        default: range_last = 7'(11'(range_first) - micro_ops);
-      endcase
+      range_first = vmac_word1[57:52] + index_q[vmac_word1[51:49]][5:0];
+      range_up    = (vmac_word1[48:47] != 2'd0);
     end else if (op == OP_VLR && ir[52:51] == 2'd0) begin
       range_valid = 1'b1;
-      range_first = 7'(ir[49:44]) + 7'(lane_x_a_value);
-      range_last  = 7'($signed({1'b0, range_first}) + $signed(8'($signed(ir[40:37]))) * $signed(8'(ir[57:55])));
+      range_first = ir[49:44] + lane_x_a_value[5:0];
+      range_up    = (ir[40:37] != 4'd0);
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      range_low_q  <= 7'd1;
-      range_high_q <= 7'd0;
-    end else if (issue && is_lane) begin
-      if (!range_valid) begin
-        range_low_q  <= 7'd1;
-        range_high_q <= 7'd0;
-      end else if ($signed(range_first) <= $signed(range_last)) begin
+      range_on_q        <= 1'b0;
+      active_range_on_q <= 1'b0;
+    end else begin
+      if (issue && is_lane) begin
+        range_on_q   <= range_valid;
         range_low_q  <= range_first;
-        range_high_q <= range_last;
-      end else begin
-        range_low_q  <= range_last;
-        range_high_q <= range_first;
+        range_high_q <= range_up ? 6'd63 : range_first;
+      end
+      if (lane_take) begin
+        active_range_on_q <= range_on_q;
+        active_low_q      <= range_low_q;
+        active_high_q     <= range_high_q;
       end
     end
   end
 
-  logic in_lane_range;
 
-  assign in_lane_range = !lane_idle && (7'(element_dst) >= range_low_q) && (7'(element_dst) <= range_high_q);
+  // the range of the instruction the lanes emit, and of the one waiting in the queue
+  assign in_lane_range = (!lane_control_idle && active_range_on_q
+                          && (element_dst >= active_low_q) && (element_dst <= active_high_q))
+                         || (queue_valid && range_on_q
+                             && (element_dst >= range_low_q) && (element_dst <= range_high_q));
 
   logic        lane_loader;
   logic        lane_givens;
 
   assign lane_loader = (op == OP_VMAC) && (vmac_word0[19:18] == 2'd1 || vmac_word1[63:62] == 2'd2);
-  assign lane_givens = ((op == OP_VROT) && ir[52:50] == 3'd0) || ((op == OP_VLR) && ir[52:51] == 2'd3);
+  assign lane_givens = (op == OP_VROT);
 
   always_comb begin
     ready = 1'b0;
     if (ir_valid_q) begin
       case (op)
         OP_NOP, OP_JMP, OP_ADDX: ready = 1'b1;
-        OP_BR: begin
-          if (ir[57:55] <= 3'd1)
-            ready = qr_state_ready;
-          else if (ir[57:55] <= 3'd3)
-            ready = (sources_ready_q == '0);
-          else
-            ready = 1'b1;
-        end
+        OP_BR: ready = (ir[57:55] == 3'd0) ? qr_state_ready : (sources_ready_q == '0);
         OP_LOOP: ready = loop_count_ready;
-        OP_SETX: begin
-          case (ir[46:45])
-            2'd0:    ready = 1'b1;
-            2'd2:    ready = (givens_ready_q == '0);
-            default: ready = (sources_ready_q == '0);
-          endcase
-        end
+        OP_SETX: ready = (ir[46:45] == 2'd0) || (sources_ready_q == '0);
         OP_WAITRQ: ready = (result_free >= ir[57:54]);
-        OP_SYNC, OP_DONE: ready = everything_idle;
+        OP_DONE: ready = everything_idle;
         OP_LOAD: ready = loader_ready_q && lane_idle && snapshot_available;
         OP_ANGLE: ready = (angle_free_q == '0) && (rotation_block_q == '0) && !pending_q[a_base];
         OP_RESULT: ready = (ir[54] || code_pair_ready) && exponent_settled && (sources_ready_q == '0)
                            && lane_drained && (rotation_busy_q == '0) && (result_free != 4'd0);
         OP_VMAC, OP_VLR, OP_VROT: begin
-          ready = (!is_vmac || have_first_q) && lane_accept && exponent_settled
+          ready = (!is_vmac || have_first_q) && !queue_valid && exponent_settled
                   && (!lane_scalar_access || (scalar_settled && rotation_block_q == '0))
                   && (!lane_loader || loader_ready_q) && (!lane_givens || givens_ready_q == '0);
         end
@@ -623,7 +628,6 @@ module riftia_sequencer #(
   end
 
   // an instruction (or a scalar element) issues
-  logic issue;
   logic completes;
 
   assign issue     = ready;
@@ -718,7 +722,6 @@ module riftia_sequencer #(
       case (ir[46:45])
         2'd0:    index_q[ir[57:55]] <= ir[54:47];
         2'd1:    index_q[ir[57:55]] <= {4'd0, source_index[ir[48:47]]};
-        2'd2:    index_q[ir[57:55]] <= {4'd0, givens_position};
         default: index_q[ir[57:55]] <= {5'd0, source_count};
       endcase
     end else if (completes && op == OP_ADDX && ir[57:55] != 3'd0) begin
@@ -731,18 +734,14 @@ module riftia_sequencer #(
   // ==========================================================================
   assign scalar_issue = issue && (is_scalar || op == OP_ANGLE);
 
-  always_comb begin
-    command_valid    = scalar_issue && op != OP_SQRINIT;
-    command_op       = op;
-    command_dst      = element_dst;
-    command_a        = (op == OP_ANGLE) ? a_base : element_a;
-    command_b        = element_b;
-    command_imm      = f_imm;
-    command_word     = ir[45:0];
-    command_exponent = (op == OP_SXN) ? exponent_q[element_b[4:0]] : exponent_q[f_imm[4:0]];
-    if (op == OP_SQRINIT)
-      command_valid = scalar_issue;
-  end
+  assign command_valid    = scalar_issue;
+  assign command_op       = op;
+  assign command_dst      = element_dst;
+  assign command_a        = (op == OP_ANGLE) ? a_base : element_a;
+  assign command_b        = element_b;
+  assign command_imm      = f_imm;
+  assign command_word     = ir[45:0];
+  assign command_exponent = (op == OP_SXN) ? exponent_q[element_b[4:0]] : exponent_q[f_imm[4:0]];
 
   // scalar load through the shared bank port, store one cycle after issue
   assign load_enable  = scalar_issue && op == OP_SLD;
@@ -779,6 +778,8 @@ module riftia_sequencer #(
       exponent_schedule_q <= '0;
       rotation_block_q    <= '0;
       qr_free_q           <= '0;
+      givens_loop_q       <= '0;
+      givens_chain_q      <= 1'b0;
       givens_ready_q      <= '0;
       sources_ready_q     <= '0;
       angle_free_q        <= '0;
@@ -805,6 +806,7 @@ module riftia_sequencer #(
 
       rotation_block_q <= count_down(rotation_block_q);
       qr_free_q        <= count_down(qr_free_q);
+      givens_loop_q    <= 4'(count_down(7'(givens_loop_q)));
       givens_ready_q   <= 4'(count_down(7'(givens_ready_q)));
       sources_ready_q  <= count_down(sources_ready_q);
       angle_free_q     <= 5'(count_down(7'(angle_free_q)));
@@ -824,13 +826,15 @@ module riftia_sequencer #(
           exponent_schedule_q[exponent_delay - 3'd1] <= 1'b1;
         if (rotation_busy_q <= latency)
           rotation_busy_q <= latency - 4'd1;
+        if (op >= OP_STRLD && op <= OP_SSRC)
+          givens_chain_q <= (op == OP_SGIVENS);
         case (op)
           OP_STRLD: begin
             rotation_block_q <= 7'(STRLD_BLOCK - 1);
             qr_free_q        <= 7'(STRLD_QR - 1);
           end
           OP_SGIVENS: begin
-            qr_free_q      <= 7'(GIVENS_LOOP - 1);
+            givens_loop_q  <= 4'(GIVENS_LOOP - 1);
             givens_ready_q <= 4'(GIVENS_READY - 1);
           end
           OP_SSRC: begin
@@ -857,19 +861,35 @@ module riftia_sequencer #(
   // ==========================================================================
   // Lane instructions
   // ==========================================================================
-  assign lane_issue = issue && is_lane;
-  assign lane_word0 = is_vmac ? first_word_q : ir;
-  assign lane_word1 = ir;
-  assign lane_x_a   = lane_x_a_value;
-  assign lane_x_b   = index_q[vmac_word1[51:49]];
-
-  always_comb begin
-    case (op)
-      OP_VLR:  lane_kind = 2'd1;
-      OP_VROT: lane_kind = 2'd2;
-      default: lane_kind = 2'd0;
-    endcase
+  // A lane instruction waits in the queue register until the lane control
+  // takes it; a VMAC that does nothing (no block or no step) is not queued.
+  always_ff @(posedge clk) begin
+    if (reset)
+      queue_valid <= 1'b0;
+    else if (issue && is_lane && !lane_empty)
+      queue_valid <= 1'b1;
+    else if (lane_take)
+      queue_valid <= 1'b0;
   end
+
+  always_ff @(posedge clk) begin
+    if (issue && is_lane) begin
+      queue_word0    <= is_vmac ? first_word_q : ir;
+      queue_word1    <= ir;
+      queue_x_a      <= lane_x_a_value;
+      queue_x_b      <= index_q[vmac_word1[51:49]];
+      queue_givens   <= givens_word;
+      queue_position <= givens_position;
+      case (op)
+        OP_VLR:  queue_kind <= 2'd1;
+        OP_VROT: queue_kind <= 2'd2;
+        default: queue_kind <= 2'd0;
+      endcase
+    end
+  end
+
+  assign lane_idle    = lane_control_idle && !queue_valid;
+  assign lane_drained = lane_control_drained && !queue_valid;
 
   // ==========================================================================
   // Angle unit and results
@@ -888,7 +908,6 @@ module riftia_sequencer #(
   logic [15:0] tag_q;
   logic        saturation_q;
   logic        sweep_flag_q;
-  logic        result_event_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -925,7 +944,12 @@ module riftia_sequencer #(
     end
   end
 
-  assign snapshot_load = completes && op == OP_LOAD;
+  always_ff @(posedge clk) begin
+    if (reset)
+      snapshot_load <= 1'b0;
+    else
+      snapshot_load <= completes && op == OP_LOAD;
+  end
 
   assign result_request    = issue && op == OP_RESULT;
   assign result_index      = ir[57:56];
@@ -939,11 +963,9 @@ module riftia_sequencer #(
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      result_event_q    <= 1'b0;
       event_sweep_limit <= 1'b0;
       event_saturation  <= 1'b0;
     end else begin
-      result_event_q    <= result_request && (ir[55] || ir[54]);
       event_sweep_limit <= result_request && (ir[55] || ir[54]) && sweep_flag_q;
       event_saturation  <= result_request && (ir[55] || ir[54]) && saturation_q;
     end

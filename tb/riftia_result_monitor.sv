@@ -22,9 +22,11 @@ module riftia_result_monitor
   int          ready_percent   = 50;
   int          release_count   = 0;
 
+  // Detections that came back, and those of them that matched
   int          errors          = 0;
   int          words_taken     = 0;
   int          detections_done = 0;
+  int          detections_seen = 0;
   realtime     word_time [$];
   realtime     sweep_time [$];
   realtime     saturation_time [$];
@@ -114,6 +116,10 @@ module riftia_result_monitor
     word_time.push_back($realtime);
     if ($isunknown(word)) report($sformatf("unknown bits in result word %h", word));
 
+    // flag events as the words show them, for the counter check
+    if (word[53] && word[54]) sweep_time.push_back($realtime);
+    if (word[53] && word[55]) saturation_time.push_back($realtime);
+
     if (expected.size() == 0) begin
       report($sformatf("unexpected word %h (%s)", word, describe_word(word)));
       return;
@@ -134,6 +140,7 @@ module riftia_result_monitor
                  describe_word(with_tag(head.expected1[position], head.tag)));
       // resynchronise on the word's own last flag
       if (word[53] || position >= 3) begin
+        detections_seen = detections_seen + 1;
         expected.pop_front();
         position = 0;
         match0   = 1'b1;
@@ -150,8 +157,7 @@ module riftia_result_monitor
       if (match0 && position == head.words0 && match1 && position == head.words1) done_choice[head.tag] = -1;
       else done_choice[head.tag] = (match0 && position == head.words0) ? 0 : 1;
       detections_done       = detections_done + 1;
-      if (word[54]) sweep_time.push_back($realtime);
-      if (word[55]) saturation_time.push_back($realtime);
+      detections_seen       = detections_seen + 1;
       expected.pop_front();
       position = 0;
       match0   = 1'b1;

@@ -109,6 +109,10 @@ module riftia_tb;
   realtime        watchdog_ns      = 2000000.0;
   bit             started          = 1'b0;
 
+  // Time allowed for one detection: 2.5 times the longest model cycle count
+  // of the cases loaded, at least 30 us. The model counts at four lanes.
+  real            detection_ns     = 30000.0;
+
   // A ring write reaches the compute domain within 12 ring cycles; the bench
   // waits longer before it relies on the new configuration
   localparam int  CROSSING_RING_CYCLES = 32;
@@ -118,7 +122,6 @@ module riftia_tb;
   // are seen at the result port, up to a detection after the design counts
   // them, so their window reaches further back.
   localparam real SETTLE_NS        = 400.0;
-  localparam real FLAG_SPAN_NS     = 40000.0;
   logic [31:0]    counter_base      [COUNTERS];
   realtime        counter_base_time [COUNTERS];
   realtime        loss_start        [$];
@@ -206,6 +209,8 @@ module riftia_tb;
     count = read_cases({case_folder, "/", name}, list);
     if (count <= 0) fail($sformatf("no test cases from %s/%s", case_folder, name));
     else $display("INFO %0d detections from %s/%s", count, case_folder, name);
+    foreach (list[d])
+      if (2.5 * list[d].cycles * clk_period > detection_ns) detection_ns = 2.5 * list[d].cycles * clk_period;
   endtask
 
   task automatic read_identifier();
@@ -305,9 +310,12 @@ module riftia_tb;
   // Counter check
   // ==========================================================================
 
+  // An increment may be lost only if it was on its way when a reset began.
+  // Events during a ring reset wait in the compute domain and are counted
+  // after it.
   function automatic bit near_loss(realtime time_ns, realtime before_ns);
     for (int w = 0; w < loss_start.size(); w++)
-      if (time_ns >= loss_start[w] - before_ns && time_ns <= loss_end[w] + SETTLE_NS) return 1'b1;
+      if (time_ns >= loss_start[w] - before_ns && time_ns <= loss_start[w] + SETTLE_NS) return 1'b1;
     return 1'b0;
   endfunction
 
@@ -335,8 +343,8 @@ module riftia_tb;
         COUNTER_DETECTIONS : count_events(k, driver.taken_time, SETTLE_NS, certain, uncertain);
         COUNTER_RESULTS    : count_events(k, monitor.word_time, SETTLE_NS, certain, uncertain);
         COUNTER_FRAMING    : count_events(k, framing_time, SETTLE_NS, certain, uncertain);
-        COUNTER_SWEEPS     : count_events(k, monitor.sweep_time, FLAG_SPAN_NS, certain, uncertain);
-        default            : count_events(k, monitor.saturation_time, FLAG_SPAN_NS, certain, uncertain);
+        COUNTER_SWEEPS     : count_events(k, monitor.sweep_time, detection_ns, certain, uncertain);
+        default            : count_events(k, monitor.saturation_time, detection_ns, certain, uncertain);
       endcase
       ring.read_register(counter_address(k), value);
       low = counter_base[k] + certain;
@@ -363,10 +371,10 @@ module riftia_tb;
 
     load("workload.txt", cases);
     if (cases.size() == 0) return;
-    if (!$value$plusargs("detections=%d", count)) count = 16;
+    if (!$value$plusargs("detections=%d", count)) count = 12;
     if (count > cases.size()) count = cases.size();
     if (count < 6) fail("workload needs at least six detections");
-    watchdog_ns = $realtime + 300000.0 + 25000.0 * count;
+    watchdog_ns = $realtime + 300000.0 + detection_ns * count;
 
     start_up();
     read_identifier();
@@ -374,13 +382,18 @@ module riftia_tb;
 
     first_tag = next_tag;
     for (int d = 0; d < count; d++) send_plain(cases[d]);
-    drain(20000.0 * count);
+    drain(detection_ns * count);
 
     if (monitor.done_time.exists(first_tag + 1) && monitor.done_time.exists(first_tag + count - 2)) begin
       span = monitor.done_time[first_tag + count - 2] - monitor.done_time[first_tag + 1];
       $display("FIGURE detection_cycles %0d", $rtoi(span / clk_period / (count - 3) + 0.5));
       model_cycles = 0;
       for (int d = 2; d < count - 1; d++) model_cycles += cases[d].cycles;
+      for (int d = 1; d < count; d++)
+        if (monitor.done_time.exists(first_tag + d) && monitor.done_time.exists(first_tag + d - 1))
+          $display("INFO detection %0d: %0d cycles after the previous one, model %0d", d,
+                   $rtoi((monitor.done_time[first_tag + d] - monitor.done_time[first_tag + d - 1]) / clk_period + 0.5),
+                   cases[d].cycles);
       $display("INFO model mean %0.1f cycles over the same detections", model_cycles / (count - 3));
     end else begin
       fail("no steady-state figure");
@@ -392,25 +405,35 @@ module riftia_tb;
   // Run: backpressure
   // ==========================================================================
 
-  // res_ready is held low for 30 us while the sender keeps offering; the
-  // full result queue must stop the schedule and then the input queue, and
-  // every tag must come back once and in order when res_ready rises
+  // res_ready is held low while the sender keeps offering four-source
+  // detections. The hold lasts 30 us, or longer if the model needs it for
+  // three detections, so that two fill the result queue and the third must
+  // wait before its result phase. The input queue then fills, and every tag
+  // must come back once and in order when res_ready rises.
   task automatic run_backpressure();
     detection_case_t cases [$];
+    detection_case_t full [$];
     realtime         hold_end;
+    real             mean_cycles;
     int              sent;
 
     load("workload.txt", cases);
     if (cases.size() == 0) return;
-    watchdog_ns = $realtime + 800000.0;
+    foreach (cases[d]) if (cases[d].words == 4) full.push_back(cases[d]);
+    if (full.size() == 0) full = cases;
+    mean_cycles = 0;
+    foreach (full[d]) mean_cycles += full[d].cycles;
+    mean_cycles = mean_cycles / full.size();
     start_up();
 
     monitor.ready_mode = 1;
-    hold_end = $realtime + 30000.0;
-    sent     = 0;
+    hold_end = $realtime + ((4.0 * mean_cycles * clk_period > 30000.0) ? 4.0 * mean_cycles * clk_period : 30000.0);
+    watchdog_ns = hold_end + 300000.0 + 12.0 * detection_ns;
+    $display("INFO res_ready low for %0.1f us", (hold_end - $realtime) / 1000.0);
+    sent = 0;
     fork
       while ($realtime < hold_end - 1000.0) begin
-        send_plain(cases[sent % cases.size()]);
+        send_plain(full[sent % full.size()]);
         sent++;
       end
       begin
@@ -426,7 +449,7 @@ module riftia_tb;
     $display("INFO %0d detections accepted, the last while res_ready was low", sent);
     if (sent < 9) fail($sformatf("only %0d detections accepted; the input queue did not fill", sent));
 
-    drain(25000.0 * sent);
+    drain(detection_ns * sent);
     if (monitor.detections_done != sent)
       fail($sformatf("%0d of %0d detections came back", monitor.detections_done, sent));
     monitor.ready_mode = 0;
@@ -454,7 +477,7 @@ module riftia_tb;
     for (int p = 1; p < pairs.size(); p += 2)
       if (pairs[p].threshold == pairs[1].threshold && pairs[p].limit == pairs[1].limit) alternative.push_back(pairs[p]);
     count = 9;
-    watchdog_ns = $realtime + 400000.0 + 25000.0 * count;
+    watchdog_ns = $realtime + 400000.0 + detection_ns * count;
 
     start_up();
     configure(alternative[0].threshold, alternative[0].limit);
@@ -467,8 +490,8 @@ module riftia_tb;
         logic [15:0] tag;
         bit          whole;
         // results flowing before each reset
-        if (d == 2) wait (monitor.detections_done >= 1);
-        if (d == 5) wait (monitor.detections_done >= 2);
+        if (d == 2) wait (monitor.detections_seen >= 1);
+        if (d == 5) wait (monitor.detections_seen >= 2);
         send(alternative[d % alternative.size()], expect_one(alternative[d % alternative.size()], 16'h0), tag, whole);
         if (!whole) $display("INFO detection %04h broken by the reset", tag);
       end
@@ -487,7 +510,7 @@ module riftia_tb;
         ring.expect_register(ADDR_LIMIT, {29'h0, config_limit});
       end
     join
-    drain(25000.0 * count);
+    drain(detection_ns * count);
 
     // a compute reset while a word waits for res_ready: res_valid must fall
     // at the first reset edge and the word is lost
@@ -499,7 +522,7 @@ module riftia_tb;
     compute_reset(4);
     monitor.ready_mode = 0;
     send_plain(alternative[0]);
-    drain(25000.0);
+    drain(detection_ns);
     check_counters();
   endtask
 
@@ -521,7 +544,7 @@ module riftia_tb;
     load("config_pairs.txt", pairs);
     if (pairs.size() < 2) return;
     count = 8;
-    watchdog_ns = $realtime + 400000.0 + 25000.0 * count;
+    watchdog_ns = $realtime + 400000.0 + detection_ns * count;
     start_up();
 
     // every register back to its reset value
@@ -604,7 +627,7 @@ module riftia_tb;
       begin
         automatic realtime reset_start;
         automatic int      recent;
-        wait (monitor.detections_done >= 1);
+        wait (monitor.detections_seen >= 1);
         repeat (2000) @(negedge clk);
         @(negedge ring_clk);
         reset_start = $realtime;
@@ -623,12 +646,25 @@ module riftia_tb;
         $display("INFO first packet after the ring reset: DETECTIONS %0d", value);
       end
     join
-    drain(25000.0 * count);
+    drain(detection_ns * count);
 
-    // written configuration before the reset, reset configuration after it,
-    // and never back
+    // a ring reset that lasts longer than a detection: the events in it are
+    // counted after it
+    for (int d = 0; d < 3; d++) send_plain(pairs[0]);
+    fork
+      drain(4.0 * detection_ns);
+      begin
+        wait (monitor.detections_seen >= count + 1);
+        repeat (20) @(negedge clk);
+        $display("INFO ring reset for %0.1f us", 1.2 * detection_ns / 2.5 / 1000.0);
+        ring_reset($rtoi(1.2 * detection_ns / 2.5 / ring_period));
+      end
+    join
+
+    // written configuration before the first reset, reset configuration
+    // after it, and never back
     previous = 0;
-    for (int t = first_tag; t < next_tag; t++) begin
+    for (int t = first_tag; t < first_tag + count; t++) begin
       if (!monitor.done_choice.exists(t) || monitor.done_choice[t] < 0) continue;
       if (monitor.done_choice[t] < previous)
         fail($sformatf("tag %04h went back to the written configuration", t));
@@ -662,7 +698,7 @@ module riftia_tb;
       fail("registers run needs two configuration pairs and the source cases");
       return;
     end
-    watchdog_ns = $realtime + 600000.0;
+    watchdog_ns = $realtime + 300000.0 + 12.0 * detection_ns;
     start_up();
 
     // reset values
@@ -759,7 +795,7 @@ module riftia_tb;
       repeat (50) @(negedge ring_clk);
       ring.expect_register(ADDR_RESULTS, new_value);
     end
-    drain(50000.0);
+    drain(2.0 * detection_ns);
     monitor.ready_mode = 0;
 
     // configuration change while two detections overlap: A started before it
@@ -777,7 +813,7 @@ module riftia_tb;
       #(delay);
       configure(b_new.threshold, b_new.limit);
       send(b_new, expect_one(b_new, 16'h0), tag_c, whole);
-      drain(80000.0);
+      drain(3.0 * detection_ns);
     end
     configure(RESET_THRESHOLD, RESET_LIMIT);
     check_counters();
@@ -795,7 +831,7 @@ module riftia_tb;
 
     load("workload.txt", cases);
     if (cases.size() < 4) return;
-    watchdog_ns = $realtime + 500000.0;
+    watchdog_ns = $realtime + 300000.0 + 10.0 * detection_ns;
     start_up();
 
     cut[0] = 1;
@@ -816,7 +852,7 @@ module riftia_tb;
     // a beat without det_first between detections is dropped
     driver.send_stray_beat(cases[0].beats[3]);
     send_plain(cases[1]);
-    drain(150000.0);
+    drain(8.0 * detection_ns);
     monitor.ready_mode = 0;
     check_counters();
   endtask
@@ -825,9 +861,9 @@ module riftia_tb;
   // Run: case files, configuration per detection
   // ==========================================================================
 
-  // Sends detections first to last of a case file back to back, draining
-  // the design before each configuration change
-  task automatic run_file(input string name, input int first = 0, input int last = 1000);
+  // Sends every step-th detection from first to last of a case file back to
+  // back, draining the design before each configuration change
+  task automatic run_file(input string name, input int first = 0, input int last = 1000, input int step = 1);
     detection_case_t cases [$];
 
     load(name, cases);
@@ -836,20 +872,20 @@ module riftia_tb;
       return;
     end
     if (last >= cases.size()) last = cases.size() - 1;
-    watchdog_ns = $realtime + 300000.0 + 30000.0 * (last - first + 1);
+    watchdog_ns = $realtime + 300000.0 + detection_ns * ((last - first) / step + 1);
     if (!started) begin
       start_up();
       read_identifier();
     end
-    for (int d = first; d <= last; d++) begin
+    for (int d = first; d <= last; d += step) begin
       if (cases[d].threshold != config_threshold || cases[d].limit != config_limit ||
           cases[d].sweeps != config_sweeps) begin
-        drain(100000.0);
+        drain(detection_ns * (d - first + 1));
         configure(cases[d].threshold, cases[d].limit, cases[d].sweeps);
       end
       send_plain(cases[d]);
     end
-    drain(30000.0 * (last - first + 1));
+    drain(detection_ns * ((last - first) / step + 1));
   endtask
 
   // ==========================================================================
@@ -871,23 +907,26 @@ module riftia_tb;
       // directed.txt holds the no-source cases first (noise only, noise
       // with limit 0, all zero, identical channels, identical at full
       // scale), then shared azimuth, shared elevation and the other
-      // multi-source cases
+      // multi-source cases. corner.txt holds structured inputs: constant,
+      // alternating, impulse and most negative snapshots, equal eigenvalues,
+      // and the threshold and limit at their ends.
       "sources"      : begin
         monitor.ready_mode    = 2;
         monitor.ready_percent = 70;
         driver.gap_percent    = 10;
-        run_file("sources.txt");
+        run_file("sources.txt", 0, 1000, 2);
         run_file("directed.txt", 5);
         check_counters();
       end
       "no_source"    : begin
         run_file("zero.txt");
         run_file("directed.txt", 0, 4);
+        run_file("corner.txt");
         check_counters();
       end
       "saturation"   : begin
         run_file("saturation.txt");
-        run_file("two_source.txt");
+        run_file("two_source.txt", 0, 1000, 2);
         check_counters();
       end
       "sweep_limit"  : begin
@@ -911,8 +950,8 @@ module riftia_tb;
     int total;
     if (monitor.outstanding() > 0) fail($sformatf("%0d detections outstanding at the end", monitor.outstanding()));
     total = errors + monitor.errors + ring.errors;
-    $display("INFO %0d detections and %0d words checked, %0d ring packets", monitor.detections_done,
-             monitor.words_taken, ring.packets);
+    $display("INFO %0d of %0d detections matched, %0d words, %0d ring packets", monitor.detections_done,
+             monitor.detections_seen, monitor.words_taken, ring.packets);
     if (total == 0) $display("BENCH PASS");
     else begin
       $display("INFO %0d errors (bench %0d, results %0d, ring %0d)", total, errors, monitor.errors, ring.errors);

@@ -72,7 +72,7 @@ def main():
     program = rom_gen.build(arguments.program, lanes)
     words = program.words()
     with open(os.path.join(BUILD, "riftia_schedule_rom.sv"), "w") as handle:
-        handle.write(rom_gen.render(words, lanes, arguments.program))
+        handle.write(rom_gen.render({lanes: words}, arguments.program))
 
     if arguments.cases:
         detections, case_words = read_cases(os.path.join(ROOT, arguments.cases), arguments.detections)

@@ -5,7 +5,7 @@
 
 
 module tb_engine #(
-  parameter int LANES      = 4,
+  parameter int LANES      = 2,
   parameter int DETECTIONS = 2,
   parameter int RESULTS    = 16
 );
@@ -153,8 +153,9 @@ module tb_engine #(
   int loads = 0;
 
   always @(posedge clk) begin
+    // the load pulse leaves the engine one cycle after the LOAD instruction issues
     if (!reset && snapshot_load) begin
-      load_cycle[loads] = cycle;
+      load_cycle[loads] = cycle - 1;
       if (loads > 0)
         $display("detection %0d: %0d cycles", loads - 1, cycle - load_cycle[loads - 1]);
       loads = loads + 1;

@@ -12,7 +12,6 @@ module tb_lane;
   logic [45:0] broadcast_word;
   logic        mac_valid;
   logic [1:0]  x_select;
-  logic [1:0]  x_part;
   logic        x_conj;
   logic [1:0]  y_select;
   logic        y_conj;
@@ -46,7 +45,7 @@ module tb_lane;
   always #5 clk = !clk;
 
   task automatic idle();
-    {mac_valid, x_select, x_part, x_conj, y_select, y_conj, lreg_index, y_lreg_index, pair, acc_index, acc_op, acc_exponent,
+    {mac_valid, x_select, x_conj, y_select, y_conj, lreg_index, y_lreg_index, pair, acc_index, acc_op, acc_exponent,
      preload, tree, lreg_load, lreg_write_index, norm_valid, norm_acc, norm_pair, norm_automatic, norm_exponent,
      norm_dump, norm_to_lreg, norm_lreg_index} = '0;
     bank_word      = '0;
@@ -60,7 +59,7 @@ module tb_lane;
     int errors;
     int checked;
     string path;
-    logic [31:0] field [24];
+    logic [31:0] field [23];
     logic        expected_tree_valid;
     logic [47:0] expected_tree_real;
     logic [47:0] expected_tree_imaginary;
@@ -83,34 +82,33 @@ module tb_lane;
 
     for (int cycle = 0; cycle < count; cycle++) begin
       void'($fscanf(handle, "%h %h %h", bank_word, loader_word, broadcast_word));
-      for (int index = 0; index < 24; index++)
+      for (int index = 0; index < 23; index++)
         void'($fscanf(handle, "%h", field[index]));
       void'($fscanf(handle, "%h %h %h %h %h %h", expected_tree_valid, expected_tree_real, expected_tree_imaginary,
                     expected_word_valid, expected_word, expected_saturated));
       mac_valid        = field[0][0];
       x_select         = field[1][1:0];
-      x_part           = field[2][1:0];
-      x_conj           = field[3][0];
-      y_select         = field[4][1:0];
-      y_conj           = field[5][0];
-      lreg_index       = field[6][1:0];
-      y_lreg_index     = field[7][1:0];
-      pair             = field[8][1:0];
-      acc_index        = field[9][0];
-      acc_op           = field[10][1:0];
-      acc_exponent     = field[11][7:0];
-      preload          = field[12][0];
-      tree             = field[13][0];
-      lreg_load        = field[14][0];
-      lreg_write_index = field[15][1:0];
-      norm_valid       = field[16][0];
-      norm_acc         = field[17][0];
-      norm_pair        = field[18][1:0];
-      norm_automatic   = field[19][0];
-      norm_exponent    = field[20][7:0];
-      norm_dump        = field[21][0];
-      norm_to_lreg     = field[22][0];
-      norm_lreg_index  = field[23][1:0];
+      x_conj           = field[2][0];
+      y_select         = field[3][1:0];
+      y_conj           = field[4][0];
+      lreg_index       = field[5][1:0];
+      y_lreg_index     = field[6][1:0];
+      pair             = field[7][1:0];
+      acc_index        = field[8][0];
+      acc_op           = field[9][1:0];
+      acc_exponent     = field[10][7:0];
+      preload          = field[11][0];
+      tree             = field[12][0];
+      lreg_load        = field[13][0];
+      lreg_write_index = field[14][1:0];
+      norm_valid       = field[15][0];
+      norm_acc         = field[16][0];
+      norm_pair        = field[17][1:0];
+      norm_automatic   = field[18][0];
+      norm_exponent    = field[19][7:0];
+      norm_dump        = field[20][0];
+      norm_to_lreg     = field[21][0];
+      norm_lreg_index  = field[22][1:0];
       #1;
       if (tree_valid !== expected_tree_valid ||
           (expected_tree_valid && (tree_real !== expected_tree_real || tree_imaginary !== expected_tree_imaginary))) begin

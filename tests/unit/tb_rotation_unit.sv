@@ -29,7 +29,7 @@ module tb_rotation_unit;
   logic [47:0] tree_imaginary;
   logic [15:0] threshold = 16'h0200;
   logic [2:0]  source_limit = 3'd4;
-  logic [5:0]  sweep_limit = 6'd40;  // changed by a load line that carries a limit
+  logic [5:0]  sweep_limit = 6'd40;
   logic        exponent_write;
   logic [4:0]  exponent_index;
   logic [7:0]  exponent_value;
@@ -65,7 +65,7 @@ module tb_rotation_unit;
     int saturations;
     int exponents;
     string path;
-    logic [63:0] field [29];
+    logic [63:0] field [31];
     saturations = 0;
     exponents   = 0;
     if (!$value$plusargs("vectors=%s", path)) $fatal(1, "no +vectors");
@@ -79,12 +79,17 @@ module tb_rotation_unit;
     #1;
     reset = 1'b0;
     for (int cycle = 0; cycle < count; cycle++) begin
-      for (int index = 0; index < 29; index++)
-        void'($fscanf(handle, "%h", field[index + 0]));
-      if (field[0][5:0] != 6'd0)
-        sweep_limit = field[0][5:0];
+      // a load line may carry the detection's threshold, limit (plus 8) and sweep limit
+      for (int index = 0; index < 31; index++)
+        void'($fscanf(handle, "%h", field[index]));
+      if (field[0][15:0] != 16'd0)
+        threshold = field[0][15:0];
+      if (field[1][3])
+        source_limit = field[1][2:0];
+      if (field[2][5:0] != 6'd0)
+        sweep_limit = field[2][5:0];
       for (int index = 0; index < 28; index++)
-        field[index] = field[index + 1];
+        field[index] = field[index + 3];
       command_valid    = field[0][0];
       command_op       = field[1][5:0];
       command_dst      = field[2][5:0];
@@ -130,7 +135,7 @@ module tb_rotation_unit;
         if (source_count !== field[26][2:0])
           fail($sformatf("source count %0d expected %0d", source_count, field[26][2:0]), cycle);
         for (int index = 0; index < 4; index++) begin
-          if (index < int'(field[26][2:0]) && source_index[index] !== field[27][4 * index +: 4])
+          if (source_index[index] !== field[27][4 * index +: 4])
             fail($sformatf("source index %0d: %0d expected %0d", index, source_index[index],
                            field[27][4 * index +: 4]), cycle);
         end

@@ -69,7 +69,7 @@ def normalise_vectors(rng, count):
 # ----------------------------------------------------------------------------
 # Lane: random micro-ops and a cycle model of the lane
 # ----------------------------------------------------------------------------
-LANE_FIELDS = ["mac_valid", "x_select", "x_part", "x_conj", "y_select", "y_conj", "lreg_index", "y_lreg_index", "pair",
+LANE_FIELDS = ["mac_valid", "x_select", "x_conj", "y_select", "y_conj", "lreg_index", "y_lreg_index", "pair",
                "acc_index", "acc_op", "acc_exponent", "preload", "tree", "lreg_load", "lreg_write_index",
                "norm_valid", "norm_acc", "norm_pair", "norm_automatic", "norm_exponent", "norm_dump",
                "norm_to_lreg", "norm_lreg_index"]
@@ -82,10 +82,6 @@ def idle_control():
 
 def random_operand(rng):
     return arith.pack(rng.randint(-8, 8), random_signed(rng, 19), random_signed(rng, 19))
-
-
-def field_negate(value):
-    return (1 << 18) - 1 if value == -(1 << 18) else -value
 
 
 class LaneModel:
@@ -103,13 +99,7 @@ class LaneModel:
         if control["pair"] == 3:
             e, f1, _ = arith.unpack(self.hold[0])
             return arith.pack(e, arith.unpack(self.hold[1])[1], f1)
-        source = [bank, loader, self.registers[control["lreg_index"]], broadcast][control["x_select"]]
-        e, f1, f0 = arith.unpack(source)
-        if control["x_part"] == 1:
-            return arith.pack(e, 0, f0)
-        if control["x_part"] == 2:
-            return arith.pack(e, 0, f1)
-        return source
+        return [bank, loader, self.registers[control["lreg_index"]], broadcast][control["x_select"]]
 
     def step(self, cycle, control, bank, loader, broadcast):
         """Returns (tree, word): tree (real, imaginary) or None, word (word, saturated) or None."""
@@ -137,10 +127,7 @@ class LaneModel:
                     self.register_writes[cycle + 7] = (control["norm_lreg_index"], word[0])
         x = self.x_word(control, bank, loader, broadcast)
         if control["lreg_load"]:
-            e, f1, f0 = arith.unpack(x)
-            if control["x_conj"]:
-                f1 = field_negate(f1)
-            self.registers[control["lreg_write_index"]] = arith.pack(e, f1, f0)
+            self.registers[control["lreg_write_index"]] = x
         if control["mac_valid"] and control["pair"] == 1:
             self.hold[0] = bank
         elif control["mac_valid"]:
@@ -181,8 +168,7 @@ def lane_vectors(rng, count):
         loader = random_operand(rng)
         broadcast = random_operand(rng)
         if cycle < 4:
-            control.update(lreg_load=1, lreg_write_index=cycle, x_select=rng.choice([0, 1, 3]),
-                           x_conj=rng.randint(0, 1))
+            control.update(lreg_load=1, lreg_write_index=cycle, x_select=rng.choice([0, 1, 3]))
         elif cycle < 6:
             control.update(mac_valid=1, acc_index=cycle - 4, acc_op=arith.ACCUMULATE_LOAD,
                            acc_exponent=rng.randint(20, 40), y_select=0)
@@ -203,7 +189,7 @@ def lane_vectors(rng, count):
                                acc_index=rng.randint(0, 1), acc_op=rng.choice([1, 2, 3]),
                                acc_exponent=rng.randint(20, 40))
             elif kind < 0.85:
-                control.update(mac_valid=1, x_select=rng.randint(0, 3), x_part=rng.randint(0, 2),
+                control.update(mac_valid=1, x_select=rng.randint(0, 3),
                                x_conj=rng.randint(0, 1), y_select=rng.randint(0, 3), y_conj=rng.randint(0, 1),
                                lreg_index=rng.randint(0, 3), y_lreg_index=rng.randint(0, 3),
                                acc_index=rng.randint(0, 1),
@@ -214,8 +200,7 @@ def lane_vectors(rng, count):
                 if control["tree"]:
                     control["preload"] = 0
             else:
-                control.update(lreg_load=1, lreg_write_index=rng.randint(0, 3), x_select=rng.choice([0, 1, 3]),
-                               x_part=rng.randint(0, 2), x_conj=rng.randint(0, 1))
+                control.update(lreg_load=1, lreg_write_index=rng.randint(0, 3), x_select=rng.choice([0, 1, 3]))
             if rng.random() < 0.3 and not control["lreg_load"]:
                 control.update(norm_valid=1, norm_acc=rng.randint(0, 1), norm_pair=rng.choice([0, 0, 2, 3]),
                                norm_automatic=rng.randint(0, 1), norm_exponent=arith.to_unsigned(rng.randint(-8, 8), 8))
@@ -277,14 +262,14 @@ def rsqrt_vectors(rng, count):
 # ----------------------------------------------------------------------------
 # Rotation unit: scheduled commands and expected results
 # ----------------------------------------------------------------------------
-OP = {"MOV": 0x10, "NEG": 0x11, "CONJ": 0x12, "RE": 0x13, "ABS": 0x14, "ADD": 0x15, "SUB": 0x16, "MUL": 0x17,
+OP = {"MOV": 0x10, "NEG": 0x11, "CONJ": 0x12, "RE": 0x13, "ADD": 0x15, "SUB": 0x16, "MUL": 0x17,
       "MULC": 0x18, "MAG": 0x19, "MAX": 0x1A, "SCALE": 0x1B, "RSQRT": 0x1C, "RECIP": 0x1D, "LDI": 0x1E, "LD": 0x1F,
       "ST": 0x20, "VA": 0x21, "VACLR": 0x22, "XEB": 0x23, "XEW": 0x24, "XEI": 0x25, "TRLD": 0x26, "TRST": 0x27,
       "QRINIT": 0x28, "SWEEP": 0x29, "GIVENS": 0x2A, "SRC": 0x2B, "XN": 0x2C, "ANGLE": 0x38}
-LATENCY = {"MOV": 2, "NEG": 2, "CONJ": 2, "RE": 2, "ABS": 2, "LDI": 2, "LD": 2, "XEW": 2, "XEI": 2, "MAX": 3,
+LATENCY = {"MOV": 2, "NEG": 2, "CONJ": 2, "RE": 2, "LDI": 2, "LD": 2, "XEW": 2, "XEI": 2, "MAX": 3,
            "XEB": 5, "MUL": 6, "MULC": 6, "MAG": 6, "ADD": 6, "SUB": 6, "SCALE": 6, "VA": 6, "TRST": 6,
            "RSQRT": 6, "RECIP": 10, "XN": 6}
-ROTATION_FIELDS = ["sweep_limit", "command_valid", "command_op", "command_dst", "command_a", "command_b", "command_imm",
+ROTATION_FIELDS = ["threshold", "source_limit", "sweep_limit", "command_valid", "command_op", "command_dst", "command_a", "command_b", "command_imm",
                    "command_word", "command_exponent", "load_word", "broadcast_read", "broadcast_index",
                    "tree_valid", "tree_index", "tree_real", "tree_imaginary",
                    "check_broadcast", "expect_broadcast", "check_exponent", "expect_exponent_index",
@@ -350,7 +335,7 @@ def rotation_vectors(rng, count):
         cycle += 1
 
     # random scalar operations
-    names = ["MOV", "NEG", "CONJ", "RE", "ABS", "ADD", "SUB", "MUL", "MULC", "MAG", "MAX", "SCALE", "RSQRT",
+    names = ["MOV", "NEG", "CONJ", "RE", "ADD", "SUB", "MUL", "MULC", "MAG", "MAX", "SCALE", "RSQRT",
              "RECIP", "LD", "VA", "XEB", "XEW", "XEI", "XN", "ANGLE"]
     for _ in range(count):
         name = rng.choice(names)
@@ -387,8 +372,6 @@ def rotation_vectors(rng, count):
             result, saturated = arith.scalar_conjugate(word_a)
         elif name == "RE":
             result, saturated = arith.scalar_real(word_a)
-        elif name == "ABS":
-            result, saturated = arith.scalar_absolute(word_a)
         elif name in ("ADD", "SUB"):
             result, saturated = arith.scalar_add(word_a, word_b, name == "SUB")
         elif name in ("MUL", "MULC"):
@@ -443,7 +426,10 @@ def rotation_vectors(rng, count):
             off_words = [arith.zero_word()] * 15
         if run == 2:
             off_words = [arith.zero_word()] * 15
-        cycle = qr_run(schedule, scalars, diagonal_words, off_words, cycle, sweep_limit=40 if run != 3 else 2)
+        threshold = [0x200, 0xFFFF, 0x0001, 0x4000, 0x0800][run % 5]
+        source_limit = [4, 7, 2, 3, 0, 1][run % 6]
+        cycle = qr_run(schedule, scalars, diagonal_words, off_words, cycle, sweep_limit=40 if run != 3 else 2,
+                       threshold=threshold, source_limit=source_limit)
     # read every scalar register through the broadcast port
     for index in range(64):
         schedule.line(cycle).update(broadcast_read=1, broadcast_index=index)
@@ -463,7 +449,7 @@ def rotation_vectors(rng, count):
 QR_RUNS = 16
 
 
-def qr_run(schedule, scalars, diagonal_words, off_words, cycle, sweep_limit):
+def qr_run(schedule, scalars, diagonal_words, off_words, cycle, sweep_limit, threshold, source_limit):
     """Commands and checks of one QR: load, sweeps, rotations, store, selection."""
     for index, word in enumerate(diagonal_words + off_words):
         schedule.issue(cycle, "LDI", dst=index, word=word)
@@ -476,7 +462,7 @@ def qr_run(schedule, scalars, diagonal_words, off_words, cycle, sweep_limit):
     tridiagonal = arith.Tridiagonal([value for value, _ in registers[:16]], [value for value, _ in registers[16:]],
                                     common)
     schedule.issue(cycle, "TRLD", a=0, b=16)
-    schedule.line(cycle).update(sweep_limit=sweep_limit)
+    schedule.line(cycle).update(sweep_limit=sweep_limit, threshold=threshold, source_limit=source_limit + 8)
     cycle += 66
     schedule.issue(cycle, "QRINIT")
     cycle += 1
@@ -496,15 +482,17 @@ def qr_run(schedule, scalars, diagonal_words, off_words, cycle, sweep_limit):
         for _ in range(rotations):
             schedule.issue(cycle, "GIVENS")
             _, cosine, sine = tridiagonal.givens()
-            schedule.line(cycle + 10).update(check_givens=1, expect_givens=arith.lane_coefficient_word(cosine, sine))
-            cycle += 13
+            schedule.line(cycle + 12).update(check_givens=1, expect_givens=arith.lane_coefficient_word(cosine, sine))
+            cycle += 14
+        # the last rotation writes until 17 cycles after its issue
+        cycle += 4
     for index in range(16):
         word, saturated = arith.tridiagonal_store(tridiagonal.d[index], common)
         schedule.issue(cycle, "TRST", dst=32 + index, a=index)
         scalars[32 + index] = word
         cycle += 1
     cycle += 6
-    chosen = arith.select_sources(tridiagonal.d, 0x200, 4)
+    chosen = arith.select_sources(tridiagonal.d, threshold, source_limit)
     schedule.issue(cycle, "SRC")
     index_word = 0
     for position, value in enumerate(chosen):
