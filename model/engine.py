@@ -45,6 +45,7 @@ LANE_ACCUMULATE     = 5    # accumulator written at the end of t + 5
 LANE_TREE           = 7    # VA entry written at the end of t + 7
 LANE_WRITE          = 8    # normalised word written in t + 8
 LANE_DRAIN          = 9    # every effect of a micro-op emitted in t has landed by t + 9
+LANE_REGISTER_WRITE = 8    # a W1 into a lane register emitted in t is read by a micro-op from t + 8
 LOADER_LATENCY      = 2
 LOAD_READY          = 20
 GIVENS_COEFFICIENTS = 12
@@ -518,6 +519,7 @@ class Machine:
         self.lane_free = 0
         self.lane_drained = 0
         self.lane_ranges = []
+        self.lreg_ready = [0] * LANE_REGISTERS
         self.lane_queue_free = 0
         self.bank_land = [-1] * BANKS
         self.rotation_done = 0
@@ -960,10 +962,10 @@ class Machine:
     # ------------------------------------------------------------------------
     # Lanes
     # ------------------------------------------------------------------------
-    def _lane_issue(self, issue, scalar_access=False, loader=False, givens=False):
+    def _lane_issue(self, issue, targets=(), loader=False, givens=False):
         issue = max(issue, self.lane_queue_free, self.exponent_ready)
-        if scalar_access:
-            issue = max([issue, self.rotation_free] + self.scalar_ready)
+        if targets:
+            issue = max([issue, self.rotation_free] + [self.scalar_ready[index] for index in targets])
         if loader:
             issue = max(issue, self.loader_ready)
         if givens:
@@ -971,26 +973,33 @@ class Machine:
         return issue
 
     def _emit(self, start, slots):
-        """Emits micro-op slots from start with bank holds; returns the cycles used.
+        """Emits micro-op slots from start with holds; returns the cycles used.
 
-        A slot is (reads, writes) with reads a list of banks and writes a list
-        of (bank, delay) pairs; a slot is held while a read bank still has a
-        write of an earlier instruction in flight.
+        A slot is [reads, writes, scalar, registers, register_write]: the banks
+        it reads, the (bank, delay) pairs it writes, the S register it
+        broadcasts, the lane registers it reads or loads and the lane register
+        its W1 writes. A slot is held while a read bank has a write of an
+        earlier instruction in flight, its S register is pending, or one of its
+        lane registers waits for a W1 write.
         """
         previous = list(self.bank_land)
         cycle = start
         cycles = []
         for slot in slots:
-            reads, writes = slot[0], slot[1]
+            reads, writes, scalar, registers, register_write = slot
             for bank in reads:
                 cycle = max(cycle, previous[bank] + 1)
-            if len(slot) > 2:
-                cycle = max(cycle, self.scalar_ready[slot[2]])
+            if scalar is not None:
+                cycle = max(cycle, self.scalar_ready[scalar])
+            for register in registers:
+                cycle = max(cycle, self.lreg_ready[register])
             for bank in reads:
                 self.ports.read(cycle, bank)
             for bank, delay in writes:
                 self.ports.write(cycle + delay, bank)
                 self.bank_land[bank] = max(self.bank_land[bank], cycle + delay)
+            if register_write is not None:
+                self.lreg_ready[register_write] = cycle + LANE_REGISTER_WRITE
             cycles.append(cycle)
             cycle += 1
         if cycles:
@@ -1014,7 +1023,13 @@ class Machine:
                 blocks -= x
         loader = f["xsrc"] == X_LOADER or f["bsrc"] == B_LOADER
         bstride = _stride(f["bstride"])
-        issue = self._lane_issue(issue, f["w2"] == W2_SCALAR, loader)
+        targets = []
+        if f["w2"] == W2_SCALAR and blocks > 0 and steps > 0:
+            for lane in range(lanes):
+                limit = f["limit"] + lane * f["tstride"] - (x if f["trix"] else 0)
+                if not f["tri"] or limit >= 0:
+                    targets.append((f["w2idx"] + lane * W2_STRIDE_CODES[f["w2stride"]]) % SCALARS)
+        issue = self._lane_issue(issue, targets, loader)
         if blocks <= 0 or steps <= 0:
             return issue
 
@@ -1123,18 +1138,23 @@ class Machine:
                     real, imaginary = self.tree[index]
                     self.tree[index] = (arith.wrap(real + tree_real, 48),
                                         arith.wrap(imaginary + tree_imaginary, 48))
-                if f["bsrc"] == B_SCALAR:
-                    slots.append([reads, [], (f["bidx"] + bx + micro * bstride) % SCALARS])
-                else:
-                    slots.append([reads, []])
+                registers = set()
+                if f["xsrc"] == X_LREG:
+                    registers.add((f["lreg"] + step) & 3)
+                if f["ysrc"] == Y_LREG:
+                    registers.add((f["lreg"] + step + int(both_registers)) & 3)
+                scalar = (f["bidx"] + bx + micro * bstride) % SCALARS if f["bsrc"] == B_SCALAR else None
+                slots.append([reads, [], scalar, registers, None])
             block_writes.append(self._w1(f, block, accumulator, lanes, active, lane_bank,
                                          lane_address, written, x))
 
         # W1 of a block rides on the first slot of the next block
         if f["w1"] != W1_NONE:
-            slots.append([[], []])
+            slots.append([[], [], None, (), None])
             for block, writes in enumerate(block_writes):
                 slots[(block + 1) * steps][1].extend(writes)
+                if f["w1"] == W1_LREG:
+                    slots[(block + 1) * steps][4] = f["lreg"]
 
         # dump and W2, one lane per cycle after the last block
         last_accumulator = (blocks - 1) & 1
@@ -1147,7 +1167,7 @@ class Machine:
                     index = (f["vbase"] + lane * f["e1stride"]) % TREE_ACCUMULATORS
                     old_real, old_imaginary = self.tree[index]
                     self.tree[index] = (arith.wrap(old_real + real, 48), arith.wrap(old_imaginary + imaginary, 48))
-                slots.append([[], []])
+                slots.append([[], [], None, (), None])
         scalar_targets = []
         if f["w2"] != W2_NONE:
             w2_stride = W2_STRIDE_CODES[f["w2stride"]]
@@ -1166,17 +1186,15 @@ class Machine:
                         self.banks[f["w2bank"]][address] = word
                         written.add((f["w2bank"], address))
                         writes.append((f["w2bank"], LANE_WRITE))
-                slots.append([[], writes])
+                slots.append([[], writes, None, (), None])
 
-        reads = [slot[2] for slot in slots if len(slot) > 2]
+        reads = [slot[2] for slot in slots if slot[2] is not None]
         self._scalar_range(f["bidx"] + bx, bstride, reads)
         if set(reads) & {index for index, _ in scalar_targets}:
             raise ValueError("vmac broadcasts a scalar register that its W2 writes")
         cycles = self._emit(self._capture(issue) + (2 if loader else 1), slots)
         for index, slot in scalar_targets:
             self.scalar_ready[index] = cycles[slot] + LANE_WRITE + 1
-        if f["w1"] == W1_LREG:
-            self.lane_free = cycles[-1] + LANE_DRAIN
         return issue
 
     def _w1(self, f, block, accumulator, lanes, active, lane_bank, lane_address, written, x):
@@ -1217,17 +1235,17 @@ class Machine:
                 reads.append(bank)
             if len(set(reads)) != len(reads):
                 raise ValueError("vlr lanes share a bank")
-            slots.append([reads, []])
+            slots.append([reads, [], None, {f["lreg"]}, None])
         for lane in range(lanes):
             address = f["idx"] + x + lane * f["lstride"]
             if source == VLR_SCALAR:
                 word = self.scalars[address % SCALARS]
-                slots.append([[], [], address % SCALARS])
+                slots.append([[], [], address % SCALARS, {f["lreg"]}, None])
             else:
                 word = self.banks[f["bank"] + lane * f["bstride"]][address % BANK_WORDS]
             self.lane_registers[lane][f["lreg"]] = word
         if source == VLR_SCALAR:
-            self._scalar_range(f["idx"] + x, f["lstride"], [slot[2] for slot in slots if len(slot) > 2])
+            self._scalar_range(f["idx"] + x, f["lstride"], [slot[2] for slot in slots])
         self._emit(self._capture(issue) + 1, slots)
         return issue
 
@@ -1266,6 +1284,7 @@ class Machine:
         coefficient = self.givens_word
         groups = (8 + self.lanes - 1) // self.lanes
         slots = []
+        pending = []
         for group in range(groups):
             banks = [VECTOR_BANK + group * self.lanes + lane for lane in range(self.lanes)
                      if group * self.lanes + lane < 8]
@@ -1274,8 +1293,9 @@ class Machine:
             for lane, bank in enumerate(banks):
                 first = self.banks[bank][row % BANK_WORDS]
                 second = self.banks[bank][(row + 1) % BANK_WORDS]
+                # both products take the exponent of word p, as the lane's pair operand does
                 first_exponent, first_f1, first_f0 = arith.unpack(first)
-                second_exponent, second_f1, second_f0 = arith.unpack(second)
+                _, second_f1, second_f0 = arith.unpack(second)
                 low_operand = arith.pack(first_exponent, second_f0, first_f0)
                 high_operand = arith.pack(first_exponent, second_f1, first_f1)
                 product_exponent = first_exponent + arith.unpack(coefficient)[0]
@@ -1291,17 +1311,15 @@ class Machine:
                 writes_low.append((bank, LANE_WRITE))
                 writes_high.append((bank, LANE_WRITE))
             # read p, read p+1, second product; pair normalises ride on the next group's slots
-            slots.append([list(banks), []])
-            slots.append([list(banks), []])
-            slots.append([[], []])
-            self._vrot_pending = getattr(self, "_vrot_pending", [])
-            self._vrot_pending.append((len(slots), writes_low, writes_high))
-        slots.append([[], []])
-        slots.append([[], []])
-        for index, writes_low, writes_high in self._vrot_pending:
+            slots.append([list(banks), [], None, (), None])
+            slots.append([list(banks), [], None, (), None])
+            slots.append([[], [], None, (), None])
+            pending.append((len(slots), writes_low, writes_high))
+        slots.append([[], [], None, (), None])
+        slots.append([[], [], None, (), None])
+        for index, writes_low, writes_high in pending:
             slots[index][1].extend(writes_low)
             slots[index + 1][1].extend(writes_high)
-        self._vrot_pending = []
         self._emit(self._capture(issue) + 1, slots)
         return issue
 

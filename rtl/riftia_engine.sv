@@ -376,6 +376,17 @@ module riftia_engine #(
 
   assign lane_saturated = |(lane_word_valid & lane_word_saturated);
 
+  // word of the lane whose normalise writes a scalar register
+  logic [45:0] scalar_write_word;
+
+  always_comb begin
+    scalar_write_word = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (scalar_write_lane == 3'(lane))
+        scalar_write_word = lane_word[lane];
+    end
+  end
+
   logic        total_valid;
   logic [47:0] total_real;
   logic [47:0] total_imaginary;
@@ -415,7 +426,7 @@ module riftia_engine #(
     .broadcast_word   (scalar_broadcast),
     .lane_write       (scalar_write),
     .lane_write_index (scalar_write_index),
-    .lane_write_word  (lane_word[scalar_write_lane]),
+    .lane_write_word  (scalar_write_word),
     .tree_valid       (total_valid),
     .tree_index       (tree_index),
     .tree_real        (total_real),

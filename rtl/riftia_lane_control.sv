@@ -76,7 +76,6 @@ module riftia_lane_control #(
   // ==========================================================================
   // Encodings
   // ==========================================================================
-  localparam logic [1:0] KIND_VMAC     = 2'd0;
   localparam logic [1:0] KIND_VLR      = 2'd1;
   localparam logic [1:0] KIND_VROT     = 2'd2;
 
@@ -86,7 +85,6 @@ module riftia_lane_control #(
   localparam logic [3:0] PHASE_FINAL    = 4'd3;
   localparam logic [3:0] PHASE_DUMP     = 4'd4;
   localparam logic [3:0] PHASE_STORE    = 4'd5;
-  localparam logic [3:0] PHASE_DRAIN    = 4'd6;
   localparam logic [3:0] PHASE_REGISTER = 4'd7;
   localparam logic [3:0] PHASE_ROTATE   = 4'd8;
   localparam logic [3:0] PHASE_TAIL     = 4'd9;
@@ -127,11 +125,9 @@ module riftia_lane_control #(
   logic [7:0]  x_a_q;
   logic [45:0] givens_q;
   logic [4:0]  row_q;
-  logic        vmac_q;
 
   always_ff @(posedge clk) begin
     if (take) begin
-      vmac_q   <= (queue_kind == KIND_VMAC);
       word0_q  <= queue_word0;
       word1_q  <= queue_word1;
       x_a_q    <= queue_x_a;
@@ -299,7 +295,6 @@ module riftia_lane_control #(
   logic [5:0] broadcast_index_q;
   logic [3:0] broadcast_element_q;
   logic [2:0] counter_q;
-  logic [3:0] drain_q;
   logic [1:0] group_slot_q;
   logic [2:0] group_q;
 
@@ -343,7 +338,33 @@ module riftia_lane_control #(
     end
   end
 
-  assign hold = |(read_banks & blocked) || (scalar_read && scalar_pending[scalar_read_index]);
+  // lane registers: a micro-op that reads or loads a lane register waits
+  // until a W1 into that register has landed (eight cycles after its slot)
+  logic [3:0][3:0] register_count_q;
+  logic [3:0]      register_uses;
+  logic            register_write;
+  logic            register_blocked;
+
+  always_comb begin
+    register_blocked = 1'b0;
+    for (int index = 0; index < 4; index++) begin
+      if (register_uses[index] && register_count_q[index] != 4'd0)
+        register_blocked = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 4; index++) begin
+      if (reset)
+        register_count_q[index] <= 4'd0;
+      else if (emit && register_write && f_lreg == 2'(index))
+        register_count_q[index] <= 4'd8;
+      else if (register_count_q[index] != 4'd0)
+        register_count_q[index] <= register_count_q[index] - 4'd1;
+    end
+  end
+
+  assign hold = |(read_banks & blocked) || (scalar_read && scalar_pending[scalar_read_index]) || register_blocked;
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 16; bank++) begin
@@ -466,6 +487,8 @@ module riftia_lane_control #(
     scalar_read        = 1'b0;
     scalar_read_index  = '0;
     last_slot          = 1'b0;
+    register_uses      = '0;
+    register_write     = 1'b0;
 
     case (phase_q)
       // ----------------------------------------------------------------------
@@ -517,6 +540,11 @@ module riftia_lane_control #(
           end
         end
         s_tree_index = 4'(f_vbase + block_q[4:0] + (f_vx ? x_a_q[4:0] : 5'd0));
+        if (f_xsrc == X_REGISTER)
+          register_uses[f_lreg + 2'(step_q)] = 1'b1;
+        if (f_ysrc == Y_REGISTER)
+          register_uses[f_lreg + 2'(step_q) + ((f_xsrc == X_REGISTER) ? 2'd1 : 2'd0)] = 1'b1;
+        register_write = (f_w1 == W1_REGISTER) && (step_q == 6'd0) && (block_q != 6'd0);
         last_slot    = step_last && block_last && (f_w1 == 2'd0) && (f_w2 == 2'd0);
       end
 
@@ -524,6 +552,7 @@ module riftia_lane_control #(
       // W1 of the last block
       // ----------------------------------------------------------------------
       PHASE_FINAL: begin
+        register_write = (f_w1 == W1_REGISTER);
         for (int lane = 0; lane < LANES; lane++) begin
           if (f_w1 == W1_BANK || f_w1 == W1_REGISTER) begin
             s_norm[lane]           = active_previous[lane];
@@ -579,6 +608,7 @@ module riftia_lane_control #(
       // VLR
       // ----------------------------------------------------------------------
       PHASE_REGISTER: begin
+        register_uses[r_lreg] = 1'b1;
         for (int lane = 0; lane < LANES; lane++) begin
           s_lreg[lane]   = r_lreg;
           s_y_lreg[lane] = r_lreg;
@@ -688,8 +718,6 @@ module riftia_lane_control #(
       after_final = PHASE_DUMP;
     else if (f_w2 != 2'd0)
       after_final = PHASE_STORE;
-    else if (f_w1 == W1_REGISTER)
-      after_final = PHASE_DRAIN;
     else
       after_final = PHASE_IDLE;
   end
@@ -736,7 +764,6 @@ module riftia_lane_control #(
           if (emit) begin
             phase_q   <= after_final;
             counter_q <= '0;
-            drain_q   <= 4'd8;
           end
         end
         PHASE_DUMP: begin
@@ -751,16 +778,9 @@ module riftia_lane_control #(
         PHASE_STORE: begin
           if (emit) begin
             counter_q <= counter_q + 3'd1;
-            if (counter_q == f_lanes) begin
-              phase_q <= (f_w1 == W1_REGISTER) ? PHASE_DRAIN : PHASE_IDLE;
-              drain_q <= 4'd8;
-            end
+            if (counter_q == f_lanes)
+              phase_q <= PHASE_IDLE;
           end
-        end
-        PHASE_DRAIN: begin
-          drain_q <= drain_q - 4'd1;
-          if (drain_q == 4'd1)
-            phase_q <= PHASE_IDLE;
         end
         PHASE_REGISTER: begin
           if (emit) begin
@@ -794,17 +814,9 @@ module riftia_lane_control #(
     end
   end
 
-  // after the last W1 into a lane register the next instruction waits for it
-  // to land (the model's eight cycles)
-  // the next instruction is taken in the cycle of the last micro-op, or at the
-  // end of the wait after a W1 into a lane register, or when the lanes idle
-  always_comb begin
-    case (phase_q)
-      PHASE_IDLE:  take = queue_valid;
-      PHASE_DRAIN: take = queue_valid && (drain_q == 4'd1);
-      default:     take = queue_valid && emit && last_slot && !(vmac_q && f_w1 == W1_REGISTER);
-    endcase
-  end
+  // the next instruction is taken in the cycle of the last micro-op, or when
+  // the lanes idle
+  assign take = queue_valid && ((phase_q == PHASE_IDLE) || (emit && last_slot));
 
   assign idle = (phase_q == PHASE_IDLE);
 

@@ -260,9 +260,9 @@ module riftia_sequencer #(
   // Scoreboard
   // ==========================================================================
   logic [63:0]      pending_q;
-  logic [9:0]       pipe_schedule_q;
-  logic [9:0][5:0]  pipe_index_q;
-  logic [4:0]       exponent_schedule_q;
+  logic [15:0]      pipe_schedule_q;
+  logic [15:0][5:0] pipe_index_q;
+  logic [7:0]       exponent_schedule_q;
   logic [6:0]       rotation_block_q;
   logic [6:0]       qr_free_q;
   logic [3:0]       givens_loop_q;
@@ -619,7 +619,7 @@ module riftia_sequencer #(
                            && lane_drained && (rotation_busy_q == '0) && (result_free != 4'd0);
         OP_VMAC, OP_VLR, OP_VROT: begin
           ready = (!is_vmac || have_first_q) && !queue_valid && exponent_settled
-                  && (!lane_scalar_access || (scalar_settled && rotation_block_q == '0))
+                  && !(|(lane_targets & pending_q)) && (!lane_scalar_access || rotation_block_q == '0)
                   && (!lane_loader || loader_ready_q) && (!lane_givens || givens_ready_q == '0);
         end
         default: ready = is_scalar && element_ready;
@@ -798,9 +798,9 @@ module riftia_sequencer #(
         pending_next[lane_scalar_write_index] = 1'b0;
 
       // schedules move one cycle
-      pipe_schedule_q     <= {1'b0, pipe_schedule_q[9:1]};
-      exponent_schedule_q <= {1'b0, exponent_schedule_q[4:1]};
-      for (int slot = 0; slot < 9; slot++) begin
+      pipe_schedule_q     <= {1'b0, pipe_schedule_q[15:1]};
+      exponent_schedule_q <= {1'b0, exponent_schedule_q[7:1]};
+      for (int slot = 0; slot < 15; slot++) begin
         pipe_index_q[slot] <= pipe_index_q[slot + 1];
       end
 

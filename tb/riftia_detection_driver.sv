@@ -19,7 +19,7 @@ module riftia_detection_driver
   // State seen by the test sequences
   // ==========================================================================
 
-  // Beat being offered and its detection number; -1 when idle.
+  // Beat being offered and its detection number, -1 when idle
   int          offer_beat      = -1;
   int          offer_sequence  = -1;
 
@@ -32,8 +32,7 @@ module riftia_detection_driver
   // Number of the detection being sent, counted by the test sequence
   int          sequence_count  = 0;
 
-  // Beat 15 acceptances of whole detections and their times
-  int          taken_count     = 0;
+  // Times of beat 15 of whole detections
   realtime     taken_time [$];
 
   logic        reset_sampled   = 1'b1;
@@ -92,7 +91,6 @@ module riftia_detection_driver
       end
 
       if (b == 15 && !broken) begin
-        taken_count = taken_count + 1;
         taken_time.push_back($realtime);
       end
     end

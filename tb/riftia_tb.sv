@@ -469,8 +469,6 @@ module riftia_tb;
     detection_case_t pairs [$];
     detection_case_t alternative [$];
     int              count;
-    int              sent;
-    logic [31:0]     value;
 
     load("config_pairs.txt", pairs);
     if (pairs.size() < 2) return;
@@ -484,7 +482,6 @@ module riftia_tb;
 
     monitor.ready_mode    = 2;
     monitor.ready_percent = 60;
-    sent = 0;
     fork
       for (int d = 0; d < count; d++) begin
         logic [15:0] tag;
@@ -642,7 +639,8 @@ module riftia_tb;
         recent = 0;
         foreach (driver.taken_time[e]) if (driver.taken_time[e] >= reset_start - SETTLE_NS) recent++;
         if (value > recent)
-          fail($sformatf("DETECTIONS reads %0d in the first packet after a ring reset, %0d taken since", value, recent));
+          fail($sformatf("DETECTIONS reads %0d in the first packet after a ring reset, %0d taken since",
+                         value, recent));
         $display("INFO first packet after the ring reset: DETECTIONS %0d", value);
       end
     join
@@ -687,8 +685,6 @@ module riftia_tb;
     logic [31:0]     value;
     logic [31:0]     identifier;
     logic [15:0]     tag;
-    logic [15:0]     tag_a;
-    logic [15:0]     tag_c;
     bit              whole;
     int              words;
 
@@ -807,12 +803,12 @@ module riftia_tb;
       automatic detection_case_t b_new = pairs[2 * ((2 * trial + 1) % pair_count) + 1];
       automatic realtime         delay;
       configure(RESET_THRESHOLD, RESET_LIMIT);
-      send(a, expect_one(a, 16'h0), tag_a, whole);
+      send(a, expect_one(a, 16'h0), tag, whole);
       send(b, expect_either(b, b_new, 16'h0), tag, whole);
       delay = (a.cycles > 0 ? a.cycles : 8000) * clk_period * (trial == 0 ? 0.7 : 0.95);
       #(delay);
       configure(b_new.threshold, b_new.limit);
-      send(b_new, expect_one(b_new, 16'h0), tag_c, whole);
+      send(b_new, expect_one(b_new, 16'h0), tag, whole);
       drain(3.0 * detection_ns);
     end
     configure(RESET_THRESHOLD, RESET_LIMIT);

@@ -17,9 +17,6 @@ package riftia_tb_pkg;
   localparam logic [7:0]  ADDR_LIMIT       = 8'h08;
   localparam logic [7:0]  ADDR_DETECTIONS  = 8'h0C;
   localparam logic [7:0]  ADDR_RESULTS     = 8'h10;
-  localparam logic [7:0]  ADDR_FRAMING     = 8'h14;
-  localparam logic [7:0]  ADDR_SWEEPS      = 8'h18;
-  localparam logic [7:0]  ADDR_SATURATIONS = 8'h1C;
   localparam logic [7:0]  ADDR_SWEEP_LIMIT = 8'h20;
 
   localparam logic [1:0]  OP_NONE          = 2'b00;
@@ -31,7 +28,7 @@ package riftia_tb_pkg;
   localparam logic [2:0]  RESET_LIMIT      = 3'd4;
   localparam logic [5:0]  RESET_SWEEPS     = 6'd40;
 
-  // counter index order, also the address order from 0x0C
+  // counters in address order from 0x0C
   localparam int COUNTER_DETECTIONS = 0;
   localparam int COUNTER_RESULTS    = 1;
   localparam int COUNTER_FRAMING    = 2;

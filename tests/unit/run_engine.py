@@ -3,9 +3,14 @@
 # run_engine.py : engine RTL against the schedule model
 # ----------------------------------------------------------------------------
 """Runs a schedule in the model and in the engine RTL and compares result
-words, their cycles, the banks and the scalar registers."""
+words, their cycles, the banks and the scalar registers.
+
+With no case file it runs the example schedule on two random detections;
+with --program esprit every file of tests/cases by default.
+"""
 
 import argparse
+import glob
 import os
 import subprocess
 import sys
@@ -18,6 +23,8 @@ import engine  # noqa: E402
 import rom_gen  # noqa: E402
 
 BUILD = os.path.join(ROOT, "build", "engine")
+DETECTIONS = 64
+RESULTS = 256
 
 RTL = [
     "rtl/riftia_engine.sv", "rtl/riftia_sequencer.sv", "rtl/riftia_lane_control.sv",
@@ -60,25 +67,8 @@ def read_cases(path, limit):
     return detections[:limit], expected[:limit]
 
 
-def main():
-    parser = argparse.ArgumentParser(description="engine RTL against the schedule model")
-    parser.add_argument("--program", choices=("example", "esprit"), default="example")
-    parser.add_argument("--lanes", type=int, default=4)
-    parser.add_argument("--cases", default=None, help="case file for the detections")
-    parser.add_argument("--detections", type=int, default=2)
-    arguments = parser.parse_args()
-    lanes = arguments.lanes
-    os.makedirs(BUILD, exist_ok=True)
-    program = rom_gen.build(arguments.program, lanes)
-    words = program.words()
-    with open(os.path.join(BUILD, "riftia_schedule_rom.sv"), "w") as handle:
-        handle.write(rom_gen.render({lanes: words}, arguments.program))
-
-    if arguments.cases:
-        detections, case_words = read_cases(os.path.join(ROOT, arguments.cases), arguments.detections)
-    else:
-        detections = [engine.random_detection(seed) for seed in range(arguments.detections)]
-        case_words = None
+def write_vectors(words, lanes, detections):
+    """Runs the model and writes what the testbench reads; returns the model's cycles."""
     for index, detection in enumerate(detections):
         detection.tag = 0x1000 + index
     machine = engine.Machine(words, lanes)
@@ -93,39 +83,76 @@ def main():
     write_hex("snapshot.hex", snapshot, 8)
     write_hex("configuration.hex", configuration, 8)
 
-    loads = machine.load_cycles
     result_words = []
     result_cycles = []
     for cycle, value in machine.results:
-        start = max(load for load in loads if load <= cycle)
+        start = max(load for load in machine.load_cycles if load <= cycle)
         result_words.append(value)
         result_cycles.append(cycle - start)
-    results = max(len(result_words), 1)
+    if len(result_words) > RESULTS:
+        raise SystemExit("more than %d result words" % RESULTS)
     write_hex("expected_word.hex", result_words, 16)
     write_hex("expected_cycle.hex", result_cycles, 8)
-    write_hex("expected_count.hex", [len(result_words)], 8)
+    write_hex("expected_count.hex", [len(result_words), len(detections)], 8)
     write_hex("expected_bank.hex", [word for bank in machine.banks for word in bank], 12)
     write_hex("expected_scalar.hex", machine.scalars, 12)
-    print("model: detection cycles", machine.detection_cycles(), "results", len(result_words))
-    if case_words is not None:
-        flat = [word & ~(0xFFFF << 32) for group in case_words for word in group]
-        mine = [word & ~(0xFFFF << 32) for word in result_words]
-        print("model words equal to the case file:", flat == mine)
+    return machine.detection_cycles(), result_words
 
+
+def build(program, lanes):
+    """The testbench binary with the schedule of one lane count."""
+    words = rom_gen.build(program, lanes).words()
+    with open(os.path.join(BUILD, "riftia_schedule_rom.sv"), "w") as handle:
+        handle.write(rom_gen.render({lanes: words}, program))
     sources = [os.path.join(ROOT, path) for path in RTL]
     sources.append(os.path.join(BUILD, "riftia_schedule_rom.sv"))
     sources.append(os.path.join(ROOT, "tests", "unit", "tb_engine.sv"))
+    folder = os.path.join(BUILD, "obj_%d" % lanes)
     command = ["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "--timescale", "1ns/1ps", "--top-module", "tb_engine",
-               "-GLANES=%d" % lanes, "-GDETECTIONS=%d" % len(detections), "-GRESULTS=%d" % results,
-               "--Mdir", os.path.join(BUILD, "obj"), "-o", "tb_engine"] + sources
+               "--timescale", "1ns/1ps", "--top-module", "tb_engine", "-GLANES=%d" % lanes,
+               "--Mdir", folder, "-o", "tb_engine"] + sources
     subprocess.run(command, check=True, cwd=ROOT, stdout=subprocess.DEVNULL)
-    run = subprocess.run([os.path.join(BUILD, "obj", "tb_engine")], cwd=ROOT, capture_output=True, text=True)
-    print(run.stdout)
-    if "ENGINE PASS" not in run.stdout:
-        print(run.stderr)
-        return 1
-    return 0
+    return words, os.path.join(folder, "tb_engine")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="engine RTL against the schedule model")
+    parser.add_argument("--program", choices=("example", "esprit"), default="example")
+    parser.add_argument("--lanes", type=int, nargs="*", default=[2])
+    parser.add_argument("--cases", nargs="*", default=None, help="case files (default: all of tests/cases)")
+    parser.add_argument("--detections", type=int, default=DETECTIONS)
+    arguments = parser.parse_args()
+    os.makedirs(BUILD, exist_ok=True)
+
+    if arguments.program == "example":
+        runs = [("random", [engine.random_detection(seed) for seed in range(2)], None)]
+    else:
+        names = arguments.cases or sorted(glob.glob(os.path.join(ROOT, "tests", "cases", "*.txt")))
+        runs = []
+        for name in names:
+            detections, case_words = read_cases(name, min(arguments.detections, DETECTIONS))
+            runs.append((os.path.basename(name), detections, case_words))
+
+    failures = 0
+    for lanes in arguments.lanes:
+        words, binary = build(arguments.program, lanes)
+        for name, detections, case_words in runs:
+            cycles, result_words = write_vectors(words, lanes, detections)
+            if case_words is not None:
+                flat = [word & ~(0xFFFF << 32) for group in case_words for word in group]
+                mine = [word & ~(0xFFFF << 32) for word in result_words]
+                if flat != mine:
+                    print("lanes %d %s: model words differ from the case file" % (lanes, name))
+                    failures += 1
+            run = subprocess.run([binary], cwd=ROOT, capture_output=True, text=True)
+            verdict = [line for line in run.stdout.splitlines() if line.startswith("ENGINE")]
+            print("lanes %d %s: %s (model mean %d cycles)"
+                  % (lanes, name, verdict[-1] if verdict else "no verdict", sum(cycles) // len(cycles)))
+            if not verdict or not verdict[-1].startswith("ENGINE PASS"):
+                failures += 1
+                print(run.stdout[-3000:])
+    print("%s: %d failure(s)" % ("ENGINE UNIT PASS" if failures == 0 else "ENGINE UNIT FAIL", failures))
+    return 1 if failures else 0
 
 
 if __name__ == "__main__":

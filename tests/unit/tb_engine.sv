@@ -5,17 +5,18 @@
 
 
 module tb_engine #(
-  parameter int LANES      = 2,
-  parameter int DETECTIONS = 2,
-  parameter int RESULTS    = 16
+  parameter int LANES = 2
 );
+
+  localparam int DETECTIONS = 64;
+  localparam int RESULTS    = 256;
 
   // vectors written by tests/unit/run_engine.py
   logic [31:0] snapshot [DETECTIONS * 64];
   logic [31:0] configuration [DETECTIONS];
   logic [63:0] expected_word [RESULTS];
   logic [31:0] expected_cycle [RESULTS];
-  logic [31:0] expected_count [1];
+  logic [31:0] expected_count [2];
   logic [45:0] expected_bank [16 * 32];
   logic [45:0] expected_scalar [64];
 
@@ -111,7 +112,7 @@ module tb_engine #(
       end
       loaded <= loaded + 1;
     end else begin
-      snapshot_available <= (loaded < DETECTIONS);
+      snapshot_available <= (loaded < int'(expected_count[1]));
     end
   end
 
