@@ -57,6 +57,7 @@ module riftia_engine #(
   logic [63:0]            scalar_pending;
 
   logic                   command_valid;
+  logic                   command_enable;
   logic [5:0]             command_op;
   logic [5:0]             command_dst;
   logic [5:0]             command_a;
@@ -127,6 +128,7 @@ module riftia_engine #(
     .exponent_file           (exponent_file),
     .scalar_pending          (scalar_pending),
     .command_valid           (command_valid),
+    .command_enable          (command_enable),
     .command_op              (command_op),
     .command_dst             (command_dst),
     .command_a               (command_a),
@@ -412,6 +414,7 @@ module riftia_engine #(
     .reset            (reset),
     .scan_en          (scan_en),
     .command_valid    (command_valid),
+    .command_enable   (command_enable),
     .command_op       (command_op),
     .command_dst      (command_dst),
     .command_a        (command_a),

@@ -358,7 +358,7 @@ module riftia_lane_control #(
       if (reset)
         register_count_q[index] <= 4'd0;
       else if (emit && register_write && f_lreg == 2'(index))
-        register_count_q[index] <= 4'd8;
+        register_count_q[index] <= 4'd7;
       else if (register_count_q[index] != 4'd0)
         register_count_q[index] <= register_count_q[index] - 4'd1;
     end

@@ -9,6 +9,7 @@ module riftia_rotation_unit (
 
   // scalar command in its issue cycle
   input  logic               command_valid,
+  input  logic               command_enable,    // a superset of command_valid, for the clock gate only
   input  logic [5:0]         command_op,
   input  logic [5:0]         command_dst,
   input  logic [5:0]         command_a,
@@ -68,7 +69,7 @@ module riftia_rotation_unit (
 
   riftia_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (command_valid | broadcast_read | lane_write | tree_valid | (activity_q != 4'd0)
+    .enable      (command_enable | broadcast_read | lane_write | tree_valid | (activity_q != 4'd0)
                   | givens_busy | reset),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)

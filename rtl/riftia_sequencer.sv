@@ -28,6 +28,7 @@ module riftia_sequencer #(
 
   // rotation unit
   output logic                   command_valid,
+  output logic                   command_enable,
   output logic [5:0]             command_op,
   output logic [5:0]             command_dst,
   output logic [5:0]             command_a,
@@ -194,7 +195,8 @@ module riftia_sequencer #(
   logic        is_lane;
   logic        is_scalar;
 
-  assign op        = have_first_q ? first_word_q[63:58] : ir[63:58];
+  // first_word_q always holds a VMAC word 0 while have_first_q is set
+  assign op        = have_first_q ? OP_VMAC : ir[63:58];
   assign is_vmac   = (op == OP_VMAC);
   assign is_lane   = (op == OP_VMAC) || (op == OP_VLR) || (op == OP_VROT);
   assign is_scalar = (op >= OP_SMOV) && (op <= OP_SXN);
@@ -551,10 +553,10 @@ module riftia_sequencer #(
   logic       range_valid;
   logic       range_up;
   logic [5:0] range_low_q;
-  logic [5:0] range_high_q;
+  logic       range_up_q;
   logic       range_on_q;
   logic [5:0] active_low_q;
-  logic [5:0] active_high_q;
+  logic       active_up_q;
   logic       active_range_on_q;
 
   always_comb begin
@@ -580,12 +582,12 @@ module riftia_sequencer #(
       if (issue && is_lane) begin
         range_on_q   <= range_valid;
         range_low_q  <= range_first;
-        range_high_q <= range_up ? 6'd63 : range_first;
+        range_up_q   <= range_up;
       end
       if (lane_take) begin
         active_range_on_q <= range_on_q;
         active_low_q      <= range_low_q;
-        active_high_q     <= range_high_q;
+        active_up_q       <= range_up_q;
       end
     end
   end
@@ -593,9 +595,9 @@ module riftia_sequencer #(
 
   // the range of the instruction the lanes emit, and of the one waiting in the queue
   assign in_lane_range = (!lane_control_idle && active_range_on_q
-                          && (element_dst >= active_low_q) && (element_dst <= active_high_q))
+                          && (element_dst >= active_low_q) && (active_up_q || element_dst == active_low_q))
                          || (queue_valid && range_on_q
-                             && (element_dst >= range_low_q) && (element_dst <= range_high_q));
+                             && (element_dst >= range_low_q) && (range_up_q || element_dst == range_low_q));
 
   logic        lane_loader;
   logic        lane_givens;
@@ -735,6 +737,10 @@ module riftia_sequencer #(
   assign scalar_issue = issue && (is_scalar || op == OP_ANGLE);
 
   assign command_valid    = scalar_issue;
+  // for the rotation unit's clock gate: a scalar op or ANGLE is in the IR (it
+  // may still wait), a superset of command_valid that is quick to decode
+  assign command_enable   = ir_valid_q && !have_first_q
+                            && ((ir[63:58] >= OP_SMOV && ir[63:58] <= OP_SXN) || ir[63:58] == OP_ANGLE);
   assign command_op       = op;
   assign command_dst      = element_dst;
   assign command_a        = (op == OP_ANGLE) ? a_base : element_a;

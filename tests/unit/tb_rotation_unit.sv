@@ -8,6 +8,7 @@ module tb_rotation_unit;
   logic        reset;
   logic        scan_en = 1'b0;
   logic        command_valid;
+  logic        command_enable;
   logic [5:0]  command_op;
   logic [5:0]  command_dst;
   logic [5:0]  command_a;
@@ -42,6 +43,8 @@ module tb_rotation_unit;
   logic [2:0]  source_count;
   logic [3:0][3:0] source_index;
   logic        saturated;
+
+  assign command_enable = command_valid;
 
   riftia_rotation_unit dut (.*);
 
