@@ -25,15 +25,15 @@ foreach lef $::env(CELL_LEFS) {
   read_lef -library $lef
 }
 
-# Tapless, sub-unit and scan or gate cells stay out of synthesis. DFFHQx4 has no scan twin, so flops map
-# to DFFHQN, which the flow swaps for SDFH after the floorplan.
+# Fractional-drive cells, scan flip-flops, clock gates, latches and flip-flops with no scan twin stay out
+# of synthesis. Flip-flops then map to DFFHQN, which the layout swaps for SDFH after the floorplan.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* *_ASAP7_75t_R}
 
 # ============================================================================
 # Design
 # ============================================================================
 # Registers keep the names of the source, so that the placement script, the slice check and the
-# equivalence checks find them. Constant or equal registers stay as written.
+# equivalence checks find them. Constant registers and registers equal to others stay as well.
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
@@ -49,7 +49,7 @@ read_sdc -read_dir /opt/signoff $::env(FUNC_SDC)
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L} -per_port
 synthesize -effort medium -goal balanced -stages $out_dir/stages
 
-write_netlist $out_dir/riftia_doa.v
+write_netlist $out_dir/$top.v
 report_results
 report_cell_usage -flat > $out_dir/cell_usage.rpt
 report_checks -path_count 20 > $out_dir/timing.rpt

@@ -47,10 +47,11 @@ GDS_MERGE    := klayout
 # synthesis: tools/synth.tcl reads its settings from the environment
 run_synthesis = @echo "synthesis, log $(1)"; SYNTH_LIBS="$(SLOW_LIBS)" $(SYNTHESIS) tools/synth.tcl > $(1) 2>&1
 
-# one layout stage: flow/STAGE.tcl, log in LOG
+# The tree builder spends skew on timing unless its own option bounds it.
 export CTS_TOOL_OPTIONS := -max_skew 30
 
-run_layout = @echo "layout stage $(1), log $(2)"; $(LAYOUT) -threads $(FLOW_THREADS) -no_splash -exit -log $(2) flow/$(1).tcl > /dev/null 2>&1 \
+# one layout stage: flow/STAGE.tcl, log in LOG, with optional environment settings
+run_layout = @echo "layout stage $(1), log $(2)"; $(3) $(LAYOUT) -threads $(FLOW_THREADS) -no_splash -exit -log $(2) flow/$(1).tcl > /dev/null 2>&1 \
              || { tail -30 $(2); exit 1; }
 
 # a project script that reads a database in the layout tool
@@ -59,16 +60,15 @@ run_layout_script = $(LAYOUT) -threads $(FLOW_THREADS) -no_splash -exit $(1)
 # layout picture: the layout tool draws none, so the open viewer reads the DEF
 run_picture = QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEW) -no_splash -exit $(1)
 
-# GDS merge of the layout DEF with the cell views
-run_gds_merge = $(GDS_MERGE) -zz -r $(1)
-
+# GDS merge of the layout DEF with the cell views, run from flow/finish.tcl
 export GDS_MERGE_COMMAND := $(GDS_MERGE) -zz -r
 
 # ============================================================================
 # Equivalence of a layout netlist with the RTL
 # ============================================================================
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real folder
-# with the inputs one level below. Scan outputs are taken off both sides, and scan_en is held low.
+# with the inputs one level below. Scan outputs are taken off both sides, and scan_en is held low. Reads
+# past the end of an array are x in the reference, which any value of the netlist may match.
 EQUIV_LIBS = $(SLOW_LIBS) $(MACRO_LIBS)
 
 define run_equivalence
@@ -84,7 +84,7 @@ define run_equivalence
 	  echo "verilog_design2_top: '$(DESIGN_TOP)'"; \
 	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(EQUIV_LIBS)))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
+	  echo "golden_x: dont_care"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: [clk, ring_clk]"; \
 	  echo "control_rule: off"; \
@@ -110,3 +110,8 @@ run_scan_simulator = $(SIMULATOR) sim -f $(1) --top scan_shift_tb +chains=$(2) >
 run_scan_verilator = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module scan_shift_tb \
                      -Mdir $(2)/obj -f $(1) > $(2)/verilator_build.log 2>&1 \
                      && $(2)/obj/Vscan_shift_tb +verilator+rand+reset+2 +chains=$(3) > $(4) 2>&1
+
+# ============================================================================
+# Four-state reset simulation of the RTL
+# ============================================================================
+run_reset_simulator = $(SIMULATOR) sim -f $(1) --top reset_x > $(2) 2>&1
