@@ -20,7 +20,7 @@ export FLOW_BUILD := $(BUILD)
 export SYNTH_DIR  := $(BUILD)/synth
 export SYNTH_THREADS := $(FLOW_THREADS)
 
-.PHONY: all synth floorplan place cts route gds views signoff ci-flow checks run-checks equivalence picture ci scan-sim clean FORCE
+.PHONY: all synth floorplan place cts route gds views signoff ci-flow checks run-checks equivalence picture ci scan-sim reset-sim clean FORCE
 all: gds
 
 # ============================================================================
@@ -60,8 +60,6 @@ synth: $(NETLIST)
 # Layout stages
 # ============================================================================
 # Each stage reads the database of the one before and writes its own.
-LAYOUT_STAGES := floorplan scan_swap pdn slice_place place scan_stitch cts route finish
-
 stage_db = $(BUILD)/$(1).odb
 
 define layout_stage
@@ -96,7 +94,7 @@ VIEWS := $(foreach corner,slow typical fast,$(BUILD)/views/$(DESIGN_TOP)_$(corne
 
 $(BUILD)/views/$(DESIGN_TOP)_%.lib: $(call stage_db,finish) flow/views.tcl
 	@mkdir -p $(LOGS)
-	VIEW_CORNER=$* $(call run_layout,views,$(LOGS)/views_$*.log)
+	$(call run_layout,views,$(LOGS)/views_$*.log,VIEW_CORNER=$*)
 
 views: $(VIEWS)
 	python3 scripts/abstract_check.py $(BUILD)/views/$(DESIGN_TOP).lef $(TECH_LEF)
@@ -116,7 +114,7 @@ export CHECK_STAGE
 checks: $(call stage_db,finish)
 	$(MAKE) run-checks CHECK_STAGE=finish
 
-OWN_CHECKS ?= floorplan_check slice_check cell_check clock_check
+OWN_CHECKS ?= floorplan_check slice_check cell_check clock_check route_check
 
 run-checks:
 	@mkdir -p $(LOGS)
@@ -134,6 +132,7 @@ run-checks:
 CI_THREADS  := 8
 CI_STAGE    := route
 MODEL_TESTS ?= $(wildcard tests/unit/test_*.py)
+UNIT_TESTS  ?= tests/unit/run_units.sh tests/unit/run_io_units.sh
 CI_SIGNOFF  := build/signoff-ci
 
 define ci_step
@@ -146,16 +145,16 @@ endef
 ci:
 	@mkdir -p $(LOGS); passed=0; failed=0; stop=; \
 	$(call ci_step,model,for test in $(MODEL_TESTS); do python3 $$test || exit 1; done) \
-	$(call ci_step,function,signoff run $(SIGNOFF_CONFIG) --only lock$(comma)design$(comma)bench$(comma)mutants --out $(CI_SIGNOFF)-function) \
+	$(call ci_step,units,for test in $(UNIT_TESTS); do bash $$test || exit 1; done) \
+	$(call ci_step,reset,$(MAKE) reset-sim) \
+	$(call ci_step,function,signoff run $(SIGNOFF_CONFIG) --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out $(CI_SIGNOFF)-function) \
 	$(call ci_step,flow,$(MAKE) $(call stage_db,$(CI_STAGE)) FLOW_THREADS=$(CI_THREADS)) \
+	$(call ci_step,layout,$(MAKE) run-checks CHECK_STAGE=$(CI_STAGE) OWN_CHECKS=route_check) \
 	$(call ci_step,early,signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/scan_stitch.def --out $(CI_SIGNOFF)-early) \
 	$(call ci_step,floorplan,$(MAKE) run-checks CHECK_STAGE=$(CI_STAGE) OWN_CHECKS="floorplan_check slice_check") \
 	$(call ci_step,equivalence,$(MAKE) equivalence FLOW_THREADS=$(CI_THREADS)) \
 	echo "ci: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-# ============================================================================
-# Sign-off
-# ============================================================================
 # ============================================================================
 # Scan shift simulation
 # ============================================================================
@@ -177,16 +176,34 @@ scan-sim: $(call stage_db,finish)
 	@grep '^SCAN SHIFT' $(SCAN_SIM)/four_state.log
 
 # ============================================================================
+# Four-state reset simulation
+# ============================================================================
+# The RTL runs from X in the four-state simulator; no control output may stay unknown after reset.
+RESET_SIM := $(BUILD)/reset_sim
+
+reset-sim:
+	@rm -rf $(RESET_SIM) && mkdir -p $(RESET_SIM)
+	printf '%s\n' $(RTL_FILES) $(wildcard macros/*.sv) tb/reset_x.sv > $(RESET_SIM)/files.f
+	$(call run_reset_simulator,$(RESET_SIM)/files.f,$(RESET_SIM)/reset_sim.log)
+	grep -q '^BENCH PASS' $(RESET_SIM)/reset_sim.log || { tail -20 $(RESET_SIM)/reset_sim.log; exit 1; }
+	@grep '^BENCH' $(RESET_SIM)/reset_sim.log
+
+# ============================================================================
 # Equivalence
 # ============================================================================
 equivalence: $(call stage_db,route)
 	$(call run_equivalence,$(BUILD)/route.v,$(BUILD)/equivalence)
 
+# ============================================================================
+# Flow at full size and sign-off
+# ============================================================================
+# ci-flow is the layout part of ci; signoff builds every view and runs every own script before the
+# sign-off command.
 ci-flow: $(call stage_db,route)
 	$(MAKE) run-checks CHECK_STAGE=route
 	$(MAKE) equivalence
 
-signoff: gds views checks scan-sim
+signoff: gds views checks scan-sim reset-sim equivalence
 	signoff run $(SIGNOFF_CONFIG)
 
 clean:

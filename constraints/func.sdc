@@ -55,18 +55,22 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeregfile_32x46 */
 source /opt/signoff/sdc.tcl
 set compute_clock [at_mean_arrival clk]
 
+# Layout may ask for hold margin at the ports (port_hold_margin, in ps), because the port budgets count
+# from a reference register and get no credit for a common clock path; sign-off reads them as written.
+set port_min [expr {[info exists ::port_hold_margin] ? -$::port_hold_margin : 0.0}]
+
 # detection input
 set detection_inputs [get_ports {det_valid det_first det_data[*] det_tag[*]}]
-set_input_delay  {*}$compute_clock -max [expr {0.40 * $clk_period}] $detection_inputs
-set_input_delay  {*}$compute_clock -min 0.0                          $detection_inputs
-set_output_delay {*}$compute_clock -max [expr {0.50 * $clk_period}] [get_ports det_ready]
-set_output_delay {*}$compute_clock -min 0.0                          [get_ports det_ready]
+set_input_delay  {*}$compute_clock -max [expr {0.40 * $clk_period}]      $detection_inputs
+set_input_delay  {*}$compute_clock -min $port_min                        $detection_inputs
+set_output_delay {*}$compute_clock -max [expr {0.50 * $clk_period}]      [get_ports det_ready]
+set_output_delay {*}$compute_clock -min $port_min                        [get_ports det_ready]
 
 # results
-set_input_delay  {*}$compute_clock -max [expr {0.55 * $clk_period}] [get_ports res_ready]
-set_input_delay  {*}$compute_clock -min 0.0                          [get_ports res_ready]
-set_output_delay {*}$compute_clock -max [expr {0.55 * $clk_period}] [get_ports {res_valid res_data[*]}]
-set_output_delay {*}$compute_clock -min 0.0                          [get_ports {res_valid res_data[*]}]
+set_input_delay  {*}$compute_clock -max [expr {0.55 * $clk_period}]      [get_ports res_ready]
+set_input_delay  {*}$compute_clock -min $port_min                        [get_ports res_ready]
+set_output_delay {*}$compute_clock -max [expr {0.55 * $clk_period}]      [get_ports {res_valid res_data[*]}]
+set_output_delay {*}$compute_clock -min $port_min                        [get_ports {res_valid res_data[*]}]
 
 # reset, scan enable and compute scan chains
 set compute_inputs [get_ports {rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
@@ -75,10 +79,10 @@ set compute_inputs [get_ports {rst_n scan_en scan_in[0] scan_in[1] scan_in[2] sc
 set compute_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
                                 scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]
                                 scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set_input_delay  {*}$compute_clock -max [expr {0.40 * $clk_period}] $compute_inputs
-set_input_delay  {*}$compute_clock -min 0.0                          $compute_inputs
-set_output_delay {*}$compute_clock -max [expr {0.50 * $clk_period}] $compute_outputs
-set_output_delay {*}$compute_clock -min 0.0                          $compute_outputs
+set_input_delay  {*}$compute_clock -max [expr {0.40 * $clk_period}]      $compute_inputs
+set_input_delay  {*}$compute_clock -min $port_min                        $compute_inputs
+set_output_delay {*}$compute_clock -max [expr {0.50 * $clk_period}]      $compute_outputs
+set_output_delay {*}$compute_clock -min $port_min                        $compute_outputs
 
 # ============================================================================
 # Ring clock ports
@@ -87,16 +91,16 @@ set ring_clock [at_mean_arrival ring_clk]
 
 set ring_inputs  [get_ports {ring_rst_n ring_in_data[*] ring_in_frame}]
 set ring_outputs [get_ports {ring_out_data[*] ring_out_frame}]
-set_input_delay  {*}$ring_clock -max [expr {0.50 * $ring_period}] $ring_inputs
-set_input_delay  {*}$ring_clock -min 0.0                           $ring_inputs
-set_output_delay {*}$ring_clock -max [expr {0.50 * $ring_period}] $ring_outputs
-set_output_delay {*}$ring_clock -min 0.0                           $ring_outputs
+set_input_delay  {*}$ring_clock -max [expr {0.50 * $ring_period}]     $ring_inputs
+set_input_delay  {*}$ring_clock -min $port_min                        $ring_inputs
+set_output_delay {*}$ring_clock -max [expr {0.50 * $ring_period}]     $ring_outputs
+set_output_delay {*}$ring_clock -min $port_min                        $ring_outputs
 
 # ring scan chain
-set_input_delay  {*}$ring_clock -max [expr {0.40 * $ring_period}] [get_ports {scan_in[16]}]
-set_input_delay  {*}$ring_clock -min 0.0                           [get_ports {scan_in[16]}]
-set_output_delay {*}$ring_clock -max [expr {0.50 * $ring_period}] [get_ports {scan_out[16]}]
-set_output_delay {*}$ring_clock -min 0.0                           [get_ports {scan_out[16]}]
+set_input_delay  {*}$ring_clock -max [expr {0.40 * $ring_period}]     [get_ports {scan_in[16]}]
+set_input_delay  {*}$ring_clock -min $port_min                        [get_ports {scan_in[16]}]
+set_output_delay {*}$ring_clock -max [expr {0.50 * $ring_period}]     [get_ports {scan_out[16]}]
+set_output_delay {*}$ring_clock -min $port_min                        [get_ports {scan_out[16]}]
 
 # ============================================================================
 # Clock domain crossings

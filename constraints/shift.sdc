@@ -48,6 +48,10 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeregfile_32x46 */
 source /opt/signoff/sdc.tcl
 set compute_clock [at_mean_arrival clk]
 
+# Layout may ask for hold margin at the ports (port_hold_margin, in ps), because the port budgets count
+# from a reference register and get no credit for a common clock path; sign-off reads them as written.
+set port_min [expr {[info exists ::port_hold_margin] ? -$::port_hold_margin : 0.0}]
+
 set compute_inputs [get_ports {rst_n det_valid det_first det_data[*] det_tag[*] res_ready scan_en
                                scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
                                scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12]
@@ -56,10 +60,10 @@ set compute_outputs [get_ports {det_ready res_valid res_data[*]
                                 scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
                                 scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]
                                 scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set_input_delay  {*}$compute_clock -max [expr {0.40 * $shift_period}] $compute_inputs
-set_input_delay  {*}$compute_clock -min 0.0                            $compute_inputs
-set_output_delay {*}$compute_clock -max [expr {0.50 * $shift_period}] $compute_outputs
-set_output_delay {*}$compute_clock -min 0.0                            $compute_outputs
+set_input_delay  {*}$compute_clock -max [expr {0.40 * $shift_period}]    $compute_inputs
+set_input_delay  {*}$compute_clock -min $port_min                        $compute_inputs
+set_output_delay {*}$compute_clock -max [expr {0.50 * $shift_period}]    $compute_outputs
+set_output_delay {*}$compute_clock -min $port_min                        $compute_outputs
 
 # ============================================================================
 # Ring clock ports
@@ -68,10 +72,10 @@ set ring_clock [at_mean_arrival ring_clk]
 
 set ring_inputs  [get_ports {ring_rst_n ring_in_data[*] ring_in_frame scan_in[16]}]
 set ring_outputs [get_ports {ring_out_data[*] ring_out_frame scan_out[16]}]
-set_input_delay  {*}$ring_clock -max [expr {0.40 * $shift_period}] $ring_inputs
-set_input_delay  {*}$ring_clock -min 0.0                            $ring_inputs
-set_output_delay {*}$ring_clock -max [expr {0.50 * $shift_period}] $ring_outputs
-set_output_delay {*}$ring_clock -min 0.0                            $ring_outputs
+set_input_delay  {*}$ring_clock -max [expr {0.40 * $shift_period}]    $ring_inputs
+set_input_delay  {*}$ring_clock -min $port_min                        $ring_inputs
+set_output_delay {*}$ring_clock -max [expr {0.50 * $shift_period}]    $ring_outputs
+set_output_delay {*}$ring_clock -min $port_min                        $ring_outputs
 
 # ============================================================================
 # Clock domain crossings

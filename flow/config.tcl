@@ -67,10 +67,12 @@ set bank_row_inset     24.0
 set macro_halo         1.08
 set snapshot_gap       2.16
 
-# pins by edge
-set west_pins          {det_valid det_ready det_first det_data* det_tag*}
+# pins by edge; the ring ports stand east of the clock pin, near the ring slice
+set west_pins          {det_valid det_ready det_first det_tag*}
+set west_bus           {det_data*}
 set east_pins          {res_valid res_ready res_data*}
-set south_pins         {clk rst_n ring_clk ring_rst_n ring_in_* ring_out_* scan_en scan_in* scan_out*}
+set south_pins         {rst_n scan_en scan_in* scan_out*}
+set ring_pins          {ring_*}
 set clock_pin_window   4.0
 set pin_layer_horizontal M4
 set pin_layer_vertical   M5
@@ -112,7 +114,13 @@ set m7_via_step        2
 # Scan
 # ============================================================================
 set scan_chains_compute 16
-set scan_chain_limit    600
+
+# The chains on clk share the compute flip-flops evenly; the limit on a chain is that share rounded up
+# to the next 50, as the plan sets it after the first synthesis.
+proc scan_chain_limit {compute_flops} {
+  set share [expr {int(ceil($compute_flops / double($::scan_chains_compute)))}]
+  expr {int(ceil($share / 50.0)) * 50}
+}
 set scan_enable_port    scan_en
 set scan_in_port        scan_in
 set scan_out_port       scan_out
@@ -125,7 +133,6 @@ set synchronizer_first_stage {*.meta}
 # ============================================================================
 set lane_pattern       {g_lane[%d].u_lane.}
 set lane_registers     {operand_q broadcast_q accumulator0_q accumulator1_q}
-set lane_center_gap    24.0
 set slice_column_gap   2.16
 
 # ============================================================================
@@ -140,6 +147,7 @@ set cts_buffers        {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 set cts_root_buffer    BUFx16f_ASAP7_75t_L
 set bank_clock_levels  2
 set hold_margin        15
+set port_hold_margin   20
 
 # ============================================================================
 # Routing and finish

@@ -24,15 +24,12 @@ insert_buffer -net [$clock_net getName] -buffer_cell $cts_root_buffer -location 
 # Bank clocks off the tree
 # ============================================================================
 # The tree builder would put the banks on a tree of their own, clocked well before the registers, so
-# their clock pins are taken off now and hung on the register tree once it stands.
-set bank_clock_pins {}
+# their clock pins are taken off now and hung on the register tree once it stands. Every bank runs on clk.
+set banks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  foreach pin {rclk wclk} {
-    set iterm [$inst findITerm $pin]
-    lappend bank_clock_pins [list $inst $pin [[$iterm getNet] getName]]
-    $iterm disconnect
-  }
+  lappend banks $inst
+  foreach pin {rclk wclk} { [$inst findITerm $pin] disconnect }
 }
 
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers {*}$::env(CTS_TOOL_OPTIONS)
@@ -44,7 +41,7 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers {*}$::env
 # register tree that lies on no gated branch, so that the bank is clocked about when its registers are.
 proc ungated {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
-    if {[llength [$net getBTerms]]} { return 1 }
+    if {[llength [$net getBTerms]]} { return [expr {[[lindex [$net getBTerms] 0] getName] eq "clk"}] }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} { return 0 }
     set master [[$driver getInst] getMaster]
@@ -77,13 +74,13 @@ foreach net [$block getNets] {
 if {![llength $leaves]} { error "cts: no ungated leaf net of the register tree" }
 
 set bank_buffer [[ord::get_db] findMaster [lindex $cts_buffers 0]]
+set gap [expr {round($macro_halo * $dbu)}]
 set hung 0
-foreach inst [lsort -unique [lmap entry $bank_clock_pins { lindex $entry 0 }]] {
+foreach inst $banks {
   set pin_box  [[$inst findITerm rclk] getBBox]
   set bank_box [$inst getBBox]
   set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set gap [expr {round($macro_halo * $dbu)}]
   if {$px - [$bank_box xMin] > [$bank_box xMax] - $px} {
     set bx [expr {[$bank_box xMax] + $gap}]
   } else {
@@ -116,7 +113,6 @@ puts "cts: $hung bank clocks hung on the register tree"
 # ============================================================================
 # Port budgets count from the registers' mean clock arrival, so the constraints are read again once the
 # tree stands.
-set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]

@@ -3,6 +3,8 @@
 # ----------------------------------------------------------------------------
 
 source flow/config.tcl
+# nothing is repaired here, so the reports read the port budgets as written
+unset port_hold_margin
 read_stage route
 
 # ============================================================================
@@ -29,9 +31,7 @@ report_checks -path_delay min -group_path_count 10 > $build/final_hold.rpt
 write_db      $build/finish.odb
 write_def     $build/final.def
 # The hand-off netlist leaves out cells without logic: fill, decap and taps.
-set physical_cells {}
-foreach master [concat $fill_cells [list $tap_cell]] { lappend physical_cells $master }
-write_verilog -remove_cells $physical_cells $build/final.v
+write_verilog -remove_cells [concat $fill_cells [list $tap_cell]] $build/final.v
 
 # The GDS is merged from the DEF and the cells' layouts by the layout viewer.
 set ::env(MERGE_DEF) $build/final.def

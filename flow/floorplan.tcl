@@ -165,12 +165,12 @@ proc port_names {patterns} {
 set center_x [expr {$die_width / 2.0}]
 set clock_low  [expr {$center_x - $clock_pin_window / 2.0}]
 set clock_high [expr {$center_x + $clock_pin_window / 2.0}]
-set_io_pin_constraint -pin_names [port_names {det_valid det_ready det_first det_tag*}] -region left:*
-set_io_pin_constraint -pin_names [port_names {det_data*}] -region left:* -group -order
+set_io_pin_constraint -pin_names [port_names $west_pins] -region left:*
+set_io_pin_constraint -pin_names [port_names $west_bus] -region left:* -group -order
 set_io_pin_constraint -pin_names [port_names $east_pins] -region right:*
 set_io_pin_constraint -pin_names [port_names {clk}] -region bottom:$clock_low-$clock_high
-set_io_pin_constraint -pin_names [port_names {rst_n scan_en scan_in* scan_out*}] -region bottom:*
-set_io_pin_constraint -pin_names [port_names {ring_*}] \
+set_io_pin_constraint -pin_names [port_names $south_pins] -region bottom:*
+set_io_pin_constraint -pin_names [port_names $ring_pins] \
   -region bottom:[expr {$center_x + $clock_pin_window}]-[expr {$die_width - $core_margin}]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2.0
 

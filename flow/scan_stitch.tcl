@@ -24,6 +24,9 @@ set total [llength [lsearch -all -inline -glob [lmap inst [$block getInsts] { [$
 if {[llength $compute_flops] + [llength $ring_flops] != $total} {
   error "scan_stitch: [llength $compute_flops] compute and [llength $ring_flops] ring flip-flops of $total"
 }
+set chain_limit [scan_chain_limit [llength $compute_flops]]
+puts "scan_stitch: [llength $compute_flops] compute flip-flops, at most $chain_limit a chain"
+
 
 # ============================================================================
 # Order by location
@@ -49,51 +52,58 @@ proc walk {flops bands} {
 }
 
 # A synchronizer's first stage is followed in its chain by its own second stage, so that it feeds only
-# that flip-flop and never ends a chain.
-# the flip-flop whose D the first stage drives, through the inverter or buffers that synthesis may put
+# that flip-flop and never ends a chain. The second stage is the flip-flop whose D the first stage drives,
+# through the few gates of the synchronous reset; a first stage that reaches more than one is refused.
 proc second_stage {inst} {
   set nets [list [[$inst findITerm QN] getNet]]
-  for {set depth 0} {$depth < 4} {incr depth} {
+  set found {}
+  for {set depth 0} {$depth < 3} {incr depth} {
     set next_nets {}
     foreach net $nets {
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set reader [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "D"} { return $reader }
-        if {[regexp {^(BUF|INV|HB)} [[$reader getMaster] getName]]} {
-          foreach output [$reader getITerms] {
-            if {[$output isOutputSignal]} { lappend next_nets [$output getNet] }
-          }
+        set master [[$reader getMaster] getName]
+        if {[string match SDFH* $master]} {
+          if {[[$iterm getMTerm] getName] eq "D"} { dict set found $reader 1 }
+          continue
+        }
+        if {[[$reader getMaster] isBlock]} continue
+        foreach output [$reader getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next_nets [$output getNet] }
         }
       }
     }
     set nets $next_nets
   }
-  return ""
+  return [expr {[dict size $found] == 1 ? [lindex [dict keys $found] 0] : ""}]
 }
 
+# second stages leave the placement order and come back right behind their first stages
+set second_of {}
+foreach inst [concat $compute_flops $ring_flops] {
+  set name [regsub {\$.*$} [string map {\\ {}} [$inst getName]] {}]
+  if {![string match $synchronizer_first_stage $name]} continue
+  set second [second_stage $inst]
+  if {$second eq ""} { error "scan_stitch: $name has no single second stage" }
+  dict set second_of $inst $second
+}
+set seconds [dict values $second_of]
+set compute_flops [lmap inst $compute_flops { if {$inst in $seconds} continue; set inst }]
+set ring_flops    [lmap inst $ring_flops { if {$inst in $seconds} continue; set inst }]
+
 proc keep_synchronizers {order} {
-  set second_of {}
-  foreach inst $order {
-    set name [regsub {\$.*$} [string map {\\ {}} [$inst getName]] {}]
-    if {![string match $::synchronizer_first_stage $name]} continue
-    set second [second_stage $inst]
-    if {$second eq ""} { error "scan_stitch: $name has no second stage" }
-    dict set second_of $inst $second
-  }
-  set seconds [dict values $second_of]
   set result {}
   foreach inst $order {
-    if {$inst in $seconds} continue
     lappend result $inst
-    if {[dict exists $second_of $inst]} { lappend result [dict get $second_of $inst] }
+    if {[dict exists $::second_of $inst]} { lappend result [dict get $::second_of $inst] }
   }
   return $result
 }
 
 set points [lsort -integer -index 0 [lmap inst $compute_flops { concat [center $inst] [list $inst] }]]
 set per_chain [expr {int(ceil([llength $points] / double($scan_chains_compute)))}]
-if {$per_chain > $scan_chain_limit} { error "scan_stitch: $per_chain flip-flops a chain, over $scan_chain_limit" }
+if {$per_chain > $chain_limit} { error "scan_stitch: $per_chain flip-flops a chain, over $chain_limit" }
 set chains {}
 for {set chain 0} {$chain < $scan_chains_compute} {incr chain} {
   set strip [lmap point [lrange $points [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]] { lindex $point 2 }]

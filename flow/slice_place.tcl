@@ -35,8 +35,9 @@ foreach lane [dict keys $lanes] {
 # ============================================================================
 # Columns
 # ============================================================================
-# Lane columns run from the first to the last bank channel, half of them on each side of the rotation
-# unit at the center. Each register group is a column of its own, bit 0 at the bottom.
+# Lane columns stand under the bank channels, half of them on each side of the rotation unit at the
+# center, one channel apart; more lanes than channels are spread evenly from the first to the last
+# channel. Each register group is a column of its own, bit 0 at the bottom.
 set channels {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $vector_bank_master && [string match $vector_bank_pattern [$inst getName]]
@@ -45,9 +46,10 @@ foreach inst [$block getInsts] {
   }
 }
 set channels [lsort -real $channels]
-set first_x [lindex $channels 0]
-set last_x  [lindex $channels end]
-set step_x  [expr {($last_x - $first_x) / ($lane_count - 1)}]
+set first_x  [lindex $channels 0]
+set last_x   [lindex $channels end]
+set center_x [expr {($first_x + $last_x) / 2.0}]
+set step_x   [expr {min(($last_x - $first_x) / ([llength $channels] - 1), ($last_x - $first_x) / ($lane_count - 1))}]
 
 set rows {}
 foreach row [$block getRows] {
@@ -92,7 +94,7 @@ set center_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set placed 0
 set group_count [llength $lane_registers]
 foreach lane [lsort -integer [dict keys $lanes]] {
-  set lane_x [expr {$first_x + $lane * $step_x}]
+  set lane_x [expr {$center_x + ($lane - ($lane_count - 1) / 2.0) * $step_x}]
   set group_index 0
   foreach group $lane_registers {
     set bits [dict get $lanes $lane $group]

@@ -3,6 +3,8 @@
 # ----------------------------------------------------------------------------
 
 source flow/config.tcl
+# the views carry the port budgets as written
+unset port_hold_margin
 
 # One corner a session, so that each model keeps its own clock-to-output.
 set corner $::env(VIEW_CORNER)
@@ -11,6 +13,7 @@ foreach lib $::env($corner_libs) { read_liberty $lib }
 foreach lib $::env(MACRO_LIBS) { read_liberty $lib }
 read_db $build/finish.odb
 set writing_views 1
+set clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -25,6 +28,7 @@ file mkdir $views
 # ============================================================================
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $views/${design_top}_$corner.spef
+read_spef $views/${design_top}_$corner.spef
 write_timing_model -library_name ${design_top}_$corner $views/${design_top}_$corner.lib
 
 # ============================================================================
@@ -39,6 +43,7 @@ if {$corner eq "typical"} {
   write_abstract_lef -bloat_factor 0 $views/$design_top.lef
   write_verilog $views/$design_top.v
   file copy -force $build/final.gds $views/$design_top.gds
-  file copy -force $func_sdc $views/${design_top}_func.sdc
+  # the functional constraints as resolved here, port budgets against this layout's reference registers
+  write_sdc $views/${design_top}_func.sdc
   file copy -force $::env(SHIFT_SDC) $views/${design_top}_shift.sdc
 }

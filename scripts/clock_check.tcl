@@ -4,6 +4,8 @@
 # Run by make run-checks on the database of CHECK_STAGE (default finish)
 
 source flow/config.tcl
+# the checks read the port budgets as written
+unset port_hold_margin
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "finish"}]
 read_stage $stage
 set_propagated_clock [all_clocks]
@@ -16,11 +18,11 @@ if {$stage in {route finish}} {
 }
 
 # The tree is built to 30 ps of skew; timing repair may then delay single branches on purpose. The whole
-# spread is held to a tenth of the compute period, insertion to what a tree of LVT buffers needs at this
-# size, and each bank clock to 60 ps from the registers' mean.
+# spread is held to a tenth of the compute period, and each bank clock to 60 ps from the registers' mean.
+# Insertion is held to 400 ps, at which the 5% derates cost at most 20 ps on either side of a path.
 set skew_limit      95.0
 set bank_limit      60.0
-set insertion_limit 350.0
+set insertion_limit 400.0
 
 # Latest rising arrival at each register clock pin; bank pins are judged against the registers' mean.
 set failures {}

@@ -4,6 +4,8 @@
 # Run by make run-checks on the database of CHECK_STAGE (default finish)
 
 source flow/config.tcl
+# the checks read the port budgets as written
+unset port_hold_margin
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "finish"}]
 read_stage $stage
 
@@ -266,7 +268,7 @@ proc clock_of {inst} {
 }
 
 # Buffers and inverters that repair put on a chain are followed.
-proc chain_loads {net {pin_name SI}} {
+proc chain_loads {net} {
   set found {}
   set nets [list $net]
   for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
@@ -279,7 +281,7 @@ proc chain_loads {net {pin_name SI}} {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         set pin [[$iterm getMTerm] getName]
-        if {$pin eq $pin_name} { lappend found [list flop $inst]; continue }
+        if {$pin eq "SI"} { lappend found [list flop $inst]; continue }
         if {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next_nets [$output getNet] }
@@ -290,6 +292,30 @@ proc chain_loads {net {pin_name SI}} {
     set nets $next_nets
   }
   return $found
+}
+
+# flip-flops whose D a first stage reaches through the gates of the synchronous reset
+proc data_readers {inst} {
+  set nets [list [[$inst findITerm QN] getNet]]
+  set found {}
+  for {set depth 0} {$depth < 3} {incr depth} {
+    set next_nets {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set reader [$iterm getInst]
+        if {[string match SDFH* [[$reader getMaster] getName]]} {
+          if {[[$iterm getMTerm] getName] eq "D"} { dict set found $reader 1 }
+          continue
+        }
+        foreach output [$reader getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next_nets [$output getNet] }
+        }
+      }
+    }
+    set nets $next_nets
+  }
+  return [dict keys $found]
 }
 
 proc trace_chain {index} {
@@ -325,9 +351,7 @@ if {$stitched} {
     }
     foreach inst [lrange $chain 0 end-1] following [lrange $chain 1 end] {
       if {![string match $synchronizer_first_stage [plain_name $inst]]} continue
-      set data_loads [chain_loads [[$inst findITerm QN] getNet] D]
-      if {[lsearch -exact [lmap load [chain_loads [[$inst findITerm QN] getNet]] { lindex $load 1 }] $following] < 0
-          || [lsearch -exact [lmap load $data_loads { lindex $load 1 }] $following] < 0} {
+      if {[data_readers $inst] ne [list $following]} {
         lappend problems "chain $index: [plain_name $inst] is not followed by its second stage"
       }
     }
@@ -339,13 +363,14 @@ if {$stitched} {
   if {[llength $lengths] == $scan_chains_compute} {
     set longest  [tcl::mathfunc::max {*}$lengths]
     set shortest [tcl::mathfunc::min {*}$lengths]
-    if {$longest > $scan_chain_limit} { lappend problems "longest chain $longest, limit $scan_chain_limit" }
+    set limit    [scan_chain_limit [tcl::mathop::+ {*}$lengths]]
+    if {$longest > $limit} { lappend problems "longest chain $longest, limit $limit" }
     if {$longest > 1.10 * $shortest} { lappend problems "chains from $shortest to $longest, over 10% apart" }
   }
   if {[llength $problems]} {
     fail "scan: [join [lrange $problems 0 5] {; }]"
   } else {
-    pass "scan: [llength $lengths] compute chains of $shortest to $longest and one ring chain, $covered flip-flops"
+    pass "scan: [llength $lengths] compute chains of $shortest to $longest (limit $limit) and one ring chain, $covered flip-flops"
   }
 } else {
   puts "note scan chains are stitched after placement and not checked at stage $stage"

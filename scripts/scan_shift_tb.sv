@@ -8,7 +8,7 @@ module scan_shift_tb;
 
   localparam int CHAINS      = 17;
   localparam int RING_CHAIN  = 16;
-  localparam int MAX_LENGTH  = 1024;
+  localparam int MAX_LENGTH  = 4096;
   localparam real PERIOD_NS  = 10.0;
 
   logic         clk;
