@@ -114,13 +114,34 @@ dict set chains $ring_chain [walk $ring_flops 4]
 # ============================================================================
 # Stitch
 # ============================================================================
-proc port_net {name} {
+# A scan port meets its chain through a buffer of its own, placed at the pin.
+proc port_buffer {name} {
   set bterm [$::block findBTerm $name]
-  set net [$bterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $::block $name]
-    $bterm connect $net
+  set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::port_buffer] "[plain $name]_buffer"]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc plain {name} { string map {[ _ ] {}} $name }
+
+# an input keeps the buffer that port buffering may have put on it
+proc scan_input_net {name} {
+  set bterm [$::block findBTerm $name]
+  set port_net [$bterm getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $::block $name]
+    $bterm connect $port_net
   }
+  foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} { return [[$inst findITerm Y] getNet] }
+  }
+  set buffer [port_buffer $name]
+  set net [odb::dbNet_create $::block "[plain $name]_chain"]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
   return $net
 }
 
@@ -139,10 +160,19 @@ proc tie_off_output {name} {
   if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }
 }
 
+proc scan_output {name net} {
+  tie_off_output $name
+  set buffer [port_buffer $name]
+  set port_net [odb::dbNet_create $::block "[plain $name]_port"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  [$::block findBTerm $name] connect $port_net
+}
+
 set record [open $build/scan_chains.txt w]
 dict for {chain flops} $chains {
   set flops [keep_synchronizers $flops]
-  set previous [port_net "$scan_in_port\[$chain\]"]
+  set previous [scan_input_net "$scan_in_port\[$chain\]"]
   foreach inst $flops {
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
@@ -151,9 +181,7 @@ dict for {chain flops} $chains {
       [$inst findITerm QN] connect $previous
     }
   }
-  set out_name "$scan_out_port\[$chain\]"
-  tie_off_output $out_name
-  [$block findBTerm $out_name] connect $previous
+  scan_output "$scan_out_port\[$chain\]" $previous
   puts $record "chain $chain [llength $flops] [join [lmap inst $flops { string map {\\ {}} [$inst getName] }] { }]"
   puts "scan_stitch: chain $chain has [llength $flops] flip-flops"
 }

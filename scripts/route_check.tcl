@@ -13,7 +13,7 @@ set block [ord::get_db_block]
 set failures {}
 
 # A miss that signoff/pending lists under route_check, or route_check.ITEM with ITEM one of violations,
-# banks, unrouted, supplies, unconstrained, setup and hold, stays a note.
+# banks, port_buffers, unrouted, supplies, unconstrained, setup and hold, stays a note.
 set pending {}
 if {[file exists signoff/pending]} {
   foreach line [split [read [open signoff/pending]] "\n"] {
@@ -61,6 +61,23 @@ foreach bank $banks {
   }
 }
 if {[llength $illegal]} { judge banks "[llength $illegal] bank faults: [lrange $illegal 0 3]" } else { puts "pass [llength $banks] banks fixed, inside the core and apart" }
+
+# ============================================================================
+# Port buffers
+# ============================================================================
+# Every signal port meets buffers or inverters alone, so that no logic sees the outside directly.
+set bare {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|INV|HB|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend bare [$bterm getName]
+      break
+    }
+  }
+}
+if {[llength $bare]} { judge port_buffers "[llength $bare] ports meet logic unbuffered, such as [lrange $bare 0 4]" } else { puts "pass every port buffered" }
 
 # ============================================================================
 # Connections
