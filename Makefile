@@ -130,7 +130,7 @@ run-checks:
 # Steps run in order and stop at the first failure; a sign-off verdict of OPEN or PARTIAL exits 0 and
 # counts as passed. The flow runs on a fixed thread count so that its results repeat.
 CI_THREADS  := 8
-CI_STAGE    := route
+CI_STAGE    := finish
 MODEL_TESTS ?= $(wildcard tests/unit/test_*.py)
 UNIT_TESTS  ?= tests/unit/run_units.sh tests/unit/run_io_units.sh
 CI_SIGNOFF  := build/signoff-ci
@@ -191,16 +191,17 @@ reset-sim:
 # ============================================================================
 # Equivalence
 # ============================================================================
-equivalence: $(call stage_db,route)
-	$(call run_equivalence,$(BUILD)/route.v,$(BUILD)/equivalence)
+# The netlist of the last stage, without fill and taps, is compared with the RTL.
+equivalence: $(call stage_db,finish)
+	$(call run_equivalence,$(BUILD)/final.v,$(BUILD)/equivalence)
 
 # ============================================================================
 # Flow at full size and sign-off
 # ============================================================================
 # ci-flow is the layout part of ci; signoff builds every view and runs every own script before the
 # sign-off command.
-ci-flow: $(call stage_db,route)
-	$(MAKE) run-checks CHECK_STAGE=route
+ci-flow: $(call stage_db,$(CI_STAGE))
+	$(MAKE) run-checks CHECK_STAGE=$(CI_STAGE)
 	$(MAKE) equivalence
 
 signoff: gds views checks scan-sim reset-sim equivalence
