@@ -30,7 +30,7 @@ File                              Content
 ``riftia_doa_shift.sdc``          scan shift constraints
 ================================  ==================================================
 
-Each timing model is written in a session that holds only its own corner, and
+Each timing model is written by a timer run that loads only its own corner, and
 without the port driver of the constraints, so that the chip's own drivers are
 not counted twice. The register files have a typical Liberty view only, so
 every path through them is held with a 10% derate at all corners, and figures

@@ -1,0 +1,280 @@
+..  ---------------------------------------------------------------------------
+..  design_review.rst : faults found in the plan and their fixes
+..  ---------------------------------------------------------------------------
+
+========================
+Riftia-DOA Design Review
+========================
+
+1. Findings
+===========
+
+The plan of Riftia-DOA was checked against its requirements by working concrete
+cases through it before design work began, and a second check covered the design
+as it stood later. Every fault that could be shown with a failing case is listed in
+the following table, with its fix and the test or run that covers it. Rows DR-1 to
+DR-12 come from the first check and rows R-1 to R-6 from the second. Rows R-7 to
+R-13 record later changes to the architecture and faults of the design as it
+stands, each with the case that shows it.
+
+Bench runs are named by their ``+test`` argument. The model checks are those of the
+bit-exact model and its budget report, and the flow checks run in CI on the placed
+and routed design. A row is open while its fault or a covering test remains, and
+passed once all its covering tests have passed on the complete RTL at two lanes and
+on its layout. Row DR-12 is replaced by row R-9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 22 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-1
+     - In the first Householder step the lanes own columns 1, 3, 5 and 7 and all
+       sit on row 1. Their mirrored writes to (1,1), (3,1), (5,1) and (7,1) all
+       land in bank 0 in one cycle, which has one write port.
+     - serious
+     - Only the upper triangle is kept. Each lane accumulates its own p(j) and
+       sends a(i,j)v(j) to a reduction tree that sums p(i).
+     - Model check of at most one read and one write per bank and cycle. Bank array
+       assertion, live in every bench run.
+     - passed
+   * - DR-2
+     - Rotating columns p and p+1 of the eigenvector matrix reads 32 words from one
+       bank, 32 cycles against a 14-cycle Givens loop.
+     - serious
+     - The banks hold W, the transpose of the real eigenvector matrix, so a
+       rotation reads two words from each bank.
+     - Model bank port check. ``workload``.
+     - passed
+   * - DR-3
+     - QR was costed at 12 cycles a rotation and without shifts. At 14 cycles a
+       detection needs 8,290 cycles at four lanes and 11,117 at two, over budget.
+     - serious
+     - QR is costed with its shifts and its deflation. The Givens loop takes 14
+       cycles, and QR takes about 1,520 cycles a detection in the cycle model,
+       against the 3,580 first planned. The total budget is row R-8.
+     - Model budget report at loops of 12, 14 and 15 and at LANES 2, 4 and 6.
+       ``workload`` figure detection_cycles.
+     - passed
+   * - DR-4
+     - With two sources at 10 dB the first Householder step makes a diagonal seven
+       times the old column maximum, which needs three bits of headroom against
+       one. Such detections saturate.
+     - serious
+     - The new diagonal of a block is computed first, and each column exponent is
+       set from the bound sqrt(max a(i,i) a(j,j)).
+     - Model saturation count per Householder step over a two-source sweep.
+       ``saturation`` (flag only where the model sets it, and no input found sets
+       it).
+     - passed
+   * - DR-5
+     - The rotation matrix of one axis is complex and not normal when the steering
+       vectors are not orthogonal, and no unit could diagonalise it.
+     - moderate
+     - The weighted sum of both rotations is brought to triangular (Schur) form by
+       complex Givens rotations with a fixed number of shifted QR iterations, and
+       the same rotations transform both rotation matrices.
+     - Model cycle count for two, three and four sources. ``sources``.
+     - passed
+   * - DR-6
+     - A threshold written before a ring reset is still read after it, because the
+       closed clock gate hides the reset. Control flops of the compute domain stay
+       unknown after reset.
+     - serious
+     - Every clock gate is held open while its domain is in reset, and each reset
+       is held for at least four cycles.
+     - Four-state reset run. ``ring_reset`` (registers written, ring reset, reset
+       values read).
+     - passed
+   * - DR-7
+     - After a ring reset, a counter held in both domains returns 0 or the old
+       count by timing. After a compute reset the compute copy of the threshold is
+       lost.
+     - serious
+     - Counters live only in the ring domain and only increments cross. The compute
+       domain polls the configuration and keeps det_ready low until the first poll
+       has completed.
+     - ``ring_reset`` (DETECTIONS at 1,000, read in the first packet).
+       ``compute_reset`` (written threshold used after the reset).
+     - passed
+   * - DR-8
+     - A compute reset at beat 7 leaves the sender's beat 7 to be taken as beat 0,
+       and every later detection is misframed without a flag.
+     - serious
+     - ``det_first`` marks beat 0, beats are dropped until it arrives, and the port
+       handshakes close on the first reset edge.
+     - ``compute_reset`` at beat 7 and on an edge offering beat 0. ``framing``.
+     - passed
+   * - DR-9
+     - With ``res_ready`` low, two four-source detections fill the result queue and
+       the third detection's words and tag are lost.
+     - serious
+     - The schedule waits before each result phase until four words are free.
+     - ``backpressure`` (30 us with the input queue full, every tag once and in
+       order).
+     - passed
+   * - DR-10
+     - An all-zero snapshot gives zero Householder norms, the reciprocal seed is
+       undefined, and the detection saturates.
+     - serious
+     - A zero or negative input gives zero with no flag, a zero norm selects the
+       identity reflector, and a zero column keeps the lowest exponent.
+     - ``no_source`` (zero snapshot, identical channels, identical channels at full
+       scale).
+     - passed
+   * - DR-11
+     - A write cut by a ring reset in its data bytes reaches the next slice with
+       zero bytes and writes 0.
+     - moderate
+     - A slice in reset sends no-operation frames, every frame bit restarts the
+       byte count, and a write is made only on its byte 5.
+     - ``ring_reset`` at each byte position of a write, as the slice in reset and
+       as the next slice.
+     - passed
+   * - DR-12
+     - The number of scan chains was open, and the small ring domain cannot be
+       balanced with the compute chains.
+     - moderate
+     - 17 chains, 16 on ``clk`` within 10% of each other and at most 600
+       flip-flops, and one on ``ring_clk``.
+     - Flow chain check on the scan-inserted netlist. Scan shift simulation through
+       every chain.
+     - replaced
+   * - R-1
+     - Two targets at the same azimuth give a repeated eigenvalue of the azimuth
+       rotation. Its eigenvectors are then arbitrary, and the elevations are paired
+       with the wrong sources.
+     - serious
+     - One fixed weighted sum of both axes' rotations, with a complex weight, is
+       triangularised, and both codes are read from the diagonals of the two
+       rotations in the same basis.
+     - ``sources`` with shared azimuth and with shared elevation.
+     - passed
+   * - R-2
+     - With two detections in process, the next detection's threshold, limit, tag
+       or flags replace those that the current detection still needs for its source
+       count and result words.
+     - serious
+     - Threshold, limits, tag and flags are captured per detection and carried to
+       its result words.
+     - ``registers`` (configuration written while a detection is processed).
+     - passed
+   * - R-3
+     - The eigenvalue exponent in a result word was taken from whatever the angle
+       unit held last, which need not belong to that word's source or detection.
+     - moderate
+     - The field is the exponent of the detection's largest covariance eigenvalue,
+       repeated in every word.
+     - Every bench run compares whole result words with the model.
+     - passed
+   * - R-4
+     - For a strong clean target, the rounded matrix after a Householder step is
+       not positive semidefinite and a new diagonal entry is zero or negative, so
+       the column exponent bound fails.
+     - serious
+     - The new diagonal is floored at 2^-12 of the largest before the bound is
+       taken. A floor of 2^-24 still let a four-source detection saturate.
+     - ``sources`` (one source 60 dB above noise).
+     - passed
+   * - R-5
+     - A ring read of a counter that is incremented between its data bytes, with a
+       carry across a byte, returns a value the counter never held.
+     - moderate
+     - A holding register is loaded when the address byte arrives, and the data
+       bytes are sent from it.
+     - ``registers`` (RESULTS at 0x00FFFFFF, a word released at eight phases of a
+       read).
+     - passed
+   * - R-6
+     - Power vias through M7 land on the tracks reserved for the SoC buses, which
+       blocks or shorts them.
+     - serious
+     - M7 via pads of the grid stand only on the tracks between reserved ones, and
+       the reserved tracks are checked against every final M7 shape.
+     - Flow floorplan check of the reserved M7 tracks on the routed layout.
+     - passed
+   * - R-7
+     - No input found needs more than 30 QR sweeps (1,200 random detections and a
+       search for slow cases), so the sweep-limit flag and the SWEEP_LIMITS counter
+       could never be reached by a test.
+     - moderate
+     - The limit became the ring register SWEEP_LIMIT, reset to 40 and captured per
+       detection with the other configuration.
+     - ``sweep_limit`` (limit 3). ``registers`` (reset value 40).
+     - passed
+   * - R-8
+     - The planned overlap of the next covariance with the current QR cannot be
+       issued in order. A long covariance block holds the Givens chain behind it,
+       the W rotations use the accumulators that the covariance needs, and the
+       second detection has no context of its own.
+     - serious
+     - Detections run one after another. The cycle model then gives 22,936 cycles a
+       detection at two lanes, 18,639 at four and 18,710 at six, 2.1 to 2.6 times
+       the budget, bound by the scalar chain of each Householder column. No fix is
+       chosen yet.
+     - Model budget report at LANES 2, 4 and 6. ``workload`` figure
+       detection_cycles.
+     - open
+   * - R-9
+     - The first synthesis has 21,662 flip-flops on clk. On the 16 chains of DR-12
+       that is about 1,354 a chain, and 16 chains of at most 600 hold only 9,600.
+     - moderate
+     - The 17 scan ports stay, since they are part of the interface. The clk chains
+       stay balanced within 10%, and their limit becomes the flip-flop count on clk
+       divided by 16, rounded up to the next multiple of 50, derived by the flow
+       from the netlist. At about 17,000 flip-flops that is 1,100, which shifts in
+       11 us a pattern at 100 MHz.
+     - Flow chain check against the derived limit on the scan-inserted netlist.
+       Scan shift simulation through every chain.
+     - passed
+   * - R-10
+     - The first synthesis at four lanes has 144,637 cells, against a plan of
+       80,000 and a sign-off capacity of about 110,000 cells in one level on the
+       build machine. The rotation unit alone has about 60,700.
+     - serious
+     - LANES is 2 by default, and the Givens datapath shares one multiplier and has
+       fewer register ports. Synthesis then gives 106,751 cells, within the
+       sign-off capacity, and the first layout 122,856 placed cells, still over the
+       plan of 80,000.
+     - Flow synthesis cell count. Sign-off run at full size.
+     - open
+   * - R-11
+     - The planned pairing step found the eigenvectors of the weighted sum M by
+       back substitution and then inverted them. Back substitution divides by the
+       differences of the eigenvalues of M, which are small for close sources, and
+       the inverse costs a further Gauss-Jordan pass, although the codes need only
+       the diagonals of both rotations in one basis.
+     - moderate
+     - M is brought to Schur form by complex Givens rotations, which are applied to
+       both rotations, and the codes are read from their diagonals. The float study
+       showed the same accuracy.
+     - ``sources`` (two to four sources, shared azimuth and elevation). Model
+       accuracy against the floating-point reference, median 0 to 1 code.
+     - passed
+   * - R-12
+     - Sign-off's electrical check found 127 ports that meet logic with no buffer
+       between, det_data among them, so the timing and the load at those pins
+       depend on the logic behind them.
+     - moderate
+     - Every signal port gets a buffer at its pin before placement, scan_en
+       included, and each scan input and output meets its chain through its own
+       buffer. The route check fails on a port that meets logic unbuffered.
+     - Flow route check (every port buffered) on the routed block. Sign-off
+       electrical check.
+     - open
+   * - R-13
+     - No input found sets the saturation flag once the floor of R-4 is in place:
+       full-scale random and checkerboard snapshots, one channel at full scale, a
+       single LSB, clipped two-source inputs, near-coincident sources and 240
+       random detections. The path that sets the flag and the SATURATIONS counter
+       is never exercised, and a mutant of the lane's saturation report survives.
+     - moderate
+     - No fix is chosen. The saturation run checks that these inputs leave the flag
+       clear, as the model does.
+     - ``saturation``. Mutant check.
+     - open
