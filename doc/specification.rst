@@ -1080,7 +1080,8 @@ four-state simulation shows that no control output is unknown after reset.
 On the RTL of the first full build all ten runs pass, and the coverage check finds
 99.0% of the lines and 98.6% of the branches reached. Of the drawn mutants, 28 of 30
 and 16 of 20 in control logic are caught. The scan shift simulation passes on all 17
-chains.
+chains of the routed netlist, and the routed netlist is equivalent to the RTL with
+scan_en at 0.
 
 Three weaknesses are known:
 
