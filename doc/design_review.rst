@@ -266,7 +266,7 @@ on its layout. Row DR-12 is replaced by row R-9.
        buffer. The route check fails on a port that meets logic unbuffered.
      - Flow route check (every port buffered) on the routed block. Sign-off
        electrical check.
-     - open
+     - passed
    * - R-13
      - No input found sets the saturation flag once the floor of R-4 is in place:
        full-scale random and checkerboard snapshots, one channel at full scale, a

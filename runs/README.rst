@@ -1,0 +1,29 @@
+..  ---------------------------------------------------------------------------
+..  README.rst : table of runs
+..  ---------------------------------------------------------------------------
+
+====
+Runs
+====
+
+Each full-size run that decided something is listed in the following table, with a
+record beside it. Slacks are after extraction at the slow corner (setup) and the fast
+corner (hold), from the flow's own route check unless the run is a sign-off run. The
+cell area is that of the placed cells with the register files, fill excluded, and
+``n/r`` marks a figure that was not kept.
+
+===  ===================  =============================  ==============  ========  =============  ===========  ==========  ===============  ======================
+Run  RTL                  Stage reached                  Setup WNS (ps)  TNS (ps)  Hold WNS (ps)  GR overflow  Router DRC  Area (um2)       Record
+===  ===================  =============================  ==============  ========  =============  ===========  ==========  ===============  ======================
+R1   12:35 tree, LANES 4  synthesis                      +13 (estimate)  0         n/a            n/a          n/a         21,897           r1_first_synthesis.rst
+R2   12:35 tree, LANES 4  GDS (scan limit lifted)        +31.8           0         +12.5          n/r          0           35,604 at 73.6%  r2_first_layout.rst
+R3   13:38 tree, LANES 2  synthesis                      +19 (estimate)  0         n/a            n/a          n/a         16,690           r3_r4_two_lanes.rst
+R4   13:38 tree, LANES 2  GDS (scan limit lifted)        +23.9           0         +12.5          274          0           26,985 at 73.9%  r3_r4_two_lanes.rst
+S1   R4 layout            sign-off, stopped after equiv  pass            0         pass           n/a          n/a         as R4            r5_s2.rst
+R5   ae7b5a7, LANES 2     GDS and views                  +24.6           0         +13.2          308          0           27,549 at 73.4%  r5_s2.rst
+S2   R5 layout            whole sign-off                 +28.9           0         +12.3          n/a          0 (deck)    as R5            r5_s2.rst
+===  ===================  =============================  ==============  ========  =============  ===========  ==========  ===============  ======================
+
+The cycle-budget attempts are recorded in ``cycle_budget.rst``. ``signoff.csv`` holds
+the main figures of the last recorded sign-off run, against which every later run is
+compared.
