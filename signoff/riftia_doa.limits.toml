@@ -78,3 +78,7 @@ load_ff = 4
 figure = "detection_cycles_over_budget"
 value = "bench_detection_cycles - 5200 - 11200 / bench_lanes"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 29044
