@@ -3,7 +3,7 @@
 ..  ---------------------------------------------------------------------------
 
 =============================
-Cycle budget, attempts 1 to 3
+Cycle budget, attempts 1 to 4
 =============================
 
 The specification allows 5,200 + 11,200/LANES cycles a detection on average, which
@@ -70,3 +70,94 @@ plan (covariance under the QR of the previous detection, least squares, pairing 
 results under the next Householder steps), a scalar datapath that takes two or four
 elements of a vector operation a cycle, and norms summed in the reduction tree
 rather than as 16-element scalar vectors.
+
+Attempt 4, overlapped schedule
+==============================
+
+The fourth attempt changed the engine's control rather than the program order. It was
+built as a second program of the cycle model, on branch ``cycle-study`` (commit
+bf8fc5d), and was not built in RTL, because the RTL is changed only once the model
+meets the budget. It contains the following changes.
+
+1. The next detection's load and covariance run on the lanes under the pairing and
+   results of the current one. The covariance is a lane sub-program that reads only
+   the loader and the matrix banks, keeps the largest diagonal in a lane-side
+   register and forms the column exponents from it, so the scalar pipeline and its
+   registers stay with the current detection. W = I is written by the same
+   sub-program. The load captures the next detection's context in a second context
+   register.
+2. Each Householder pass (row move, product, new diagonal, update, side words) is a
+   lane sub-program, queued four deep, so the sequencer issues scalar work while the
+   lanes run.
+3. Look-ahead. The update writes row k+1 first, the next row is taken from it, and
+   step k+1's norm, reciprocal square root, phase and tau run while the rest of step
+   k's update finishes.
+4. Scalar vector operations run over the 15 - k active elements of step k, and the
+   largest new diagonal is tracked beside the lane normaliser instead of by a
+   reduction.
+
+Norms summed by the reduction tree were tried first and dropped: a tree exponent
+from the largest diagonal loses the norm of a row that is small against it (the
+noise subspace of a strong detection), and alpha then comes out zero while v does
+not. The results of the overlapped program equal those of the built one on every
+workload detection.
+
+The following table gives the mean cycles a detection by phase (cycle model, twelve
+workload detections, Givens loop 14). The covariance column includes the load, and the
+wait for the next covariance at the end of a detection is counted under results.
+
+=====  =========  ======  ==========  ===========  =====  ==============  =============  =======  =======
+Lanes  Program    Total   Covariance  Householder  QR     Back-transform  Least squares  Pairing  Results
+=====  =========  ======  ==========  ===========  =====  ==============  =============  =======  =======
+2      built      22,936  2,287       9,211        1,638  4,369           1,412          3,993    24
+2      attempt 4  19,947  10          8,023        1,638  4,369           1,409          3,992    505
+4      built      18,639  1,459       8,110        1,638  2,237           1,176          3,993    24
+4      attempt 4  16,099  10          6,811        1,638  2,237           1,173          3,992    237
+6      built      18,710  1,251       8,471        1,638  2,251           1,080          3,993    24
+6      attempt 4  16,153  10          7,004        1,638  2,251           1,077          3,992    181
+=====  =========  ======  ==========  ===========  =====  ==============  =============  =======  =======
+
+The worst workload detection at two lanes takes 24,346 cycles, against 27,816 built.
+
+What limits it
+==============
+
+The gain is 13% at two lanes. The lanes now bound the schedule. The following table
+gives the lane cycles of one detection at two lanes in the overlapped program, that is
+the micro-operation slots that the lane unit emits, with the scalar pipeline's issue
+cycles beside them.
+
+==============  ===========  ============
+Phase           Lane cycles  Scalar issue
+==============  ===========  ============
+Covariance      2,424        2
+Householder     4,856        1,867
+QR              965          148
+Back-transform  1,876        498
+Least squares   480          554
+Pairing         0            1,914
+Total           10,601       4,983
+==============  ===========  ============
+
+With every lane cycle overlapped and no lane ever idle, a detection would still take
+10,601 cycles, above the 10,200 that this attempt aimed at. The products that the
+function needs take about 4,700 lane cycles at two lanes (covariance 1,800,
+Householder products and updates 1,420, W rotations 650, back-transform 480, least
+squares 300). The other 5,900 go to moving scalar operands one lane a cycle (vector
+and update operands loaded into lane registers, results written back to scalar
+registers), to the separate pass of the new diagonal (1,120 cycles for 224 products),
+to the instruction boundaries of two-column groups, and to lanes idle under the
+triangle masks. On top of that bound, one Householder step keeps a serial chain of
+about 280 cycles at two lanes (row, norm and reflector, product, p, K and q, new
+diagonal, bounds), so that 14 steps take at least 3,900 cycles however the lanes are
+fed.
+
+A further study in the same copy let one lane instruction load the lane registers of
+all lanes, and write their results to scalar registers, in one cycle. It saved 763 of
+the Householder's 4,856 lane cycles, so wider operand ports alone do not close the
+gap either. Meeting the budget at two lanes needs a different lane organisation, with
+fewer and longer lane passes a step (the new diagonal folded into the update, the
+row move and the vectors of the back-transform kept in lane registers), together with
+the overlap of attempt 4. That changes the lane datapath, the scalar file and the
+rotation unit together and is left open. The miss stays listed with the bench figure
+of the built design.
