@@ -289,7 +289,7 @@ def config_pairs(rng):
 
 
 def saturation(rng):
-    """Inputs at and past full scale."""
+    """Inputs at and past full scale, and a sparse one that saturates."""
     cases = []
     loud = [Source(2000, 5000, 30000.0), Source(-7000, -3000, 20000.0)]
     cases.append(Detection("two_sources_clipped", synthesize(loud, 100.0, rng), sources=loud))
@@ -298,6 +298,13 @@ def saturation(rng):
     cases.append(Detection("full_scale_pattern", square))
     one = [Source(-11000, 13000, 46000.0)]
     cases.append(Detection("one_source_clipped", synthesize(one, 0.0, rng), sources=one))
+
+    # Two single-LSB channels leave the pairing step a Wilkinson denominator
+    # near 2^-64, and its reciprocal clips at exponent 127
+    sparse = [(0, 0)] * 64
+    sparse[27] = (-1, 1)
+    sparse[52] = (1, 0)
+    cases.append(Detection("two_lsb_channels", sparse))
     return cases
 
 
@@ -362,6 +369,7 @@ def main():
     parser.add_argument("--output", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
     parser.add_argument("--reference", choices=sorted(REFERENCES), default="exact")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--only", nargs="*", default=None, help="file names to write (default: all)")
     arguments = parser.parse_args()
 
     reference = REFERENCES[arguments.reference]
@@ -379,6 +387,8 @@ def main():
         ("corner.txt",       corner,            0x9000),
     ]
     for index, (name, builder, first_tag) in enumerate(sets):
+        if arguments.only is not None and name not in arguments.only:
+            continue
         rng = np.random.default_rng([arguments.seed, index])
         summary = write_file(os.path.join(arguments.output, name), builder(rng), reference, first_tag, note)
         for detection, tag, expected in summary:

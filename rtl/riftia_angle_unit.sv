@@ -71,8 +71,9 @@ module riftia_angle_unit (
   assign angle_busy = cordic_busy || cordic_done;
 
   // assertions hold once the reset has been low for two cycles, so that they
-  // never judge the state before the reset has acted
-  logic [1:0] reset_history_q;
+  // never judge the state before the reset has acted. The history starts as
+  // if in reset, so that a random power-up state cannot arm them.
+  logic [1:0] reset_history_q = 2'b11;
   logic       checking;
 
   always_ff @(posedge clk) begin

@@ -90,8 +90,9 @@ module riftia_bank_array #(
   // One read and one write per bank and cycle: the schedule guarantees it,
   // so two requests on one bank are a schedule fault. The check starts after
   // a reset has been seen, since the power-up state of the requesters is
-  // arbitrary; synthesis removes the flag, which feeds only the check.
-  logic reset_seen_q;
+  // arbitrary; synthesis removes the flag, which feeds only the check. The
+  // flag starts clear, so that a random power-up state cannot set it.
+  logic reset_seen_q = 1'b0;
 
   always_ff @(posedge clk) begin
     if (reset)

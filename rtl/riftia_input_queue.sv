@@ -232,8 +232,9 @@ module riftia_input_queue (
   end
 
   // assertions hold once the reset has been low for two cycles, so that they
-  // never judge the state before the reset has acted
-  logic [1:0] reset_history_q;
+  // never judge the state before the reset has acted. The history starts as
+  // if in reset, so that a random power-up state cannot arm them.
+  logic [1:0] reset_history_q = 2'b11;
   logic       checking;
 
   always_ff @(posedge clk) begin
