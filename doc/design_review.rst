@@ -14,7 +14,7 @@ cases through it before design work began, and a second check covered the design
 as it stood later. Every fault that could be shown with a failing case is listed in
 the following table, with its fix and the test or run that covers it. Rows DR-1 to
 DR-12 come from the first check and rows R-1 to R-6 from the second. Rows R-7 to
-R-13 record later changes to the architecture and faults of the design as it
+R-14 record later changes to the architecture and faults of the design as it
 stands, each with the case that shows it.
 
 Bench runs are named by their ``+test`` argument. The model checks are those of the
@@ -215,8 +215,10 @@ on its layout. Row DR-12 is replaced by row R-9.
      - serious
      - Detections run one after another. The cycle model then gives 22,936 cycles a
        detection at two lanes, 18,639 at four and 18,710 at six, 2.1 to 2.6 times
-       the budget, bound by the scalar chain of each Householder column. No fix is
-       chosen yet.
+       the budget, bound by the scalar chain of each Householder column. An
+       overlapped schedule with lane sub-programs, a second context and look-ahead
+       (cycle-budget record, attempt 4) gives 19,947 at two lanes in the model and
+       needs 10,601 lane cycles a detection with no lane idle, so it was not built.
      - Model budget report at LANES 2, 4 and 6. ``workload`` figure
        detection_cycles.
      - open
@@ -268,13 +270,45 @@ on its layout. Row DR-12 is replaced by row R-9.
        electrical check.
      - passed
    * - R-13
-     - No input found sets the saturation flag once the floor of R-4 is in place:
-       full-scale random and checkerboard snapshots, one channel at full scale, a
+     - Full-scale random and checkerboard snapshots, one channel at full scale, a
        single LSB, clipped two-source inputs, near-coincident sources and 240
-       random detections. The path that sets the flag and the SATURATIONS counter
-       is never exercised, and a mutant of the lane's saturation report survives.
+       random detections all leave the saturation flag clear once the floor of R-4
+       is in place, so the flag and the SATURATIONS counter had no test. A random
+       search of the model over sparse inputs of a few LSB then found one that
+       sets it: channel 27 at -1 + j and channel 52 at +1, all others zero. Four
+       sources are counted, and the Wilkinson shift of the pairing step meets a
+       denominator of about 2^-64, so the reciprocal of its squared magnitude
+       (79956 * 2^-145) clips at exponent 127.
      - moderate
-     - No fix is chosen. The saturation run checks that these inputs leave the flag
-       clear, as the model does.
-     - ``saturation``. Mutant check.
+     - The detection is case two_lsb_channels of the saturation case file. The
+       saturation run checks its result words, flag included, and the
+       SATURATIONS counter against the model. It passed on the RTL at two lanes.
+       The flag comes from the rotation unit's reciprocal, so the saturation
+       report of the lanes' normalisers still has no input that sets it.
+     - ``saturation``.
+     - open
+   * - R-14
+     - Four mutants of the sign-off draw survive every bench run at two lanes. In
+       mutant 28 any lane read sets the address of eigenvector bank 2, and in
+       mutant 100 matrix bank 0 is read in every cycle. In mutant 97 the lane
+       control keeps its own write counts while idle, and in mutant 99 a VLR
+       leaves its last slot while it is held.
+     - minor
+     - No test at the ports can catch them with the two-lane schedule. Mutant 97
+       changes nothing that is seen: while idle, the count of earlier writes takes
+       the larger of both counts, so the own count never exceeds it and every later
+       merge and hold is unchanged. Mutant 100 adds reads of bank 0 at address 0
+       whose data no requester takes, because each lane and scalar read uses the
+       word of its own read in the next cycle. Mutant 28 needs a read of that bank
+       beside a read of another bank at another address. At two lanes both lanes
+       read eigenvector banks at one address, and the scalar loads from them come
+       in the back-transform, while the lanes are idle. Mutant 99 needs a held VLR,
+       which the two-lane schedule never has. Outside the QR loop, which holds no
+       VLR or scalar load, the schedule's timing depends only on the source count.
+       A probe of both conditions in a copy of the RTL saw none in any bench run,
+       at every source count from zero to four, nor with sweep limits of 0 and 1.
+       The mutant check runs only benches of the block's top, so the engine unit
+       bench, with its own schedule, cannot count.
+     - Mutant check: 29 of 30 caught (one proved equivalent) and 17 of 20 in
+       control logic (two proved equivalent).
      - open

@@ -728,7 +728,10 @@ of the detection. The load of the next detection follows its last word.
 Two detections do not overlap. An overlap of the next covariance with the current QR
 would need a queue of lane instructions, so that a long covariance block does not
 hold the Givens chain behind it, W rotations that leave the accumulators alone, and
-a second detection context.
+a second detection context. An overlap of the next covariance with the current
+pairing, with the Householder passes queued as lane sub-programs, was modelled and
+gains 13% at two lanes (cycle-budget run record, attempt 4). It is not built, since it
+leaves the schedule bound by the lane cycles of one detection.
 
 7.2 Budget
 ----------
@@ -1078,25 +1081,28 @@ A scan shift simulation runs through every chain of the routed netlist, and a
 four-state simulation shows that no control output is unknown after reset.
 
 On the RTL of the first full build all ten runs pass, and the coverage check finds
-99.0% of the lines and 98.6% of the branches reached. Of the drawn mutants, 28 of 30
-and 16 of 20 in control logic are caught. The scan shift simulation passes on all 17
+99.0% of the lines and 98.6% of the branches reached. Of the drawn mutants, 29 of 30
+and 17 of 20 in control logic are caught, and one and two more are proved equivalent
+(sign-off run S2, and the same after the saturation case was added). The scan shift simulation passes on all 17
 chains of the routed netlist, and the routed netlist is equivalent to the RTL with
 scan_en at 0.
 
-Three weaknesses are known:
+Two weaknesses are known:
 
-* No input found sets the saturation flag once the column exponent floor of section
-  4.4 is in place. Full-scale random and checkerboard snapshots, one channel at full
-  scale, a single LSB, clipped two-source inputs, near-coincident sources and very
-  low noise were tried, as were 240 random detections with source amplitudes up to
-  40,000 LSB. The saturation run therefore checks that these inputs leave the flag
-  clear as the model does, and the path that sets the flag is not reached by a test.
-* Some mutants survive in interlocks of the lane control and the sequencer that the
-  two-lane schedule never needs. The engine unit runs at four and six lanes exercise
-  them.
-* In two-state simulation from a random power-up state, RTL assertions can fire at
-  time 0, before the synchronized reset reaches their unit. Runs from zero and
-  four-state runs are clean.
+* Only one input is known to set the saturation flag: two channels of one LSB
+  (channel 27 at -1 + j and channel 52 at +1), whose pairing step meets a Wilkinson
+  denominator near 2^-64, so that the rotation unit's reciprocal clips at exponent
+  127. Full-scale random and checkerboard snapshots, one channel at full scale, a
+  single LSB, clipped two-source inputs, near-coincident sources, very low noise and
+  240 random detections with source amplitudes up to 40,000 LSB leave the flag
+  clear once the column exponent floor of section 4.4 is in place. No input is known
+  that saturates a lane's normaliser, so that report path has no test at the ports.
+* Four mutants of the sign-off draw survive at two lanes. Two change nothing that
+  can be seen at the ports, and two need a held lane register load or two
+  eigenvector banks read at different addresses in one cycle, which the two-lane
+  schedule never issues. The mutant check runs benches of the block's top only, so
+  the engine unit runs at four and six lanes, which exercise those interlocks, do
+  not count.
 
 No input found needs more than 30 QR sweeps either, and the sweep-limit run lowers
 SWEEP_LIMIT to 3.
