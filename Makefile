@@ -20,7 +20,7 @@ export FLOW_BUILD := $(BUILD)
 export SYNTH_DIR  := $(BUILD)/synth
 export SYNTH_THREADS := $(FLOW_THREADS)
 
-.PHONY: all synth floorplan place cts route gds views signoff ci-flow checks run-checks equivalence picture ci scan-sim reset-sim clean FORCE
+.PHONY: all synth floorplan place cts route gds views integration-trial signoff ci-flow checks run-checks equivalence picture ci scan-sim reset-sim clean FORCE
 all: gds
 
 # ============================================================================
@@ -90,14 +90,59 @@ gds:       $(call stage_db,finish)
 # ============================================================================
 # Hand-off views
 # ============================================================================
-VIEWS := $(foreach corner,slow typical fast,$(BUILD)/views/$(DESIGN_TOP)_$(corner).lib)
+# Each corner's timing model and each mode's constraints are written in a layout session of their own.
+# VIEW_DIR and VIEW_LOGS may point outside the build, so that a build's views can be written beside it.
+VIEW_DIR   ?= $(BUILD)/views
+VIEW_LOGS  ?= $(LOGS)
+VIEW_LIBS  := $(foreach corner,slow typical fast,$(VIEW_DIR)/$(DESIGN_TOP)_$(corner).lib)
+VIEW_SDCS  := $(foreach mode,func shift,$(VIEW_DIR)/$(DESIGN_TOP)_$(mode).sdc)
+VIEW_FILES := $(VIEW_LIBS) $(VIEW_SDCS) $(addprefix $(VIEW_DIR)/$(DESIGN_TOP),.lef .v .gds)
+export VIEW_DIR
 
-$(BUILD)/views/$(DESIGN_TOP)_%.lib: $(call stage_db,finish) flow/views.tcl
-	@mkdir -p $(LOGS)
-	$(call run_layout,views,$(LOGS)/views_$*.log,VIEW_CORNER=$*)
+$(VIEW_DIR)/$(DESIGN_TOP)_%.lib: $(call stage_db,finish) flow/views.tcl $(FUNC_SDC)
+	@mkdir -p $(VIEW_LOGS)
+	$(call run_layout,views,$(VIEW_LOGS)/views_$*.log,VIEW=$*)
 
-views: $(VIEWS)
-	python3 scripts/abstract_check.py $(BUILD)/views/$(DESIGN_TOP).lef $(TECH_LEF)
+$(addprefix $(VIEW_DIR)/$(DESIGN_TOP),.lef .v .gds): $(VIEW_DIR)/$(DESIGN_TOP)_typical.lib
+
+# the constraints take their reference registers from the slow and fast parasitics
+$(VIEW_DIR)/$(DESIGN_TOP)_%.sdc: constraints/%.sdc flow/views.tcl $(VIEW_DIR)/$(DESIGN_TOP)_slow.lib \
+                                 $(VIEW_DIR)/$(DESIGN_TOP)_fast.lib
+	@mkdir -p $(VIEW_LOGS)
+	$(call run_layout,views,$(VIEW_LOGS)/views_$*.log,VIEW=$*)
+
+views: $(VIEW_FILES)
+	python3 scripts/abstract_check.py $(VIEW_DIR)/$(DESIGN_TOP).lef $(VIEW_DIR)/$(DESIGN_TOP).gds \
+	  $(BUILD)/final.def $(TECH_LEF)
+	python3 scripts/handoff_paths.py $(VIEW_FILES) $(foreach corner,slow typical fast,$(VIEW_DIR)/$(DESIGN_TOP)_$(corner).spef)
+
+# ============================================================================
+# Integration trial
+# ============================================================================
+# The hand-off netlist is timed with its SPEF and constraints in each mode at the slow and fast corners,
+# then the abstract and timing model go into a small chip with a register on every port, one corner a
+# session. The port slacks are compared with those of the sign-off run in TRIAL_SIGNOFF.
+TRIAL_DIR     ?= $(BUILD)/integration_trial
+TRIAL_SIGNOFF ?= build/signoff/$(DESIGN_TOP)
+TRIAL_TIMER   ?= sta
+TRIAL_LAYOUT  ?= $(LAYOUT_VIEW)
+TRIAL_STA     := $(foreach mode,func shift,$(foreach corner,slow fast,$(TRIAL_DIR)/sta_$(mode)_$(corner).tsv))
+TRIAL_CHIP    := $(foreach corner,slow fast,$(TRIAL_DIR)/chip_$(corner).tsv)
+export TRIAL_DIR
+
+$(TRIAL_DIR)/sta_%.tsv: scripts/integration_sta.tcl $(VIEW_FILES)
+	@mkdir -p $(TRIAL_DIR)
+	TRIAL_MODE=$(word 1,$(subst _, ,$*)) TRIAL_CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(TRIAL_TIMER) -no_splash -exit scripts/integration_sta.tcl > $(TRIAL_DIR)/sta_$*.log 2>&1 \
+	  || { tail -20 $(TRIAL_DIR)/sta_$*.log; exit 1; }
+
+$(TRIAL_DIR)/chip_%.tsv: scripts/integration_trial.tcl $(VIEW_FILES)
+	@mkdir -p $(TRIAL_DIR)
+	TRIAL_CORNER=$* $(TRIAL_LAYOUT) -threads $(FLOW_THREADS) -no_splash -exit scripts/integration_trial.tcl \
+	  > $(TRIAL_DIR)/chip_$*.log 2>&1 || { tail -20 $(TRIAL_DIR)/chip_$*.log; exit 1; }
+
+integration-trial: $(TRIAL_STA) $(TRIAL_CHIP)
+	tclsh scripts/integration_compare.tcl $(TRIAL_DIR) $(TRIAL_SIGNOFF)/timing
 
 $(BUILD)/layout.png: $(call stage_db,finish) flow/picture.tcl
 	$(call run_picture,flow/picture.tcl) > $(LOGS)/picture.log 2>&1

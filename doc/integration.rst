@@ -7,93 +7,308 @@ Riftia-DOA Integration Notes
 =================================
 
 Riftia-DOA is delivered as one flat hard macro in ASAP7 with its own power grid,
-clock tree and scan chains. The chip places it, connects its supplies on M9 and
-routes its ports and the chip's own buses over it.
+clock trees and scan chains. The chip places it, connects its supplies on M9,
+routes its ports at the west, east and south edges, and may route its own buses
+across it on the reserved M7 tracks.
+
+The figures in this document come from the current build, run R5, and from the
+whole sign-off run on it, S2. Each figure names its run. The block is not signed
+off: S2 is open on the cycle-budget goal, which does not concern integration.
 
 1. Views
 ========
 
-The views in the following table are built by ``make views`` from the routed
-database of one build, and the GDS by ``make gds``.
+The views in the following table are written by ``make views`` from the routed
+database of a build, each timing model and each mode's constraints in a layout
+session of its own. ``VIEW_DIR`` sets their folder (default ``build/riftia_doa/views``).
 
 ================================  ==================================================
 File                              Content
 ================================  ==================================================
 ``riftia_doa.gds``                layout, with the kit's cells merged in
-``riftia_doa.lef``                abstract with pins, obstructions and M7 tracks
+``riftia_doa.lef``                abstract: outline, pins, every shape as blockage
+                                  except on the reserved M7 tracks
 ``riftia_doa_slow.lib``           timing model at SS, 0.63 V, 100 C
-``riftia_doa_typical.lib``        timing model at TT, 0.70 V, 0 C
-``riftia_doa_fast.lib``           timing model at FF, 0.77 V, 25 C
-``riftia_doa.v``                  scan-inserted netlist
+``riftia_doa_typical.lib``        timing model at TT, 0.70 V, 25 C
+``riftia_doa_fast.lib``           timing model at FF, 0.77 V, 0 C
+``riftia_doa.v``                  scan-inserted netlist, with fill, decap and tap cells
 ``riftia_doa_CORNER.spef``        extracted parasitics, one file a corner
-``riftia_doa_func.sdc``           functional constraints as resolved on the layout
-``riftia_doa_shift.sdc``          scan shift constraints
+``riftia_doa_func.sdc``           functional constraints, values resolved
+``riftia_doa_shift.sdc``          scan shift constraints, values resolved
 ================================  ==================================================
 
-Each timing model is written by a timer run that loads only its own corner, and
-without the port driver of the constraints, so that the chip's own drivers are
-not counted twice. The register files have a typical Liberty view only, so
-every path through them is held with a 10% derate at all corners, and figures
-that rest on them are estimates.
+Each timing model is written by a timer session that loads only its own corner,
+from the functional constraints without the port driver, so that the chip's own
+drivers are not counted twice. A model carries both clock pins (``clock : true``),
+setup and hold arcs from each input to its clock, clock-to-output arcs, the clock
+tree's minimum and maximum insertion, the outline as its area, and the supplies as
+``pg_pin`` entries (VDD primary power, VSS primary ground), to which every signal
+pin is related. The models are written in functional mode with ``scan_en`` held at
+0, so ``scan_en`` has no arc in them, while the scan inputs keep theirs. Shift mode
+is timed on the netlist with its SPEF and the shift constraints.
+
+The two SDC files are written from the block's own constraints, which sign-off
+reads, with every value resolved and every exception, case analysis and derate
+kept with its reason. They need no script of the build machine. Their port budgets
+count from the register named by ``-reference_pin``: of the registers outside every
+clock gate, the one whose clock arrival is nearest the mean of all registers at the
+slow and fast corners. A register behind a clock gate is avoided because OpenSTA
+passes no clock edge through a gate whose test enable is held at 1, as ``scan_en``
+is in shift mode. Sign-off's own constraints take the register nearest the mean at
+each corner, so the two differ by the spread between the registers (section 10).
+
+``make views`` then runs two checks, which fail the build:
+
+* The abstract check compares the abstract with the routed DEF and the GDS. It
+  fails if an abstract M7 shape touches a reserved track or comes closer to one
+  than the M7 spacing, if any M7 shape of the GDS is not covered by the abstract,
+  if the supply pins are not exactly the M9 straps of the GDS, if the outline
+  differs from the DEF, or if a signal pin is missing, on another edge or layer
+  than section 2 gives, or ``det_data`` is out of bit order, or ``clk`` is more
+  than 2 um from the center of the south edge or a ring pin is west of it.
+* The path check fails if any hand-off file, the GDS included, names an absolute
+  path of the build machine.
 
 2. Outline and pins
 ===================
 
-The outline is a rectangle 1.6 times as wide as it is tall. Signal pins are on
-M4 (west and east edges) and M5 (south edge), grouped by interface as the
-following table gives.
+The R5 outline is a rectangle of 215.568 by 134.730 um (29,043.5 um2, aspect ratio
+1.600). Its origin is the lower left corner. Signal pins are 24 nm wide and 84 nm
+deep, on M4 on the west and east edges and on M5 on the south edge, as the
+following table gives with the R5 positions. The north edge has no pin.
 
-===========  ============================================================================
-Edge         Ports
-===========  ============================================================================
-west         ``det_valid``, ``det_ready``, ``det_first``, ``det_data``, ``det_tag``
-east         ``res_valid``, ``res_ready``, ``res_data``
-south        ``clk`` (within 2 um of the center), ``rst_n``, ``scan_en``, ``scan_in``,
-             ``scan_out``, and the ring ports east of ``clk``
-===========  ============================================================================
+=========  =====  ======================  ================================================
+Edge       Layer  Position (um)           Ports
+=========  =====  ======================  ================================================
+west       M4     y 3.852 to 8.364        ``det_tag[15:0]``
+west       M4     y 34.188, 34.476        ``det_ready``, ``det_first``
+west       M4     y 60.492                ``det_valid``
+west       M4     y 60.588 to 72.780      ``det_data[127]`` to ``det_data[0]``, in bit
+                                          order at a 96 nm step
+east       M4     y 10.668 to 42.540      ``res_data[63:0]``, with ``res_valid`` at
+                                          37.164 and ``res_ready`` at 37.452
+south      M5     x 2.028 to 2.316        ``scan_in[0]``, ``scan_in[10]`` to ``[12]``
+south      M5     x 107.436 to 109.260    ``scan_out[16:0]``
+south      M5     x 109.740               ``clk``, 1.956 um east of the center
+south      M5     x 117.132, 190.956      ``scan_en``, ``rst_n``
+south      M5     x 201.420 to 207.660    ``ring_rst_n`` at 201.420, then ``ring_in_data``,
+                                          ``ring_in_frame``, ``ring_out_frame``,
+                                          ``ring_clk`` (203.628) and ``ring_out_data``
+                                          interleaved
+south      M5     x 211.308 to 213.516    ``scan_in[1]`` to ``[9]``, ``[13]`` to ``[16]``
+=========  =====  ======================  ================================================
 
-3. Routing layers and supplies
-==============================
+Only ``det_data`` is placed in bit order. The other buses follow their logic, and
+the abstract gives each pin's exact position. Every signal port is buffered at its
+pin by a BUFx2, and some inputs pass through hold buffers ahead of it. The pin
+capacitances are given in the timing models.
 
-Signal and clock wires of the block use M1 to M7. Every third M7 track, starting
-with the first track of the layer's grid (16 nm from the west edge at a pitch of
-64 nm), is blocked inside the block and free in the abstract, so that the chip
-can route buses across the macro on those tracks. M7 holds no supply strap. The
-grid joins M6 to M8 through single via stacks, each on one of the two tracks
-between reserved ones, and no shape of the block touches a reserved track.
+3. Supplies and power grid
+==========================
 
-The grid inside the block is given in the following table.
+The supplies are VDD and VSS, each a set of 20 M9 straps of 1.6 um running the full
+height of the core, at a pitch of 10.8 um. The whole length of every strap is the
+pin, and the chip must connect every strap. The R5 strap positions are given in the
+following table.
 
-=======  ==========  ==========  ==========================================
-Layer    Width       Pitch       Use
-=======  ==========  ==========  ==========================================
-M1, M2   18 nm       0.54 um     rails along the rows
-M5       0.12 um     2.7 um      straps down to the rails and the register
-                                 files' M4 supply pins
-M5, M6   0.50 um     ring        ring in the margin around the core
-M6       0.288 um    5.4 um      straps, VSS half a pitch from VDD
-M8       1.6 um      5.4 um      straps over the M6 straps of the same net
-M9       1.6 um      10.8 um     straps, the block's supply pins
-=======  ==========  ==========  ==========================================
+=====  ======================  ======================  =============================
+Net    First strap (x, um)     Last strap (x, um)      Extent (y, um)
+=====  ======================  ======================  =============================
+VSS    3.36 to 4.96            208.56 to 210.16        1.604 to 132.804
+VDD    6.96 to 8.56            212.16 to 213.76        2.151 to 132.579
+=====  ======================  ======================  =============================
 
-VDD and VSS are M9 straps of 1.6 um at a pitch of 10.8 um, and the whole strap
-is the pin. The chip must connect every strap. The static drop inside the block
-is held to 3% of the supply with 0.5 mW for each 32x46 register file and 1.2 mW
-for each 128x64 register file. The chip's own drop adds to it.
+Below M9 the grid holds M8 straps over the M6 straps, M5 and M6 straps and a ring,
+and the M1 and M2 rails. M7 carries only the via stacks between M6 and M8, on free
+tracks (section 4). The abstract carries every shape of M8 and below as blockage,
+apart from the signal pins.
 
-4. Clocks and scan
-==================
+The static drop limit of the specification is 3% of each rail, and it is shared
+between the levels: the block keeps its own drop within 3% of the supply measured
+at its M9 straps, and the chip's drop up to the straps adds to it. On the R5 layout,
+fed at its M9 straps, sign-off run S2 read a worst drop of 8.32 mV (1.19%) on VDD and
+7.20 mV (1.03%) on VSS at 0.70 V, with 0.5 mW for each 32x46 register file and
+1.2 mW for each 128x64 register file.
 
-``clk`` and ``ring_clk`` are asynchronous. Port budgets count from the mean
-arrival of the clock at the block's registers, as the constraints state. The
-tree root sits at the center of the core, and the register files are clocked
-from the register tree.
+On the bench's workload run at TT, sign-off run S2 read 144.0 mW, as the following
+table gives. The register-file share rests on their typical-only views and is an
+estimate (section 9). The workload lasted 258.6 us and took 37.2 uJ.
 
-The block has 17 muxed scan chains, 16 on ``clk`` and one on ``ring_clk``. The
-16 chains on ``clk`` hold the compute flip-flops in equal shares, within 10% of
-each other, and no chain is longer than that share rounded up to the next 50.
-The chains are stitched by placement, so their order follows the layout and is
-listed with each build. Scan flip-flops give only an inverted output, so each
-chain inverts at every stage, and a pattern must be loaded with that in mind.
-``scan_en`` also opens every clock gate. In functional mode ``scan_en`` must be
-held low.
+=========================  ==========
+Group                      Power (mW)
+=========================  ==========
+Register files             114.5
+Registers                  16.0
+Clock networks             7.8
+Combinational logic        5.7
+Total                      144.0
+=========================  ==========
+
+Leakage is 2.7 mW of the total at TT.
+
+4. Reserved M7 tracks
+=====================
+
+M7 runs north to south. Its tracks start 16 nm from the west edge at a pitch of
+64 nm, and the R5 outline holds 3,368 of them. Every third track from the first,
+at x = 0.016 + 0.192 k um (k = 0 to 1,122), is reserved for the chip: 1,123 tracks,
+each 32 nm wide, which no shape of the block touches over the whole height.
+
+The chip can route buses across the block on these tracks, on its own M7, from the
+north edge to the south edge or over any part of the height. The abstract leaves
+the reserved tracks open and blocks every other M7 shape of the block, signal
+wires and the supply via stacks alike, so a chip router that follows the abstract
+keeps its M7 wires on the reserved tracks. Every M7 shape of the abstract keeps at
+least the layer's spacing of 32 nm to the reserved tracks, so a chip wire of the
+minimum width of 32 nm centered on a reserved track keeps the spacing rule to the
+block. The abstract also blocks the block's M8 straps, and the chip should keep its
+own M8 off the block, since the block is joined on M9 only.
+
+5. Clocks
+=========
+
+``clk`` and ``ring_clk`` are asynchronous. Each has its own tree from its pin on the
+south edge, and the register files are clocked from the ``clk`` register tree. The
+chip must drive each clock pin with a clock of the period in the following table,
+and should balance its own registers against the block's insertion delay.
+
+========  ===========  ============  ======================================
+Clock     Func period  Shift period  Uncertainty (setup, hold)
+========  ===========  ============  ======================================
+clk       0.952 ns     10 ns         3% of the period, 8 ps
+ring_clk  4.0 ns       10 ns         3% of the period, 8 ps
+========  ===========  ============  ======================================
+
+The insertion delay at each corner is given in the following table. The mean is
+the clock arrival at the reference register of the budgets, midway between early
+and late. Sign-off run S2 measured it from the input of the BUFx2 port driver of
+the constraints. The integration trial on the R5 views measured it from the pin,
+at the reference register of the hand-off SDC. The range is that of the R5 timing
+models' minimum and maximum clock-tree arcs, from the pin, for a rising clock at
+the smallest input slew.
+
+========  ======  ==============  =======================  =====================
+Clock     Corner  Mean, S2 (ps)   Mean from the pin, R5    Range in the R5
+                                  trial (ps)               model (ps)
+========  ======  ==============  =======================  =====================
+clk       SS      248.8           241.4                    221.2 to 277.2
+clk       TT      185.5           not run                  164.8 to 207.4
+clk       FF      150.6           147.7                    132.3 to 168.5
+ring_clk  SS      134.6           113.2                    98.9 to 111.3
+ring_clk  TT      96.6            not run                  73.9 to 82.9
+ring_clk  FF      75.7            65.7                     59.8 to 67.2
+========  ======  ==============  =======================  =====================
+
+Sign-off run S2 read a clock skew of 39.5 ps, and the registers on port paths lay
+within 32.1 ps of the mean. The clock pins present 2.5 fF (``clk``) and 6.3 fF
+(``ring_clk``) at SS, as the R5 models give.
+
+6. Port budgets
+===============
+
+The budgets are those of *Riftia-DOA Interfaces*, section 3.2, and the hand-off
+constraints carry them. They count from the mean clock arrival at the block's
+registers, so that the chip's share of a path is measured from the clock edge at
+the block's registers, not from the clock pin. The timing models give their arcs
+from the clock pin and carry the insertion delay as clock-tree arcs. With ideal
+clocks, a timer that reads those arcs (OpenSTA does) places the block's clock pin
+ahead by the insertion delay, so that the block's registers and the chip's
+registers share the ideal edge, from which the budgets then count. With a built
+chip tree, the chip must reach the block's clock pin earlier than its own
+registers by the insertion delay of section 5, and the budgets count from the
+pin's arrival plus that delay. The shares are given in the following table, in
+percent of the period of the port's clock.
+
+=============================  ======  ============  =============  ===================
+Ports                          Clock   Input delay   Output delay   Outside, at 952 ps
+=============================  ======  ============  =============  ===================
+det_valid, det_first,          clk     0 to 40%                     380.8 ps
+det_data, det_tag
+det_ready                      clk                   0 to 50%       476.0 ps
+res_ready                      clk     0 to 55%                     523.6 ps
+res_valid, res_data            clk                   0 to 55%       523.6 ps
+ring_in_*, ring_rst_n          ring    0 to 50%                     2,000 ps of 4 ns
+ring_out_*                     ring                  0 to 50%       2,000 ps of 4 ns
+rst_n, scan_en, scan_in[15:0]  clk     0 to 40%                     380.8 ps
+scan_out[15:0]                 clk                   0 to 50%       476.0 ps
+scan_in[16], scan_out[16]      ring    0 to 40%      0 to 50%       1,600 / 2,000 ps
+=============================  ======  ============  =============  ===================
+
+In shift mode every port has an input delay of 40% and an output delay of 50% of the
+10 ns period. The constraints drive every input with a BUFx2 (RVT) and load the
+outputs with 4 fF, the res_* outputs with 10 fF. The minimum delays are 0, so an
+input may change at the clock edge at the block's registers, but not before it.
+
+The results of the integration trial on the R5 views are recorded in section 10.
+
+7. Reset and scan
+=================
+
+Each clock domain has a synchronous reset, ``rst_n`` for ``clk`` and ``ring_rst_n``
+for ``ring_clk``, active low, each registered twice at its pin. A reset must be held
+low for at least four cycles of its clock. What a reset of one domain alone does is
+given in *Riftia-DOA Interfaces*, section 7.
+
+Scan is full and muxed with synchronous reset, in 17 chains: ``scan_in[k]`` to
+``scan_out[k]``. Chains 0 to 15 are on ``clk`` and chain 16 on ``ring_clk``. In R5
+chains 0 to 14 hold 1,085 flip-flops each, chain 15 holds 1,078 and chain 16 holds
+337. At the shift frequency of 100 MHz on both clocks a load of the longest chain
+takes 10.85 us. The chains are stitched by placement, so their order changes with
+each build and is listed with it (``scan_chains.txt`` of the build). Scan
+flip-flops give only an inverted output, so each chain inverts at every stage.
+
+``scan_en`` is high in shift mode and low in functional mode and capture. It also
+opens every clock gate. The chip must hold it low in functional mode, and it is
+timed against ``clk`` with the budget of section 6. The routed netlist was flushed
+through every chain by the project's scan shift simulation on R5.
+
+8. Ring interface
+=================
+
+The ring interface is the 8-bit register ring of *Riftia-DOA Interfaces*, section
+6: ``ring_in_data`` and ``ring_in_frame`` from the previous slice, ``ring_out_data``
+and ``ring_out_frame`` to the next, all on ``ring_clk``. Every byte passes the slice
+through one ``ring_clk`` register, so each slice adds one cycle to the ring. The
+ring pins stand together on the south edge east of ``clk`` (section 2), so that
+slices can be chained along the chip's ring by short wires. Each ring port has its
+own BUFx2 at the pin, and the 50% budgets leave 2 ns of the 4 ns period to the chip
+on each side.
+
+9. Estimates
+============
+
+The register files (fakeregfile_32x46 and fakeregfile_128x64) come with a typical
+Liberty view only. The block's timing holds every arc through them with a 10%
+derate at every corner, and its timing models, the power on the workload and the
+static drop rest on those views. Every figure that depends on them, in particular
+the register-file power of section 3 and any slack of a path through a register
+file, is an estimate. The header of each Liberty model states this. The port paths
+do not pass through the register files.
+
+10. Integration trial
+=====================
+
+``make integration-trial`` uses the views as an integrator would. It times the
+scan-inserted netlist in OpenSTA with its SPEF and the hand-off SDC of each mode at
+SS and FF, one session each, places the abstract and timing models in a small chip
+with a register 3 um outside every signal pin at SS and FF, and compares the port
+slacks with those of a sign-off run (``TRIAL_SIGNOFF``). It fails on a missing
+result or a negative slack. On the R5 views against S2 it passed, with the figures
+below. Its run record gives the full tables and the causes of the differences.
+
+* In functional mode the hand-off netlist and SDC give the port slacks of S2 within
+  11 ps at SS and FF, except ``rst_n``, whose worst path sign-off's list does not
+  show. The worst port setup slack is +37.0 ps at SS (``det_*``, both), and the
+  worst port hold slack is +28.6 ps in S2 and +35.0 ps here at FF (``scan_in``).
+* The reference registers of the hand-off SDC are clocked 0.9 to 1.6 ps later
+  than sign-off's, so its budgets are that much looser.
+* In shift mode, OpenSTA passes no clock edge through a clock gate whose test
+  enable is held at 1, so with the hand-off files alone only 3,377 of the 17,708
+  registers are clocked, and shift timing of the gated registers must come from the
+  sign-off run. The ports' shift setup slacks are all above 4.3 ns.
+* In the chip, every port meets its budget at SS and FF. With ideal clocks OpenSTA
+  takes the model's largest clock-tree delay for a hold check at a block input,
+  about 50 ps more than the mean insertion from which the budgets count, so hold at
+  the block's inputs reads up to 74 ps better on the models than in S2. Hold at the
+  ports must be judged from the netlist timing, or the chip must keep a margin of
+  that size at the block's inputs.

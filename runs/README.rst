@@ -27,3 +27,6 @@ S2   R5 layout            whole sign-off                 +28.9           0      
 The cycle-budget attempts are recorded in ``cycle_budget.rst``. ``signoff.csv`` holds
 the main figures of the last recorded sign-off run, against which every later run is
 compared.
+
+The integration trial on the views of run R5, which builds no layout, is recorded in
+``integration_trial.rst``.
