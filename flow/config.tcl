@@ -132,8 +132,10 @@ set synchronizer_first_stage {*.meta}
 # Slice placement
 # ============================================================================
 set lane_pattern       {g_lane[%d].u_lane.}
+# register groups of a lane's columns, from the center of the core outward
 set lane_registers     {operand_q broadcast_q accumulator0_q accumulator1_q}
 set slice_column_gap   2.16
+set slice_track_share  0.5
 
 # ============================================================================
 # Placement
@@ -153,6 +155,12 @@ set port_hold_margin   20
 # ============================================================================
 # Routing and finish
 # ============================================================================
+# Share of each layer's tracks that global routing leaves to pin access and detailed routing. The router
+# rounds a gcell edge down to whole tracks, so a 15% cut left 7 of the 8.9 M6 tracks of an edge (22%)
+# against 10 of 11.9 on M4 and M5. M6 carries no pin access and its straps are blockages already, so it
+# is cut by 10%, which leaves 8.
+set layer_adjustments  {M2 0.5 M3 0.3 M4 0.15 M5 0.15 M6 0.10 M7 0.15}
+
 set fill_cells {}
 foreach flavor {L SL} {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {

@@ -8,9 +8,9 @@ read_stage cts
 # ============================================================================
 # Global route
 # ============================================================================
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.3
-set_global_routing_layer_adjustment M4-M7 0.15
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_report_file $build/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
