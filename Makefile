@@ -249,8 +249,11 @@ ci-flow: $(call stage_db,$(CI_STAGE))
 	$(MAKE) run-checks CHECK_STAGE=$(CI_STAGE)
 	$(MAKE) equivalence
 
+# SIGNOFF_FLAGS passes cores and recording to the sign-off run, such as -j 4 --record.
+SIGNOFF_FLAGS ?=
+
 signoff: gds views checks scan-sim reset-sim equivalence
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf $(BUILD)
