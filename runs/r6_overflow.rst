@@ -3,7 +3,7 @@
 ..  ---------------------------------------------------------------------------
 
 =========================
-R6, global-route overflow (17:55 to 20:15)
+R6, global-route overflow
 =========================
 
 R5 left 308 tracks of overflow after the first global route and 242 after the repair
