@@ -945,8 +945,21 @@ stand every 25 um.
 Before global placement, a placement script puts each lane's operand_q, broadcast_q,
 accumulator0_q and accumulator1_q registers in bit order in that lane's column and
 fixes them, 284 flip-flops a lane. Each register group forms a column of its own,
-bit 0 at the bottom. A check of the routed database then finds each scripted
-register at its scripted site.
+bit 0 at the bottom. Every register sends three nets sideways (data in, data out and
+its scan link), so the bits of a column are spaced by whole rows, such that the
+columns take at most half of the horizontal tracks of a row that global routing
+counts above the pin-access layer. That gives one bit every three rows. The
+columns of lanes west of the center are in mirrored order, so that the operand and
+broadcast registers face the crossbar and the rotation unit. A check of the routed
+database then finds each scripted register at its scripted site.
+
+During global placement the stretches of each bank row between two pairs are filled
+only to the placement density times the share of horizontal tracks that pass over a
+bank (21%), since wires along the row must cross the banks on M6. Global routing
+keeps 8 of the 8.9 M6 tracks of an edge (a cut of 10%) and cuts M2 by 50%, M3 by 30%
+and M4, M5 and M7 by 15%. The first global route of the release build leaves an
+overflow of 25 tracks, most of it in the bank read crossbar, which detailed routing
+resolves.
 
 10.4 Pins
 ---------
@@ -1005,8 +1018,9 @@ of 43 mV and 236 mV at worst. M8 over every M6 strap brought the worst to 136 mV
 at 2.7 um to 68 mV, and the ring to 54 mV. On the first two-lane layout the flow's
 own analysis, with inputs at an activity of 0.1 and 453 mW in all, gives a median
 drop of 2 mV, 1% of the cells above 32 mV, and 79 mV at worst above the snapshot
-banks in the north-west corner. That worst figure is over the limit, and the drop at
-the workload power is still to be measured.
+banks in the north-west corner. At the workload power of 143.3 mW, with the supplies
+fed over their M9 pins, sign-off finds 8.3 mV (1.19%) on VDD and 7.2 mV (1.03%) on
+VSS (release run S3).
 
 10.7 Clock tree
 ---------------
@@ -1017,17 +1031,17 @@ root. The bank clock pins are taken off the clock before the tree is built, beca
 the tree builder would give the banks a tree of their own, clocked well before the
 registers. Afterwards each bank gets a buffer beside its pins, fed two levels above
 the nearest ungated leaf of the register tree, so that the bank is clocked about
-when its registers are. In the routed block the clk tree reaches its 17,353
-registers 264 to 308 ps after the pin, a skew of 44 ps, and the banks within -14 to
-+31 ps of the register mean. The ring_clk tree reaches its 337 registers 146 to 152
-ps after the pin. The ring_clk tree serves only the ring slice and the ring halves
+when its registers are. In the release build (run R7) the clk tree reaches its
+17,353 registers 261 to 311 ps after the pin, a skew of 50 ps, and the banks within
+-30 to +15 ps of the register mean. The ring_clk tree reaches its 337 registers 142
+to 148 ps after the pin. The ring_clk tree serves only the ring slice and the ring halves
 of the crossings.
 
 10.8 Cells
 ----------
 
 The flow uses LVT cells, and SLVT cells only on paths that need them, at most 28% of
-all cells. The routed block has 16.4%. RVT cells are read only for the port driver
+all cells. The release build has 16.3% (run R7). RVT cells are read only for the port driver
 of the constraints. Synthesis does not use the smallest drive strengths, latches,
 negative-edge flip-flops, flip-flops with an asynchronous set or reset, or DFFHQx4,
 which has no scan twin. Scan flip-flops enter only by the scan swap, and clock gates

@@ -23,6 +23,8 @@ S1   R4 layout            sign-off, stopped after equiv  pass            0      
 R5   ae7b5a7, LANES 2     GDS and views                  +24.6           0         +13.2          308          0           27,549 at 73.4%  r5_s2.rst
 S2   R5 layout            whole sign-off                 +28.9           0         +12.3          n/a          0 (deck)    as R5            r5_s2.rst
 R6   R5 netlist           GDS, own checks                +14.1           0         +11.0          25           0           27,549 at 72.8%  r6_overflow.rst
+R7   be878c0 (1.0)        GDS, views, own checks         +14.1           0         +11.0          25           0           27,549 at 72.8%  r7_s3_release.rst
+S3   R7 layout            whole sign-off                 +17.1           0         +7.0           n/a          0 (deck)    as R7            r7_s3_release.rst
 ===  ===================  =============================  ==============  ========  =============  ===========  ==========  ===============  ======================
 
 The cycle-budget attempts are recorded in ``cycle_budget.rst``. ``signoff.csv`` holds
