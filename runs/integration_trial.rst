@@ -1,10 +1,10 @@
 ..  ---------------------------------------------------------------------------
-..  integration_trial.rst : hand-off views of R5 tried as an integrator would
+..  integration_trial.rst : R5 and R7 hand-off views tried as an integrator would
 ..  ---------------------------------------------------------------------------
 
-=================================
-Integration trial on the R5 views
-=================================
+========================================
+Integration trial on the R5 and R7 views
+========================================
 
 The hand-off views of the routed R5 database were rebuilt by make into a folder of
 their own, checked, and then used as a new integrator would use them: the netlist
@@ -213,3 +213,126 @@ The typical corner was not part of the trial. The chip was neither routed nor gi
 a power grid, so the abstract's blockages and pins were read by the placer only and
 no chip router used the reserved M7 tracks. Sign-off was not run on the hand-off SDC
 files themselves, and ``constraints/shift.sdc`` was left as it was.
+
+6. Release 1.0 views (R7) against sign-off S3
+=============================================
+
+The trial was run again on the views of release 1.0, which ``make signoff`` built from
+a clean checkout as layout run R7, against the whole sign-off run on it, S3. The
+views were used as that build wrote them, and ``-o`` kept make from rebuilding the
+layout or the views, so only the trial's own sessions ran::
+
+    make integration-trial BUILD=build/release/build/riftia_doa \
+         VIEW_DIR=build/release/build/riftia_doa/views TRIAL_DIR=build/integ/trial \
+         TRIAL_SIGNOFF=build/release/build/signoff/riftia_doa \
+         -o build/release/build/riftia_doa/finish.odb FLOW_THREADS=1 -j4
+
+``build/release`` is the release's own checkout and build, which the trial only read.
+
+The abstract check and the path check had passed in the release build, with 38,099
+M7 obstructions in place of R5's 38,025 and the same 1,123 reserved tracks. The
+abstract's 272 pins, the VDD and VSS straps included, are at exactly the R5
+positions. The trial ended as follows::
+
+    INTEGRATION TRIAL PASS
+
+The hand-off SDC of R7 names ``u_engine.u_lane_control.scalar_index_pipe[16]`` for
+``clk`` and ``u_ring_slice.ring_out_data[2]`` for ``ring_clk``. Sign-off S3 took
+``u_engine.u_rotation_unit.vector_q[10][81]`` (SS) and
+``u_engine.g_lane[0].u_lane.u_cmul.product_real[7]`` (FF) for ``clk``, and
+``u_ring_slice.framing_errors_q[28]`` (SS) and ``u_ring_slice.sweep_limits_q[25]``
+(FF) for ``ring_clk``. Their clock arrivals are given in the following table, in ps
+from the input of the port driver, with the hand-off register's arrival from the pin
+in parentheses.
+
+========  ======  =================  ================
+Clock     Corner  Hand-off register  Sign-off S3
+========  ======  =================  ================
+clk       SS      249.8 (240.8)      250.3
+clk       FF      153.8 (149.0)      151.5
+ring_clk  SS      132.3 (110.0)      130.4
+ring_clk  FF      73.1 (61.9)        72.6
+========  ======  =================  ================
+
+The following table gives the worst slack of each interface in functional mode, from
+the hand-off netlist with its SPEF and SDC against S3, in ps.
+
+=======================================  ================  ================  ================  ================
+Interface                                Setup SS, S3/h-o  Hold SS, S3/h-o   Setup FF, S3/h-o  Hold FF, S3/h-o
+=======================================  ================  ================  ================  ================
+det_valid, det_first, det_data, det_tag  22.0 / 20.3       110.8 / 114.9     260.9 / 255.3     43.5 / 48.6
+det_ready                                158.1 / 143.7     249.9 / 256.9     292.2 / 289.3     128.1 / 129.0
+res_ready                                17.1 / 24.2       99.5 / 98.2       176.8 / 178.2     55.2 / 55.8
+res_valid, res_data                      118.8 / 106.1     108.1 / 107.8     239.7 / 240.4     52.6 / 50.0
+ring_in_data, ring_in_frame, ring_rst_n  1231.3 / 1223.5   79.5 / 81.1       1538.3 / 1535.8   35.9 / 36.5
+ring_out_data, ring_out_frame            1746.5 / 1741.3   104.2 / 105.8     1813.5 / 1810.5   49.3 / 50.2
+rst_n                                    277.5 / 255.8     115.3 / 118.1     400.0 / 382.4     59.7 / 61.5
+scan_in[15:0]                            256.4 / 255.9     40.4 / 46.2       385.7 / 381.6     25.8 / 30.0
+scan_out[15:0]                           157.9 / 150.5     161.5 / 157.2     292.6 / 294.4     83.5 / 77.6
+Whole design                             17.1 / 14.1       32.2 / 31.9       176.8 / 178.2     7.0 / 11.1
+=======================================  ================  ================  ================  ================
+
+Apart from ``rst_n``, the port slacks agree with S3 within 15 ps. The causes are
+those of section 3:
+
+* The views' SPEF comes from the layout tool's extraction. The output paths to the
+  far edges read worse by it, ``det_ready`` by 14.4 ps and ``res_*`` by 12.7 ps at
+  SS, and the design's worst setup path reads 14.1 ps against 17.1 ps.
+* ``rst_n`` reads 21.7 ps worse at SS and 17.6 ps at FF. Sign-off's list shows only
+  its path into ``rst_pin_q``, and its worst path ends elsewhere.
+* ``res_ready`` is the one port that reads better, by 7.1 ps at SS. Sign-off's worst
+  path from it runs through six hold buffers into ``u_result_queue.port_word[49]``.
+  The trial reads that path at 24.4 ps (its worst, into ``result_free[3]``, at
+  24.2 ps), with a data delay within 0.5 ps of sign-off's. Sign-off's SS reference
+  register sits behind the rotation unit's clock gate and reaches its late arrival
+  at 273.6 ps, against 269.9 ps at the hand-off register, which moves the budget
+  3.7 ps. The capturing register's clock arrives 3.0 ps later with the views' SPEF.
+
+The worst port setup slack at SS is therefore +17.1 ps in S3 (``res_ready``) and
++20.3 ps in the trial (``det_*``), against +37.0 ps on R5. R7 has lost 15 ps of
+setup on the detection inputs and 28 ps on ``res_ready`` against R5, and 72 ps on the
+ring inputs, while its clock skew in S3 is 45.3 ps against 39.5 ps in S2. Every port
+still meets its budget.
+
+In shift mode the setup slacks agree within 15 ps, except the ring inputs (+68.4 ps at
+SS, +27.9 ps at FF) and ``scan_in[15:0]`` (+9.0 ps at SS), and every port's shift
+setup slack is above 4.39 ns. Hold reads better in the trial for the scan ports
+(``scan_in[15:0]`` 56.1 against 40.4 ps and ``scan_out[15:0]`` 244.9 against
+161.5 ps at SS), because the gated registers have no clock in plain OpenSTA. An
+OpenSTA session on the R7 netlist with the shift SDC at SS, without parasitics,
+found a rising clock arrival at 3,377 of the 17,708 register clock pins, as on R5.
+That session was run outside make. The difference on the ring inputs was not taken
+apart.
+
+In the chip, every port met its budget at SS and FF, as the following table gives
+against sign-off's slack of the same ports, in ps.
+
+=======================================  ==================  ==================  ==================  ==================
+Interface                                Setup SS, S3/chip   Hold SS, S3/chip    Setup FF, S3/chip   Hold FF, S3/chip
+=======================================  ==================  ==================  ==================  ==================
+det_valid, det_first, det_data, det_tag  22.0 / 66.3         110.8 / 182.3       260.9 / 285.0       43.5 / 80.2
+det_ready                                158.1 / 210.5       249.9 / 278.0       292.2 / 320.8       128.1 / 147.3
+res_ready                                17.1 / 64.6         99.5 / 167.1        176.8 / 207.1       55.2 / 89.7
+res_valid, res_data                      118.8 / 192.0       108.1 / 108.0       239.7 / 285.4       52.6 / 54.6
+ring_in_data, ring_in_frame, ring_rst_n  1231.3 / 1234.0     79.5 / 101.8        1538.3 / 1543.8     35.9 / 47.4
+ring_out_data, ring_out_frame            1746.5 / 1760.1     104.2 / 106.6       1813.5 / 1819.5     49.3 / 52.0
+scan_in[15:0]                            256.4 / 303.5       40.4 / 121.9        385.7 / 411.9       25.8 / 65.0
+=======================================  ==================  ==================  ==================  ==================
+
+Against the chip's own registers the worst slacks were +374.7 ps setup
+(``det_valid``) and +87.4 ps hold (``ring_out_data[0]``) at SS, and +627.8 ps setup
+(``det_valid``) and +41.0 ps hold (``ring_out_data[7]``) at FF. ``scan_en`` again has
+no arc in the models.
+
+The models read the budgets better than S3, by up to 73 ps for setup at the outputs
+(``res_*`` at SS) and 82 ps for hold at the inputs (``scan_in`` at SS), for the causes
+of section 4. A path report of the chip at SS, from a copy of the trial's chip script
+with four more path reports, run once outside make, shows the size of the first. For
+a hold check at a block input OpenSTA takes 292.4 ps of clock-tree delay from the R7
+model, 51.6 ps more than the mean insertion of 240.8 ps from the pin, and for setup
+it takes 220.6 ps, 20.2 ps pessimistic. The R7 model's clock-tree range is wider
+than R5's (208.1 to 278.7 ps at SS for ``clk``, against 221.2 to 277.2 ps), so the
+setup side is more pessimistic than on R5.
+
+The typical corner was again not run, the chip was neither routed nor given a power
+grid, and sign-off was not run on the hand-off SDC files.
