@@ -31,5 +31,7 @@ The cycle-budget attempts are recorded in ``cycle_budget.rst``. ``signoff.csv`` 
 the main figures of the last recorded sign-off run, against which every later run is
 compared.
 
-The integration trial on the views of run R5, which builds no layout, is recorded in
-``integration_trial.rst``.
+The integration trial on the views of runs R5 and R7, which builds no layout, is
+recorded in ``integration_trial.rst``. The runs that set the saturation case, the
+assertion guards and the verdict on the surviving mutants, also without layout, are
+recorded in ``verification_saturation_mutants.rst``.
