@@ -15,7 +15,13 @@ as it stood later. Every fault that could be shown with a failing case is listed
 the following table, with its fix and the test or run that covers it. Rows DR-1 to
 DR-12 come from the first check and rows R-1 to R-6 from the second. Rows R-7 to
 R-14 record later changes to the architecture and faults of the design as it
-stands, each with the case that shows it.
+stands, each with the case that shows it. Rows R-15 to R-20 come from a review of
+*Riftia-DOA Engine Revision 2*, the planned engine for the cycle budget, which
+worked the cases of bank conflicts between two overlapped detections, a reset of
+each domain alone, back-pressure at the results, a sweep-limit detection followed
+by a normal one, N = 0 beside N = 4 and the budget by phase through the revision
+and the requirements alone. The revision is not built, so these rows stay open
+until the revision's cycle model and bench cover them.
 
 Bench runs are named by their ``+test`` argument. The model checks are those of the
 bit-exact model and its budget report, and the flow checks run in CI on the placed
@@ -311,4 +317,92 @@ on its layout. Row DR-12 is replaced by row R-9.
        bench, with its own schedule, cannot count.
      - Mutant check: 29 of 30 caught (one proved equivalent) and 17 of 20 in
        control logic (two proved equivalent).
+     - open
+   * - R-15
+     - After a reset one detection arrives and nothing follows. It reaches the
+       load of the next detection (lcov) after its back-transform, no slot of the
+       input queue is ready, and an instruction that waits there holds its least
+       squares, pairing and results until another detection arrives; at N = 0 its
+       single word waits too. Skipping the load instead leaves the next wait
+       (wcov) waiting for a covariance that never started.
+     - serious
+     - lcov never waits: the load starts when a slot is ready, up to wcov. wcov
+       takes the covariance if it has ended, waits if it runs, and otherwise
+       waits for a slot and runs the load and the whole covariance. After a reset
+       the program starts at wcov (Engine Revision 2, section 2.5).
+     - Planned: revision-2 cycle model with a single detection after a gap, and a
+       bench run of one detection after reset on the revision-2 RTL.
+     - open
+   * - R-16
+     - At four sources and two lanes, [G | C] of both axes needs all 64 words 24
+       to 31 of the eigenvector banks, and the map first given put rows 0 and 1
+       into one bank's eight words, with both axes at the same addresses. The
+       elevation Gram passes then overwrote the azimuth rows while the azimuth
+       elimination read them. A covariance that took the free slot of one lane
+       only would need two loader reads and could meet the other lane's write at
+       one bank in one cycle.
+     - serious
+     - Entry c of row r of axis a stands in bank 4a + c/2 at word 24 + 2r + c%2;
+       the pivot row is copied to VR before each elimination; lane cycles are
+       shared between the detections and between passes by whole cycles only
+       (sections 2.4 and 4.1).
+     - Planned: bank-port and ownership assertions of the revision-2 cycle model
+       in every run.
+     - open
+   * - R-17
+     - The Wilkinson shift of the pairing with one reciprocal square root: for h =
+       0.3j and bc = 0.02, z = h^2 + bc = -0.07, the core returns zero for a
+       negative input, and the root comes out 0 against 0.2646j. Shifts near the
+       unit circle often have Re z < 0, and the pairing then ends short of Schur
+       form with the fixed iteration count.
+     - serious
+     - The shift takes two reciprocal square roots and one reciprocal, with a new
+       exact sign operation for the two signs (section 2.3). The one reciprocal
+       square root first planned cannot give a complex root.
+     - Planned: revision-2 cycle model against the floating-point reference on the
+       workload and the pairing cases.
+     - open
+   * - R-18
+     - Detections A and B are queued. While A is in its least squares, after B's
+       load has started, the threshold is set to 0xFFFF. The Interfaces document
+       lets a detection capture its configuration after the previous one has
+       queued its last word, so B must return one source; a capture at B's load
+       gives it four.
+     - serious
+     - Threshold, source limit and sweep limit are captured at wcov, which follows
+       the previous detection's last result word; the tag stays captured at the
+       end of the load (section 4.3). The sentence of the Interfaces document on
+       the start of the load changes with the revision.
+     - Planned: bench run ``registers`` on the revision-2 RTL.
+     - open
+   * - R-19
+     - The first budget formulas counted one product an off-diagonal entry in the
+       Householder product, where each needs two, and left out the pass that adds
+       the lane parts into VA, the squares of the look-ahead row, the chain that
+       is longer than the second update pass for m <= 10, and about 12 cycles of
+       latency a step. A recount gives about 9,230 cycles a detection at two lanes
+       with four sources, against about 8,080 from the first formulas.
+     - serious
+     - The formulas of section 7.1 count these terms. The revision's cycle model,
+       not the formulas, decides the budget before any RTL changes.
+     - Planned: budget report of the revision-2 cycle model at two, four and six
+       lanes.
+     - open
+   * - R-20
+     - Lesser points of the same review: DMAX per lane with no rule joining the
+       lanes or covering the finished columns; no producer of step 0's row in
+       VR; one VA exponent for two reflectors in flight; no interlock on bank
+       words written by the lanes; a QR figure not derived; pairing counts
+       ambiguous; the covariance's diagonal share overstated; ownership at N = 0;
+       wcov defined two ways; a tridiagonal load path that the register ports do
+       not allow; VR full at step 0; the sweep count's clear point; no path for
+       the side words.
+     - moderate
+     - One DMAX fed by all lanes and started from DFIN; a row-0 prologue; an
+       exponent per VA entry; per-bank counts of lane writes in flight; QR from
+       revision 1's model; counts of section 3.5; 400/L and 3,200/L; ownership to
+       lcov; wcov waits for the covariance only; the load in two groups of 16; x
+       and p' overwritten in place; sweep count cleared at QR start; side words by
+       a lane micro-op.
+     - Planned: the revision-2 cycle model.
      - open
