@@ -1,0 +1,333 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# budget_r2.py : cycle budget and checks of engine revision 2
+# ----------------------------------------------------------------------------
+"""Cycle budget of engine revision 2 by phase, and its checks against revision 1."""
+
+import argparse
+import collections
+import itertools
+import os
+import sys
+import time
+
+import numpy as np
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, HERE)
+sys.path.insert(0, os.path.join(HERE, ".."))
+
+import engine          # noqa: E402
+import engine_r2       # noqa: E402
+import esprit_float    # noqa: E402
+import esprit_program  # noqa: E402
+import gen_cases       # noqa: E402
+import program_r2      # noqa: E402
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+LANE_COUNTS  = (2, 4, 6)
+GIVENS_LOOP  = 14
+AIM_TWO      = 10200
+CODE_LSB     = 4        # largest angle-code difference to revision 1 that passes
+MEDIAN_LIMIT = 1        # median code error against the float reference
+PHASES       = ("covariance", "householder", "qr", "back_transform", "least_squares", "pairing",
+                "results")
+
+
+def budget(lanes):
+    return 5200 + 11200 / lanes
+
+
+def workload(count, seed):
+    rng = np.random.default_rng([seed, 3])
+    cases = gen_cases.workload(rng, count)
+    return [engine.Detection(case.channels, index) for index, case in enumerate(cases)]
+
+
+def case_set(builder, index, seed):
+    rng = np.random.default_rng([seed, index])
+    cases = builder(rng)
+    return [engine.Detection(case.channels, tag, case.threshold, case.limit, case.sweep_limit)
+            for tag, case in enumerate(cases)], [case.name for case in cases]
+
+
+# ----------------------------------------------------------------------------
+# Cycles
+# ----------------------------------------------------------------------------
+def phase_split(machine, runs):
+    """Mean cycles a detection in each phase, from the phase marks of the run."""
+    totals = collections.Counter()
+    marks = machine.phase_marks
+    for (name, cycle), (_, following) in zip(marks, marks[1:]):
+        if name == "results_empty":
+            name = "results"
+        totals[name] += following - cycle
+    return {name: totals[name] / runs for name in PHASES}
+
+
+def cycle_report(runs, lanes):
+    machine, grouped = program_r2.run(runs, lanes, GIVENS_LOOP)
+    cycles = machine.detection_cycles()
+    steady = cycles[1:] if len(cycles) > 1 else cycles
+    return machine, grouped, {"mean": sum(steady) / len(steady), "max": max(steady),
+                              "phases": phase_split(machine, len(runs)),
+                              "covariance": sum(machine.covariance_cycles) / len(machine.covariance_cycles),
+                              "groups": machine.lane_groups}
+
+
+# ----------------------------------------------------------------------------
+# Comparison with revision 1
+# ----------------------------------------------------------------------------
+def code_difference(first, second):
+    return abs((first - second + 32768) % 65536 - 32768)
+
+
+def compare(grouped_r2, grouped_r1, names, limit=CODE_LSB):
+    """Source count equal and codes within limit LSB, detection by detection."""
+    failures = []
+    worst = 0
+    if len(grouped_r2) != len(grouped_r1):
+        return ["%d detections against %d" % (len(grouped_r2), len(grouped_r1))], worst, []
+    notes = []
+    for name, words_r2, words_r1 in zip(names, grouped_r2, grouped_r1):
+        fields_r2 = [esprit_program.decode_word(word) for word in words_r2]
+        fields_r1 = [esprit_program.decode_word(word) for word in words_r1]
+        count_r2 = fields_r2[0][3]
+        count_r1 = fields_r1[0][3]
+        if count_r2 != count_r1:
+            failures.append("%s: count %d against %d" % (name, count_r2, count_r1))
+            continue
+        # sources are matched first, since the Schur diagonal may come out in another order
+        best = None
+        for order in itertools.permutations(range(count_r1)):
+            largest = max([0] + [code_difference(fields_r2[index][axis], fields_r1[order[index]][axis])
+                                 for index in range(count_r2) for axis in (0, 1)])
+            if best is None or largest < best[0]:
+                best = (largest, order)
+        largest, order = best
+        worst = max(worst, largest)
+        if order != tuple(range(count_r1)):
+            notes.append("%s: sources in another order %s" % (name, list(order)))
+        for index in range(count_r2):
+            field_r2 = fields_r2[index]
+            field_r1 = fields_r1[order[index]]
+            for axis in (0, 1):
+                difference = code_difference(field_r2[axis], field_r1[axis])
+                if difference > limit:
+                    failures.append("%s: source %d axis %d code %d against %d (%d LSB)" % (
+                        name, index, axis, field_r2[axis], field_r1[axis], difference))
+        if fields_r2[0][5:7] != fields_r1[0][5:7]:
+            failures.append("%s: flags %s against %s" % (name, fields_r2[0][5:7], fields_r1[0][5:7]))
+    return failures, worst, notes
+
+
+# ----------------------------------------------------------------------------
+# Accuracy against the floating-point reference (as esprit_program.accuracy)
+# ----------------------------------------------------------------------------
+def accuracy(per_level, seed, lanes, runner):
+    rng = np.random.default_rng(seed)
+    rows = []
+    for noise in (300.0, 100.0, 30.0, 10.0, 3.0):
+        cases = []
+        for _ in range(per_level):
+            sources = gen_cases.separated_sources(rng, int(rng.integers(1, 5)))
+            cases.append((sources, gen_cases.synthesize(sources, noise, rng)))
+        grouped = runner([engine.Detection(channels, index) for index, (_, channels) in enumerate(cases)], lanes)
+        errors = []
+        count_differences = 0
+        for (sources, channels), words in zip(cases, grouped):
+            fields = [esprit_program.decode_word(word) for word in words]
+            count = fields[0][3]
+            exact = [(field[0], field[1]) for field in fields[:count]]
+            result = esprit_float.run_detection(gen_cases.to_complex(channels))
+            reference = list(zip(result.azimuth_codes, result.elevation_codes))
+            if result.count != count:
+                count_differences += 1
+                continue
+            if count:
+                errors.append(esprit_float.match_sources(exact, reference))
+        rows.append((noise, len(cases), count_differences, float(np.median(errors)),
+                     float(np.percentile(errors, 90)), max(errors)))
+    return rows
+
+
+def accuracy_failures(rows):
+    return ["noise %.0f: median %.1f codes" % (row[0], row[3]) for row in rows if row[3] > MEDIAN_LIMIT]
+
+
+# ----------------------------------------------------------------------------
+# Checks seen to fail on a bad input
+# ----------------------------------------------------------------------------
+def bad_inputs(lanes):
+    """Each check on an input made to fail it; returns the checks that did not fail."""
+    missed = []
+    runs = workload(2, 1)
+
+    # two reads of one bank in one cycle
+    machine = engine_r2.MachineR2(program_r2.build_program(lanes), lanes)
+    try:
+        machine.ports.read(5, 3)
+        machine.ports.read(5, 3)
+        missed.append("bank port assertion")
+    except AssertionError:
+        pass
+
+    # the current detection reads a matrix bank after lcov
+    def late_read(m):
+        m.group(reads=[(2, 0)], kind="bad")
+
+    program = program_r2.build_program(lanes)
+    for index, item in enumerate(program.items):
+        if item["name"] == "lcov":
+            program.items.insert(index + 1, {"name": "vsub", "fields": {"body": late_read, "args": ()},
+                                             "address": item["address"], "targets": {}})
+            break
+    _renumber(program)
+    machine = engine_r2.MachineR2(program, lanes)
+    try:
+        machine.run(runs)
+        missed.append("ownership assertion")
+    except engine_r2.OwnershipError:
+        pass
+
+    # revision-1 comparison on codes moved by five LSB
+    machine, grouped = program_r2.run(runs, lanes, GIVENS_LOOP)
+    shifted = [[word ^ 0x5 for word in words] for words in grouped]
+    failures, _, _ = compare(shifted, grouped, ["shifted"] * len(grouped))
+    if not failures:
+        missed.append("revision-1 code comparison")
+
+    # accuracy check on codes moved by 300
+    def wrong(detections, lanes):
+        _, grouped = program_r2.run(detections, lanes, GIVENS_LOOP)
+        return [[(word & ~0xFFFF) | ((word + 300) & 0xFFFF) for word in words] for words in grouped]
+
+    if not accuracy_failures(accuracy(4, 5, lanes, wrong)):
+        missed.append("accuracy check")
+    return missed
+
+
+def _renumber(program):
+    """Addresses and labels again after an inserted item (bad-input runs only)."""
+    old_to_new = {}
+    address = 0
+    for item in program.items:
+        old_to_new.setdefault(item["address"], address)
+        item["address"] = address
+        name = item["name"]
+        address += engine.size_of(name) if name in engine.OPCODES else 1
+    for label in program.labels.values():
+        label.address = old_to_new.get(label.address, label.address)
+    for item in program.items:
+        if "last" in item["fields"]:
+            item["fields"]["last"] = old_to_new.get(item["fields"]["last"], item["fields"]["last"])
+
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--detections", type=int, default=12)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--lanes", type=int, nargs="*", default=list(LANE_COUNTS))
+    parser.add_argument("--checks", action="store_true", help="also run the comparisons and checks")
+    parser.add_argument("--accuracy", type=int, default=40, help="detections per noise level")
+    arguments = parser.parse_args()
+
+    failures = []
+    runs = workload(arguments.detections, arguments.seed)
+    print("Cycles per detection, revision 2 (mean of %d workload detections after the first, "
+          "Givens loop %d)" % (len(runs) - 1, GIVENS_LOOP))
+    print("%-6s %-8s %-8s %-8s %-8s %s" % ("lanes", "mean", "worst", "budget", "margin", "aim"))
+    reports = {}
+    for lanes in arguments.lanes:
+        started = time.time()
+        machine, grouped, report = cycle_report(runs, lanes)
+        reports[lanes] = (machine, grouped, report)
+        aim = ("%d" % AIM_TWO) if lanes == 2 else "-"
+        print("%-6d %-8.0f %-8d %-8.0f %-8.0f %s   (%.0f s)" % (lanes, report["mean"], report["max"], budget(lanes),
+                                                             budget(lanes) - report["mean"], aim,
+                                                             time.time() - started))
+    print()
+    print("Mean cycles a detection by phase (covariance: the exposed wait at wcov)")
+    print("%-6s " % "lanes" + " ".join("%-14s" % name for name in PHASES) + " covariance lane cycles")
+    for lanes in arguments.lanes:
+        phases = reports[lanes][2]["phases"]
+        print("%-6d " % lanes + " ".join("%-14.0f" % phases[name] for name in PHASES)
+              + " %.0f" % reports[lanes][2]["covariance"])
+    print()
+    print("Lane groups of the current detection a detection, by kind")
+    kinds = sorted({kind for lanes in arguments.lanes for kind in reports[lanes][2]["groups"]})
+    print("%-6s " % "lanes" + " ".join("%-11s" % kind[:11] for kind in kinds))
+    for lanes in arguments.lanes:
+        groups = reports[lanes][2]["groups"]
+        print("%-6d " % lanes + " ".join("%-11.0f" % (groups[kind] / len(runs)) for kind in kinds))
+    print()
+    print("%-6s %-9s %-14s %s" % ("lanes", "VR words", "program words", "sub-programs a detection"))
+    for lanes in arguments.lanes:
+        machine = reports[lanes][0]
+        print("%-6d %-9d %-14d %.0f" % (lanes, machine.vr_size, program_r2.build_program(lanes).size,
+                                        len(machine.sub_starts) / len(runs)))
+    print()
+    print("Bank ports: at most one read and one write a bank and cycle, and the ownership table of "
+          "section 4.1, asserted in every run above")
+
+    if arguments.checks:
+        print()
+        print("Revision 1 against revision 2 (count equal, codes within %d LSB)" % CODE_LSB)
+        sets = [("workload", runs, ["workload_%d" % index for index in range(len(runs))])]
+        for index, builder in ((0, gen_cases.directed), (8, gen_cases.corner)):
+            detections, names = case_set(builder, index, arguments.seed)
+            sets.append((builder.__name__, detections, names))
+        for lanes in arguments.lanes:
+            for name, detections, names in sets:
+                _, grouped_r1 = esprit_program.run(detections, lanes, GIVENS_LOOP)
+                if name == "workload":
+                    grouped_r2 = reports[lanes][1]
+                else:
+                    _, grouped_r2 = program_r2.run(detections, lanes, GIVENS_LOOP)
+                missed, worst, notes = compare(grouped_r2, grouped_r1, names)
+                print("%-6d %-10s %3d detections, largest code difference %d LSB, %s" % (
+                    lanes, name, len(detections), worst, "pass" if not missed else "FAIL"))
+                for line in missed + notes:
+                    print("       " + line)
+                failures += ["%d lanes %s" % (lanes, line) for line in missed]
+
+        print()
+        print("Accuracy against the floating-point reference, %d detections a noise level, 2 lanes "
+              "(median at most %d code)" % (arguments.accuracy, MEDIAN_LIMIT))
+        print("%-6s %-8s %-6s %-6s %-8s %-6s %-6s" % ("model", "noise", "runs", "count", "median", "p90", "max"))
+
+        def run_r1(detections, lanes):
+            return esprit_program.run(detections, lanes, GIVENS_LOOP)[1]
+
+        def run_r2(detections, lanes):
+            return program_r2.run(detections, lanes, GIVENS_LOOP)[1]
+
+        for label, runner in (("rev 1", run_r1), ("rev 2", run_r2)):
+            rows = accuracy(arguments.accuracy, 21, 2, runner)
+            for row in rows:
+                print("%-6s %-8.0f %-6d %-6d %-8.1f %-6.0f %-6d" % ((label,) + row))
+            if label == "rev 2":
+                failures += accuracy_failures(rows)
+
+        print()
+        missed = bad_inputs(2)
+        print("Checks on bad inputs: %s" % ("each failed as it must" if not missed else
+                                          "NOT FAILED: " + ", ".join(missed)))
+        failures += ["check did not fail on a bad input: %s" % name for name in missed]
+
+    print()
+    print("RESULT %s" % ("PASS" if not failures else "FAIL (%d)" % len(failures)))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except Exception as error:
+        print("RESULT FAIL: check could not run: %r" % error)
+        raise
