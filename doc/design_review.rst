@@ -346,8 +346,9 @@ on its layout. Row DR-12 is replaced by row R-9.
        the pivot row is copied to VR before each elimination; lane cycles are
        shared between the detections and between passes by whole cycles only
        (sections 2.4 and 4.1).
-     - Planned: bank-port and ownership assertions of the revision-2 cycle model
-       in every run.
+     - Bank-port and ownership assertions of the revision-2 cycle model: held in
+       every run of its checks (cycle-budget run record, attempt 5). Planned: the
+       bank array assertion in every bench run of the revision-2 RTL.
      - open
    * - R-17
      - The Wilkinson shift of the pairing with one reciprocal square root: for h =
@@ -359,8 +360,9 @@ on its layout. Row DR-12 is replaced by row R-9.
      - The shift takes two reciprocal square roots and one reciprocal, with a new
        exact sign operation for the two signs (section 2.3). The one reciprocal
        square root first planned cannot give a complex root.
-     - Planned: revision-2 cycle model against the floating-point reference on the
-       workload and the pairing cases.
+     - Revision-2 cycle model against the floating-point reference, 40 detections
+       at each of five noise levels: median 0 to 1 code, passed (cycle-budget run
+       record, attempt 5). Planned: the same bench runs on the revision-2 RTL.
      - open
    * - R-18
      - Detections A and B are queued. While A is in its least squares, after B's
@@ -385,8 +387,10 @@ on its layout. Row DR-12 is replaced by row R-9.
      - serious
      - The formulas of section 7.1 count these terms. The revision's cycle model,
        not the formulas, decides the budget before any RTL changes.
-     - Planned: budget report of the revision-2 cycle model at two, four and six
-       lanes.
+     - Budget report of the revision-2 cycle model: 9,055, 7,974 and 7,953 cycles
+       at two, four and six lanes, with the program not yet encoded (cycle-budget
+       run record, attempt 5). Planned: the same report from encoded tables, and
+       the bench's workload figure on the revision-2 RTL.
      - open
    * - R-20
      - Lesser points of the same review: DMAX per lane with no rule joining the

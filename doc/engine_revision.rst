@@ -50,10 +50,12 @@ Clock                              1.05 GHz at SS, as revision 1
 
 Each lane gains the following.
 
-1. A vector register file VR of 2 ceil(16/LANES) words (16 at two lanes, 8 at four,
-   6 at six), which replaces LR0 to LR3 (they become VR0 to VR3). It holds v(j) and
-   q(j) of the lane's columns in a Householder step (x(j) is overwritten by v(j), and
-   p'(j) by p(j) and then q(j), in place), v_k(j) in the back-transform, and the
+1. A vector register file VR of three words for each column that the lane owns (24
+   words at two lanes, 12 at four and at six, where lanes 0 and 1 own four columns),
+   which replaces LR0 to LR3 (they become VR0 to VR3). In a Householder step it holds
+   v(j) and x(j) in two words that change roles from step to step, since the first
+   update pass of step k writes x(j) of step k+1 while the second still reads v(j)
+   of step k, and p'(j), p(j) and q(j) in place in the third, v_k(j) in the back-transform, and the
    partner entries of one signal vector or the pivot row in the least-squares passes.
    VR has one write
    port, fed by the lane normaliser or by the broadcast, and two read ports: the first
@@ -77,6 +79,8 @@ Each lane gains the following.
 
 The lane pipeline, its latencies and the ownership of columns (lane l owns the
 columns of the banks that the column groups of revision 1 give it) stay as they are.
+A product that is normalised in the next cycle, as in p = tau p', is written in
+cycle t + 9 and holds that lane's next cycle.
 
 2.2 Column bound unit
 ---------------------
@@ -86,7 +90,8 @@ Specification from DMAX and one diagonal entry a cycle, with a latency of five c
 and writes it into the exponent register of that column. Once DMAX is final it reads
 the new diagonal entries back from the banks through the shared read port, one a
 cycle, so that the bounds of a new-diagonal pass of m columns are ready m + 6 cycles
-after the last diagonal write. The scalar pipeline's column bound operation is
+after the last diagonal write. A lane group that would read a bank in the cycle of
+one of these reads is held for a cycle. The scalar pipeline's column bound operation is
 removed.
 
 2.3 Rotation unit
@@ -102,7 +107,8 @@ removed.
    owns the entry's column or into a scalar register.
 4. Each VA entry gets its own exponent (EVA0 to EVA15 in place of the one EVA), so
    that the dot products of two reflectors of the back-transform may be in flight at
-   once.
+   once. The exponents are 9 bits wide, -256 to 254, since a squared norm sums at
+   twice a column exponent.
 5. A sign operation: the word ONE or its negation by the sign of the real part of
    the operand (zero counts as positive), with latency 2, in place of the reciprocal
    square roots that revision 1 spends on signs.
@@ -111,7 +117,8 @@ removed.
    abs(z)^2 times its reciprocal square root; u = (s + abs(Re z))/2 and r =
    1/sqrt(u); t = u r; the root is t + j Im(z) r/2 for Re z >= 0, and abs(Im z) r/2 +
    j sign(Im z) t otherwise. The sign of Re(conj(h) root) and that of Im z come from
-   the sign operation. A single reciprocal square root cannot give the complex root:
+   the sign operation, and the two forms are joined as section 3.5 gives. A single
+   reciprocal square root cannot give the complex root:
    for h = 0.3j and bc = 0.02, z = -0.07, whose root is 0.2646j.
 
 The Givens datapath, the tridiagonal registers and the QR state are unchanged.
@@ -176,7 +183,8 @@ Phase                Work
 ===================  =============================================================================
 Start                ``wcov`` (section 2.5), capture of threshold, source limits and sweep limit
 Householder          Row 0 prologue, 14 steps with look-ahead (section 3.2)
-QR                   W = I written by the lanes under the tridiagonal load, then QR as revision 1
+QR                   W = I written by the lanes (ZERO, ONE, j on the broadcast) under the
+                     tridiagonal load, then QR as revision 1
 Source selection     As revision 1
 Back-transform       N vectors interleaved on each reflector (section 3.3)
 ``lcov``             Load of n+1 and start of its covariance, as soon as a slot is ready
@@ -192,7 +200,8 @@ results, so that the next covariance then has no lane work of detection n beside
 ------------------------------------
 
 Step k works on m = 15 - k entries. A prologue pass reads row 0 once, puts x(j) into
-VR and sends abs(x(j))^2 to the tree, since the covariance uses neither. For k > 0
+VR and sends abs(x(j))^2 to the tree, since the covariance uses neither, and sets
+DFIN from a(0,0). For k > 0
 the row x = conj(a(k, k+1..15)) is written in step k-1 by the first pass of the
 rank-two update, which updates row k before the
 other rows, writes each new entry to its bank and its conjugate to the VR of its lane
@@ -202,9 +211,12 @@ a VA entry. The step then runs these passes:
 1. Scalar chain: the squared norm from VA, its reciprocal square root, alpha, the
    phase of x0 + tiny, abs(x0), v0 = ph (abs(x0) + alpha), tau = 1/(alpha (alpha +
    abs(x0))), D(k+1), b_k and the side words. v0 goes into the VR of the lane that
-   owns column k+1. The chain runs while the lanes finish the update of step k-1.
+   owns column k+1; x0 reaches the scalar register file by the lane-to-scalar write
+   of revision 1. The chain runs while the lanes finish the update of step k-1.
 2. Product pass: p' = A22 v as in revision 1, one pass over all column groups, with
-   v(i) on the lane broadcast and v(j) in VR. The lane parts of p' are added into VA.
+   v(i) on the lane broadcast and v(j) in VR. The lane parts of p' are added into VA
+   one lane a cycle, since the tree adds into one VA entry a cycle, in the tree-free
+   cycles of the next group or in cycles of their own.
 3. p, K and q: the VA entries return to the lanes (VA return, one a cycle); each lane
    forms p(j) = tau p'(j) with tau on the broadcast, the dot product v^H p goes through
    the tree, the rotation unit forms K = tau/2 Re(v^H p), and each lane forms q(j) =
@@ -213,7 +225,8 @@ a VA entry. The step then runs these passes:
    writes it back and updates DMAX. The column bound unit then forms the exponents.
 5. Update, first pass: row k+1 of A22, as above, so that step k+1 may start.
 6. Update, second pass: the remaining rows, at two cycles an entry as revision 1. The
-   vector v_k goes into row k of the triangle from VR in the gaps of this pass.
+   vector v_k goes into row k of the triangle from VR in cycles of its own, since at
+   two and four lanes the lane of the higher bank has no idle cycle in this pass.
 
 Step k+1's scalar chain (item 1) runs under item 6 of step k, so that a step costs its
 lane passes plus the latencies between them, and the chain only where it is longer
@@ -223,7 +236,7 @@ than the second update pass.
 ------------------
 
 The start u_m = D w_m of the Specification, section 3.5, is a lane pass over the N
-signal rows of W. For each reflector k = 13 down to 0 the lanes run the dot products
+signal rows of W, with D_j in free VR words, written there with the side words. For each reflector k = 13 down to 0 the lanes run the dot products
 v_k^H u_m of all N vectors back to back, the rotation unit forms c_m = -tau_k v_k^H
 u_m as each VA entry completes, and the lanes then run the N updates u_m = u_m + c_m
 v_k. v_k stays in VR for the reflector. The dot products of reflector k-1 start on
@@ -234,10 +247,11 @@ each vector as soon as its update of reflector k has been written.
 
 The Gram passes of both axes run as in revision 1, with the partner vector entries in
 VR rather than loaded one lane a cycle. [G | C] of each axis is held in words 24 to 31
-of the eigenvector banks, row r in bank r/2 and r%2, and the Gauss-Jordan steps are
+of the eigenvector banks by the map of section 4.1, and the Gauss-Jordan steps are
 lane passes: the pivot reciprocal in the rotation unit, then the scaling of the pivot
-row and the elimination of each other row with the factor on the broadcast. The
-elimination of the azimuth axis runs under the Gram passes of the elevation axis.
+row and the elimination of each other row with the factor on the broadcast. Lane
+sub-programs run in the order queued, so the elimination of the azimuth axis follows
+its Gram passes and precedes those of the elevation axis.
 
 3.5 Pairing
 -----------
@@ -246,8 +260,11 @@ Psi_az and Psi_el stand in words 24 to 31 of the eigenvector banks. Each rotatio
 applied to the two rows and the two columns of both matrices by a lane pass. The
 rotation unit forms the entries of M = Psi_az + w Psi_el that the next rotation
 needs as soon as the lanes have written them, and the next coefficients while the
-lanes apply the rest of the current rotation. The shifts take one reciprocal square
-roots each (section 2.3). The angle codes are as in revision 1. At N sources the
+lanes apply the rest of the current rotation; entries that the current pass does not
+write reach the rotation unit by lane read groups. The shifts take two reciprocal
+square roots and one reciprocal each (section 2.3), and both forms of the root are
+formed and joined with the weights (1 + sign)/2 and (1 - sign)/2 of the sign of Re z,
+which keeps the chain free of branches; it takes about 180 cycles. The angle codes are as in revision 1. At N sources the
 pairing runs, as revision 1, three Hessenberg rotations at N = 3 or 4, then for m =
 N-1 down to 1, m+1 shifted iterations of m rotations each: 23 rotations and 9 shifts
 at N = 4, 11 and 5 at N = 3, 2 and 2 at N = 2.
@@ -372,10 +389,16 @@ cycles to QR.
    row, not of the largest diagonal, keeps small rows exact (the failure of the tree
    norm noted in the cycle-budget run record came from the largest diagonal).
 2. The dot products K and v_k^H u_m are tree sums of aligned products with one
-   normalisation, where revision 1 adds normalised products.
+   normalisation, where revision 1 adds normalised products. The sum for K is taken
+   at the exponent of the largest diagonal plus 8, the bound that revision 1 uses
+   for the update.
 3. The Wilkinson shift of the pairing takes its root as in section 2.3, with the
    rounding of each of its operations, where revision 1 takes five reciprocal square
    roots.
+4. The element-wise work that moves to the lanes (p = tau p', q = p - K v, the new
+   diagonal, the Gauss-Jordan scaling and elimination and the pairing rotations)
+   aligns its terms to the larger exponent of the two and normalises once, where
+   revision 1 rounds each scalar operation.
 
 The rounding points of section 4.10 of the Specification gain these rows: tree sum of
 a norm or dot product, truncation at alignment, wraps at 48 bits; normalisation of a
@@ -469,6 +492,32 @@ cycles for its coefficients, while the lanes are busy in 17% of its cycles. Four
 six lanes miss their budgets by 14% and 32% in any reading, so the revision aims at
 two lanes. Over a detection the lanes are busy in 65% of the cycles at two lanes.
 
+7.3 Cycle model
+---------------
+
+The cycle model of revision 2 (``model/r2``, report ``budget_r2.py``) runs whole
+detections by the rules of this document, with its own bit-exact arithmetic, and
+counts every bank port. On the workload of the budget report (twelve detections,
+seed 1, Givens loop 14) it gives the mean cycles of the following table over
+detections 2 to 12. The covariance column is the wait at ``wcov``.
+
+=====  =====  ======  ======  ==========  ===========  =====  ==============  =============  =======  =======
+Lanes  Mean   Worst   Budget  Covariance  Householder  QR     Back-transform  Least squares  Pairing  Results
+=====  =====  ======  ======  ==========  ===========  =====  ==============  =============  =======  =======
+2      9,055  12,442  10,800  604         3,113        1,499  880             572            2,334    23
+4      7,974  11,430  8,000   207         2,724        1,499  720             421            2,238    23
+6      7,953  11,436  7,067   109         2,857        1,499  672             383            2,238    23
+=====  =====  ======  ======  ==========  ===========  =====  ==============  =============  =======  =======
+
+Two lanes meet the aim of 10,200 with 1,145 cycles to spare, and four lanes meet
+their budget by 26 cycles. Six lanes miss theirs by 887, since the Householder steps
+gain nothing beyond four lanes with the column ownership of revision 1. The
+covariance of the next detection needs 1,806 lane cycles at two lanes, of which 604
+are exposed. The model runs the program as an unrolled list of 2,746 instructions
+and charges no loop or index instruction; the encoded tables of section 2.4, within
+1,024 and 256 words, are the next step. The cycle-budget run record gives the checks
+of the model and their results.
+
 8. Cells
 ========
 
@@ -480,24 +529,26 @@ sharing the second read port 98,665 (cell study of the cycle-budget run record).
 other rows are estimates from those figures, at about 240 cells a word of a two-port
 register file.
 
-=========================================  ===========  ======================
-Change                                     Cells        Source
-=========================================  ===========  ======================
-Scalar registers, 64 words with three      -11,920      measured (cell study)
+=========================================  ============  ======================
+Change                                     Cells         Source
+=========================================  ============  ======================
+Scalar registers, 64 words with three      -11,920       measured (cell study)
 read ports to 32 words with two
-VR, 16 words with two read ports, each     +7,800       estimate
+VR, 24 words with two read ports, each     +11,700       estimate
 of two lanes
-ACC2, DMAX, lane broadcast                 +1,100       estimate
-Lane queue of four, sub-program table      +2,300       estimate
-Second context, VA return, column bound    +800         estimate
+ACC2, DMAX, lane broadcast                 +1,100        estimate
+Lane queue of four, sub-program table      +2,300        estimate
+Second context, VA return, column bound    +800          estimate
 unit, less the scalar column bound
-Total                                      about +100   estimate
-=========================================  ===========  ======================
+Total                                      about +4,000  estimate
+=========================================  ============  ======================
 
-The total is within the estimate's error of zero, and the release RTL stands at
-110,585 synthesized cells against the sign-off command's capacity of about 110,000.
-The first synthesis of the revision decides; if it is over, VR becomes one read port
-with the lane broadcast taken from the scalar register file, at 16 more scalar words.
+The release RTL stands at 110,585 synthesized cells against the sign-off command's
+capacity of about 110,000, so an increase of about 4,000 is a risk that the first
+synthesis of the revision decides. The VR size follows from the three words a
+column that the cycle model needs (section 2.1); with two words a column it would
+cost about 3,900 cells less and one idle cycle in some second update passes. The
+main table also grows if the encoded program needs more than its 1,024 words.
 
 9. Verification and the steps to a built revision
 =================================================
@@ -505,10 +556,12 @@ with the lane broadcast taken from the scalar register file, at 16 more scalar w
 The order of work is the following. The cycle model is changed first and must show a
 mean of at most 10,200 cycles at two lanes on the workload before any RTL changes.
 
-1. Review of this document against the cases of the design review.
+1. Review of this document against the cases of the design review (done; design
+   review rows R-15 to R-20).
 2. The cycle model of revision 2 in the reference model: the new instructions, VR, VA
    return, the column bound unit, the second context and the lane sharing rule, with
-   every bank port counted. The figures by phase go into the cycle-budget run record.
+   every bank port counted (done as an unrolled program, section 7.3), then the
+   program as encoded tables within their sizes.
 3. RTL of the changes with unit benches, then the top-level bench bit-exact in every
    run, and a run for each case of the review.
 4. Synthesis, LANES set again from the cell count, the second RTL freeze, the outline

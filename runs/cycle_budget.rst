@@ -161,3 +161,127 @@ row move and the vectors of the back-transform kept in lane registers), together
 the overlap of attempt 4. That changes the lane datapath, the scalar file and the
 rotation unit together and is left open. The miss stays listed with the bench figure
 of the built design.
+
+Attempt 5, engine revision 2
+============================
+
+The fifth attempt changes the engine itself, in the order that the attempts above
+lead to: first the plan, then its review and an estimate, then the cycle model, and
+the RTL only once the cycle model meets the aim of 10,200 cycles at two lanes.
+
+Plan and review
+---------------
+
+*Riftia-DOA Engine Revision 2* gives the plan: vector work moves from the scalar
+pipeline to the lanes (a vector register file in each lane, norms and dot products
+through the reduction tree, VA entries returned to the lanes, a column bound unit
+beside the lanes), the Householder steps look ahead by one row, the back-transform
+interleaves its vectors, the least squares and the pairing run on the lanes, and the
+load and covariance of the next detection run beside the least squares, pairing and
+results of the current one, with a second context and a fixed rule for sharing lane
+cycles. The plan was reviewed by working the cases of the design review through it
+and the requirements alone. The review found five serious faults and thirteen lesser
+points, each fixed in the document and listed as rows R-15 to R-20 of the design
+review.
+
+Estimate
+--------
+
+``model/estimate_r2.py`` places the passes of the plan on the lane cycles and the
+scalar pipeline, with QR, the source selection and the source counts of each
+workload detection taken from the cycle model of revision 1. It gives 10,658 cycles
+a detection at two lanes in its slower readings and 9,518 in the readings of the
+plan's formulas, against 10,800 and the aim of 10,200; four and six lanes miss their
+budgets in either reading. *Riftia-DOA Engine Revision 2*, section 7.2, gives the
+split by phase.
+
+Cell study
+----------
+
+The plan shrinks the scalar register file to pay for the lane vector registers. Three
+syntheses of the release RTL measured what the file costs, with the block's synthesis
+script at 3 threads; the two changed copies served only to count cells and were not
+kept.
+
+=============================================================  ===========
+RTL                                                            Cells
+=============================================================  ===========
+Release 1.0, 64 scalar words, three read ports                 110,585
+Scalar register file cut to 32 words, three read ports         100,730
+32 words, the broadcast read on the second read port           98,665
+=============================================================  ===========
+
+The smaller file frees 11,920 cells. The plan's additions are estimated at about
+12,000, so the revision is expected to stay near today's count, which the first
+synthesis of its RTL decides (*Riftia-DOA Engine Revision 2*, section 8).
+
+Cycle model
+-----------
+
+The cycle model of revision 2 (``model/r2``) was built in four steps, each measured
+on the workload of the budget report (twelve detections, seed 1, Givens loop 14). The
+following table gives the mean cycles a detection over detections 2 to 12 after each
+step, with the split by phase; the covariance column is the wait at ``wcov``.
+
+=====  =====  ======  ======  =====  ===========  =====  ==============  =============  =======  =======
+Step   Lanes  Mean    Worst   Cov.   Householder  QR     Back-transform  Least squares  Pairing  Results
+=====  =====  ======  ======  =====  ===========  =====  ==============  =============  =======  =======
+1      2      14,467  18,830  218    3,045        1,498  4,364           1,411          3,740    15
+1      4      11,642  16,072  82     2,655        1,498  2,232           1,175          3,740    15
+2      2      10,986  15,407  219    3,045        1,498  866             1,421          3,740    15
+2      4      10,111  14,553  82     2,655        1,498  706             1,169          3,740    15
+3      2      10,417  14,852  478    3,045        1,498  866             621            3,736    15
+3      4      9,477   14,012  137    2,655        1,498  706             463            3,736    15
+4      2      9,055   12,442  604    3,113        1,499  880             572            2,334    23
+4      4      7,974   11,430  207    2,724        1,499  720             421            2,238    23
+4      6      7,953   11,436  109    2,857        1,499  672             383            2,238    23
+=====  =====  ======  ======  =====  ===========  =====  ==============  =============  =======  =======
+
+Step 1 is the engine with the new lane features, the Householder steps with
+look-ahead and the overlapped covariance, with the later phases as revision 1; step 2
+adds the interleaved back-transform, step 3 the least squares on the lanes and step
+4 the pairing on the lanes. Steps 1 to 3 were measured before one timing correction
+of the model (a product normalised in the next cycle lands in t + 9, not t + 8),
+which step 4 includes and which cost about 60 cycles at two lanes.
+
+At two lanes the model meets the aim of 10,200 with 1,145 cycles to spare, and the
+budget of 10,800 with 1,745. Against revision 1's 22,936 in the same model and
+workload, the Householder phase falls from 9,211 to 3,113 cycles, the back-transform
+from 4,369 to 880 and the pairing from 3,993 to 2,334. The phases that now bound a
+detection are the Householder steps, whose passes form one chain a step, QR, which
+the Givens loop sets, and the pairing, whose shifts and coefficients run in the
+rotation unit.
+
+The model's checks (``budget_r2.py --checks``, 3 minutes 33 seconds) gave these
+results:
+
+* At most one read and one write a bank and cycle, and the ownership table of the
+  revision between the two detections, held in every run. Each of these checks and
+  the two below failed on a planted bad input, as it must.
+* Accuracy against the floating-point reference, 40 detections at each of five noise
+  levels: median error 0 to 1 code at every level (maximum 24 codes, against 26 for
+  revision 1), which passes.
+* Source counts equal revision 1's in every case run.
+* Codes within 4 LSB of revision 1's: the directed cases pass (at most 1 LSB). The
+  workload and corner sets fail at every lane count, 27 items in all, which stay
+  listed as misses. In workload detection 7 the threshold counts three noise
+  eigenvectors beside one source, and their codes differ by 5 to 20 LSB (revision 1
+  lies closer to the floating-point reference there, 15 against 35 LSB summed). In
+  corner case pair_threshold_zero, with threshold zero, two noise sources differ by
+  238 to 11,384 LSB. Corner case orthogonal_four returns the same codes in another
+  source order, since its eigenvalues are equal. In both failing sets every code that
+  differs by more than 4 LSB belongs to a noise eigenvector that the threshold
+  counts as a source. Revision 2 rounds its norms, dot products and shifts at other
+  points (*Riftia-DOA Engine Revision 2*, section 6), and eigenvectors of nearly
+  equal noise eigenvalues follow such differences; whether the comparison should
+  exclude them is open, and the check is kept as it is.
+* Other case sets run beside them: two_lsb_channels sets the saturation flag in
+  revision 1 (its shift reciprocal clips) and not in revision 2, with codes within 1
+  LSB; sweep_limit_2 differs by 14 LSB in one code.
+
+The model left open these points, which the RTL needs first: the program runs as an
+unrolled list of 2,746 instructions rather than encoded tables within 1,024 and 256
+words, and loop and index instructions are not charged (estimated at under 50 cycles
+a detection); the latency of the VA return (7 cycles) and of a broadcast into VR (2)
+are the model's own choices; configuration capture and back-pressure were not
+exercised.
