@@ -127,9 +127,13 @@ The Givens datapath, the tridiagonal registers and the QR state are unchanged.
 ----------------
 
 1. The lane instruction queue grows from one to four entries. A lane instruction may
-   be a lane sub-program: a sequence of micro-operation groups held in a second table
-   of at most 256 words, started by one instruction of the main program with its
-   index registers captured at the start. The Householder passes, the back-transform
+   be a lane sub-program: a sequence of lane passes held in a second table of at most
+   256 words of 64 bits, started by one instruction of the main program (``vsub``,
+   with three 6-bit arguments) with its index registers captured at the start. Each
+   word names one pass by its code (28 codes and the covariance), with up to three
+   operands, each a captured index register or an argument plus an offset, and an end
+   bit; the lane control expands a pass into its micro-operation groups as revision 1
+   expands a vector instruction over its blocks and steps. The Householder passes, the back-transform
    passes, the least-squares passes, the pairing rotations and the covariance are
    lane sub-programs.
 2. A pass covers all its column groups in one instruction. There is no bubble
@@ -513,10 +517,12 @@ Two lanes meet the aim of 10,200 with 1,145 cycles to spare, and four lanes meet
 their budget by 26 cycles. Six lanes miss theirs by 887, since the Householder steps
 gain nothing beyond four lanes with the column ownership of revision 1. The
 covariance of the next detection needs 1,806 lane cycles at two lanes, of which 604
-are exposed. The model runs the program as an unrolled list of 2,746 instructions
-and charges no loop or index instruction; the encoded tables of section 2.4, within
-1,024 and 256 words, are the next step. The cycle-budget run record gives the checks
-of the model and their results.
+are exposed. The figures above come from the program run as an unrolled list of
+instructions. Run from its encoded tables (745 words of the 1,024 of the main table
+and 40 of the 256 of the sub-program table, with loops and index registers), every
+detection takes one cycle more, 9,056, 7,975 and 7,954 at two, four and six lanes,
+with results identical bit for bit. The cycle-budget run record gives the checks of
+the model and their results.
 
 8. Cells
 ========
@@ -560,8 +566,10 @@ mean of at most 10,200 cycles at two lanes on the workload before any RTL change
    review rows R-15 to R-20).
 2. The cycle model of revision 2 in the reference model: the new instructions, VR, VA
    return, the column bound unit, the second context and the lane sharing rule, with
-   every bank port counted (done as an unrolled program, section 7.3), then the
-   program as encoded tables within their sizes.
+   every bank port counted, and the program as encoded tables within their sizes
+   (done, section 7.3). The sub-program words name whole passes, so the lane control
+   needs one expansion for each of the 28 pass codes; a ROM generator for both tables
+   is still to be written.
 3. RTL of the changes with unit benches, then the top-level bench bit-exact in every
    run, and a run for each case of the review.
 4. Synthesis, LANES set again from the cell count, the second RTL freeze, the outline

@@ -279,9 +279,17 @@ results:
   revision 1 (its shift reciprocal clips) and not in revision 2, with codes within 1
   LSB; sweep_limit_2 differs by 14 LSB in one code.
 
-The model left open these points, which the RTL needs first: the program runs as an
-unrolled list of 2,746 instructions rather than encoded tables within 1,024 and 256
-words, and loop and index instructions are not charged (estimated at under 50 cycles
-a detection); the latency of the VA return (7 cycles) and of a broadcast into VR (2)
-are the model's own choices; configuration capture and back-pressure were not
-exercised.
+The program then went from an unrolled list of 2,746 instructions to encoded tables:
+745 words of the main table (limit 1,024) with revision 1's loops and index
+registers, and 40 words of the sub-program table (limit 256), each naming one of 28
+lane passes or the covariance. Every detection takes one cycle more (9,056, 7,975 and
+7,954 at two, four and six lanes), from one index instruction before the
+back-transform; the other loop and index instructions issue while the sequencer
+waits. The results of all 14 case sets were compared bit for bit with those of the
+unrolled program and are identical, and the checks above gave the same results line
+for line. The table-size checks and the comparison each failed once on a planted bad
+input (a table one word over its limit, one flipped result bit).
+
+Still open before the RTL: a ROM generator for both tables; the latency of the VA
+return (7 cycles) and of a broadcast into VR (2), which are the model's own choices;
+and the configuration capture and back-pressure, which the model does not exercise.

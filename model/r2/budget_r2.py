@@ -7,6 +7,7 @@
 import argparse
 import collections
 import itertools
+import json
 import os
 import sys
 import time
@@ -160,7 +161,7 @@ def accuracy_failures(rows):
 # ----------------------------------------------------------------------------
 # Checks seen to fail on a bad input
 # ----------------------------------------------------------------------------
-def bad_inputs(lanes):
+def bad_inputs(lanes, collected):
     """Each check on an input made to fail it; returns the checks that did not fail."""
     missed = []
     runs = workload(2, 1)
@@ -174,23 +175,35 @@ def bad_inputs(lanes):
     except AssertionError:
         pass
 
-    # the current detection reads a matrix bank after lcov
-    def late_read(m):
-        m.group(reads=[(2, 0)], kind="bad")
-
+    # the current detection reads a matrix bank after lcov: the first least-squares
+    # sub-program word replaced by a load of row 0 of the triangle
     program = program_r2.build_program(lanes)
-    for index, item in enumerate(program.items):
-        if item["name"] == "lcov":
-            program.items.insert(index + 1, {"name": "vsub", "fields": {"body": late_read, "args": ()},
-                                             "address": item["address"], "targets": {}})
-            break
-    _renumber(program)
-    machine = engine_r2.MachineR2(program, lanes)
+    sub_words = program.sub_words()
+    address = program.sub_labels["augmented_zero"]
+    sub_words[address] = engine_r2.encode_sub("vector_load", {"a": engine_r2.operand()}, True)
     try:
-        machine.run(runs)
+        program_r2.run(runs, lanes, GIVENS_LOOP, sub_words=sub_words)
         missed.append("ownership assertion")
     except engine_r2.OwnershipError:
         pass
+
+    # table limits on a program one word over each limit
+    program = program_r2.build_program(lanes)
+    while program.size <= engine_r2.MAIN_WORDS:
+        program.nop()
+    if not table_failures(program):
+        missed.append("main table limit")
+    program = program_r2.build_program(lanes)
+    program.subprogram("filler", [("dfin", {})] * (engine_r2.SUB_WORDS + 1 - program.sub_size))
+    if not table_failures(program):
+        missed.append("sub-program table limit")
+
+    # bit identity on the results of this run with one bit of one word changed
+    changed = json.loads(json.dumps(collected))
+    key = sorted(changed)[0]
+    changed[key]["words"][-1][-1] ^= 1 << 20
+    if not identity_failures(collected, changed):
+        missed.append("bit identity")
 
     # revision-1 comparison on codes moved by five LSB
     machine, grouped = program_r2.run(runs, lanes, GIVENS_LOOP)
@@ -209,20 +222,34 @@ def bad_inputs(lanes):
     return missed
 
 
-def _renumber(program):
-    """Addresses and labels again after an inserted item (bad-input runs only)."""
-    old_to_new = {}
-    address = 0
-    for item in program.items:
-        old_to_new.setdefault(item["address"], address)
-        item["address"] = address
-        name = item["name"]
-        address += engine.size_of(name) if name in engine.OPCODES else 1
-    for label in program.labels.values():
-        label.address = old_to_new.get(label.address, label.address)
-    for item in program.items:
-        if "last" in item["fields"]:
-            item["fields"]["last"] = old_to_new.get(item["fields"]["last"], item["fields"]["last"])
+# ----------------------------------------------------------------------------
+# Tables and bit identity
+# ----------------------------------------------------------------------------
+def table_failures(program):
+    failures = []
+    if program.size > engine_r2.MAIN_WORDS:
+        failures.append("main table of %d words, over %d" % (program.size, engine_r2.MAIN_WORDS))
+    if program.sub_size > engine_r2.SUB_WORDS:
+        failures.append("sub-program table of %d words, over %d" % (program.sub_size, engine_r2.SUB_WORDS))
+    return failures
+
+
+def identity_failures(results, reference):
+    """Every result word of every case set equal to the reference, bit for bit."""
+    failures = []
+    for key in sorted(set(results) | set(reference)):
+        if key not in results or key not in reference:
+            failures.append("%s: in one set of results only" % key)
+            continue
+        ours = results[key]["words"]
+        theirs = reference[key]["words"]
+        if len(ours) != len(theirs):
+            failures.append("%s: %d detections against %d" % (key, len(ours), len(theirs)))
+            continue
+        for index, (words, expected) in enumerate(zip(ours, theirs)):
+            if words != expected:
+                failures.append("%s: detection %d differs" % (key, index))
+    return failures
 
 
 # ----------------------------------------------------------------------------
@@ -235,9 +262,14 @@ def main():
     parser.add_argument("--lanes", type=int, nargs="*", default=list(LANE_COUNTS))
     parser.add_argument("--checks", action="store_true", help="also run the comparisons and checks")
     parser.add_argument("--accuracy", type=int, default=40, help="detections per noise level")
+    parser.add_argument("--dump", help="with --checks: write the result words of every case set to this file")
+    parser.add_argument("--against", help="with --checks: result words that every case set must equal bit for bit")
     arguments = parser.parse_args()
 
     failures = []
+    if (arguments.dump or arguments.against) and not arguments.checks:
+        parser.error("--dump and --against need --checks")
+    collected = {}
     runs = workload(arguments.detections, arguments.seed)
     print("Cycles per detection, revision 2 (mean of %d workload detections after the first, "
           "Givens loop %d)" % (len(runs) - 1, GIVENS_LOOP))
@@ -266,11 +298,28 @@ def main():
         groups = reports[lanes][2]["groups"]
         print("%-6d " % lanes + " ".join("%-11.0f" % (groups[kind] / len(runs)) for kind in kinds))
     print()
-    print("%-6s %-9s %-14s %s" % ("lanes", "VR words", "program words", "sub-programs a detection"))
+    print("Tables (limits: main %d words of %d bits, sub-programs %d words of %d bits)" % (
+        engine_r2.MAIN_WORDS, engine.WORD_BITS, engine_r2.SUB_WORDS, engine_r2.SUB_WORD_BITS))
+    print("%-6s %-9s %-11s %-10s %-18s %s" % ("lanes", "VR words", "main words", "sub words",
+                                             "sub-programs a det", "loop, index, branch a det"))
     for lanes in arguments.lanes:
         machine = reports[lanes][0]
-        print("%-6d %-9d %-14d %.0f" % (lanes, machine.vr_size, program_r2.build_program(lanes).size,
-                                        len(machine.sub_starts) / len(runs)))
+        program = program_r2.build_program(lanes)
+        control = sum(machine.executed[name] for name in ("loop", "setx", "addx", "br", "jmp"))
+        print("%-6d %-9d %-11d %-10d %-18.0f %.0f" % (lanes, machine.vr_size, program.size, program.sub_size,
+                                                   len(machine.sub_starts) / len(runs), control / len(runs)))
+        failures += ["%d lanes: %s" % (lanes, line) for line in table_failures(program)]
+    program = program_r2.build_program(arguments.lanes[0])
+    main, sub = program.filling()
+    print()
+    print("Main table words by phase and kind (the same at every lane count)")
+    kinds = ("scalar", "lane", "loop and index", "branch", "other")
+    print("%-15s " % "phase" + " ".join("%-15s" % kind for kind in kinds) + " total")
+    for phase in PHASES:
+        row = [main[(phase, kind)] for kind in kinds]
+        print("%-15s " % phase + " ".join("%-15d" % value for value in row) + " %d" % sum(row))
+    print()
+    print("Sub-program table words by pass: " + ", ".join("%s %d" % item for item in sorted(sub.items())))
     print()
     print("Bank ports: at most one read and one write a bank and cycle, and the ownership table of "
           "section 4.1, asserted in every run above")
@@ -289,6 +338,7 @@ def main():
                     grouped_r2 = reports[lanes][1]
                 else:
                     _, grouped_r2 = program_r2.run(detections, lanes, GIVENS_LOOP)
+                collected["%s_%d" % (name, lanes)] = {"words": grouped_r2}
                 missed, worst, notes = compare(grouped_r2, grouped_r1, names)
                 print("%-6d %-10s %3d detections, largest code difference %d LSB, %s" % (
                     lanes, name, len(detections), worst, "pass" if not missed else "FAIL"))
@@ -304,8 +354,12 @@ def main():
         def run_r1(detections, lanes):
             return esprit_program.run(detections, lanes, GIVENS_LOOP)[1]
 
+        noises = iter((300, 100, 30, 10, 3))
+
         def run_r2(detections, lanes):
-            return program_r2.run(detections, lanes, GIVENS_LOOP)[1]
+            grouped = program_r2.run(detections, lanes, GIVENS_LOOP)[1]
+            collected["accuracy_%d" % next(noises)] = {"words": grouped}
+            return grouped
 
         for label, runner in (("rev 1", run_r1), ("rev 2", run_r2)):
             rows = accuracy(arguments.accuracy, 21, 2, runner)
@@ -314,8 +368,24 @@ def main():
             if label == "rev 2":
                 failures += accuracy_failures(rows)
 
+        if arguments.dump:
+            with open(arguments.dump, "w") as handle:
+                json.dump(collected, handle)
+            print()
+            print("Result words of %d case sets written to %s" % (len(collected), arguments.dump))
+        if arguments.against:
+            with open(arguments.against) as handle:
+                reference = json.load(handle)
+            missed = identity_failures(collected, reference)
+            print()
+            print("Bit identity against %s: %d case sets, %s" % (
+                arguments.against, len(reference), "pass" if not missed else "FAIL"))
+            for line in missed:
+                print("       " + line)
+            failures += ["bit identity: %s" % line for line in missed]
+
         print()
-        missed = bad_inputs(2)
+        missed = bad_inputs(2, collected)
         print("Checks on bad inputs: %s" % ("each failed as it must" if not missed else
                                           "NOT FAILED: " + ", ".join(missed)))
         failures += ["check did not fail on a bad input: %s" % name for name in missed]
