@@ -290,6 +290,11 @@ unrolled program and are identical, and the checks above gave the same results l
 for line. The table-size checks and the comparison each failed once on a planted bad
 input (a table one word over its limit, one flipped result bit).
 
+The model tests of CI run the report at two lanes (``tests/unit/test_revision2_budget.py``),
+which fails unless it ends with RESULT PASS and a mean within the aim of 10,200; given
+an aim of 9,000 it failed, as it must. The comparison with revision 1 and its 27
+listed misses are not part of CI, which tests the built block.
+
 Still open before the RTL: a ROM generator for both tables; the latency of the VA
 return (7 cycles) and of a broadcast into VR (2), which are the model's own choices;
 and the configuration capture and back-pressure, which the model does not exercise.
