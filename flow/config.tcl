@@ -60,6 +60,8 @@ set vector_bank_master    fakeregfile_32x46
 set vector_bank_pattern   {*g_vector*}
 set snapshot_bank_master  fakeregfile_128x64
 set snapshot_bank_pattern {*u_input_queue*}
+# first read data pin of a bank
+set bank_read_pin      {rdata_out[0]}
 
 # bank rows: four mirrored pairs, pin edges facing a channel that opens into the lane area
 set bank_channel       6.48
@@ -142,6 +144,9 @@ set slice_track_share  0.5
 # ============================================================================
 set place_density      0.68
 set port_buffer        BUFx2_ASAP7_75t_L
+# output registers of the schedule table, and the free sites on each side of its cells
+set schedule_table_pattern {u_engine.u_sequencer.u_schedule_rom.word*/D}
+set schedule_table_padding 2
 
 # ============================================================================
 # Clock tree

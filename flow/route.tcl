@@ -16,6 +16,11 @@ global_route -congestion_report_file $build/congestion.rpt -verbose
 estimate_parasitics -global_routing
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+
+# Setup repair buffers long nets for their delay alone and can leave a slew above the limit once the wires
+# are extracted, so slew and load are repaired once more, with a margin for extraction.
+set route_slew_margin 10
+repair_design -slew_margin $route_slew_margin
 detailed_placement
 check_placement
 global_route -start_incremental

@@ -146,11 +146,28 @@ module riftia_bank_array #(
     shared_bank_q <= shared_read_bank;
   end
 
+  // Each bank row chooses its word before the data leave the row, and the two row
+  // words meet at the requester. The row words are kept, so that synthesis cannot fold
+  // both levels into one 16-way choice whose cells all gather between the rows.
+  localparam int ROW_BANKS = BANKS / 2;
+
+  (* keep *) logic [LANES-1:0][1:0][45:0] lane_row_word;
+  (* keep *) logic [1:0][45:0]            shared_row_word;
+
+  always_comb begin
+    for (int row = 0; row < 2; row++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_row_word[lane][row] = read_data[row * ROW_BANKS + int'(lane_bank_q[lane][2:0])];
+      end
+      shared_row_word[row] = read_data[row * ROW_BANKS + int'(shared_bank_q[2:0])];
+    end
+  end
+
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_read_word[lane] = read_data[lane_bank_q[lane]];
+      lane_read_word[lane] = lane_row_word[lane][lane_bank_q[lane][3]];
     end
-    shared_read_word = read_data[shared_bank_q];
+    shared_read_word = shared_row_word[shared_bank_q[3]];
   end
 
 endmodule
