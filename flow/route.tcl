@@ -23,8 +23,11 @@ set route_slew_margin 10
 repair_design -slew_margin $route_slew_margin
 detailed_placement
 check_placement
-global_route -start_incremental
-global_route -end_incremental
+
+# The repair resizes and adds cells all over the core. An incremental update keeps the old routes of the
+# changed nets and moves only the nets around the congestion, which left more overflow than a new route of
+# the repaired netlist. The nets are therefore routed again from the start.
+global_route -congestion_report_file $build/congestion.rpt -verbose
 
 report_worst_slack -max
 report_worst_slack -min

@@ -192,3 +192,160 @@ The specification's floorplan figures (cell area, core size) and the table of ru
 are those of R7 and were not brought to R8. The four-state reset simulation passed on
 the new RTL, and the scan shift simulation passed on the routed netlist of R8 in both
 simulators. No whole sign-off was run on R8.
+
+Round 2
+=======
+
+A second round looked for the cause of the overflow that R8 leaves, on the RTL and the synthesized
+netlist of R8, with every try built on 8 threads. It brought the overflow after the repair on global
+routes from 11 tracks to 4 with a change of the routing script alone. The first route still leaves
+2 tracks, so zero was not reached.
+
+Cause
+-----
+
+The nets on the 11 edges that overflow after the repair in R8 were listed with their drivers from the
+routed database and compared with the nets of the clock-tree database. Of the 203 nets that cross those
+edges, one is the output of a buffer that the repair added, and all others were there before the
+repair. The update of the global routes after the repair starts from the routes of the first route. Its
+log gives no net as routed anew and an overflow of 711 tracks at its start, which its passes over the
+nets around the congestion brought down to 11. The repair before it made 14,564 changes of cell size,
+removed 464 buffers and added 1,480 (412 for setup and 1,068 for hold).
+
+Opening the update before the repair, so that it records the nets that the repair changes (R8i), made no
+difference, and its log again gave no net and 711 tracks. A new global route of the repaired netlist on
+the clock-tree database of R8 (R8j) gave 3 tracks, two at the eigenvector row and one below the matrix
+row (x = 166.4 um, y = 106.6 um). The other edges below the matrix row and the two near the core center
+did not overflow after a new route.
+
+The 2 tracks of the first route stay where R8 left them: at the mouth of the channel between banks 2
+and 3 of the eigenvector row (x = 86.1 um, y = 18.8 um), where the gcell loses the tracks that bank 3
+obstructs, and inside the row's joining cells (x = 118.0 um, y = 26.2 um). Of the 14 nets on the first
+edge, 4 are read data of banks 0 and 1 on their way to the joining cells and 10 are buffered write
+data, each reaching the write multiplexers of several banks.
+
+The write side of the bank array was traced from the drivers of the banks' write data pins in R8. The
+write multiplexers of the outer pairs stand 20 to 45 um from their banks, toward the core center (those
+of eigenvector banks 0 and 1, at x = 26 and 39 um, stand at x = 65 to 71 um, and those of banks 6 and 7
+at x = 142 to 156 um). The wires that pass x = 86 um above the eigenvector row are the write data of the
+lanes and the scalar store (138 wires) on their way to the multiplexers of the western banks, and the
+read data of the western pairs. The RTL lets each of the three sources write any bank in the same cycle,
+so each row needs all three sources. A structure that selects per row, or multiplexers kept by their banks,
+would still carry the 138 source wires past x = 86 um, and the RTL was left as it is.
+
+The tag slot registers of the snapshot queue stand at the east edge because of where the tag goes. The
+tag enters at the west port, is written into one of eight slots, and is read out to the sequencer, whose
+tag register drives the result port at the east edge. In R8 the 128 slot registers stand at x = 190 to
+199 um and the 16 read-out registers at x = 199 to 202 um, while the snapshot write data registers stand
+by the banks (x = 12 to 15 um). Sixteen tag wires cross the core wherever the slots stand, so the placer
+has no reason to prefer either edge, and a new netlist can move them. The slot is chosen by the upper
+three bits of the snapshot write address, which is why some of the write address registers follow the
+slots east. No placement rule was added for them, since it would move the crossing from one side of the
+slots to the other and gain no track.
+
+Changes
+-------
+
+1. The routing script routes all nets again after the repair on global routes, in place of the
+   incremental update.
+
+Runs
+----
+
+The following table gives every try of this round. R8i and R8j ran the routing stage alone on the
+clock-tree database of R8, up to the route after the repair; the other tries were built to detailed
+routing. The columns are those of the first table.
+
+=====  ==============================================================  ==========  =============  ============
+Try    Change                                                          First (tr)  Repaired (tr)  Setup (ps)
+=====  ==============================================================  ==========  =============  ============
+R8     as built in the first round                                     2           11             +17.8
+R8i    R8, update opened before the repair                             2           11             +17.8
+R8j    R8, new global route after the repair                           2           3              +16.8
+R8k    R8j, each pair's channel kept empty one halo past the banks     2           4              +13.9
+R8l    R8j, built in full                                              2           4              +17.3
+=====  ==============================================================  ==========  =============  ============
+
+R8k extended the soft blockage of each pair's channel by the bank halo (1.08 um) on the core side, to
+keep cells out of the channel mouths. The crossing wires then ran over bank 3 itself, where two edges at
+y = 12.5 um (capacity 8) overflowed after the repair, and the setup estimate fell by 3.4 ps, so the
+change was dropped. R8l has the placement, clock tree and repair of R8 (the same counts of resized and
+added cells) and differs from it only in the route after the repair. Its 4 tracks lie at the channel
+mouth of bank 3 (x = 86.1 um, y = 19.4 um), in the joining cells (x = 118.0 um, y = 26.8 um) and in two
+clouds of logic above the row (x = 126.0 and 183.5 um, y = 32 to 33 um), the first among the scalar
+registers of the rotation unit. The detailed route of R8l ended with no violation and 858,644 um of
+wire.
+
+The placement of R8l was also built with the placer's seed set to 2 and to 3, in a scratch copy, as in
+the first round. The following table gives these probes beside those of R8e, which has the placement
+settings of R8 and the incremental update.
+
+===========  ==========  =============  ============
+Probe        First (tr)  Repaired (tr)  Setup (ps)
+===========  ==========  =============  ============
+R8e, seed 2  8           6              +13.9
+R8e, seed 3  5           6              +13.2
+R8l, seed 2  8           5              +9.1
+R8l, seed 3  5           3              +14.0
+===========  ==========  =============  ============
+
+The first route is that of R8e in both, since the placement settings are the same. The new route after
+the repair left 5 and 3 tracks, against 6 and 6 with the update, on edges near the core center
+(seed 2, x = 108 to 113 um, y = 56 to 65 um) and at bank 6 and below the matrix row (seed 3). Both
+probes routed in detail with no violation. With seed 2 the setup estimate after the repair fell from
++13.9 to +9.1 ps, so a new route can give up some of the slack that the update kept. Neither probe was
+taken to sign-off.
+
+R8l was built to GDS and checked (``make run-checks CHECK_STAGE=finish``). The following table compares
+it with R8.
+
+==================================  ==================  ==================
+Figure                              R8                  R8l
+==================================  ==================  ==================
+Overflow, first global route        2                   2
+Overflow, after repair              11                  4
+Setup estimate after repair         +17.8 ps            +17.3 ps
+Setup WNS, slow, extracted          +21.0 ps            +20.6 ps
+Hold WNS, fast, extracted           +11.4 ps            +11.1 ps
+Clock skew (clk)                    46.4 ps             44.8 ps
+Wire length, detailed route         858,931 um          858,644 um
+Router violations                   0                   0
+Utilization after routing           73.3%               73.3%
+SLVT share                          16.8%               16.8%
+Sign-off setup, func, SS            +28.1 ps            +27.6 ps
+Sign-off setup, func, TT            +139.5 ps           +138.5 ps
+Sign-off hold, func, FF             +12.0 ps            +11.8 ps
+Sign-off hold, func, SS             +31.2 ps            +30.8 ps
+Sign-off setup, shift, SS           +756.4 ps           +743.0 ps
+Sign-off electrical                 13 of 13            13 of 13
+==================================  ==================  ==================
+
+The sign-off figures of R8l come from a run of the slack and electrical checks alone
+(``signoff run --only slack,electrical``, 12 minutes), which passed::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    figures: period_ns=0.952 setup_slack_ns=0.027568 hold_slack_ns=0.011808
+
+The worst slew is 0.209 ns against the limit of 0.32 ns. The slacks differ from those of R8 by 1 ps
+or less at every corner but the shift mode's setup, which has over 740 ps in hand.
+
+Verification
+------------
+
+The RTL was not changed. The routed netlist of R8l was proved equal to the RTL with ``scan_en`` at 0
+(``make equivalence``). The design and bench checks of the sign-off command passed on the RTL, with 14 of 14
+items each and 22,684 cycles a detection. The floorplan, slice, cell, clock and route checks pass on R8l,
+with 1,114 of 3,341 M7 tracks reserved, 568 lane registers at their scripted sites and 16 compute chains
+of 1,076 to 1,087 flip-flops.
+
+Open
+----
+
+Zero overflow is not reached. The first route leaves 2 tracks at the eigenvector row, and the probes
+with other seeds leave 5 and 8, so the first route depends on the placement by more than the tracks
+that remain. The route after the repair leaves 3 to 5 tracks across the three placements, at places
+that differ from one placement to the next. The band above the eigenvector row carries
+the write data of the three sources and the read data of the western pairs, and no change of structure
+was found that takes wires out of it. The scan shift and reset simulations, the views and a whole
+sign-off were not run on R8l.
