@@ -173,6 +173,431 @@ The Givens datapath, the tridiagonal registers and the QR state are unchanged.
    side words) are written by a lane micro-operation with the word on the broadcast,
    so that no scalar store meets a lane write at a bank's write port.
 
+2.6 Encoding
+------------
+
+Revision 2 keeps the schedule table of section 5.5 of the Specification, at most 1,024
+words of 64 bits built into the sequencer as a case statement, and adds the sub-program
+table of section 2.4, at most 256 words of 64 bits built into the lane control in the
+same way. The program of section 3 fills 745 main words and 40 sub-program words, which
+hold 26 sub-programs. The cycle model runs the encoded words of both tables, and its
+table generator writes them as two ROM modules for one lane count and compares the
+written files word for word with the model. The words are the same at every lane count
+from 2 to 6, and only the expansion of a pass into groups depends on the lane count.
+Fields are given by their bits in the one word of an instruction. Bits that no field
+names are written as zero and are ignored.
+
+2.6.1 Main table
+~~~~~~~~~~~~~~~~
+
+Every instruction of revision 2 is one word, with its opcode in bits 63:58. Revision 2
+drops the revision-1 instructions of the following table, and their opcodes are unused.
+
+=========  ======  ======================================================================
+Dropped    Opcode  Replaced by
+=========  ======  ======================================================================
+load       0x08    ``lcov`` and ``wcov``
+sst        0x20    The side pass (0x02), which writes the word from the broadcast
+svaclr     0x22    An exponent for each VA entry, set by the pass that starts its sum
+sxeb       0x23    The column bound unit (``xbnd``)
+vmac       0x30    Lane passes in sub-programs, so no instruction takes two words
+vlr        0x31    VR words written by the lane passes
+=========  ======  ======================================================================
+
+The other instructions of revision 1 keep their opcodes and fields, as the sequencer of
+revision 1 decodes them, with the changes of the following table.
+
+===============================================  ==========================================================
+Instructions (opcodes)                           Change in revision 2
+===============================================  ==========================================================
+nop, jmp, br, loop, setx, addx, waitrq, done     None. ``done`` returns to word 0, which holds ``wcov``
+(0x00 to 0x06, 0x09)
+smov, sneg, sconj, sre, sadd, ssub, smul,        One operation on one word. count must be zero and the
+smulc, smag, smax, sscale, srsqrt, srecip,       strides are unused. dst, a and b address S0 to S31 after
+sldi, sld, sva, sxew, sxei, sxn (0x10 to 0x13,   the index is added (a of sva names a VA entry, and sld
+0x15 to 0x1F, 0x21, 0x24, 0x25, 0x2C)            does not read a)
+sva (0x21)                                       Normalises VA[a] at its own exponent EVA[a]
+sxew, sxei (0x24, 0x25)                          Must not write XE16 to XE31 between ``lcov`` and ``wcov``
+strld (0x26)                                     After ``strld1``, takes d from the 16 words that
+                                                 ``strld1`` holds and e from S[b] to S[b+14]
+strst, sqrinit, sqrsweep, sgivens, ssrc          None
+(0x27 to 0x2B)
+vrot, angle, result (0x32, 0x38, 0x3A)           None
+===============================================  ==========================================================
+
+The scalar instructions, including the three new ones, share the format of the
+following table, except ``sldi``, which keeps dst in 57:52 and its word in 45:0.
+
+========  =====  ==========================================================================
+Field     Bits   Use
+========  =====  ==========================================================================
+dst       57:52  Destination register
+a         51:46  First operand register (VA entry of ``sva``, first word of ``strld1``)
+b         45:40  Second operand register
+count     39:36  Zero in revision 2
+strides   35:30  Unused in revision 2 (dstride 35:34, astride 33:32, bstride 31:30)
+x         29:27  Index register X[x], where X0 reads zero
+xmask     26:24  Adds X[x] to dst (bit 2), to a or the address of ``sld`` (bit 1), to b (bit 0)
+imm       23:16  Signed immediate, as revision 1
+bank      15:12  Bank of ``sld``
+address   11:7   Word of ``sld``
+========  =====  ==========================================================================
+
+The new instructions take the free opcodes of the following table.
+
+==========  ======  =====================  =========================================================
+Name        Opcode  Fields (bits)          Operation
+==========  ======  =====================  =========================================================
+``wcov``    0x0A    start 57:50            Waits for the end of the next detection's covariance,
+                                           starting the load and the covariance first where
+                                           ``lcov`` has not (section 2.5), then makes context 2
+                                           current and clears the source count and signal
+                                           indices. start names the sub-program word that holds
+                                           the covariance pass (0x01).
+``lcov``    0x0B    start 57:50            Posts the load of the next snapshot, with the
+                                           covariance from 20 cycles after the load starts, and
+                                           hands the matrix banks, XE16 to XE31, DMAX, DFIN and
+                                           the column bound unit to the next detection. Never
+                                           waits. start as for ``wcov``.
+``vsub``    0x33    start 57:50,           Queues the sub-program that begins at word start, with
+                    a0 49:44, a1 43:38,    X1 to X7 and the arguments a0 to a2 (unsigned)
+                    a2 37:32               captured in its issue cycle. Waits while four
+                                           sub-programs are queued and not started. The first
+                                           group issues no earlier than the cycle after ``vsub``
+                                           and the cycle after the last group of the previous
+                                           sub-program. The sequencer goes on.
+``xbnd``    0x34    x 57:55, first 54:51   Column bounds of columns X[x] + first to 15. The column
+                                           bound unit reads a(j,j) through the bank's read port,
+                                           one column a cycle in column order, from the cycle
+                                           after DMAX is final and after the lane writes in
+                                           flight to that bank have landed, and writes XE(16+j)
+                                           through the exponent write port. XE(16+j) is usable 6
+                                           cycles after its read. The sequencer goes on.
+``strld1``  0x2D    Scalar format, a       First group of the tridiagonal load: S[a] to S[a+15]
+                                           (d) are held in the rotation unit. Issues when the 16
+                                           words are ready and the rotation unit and QR datapath
+                                           are free, and keeps the rotation unit for 20 cycles.
+``sdmax``   0x2E    Scalar format, dst     S[dst] = DMAX, latency 2, from the cycle after DMAX is
+                                           final (the cycle after the last diagonal write of a
+                                           new-diagonal pass or of the covariance).
+``ssign``   0x14    Scalar format, dst, a  S[dst] = ONE, or -ONE where the real part of S[a] is
+                                           below zero (zero counts as positive), latency 2.
+==========  ======  =====================  =========================================================
+
+2.6.2 Sub-program words
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A sub-program word names one lane pass and its operands in the fields of the following
+table. Bits 29:21 and 5:0 are unused.
+
+========  =====  ========================================================================
+Field     Bits   Use
+========  =====  ========================================================================
+op        63:58  Pass code (section 2.6.4)
+end       57     Last word of the sub-program
+asel      56:53  Source of operand a
+aimm      52:48  Offset of operand a, signed
+bsel      47:44  Source of operand b
+bimm      43:39  Offset of operand b, signed
+csel      38:35  Source of operand c
+cimm      34:30  Offset of operand c, signed
+reg       20:16  Scalar register S0 to S31
+bank      15:12  Bank 0 to 15 (side pass only)
+address   11:7   Word 0 to 31 (side pass only)
+vr        6      Side word also into VR (side pass only)
+========  =====  ========================================================================
+
+Operand a, b or c is P[sel] + offset, with P as the following table gives. The sum is
+formed without wrapping. In the workload runs of section 7.3 every operand of the
+program lies between 0 and 15.
+
+=========  ====================================================================
+sel        P[sel]
+=========  ====================================================================
+0          Zero
+1 to 7     X1 to X7 as captured at ``vsub`` (8 bits, signed)
+8, 9, 10   Arguments a0, a1 and a2 of the ``vsub`` word
+11 to 15   Not used, and an error of the table
+=========  ====================================================================
+
+The lane control runs the passes of a sub-program in order, from its first word to the
+word with the end bit. A pass reads only the operands and fields that its row in section
+2.6.4 names, and the others are zero. The covariance word (op 0x01, end bit set) is
+named only by ``lcov`` and ``wcov``. A sub-program that reaches it, an unknown pass code
+and an unused operand source are errors of the table, at which the cycle model stops.
+
+2.6.3 Groups and timing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A micro-operation group takes one cycle on all lanes. In one group a lane reads at most
+two VR words and writes at most one, each bank is read at most once, the reduction tree
+adds into at most one VA entry, and the scalar writes of the group fall in different
+cycles. The groups of a sub-program issue in order, at most one a cycle, each in the
+first cycle in which the following hold:
+
+1. Every VR word, scalar register, exponent register and VA entry that it reads is
+   ready (table below).
+2. No lane write of an earlier sub-program to a bank that it reads is in flight, and no
+   write of its own sub-program to a word that it reads.
+3. Every VR word, VA entry and scalar register that it writes has been read by every
+   earlier reader of the old value when the write lands.
+4. The bank read ports in its cycle, and the bank write ports, the VR write port of each
+   lane, the scalar write port and the tree input in the cycles of its writes, are free.
+
+A group that writes a bank or a scalar register, or writes VR through the normaliser,
+also holds the next cycle, in which its normaliser works, so that the covariance of the
+next detection cannot take that cycle. The results of a group issued in cycle t reach
+their stores in the cycles of the following table.
+
+=========================================  ===============  ===============
+Result of a group in cycle t               Port used in     Usable from
+=========================================  ===============  ===============
+Bank word through the normaliser           t+9              t+10
+Bank word by VA return (Gram row pass)     t+8              t+9
+VR word through the normaliser             t+9              t+9
+VR word from a scalar on the broadcast     t+2              t+2
+VR word by VA return                       t+7              t+7
+VA entry through the tree                  t+8              t+8
+Scalar register from a lane                t+9              t+10
+Scalar register by VA return               t+7              t+8
+=========================================  ===============  ===============
+
+A group that sends several words to scalar registers (the pairing passes) sends each
+one cycle after the one before. The normaliser reads the exponent registers of a group
+in t+6, so a later write of such a register (column bound unit, ``sxew``, ``sxei``) must
+land after t+6.
+
+2.6.4 Pass codes
+~~~~~~~~~~~~~~~~
+
+The table below uses the following terms. L is LANES, N the source count (NSRC), and k
+the Householder step or reflector given by operand a, which works on the columns k+1 to
+15. Lane (j/2) mod L owns column j. R(j) is the largest number of the columns j to 15
+that one lane owns, and one round is a group in which each lane takes its next such
+column. Role r of column j is VR word 3i + r of the lane that owns column j, where i is
+the rank of j among that lane's columns. Roles 0 and 1 hold v of step k (role k mod 2)
+and x of step k+1 (the other role), and role 2 holds p', p and q in turn. A and B are
+Psi_az and Psi_el, and [G | C], A and B stand in the eigenvector banks as section 4.1
+gives. XE[b] is the exponent register named by operand b, and S[reg] the scalar named
+by the reg field. A rotation with c and s maps a pair (X1, X2) to (c X1 + s X2, c X2 -
+conj(s) X1) for rows and to (c X1 + conj(s) X2, c X2 - s X1) for columns. Sums in the
+tree are aligned to the VA entry's exponent by truncation and normalised when read. A
+pass that sums into a VA entry sets the entry's exponent, and its first add into the
+entry replaces the old sum. The ready column counts from the cycle t of the last group that forms the result, as in
+section 2.6.3. Where the table names a register or a location, the model holds it fixed
+in the pass, and the sub-program word cannot change it.
+
+====  ===============  ===============  ===========================================  ======================  ========================================  ==============
+Code  Pass             Operands         Computes                                     Groups                  Stores and broadcast                      Ready
+====  ===============  ===============  ===========================================  ======================  ========================================  ==============
+0x01  covariance       None             Covariance of the next detection: the 8      ceil(8/L) x 50 cycles   Loader lane ports, ACC2, matrix banks     End at the
+                                        diagonal entries (25 subarrays forward and   for the diagonal, 16    (writes, and the 16 diagonal reads for    last write + 1
+                                        backward), mirrored to (15-i, 15-i); DMAX    bound reads, ceil(64/   the bounds), XE16 to XE31, DMAX, DFIN.    (``wcov``); XE
+                                        and DFIN set to the largest; bounds of all   L) x 50 for the 64      No VR, VA, tree, broadcast or scalar      6 after the
+                                        16 columns; the 64 other entries at the      others, then cycles     register                                  last bound
+                                        bound of their column, each written to       for the writes left                                               read
+                                        a(i,j) and a(15-j, 15-i)                     (1,806, 909 and 659
+                                                                                     at L = 2, 4, 6)
+0x02  side             a, b; reg,       S[reg] into bank, word address + a; with     1                       Broadcast S[reg]; one bank write; role    Bank +10,
+                       bank, address,   vr = 1 also into role (b mod 2) of column b                          (b mod 2) of column b                     VR +2
+                       vr               (D_j for the back-transform)
+0x03  dfin             None             DFIN = a(0,0)                                1                       Matrix bank 0, word 0                     Not timed in
+                                                                                                                                                       the model
+0x04  row_zero         reg              x(j) = conj a(0,j) at the automatic          R(1)                    Matrix banks (row 0), role 0, S[reg]      VR +9, S +10
+                                        exponent into role 0, j = 1 to 15; x(1)
+                                        also into S[reg]
+0x05  squares          a, b             VA0 = sum of abs(x(j))^2 over j >= a, from   R(a)                    Role (b mod 2), one read a column for     VA +8
+                                        role (b mod 2), exact squares at 2E, where                           both factors; XE(16+j), j >= a (read by
+                                        E is the largest XE(16+j), j >= a; EVA0 =                            the first group); tree into VA0
+                                        2E, within -256 to 254
+0x06  vector_head      a; reg           v0 = S[reg] into role (k mod 2) of column    1                       Broadcast S[reg]                          VR +2
+                                        k+1
+0x07  product          a, b             p'(j) = sum over i of conj a(i,j) v(i) for   Sum over the column     Matrix banks; role (k mod 2), v(i) on     VA +8
+                                        i <= j, plus sum of a(j,i) v(i) for i > j,   groups G of 2 (max G    the lane broadcast from the lane of
+                                        into VA[j], j = k+1 to 15, EVA[j] = XE[b].   - k) - 1, plus one for  column i, v(j) from the own VR; XE[b];
+                                        Column groups are the columns of one parity  each column part that   two accumulators (parts of consecutive
+                                        in one block of L banks, odd parity first.   finds no row group of   column groups); tree into VA[k+1] to
+                                        For each row i of a group a row group        the next column group   VA[15] (entry = column)
+                                        accumulates the column parts; for i below    (table below)
+                                        the group's last column a second group
+                                        sends a(i,j) v(j), j > i, to VA[i]. Column
+                                        parts go to VA[j] on the row groups of the
+                                        next column group or in groups of their
+                                        own
+0x08  va_return        a                Role 2 of column j = VA[j] at EVA[j],        15 - k                  VA[k+1] to VA[15]; VA return on the       VR +7
+                                        automatic exponent, one entry a cycle                                broadcast; role 2
+0x09  scaled_product   a; reg           p(j) = S[reg] p'(j) in role 2, rounded as    R(k+1)                  Broadcast S[reg] (tau); role 2            VR +9
+                                        the scalar multiply
+0x0A  vector_dot       a, b             VA0 = sum of conj v(j) p(j), EVA0 = XE[b]    R(k+1)                  Roles (k mod 2) and 2; XE[b]; tree into   VA +8
+                                                                                                             VA0
+0x0B  q_vector         a; reg           q(j) = p(j) - S[reg] v(j) in role 2,         R(k+1)                  Broadcast S[reg] (K); roles 2 and         VR +9
+                                        aligned to the larger exponent of the two                            (k mod 2)
+                                        terms, one normalisation
+0x0C  new_diagonal     a, b             DMAX starts from DFIN; a(j,j) = a(j,j) -     R(k+1)                  Matrix banks (diagonal read and write);   Bank +10;
+                                        v(j) conj q(j) - q(j) conj v(j) at XE[b],                            roles (k mod 2) and 2; XE[b]; DMAX, DFIN  DMAX final
+                                        automatic output exponent, written back;                                                                       +9
+                                        DMAX keeps the larger, DFIN takes
+                                        a(k+1, k+1) where larger (exact compare of
+                                        the real parts)
+0x0D  first_update     a, b; reg        Row i = k+1 of A22: a(i,j) = a(i,j) - v(i)   2 R(k+2), two a round   Matrix banks; v(i), then q(i), on the     Bank +10,
+                                        conj q(j) - q(i) conj v(j), j = k+2 to 15,                           lane broadcast from the lane of column    VR +9, S +10
+                                        accumulated at XE[b] and written at                                  i; roles 2 and (k mod 2) of column j;
+                                        XE(16+j); the conjugate at the automatic                             role (1 - k mod 2) written; XE[b],
+                                        exponent into role (1 - k mod 2) as the                              XE(16+j); S[reg]
+                                        next x; the entry of column k+2 also into
+                                        S[reg]
+0x0E  second_update    a, b             Rows k+2 to 14 of A22 as first_update,       2 x (sum over the       As first_update, without the VR and       Bank +10
+                                        without the VR and scalar writes, by column  column groups G of      scalar writes; role (k mod 2) of idle
+                                        groups (as product) of columns k+3 to 15,    columns k+3 to 15 of    lanes
+                                        in rounds of the columns j > i; lanes idle   (max G - k - 2)), plus
+                                        in a group move v_k(j) from role (k mod 2)   the rounds of the v_k
+                                        into a(k,j), j = k+1 to 15, and groups of    words left (table
+                                        their own move the rest                      below)
+0x10  identity         None             W = I in words 0 to 15 of the eigenvector    16 ceil(8/L)            Eigenvector banks (writes); ONE, j and    Bank +10
+                                        banks: word 2b of bank 8+b holds ONE, word                           ZERO formed in the lane, not taken
+                                        2b+1 holds the word j, the rest zero; lane                           from the broadcast
+                                        l writes the banks b with b mod L = l, one
+                                        word a cycle
+0x11  signal_start     None             u_m(j) = W(IDX_m, j) D_j for m < N, zero     8 ceil(8/L), for any N  Eigenvector banks (word IDX_m, words 16   Bank +10
+                                        for m >= N, into words 16 to 23; the W                               to 23); role (j mod 2) of column j
+                                        field is taken as a real word at its                                 (D_j); IDX0 to IDX3, NSRC
+                                        exponent and rounded as the scalar multiply
+0x12  vector_load      a                v_k(j) = a(k,j) at the automatic exponent    R(k+1)                  Matrix banks (row k); VR of v_k: role 2   VR +9
+                                        into VR, j = k+1 to 15                                               for even k, role (1 - j mod 2) for odd k
+0x13  dots             a, b, c          VA[c+m] = sum of u_m(j) conj v_k(j), EVA =   N R(k+1)                Eigenvector banks (words 16 to 23); VR    VA +8
+                                        XE[b], for m = 0 to N-1, back to back                                of v_k; XE[b]; tree into VA[c] to
+                                                                                                             VA[c+N-1]
+0x14  updates          a, b; reg        u_m(j) = u_m(j) + v_k(j) S[reg+m] at XE[b],  N R(k+1)                Broadcast S[reg] to S[reg+N-1] (c_m);     Bank +10
+                                        m = 0 to N-1                                                         eigenvector banks; VR of v_k; XE[b]
+0x18  augmented_zero   a                Zero into the entries (r, c) of [G | C] of   Largest count of such   Eigenvector banks 4a to 4a+3, words 24    Bank +10
+                                        axis a with r >= N or c mod 4 >= N           entries in the banks    to 31
+                                                                                     of one lane: 16, 16,
+                                                                                     10, 0 at L = 2 and 8,
+                                                                                     8, 5, 0 at L = 4 and
+                                                                                     6, for N = 1 to 4
+0x19  gram_row         a, b, c          Row r = b of [G | C] of axis a. For G and    2 (B' + N (B + 1)):     Eigenvector banks (words 16 to 23 read,   Bank +9, S +8
+                                        then C, the 12 partner entries u_r(e)        12 + 14 N, 6 + 8 N and  24 to 31 written); VR words 0 to B-1 of
+                                        (azimuth e mod 4 < 3, elevation e < 12)      4 + 6 N at L = 2, 4, 6  every lane (lane = place in the round);
+                                        into VR in B' rounds, then for m < N                                 XE[c]; tree into VA[8] to VA[15]; VA
+                                        VA[8 + 4 part + m] = sum of u_m(e + s)                               return to banks; S9 or S(11+r) for
+                                        conj u_r(e) in B rounds (s = 0 for G, 1                              azimuth, S20 or S(22+r) for elevation
+                                        azimuth and 4 elevation for C), each entry
+                                        returned into [G | C]; column 0 also into
+                                        S (pivot for r = 0, factor otherwise)
+0x1A  pivot_copy       a                Row 0 of [G | C] of axis a, columns c mod 4  P: 2, 4, 4, 4 at L = 2  Eigenvector banks; pivot-row VR words     VR +9
+                                        < N, into the pivot-row VR words of parity   and 1, 2, 2, 2 at L =   (table below)
+                                        0                                            4 and 6 (N = 1 to 4)
+0x1B  eliminate        a, b             Pivot p = b: the pivot row (VR words of      N P                     Broadcast S8 or S19 (reciprocal), then    Bank +10,
+                                        parity p mod 2) times the reciprocal into                            S(11+r), S(15+r), S(22+r) or S(26+r)      VR +9, S +10
+                                        VR and row p; then each row r /= p less its                          (factor by axis and parity); eigenvector
+                                        factor times the pivot row, aligned to the                           banks; pivot-row VR words; S9, S10, S20,
+                                        larger exponent; row p+1 also into the VR                            S21 (next pivot)
+                                        words of the other parity; the new entries
+                                        of column p+1 to the next pivot and factor
+                                        registers
+0x20  pivot_entries    a, b             A(i,c), B(i,c), A(i+1,c), B(i+1,c) into S14  4                       Eigenvector banks; S14 to S17             S +10
+                                        to S17, i = a, c = b, one a cycle
+0x21  similarity       a, b             Rotation of rows i, i+1 of A and B over      4 a round of at most L  Broadcast c and s in turn; eigenvector    Bank +10
+                                        columns 0 to 3, then of columns i, i+1       pairs in different      banks 4a+2, 4a+3; two accumulators
+                                        over rows 0 to 3, i = a, with c = S(8 + 2b)  banks: 32 at L = 2, 24
+                                        and s = S(9 + 2b)                            at L = 4 and 6
+0x22  corner           a                The trailing 2 x 2 of window m = a of A and  8                       Eigenvector banks; S14 to S21             S +10
+                                        B into S14 to S21 (A even, B odd)
+0x23  iteration_start  a, b, c          Shift off: A(r,r) = A(r,r) - S22, r < N = a  N, plus 3 in the first  Broadcast S22; eigenvector banks; S14,    Bank +10,
+                                        (rounded as the scalar add), A(0,0) also     iteration               S6, S7, S30                               S +10
+                                        into S14; in the first iteration (window
+                                        b = N-1, iteration c = 0) also B(0,0),
+                                        A(1,0), B(1,0) into S6, S7, S30
+0x24  row_pass         a, b, c          Row rotation k = a of an iteration on rows   4 a round of pairs,     Broadcast S(8 + 2k), S(9 + 2k);           Bank +10,
+                                        k, k+1 of A and B over the N = b columns,    plus 2 where k+1 < m:   eigenvector banks; S14 to S17             S +10
+                                        column k+1 first; where k+1 < m = c,         8 to 18 at L = 2, 8 or
+                                        A(k+2,k+1), B(k+2,k+1) into S16, S17 first,  10 at L = 4 and 6
+                                        and the new A(k+1,k+1), B(k+1,k+1) into
+                                        S14, S15
+0x25  iteration_end    a, b, c          Column rotations k = 0 to m-1 (m = b) over   N (4 m + 1)             Broadcast S(8 + 2k), S(9 + 2k), S22;      Bank +10,
+                                        rows 0 to N-1 (N = a), then the shift back                           eigenvector banks; S14 to S21, S6, S7,    S +10
+                                        on; the corner of the next iteration's                               S30
+                                        window and B(0,0), A(1,0), B(1,0) into
+                                        S14 to S21, S6, S7, S30 from the groups
+                                        that write them last
+====  ===============  ===============  ===========================================  ======================  ========================================  ==============
+
+The passes whose groups depend on more than R take the counts of the following table at
+each Householder step k. R(k+1) also gives the scaled product, the dot product, q, the
+new diagonal and the vector load, and the first update pass takes 2 R(k+2), which is
+twice the entry of the next step (2 at step 13).
+
+====  ===============  ===============  ===============
+Step  R(k+1)           product          second_update
+k     L = 2, 4, 6      L = 2, 4, 6      L = 2, 4, 6
+====  ===============  ===============  ===============
+0     8, 4, 4          130, 84, 98      112, 72, 84
+1     8, 4, 4          115, 76, 90      98, 64, 76
+2     7, 4, 3          99, 68, 82       85, 56, 68
+3     6, 4, 2          86, 61, 74       72, 48, 60
+4     6, 4, 2          74, 54, 66       60, 40, 52
+5     6, 4, 2          63, 47, 58       50, 34, 44
+6     5, 3, 2          51, 37, 50       41, 29, 36
+7     4, 2, 2          42, 32, 42       32, 24, 28
+8     4, 2, 2          34, 27, 34       24, 20, 20
+9     4, 2, 2          27, 23, 27       18, 16, 16
+10    3, 2, 2          19, 18, 19       13, 12, 12
+11    2, 2, 2          14, 14, 14       8, 8, 8
+12    2, 2, 2          9, 9, 9          4, 4, 4
+13    2, 2, 2          5, 5, 5          2, 2, 2
+====  ===============  ===============  ===============
+
+The least-squares passes keep the pivot rows in VR by the layout of the following
+table, with Z = 2 ceil(4/L) words a region. The Gram row pass uses words 0 to B-1 of
+every lane before them, with B = 6, 3 and 2 at L = 2, 4 and 6.
+
+===========================  ==================================================================
+Item                         VR word
+===========================  ==================================================================
+Pivot row of axis a,         Lane (4a + c/2) mod L, word Z (2a + parity) + 2 i + c mod 2, where
+parity 0 or 1, entry c       i is the rank of bank 4a + c/2 among the banks of axis a on that
+                             lane
+Householder, step k          Roles of column j as above (3 words a column, 24 words a lane at
+                             L = 2, 12 at L = 4 and 6)
+D_j                          Role (j mod 2) of column j, written by the side pass
+v_k in the back-transform    Role 2 for even k, role (1 - j mod 2) for odd k
+===========================  ==================================================================
+
+Where a pass forms its groups in rounds of entries in different banks, the model fixes
+the order. The zero, Gram, pivot and elimination passes form each round from the
+entries left, taken in the order of their banks' remaining counts, largest first (list
+order on a tie), with at most L entries, one a bank, and one a lane where the entry
+goes to a lane's own store. The pairing rotations take the pairs in list order, each
+round the first pairs whose banks are still free. The lane control must form the same
+rounds to run cycle for cycle with the model.
+
+2.6.5 Points the model leaves open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model gives what a pass computes and which stores and cycles each group uses, but
+not the following, which the RTL design of the lane control settles and the model must
+then follow.
+
+1. The internal format of a micro-operation group. The model describes a group by the
+   stores it reads and writes and their delays, not by a control word, and revision 1's
+   vector fields do not cover VR, the lane broadcast or VA return.
+2. The covariance. Its word carries no operand, and the model places its products,
+   writes, write-only cycles and bound reads after the fact at ``wcov``, from the lane
+   cycles that the current detection left free.
+3. The largest column exponent E of the squares pass, which the model reads from up to
+   15 exponent registers at once. No unit of section 2 forms it.
+4. The accumulator that each group uses. The model holds two column parts of the product
+   pass, the two sums of a rotation pair, and an update entry across its two groups,
+   without naming ACC0 or ACC1.
+5. The timing of DFIN and of the start of DMAX, which the model sets in program order
+   without a cycle.
+6. The width of the operand adder and the response to an operand, pass code or opcode
+   outside the tables, at which the model stops.
+7. The Gram row pass writes the VR of a lane from a bank that the lane does not own and
+   returns VA entries into a bank, which section 2.3 (item 3) does not list.
+8. Section 3.1 puts the words of W = I on the broadcast, while the identity pass of the
+   model forms ZERO, ONE and j in the lanes.
+
 3. Schedule
 ===========
 
@@ -568,8 +993,10 @@ mean of at most 10,200 cycles at two lanes on the workload before any RTL change
    return, the column bound unit, the second context and the lane sharing rule, with
    every bank port counted, and the program as encoded tables within their sizes
    (done, section 7.3). The sub-program words name whole passes, so the lane control
-   needs one expansion for each of the 28 pass codes; a ROM generator for both tables
-   is still to be written.
+   needs one expansion for each of the 28 pass codes and the covariance, which section
+   2.6 specifies. The table generator of the model (``model/r2/rom_gen_r2.py``) writes
+   both tables as ROM modules for one lane count into a build folder, never into the
+   RTL, and fails on any word of the written files that differs from the model.
 3. RTL of the changes with unit benches, then the top-level bench bit-exact in every
    run, and a run for each case of the review.
 4. Synthesis, LANES set again from the cell count, the second RTL freeze, the outline
