@@ -11,10 +11,10 @@ clock trees and scan chains. The chip places it, connects its supplies on M9,
 routes its ports at the west, east and south edges, and may route its own buses
 across it on the reserved M7 tracks.
 
-The figures in this document come from the build of release 1.0, run R7, and from
-the whole sign-off run on it, S3. Each figure names its run. The block is not
-signed off: S3 is open on the cycle-budget goal, which does not concern
-integration.
+The figures in this document come from the build of release 1.1, run R9, and from
+the whole sign-off run on it, S4. Each figure names its
+run. The block is not signed off: S4 is open on the cycle-budget goal, which does
+not concern integration.
 
 1. Views
 ========
@@ -73,52 +73,53 @@ each corner, so the two differ by the spread between the registers (section 10).
 2. Outline and pins
 ===================
 
-The R7 outline is a rectangle of 215.568 by 134.730 um (29,043.5 um2, aspect ratio
-1.600). Its origin is the lower left corner. Signal pins are 24 nm wide and 84 nm
+The R9 outline is a rectangle of 213.840 by 133.920 um (28,637.5 um2, aspect ratio
+1.597). Its origin is the lower left corner. Signal pins are 24 nm wide and 84 nm
 deep, on M4 on the west and east edges and on M5 on the south edge, as the
-following table gives with the R7 positions. The north edge has no pin.
+following table gives with the R9 positions. The north edge has no pin.
 
 =========  =====  ======================  ================================================
 Edge       Layer  Position (um)           Ports
 =========  =====  ======================  ================================================
-west       M4     y 3.852 to 8.364        ``det_tag[15:0]``
-west       M4     y 34.188, 34.476        ``det_ready``, ``det_first``
-west       M4     y 60.492                ``det_valid``
-west       M4     y 60.588 to 72.780      ``det_data[127]`` to ``det_data[0]``, in bit
+west       M4     y 4.236 to 9.324        ``det_tag[15:0]``
+west       M4     y 10.476, 10.764        ``det_first``, ``det_ready``
+west       M4     y 61.068                ``det_valid``
+west       M4     y 61.164 to 73.356      ``det_data[127]`` to ``det_data[0]``, in bit
                                           order at a 96 nm step
-east       M4     y 10.668 to 42.540      ``res_data[63:0]``, with ``res_valid`` at
-                                          37.164 and ``res_ready`` at 37.452
-south      M5     x 2.028 to 2.316        ``scan_in[0]``, ``scan_in[10]`` to ``[12]``
-south      M5     x 107.436 to 109.260    ``scan_out[16:0]``
-south      M5     x 109.740               ``clk``, 1.956 um east of the center
-south      M5     x 117.132, 190.956      ``scan_en``, ``rst_n``
-south      M5     x 201.420 to 207.660    ``ring_rst_n`` at 201.420, then ``ring_in_data``,
-                                          ``ring_in_frame``, ``ring_out_frame``,
-                                          ``ring_clk`` (203.628) and ``ring_out_data``
-                                          interleaved
-south      M5     x 211.308 to 213.516    ``scan_in[1]`` to ``[9]``, ``[13]`` to ``[16]``
+east       M4     y 23.820 to 39.180      ``res_data[63:0]``, with ``res_ready`` at
+                                          29.772 and ``res_valid`` at 29.868
+south      M5     x 2.028 to 3.180        ``scan_in[0]``, ``scan_in[10]`` to ``[16]``,
+                                          ``scan_in[1]`` to ``[5]``
+south      M5     x 103.692 to 105.900    ``scan_out[16:0]``
+south      M5     x 108.876               ``clk``, 1.956 um east of the center
+south      M5     x 114.060, 186.828      ``scan_en``, ``rst_n``
+south      M5     x 193.164 to 197.676    ``ring_rst_n`` at 193.164, then ``ring_in_frame``
+                                          and ``ring_in_data`` with ``ring_out_frame``
+                                          among them, then ``ring_out_data`` with
+                                          ``ring_clk`` (195.948) among them
+south      M5     x 211.500 to 211.788    ``scan_in[6]`` to ``[9]``
 =========  =====  ======================  ================================================
 
 Only ``det_data`` is placed in bit order. The other buses follow their logic, and
 the abstract gives each pin's exact position. Every signal port meets a buffer at
 its pin, a BUFx2 placed by the flow before placement and resized by timing repair
 in some places, and some inputs pass through hold buffers ahead of it. Sign-off run
-S3 found no port that meets logic without a buffer. The pin capacitances are given
+S4 found no port that meets logic without a buffer. The pin capacitances are given
 in the timing models.
 
 3. Supplies and power grid
 ==========================
 
-The supplies are VDD and VSS, each a set of 20 M9 straps of 1.6 um running the full
-height of the core, at a pitch of 10.8 um. The whole length of every strap is the
-pin, and the chip must connect every strap. The R7 strap positions are given in the
-following table.
+The supplies are VDD and VSS, sets of M9 straps of 1.6 um running the full height
+of the core, at a pitch of 10.8 um. In R9 VDD has 19 straps and VSS has 20. The
+whole length of every strap is the pin, and the chip must connect every strap. The
+R9 strap positions are given in the following table.
 
 =====  ======================  ======================  =============================
 Net    First strap (x, um)     Last strap (x, um)      Extent (y, um)
 =====  ======================  ======================  =============================
-VSS    3.36 to 4.96            208.56 to 210.16        1.604 to 132.804
-VDD    6.96 to 8.56            212.16 to 213.76        2.151 to 132.579
+VSS    3.36 to 4.96            208.56 to 210.16        1.604 to 131.769
+VDD    6.96 to 8.56            201.36 to 202.96        2.151 to 131.769
 =====  ======================  ======================  =============================
 
 Below M9 the grid holds M8 straps over the M6 straps, M5 and M6 straps and a ring,
@@ -128,14 +129,14 @@ apart from the signal pins.
 
 The static drop limit of the specification is 3% of each rail, and it is shared
 between the levels: the block keeps its own drop within 3% of the supply measured
-at its M9 straps, and the chip's drop up to the straps adds to it. On the R7 layout,
-fed at its M9 straps, sign-off run S3 read a worst drop of 8.31 mV (1.19%) on VDD and
+at its M9 straps, and the chip's drop up to the straps adds to it. On the R9 layout,
+fed at its M9 straps, sign-off run S4 read a worst drop of 8.33 mV (1.19%) on VDD and
 7.20 mV (1.03%) on VSS at 0.70 V, with 0.5 mW for each 32x46 register file and
 1.2 mW for each 128x64 register file.
 
-On the bench's workload run at TT, sign-off run S3 read 143.3 mW, as the following
+On the bench's workload run at TT, sign-off run S4 read 143.1 mW, as the following
 table gives. The register-file share rests on their typical-only views and is an
-estimate (section 9). The workload lasted 258.6 us and took 37.1 uJ.
+estimate (section 9). The workload lasted 258.6 us and took 37.0 uJ.
 
 =========================  ==========
 Group                      Power (mW)
@@ -143,18 +144,18 @@ Group                      Power (mW)
 Register files             114.5
 Registers                  16.1
 Clock networks             7.1
-Combinational logic        5.6
-Total                      143.3
+Combinational logic        5.5
+Total                      143.1
 =========================  ==========
 
-Leakage is 2.7 mW of the total at TT (S3).
+Leakage is 2.7 mW of the total at TT (S4).
 
 4. Reserved M7 tracks
 =====================
 
 M7 runs north to south. Its tracks start 16 nm from the west edge at a pitch of
-64 nm, and the R7 outline holds 3,368 of them. Every third track from the first,
-at x = 0.016 + 0.192 k um (k = 0 to 1,122), is reserved for the chip: 1,123 tracks,
+64 nm, and the R9 outline holds 3,341 of them. Every third track from the first,
+at x = 0.016 + 0.192 k um (k = 0 to 1,113), is reserved for the chip: 1,114 tracks,
 each 32 nm wide, which no shape of the block touches over the whole height.
 
 The chip can route buses across the block on these tracks, on its own M7, from the
@@ -184,27 +185,27 @@ ring_clk  4.0 ns       10 ns         3% of the period, 8 ps
 
 The insertion delay at each corner is given in the following table. The mean is
 the clock arrival at the reference register of the budgets, midway between early
-and late. Sign-off run S3 measured it from the input of the BUFx2 port driver of
-the constraints. The integration trial on the R7 views measured it from the pin,
-at the reference register of the hand-off SDC. The range is that of the R7 timing
+and late. Sign-off run S4 measured it from the input of the BUFx2 port driver of
+the constraints. The integration trial on the R9 views measured it from the pin,
+at the reference register of the hand-off SDC. The range is that of the R9 timing
 models' minimum and maximum clock-tree arcs, from the pin, for a rising clock at
 the smallest input slew.
 
 ========  ======  ==============  =======================  =====================
-Clock     Corner  Mean, S3 (ps)   Mean from the pin, R7    Range in the R7
+Clock     Corner  Mean, S4 (ps)   Mean from the pin, R9    Range in the R9
                                   trial (ps)               model (ps)
 ========  ======  ==============  =======================  =====================
-clk       SS      250.3           240.8                    208.1 to 278.7
-clk       TT      186.7           not run                  159.2 to 206.2
-clk       FF      151.5           149.0                    128.6 to 165.9
-ring_clk  SS      130.4           110.0                    96.1 to 108.3
-ring_clk  TT      93.1            not run                  71.8 to 80.6
-ring_clk  FF      72.6            61.9                     57.9 to 65.3
+clk       SS      261.7           251.1                    222.1 to 283.2
+clk       TT      195.3           not run                  168.4 to 209.5
+clk       FF      158.3           154.0                    138.0 to 173.0
+ring_clk  SS      138.1           130.8                    118.0 to 130.5
+ring_clk  TT      102.0           not run                  88.4 to 97.5
+ring_clk  FF      81.9            77.3                     71.7 to 79.0
 ========  ======  ==============  =======================  =====================
 
-Sign-off run S3 read a clock skew of 45.3 ps, and the registers on port paths lay
-within 33.5 ps of the mean. The clock pins present 2.7 fF (``clk``) and 6.2 fF
-(``ring_clk``) at SS, as the R7 models give.
+Sign-off run S4 read a clock skew of 43.7 ps, and the registers on port paths lay
+within 32.1 ps of the mean. The clock pins present 3.4 fF (``clk``) and 2.5 fF
+(``ring_clk``) at SS, as the R9 models give.
 
 6. Port budgets
 ===============
@@ -242,7 +243,7 @@ In shift mode every port has an input delay of 40% and an output delay of 50% of
 outputs with 4 fF, the res_* outputs with 10 fF. The minimum delays are 0, so an
 input may change at the clock edge at the block's registers, but not before it.
 
-The results of the integration trial on the R7 views are recorded in section 10.
+The results of the integration trial on the R9 views are recorded in section 10.
 
 7. Reset and scan
 =================
@@ -253,18 +254,18 @@ low for at least four cycles of its clock. What a reset of one domain alone does
 given in *Riftia-DOA Interfaces*, section 7.
 
 Scan is full and muxed with synchronous reset, in 17 chains: ``scan_in[k]`` to
-``scan_out[k]``. Chains 0 to 15 are on ``clk`` and chain 16 on ``ring_clk``. In R7
-chains 0 to 13 hold 1,085 flip-flops each, chain 14 holds 1,086, chain 15 holds
-1,077 and chain 16 holds 337. At the shift frequency of 100 MHz on both clocks a load
-of the longest chain takes 10.86 us. The chains are stitched by placement, so their
-order changes with each build and is listed with it (``scan_chains.txt`` of the
+``scan_out[k]``. Chains 0 to 15 are on ``clk`` and chain 16 on ``ring_clk``. In R9
+chains 0 to 12 and 14 hold 1,085 flip-flops each, chain 13 holds 1,087, chain 15
+holds 1,076 and chain 16 holds 337. At the shift frequency of 100 MHz on both clocks
+a load of the longest chain takes 10.87 us. The chains are stitched by placement, so
+their order changes with each build and is listed with it (``scan_chains.txt`` of the
 build). Scan flip-flops give only an inverted output, so each chain inverts at every
 stage.
 
 ``scan_en`` is high in shift mode and low in functional mode and capture. It also
 opens every clock gate. The chip must hold it low in functional mode, and it is
 timed against ``clk`` with the budget of section 6. The routed netlist was flushed
-through every chain by the project's scan shift simulation on R7.
+through every chain by the project's scan shift simulation on R9.
 
 8. Ring interface
 =================
@@ -297,23 +298,27 @@ scan-inserted netlist in OpenSTA with its SPEF and the hand-off SDC of each mode
 SS and FF, one session each, places the abstract and timing models in a small chip
 with a register 3 um outside every signal pin at SS and FF, and compares the port
 slacks with those of a sign-off run (``TRIAL_SIGNOFF``). It fails on a missing
-result or a negative slack. On the R7 views against S3 it passed, with the figures
+result or a negative slack. On the R9 views against S4 it passed, with the figures
 below. Its run record gives the full tables and the causes of the differences.
 
-* In functional mode the hand-off netlist and SDC give the port slacks of S3 within
-  15 ps at SS and FF, except ``rst_n`` (22 ps at SS), whose worst path sign-off's
-  list does not show. The worst port setup slack at SS is +17.1 ps in S3
-  (``res_ready``) and +20.3 ps here (``det_*``), and the worst port hold slack is
-  +25.8 ps in S3 and +30.0 ps here at FF (``scan_in``).
-* The reference registers of the hand-off SDC are clocked from 0.5 ps earlier to
-  2.3 ps later than sign-off's, so its budgets differ from sign-off's by that much.
+* In functional mode the hand-off netlist and SDC give the port slacks of S4 within
+  10 ps at SS and FF, except ``rst_n`` (90 ps at SS), whose worst path sign-off's
+  list does not show, and ``scan_out[15:0]`` (17 ps at SS, 14 ps of it from the
+  layout tool's extraction in the views' SPEF). The worst port setup slack at SS is
+  +27.6 ps in S4 and +28.2 ps here, both at ``res_ready``, and the worst port hold
+  slack is +29.6 ps in S4 and +30.5 ps here at FF (``det_*``).
+* The mean clock arrivals at the reference registers of the hand-off SDC lie from
+  0.1 ps earlier to 1.6 ps later than at sign-off's. At SS sign-off's ``clk``
+  register is behind a clock gate, and the budgets of the two differ by about 3.4 ps.
 * In shift mode, OpenSTA passes no clock edge through a clock gate whose test
   enable is held at 1, so with the hand-off files alone only 3,377 of the 17,708
-  registers are clocked (R7), and shift timing of the gated registers must come
-  from the sign-off run. The ports' shift setup slacks are all above 4.3 ns.
+  registers are clocked (R9), and shift timing of the gated registers must come
+  from the sign-off run. In R9 this leaves ``scan_out[15:0]`` and ``scan_in[0]`` to
+  ``[9]`` without a shift-mode path in plain OpenSTA. The shift setup slacks of the
+  other ports are all above 4.4 ns.
 * In the chip, every port meets its budget at SS and FF. With ideal clocks OpenSTA
   takes the model's largest clock-tree delay for a hold check at a block input,
-  about 52 ps more than the mean insertion from which the budgets count, so hold at
-  the block's inputs reads up to 82 ps better on the models than in S3. Hold at the
+  about 45 ps more than the mean insertion from which the budgets count, so hold at
+  the block's inputs reads up to 72 ps better on the models than in S4. Hold at the
   ports must be judged from the netlist timing, or the chip must keep a margin of
   that size at the block's inputs.

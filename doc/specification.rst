@@ -770,6 +770,8 @@ chain. Meeting the budget needs that chain overlapped across columns or detectio
 The workload run of the testbench measures 22,684 cycles a detection on the RTL at
 two lanes. At that rate a 50 ms frame holds about 2,300 detections instead of 4,096.
 The budget is open, and the cycle-budget run record gives the attempts made.
+*Riftia-DOA Engine Revision 2* plans the engine that meets it: its cycle model gives
+9,056 cycles a detection at two lanes, and its RTL is not written.
 
 7.4 Givens loop
 ---------------
@@ -898,10 +900,12 @@ shift in 11 us a pattern at 100 MHz. The ring chain holds 337.
 
 The die is a rectangle 1.6 times as wide as it is tall, with a margin of 2.16 um
 (eight rows) around the core. The core is sized so that the synthesized cells and
-the banks fill 63% of it. Synthesis at two lanes gives 15,151 um2 of cells, measured
-on their abstracts, and 2,196 um2 of banks, and so a core of 211.25 by 130.41 um and
-a die of 215.57 by 134.73 um. After placement, the clock tree and repair the cells
-fill 73.4% of the free core. The bank sizes are those of the kit's abstracts, as the
+the banks fill 63% of it. Synthesis at two lanes of the release RTL (release 1.1,
+whose bank read crossbar is joined by row) gives 14,927 um2 of cells, measured on
+their abstracts, and 2,196 um2 of banks, and so a core of 209.52 by 129.60 um and a
+die of 213.84 by 133.92 um (28,637 um2). The first RTL freeze gave 15,151 um2 of
+cells and a die of 215.57 by 134.73 um. After placement, the clock tree and repair
+the cells fill 73.3% of the free core (run R9). The bank sizes are those of the kit's abstracts, as the
 following table gives.
 
 ===================  ================  =======  =====  ==========
@@ -953,13 +957,28 @@ columns of lanes west of the center are in mirrored order, so that the operand a
 broadcast registers face the crossbar and the rotation unit. A check of the routed
 database then finds each scripted register at its scripted site.
 
+The bank read crossbar is built in two levels: each bank row chooses one word for
+each requester (both lanes and the shared read port) among its eight banks, and the
+requester chooses between the two row words, whose nets synthesis keeps. The
+read data of a row therefore leave it as three words rather than eight, where one
+choice among all sixteen banks drew the read data of both rows into one strip west
+of the core center.
+
 During global placement the stretches of each bank row between two pairs are filled
 only to the placement density times the share of horizontal tracks that pass over a
-bank (21%), since wires along the row must cross the banks on M6. Global routing
+bank (21%), since wires along the row must cross the banks on M6. Where a row's read
+pins face the die edge, as in the eigenvector row, its middle stretch is kept empty,
+so that the cells that join the row's read data stand on the core side of the row
+rather than draw the inner pairs' read data along the edge. The cells of the schedule
+table, the fan-in of its output registers, keep two free sites on each side, since
+the table's own wires overflowed inside its cloud of gates. After the repair on
+global routes the repaired netlist is routed again from the start. Global routing
 keeps 8 of the 8.9 M6 tracks of an edge (a cut of 10%) and cuts M2 by 50%, M3 by 30%
 and M4, M5 and M7 by 15%. The first global route of the release build leaves an
-overflow of 25 tracks, most of it in the bank read crossbar, which detailed routing
-resolves.
+overflow of 2 tracks at the eigenvector row, where its read data and the write data
+of the lanes share the band above the row, and the route after the repair leaves 4
+(run R9); detailed routing resolves them with no violation. Release 1.0, with one
+16-way crossbar, left 25 tracks.
 
 10.4 Pins
 ---------
@@ -1031,17 +1050,17 @@ root. The bank clock pins are taken off the clock before the tree is built, beca
 the tree builder would give the banks a tree of their own, clocked well before the
 registers. Afterwards each bank gets a buffer beside its pins, fed two levels above
 the nearest ungated leaf of the register tree, so that the bank is clocked about
-when its registers are. In the release build (run R7) the clk tree reaches its
-17,353 registers 261 to 311 ps after the pin, a skew of 50 ps, and the banks within
--30 to +15 ps of the register mean. The ring_clk tree reaches its 337 registers 142
-to 148 ps after the pin. The ring_clk tree serves only the ring slice and the ring halves
+when its registers are. In the release build (run R9) the clk tree reaches its
+17,353 registers 274 to 319 ps after the pin, a skew of 45 ps, and the banks within
+-23 to +19 ps of the register mean. The ring_clk tree reaches its 337 registers 151
+to 154 ps after the pin. The ring_clk tree serves only the ring slice and the ring halves
 of the crossings.
 
 10.8 Cells
 ----------
 
 The flow uses LVT cells, and SLVT cells only on paths that need them, at most 28% of
-all cells. The release build has 16.3% (run R7). RVT cells are read only for the port driver
+all cells. The release build has 16.8% (run R9). RVT cells are read only for the port driver
 of the constraints. Synthesis does not use the smallest drive strengths, latches,
 negative-edge flip-flops, flip-flops with an asynchronous set or reset, or DFFHQx4,
 which has no scan twin. Scan flip-flops enter only by the scan swap, and clock gates

@@ -25,13 +25,22 @@ S2   R5 layout            whole sign-off                 +28.9           0      
 R6   R5 netlist           GDS, own checks                +14.1           0         +11.0          25           0           27,549 at 72.8%  r6_overflow.rst
 R7   be878c0 (1.0)        GDS, views, own checks         +14.1           0         +11.0          25           0           27,549 at 72.8%  r7_s3_release.rst
 S3   R7 layout            whole sign-off                 +17.1           0         +7.0           n/a          0 (deck)    as R7            r7_s3_release.rst
+R8   dda5a81, LANES 2     GDS, own checks, slack         +21.0           0         +11.4          2            0           27,154 at 73.3%  r8_crossbar.rst
+R8l  6a4d003, LANES 2     GDS, own checks, slack         +20.6           0         +11.1          2            0           27,154 at 73.3%  r8_crossbar.rst
+R9   6a4d003 (1.1)        GDS, views, own checks         +20.6           0         +11.1          2            0           27,154 at 73.3%  r9_s4_release.rst
+S4   R9 layout            whole sign-off                 +27.6           0         +11.8          n/a          0 (deck)    as R9            r9_s4_release.rst
 ===  ===================  =============================  ==============  ========  =============  ===========  ==========  ===============  ======================
 
-The cycle-budget attempts are recorded in ``cycle_budget.rst``. ``signoff.csv`` holds
+Runs R8 and R8l are the last of the tries of ``r8_crossbar.rst`` (R8a to R8l), whose
+tables give every try with its overflow after the first route and after the repair;
+their slack figures come from the flow's route check, and sign-off was run on them for
+slack and electrical only. The cycle-budget attempts are recorded in
+``cycle_budget.rst``, with the cycle model and the estimate of the planned engine
+revision under attempt 5. ``signoff.csv`` holds
 the main figures of the last recorded sign-off run, against which every later run is
 compared.
 
-The integration trial on the views of runs R5 and R7, which builds no layout, is
+The integration trial on the views of runs R5, R7 and R9, which builds no layout, is
 recorded in ``integration_trial.rst``. The runs that set the saturation case, the
 assertion guards and the verdict on the surviving mutants, also without layout, are
 recorded in ``verification_saturation_mutants.rst``.

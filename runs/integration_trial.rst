@@ -1,10 +1,10 @@
 ..  ---------------------------------------------------------------------------
-..  integration_trial.rst : R5 and R7 hand-off views tried as an integrator would
+..  integration_trial.rst : R5, R7 and R9 views tried by an integrator
 ..  ---------------------------------------------------------------------------
 
-========================================
-Integration trial on the R5 and R7 views
-========================================
+============================================
+Integration trial on the R5, R7 and R9 views
+============================================
 
 The hand-off views of the routed R5 database were rebuilt by make into a folder of
 their own, checked, and then used as a new integrator would use them: the netlist
@@ -333,6 +333,163 @@ model, 51.6 ps more than the mean insertion of 240.8 ps from the pin, and for se
 it takes 220.6 ps, 20.2 ps pessimistic. The R7 model's clock-tree range is wider
 than R5's (208.1 to 278.7 ps at SS for ``clk``, against 221.2 to 277.2 ps), so the
 setup side is more pessimistic than on R5.
+
+The typical corner was again not run, the chip was neither routed nor given a power
+grid, and sign-off was not run on the hand-off SDC files.
+
+7. Release views (R9) against sign-off S4
+=========================================
+
+The trial was run on the views of run R9, which ``make signoff`` built from a clean
+checkout of commit 6a4d003 with the layout of run R8l (bank read crossbar joined by
+row), against the whole sign-off run on it, S4. The views were used as that build wrote
+them, and ``-o`` kept make from rebuilding the layout or the views::
+
+    make integration-trial BUILD=build/rel9build/riftia_doa \
+         VIEW_DIR=build/rel9build/riftia_doa/views TRIAL_DIR=build/integ9/trial \
+         TRIAL_SIGNOFF=build/rel9build/signoff/riftia_doa \
+         -o build/rel9build/riftia_doa/finish.odb FLOW_THREADS=2 -j2
+
+``build/rel9build`` is the build folder of the release's own checkout, which the trial
+only read. The six sessions were first run by the same command with their result files
+as targets, while S4 was still running, and the command above then ran only the
+comparison, on S4's timing tables after its slack check had passed. The four timer
+sessions took about three minutes each, two at a time, and the two chip sessions under
+20 s each.
+
+The abstract check and the path check had passed in the release build, as follows::
+
+    abstract check: build/riftia_doa/views/riftia_doa.lef, 213.840 x 133.920 um, 272 pins, 36806 M7 obstructions
+      1114 reserved M7 tracks of 3341, from 0.016 um at 0.192 um
+      36806 drawn M7 shapes, 0 not blocked in the abstract
+      VDD: 19 M9 straps
+      VSS: 20 M9 straps
+      clk 1.956 um from the center of the south edge
+      det_data: 128 pins, in bit order
+    ABSTRACT CHECK PASS
+    handoff paths: 11 files, no path of this machine
+    HANDOFF PATHS PASS
+
+The R9 outline is 213.840 by 133.920 um, against 215.568 by 134.730 um in R7, and the
+pins, straps and M7 tracks moved with it. Of the 270 signal pins only ``scan_in[0]`` and
+``scan_in[10]`` to ``[12]`` kept their R7 positions, and the abstract's signal pins
+agree with those of the routed DEF. VDD has 19 straps in place of 20, because the R7
+strap at x = 212.16 um lies outside the narrower core (x = 2.160 to 211.680 um in the
+DEF rows), and the straps of both nets end at y = 131.769 um. The timing models give
+the outline as their area, 28,637.5 um2.
+
+The hand-off SDC of R9 names ``u_engine.u_lane_control.write_bank_pipe[56]`` for ``clk``
+and ``u_config_crossing.u_request_sync.q`` for ``ring_clk``. Sign-off S4 took
+``u_engine.g_lane[0].u_lane.aligned_imaginary_q[2]`` (SS) and
+``u_result_queue.storage[1][48]`` (FF) for ``clk``, and ``u_ring_slice.write_low_q[12]``
+(SS) and ``u_ring_slice.saturations_q[0]`` (FF) for ``ring_clk``. Their clock arrivals
+are given in the following table, in ps from the input of the port driver, with the
+hand-off register's arrival from the pin in parentheses.
+
+========  ======  =================  ================
+Clock     Corner  Hand-off register  Sign-off S4
+========  ======  =================  ================
+clk       SS      262.6 (251.1)      261.7
+clk       FF      159.9 (154.0)      158.3
+ring_clk  SS      139.1 (130.8)      138.1
+ring_clk  FF      81.8 (77.3)        81.9
+========  ======  =================  ================
+
+The mean arrivals at the hand-off registers lie from 0.1 ps earlier to 1.6 ps later
+than those at sign-off's.
+
+The following table gives the worst slack of each interface in functional mode, from
+the hand-off netlist with its SPEF and SDC against S4, in ps.
+
+=======================================  ================  ================  ================  ================
+Interface                                Setup SS, S4/h-o  Hold SS, S4/h-o   Setup FF, S4/h-o  Hold FF, S4/h-o
+=======================================  ================  ================  ================  ================
+det_valid, det_first, det_data, det_tag  39.2 / 36.3       62.1 / 62.5       272.4 / 268.3     29.6 / 30.5
+det_ready                                258.8 / 253.9     152.4 / 151.9     351.9 / 353.1     74.3 / 72.7
+res_ready                                27.6 / 28.2       127.3 / 123.0     199.8 / 196.7     63.3 / 64.9
+res_valid, res_data                      249.4 / 242.7     96.3 / 95.0       318.2 / 318.2     50.4 / 49.2
+ring_in_data, ring_in_frame, ring_rst_n  1243.6 / 1233.9   73.9 / 76.2       1535.1 / 1533.0   31.2 / 32.9
+ring_out_data, ring_out_frame            1734.8 / 1732.4   98.2 / 99.0       1808.1 / 1805.9   48.9 / 48.6
+rst_n                                    259.6 / 169.7     135.6 / 139.5     400.2 / 352.5     56.9 / 59.8
+scan_in[15:0]                            254.1 / 255.1     51.7 / 53.9       393.5 / 391.0     37.3 / 39.4
+scan_out[15:0]                           133.3 / 116.1     156.7 / 156.7     266.3 / 260.2     81.2 / 80.7
+Whole design                             27.6 / 20.7       30.8 / 31.2       199.8 / 196.7     11.8 / 11.0
+=======================================  ================  ================  ================  ================
+
+Apart from ``rst_n`` and the setup of ``scan_out[15:0]`` at SS, the port slacks agree
+with S4 within 10 ps. A timer session on the hand-off netlist and SDC at SS with S4's
+own parasitics in place of the views' SPEF, run once outside make, separates the
+causes:
+
+* The views' SPEF comes from the layout tool's extraction. With S4's parasitics the
+  design's worst setup path reads 29.3 ps in place of 20.7 ps (the route check of the
+  R9 build reads 20.6 ps with the layout's extraction), ``scan_out[12]`` reads 129.9 in
+  place of 116.1 ps and ``det_valid`` 42.7 in place of 36.3 ps. Of the 17.2 ps by which
+  ``scan_out[15:0]`` reads worse than S4 at SS, 13.8 ps come from the extraction. Its
+  worst path starts at a register behind the rotation unit's clock gate and runs
+  through two BUFx2 to the south edge.
+* ``rst_n`` reads 89.9 ps worse at SS and 47.7 ps at FF. Sign-off's list shows only its
+  path into ``rst_pin_q``, which S4 reads at 259.6 ps and the trial at 261.2 ps at SS.
+  Its worst path runs from the port buffer through an AND2, two inverters and an AND3
+  into ``u_input_queue.ready_q`` (169.7 ps at SS, 180.8 ps with S4's parasitics), and
+  that endpoint's worst path in S4 starts at ``det_first`` (149.8 ps).
+* The reference registers differ. S4's SS register for ``clk`` sits behind lane 0's
+  clock gate. With S4's parasitics the outputs ``scan_out[12]``, ``res_data[57]`` and
+  ``det_ready`` read 3.4 ps less than S4 at SS and the inputs ``det_valid`` and
+  ``res_ready`` 3.4 to 3.5 ps more, as budgets that count from a register with a late
+  clock arrival about 3.4 ps earlier than sign-off's would give, although the mean
+  arrivals differ by 0.9 ps the other way.
+
+The worst port setup slack at SS is therefore +27.6 ps in S4 and +28.2 ps in the trial,
+both at ``res_ready``, against +17.1 ps in S3. The worst port hold slack is +29.6 ps in
+S4 and +30.5 ps in the trial, at FF on the detection inputs, against +25.8 ps in S3
+(``scan_in``). Against R7 and S3, R9 gains 17 ps of setup on the detection inputs, 10 ps
+on ``res_ready`` and more than 100 ps on ``det_ready`` and ``res_*``, and loses 25 ps on
+``scan_out[15:0]`` and 14 ps of hold at FF on the detection inputs. These changes were not
+taken apart. Every port still meets its budget.
+
+In shift mode the setup slacks agree with S4 within 10 ps, except the ring inputs
+(+108.7 ps at SS, +52.5 ps at FF), ``scan_in[15:0]`` (+15.4 ps at SS) and ``rst_n``
+(27.4 ps less at SS, for the cause above). Every shift setup slack that the trial times
+is above 4.42 ns, and every one in S4 above 4.38 ns. S4's worst shift path from the ring
+inputs runs from ``ring_in_frame`` into ``u_ring_slice.saturations_q[1]``, which is
+clocked through the ring slice's clock gate, and in plain OpenSTA the gated registers
+have no clock in shift mode, so the trial leaves that path out. For the same reason no
+shift-mode path reaches ``scan_out[0]`` to ``[15]`` or starts at ``scan_in[0]`` to
+``[9]`` in the trial. In R9 the first register of chains 0 to 9 and the last register of
+every chain from 0 to 15 are behind a clock gate (in R7 ``scan_out[6]`` was timed). An
+OpenSTA session on the R9 netlist with the shift SDC at SS, without parasitics, run
+outside make, found a rising clock arrival at 3,377 of the 17,708 register clock pins,
+as on R7.
+
+In the chip, every port met its budget at SS and FF, as the following table gives
+against sign-off's slack of the same ports, in ps.
+
+=======================================  ==================  ==================  ==================  ==================
+Interface                                Setup SS, S4/chip   Hold SS, S4/chip    Setup FF, S4/chip   Hold FF, S4/chip
+=======================================  ==================  ==================  ==================  ==================
+det_valid, det_first, det_data, det_tag  39.2 / 76.5         62.1 / 120.6        272.4 / 291.7       29.6 / 62.1
+det_ready                                258.8 / 311.5       152.4 / 163.5       351.9 / 382.1       74.3 / 81.7
+res_ready                                27.6 / 63.2         127.3 / 189.0       199.8 / 219.0       63.3 / 99.4
+res_valid, res_data                      249.4 / 313.8       96.3 / 91.2         318.2 / 353.7       50.4 / 50.4
+ring_in_data, ring_in_frame, ring_rst_n  1243.6 / 1250.2     73.9 / 91.8         1535.1 / 1542.5     31.2 / 40.9
+ring_out_data, ring_out_frame            1734.8 / 1750.9     98.2 / 99.6         1808.1 / 1815.0     48.9 / 50.0
+scan_in[15:0]                            254.1 / 293.4       51.7 / 124.0        393.5 / 414.9       37.3 / 75.8
+=======================================  ==================  ==================  ==================  ==================
+
+Against the chip's own registers the worst slacks were +387.3 ps setup (``det_valid``)
+and +72.5 ps hold (``res_data[31]``) at SS, and +634.4 ps setup (``det_valid``) and
++37.8 ps hold (``ring_out_data[1]``) at FF. ``scan_en`` again has no arc in the models.
+
+The models read the budgets better than S4, by up to 64 ps for setup at the outputs
+(``res_*`` at SS) and 72 ps for hold at the inputs (``scan_in`` at SS), for the causes of
+section 4. The one exception is hold at ``res_*`` at SS, which reads 5.1 ps worse in
+the chip. A path report of the chip at SS, from a copy of the trial's chip script with
+four more path reports, run once outside make, shows the size of the first cause. For a
+hold check at a block input OpenSTA takes 296.5 ps of clock-tree delay from the R9
+model, 45.4 ps more than the mean insertion of 251.1 ps from the pin, and for setup it
+takes 234.3 ps, 16.8 ps pessimistic. The R9 model's clock-tree range for ``clk`` at SS
+is 222.1 to 283.2 ps, narrower than R7's 208.1 to 278.7 ps.
 
 The typical corner was again not run, the chip was neither routed nor given a power
 grid, and sign-off was not run on the hand-off SDC files.
