@@ -410,3 +410,16 @@ on its layout. Row DR-12 is replaced by row R-9.
        a lane micro-op.
      - Planned: the revision-2 cycle model.
      - open
+   * - R-21
+     - A study of the revision-2 arithmetic against the floating-point reference
+       (200 detections at each noise level of the accuracy check) found detection
+       174 of the lowest noise level, 3, with one source 734 to 897 codes from the
+       reference in both revision 1, which the block implements, and revision 2,
+       while the reference itself moves by 1 code when its covariance is perturbed
+       by one rounding. The accuracy check of 40 detections a level does not
+       contain it.
+     - moderate
+     - Not investigated. The median and 90th percentile of the accuracy check are
+       met at every level.
+     - None yet (cycle-budget run record, attempt 5, accuracy study).
+     - open

@@ -295,6 +295,57 @@ which fails unless it ends with RESULT PASS and a mean within the aim of 10,200;
 an aim of 9,000 it failed, as it must. The comparison with revision 1 and its 27
 listed misses are not part of CI, which tests the built block.
 
-Still open before the RTL: a ROM generator for both tables; the latency of the VA
-return (7 cycles) and of a broadcast into VR (2), which are the model's own choices;
-and the configuration capture and back-pressure, which the model does not exercise.
+Accuracy study
+--------------
+
+``model/r2/accuracy_r2.py`` ran both revisions against the floating-point reference on
+200 detections at each of the five noise levels of the accuracy check, the workload
+set and 200 detections with threshold zero (981 seconds, one process). A source is a
+signal source when its detection has an eigenvalue at least ten times the noise floor
+(the median of the twelve smallest reference eigenvalues), and the other sources that
+the threshold counts are noise eigenvectors. The script failed, as it must, on a
+dropped result and on an unknown noise level. The following table gives the code
+errors of the signal sources, revision 1 against revision 2.
+
+=========  =======  ======  =====  =========  =========  ===========
+Set        Sources  Median  p90    p99        Maximum    Sum
+=========  =======  ======  =====  =========  =========  ===========
+Noise 300  498      0 / 0   1 / 1  8.0 / 6.0  141 / 9    543 / 249
+Noise 100  485      0 / 0   1 / 1  5 / 5      12 / 12    251 / 231
+Noise 30   478      0 / 0   1 / 1  2.2 / 2.0  161 / 83   464 / 323
+Noise 10   489      0 / 0   1 / 1  5.3 / 5.3  23 / 23    287 / 266
+Noise 3    468      0 / 0   1 / 1  2 / 2      897 / 896  1,804 / 1,795
+Workload   33       0 / 0   1 / 1  1 / 1      1 / 1      12 / 7
+=========  =======  ======  =====  =========  =========  ===========
+
+On the same detection and source, revision 2 is better on 421 signal sources, equal on
+1,667 and worse on 330, and never by more than 3 codes when worse. On noise
+eigenvectors neither revision is near the reference: with threshold zero the median
+error is about 8,000 codes in both, revision 2 is better on 215 of 414 and worse on
+192, and the reference itself moves by a median of 6,872 codes when its covariance is
+perturbed by one rounding of an 18-bit mantissa (7 codes for the three noise sources
+of the workload). Revision 2's arithmetic is therefore as accurate as revision 1's,
+and the differences that the comparison with revision 1 lists come from noise
+eigenvectors, whose codes follow any rounding. Switching one point of section 6 of
+the revision back to revision 1's arithmetic at a time, in copies that were not kept,
+showed that the dot product for K and the update q = p - K v move the noise codes
+most, and the norm in workload detection 7; the Wilkinson root, the Gauss-Jordan steps
+and the pairing rotations move them by a few LSB. With all points switched back the
+copies still differed from revision 1 by 58 and 9,315 LSB on the two listed cases,
+which was not traced.
+
+The study also found detection 174 of the lowest noise level (3) off by 734 to 897
+codes in both revisions, while the reference moves by 1 code under a rounding there.
+It concerns the built block as much as the revision and was not investigated; it is
+design-review row R-21.
+
+``model/r2/rom_gen_r2.py`` writes both tables as ROM modules outside the RTL folder
+and reads every word back; it passed at LANES 2 to 6 (745 and 40 words) and failed on
+each planted corruption. *Riftia-DOA Engine Revision 2*, section 2.6, gives the
+encoding and the 28 pass codes, and lists what the model leaves open for the RTL.
+
+Still open before the RTL: the format of a micro-operation control word, which the
+model describes only by the stores that a group touches; the latency of the VA return
+(7 cycles) and of a broadcast into VR (2), which are the model's own choices; and the
+configuration capture and back-pressure, which the model does not exercise. The RTL
+of revision 2 was not started.
