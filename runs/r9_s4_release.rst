@@ -123,3 +123,11 @@ Not run in S4: antenna (the kit has no antenna rules) and levels (the block has 
 hardened partition). The register files' figures rest on their typical-only views
 and are estimates. The hand-off views of R9 were tried as an integrator would use
 them (``integration_trial.rst``).
+
+Continuous integration
+======================
+
+``.ci/run`` ran on clean clones with an empty HOME and passed every step (``ci: 9
+passed, 0 failed``) on commit ``6a4d003``, the release, and again on commit
+``78a5b82``, whose later changes are documents and the planned revision's model
+scripts.
