@@ -21,7 +21,8 @@ worked the cases of bank conflicts between two overlapped detections, a reset of
 each domain alone, back-pressure at the results, a sweep-limit detection followed
 by a normal one, N = 0 beside N = 4 and the budget by phase through the revision
 and the requirements alone. The revision is not built, so these rows stay open
-until the revision's cycle model and bench cover them.
+until the revision's cycle model and bench cover them. Rows R-22 to R-27 record faults
+that writing the units of the revision found in its cycle model and in revision 1.
 
 Bench runs are named by their ``+test`` argument. The model checks are those of the
 bit-exact model and its budget report, and the flow checks run in CI on the placed
@@ -422,4 +423,61 @@ on its layout. Row DR-12 is replaced by row R-9.
      - Not investigated. The median and 90th percentile of the accuracy check are
        met at every level.
      - None yet (cycle-budget run record, attempt 5, accuracy study).
+     - open
+   * - R-22
+     - The cycle model lets a scalar instruction that reads operand b and a lane
+       group that reads a scalar onto the broadcast use read port B of the 32-word
+       file in one cycle; four workload detections at two lanes hold 41 such cycles,
+       all smul of the pairing beside a shift or rotation pass.
+     - moderate
+     - Planned: the group keeps the port and the instruction waits a cycle (Engine
+       Revision 2, section 2.3.1); the model does not apply the rule yet.
+     - Rotation unit bench assertion on port B (tests/unit/r2); the model's rule not
+       yet written.
+     - open
+   * - R-23
+     - A VA return (on the bus in t + 6) and a scalar broadcast of the scaled
+       product's tau fall in one cycle 136 times in four workload detections, while
+       the lane has one broadcast input.
+     - serious
+     - None yet: either a second lane input for the returned word with a selecting
+       field, or an issue rule in the model. The engine asserts when they meet.
+     - None yet.
+     - open
+   * - R-24
+     - The model records no scalar reads for strld1, so a lane write into S[a] to S[a
+       + 15] during its 16-cycle copy is not prevented, and strld without strld1
+       reads a 64-word file.
+     - moderate
+     - The rotation unit requires a at most 16 and b at most 17 and states the rule
+       (Engine Revision 2, section 2.3.2); the model is not changed.
+     - None yet.
+     - open
+   * - R-25
+     - The model normalises each covariance entry twice, the second time after the
+       next entry has begun to accumulate, which one ACC2 cannot hold.
+     - moderate
+     - An ACC2 result register in each lane (Engine Revision 2, section 2.1.2), 96
+       flip-flops a lane.
+     - Lane bench, covariance pass (tests/unit/r2).
+     - open
+   * - R-26
+     - Synthesis of the revision-2 units alone gives +4,458 cells a lane, -2,704 in
+       the rotation unit and 3,410 in the column bound unit, 9,622 more at two lanes
+       than the release netlist of 108,047 before the lane control and sequencer are
+       counted, against the sign-off capacity of about 110,000.
+     - serious
+     - None yet. The strld1 holding register and the second normaliser of the VA
+       return are the first candidates.
+     - Unit synthesis, Engine Revision 2, section 9.
+     - open
+   * - R-27
+     - In revision 1, after a compute-domain reset det_ready rose 5.7 ns after its
+       release, sooner than a configuration round trip through the crossing, because
+       the crossing takes the acknowledge and held copy left from before the reset
+       instead of requesting again as the Interfaces document, section 9, says.
+     - lesser
+     - None yet. No wrong result was seen, since the held copy is at most one round
+       old.
+     - Revision-2 bench run compute_reset_overlap, checked on revision 1 only.
      - open

@@ -9,9 +9,11 @@ Riftia-DOA Engine Revision 2 (planned)
 1. Status and scope
 ===================
 
-This document specifies revision 2 of the engine of Riftia-DOA. It is a plan: the RTL
-of the repository implements revision 1, which *Riftia-DOA Specification* describes,
-and none of the changes below is built or modelled cycle for cycle yet. Where this
+This document specifies revision 2 of the engine of Riftia-DOA. The build of the
+repository implements revision 1, which *Riftia-DOA Specification* describes. The cycle
+model of revision 2 is complete (section 7.3). Its RTL is being written beside revision 1
+(``rtl/r2``), and section 9 gives what is built. Subsections 2.1.1 to 2.3.3 and 2.6.6 give
+what the RTL of the units settled. Where this
 document is silent, the Specification holds. Where they differ, this document gives
 revision 2.
 
@@ -82,6 +84,94 @@ columns of the banks that the column groups of revision 1 give it) stay as they 
 A product that is normalised in the next cycle, as in p = tau p', is written in
 cycle t + 9 and holds that lane's next cycle.
 
+2.1.1 Lane control fields
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane takes the fields of a micro-operation group in its operand cycle c, one cycle
+after the group's issue cycle t, together with the bank, loader and broadcast words of
+that cycle. The normalise fields of the group come in a later cycle n, which is c + 1
+for a group that writes through the normaliser. The normaliser reads the accumulator in
+n + 4 and gives the word in n + 7, which is t + 9 for n = c + 1. The bank write port,
+the lane-to-scalar write and the VR write all take the word in that cycle. A broadcast
+word taken into VR in cycle c is written at the end of c + 1. The tree output of a
+product or of an accumulator dump comes in c + 4.
+
+VR has 6 ceil(8/LANES) words (24 at two lanes, 18 at three, 12 at four to six). Its
+read port A feeds the first operand or the preload, and its read port B the second
+operand or the lane broadcast. The following table gives the fields sampled in c.
+
+=====================  =====  ==========================================================================
+Field                  Bits   Encoding
+=====================  =====  ==========================================================================
+mac_valid              1      A product is issued
+x_select               3      First operand: 0 bank, 1 loader, 2 VR port A, 3 broadcast, 4 ONE, 5 j,
+                              6 ZERO
+x_part                 2      0 whole word, 1 real part only, 2 imaginary part as a real word
+x_conj, y_conj         1, 1   Conjugate the first or the second operand in the product
+y_select               3      Second operand: 0 broadcast, 1 VR port B, 2 ONE, 3 the first operand,
+                              4 second loader sample
+vr_read_a, vr_read_b   5, 5   VR words of read ports A and B
+pair                   2      Givens pair capture and fields, as revision 1
+acc_index              2      0 ACC0, 1 ACC1, 2 ACC2
+acc_op                 2      0 hold, 1 load, 2 add, 3 subtract
+acc_exponent_select    2      0 acc_exponent for a load, preload or tree product, else the exponent
+                              that the accumulator holds; 1 the product exponent; 2 the larger of the
+                              preload exponent and the product exponent
+acc_exponent           9      Signed, -256 to 255
+preload                1      The sum starts from the preload term
+preload_select         2      0 bank word, 1 VR port A, 2 the accumulator itself at the new exponent
+                              (rebase)
+preload_negate         1      The preload term is negated after its alignment
+hermitian              1      The product term is P + conj(P), each term aligned separately
+tree                   1      The aligned product goes to the tree
+acc_close              1      The sum into ACC2 also goes to the ACC2 result register
+dump, dump_acc         1, 2   The raw accumulator dump_acc goes to the tree
+drive                  1      Port B drives the lane broadcast in this cycle
+vr_load                1      The broadcast word of this cycle goes into VR
+vr_load_index          5      VR word that vr_load writes
+=====================  =====  ==========================================================================
+
+The following table gives the fields sampled in n.
+
+=====================  =====  ==========================================================================
+Field                  Bits   Encoding
+=====================  =====  ==========================================================================
+norm_valid             1      Normalise
+norm_acc               2      0 ACC0, 1 ACC1, 2 ACC2 result register, 3 ACC2
+norm_pair              2      Givens part pairs of ACC0 and ACC1, as revision 1
+norm_exponent_select   2      0 norm_exponent, 1 automatic, 2 the accumulator exponent (exact copy)
+norm_exponent          8      Signed output exponent
+norm_to_vr             1      The register word goes into VR word norm_vr_index
+norm_vr_index          5      VR word
+register_conj          1      The register word is the conjugate, -2^18 saturating to 2^18 - 1
+register_tight         1      The register word is renormalised at the automatic exponent
+norm_diagonal          1      The word is a diagonal entry for the maximum
+=====================  =====  ==========================================================================
+
+The register word goes to VR and to the scalar registers. The bank takes the
+normalised word. A rebase must not follow a write into the same accumulator from the
+operand cycle c - 1, and the two VR write sources must not land in one cycle.
+
+2.1.2 Accumulators
+~~~~~~~~~~~~~~~~~~
+
+The lane control uses the accumulators as the following table gives.
+
+===============================  ========================================================================
+Pass                             Accumulator
+===============================  ========================================================================
+Product pass                     Column group g sums its column parts in ACC(g mod 2); the parts of
+                                 group g - 1 are dumped from the other one
+Rotation pair                    X1 in ACC0, X2 in ACC1. The first product of each is loaded at its own
+                                 exponent, and the second rebases it to the larger exponent, with
+                                 the negated base for X2
+Update entry, two groups         ACC0
+Every other lane pass            ACC0
+Covariance                       ACC2, closed into the ACC2 result register with the last product of an
+                                 entry, so that both written words of the entry are normalised from it
+                                 while the next entry accumulates
+===============================  ========================================================================
+
 2.2 Column bound unit
 ---------------------
 
@@ -93,6 +183,139 @@ cycle, so that the bounds of a new-diagonal pass of m columns are ready m + 6 cy
 after the last diagonal write. A lane group that would read a bank in the cycle of
 one of these reads is held for a cycle. The scalar pipeline's column bound operation is
 removed.
+
+2.2.1 Diagonal maximum
+~~~~~~~~~~~~~~~~~~~~~~
+
+The column bound unit holds DMAX and DFIN. It takes the words of a new-diagonal pass from
+the lanes in their bank write cycle W, one word a lane, with flags from the lane control.
+A word replaces DMAX only where its real part is strictly larger, compared exactly. Within
+one cycle the words are compared in lane order after the register that the cycle starts
+from, so that the first of equal values is kept, in the order in which the model compares
+them (round order, then lane order within a round). In the first write cycle of a pass
+DMAX starts from DFIN. The word of column k+1, marked finished, replaces DFIN where it is
+larger than DFIN before the pass.
+
+The covariance of the next detection feeds its diagonal words the same way. Its first
+write cycle starts DMAX from the zero word, and DFIN takes the new DMAX in every write
+cycle of the covariance, so that both end as the largest diagonal entry. The two copies
+of a covariance diagonal entry are the same word, so their order does not change the
+result.
+
+The dfin pass reads a(0,0) through the read port of lane 0, and the unit takes that
+read word unchanged, without normalisation. The following table gives the cycles.
+
+=====================================  ==========================================
+Event                                  Register holds it from
+=====================================  ==========================================
+Diagonal words written in cycle W      W + 2 (DMAX and DFIN)
+Last write of a pass in cycle W        DMAX final from W + 1, read by ``sdmax``
+                                       in W + 2
+Lane 0 read of a(0,0) data in cycle c  c + 3 (DFIN)
+=====================================  ==========================================
+
+A new-diagonal pass must start no earlier than three cycles after the read data of its
+dfin pass. In the program the dfin pass and the first new-diagonal pass are hundreds of
+cycles apart.
+
+2.2.2 Start of a bound run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An ``xbnd`` run starts when the diagonal pass before it has written its last word. The
+lane control marks the first and the last write cycle of every new-diagonal pass. The
+last one leaves a token in the unit, and a run takes it. A run therefore reads its first
+column in the cycle after the later of the ``xbnd`` issue and the pass's last write,
+which is the cycle that the cycle model gives. A covariance run of columns 0 to 15 starts
+in the cycle after the covariance's last diagonal write without an ``xbnd``.
+
+The program must keep two rules, which the program of section 3 keeps. Each ``xbnd``
+follows exactly one new-diagonal pass since the previous ``xbnd``, and that pass is the
+last lane pass before the ``xbnd`` that writes a matrix bank. An ``sdmax`` that must see
+the maximum of a pass follows that pass's ``xbnd``. The unit gives the sequencer a DMAX
+final flag, which is low from the first write of a pass to its last and while an
+``xbnd`` waits for its pass.
+
+The unit does not wait for the lane writes in flight to the bank that it reads. The
+writes of the passes before the ``xbnd`` land by the last diagonal write, since the lanes
+issue in order. The writes of later passes may be in flight, and waiting for them would
+delay the run beyond the cycle model (the first update pass writes the row k+1 into the
+same banks in those cycles).
+
+2.2.3 Reads and holds
+~~~~~~~~~~~~~~~~~~~~~
+
+A run reads a(j,j) for j from its first column to 15, one a cycle in column order, through
+its own read requester on the shared read port. The read of cycle r takes priority over
+any lane group and scalar load that would read the same bank in r. The unit drives a
+one-hot bank mask from a register in r, and the lane control holds such a group for a
+cycle. The unit raises its write of XE(16+j) in r + 5, and the register is usable from
+r + 6. While a run of the current detection writes an exponent register in the next
+cycle, the unit raises a hold for ``sxew`` and ``sxei``, as the cycle model delays them.
+The covariance run raises no such hold.
+
+The unit keeps a pending bit for each column exponent. An ``xbnd`` sets the bits of its
+columns from the cycle after its issue and the covariance sets all sixteen from its first
+diagonal write. Each bit clears in the cycle in which its register becomes usable. A
+write of an older run never clears a bit that a newer run has set.
+
+2.2.4 Bound arithmetic
+~~~~~~~~~~~~~~~~~~~~~~
+
+The bound is the exponent of section 4.4 of the Specification, with the floor at DMAX
+times 2^-12, as revision 1 forms it. The unit takes five pipeline stages from the read.
+The following table gives them.
+
+=====  ======================================================================
+Cycle  Work
+=====  ======================================================================
+r      Read of a(j,j)
+r+1    Bank word registered (exponent and real part)
+r+2    Floor test against DMAX times 2^-12, partial products of m1 m2
+r+3    Product m1 m2 (36 bits)
+r+4    Bit length, exponent sum, halving with rounding up, clamp to -128..127
+r+5    Write of XE(16+j)
+=====  ======================================================================
+
+Where the floor applies, the bound is ceil((len(m1^2) + 2 E1 - 46) / 2). The bit length
+of m1^2 is 2 len(m1) - 1 or 2 len(m1), and both give the same bound, so no square is
+formed. A DMAX of zero or below gives the exponent -128.
+
+2.2.5 Squares exponent
+~~~~~~~~~~~~~~~~~~~~~~
+
+The squares pass takes E as the largest XE(16+j) over its columns (section 6, item 1).
+The unit forms it as a register ESQ, the largest bound that its last run wrote other than
+that of the run's first column. ESQ takes each bound in the cycle of its write, so ESQ is
+usable in the cycle in which the last column exponent of the run is, and the squares pass
+starts in the cycle that the cycle model gives. The squares pass takes E = ESQ and EVA0 =
+2 ESQ.
+
+The rule holds for the program of section 3. The prologue squares columns 1 to 15 after
+the covariance run of columns 0 to 15, and the first update pass of step k squares
+columns k+2 to 15 after the ``xbnd`` of columns k+1 to 15. A program that writes XE16 to
+XE31 with ``sxew`` or ``sxei`` between a run and its squares pass, or squares other
+columns, must not use ESQ.
+
+2.2.6 Checks
+~~~~~~~~~~~~
+
+The following table gives the checks of these rules against the cycle model on the
+workload of section 7.3 (twelve detections, seed 1), at two, four and six lanes.
+
+==============================================  =====================================
+Check                                           Result
+==============================================  =====================================
+Bound reads of every ``xbnd`` from the cycle    168 runs at each lane count, no
+after the later of its issue and the pass's     exception; no bank write or exponent
+last diagonal write, one a cycle                read delays a read
+Covariance bound reads from the cycle after     Every detection
+the last diagonal write, one a cycle
+E of every squares pass equals ESQ              168 passes at each lane count
+Cycles a detection with these rules             9,056, 7,975 and 7,954 (mean), the same
+                                                as the model, results identical
+Scalar load and bound read in one cycle         None
+Lane order and column order of DMAX differ      None in the workload
+==============================================  =====================================
 
 2.3 Rotation unit
 -----------------
@@ -122,6 +345,104 @@ removed.
    for h = 0.3j and bc = 0.02, z = -0.07, whose root is 0.2646j.
 
 The Givens datapath, the tridiagonal registers and the QR state are unchanged.
+
+2.3.1 Scalar register file and ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rotation unit holds S0 to S31 in one register array with two read ports and one
+write port. Read port A serves operand a of a scalar instruction, the angle operand,
+the tridiagonal load of the Givens datapath and the copy of ``strld1``. Read port B
+serves operand b and the broadcast read of a lane group. The write port takes the
+scalar pipeline's result, a lane-to-scalar write and a VA return, at most one of them
+in a cycle. A word written in cycle w is read by any port from w + 1.
+
+Port B imposes one issue rule that the cycle model of section 7.3 does not yet apply:
+a scalar instruction that reads b (``sadd``, ``ssub``, ``smul``, ``smulc``, ``smax``)
+does not issue in a cycle in which a lane group reads a scalar onto the broadcast. The
+group keeps the port and the instruction waits one cycle. A group of a later ``vsub``
+never issues in the cycle of an earlier scalar instruction, so the rule can be applied
+in program order. In the workload of section 7.3 at two lanes the model issues 41 such
+pairs in four detections, all ``smul`` of the pairing beside a shift or rotation pass.
+
+The ports of the unit are given in the following table. The cycle t is the issue cycle
+of the instruction or of the lane group.
+
+==============================  ===  ========  =================================================================
+Port                            Dir  Bits      Function
+==============================  ===  ========  =================================================================
+command_valid                   in   1         Scalar, QR, ``strld1`` or ``angle`` instruction issues in t
+command_op                      in   6         Opcode
+command_dst, _a, _b             in   5 each    Register fields after the index is added
+command_imm                     in   8         Signed immediate
+command_word                    in   46        Word of ``sldi``
+command_exponent                in   8         XE[b] for ``sxn``
+load_word                       in   46        Bank word of ``sld``, in t + 1
+dmax_word                       in   46        DMAX, sampled by ``sdmax`` in t + 1
+operand_word                    out  46        S[a] in t + 1, for the angle unit
+broadcast_read, _index          in   1, 5      A lane group reads S[index] in t
+broadcast_word                  out  46        S[index] from t + 1 to the next broadcast read
+lane_write, _index, _word       in   1, 5, 46  Lane-to-scalar write in its write cycle
+return_read, _entry             in   1, 4      A lane group returns VA[entry] in t
+return_scalar, _register        in   1, 5      The returned word also goes to S[register] in t + 7
+return_valid, return_word       out  1, 46     Returned word in t + 6
+tree_valid, _index              in   1, 4      Tree total added into VA[index] at the end of t + 7
+tree_real, _imaginary           in   48 each   Tree total
+tree_first, _exponent           in   1, 9      First add of a pass: the total replaces the sum, EVA = exponent
+exponent_write, _index, _value  out  1, 5, 8   XE write of ``sxew`` and ``sxei`` in t + 1
+context_start                   in   1         ``wcov``: NSRC and IDX0 to IDX3 read zero until the next ``ssrc``
+write_slots                     out  10        Bit d: the scalar pipeline writes in the cycle d from now
+copy_busy                       out  1         ``strld1`` copy in progress
+saturated                       out  1         Pulse after a saturating result, return or tridiagonal load
+==============================  ===  ========  =================================================================
+
+The QR ports (threshold, source limit, sweep limit, G, GP, rotation count, QR done,
+sweep-limit flag, QR busy, NSRC, IDX0 to IDX3) are those of revision 1. Two saturations
+in one cycle give one pulse, which is enough for the flag of a detection.
+
+2.3.2 Scalar operations
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A scalar instruction works on one word. The latencies of section 5.3 of the
+Specification hold for the operations that revision 2 keeps, and the new ones take the
+latencies of the following table, from the issue cycle to the first cycle in which a
+dependent instruction may issue.
+
+==============  ========  ========================================================================
+Operation       Latency   Result
+==============  ========  ========================================================================
+``ssign``       2         ONE (exponent 0, field0 2^17), or field0 -2^17 where field0 of S[a] is
+                          negative. The exponent and field1 of S[a] are ignored
+``sdmax``       2         DMAX as the column bound unit holds it in the cycle after the issue
+``sva``         6         VA[a] normalised at EVA[a] with the automatic exponent
+``strld1``      20        S[a] to S[a+15] copied, one word a cycle from the issue cycle
+==============  ========  ========================================================================
+
+``strld1`` occupies read port A for 16 cycles, and the sequencer issues no scalar
+instruction for 20 cycles. No lane write may land in S[a] to S[a+15] in those 16
+cycles, since the model reads the 16 words in the issue cycle. The following ``strld``
+takes d from the copied words in order and e from S[b] to S[b+14]; ``strld`` without
+``strld1`` takes d from S[a] to S[a+15]. Every word lies in S0 to S31, so a is at most 16
+and b at most 17.
+
+2.3.3 VA entries and VA return
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+VA0 to VA15 keep two 48-bit parts each, and EVA0 to EVA15 a 9-bit exponent each, -256 to
+254. The lane control marks the first tree total of a pass into an entry, which replaces
+the old sum and sets EVA from the pass (XE[b], or twice the squares exponent). Later totals
+add with wrap at 48 bits. A total added at the end of cycle t + 7 is read from t + 8, and a
+read in the cycle of an add sees the old sum.
+
+One read port serves ``sva`` and VA return, so ``sva`` does not issue in a cycle in which
+a lane group returns a VA entry (no such cycle in the workload of section 7.3). A VA
+return reads the entry in t, normalises it at EVA with the automatic exponent in t + 1 to
+t + 3, and drives the word on return_word in t + 6, so that a lane writes it into VR in
+t + 7 and a bank in t + 8, and the rotation unit writes it into a scalar register in t + 7.
+
+return_word is a separate output from broadcast_word because the cycle model lets the VA
+return of p' and the broadcast of tau for the scaled product meet in one cycle (136 cycles
+in four workload detections at two lanes). A single bus needs either a second operand path
+in the lane or an issue rule in the model.
 
 2.4 Lane control
 ----------------
@@ -598,6 +919,31 @@ then follow.
 8. Section 3.1 puts the words of W = I on the broadcast, while the identity pass of the
    model forms ZERO, ONE and j in the lanes.
 
+2.6.6 Lane control (settled points)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane control holds four sub-programs that have not started, each with its start word,
+X1 to X7 and the three arguments captured in the ``vsub`` cycle. It reads the sub-program
+table one word a cycle into a buffer of two words, and an idle lane control reads the
+start word in the ``vsub`` cycle, so that the first group can issue in the next cycle.
+Passes of a sub-program and sub-programs follow each other without an idle cycle.
+
+Point 6 of section 2.6.5 is settled as follows. An operand is formed by a 10-bit signed
+adder from P[sel] (X1 to X7 sign-extended, arguments zero-extended) and the 5-bit offset.
+The following conditions are errors of the table.
+
+===========================================  ==============================================
+Condition                                    Response
+===========================================  ==============================================
+Unknown pass code, covariance word in a      Sticky error flag with the word address; the
+sub-program                                  word issues no group, the sub-program goes on
+sel 11 to 15 in any operand                  As above
+Operand outside 0 to 31                      As above
+===========================================  ==============================================
+
+Point 4 (accumulators), point 2 (covariance) and point 7 (Gram row pass) are not settled
+yet; the lane fields of the group are not yet driven.
+
 3. Schedule
 ===========
 
@@ -1001,3 +1347,47 @@ mean of at most 10,200 cycles at two lanes on the workload before any RTL change
    run, and a run for each case of the review.
 4. Synthesis, LANES set again from the cell count, the second RTL freeze, the outline
    at 63% utilization within the die-area goal, and the layout closed again.
+
+The following table gives what the RTL of revision 2 holds at commit ``522281c``, with the
+bench of each unit. Each bench compares the unit with the revision-2 model, and the four
+that pass run in ``make ci``.
+
+====================  ==========================================================  =========================
+Unit                  Bench                                                       Result
+====================  ==========================================================  =========================
+Lane                  Directed passes and 6,000 random cycles at 2, 3 and 4       Pass, bit-exact
+                      lanes, every control field used
+Rotation unit         The model's scalar issue of four workload detections,       Pass, bit- and
+                      every kept opcode, VA return, both read ports               cycle-exact
+Column bound unit     Bound runs of the model at 2, 4 and 6 lanes                 Pass, bit- and
+                                                                                  cycle-exact
+Lane control          Groups of two workload detections at 2 to 6 lanes           Pass for 20 of 28 pass
+                                                                                  codes; Gram row, pairing
+                                                                                  and covariance not built
+Sequencer             50,102 cycles of the model's issue, reset mid-program,      Pass; other units'
+                      sweep-limit, N = 0 and N = 4 detections                     conditions from the model
+Engine and top        Lint of the whole top, then a smoke bench                   Fail: the lane control's
+                                                                                  lane fields are missing
+Top-level bench       17 runs with revision-2 expected words                      Fail: the top does not
+                                                                                  build
+====================  ==========================================================  =========================
+
+Synthesis of the units alone at the slow corner (952 ps, inputs and outputs at the clock)
+gave the cells of the following table, against the same synthesis of the revision-1
+unit. These are the first measured figures of section 8. The lane alone grows by 4,458
+cells, against the 5,850 that section 8 estimates for its VR and share of the additions,
+and the rotation unit shrinks by 2,704 rather than 11,920, because the ``strld1`` holding
+register (736 flip-flops), the VA return's normaliser and the sixteen VA exponents take
+back most of what the smaller scalar file frees. With the column bound unit, the three
+units add 9,622 cells at two lanes to the 108,047 of the release netlist, before the lane
+control and the sequencer are counted. The block as written would exceed the sign-off
+capacity of about 110,000 cells, so the cell budget is open.
+
+==================  ==============  ==============  ==========
+Unit                Revision 1      Revision 2      Change
+==================  ==============  ==============  ==========
+Lane (each)         10,294          14,752          +4,458
+Rotation unit       49,673          46,969          -2,704
+Column bound unit   none            3,410           +3,410
+==================  ==============  ==============  ==========
+

@@ -44,4 +44,5 @@ compared.
 The integration trial on the views of runs R5, R7 and R9, which builds no layout, is
 recorded in ``integration_trial.rst``. The runs that set the saturation case, the
 assertion guards and the verdict on the surviving mutants, also without layout, are
-recorded in ``verification_saturation_mutants.rst``.
+recorded in ``verification_saturation_mutants.rst``. The first cell count of the engine revision's
+units, synthesized alone, is recorded in ``r2_unit_cells.rst``.
