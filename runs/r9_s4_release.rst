@@ -130,4 +130,6 @@ Continuous integration
 ``.ci/run`` ran on clean clones with an empty HOME and passed every step (``ci: 9
 passed, 0 failed``) on commit ``6a4d003``, the release, and again on commit
 ``78a5b82``, whose later changes are documents and the planned revision's model
-scripts.
+scripts. It passed every step again on commit ``71c8be4``, which adds the units of
+the engine revision and their benches to the unit step, and on commit ``4b07811``, which
+adds the revision's top-level wiring (outside the build) and documents.
