@@ -477,7 +477,14 @@ on its layout. Row DR-12 is replaced by row R-9.
        the crossing takes the acknowledge and held copy left from before the reset
        instead of requesting again as the Interfaces document, section 9, says.
      - lesser
-     - None yet. No wrong result was seen, since the held copy is at most one round
-       old.
-     - Revision-2 bench run compute_reset_overlap, checked on revision 1 only.
+     - Revision 2 (``rtl/r2``): the compute side raises its first request only from
+       the third cycle after the reset, once the acknowledge synchronizer shows the
+       ring side, and so waits for a stale acknowledge to fall. Revision 1 is
+       unchanged.
+     - Unit bench ``run_config_crossing.sh`` (tests/unit/r2): compute resets of 4 to
+       20 cycles at 24 points of the transfers and 10 ring clock phases, with the
+       ring's value changed at the last ring edge of each reset. The revision-2
+       crossing loads the new value in all 6,240 trials, with a restart of at most 22
+       cycles after the reset ends. The revision-1 crossing loads a stale value in
+       520 of them. The revision-2 bench run compute_reset_overlap has not run.
      - open

@@ -432,8 +432,9 @@ the first at which it is sampled high again, the sequence is as follows:
   completes. A beat taken at e0 belongs to the detection that the reset drops.
 * The rest of the domain is reset at every edge from e0+2 to r0+1, and runs again
   from r0+2.
-* From r0+2 the compute domain requests the configuration and keeps ``det_ready``
-  low until the first configuration has arrived. That takes at most the restart
+* From r0+4 the compute domain requests the configuration, once the acknowledge of
+  a transfer that the reset cut has fallen, and keeps ``det_ready`` low until the
+  first configuration has arrived. That takes at most the restart
   delay of section 6.7 while the ring domain runs, and lasts until the ring domain
   has left reset if it is in reset too. ``det_ready`` rises one cycle after the
   configuration is loaded.
