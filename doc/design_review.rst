@@ -440,9 +440,12 @@ on its layout. Row DR-12 is replaced by row R-9.
        product's tau fall in one cycle 136 times in four workload detections, while
        the lane has one broadcast input.
      - serious
-     - None yet: either a second lane input for the returned word with a selecting
-       field, or an issue rule in the model. The engine asserts when they meet.
-     - None yet.
+     - Each lane takes the returned word on an input of its own, and the field
+       ``vr_load_return`` selects it for the VR load in place of the broadcast
+       (Engine Revision 2, section 2.1.1). The model is unchanged.
+     - Lane bench (tests/unit/r2): a directed run in which the return lands in the
+       cycle that carries tau, and random returns, at 2, 3 and 4 lanes. The top-level
+       bench has not run on revision 2.
      - open
    * - R-24
      - The model records no scalar reads for strld1, so a lane write into S[a] to S[a

@@ -93,8 +93,10 @@ that cycle. The normalise fields of the group come in a later cycle n, which is 
 for a group that writes through the normaliser. The normaliser reads the accumulator in
 n + 4 and gives the word in n + 7, which is t + 9 for n = c + 1. The bank write port,
 the lane-to-scalar write and the VR write all take the word in that cycle. A broadcast
-word taken into VR in cycle c is written at the end of c + 1. The tree output of a
-product or of an accumulator dump comes in c + 4.
+word taken into VR in cycle c is written at the end of c + 1. A VA return word comes on
+the lane's own input return_word, apart from the broadcast, and is taken into VR with the
+same timing, so that a group can load a returned word while its product uses the
+broadcast. The tree output of a product or of an accumulator dump comes in c + 4.
 
 VR has 6 ceil(8/LANES) words (24 at two lanes, 18 at three, 12 at four to six). Its
 read port A feeds the first operand or the preload, and its read port B the second
@@ -129,6 +131,7 @@ dump, dump_acc         1, 2   The raw accumulator dump_acc goes to the tree
 drive                  1      Port B drives the lane broadcast in this cycle
 vr_load                1      The broadcast word of this cycle goes into VR
 vr_load_index          5      VR word that vr_load writes
+vr_load_return         1      vr_load takes the return_word of this cycle in place of the broadcast
 =====================  =====  ==========================================================================
 
 The following table gives the fields sampled in n.
@@ -439,10 +442,11 @@ return reads the entry in t, normalises it at EVA with the automatic exponent in
 t + 3, and drives the word on return_word in t + 6, so that a lane writes it into VR in
 t + 7 and a bank in t + 8, and the rotation unit writes it into a scalar register in t + 7.
 
-return_word is a separate output from broadcast_word because the cycle model lets the VA
-return of p' and the broadcast of tau for the scaled product meet in one cycle (136 cycles
-in four workload detections at two lanes). A single bus needs either a second operand path
-in the lane or an issue rule in the model.
+return_word is a separate output from broadcast_word, and every lane takes it on an input
+of its own (vr_load_return, section 2.1.1), because the cycle model lets the VA return of
+p' and the broadcast of tau for the scaled product meet in one cycle (136 cycles in four
+workload detections at two lanes). In the lane the returned word goes only into VR, so the
+lane needs no second operand path for it, and the model needs no issue rule.
 
 2.4 Lane control
 ----------------
@@ -1121,6 +1125,12 @@ alone leaves both detections running; the current one keeps the configuration th
 it captured at ``wcov``, and the next configuration poll brings the reset values,
 which the first detection to pass ``wcov`` after that poll uses. The first access after either
 reset follows the rules of sections 8.4 and 8.5 of the Specification.
+
+The configuration crossing of revision 2 raises its first request after a compute
+reset only from the third cycle on, when its acknowledge synchronizer shows the ring
+side, so that an acknowledge left high by a transfer that the reset cut is seen to fall
+first (design review, row R-27). The restart delay of *Riftia-DOA Interfaces*, section
+6.7, still holds.
 
 4.5 Back-pressure
 -----------------

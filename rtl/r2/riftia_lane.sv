@@ -14,6 +14,7 @@ module riftia_lane #(
   input  logic [45:0] loader_word,
   input  logic [45:0] partner_word,
   input  logic [45:0] broadcast_word,
+  input  logic [45:0] return_word,
 
   // product control, operand cycle
   input  logic        mac_valid,
@@ -40,6 +41,7 @@ module riftia_lane #(
   input  logic        drive,
   input  logic        vr_load,
   input  logic [4:0]  vr_load_index,
+  input  logic        vr_load_return,
 
   // normalise control, normalise cycle
   input  logic        norm_valid,
@@ -225,7 +227,7 @@ module riftia_lane #(
     y_conj_q       <= y_conj;
   end
 
-  // broadcast word into VR in the cycle after its operand cycle
+  // broadcast or VA return word into VR in the cycle after its operand cycle
   logic        vector_load_q;
   logic [4:0]  vector_load_index_q;
   logic [45:0] vector_load_word_q;
@@ -239,7 +241,7 @@ module riftia_lane #(
 
   always_ff @(posedge gated_clk) begin
     vector_load_index_q <= vr_load_index;
-    vector_load_word_q  <= broadcast_word;
+    vector_load_word_q  <= vr_load_return ? return_word : broadcast_word;
   end
 
   // product control down the pipe: stage k is valid in cycle c+k
@@ -728,7 +730,7 @@ module riftia_lane #(
   assign register_word = tight_q[7] ? tight_word : register_source_q;
 
   // ==========================================================================
-  // VR write port: normaliser at n+7, broadcast at c+1
+  // VR write port: normaliser at n+7, broadcast or VA return at c+1
   // ==========================================================================
   assign vector_write       = word_to_vector_q || vector_load_q;
   assign vector_write_index = word_to_vector_q ? word_vector_index_q : vector_load_index_q;

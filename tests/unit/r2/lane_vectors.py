@@ -4,14 +4,15 @@
 # ----------------------------------------------------------------------------
 """Writes the cycle-by-cycle inputs and expected outputs of the lane.
 
-usage: lane_vectors.py LANES SEED OUTPUT
+usage: lane_vectors.py LANES SEED OUTPUT [STORE_TRACE]
 
 The sequence holds directed runs shaped like the passes of Riftia-DOA Engine
 Revision 2 (section 2.6.4), then random micro-operations. A cycle model of the
 lane pipeline gives the expected outputs, with every value formed by the
 arithmetic of model/arith.py and model/r2/arith_r2.py. Each directed run also
 forms its results as the revision-2 cycle model forms them for that pass, and
-the script stops when the two differ.
+the script stops when the two differ. STORE_TRACE receives the VR writes in the
+store trace format, for the store monitor of the bench.
 """
 
 import os
@@ -33,7 +34,7 @@ from arith_r2 import add_pairs, aligned_product, negate_pair, preload  # noqa: E
 GROUP_FIELDS = ["mac_valid", "x_select", "x_part", "x_conj", "y_select", "y_conj", "vr_read_a", "vr_read_b",
                 "pair", "acc_index", "acc_op", "acc_exponent_select", "acc_exponent", "preload",
                 "preload_select", "preload_negate", "hermitian", "tree", "acc_close", "dump", "dump_acc",
-                "drive", "vr_load", "vr_load_index"]
+                "drive", "vr_load", "vr_load_index", "vr_load_return"]
 NORM_FIELDS = ["norm_valid", "norm_acc", "norm_pair", "norm_exponent_select", "norm_exponent", "norm_to_vr",
                "norm_vr_index", "register_conj", "register_tight", "norm_diagonal"]
 FIELDS = GROUP_FIELDS + NORM_FIELDS
@@ -97,6 +98,7 @@ class LaneModel:
         self.writes = {}
         self.outputs = {}
         self.vr_write_cycles = set()
+        self.vr_writes = []
         self.acc_issues = set()
 
     def at(self, table, cycle, action):
@@ -116,12 +118,13 @@ class LaneModel:
         assert 0 <= index < self.words
         assert cycle not in self.vr_write_cycles, "two VR writes in cycle %d" % cycle
         self.vr_write_cycles.add(cycle)
+        self.vr_writes.append((cycle, index, value))
 
         def action():
             self.vr[index] = value
         self.at(self.writes, cycle, action)
 
-    def step(self, cycle, control, bank, loader, partner, broadcast):
+    def step(self, cycle, control, bank, loader, partner, broadcast, returned):
         """Issues the fields of one cycle; the inputs are the words of that cycle."""
         for action in self.reads.pop(cycle, []):
             action()
@@ -134,7 +137,7 @@ class LaneModel:
         if c["dump"]:
             self.dump(cycle, c["dump_acc"])
         if c["vr_load"]:
-            self.write_vector(cycle + 1, c["vr_load_index"], broadcast)
+            self.write_vector(cycle + 1, c["vr_load_index"], returned if c["vr_load_return"] else broadcast)
         if c["norm_valid"]:
             self.normalise(cycle, c)
         for action in self.writes.pop(cycle, []):
@@ -292,15 +295,15 @@ class Sequence:
         self.checks = []
         self.counts = {}
 
-    def cycle(self, control=None, bank=0, loader=0, partner=0, broadcast=0, loop=False):
+    def cycle(self, control=None, bank=0, loader=0, partner=0, broadcast=0, returned=0, loop=False):
         """One cycle of fields; loop puts the lane's own drive on the broadcast."""
         control = dict(control or idle())
         if loop:
             assert control["drive"]
             broadcast = self.model.vector(control["vr_read_b"])
         index = len(self.cycles)
-        self.model.step(index, control, bank, loader, partner, broadcast)
-        self.cycles.append((control, bank, loader, partner, broadcast, loop))
+        self.model.step(index, control, bank, loader, partner, broadcast, returned)
+        self.cycles.append((control, bank, loader, partner, broadcast, returned, loop))
         for name in FIELDS:
             if control[name]:
                 self.counts[name] = self.counts.get(name, 0) + 1
@@ -344,12 +347,15 @@ def merge(first, second):
     return control
 
 
-def load_vr(sequence, words):
-    """VR words from the broadcast, one a cycle (vector_head, side and VA return use this path)."""
+def load_vr(sequence, words, returned=False):
+    """VR words from the broadcast (vector_head, side) or from the VA return input, one a cycle."""
     for index, value in words.items():
         while len(sequence.cycles) + 1 in sequence.model.vr_write_cycles:
             sequence.idle()
-        sequence.cycle(group(vr_load=1, vr_load_index=index), broadcast=value)
+        if returned:
+            sequence.cycle(group(vr_load=1, vr_load_index=index, vr_load_return=1), returned=value)
+        else:
+            sequence.cycle(group(vr_load=1, vr_load_index=index), broadcast=value)
     sequence.idle(2)
 
 
@@ -521,6 +527,26 @@ def run_scalar_add(sequence, rng, count):
     sequence.idle(8)
 
 
+def run_va_return(sequence, rng, count):
+    """p' returned from VA into VR in the cycle in which tau is on the broadcast for the
+    scaled product of the word before, then p = tau p' of the returned word."""
+    for _ in range(count):
+        earlier, returned, tau = random_word(rng, -30, 30), random_word(rng, -30, 30), random_word(rng, -30, 30)
+        load_vr(sequence, {1: earlier}, returned=rng.randint(0, 1))
+        sequence.cycle(group(mac_valid=1, x_select=X_VECTOR, vr_read_a=1, y_select=Y_BROADCAST,
+                             acc_exponent_select=E_PRODUCT, acc_op=LOAD, vr_load=1, vr_load_index=0,
+                             vr_load_return=1), broadcast=tau, returned=returned)
+        n = sequence.cycle(group(norm_valid=1, norm_exponent_select=N_AUTOMATIC, norm_to_vr=1, norm_vr_index=1))
+        sequence.expect(n + 7, "word", (arith.scalar_multiply(earlier, tau)[0], None), "scaled product beside a return")
+        t = sequence.cycle(group(drive=1, vr_read_b=0), broadcast=random_word(rng), returned=random_word(rng))
+        sequence.expect(t, "drive", returned, "VA return in VR")
+        sequence.cycle(group(mac_valid=1, x_select=X_VECTOR, vr_read_a=0, y_select=Y_BROADCAST,
+                             acc_exponent_select=E_PRODUCT, acc_op=LOAD), broadcast=tau, returned=random_word(rng))
+        n = sequence.cycle(group(norm_valid=1, norm_exponent_select=N_AUTOMATIC, norm_to_vr=1, norm_vr_index=0))
+        sequence.expect(n + 7, "word", (arith.scalar_multiply(returned, tau)[0], None), "scaled product of the return")
+        sequence.idle(8)
+
+
 def run_tree_passes(sequence, rng, count):
     """squares, vector_dot, dots: aligned products to the tree; product pass dumps."""
     for _ in range(count):
@@ -608,7 +634,8 @@ def run_random(sequence, rng, count):
     model = sequence.model
     words = model.words
     for index in range(words):
-        sequence.cycle(group(vr_load=1, vr_load_index=index), broadcast=random_word(rng))
+        sequence.cycle(group(vr_load=1, vr_load_index=index, vr_load_return=index % 2), broadcast=random_word(rng),
+                       returned=random_word(rng))
     sequence.idle(6)
     front = list(model.front)
     result = model.result[1]
@@ -621,6 +648,7 @@ def run_random(sequence, rng, count):
         bank = corner_word(rng, -8, 8) if rng.random() < 0.1 else random_word(rng)
         loader, partner = random_word(rng), random_word(rng)
         broadcast = corner_word(rng, -8, 8) if rng.random() < 0.1 else random_word(rng)
+        returned = corner_word(rng, -8, 8) if rng.random() < 0.1 else random_word(rng)
         control = idle()
         kind = rng.random()
         if kind < 0.12:
@@ -683,7 +711,7 @@ def run_random(sequence, rng, count):
         if rng.random() < 0.2 and not control["tree"]:
             control.update(dump=1, dump_acc=rng.randint(0, 2))
         if rng.random() < 0.1 and (cycle + 1) not in model.vr_write_cycles:
-            control.update(vr_load=1, vr_load_index=rng.randrange(words))
+            control.update(vr_load=1, vr_load_index=rng.randrange(words), vr_load_return=rng.randint(0, 1))
         if rng.random() < 0.35:
             norm = dict(norm_valid=1, norm_acc=rng.randint(0, 3), norm_pair=rng.choice([0, 0, 0, 2, 3]),
                         norm_exponent_select=rng.choice([N_FIELD, N_AUTOMATIC, N_KEEP]),
@@ -703,7 +731,7 @@ def run_random(sequence, rng, count):
         if rng.random() < 0.2:
             control.update(drive=1)
         control["acc_exponent"] = arith.to_unsigned(control["acc_exponent"], 9)
-        sequence.cycle(control, bank=bank, loader=loader, partner=partner, broadcast=broadcast)
+        sequence.cycle(control, bank=bank, loader=loader, partner=partner, broadcast=broadcast, returned=returned)
     sequence.idle(10)
     return len(sequence.cycles) - start
 
@@ -715,9 +743,10 @@ def write(sequence, path):
     model = sequence.model
     lines = ["%d" % len(sequence.cycles)]
     checked = 0
-    for cycle, (control, bank, loader, partner, broadcast, loop) in enumerate(sequence.cycles):
+    for cycle, (control, bank, loader, partner, broadcast, returned, loop) in enumerate(sequence.cycles):
         outputs = model.outputs.get(cycle, {})
-        fields = [hex_of(bank, 46), hex_of(loader, 46), hex_of(partner, 46), hex_of(broadcast, 46), str(int(loop))]
+        fields = [hex_of(bank, 46), hex_of(loader, 46), hex_of(partner, 46), hex_of(broadcast, 46),
+                  hex_of(returned, 46), str(int(loop))]
         fields += ["%x" % control[name] for name in FIELDS]
         drive = outputs.get("drive")
         tree = outputs.get("tree")
@@ -737,7 +766,7 @@ def write(sequence, path):
 
 
 def main():
-    if len(sys.argv) != 4:
+    if len(sys.argv) not in (4, 5):
         print(__doc__)
         return 2
     lanes = int(sys.argv[1])
@@ -752,11 +781,16 @@ def main():
     run_entry_update(sequence, rng, 30)
     run_scalar_multiply(sequence, rng, 30)
     run_scalar_add(sequence, rng, 30)
+    run_va_return(sequence, rng, 30)
     run_tree_passes(sequence, rng, 30)
     run_covariance(sequence, rng, 4, 50)
     run_random(sequence, rng, 6000)
     sequence.verify()
     checked = write(sequence, sys.argv[3])
+    if len(sys.argv) == 5:
+        with open(sys.argv[4], "w") as handle:
+            for cycle, index, value in sorted(sequence.model.vr_writes):
+                handle.write("%d VR 0 %d %s\n" % (cycle, index, hex_of(value, 46)))
     unused = [name for name in FIELDS if not sequence.counts.get(name)]
     if unused:
         raise AssertionError("fields never set: %s" % " ".join(unused))

@@ -2,6 +2,10 @@
 // tb_lane.sv : revision-2 lane against cycle vectors
 // ----------------------------------------------------------------------------
 
+// the store monitor watches the VR writes of the one lane
+`define STORE_MONITOR_LANES_ONLY
+`define STORE_MONITOR_LANE(lane) tb_lane.dut
+
 module tb_lane #(
   parameter int LANES = 2
 );
@@ -14,6 +18,7 @@ module tb_lane #(
   logic [45:0] partner_word;
   logic [45:0] broadcast_word;
   logic [45:0] broadcast_in;
+  logic [45:0] return_word;
   logic        loop;
 
   // group fields
@@ -41,6 +46,7 @@ module tb_lane #(
   logic        drive;
   logic        vr_load;
   logic [4:0]  vr_load_index;
+  logic        vr_load_return;
 
   // normalise fields
   logic        norm_valid;
@@ -68,6 +74,11 @@ module tb_lane #(
 
   riftia_lane #(.LANES(LANES)) dut (.*);
 
+  store_monitor #(.LANES(1)) u_store_monitor (
+    .clk   (clk),
+    .reset (reset)
+  );
+
   // the lane's own drive looped onto the bus, as the engine's mux does
   assign broadcast_word = loop ? drive_word : broadcast_in;
 
@@ -76,13 +87,14 @@ module tb_lane #(
   task automatic set_idle();
     {mac_valid, x_select, x_part, x_conj, y_select, y_conj, vr_read_a, vr_read_b, pair, acc_index, acc_op,
      acc_exponent_select, acc_exponent, preload, preload_select, preload_negate, hermitian, tree, acc_close, dump,
-     dump_acc, drive, vr_load, vr_load_index} = '0;
+     dump_acc, drive, vr_load, vr_load_index, vr_load_return} = '0;
     {norm_valid, norm_acc, norm_pair, norm_exponent_select, norm_exponent, norm_to_vr, norm_vr_index, register_conj,
      register_tight, norm_diagonal} = '0;
     bank_word    = '0;
     loader_word  = '0;
     partner_word = '0;
     broadcast_in = '0;
+    return_word  = '0;
     loop         = 1'b0;
   endtask
 
@@ -100,7 +112,7 @@ module tb_lane #(
     int checked;
     int scanned;
     string path;
-    logic [31:0] field [34];
+    logic [31:0] field [35];
     logic        loop_in;
     logic        expected_drive_valid;
     logic [45:0] expected_drive_word;
@@ -127,13 +139,14 @@ module tb_lane #(
     reset = 1'b0;
 
     for (int cycle = 0; cycle < count; cycle++) begin
-      scanned = $fscanf(handle, "%h %h %h %h %h", bank_word, loader_word, partner_word, broadcast_in, loop_in);
-      for (int index = 0; index < 34; index++)
+      scanned = $fscanf(handle, "%h %h %h %h %h %h", bank_word, loader_word, partner_word, broadcast_in, return_word,
+                        loop_in);
+      for (int index = 0; index < 35; index++)
         scanned += $fscanf(handle, "%h", field[index]);
       scanned += $fscanf(handle, "%h %h %h %h %h %h %h %h %h %h", expected_drive_valid, expected_drive_word,
                          expected_tree_valid, expected_tree_real, expected_tree_imaginary, expected_word_valid,
                          expected_word, expected_saturated, expected_diagonal, expected_register);
-      if (scanned != 49) $fatal(1, "vector line %0d: %0d fields", cycle, scanned);
+      if (scanned != 51) $fatal(1, "vector line %0d: %0d fields", cycle, scanned);
       loop                 = loop_in;
       mac_valid            = field[0][0];
       x_select             = field[1][2:0];
@@ -159,16 +172,17 @@ module tb_lane #(
       drive                = field[21][0];
       vr_load              = field[22][0];
       vr_load_index        = field[23][4:0];
-      norm_valid           = field[24][0];
-      norm_acc             = field[25][1:0];
-      norm_pair            = field[26][1:0];
-      norm_exponent_select = field[27][1:0];
-      norm_exponent        = field[28][7:0];
-      norm_to_vr           = field[29][0];
-      norm_vr_index        = field[30][4:0];
-      register_conj        = field[31][0];
-      register_tight       = field[32][0];
-      norm_diagonal        = field[33][0];
+      vr_load_return       = field[24][0];
+      norm_valid           = field[25][0];
+      norm_acc             = field[26][1:0];
+      norm_pair            = field[27][1:0];
+      norm_exponent_select = field[28][1:0];
+      norm_exponent        = field[29][7:0];
+      norm_to_vr           = field[30][0];
+      norm_vr_index        = field[31][4:0];
+      register_conj        = field[32][0];
+      register_tight       = field[33][0];
+      norm_diagonal        = field[34][0];
       #1;
       if (drive_valid !== expected_drive_valid || (expected_drive_valid && drive_word !== expected_drive_word))
         report("drive", cycle, 48'(drive_word), 48'(expected_drive_word), errors);
