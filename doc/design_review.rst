@@ -315,9 +315,13 @@ on its layout. Row DR-12 is replaced by row R-9.
        A probe of both conditions in a copy of the RTL saw none in any bench run,
        at every source count from zero to four, nor with sweep limits of 0 and 1.
        The mutant check runs only benches of the block's top, so the engine unit
-       bench, with its own schedule, cannot count.
+       bench, with its own schedule, cannot count. Unit benches at two lanes drive
+       the conditions directly (run record *Surviving mutants and unit tests*).
      - Mutant check: 29 of 30 caught (one proved equivalent) and 17 of 20 in
-       control logic (two proved equivalent).
+       control logic (two proved equivalent). ``tests/unit/mutants``: the bank
+       array bench kills mutants 28 and 100, the lane control bench kills 99 and,
+       through the unit's internal counts, 97; each was seen to fail on a copy of
+       the RTL with the mutation written in.
      - open
    * - R-15
      - After a reset one detection arrives and nothing follows. It reaches the

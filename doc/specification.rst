@@ -1135,7 +1135,9 @@ Two weaknesses are known:
   eigenvector banks read at different addresses in one cycle, which the two-lane
   schedule never issues. The mutant check runs benches of the block's top only, so
   the engine unit runs at four and six lanes, which exercise those interlocks, do
-  not count.
+  not count. Unit benches of the bank array and the lane control at two lanes kill
+  all four (``tests/unit/mutants``). One of them, the lane control's idle write
+  counts, is caught only by reading the counts inside the unit.
 
 No input found needs more than 30 QR sweeps either, and the sweep-limit run lowers
 SWEEP_LIMIT to 3.

@@ -45,4 +45,6 @@ The integration trial on the views of runs R5, R7 and R9, which builds no layout
 recorded in ``integration_trial.rst``. The runs that set the saturation case, the
 assertion guards and the verdict on the surviving mutants, also without layout, are
 recorded in ``verification_saturation_mutants.rst``. The first cell count of the engine revision's
-units, synthesized alone, is recorded in ``r2_unit_cells.rst``.
+units, synthesized alone, is recorded in ``r2_unit_cells.rst``. The unit tests that kill
+the four surviving mutants, with the search at the ports that found no input for them,
+are recorded in ``mutant_survivors.rst``.
