@@ -21,7 +21,7 @@ worked the cases of bank conflicts between two overlapped detections, a reset of
 each domain alone, back-pressure at the results, a sweep-limit detection followed
 by a normal one, N = 0 beside N = 4 and the budget by phase through the revision
 and the requirements alone. The revision is not built, so these rows stay open
-until the revision's cycle model and bench cover them. Rows R-22 to R-27 record faults
+until the revision's cycle model and bench cover them. Rows R-22 to R-28 record faults
 that writing the units of the revision found in its cycle model and in revision 1.
 
 Bench runs are named by their ``+test`` argument. The model checks are those of the
@@ -494,4 +494,17 @@ on its layout. Row DR-12 is replaced by row R-9.
        crossing loads the new value in all 6,240 trials, with a restart of at most 22
        cycles after the reset ends. The revision-1 crossing loads a stale value in
        520 of them. The revision-2 bench run compute_reset_overlap has not run.
+     - open
+   * - R-28
+     - A pairing group that sends up to four words to scalar registers, one a cycle
+       (iteration_end), normalises in t + 2 to t + 5, but the cycle model holds only
+       t + 1 against the next detection's covariance. In the workload at two lanes the
+       covariance takes cycles 7148 and 7149 beside the group of cycle 7146, which
+       normalises in 7148 to 7151. Only products were placed there, so no word met.
+     - moderate
+     - Planned: a group holds every cycle whose next cycle carries one of its
+       normalises. The covariance control takes a hold input for each cycle, so only
+       the lane control and the model change. The model is not changed yet.
+     - Covariance control bench (tests/unit/r2), which checks that no covariance field
+       follows a held cycle; it runs on the model's holds, so it cannot see the case.
      - open
