@@ -167,8 +167,10 @@ module riftia_rotation_unit (
   // Scalar registers S0..S31: read ports A and B, one write port
   // ==========================================================================
   // port A serves operand a, the Givens load and the strld1 copy; port B
-  // serves operand b and the broadcast
-  logic [45:0] scalar_q [32];
+  // serves operand b and the broadcast. The words and the held registers of
+  // this unit have clock gates of their own in place of a load multiplexer on
+  // each bit. None of these registers is reset, so their gates stay shut in
+  // reset.
   logic        givens_read;
   logic [5:0]  givens_read_index;
   logic        copy_active_q;
@@ -192,8 +194,6 @@ module riftia_rotation_unit (
   end
 
   assign read_b_index = broadcast_read ? broadcast_index : command_b;
-  assign read_a       = scalar_q[read_a_index];
-  assign read_b       = scalar_q[read_b_index];
 
   assign held_read        = givens_read && givens_read_index >= HELD_BASE;
   assign givens_word_read = held_read ? held_word : read_a;
@@ -221,16 +221,31 @@ module riftia_rotation_unit (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    for (int index = 0; index < 32; index++) begin
-      if (write_enable && write_index == 5'(index))
-        scalar_q[index] <= write_word;
-    end
-  end
+  riftia_vector_file #(
+    .WORDS (32)
+  ) u_scalar_file (
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .write_enable (write_enable),
+    .write_index  (write_index),
+    .write_word   (write_word),
+    .read_index_a (read_a_index),
+    .read_word_a  (read_a),
+    .read_index_b (read_b_index),
+    .read_word_b  (read_b)
+  );
 
-  always_ff @(posedge gated_clk) begin
-    if (broadcast_read)
-      broadcast_word <= read_b;
+  logic broadcast_clk;
+
+  riftia_clock_gate u_broadcast_gate (
+    .clk         (clk),
+    .enable      (broadcast_read),
+    .test_enable (scan_en),
+    .gated_clk   (broadcast_clk)
+  );
+
+  always_ff @(posedge broadcast_clk) begin
+    broadcast_word <= read_b;
   end
 
   // ==========================================================================
@@ -238,22 +253,29 @@ module riftia_rotation_unit (
   // ==========================================================================
   // strld1 shifts S[a..a+15] in through port A, one a cycle from its issue.
   // The Givens load reads the diagonal in order, twice (exponents, then
-  // words), so each read takes the head and rotates it to the tail.
-  logic [45:0] held_q [16];
+  // words), so each read takes the head and rotates it to the tail. Only the
+  // exponent and field0 are held, since the load reads nothing else.
+  logic [26:0] held_q [16];
   logic        held_valid_q;
   logic        held_shift;
-  logic [45:0] held_input;
+  logic        held_clk;
+  logic [26:0] held_input;
 
   assign held_shift = copy_start || copy_active_q || held_read;
-  assign held_input = held_read ? held_q[0] : read_a;
-  assign held_word  = held_q[0];
+  assign held_input = held_read ? held_q[0] : {read_a[45:38], read_a[18:0]};
+  assign held_word  = {held_q[0][26:19], 19'd0, held_q[0][18:0]};
 
-  always_ff @(posedge gated_clk) begin
-    if (held_shift) begin
-      for (int index = 0; index < 15; index++)
-        held_q[index] <= held_q[index + 1];
-      held_q[15] <= held_input;
-    end
+  riftia_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (held_shift),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    for (int index = 0; index < 15; index++)
+      held_q[index] <= held_q[index + 1];
+    held_q[15] <= held_input;
   end
 
   always_ff @(posedge gated_clk) begin
@@ -293,61 +315,69 @@ module riftia_rotation_unit (
   // ==========================================================================
   // Tree accumulators VA0..VA15 and their exponents EVA0..EVA15
   // ==========================================================================
-  logic [95:0]       vector_q [16];
-  logic signed [8:0] vector_exponent_q [16];
-
-  // one add port for the tree, one read port shared by sva and VA return
-  logic [95:0] tree_read;
-  logic [95:0] tree_sum;
-
-  assign tree_read = vector_q[tree_index];
-  assign tree_sum  = tree_first ? {tree_imaginary, tree_real}
-                                : {tree_read[95:48] + tree_imaginary, tree_read[47:0] + tree_real};
-
-  always_ff @(posedge gated_clk) begin
-    for (int index = 0; index < 16; index++) begin
-      if (tree_valid && tree_index == 4'(index)) begin
-        vector_q[index] <= tree_sum;
-        if (tree_first)
-          vector_exponent_q[index] <= tree_exponent;
-      end
-    end
-  end
-
   logic              sva_read;
   logic [3:0]        vector_index;
+  logic [95:0]       vector_value;
+  logic signed [8:0] vector_exponent;
+  logic              vector_read_clk;
   logic [95:0]       vector_read_q;
   logic signed [8:0] vector_read_exponent_q;
 
   assign sva_read     = command_valid && command_op == OP_VA;
   assign vector_index = return_read ? return_entry : command_a[3:0];
 
-  always_ff @(posedge gated_clk) begin
-    if (sva_read || return_read) begin
-      vector_read_q          <= vector_q[vector_index];
-      vector_read_exponent_q <= vector_exponent_q[vector_index];
-    end
+  riftia_va_file u_va_file (
+    .clk            (clk),
+    .scan_en        (scan_en),
+    .tree_valid     (tree_valid),
+    .tree_first     (tree_first),
+    .tree_index     (tree_index),
+    .tree_real      (tree_real),
+    .tree_imaginary (tree_imaginary),
+    .tree_exponent  (tree_exponent),
+    .read_index     (vector_index),
+    .read_value     (vector_value),
+    .read_exponent  (vector_exponent)
+  );
+
+  riftia_clock_gate u_vector_read_gate (
+    .clk         (clk),
+    .enable      (sva_read || return_read),
+    .test_enable (scan_en),
+    .gated_clk   (vector_read_clk)
+  );
+
+  always_ff @(posedge vector_read_clk) begin
+    vector_read_q          <= vector_value;
+    vector_read_exponent_q <= vector_exponent;
   end
 
   // ==========================================================================
   // VA return: read in t, normalised in t+1..t+3, on the output in t+6,
   // into a scalar register in t+7
   // ==========================================================================
+  // sva takes the same normaliser and delay stages, and the scalar pipe writes
+  // its word in t+5. sva and VA return never read in one cycle, so the two
+  // never meet in a stage.
   logic [6:1]  return_scalar_q;
+  logic [4:1]  sva_active_q;
   logic [4:0]  return_register_q [1:6];
-  logic [45:0] return_normalised_word;
-  logic        return_normalised_saturated;
-  logic        return_normalised_valid;
+  logic [45:0] normalised_word;
+  logic        normalised_saturated;
+  logic        normalised_valid;
   logic [45:0] return_delay_q [4:5];
+  logic        delay_saturated_q [4:5];
   logic [45:0] return_word_q;
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       return_active   <= '0;
       return_scalar_q <= '0;
+      sva_active_q    <= '0;
     end else begin
       return_active   <= {return_active[4:0], return_read};
       return_scalar_q <= {return_scalar_q[5:1], return_read && return_scalar};
+      sva_active_q    <= {sva_active_q[3:1], sva_read};
     end
   end
 
@@ -359,25 +389,53 @@ module riftia_rotation_unit (
 
   riftia_normalizer u_return_normalizer (
     .clk                  (gated_clk),
-    .valid                (return_active[0]),
+    .valid                (return_active[0] || sva_active_q[1]),
     .value_real           ($signed(vector_read_q[47:0])),
     .value_imaginary      ($signed(vector_read_q[95:48])),
     .accumulator_exponent (10'(vector_read_exponent_q)),
     .automatic_exponent   (1'b1),
     .output_exponent      (8'sd0),
-    .valid_out            (return_normalised_valid),
-    .word                 (return_normalised_word),
-    .saturated            (return_normalised_saturated)
+    .valid_out            (normalised_valid),
+    .word                 (normalised_word),
+    .saturated            (normalised_saturated)
   );
 
-  // the word waits three cycles for the broadcast slot of the group
-  always_ff @(posedge gated_clk) begin
-    if (return_normalised_valid)
-      return_delay_q[4] <= return_normalised_word;
-    if (return_active[3])
-      return_delay_q[5] <= return_delay_q[4];
-    if (return_active[4])
-      return_word_q <= return_delay_q[5];
+  // the word waits three cycles for the broadcast slot of the group; the two
+  // delay stages shift together, which keeps every word in step
+  logic delay_clk;
+  logic return_word_clk;
+  logic return_write_clk;
+
+  riftia_clock_gate u_delay_gate (
+    .clk         (clk),
+    .enable      (normalised_valid || return_active[3] || sva_active_q[4]),
+    .test_enable (scan_en),
+    .gated_clk   (delay_clk)
+  );
+
+  riftia_clock_gate u_return_word_gate (
+    .clk         (clk),
+    .enable      (return_active[4]),
+    .test_enable (scan_en),
+    .gated_clk   (return_word_clk)
+  );
+
+  riftia_clock_gate u_return_write_gate (
+    .clk         (clk),
+    .enable      (return_scalar_q[6]),
+    .test_enable (scan_en),
+    .gated_clk   (return_write_clk)
+  );
+
+  always_ff @(posedge delay_clk) begin
+    return_delay_q[4]    <= normalised_word;
+    return_delay_q[5]    <= return_delay_q[4];
+    delay_saturated_q[4] <= normalised_saturated;
+    delay_saturated_q[5] <= delay_saturated_q[4];
+  end
+
+  always_ff @(posedge return_word_clk) begin
+    return_word_q <= return_delay_q[5];
   end
 
   assign return_valid = return_active[5];
@@ -388,10 +446,11 @@ module riftia_rotation_unit (
       return_write_q <= 1'b0;
     else
       return_write_q <= return_scalar_q[6];
-    if (return_scalar_q[6]) begin
-      return_write_index_q <= return_register_q[6];
-      return_write_word_q  <= return_word_q;
-    end
+  end
+
+  always_ff @(posedge return_write_clk) begin
+    return_write_index_q <= return_register_q[6];
+    return_write_word_q  <= return_word_q;
   end
 
   // ==========================================================================
@@ -457,8 +516,8 @@ module riftia_rotation_unit (
     .immediate_word       (pipe_word_q),
     .load_word            (load_word),
     .dmax_word            (dmax_word),
-    .vector_value         (vector_read_q),
-    .vector_exponent      (vector_read_exponent_q),
+    .vector_word          (return_delay_q[5]),
+    .vector_saturated     (delay_saturated_q[5]),
     .tridiagonal_value    (pipe_tridiagonal_q),
     .tridiagonal_exponent (pipe_tridiagonal_exponent_q),
     .rsqrt_operand        (pipe_rsqrt_operand),
@@ -535,7 +594,8 @@ module riftia_rotation_unit (
     if (reset)
       saturated <= 1'b0;
     else
-      saturated <= (pipe_write && pipe_saturated) || givens_saturated || return_normalised_saturated;
+      saturated <= (pipe_write && pipe_saturated) || givens_saturated
+                   || (normalised_saturated && return_active[2]);
   end
 
   // ==========================================================================

@@ -17,8 +17,8 @@ module riftia_scalar_pipe (
   input  logic [45:0]        immediate_word,
   input  logic [45:0]        load_word,
   input  logic [45:0]        dmax_word,
-  input  logic [95:0]        vector_value,
-  input  logic [8:0]         vector_exponent,
+  input  logic [45:0]        vector_word,
+  input  logic               vector_saturated,
   input  logic signed [25:0] tridiagonal_value,
   input  logic [7:0]         tridiagonal_exponent,
 
@@ -245,8 +245,9 @@ module riftia_scalar_pipe (
   logic signed [7:0]  exponent_a_q [2:3];
   logic signed [7:0]  exponent_b_q [2:3];
   logic signed [7:0]  exponent_larger_q [2:3];
-  logic signed [47:0] carried_value_real_q [2:3];
-  logic signed [47:0] carried_value_imaginary_q [2:3];
+  logic signed [25:0] carried_real_q [2:3];
+  logic signed [18:0] carried_imaginary_q [2:3];
+  logic               carried_scaled_q [2:3];
   logic signed [9:0]  carried_exponent_q [2:3];
   logic [23:0]        root_operand_q;
   logic signed [9:0]  root_power_q [2:5];
@@ -279,26 +280,25 @@ module riftia_scalar_pipe (
     word_b_q             <= operand_b;
     given_exponent_q[2]  <= given_exponent;
     given_exponent_q[3]  <= given_exponent_q[2];
+    // a field carried for SCALE and XN stands for field * 2^17
     case (operation)
       OP_SCALE: begin
-        carried_value_real_q[2]      <= 48'($signed({real_a, 17'd0}));
-        carried_value_imaginary_q[2] <= 48'($signed({imaginary_a, 17'd0}));
-        carried_exponent_q[2]        <= 10'(exponent_a) + 10'($signed(immediate));
-      end
-      OP_XN: begin
-        carried_value_real_q[2]      <= 48'($signed({real_a, 17'd0}));
-        carried_value_imaginary_q[2] <= 48'($signed({imaginary_a, 17'd0}));
-        carried_exponent_q[2]        <= 10'(exponent_a);
+        carried_real_q[2]      <= 26'(real_a);
+        carried_imaginary_q[2] <= imaginary_a;
+        carried_scaled_q[2]    <= 1'b1;
+        carried_exponent_q[2]  <= 10'(exponent_a) + 10'($signed(immediate));
       end
       OP_TRST: begin
-        carried_value_real_q[2]      <= 48'(tridiagonal_value);
-        carried_value_imaginary_q[2] <= 48'sd0;
-        carried_exponent_q[2]        <= 10'($signed(tridiagonal_exponent)) + 10'sd9;
+        carried_real_q[2]      <= tridiagonal_value;
+        carried_imaginary_q[2] <= 19'sd0;
+        carried_scaled_q[2]    <= 1'b0;
+        carried_exponent_q[2]  <= 10'($signed(tridiagonal_exponent)) + 10'sd9;
       end
       default: begin
-        carried_value_real_q[2]      <= $signed(vector_value[47:0]);
-        carried_value_imaginary_q[2] <= $signed(vector_value[95:48]);
-        carried_exponent_q[2]        <= 10'($signed(vector_exponent));
+        carried_real_q[2]      <= 26'(real_a);
+        carried_imaginary_q[2] <= imaginary_a;
+        carried_scaled_q[2]    <= 1'b1;
+        carried_exponent_q[2]  <= 10'(exponent_a);
       end
     endcase
     operation_q[3]               <= operation_q[2];
@@ -306,8 +306,9 @@ module riftia_scalar_pipe (
     exponent_a_q[3]              <= exponent_a_q[2];
     exponent_b_q[3]              <= exponent_b_q[2];
     exponent_larger_q[3]         <= exponent_larger_q[2];
-    carried_value_real_q[3]      <= carried_value_real_q[2];
-    carried_value_imaginary_q[3] <= carried_value_imaginary_q[2];
+    carried_real_q[3]            <= carried_real_q[2];
+    carried_imaginary_q[3]       <= carried_imaginary_q[2];
+    carried_scaled_q[3]          <= carried_scaled_q[2];
     carried_exponent_q[3]        <= carried_exponent_q[2];
     operation_q[4]               <= operation_q[3];
     destination_q[4]             <= destination_q[3];
@@ -354,7 +355,7 @@ module riftia_scalar_pipe (
 
   assign normalise_early = valid_q[3] && (operation_q[3] == OP_MUL || operation_q[3] == OP_MULC
                            || operation_q[3] == OP_MAG || operation_q[3] == OP_ADD || operation_q[3] == OP_SUB
-                           || operation_q[3] == OP_SCALE || operation_q[3] == OP_VA
+                           || operation_q[3] == OP_SCALE
                            || operation_q[3] == OP_TRST || operation_q[3] == OP_XN);
 
   always_comb begin
@@ -375,8 +376,9 @@ module riftia_scalar_pipe (
         early_exponent  = 10'(exponent_larger_q[3]);
       end
       default: begin
-        early_real      = carried_value_real_q[3];
-        early_imaginary = carried_value_imaginary_q[3];
+        early_real      = carried_scaled_q[3] ? 48'($signed({carried_real_q[3][18:0], 17'd0}))
+                                              : 48'(carried_real_q[3]);
+        early_imaginary = 48'($signed({carried_imaginary_q[3], 17'd0}));
         early_exponent  = carried_exponent_q[3];
       end
     endcase
@@ -409,6 +411,12 @@ module riftia_scalar_pipe (
 
   assign root_write = valid_5_q && (operation_5_q == OP_RSQRT);
   assign root_word  = root_zero_q[5] ? {8'h80, 38'd0} : {root_exponent, 19'd0, 1'b0, root_mantissa};
+
+  // sva: the VA return's normaliser forms the word beside the pipe, and it
+  // arrives in cycle 5
+  logic vector_write;
+
+  assign vector_write = valid_5_q && (operation_5_q == OP_VA);
 
   logic [47:0]       square_low_q;
   logic [47:0]       square_high_q;
@@ -497,9 +505,9 @@ module riftia_scalar_pipe (
   // ==========================================================================
   // Write port: one result per cycle
   // ==========================================================================
-  logic [3:0] writers;
+  logic [4:0] writers;
 
-  assign writers = {simple_valid, maximum_valid, root_write, normalised_valid};
+  assign writers = {simple_valid, maximum_valid, root_write, vector_write, normalised_valid};
 
   always_comb begin
     write_valid = |writers;
@@ -514,6 +522,10 @@ module riftia_scalar_pipe (
     end else if (root_write) begin
       write_index = destination_5_q;
       write_word  = root_word;
+    end else if (vector_write) begin
+      write_index = destination_5_q;
+      write_word  = vector_word;
+      saturated   = vector_saturated;
     end else begin
       write_index = normalised_destination_q[5];
       write_word  = normalised_word;

@@ -68,6 +68,7 @@ class Trace:
         self.machine.context.update(threshold=0x200, limit=4, sweep_limit=engine.SWEEP_LIMIT)
         self.cursor = START
         self.broadcast_cycles = set()
+        self.broadcast_words = {}
         self.return_cycles = set()
         self.tree_cycles = set()
         self.b_read_cycles = set()
@@ -190,7 +191,7 @@ class Trace:
         self.broadcast_cycles.add(t)
         m.scalar_last_read[register] = max(m.scalar_last_read[register], t)
         self.set(t, broadcast_read=1, broadcast_index=register)
-        self.set(t + 1, check_broadcast=1, expect_broadcast=m.scalars[register])
+        self.broadcast_words[t] = m.scalars[register]
         self.counts["broadcast"] = self.counts.get("broadcast", 0) + 1
         return True
 
@@ -219,7 +220,8 @@ class Trace:
             return False
         real = unit_vectors.random_signed(self.rng, 44)
         imaginary = unit_vectors.random_signed(self.rng, 44)
-        exponent = m.va_exponent[entry]
+        # a later add drives an exponent of its own, which EVA must ignore
+        exponent = self.rng.randint(-256, 254)
         if first:
             exponent = self.rng.randint(-256, 254) if self.rng.random() < 0.3 else self.rng.randint(-60, 60)
             m.va_exponent[entry] = exponent
@@ -398,6 +400,12 @@ def build(count, seed, value_fault=None):
         trace.broadcast(cycle, register)
         cycle += 1
     end = cycle + 4
+
+    # broadcast_word holds S[index] from t + 1 up to the next broadcast read
+    reads = sorted(trace.broadcast_words)
+    for t, following in zip(reads, reads[1:] + [end - 1]):
+        for hold in range(t + 1, following + 1):
+            trace.set(hold, check_broadcast=1, expect_broadcast=trace.broadcast_words[t])
 
     lines = []
     for cycle in range(end):
