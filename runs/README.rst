@@ -30,6 +30,7 @@ R8l  6a4d003, LANES 2     GDS, own checks, slack         +20.6           0      
 R9   6a4d003 (1.1)        GDS, views, own checks         +20.6           0         +11.1          2            0           27,154 at 73.3%  r9_s4_release.rst
 S4   R9 layout            whole sign-off                 +27.6           0         +11.8          n/a          0 (deck)    as R9            r9_s4_release.rst
 R10  R9 netlist           detailed route, not kept       +14.9 (GR est)  n/r       +8.3 (GR est)  2 / 2        0           19,892 at 73%    r10_overflow.rst
+R11  R9 netlist           global route, 12 tries         +12.8 (GR est)  n/r       +12.5 (GR)     1 to 12      n/a         as R9            r11_overflow.rst
 ===  ===================  =============================  ==============  ========  =============  ===========  ==========  ===============  ======================
 
 Runs R8 and R8l are the last of the tries of ``r8_crossbar.rst`` (R8a to R8l), whose
