@@ -246,6 +246,7 @@ module riftia_engine #(
   logic [LANES-1:0]         drive;
   logic [LANES-1:0]         vr_load;
   logic [LANES-1:0][4:0]    vr_load_index;
+  logic [LANES-1:0]         vr_load_return;
   logic [LANES-1:0]         norm_valid;
   logic [LANES-1:0][1:0]    norm_acc;
   logic [LANES-1:0][1:0]    norm_pair;
@@ -280,6 +281,7 @@ module riftia_engine #(
   logic                   lane_scalar_write;
   logic [4:0]             lane_scalar_write_index;
   logic [2:0]             lane_scalar_write_lane;
+  logic [1:0]             lane_scalar_write_age;
   logic                   return_read;
   logic [3:0]             return_entry;
   logic                   return_scalar;
@@ -296,6 +298,24 @@ module riftia_engine #(
   logic                   diagonal_last;
   logic                   diagonal_covariance;
   logic                   dfin_load;
+
+  // A scalar instruction that reads operand b holds the lane group that would
+  // read a scalar onto the broadcast in the same cycle, since both use read
+  // port B of the scalar registers.
+  localparam logic [5:0] OP_SADD  = 6'h15;
+  localparam logic [5:0] OP_SSUB  = 6'h16;
+  localparam logic [5:0] OP_SMUL  = 6'h17;
+  localparam logic [5:0] OP_SMULC = 6'h18;
+  localparam logic [5:0] OP_SMAX  = 6'h1A;
+
+  logic scalar_command_b;
+
+  always_comb begin
+    case (command_op)
+      OP_SADD, OP_SSUB, OP_SMUL, OP_SMULC, OP_SMAX: scalar_command_b = command_valid;
+      default:                                      scalar_command_b = 1'b0;
+    endcase
+  end
 
   // source indices are four bits, the lane control takes five
   always_comb begin
@@ -341,6 +361,7 @@ module riftia_engine #(
     .scalar_ready               (scalar_ready),
     .scalar_free                (scalar_free),
     .scalar_port_busy           (scalar_port_busy),
+    .scalar_command_b           (scalar_command_b),
     .exponent_ready             (exponent_ready),
     .exponent_file              (exponent_file),
     .square_exponent            (square_exponent),
@@ -378,6 +399,7 @@ module riftia_engine #(
     .drive                      (drive),
     .vr_load                    (vr_load),
     .vr_load_index              (vr_load_index),
+    .vr_load_return             (vr_load_return),
     .norm_valid                 (norm_valid),
     .norm_acc                   (norm_acc),
     .norm_pair                  (norm_pair),
@@ -405,6 +427,7 @@ module riftia_engine #(
     .scalar_write               (lane_scalar_write),
     .scalar_write_index         (lane_scalar_write_index),
     .scalar_write_lane          (lane_scalar_write_lane),
+    .scalar_write_age           (lane_scalar_write_age),
     .return_read                (return_read),
     .return_entry               (return_entry),
     .return_scalar              (return_scalar),
@@ -510,9 +533,10 @@ module riftia_engine #(
   // ==========================================================================
   // Broadcast bus
   // ==========================================================================
-  // One lane's VR word, a VA return, the Givens operand or a scalar register,
-  // in that order. The lane control keeps them in different cycles; the
-  // checks below catch a schedule that does not.
+  // One lane's VR word, the Givens operand or a scalar register, in that
+  // order. A VA return reaches the lanes on its own input. The lane control
+  // keeps the sources in different cycles; the checks below catch a schedule
+  // that does not.
   logic [45:0]            scalar_broadcast;
   logic                   return_valid;
   logic [45:0]            return_word;
@@ -535,8 +559,6 @@ module riftia_engine #(
   always_comb begin
     if (lane_drives)
       broadcast_word = lane_broadcast;
-    else if (return_valid)
-      broadcast_word = return_word;
     else if (givens_drive)
       broadcast_word = givens_operand;
     else
@@ -582,6 +604,7 @@ module riftia_engine #(
       .loader_word          (lane_sample[lane]),
       .partner_word         (partner_sample[lane]),
       .broadcast_word       (broadcast_word),
+      .return_word          (return_word),
       .mac_valid            (mac_valid[lane]),
       .x_select             (x_select[lane]),
       .x_part               (x_part[lane]),
@@ -606,6 +629,7 @@ module riftia_engine #(
       .drive                (drive[lane]),
       .vr_load              (vr_load[lane]),
       .vr_load_index        (vr_load_index[lane]),
+      .vr_load_return       (vr_load_return[lane]),
       .norm_valid           (norm_valid[lane]),
       .norm_acc             (norm_acc[lane]),
       .norm_pair            (norm_pair[lane]),
@@ -633,14 +657,29 @@ module riftia_engine #(
   assign lane_saturated       = |(lane_word_valid & lane_word_saturated & ~write_covariance);
   assign covariance_saturated = |(lane_word_valid & lane_word_saturated & write_covariance);
 
-  // word of the lane that writes a scalar register
-  logic [45:0] scalar_write_word;
+  // Word of the lane that writes a scalar register. A group whose lanes send
+  // several words to the scalar registers sends them one a cycle, so a word
+  // may wait up to three cycles after its normaliser gave it.
+  localparam int WORD_AGES = 4;
+
+  logic [WORD_AGES-1:1][LANES-1:0][45:0] register_word_q;
+  logic [45:0]                           scalar_write_word;
+
+  always_ff @(posedge clk) begin
+    register_word_q[1] <= register_word;
+    for (int age = 2; age < WORD_AGES; age++)
+      register_word_q[age] <= register_word_q[age - 1];
+  end
 
   always_comb begin
     scalar_write_word = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (lane_scalar_write_lane == 3'(lane))
-        scalar_write_word = register_word[lane];
+      if (lane_scalar_write_lane == 3'(lane)) begin
+        if (lane_scalar_write_age == 2'd0)
+          scalar_write_word = register_word[lane];
+        else
+          scalar_write_word = register_word_q[lane_scalar_write_age][lane];
+      end
     end
   end
 
@@ -763,7 +802,7 @@ module riftia_engine #(
   always_ff @(posedge clk) begin
     if (!reset && reset_seen_q === 1'b1) begin
       assert ($onehot0(drive_valid)) else $error("two lanes drive the broadcast bus");
-      assert ($onehot0({lane_drives, return_valid, givens_drive, scalar_on_bus}))
+      assert ($onehot0({lane_drives, givens_drive, scalar_on_bus}))
         else $error("broadcast bus: two sources in one cycle");
       assert (!lane_error) else $error("lane control: table error at sub-program word %0d", lane_error_address);
     end

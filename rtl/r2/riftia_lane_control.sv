@@ -16,18 +16,29 @@ module riftia_lane_control #(
   output logic                        queue_full,
   output logic                        queue_started,
   output logic                        idle,
+  output logic                        drained,
   output logic                        error,
   output logic [7:0]                  error_address,
 
+  // Givens rotation of the eigenvector banks
+  input  logic                        vrot_valid,
+  input  logic [4:0]                  vrot_exponent,
+  input  logic [45:0]                 vrot_givens,
+  input  logic [3:0]                  vrot_position,
+
   // covariance of the next detection
   input  logic                        covariance_start,
+  input  logic [7:0]                  covariance_start_word,
   output logic                        covariance_done,
 
   // readiness from the other units
   input  logic [31:0]                 scalar_ready,
   input  logic [31:0]                 scalar_free,
   input  logic [15:0]                 scalar_port_busy,
+  input  logic                        scalar_command_b,
   input  logic [31:0]                 exponent_ready,
+  input  logic [31:0][7:0]            exponent_file,
+  input  logic [7:0]                  square_exponent,
   input  logic [15:0]                 va_free,
   input  logic [15:0]                 bank_read_busy,
   input  logic [2:0]                  source_count,
@@ -38,31 +49,91 @@ module riftia_lane_control #(
   output logic [15:0]                 bank_writes_pending,
   output logic [31:0]                 exponent_reading,
   output logic [31:0]                 scalar_writes_pending,
+  output logic [31:0]                 scalar_reading,
+  output logic [15:0]                 lane_scalar_slots,
 
-  // micro-operation group
-  output logic                        group_valid,
-  output logic [5:0]                  group_pass,
-  output logic                        group_hold_next,
-  output logic [15:0]                 bank_read,
-  output logic [15:0][4:0]            bank_read_address,
-  output logic [15:0]                 bank_write,
-  output logic [15:0][4:0]            bank_write_address,
-  output logic [15:0][3:0]            bank_write_delay,
-  output logic [LANES-1:0][1:0]       vr_read,
-  output logic [LANES-1:0][1:0][4:0]  vr_read_word,
-  output logic [LANES-1:0]            vr_write,
-  output logic [LANES-1:0][4:0]       vr_write_word,
-  output logic [LANES-1:0][3:0]       vr_write_delay,
+  // lane fields, operand cycle
+  output logic [LANES-1:0]            mac_valid,
+  output logic [LANES-1:0][2:0]       x_select,
+  output logic [LANES-1:0][1:0]       x_part,
+  output logic [LANES-1:0]            x_conj,
+  output logic [LANES-1:0][2:0]       y_select,
+  output logic [LANES-1:0]            y_conj,
+  output logic [LANES-1:0][4:0]       vr_read_a,
+  output logic [LANES-1:0][4:0]       vr_read_b,
+  output logic [LANES-1:0][1:0]       pair,
+  output logic [LANES-1:0][1:0]       acc_index,
+  output logic [LANES-1:0][1:0]       acc_op,
+  output logic [LANES-1:0][1:0]       acc_exponent_select,
+  output logic [LANES-1:0][8:0]       acc_exponent,
+  output logic [LANES-1:0]            preload,
+  output logic [LANES-1:0][1:0]       preload_select,
+  output logic [LANES-1:0]            preload_negate,
+  output logic [LANES-1:0]            hermitian,
+  output logic [LANES-1:0]            tree,
+  output logic [LANES-1:0]            acc_close,
+  output logic [LANES-1:0]            dump,
+  output logic [LANES-1:0][1:0]       dump_acc,
+  output logic [LANES-1:0]            drive,
+  output logic [LANES-1:0]            vr_load,
+  output logic [LANES-1:0][4:0]       vr_load_index,
+  output logic [LANES-1:0]            vr_load_return,
+
+  // lane fields, normalise cycle
+  output logic [LANES-1:0]            norm_valid,
+  output logic [LANES-1:0][1:0]       norm_acc,
+  output logic [LANES-1:0][1:0]       norm_pair,
+  output logic [LANES-1:0][1:0]       norm_exponent_select,
+  output logic [LANES-1:0][7:0]       norm_exponent,
+  output logic [LANES-1:0]            norm_to_vr,
+  output logic [LANES-1:0][4:0]       norm_vr_index,
+  output logic [LANES-1:0]            register_conj,
+  output logic [LANES-1:0]            register_tight,
+  output logic [LANES-1:0]            norm_diagonal,
+
+  // Givens operand on the broadcast
+  output logic                        givens_drive,
+  output logic [45:0]                 givens_operand,
+
+  // bank ports of the lanes
+  output logic [LANES-1:0]            read_enable,
+  output logic [LANES-1:0][3:0]       read_bank,
+  output logic [LANES-1:0][4:0]       read_address,
+  output logic [LANES-1:0]            write_enable,
+  output logic [LANES-1:0][3:0]       write_bank,
+  output logic [LANES-1:0][4:0]       write_address,
+  output logic [LANES-1:0]            write_covariance,
+  output logic                        return_write_enable,
+  output logic [3:0]                  return_write_bank,
+  output logic [4:0]                  return_write_address,
+
+  // rotation unit: broadcast read, lane writes, VA return, tree
   output logic                        scalar_read,
-  output logic [4:0]                  scalar_register,
-  output logic [3:0]                  scalar_write,
-  output logic [3:0][4:0]             scalar_write_register,
-  output logic [3:0][3:0]             scalar_write_delay,
-  output logic [31:0]                 exponent_read,
-  output logic                        va_read,
-  output logic [3:0]                  va_read_entry,
-  output logic                        va_write,
-  output logic [3:0]                  va_write_entry
+  output logic [4:0]                  scalar_read_index,
+  output logic                        scalar_write,
+  output logic [4:0]                  scalar_write_index,
+  output logic [2:0]                  scalar_write_lane,
+  output logic [1:0]                  scalar_write_age,
+  output logic                        return_read,
+  output logic [3:0]                  return_entry,
+  output logic                        return_scalar,
+  output logic [4:0]                  return_register,
+  output logic                        tree_first,
+  output logic [3:0]                  tree_index,
+  output logic [8:0]                  tree_exponent,
+
+  // column bound unit
+  output logic [LANES-1:0]            diagonal_finished,
+  output logic                        diagonal_start,
+  output logic                        diagonal_last,
+  output logic                        diagonal_covariance,
+  output logic                        dfin_load,
+
+  // loader read ports of the covariance
+  output logic [LANES-1:0][4:0]       loader_lane_subarray,
+  output logic [LANES-1:0][3:0]       loader_lane_element,
+  output logic [LANES-1:0][4:0]       loader_partner_subarray,
+  output logic [LANES-1:0][3:0]       loader_partner_element
 );
 
   // ==========================================================================
@@ -80,6 +151,8 @@ module riftia_lane_control #(
   localparam int Q_ROLE       = 2;
   localparam int GROUPS       = 2 * BLOCKS;
   localparam int PENDING      = 2 * LANES;
+  localparam int LANE_DRAIN   = 9;
+  localparam int LANE_WRITE   = 8;
 
   localparam logic [1:0] MODE_ROWS  = 2'd0;
   localparam logic [1:0] MODE_FLUSH = 2'd1;
@@ -108,6 +181,17 @@ module riftia_lane_control #(
   localparam logic [5:0] PASS_AUGMENTED_ZERO = 6'h18;
   localparam logic [5:0] PASS_PIVOT_COPY     = 6'h1A;
   localparam logic [5:0] PASS_ELIMINATE      = 6'h1B;
+  localparam logic [5:0] PASS_GRAM_ROW       = 6'h19;
+  localparam logic [5:0] PASS_PIVOT_ENTRIES  = 6'h20;
+  localparam logic [5:0] PASS_SIMILARITY     = 6'h21;
+  localparam logic [5:0] PASS_CORNER         = 6'h22;
+  localparam logic [5:0] PASS_ITERATION_START = 6'h23;
+  localparam logic [5:0] PASS_ROW_PASS       = 6'h24;
+  localparam logic [5:0] PASS_ITERATION_END  = 6'h25;
+
+  // Givens rotation of the eigenvector banks: a vrot takes a queue entry and
+  // runs as one pass of its own under a code that no table word may hold
+  localparam logic [5:0] PASS_VROT           = 6'h3F;
 
   // least-squares scalar registers by axis and pivot parity
   localparam logic [1:0][4:0] LS_RECIP         = {5'd19, 5'd8};
@@ -266,6 +350,84 @@ module riftia_lane_control #(
     return batch;
   endfunction
 
+  // Gram row pass: the 12 partner items of axis a, part 0 (G) pairs (e, e),
+  // part 1 (C) pairs (e, e + s). Sums run in rounds by the bank of the
+  // partner entry, lane = place in the round and VR word = round; the row
+  // entries are loaded into those words in rounds by their own bank, one a lane.
+  typedef struct packed {
+    logic [11:0][3:0] round;
+    logic [11:0][2:0] place;
+    logic [3:0]       rounds;
+  } item_rounds_t;
+
+  function automatic int gram_element(input int axis, input int item);
+    return (axis == 0) ? item + item / 3 : item;
+  endfunction
+
+  function automatic int gram_partner(input int axis, input int part, input int item);
+    return gram_element(axis, item) + ((part == 0) ? 0 : ((axis == 0) ? 1 : 4));
+  endfunction
+
+  function automatic item_rounds_t item_rounds(input logic [11:0][2:0] bank, input logic [11:0][2:0] lane,
+                                               input logic use_lane);
+    item_rounds_t result;
+    logic [11:0]  remaining;
+    logic [7:0]   banks;
+    logic [7:0]   lanes;
+    int           counts[8];
+    int           taken;
+    result    = '0;
+    remaining = 12'hFFF;
+    for (int round = 0; round < 12; round++) begin
+      if (remaining != '0) begin
+        for (int index = 0; index < 8; index++) begin
+          counts[index] = 0;
+        end
+        for (int item = 0; item < 12; item++) begin
+          if (remaining[item]) begin
+            counts[bank[item]]++;
+          end
+        end
+        banks = '0;
+        lanes = '0;
+        taken = 0;
+        for (int count = 12; count >= 1; count--) begin
+          for (int item = 0; item < 12; item++) begin
+            if (remaining[item] && counts[bank[item]] == count && taken < LANES && !banks[bank[item]]
+                && !(use_lane && lanes[lane[item]])) begin
+              result.round[item] = 4'(round);
+              result.place[item] = 3'(taken);
+              banks[bank[item]]  = 1'b1;
+              lanes[lane[item]]  = 1'b1;
+              remaining[item]    = 1'b0;
+              taken++;
+            end
+          end
+        end
+        result.rounds = 4'(round + 1);
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic item_rounds_t gram_sums(input int axis, input int part);
+    logic [11:0][2:0] bank;
+    for (int item = 0; item < 12; item++) begin
+      bank[item] = 3'(gram_partner(axis, part, item) / 2);
+    end
+    return item_rounds(bank, '0, 1'b0);
+  endfunction
+
+  function automatic item_rounds_t gram_loads(input int axis, input int part);
+    item_rounds_t     sums;
+    logic [11:0][2:0] bank;
+    sums = gram_sums(axis, part);
+    for (int item = 0; item < 12; item++) begin
+      bank[item] = 3'(gram_element(axis, item) / 2);
+    end
+    return item_rounds(bank, sums.place, 1'b1);
+  endfunction
+
   // bank and word of a(row, column), row <= column
   function automatic logic [4:0] matrix_address(input int row, input int column);
     return 5'((column % 2 == 1 ? column : 0) + row);
@@ -281,12 +443,15 @@ module riftia_lane_control #(
   // ==========================================================================
   logic [QUEUE-1:0][7:0]       queue_start_q;
   logic [QUEUE-1:0][10:0][7:0] queue_operand_q;
+  logic [QUEUE-1:0]            queue_vrot_q;
+  logic [QUEUE-1:0][45:0]      queue_givens_q;
   logic [1:0]                  queue_head_q;
   logic [1:0]                  queue_tail_q;
   logic [2:0]                  queue_count_q;
   logic [2:0]                  unstarted_q;
 
   logic [10:0][7:0] vsub_operand;
+  logic [10:0][7:0] entry_operand;
   logic             accept;
   logic             push;
   logic             pop;
@@ -300,10 +465,16 @@ module riftia_lane_control #(
     for (int index = 0; index < 3; index++) begin
       vsub_operand[8 + index] = {2'b00, vsub_argument[index]};
     end
+    entry_operand = vsub_operand;
+    if (vrot_valid) begin
+      entry_operand    = '0;
+      entry_operand[8] = {4'd0, vrot_position};
+      entry_operand[9] = {3'd0, vrot_exponent};
+    end
   end
 
   assign queue_full = (unstarted_q == 3'(QUEUE));
-  assign accept     = vsub_valid && !queue_full;
+  assign accept     = (vsub_valid || vrot_valid) && !queue_full;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -314,7 +485,9 @@ module riftia_lane_control #(
     end else begin
       if (push) begin
         queue_start_q[queue_tail_q]   <= vsub_start;
-        queue_operand_q[queue_tail_q] <= vsub_operand;
+        queue_operand_q[queue_tail_q] <= entry_operand;
+        queue_vrot_q[queue_tail_q]    <= vrot_valid;
+        queue_givens_q[queue_tail_q]  <= vrot_givens;
         queue_tail_q                  <= queue_tail_q + 2'd1;
       end
       if (pop) begin
@@ -342,6 +515,8 @@ module riftia_lane_control #(
   logic [63:0]      table_word;
   logic             table_valid_q;
   logic             table_first_q;
+  logic             table_vrot_q;
+  logic [45:0]      table_givens_q;
   logic [7:0]       table_address_q;
   logic [10:0][7:0] table_operand_q;
 
@@ -364,7 +539,7 @@ module riftia_lane_control #(
     .word    (table_word)
   );
 
-  assign table_end  = table_valid_q && table_word[57];
+  assign table_end  = table_valid_q && (table_word[57] || table_vrot_q);
   assign fetch_more = fetch_active_q && !table_end;
 
   always_comb begin
@@ -385,6 +560,7 @@ module riftia_lane_control #(
     if (reset) begin
       fetch_active_q <= 1'b0;
       table_valid_q  <= 1'b0;
+      table_vrot_q   <= 1'b0;
     end else begin
       table_valid_q <= table_read;
       if (table_read) begin
@@ -392,6 +568,8 @@ module riftia_lane_control #(
         fetch_address_q <= table_address + 8'd1;
         table_address_q <= table_address;
         table_first_q   <= !fetch_more;
+        table_vrot_q    <= !fetch_more && (queue_count_q != 3'd0) && queue_vrot_q[queue_head_q];
+        table_givens_q  <= queue_givens_q[queue_head_q];
         table_operand_q <= fetch_more ? fetch_operand_q : new_operand;
         if (!fetch_more) begin
           fetch_operand_q <= new_operand;
@@ -413,10 +591,11 @@ module riftia_lane_control #(
     logic signed [9:0] a;
     logic signed [9:0] b;
     logic signed [9:0] c;
-    logic [4:0]        register;
+    logic [4:0]        scalar;
     logic [3:0]        bank;
     logic [4:0]        word;
     logic              vr;
+    logic [45:0]       givens;
   } pass_word_t;
 
   function automatic logic signed [9:0] operand_value(input logic [3:0] select,
@@ -437,7 +616,10 @@ module riftia_lane_control #(
       PASS_VA_RETURN, PASS_SECOND_UPDATE,
       PASS_SCALED_PRODUCT, PASS_VECTOR_DOT, PASS_Q_VECTOR, PASS_NEW_DIAGONAL,
       PASS_FIRST_UPDATE, PASS_IDENTITY, PASS_SIGNAL_START, PASS_VECTOR_LOAD, PASS_DOTS,
-      PASS_UPDATES, PASS_AUGMENTED_ZERO, PASS_PIVOT_COPY, PASS_ELIMINATE:
+      PASS_UPDATES, PASS_AUGMENTED_ZERO, PASS_PIVOT_COPY, PASS_ELIMINATE, PASS_GRAM_ROW:
+        return 1'b1;
+      PASS_PIVOT_ENTRIES, PASS_SIMILARITY, PASS_CORNER, PASS_ITERATION_START, PASS_ROW_PASS,
+      PASS_ITERATION_END:
         return 1'b1;
       default:
         return 1'b0;
@@ -457,15 +639,25 @@ module riftia_lane_control #(
     table_pass.a        = operand_value(table_word[56:53], table_word[52:48], table_operand_q);
     table_pass.b        = operand_value(table_word[47:44], table_word[43:39], table_operand_q);
     table_pass.c        = operand_value(table_word[38:35], table_word[34:30], table_operand_q);
-    table_pass.register = table_word[20:16];
+    table_pass.scalar   = table_word[20:16];
     table_pass.bank     = table_word[15:12];
     table_pass.word     = table_word[11:7];
     table_pass.vr       = table_word[6];
+    table_pass.givens   = '0;
     table_pass.fault    = !known_pass(table_word[63:58])
                           || table_word[56:53] > 4'd10 || table_word[47:44] > 4'd10
                           || table_word[38:35] > 4'd10
                           || operand_fault(table_pass.a) || operand_fault(table_pass.b)
                           || operand_fault(table_pass.c);
+    if (table_vrot_q) begin
+      table_pass.code   = PASS_VROT;
+      table_pass.a      = 10'(table_operand_q[8]);
+      table_pass.b      = 10'(table_operand_q[9]);
+      table_pass.c      = '0;
+      table_pass.scalar = '0;
+      table_pass.givens = table_givens_q;
+      table_pass.fault  = 1'b0;
+    end
   end
 
   // word buffer
@@ -577,12 +769,240 @@ module riftia_lane_control #(
           remaining[entry] = (entry < 8) && (entry % 4 < int'(source_count));
         end
       end
+      if (incoming.code == PASS_GRAM_ROW) begin
+        mode = MODE_ROWS;
+      end
       if (incoming.code == PASS_ELIMINATE) begin
         mode = MODE_FLUSH;
         row  = 5'(incoming.b[1:0]);
       end
     end
   end
+
+  // ==========================================================================
+  // Lane fields
+  // ==========================================================================
+  typedef struct packed {
+    logic       mac_valid;
+    logic [2:0] x_select;
+    logic [1:0] x_part;
+    logic       x_conj;
+    logic [2:0] y_select;
+    logic       y_conj;
+    logic [4:0] vr_read_a;
+    logic [4:0] vr_read_b;
+    logic [1:0] pair;
+    logic [1:0] acc_index;
+    logic [1:0] acc_op;
+    logic [1:0] acc_exponent_select;
+    logic [8:0] acc_exponent;
+    logic       preload;
+    logic [1:0] preload_select;
+    logic       preload_negate;
+    logic       hermitian;
+    logic       tree;
+    logic       acc_close;
+    logic       dump;
+    logic [1:0] dump_acc;
+    logic       drive;
+    logic       vr_load;
+    logic [4:0] vr_load_index;
+  } operand_fields_t;
+
+  typedef struct packed {
+    logic       norm_valid;
+    logic [1:0] norm_acc;
+    logic [1:0] norm_pair;
+    logic [1:0] norm_exponent_select;
+    logic [7:0] norm_exponent;
+    logic       norm_to_vr;
+    logic [4:0] norm_vr_index;
+    logic       register_conj;
+    logic       register_tight;
+    logic       norm_diagonal;
+  } normalise_fields_t;
+
+  typedef struct packed {
+    logic       enable;
+    logic [3:0] bank;
+    logic [4:0] address;
+  } bank_port_t;
+
+  localparam logic [2:0] X_BANK           = 3'd0;
+  localparam logic [2:0] X_VECTOR         = 3'd2;
+  localparam logic [2:0] X_BROADCAST      = 3'd3;
+  localparam logic [2:0] X_ONE            = 3'd4;
+  localparam logic [2:0] X_J              = 3'd5;
+  localparam logic [2:0] X_ZERO           = 3'd6;
+  localparam logic [2:0] Y_BROADCAST      = 3'd0;
+  localparam logic [2:0] Y_VECTOR         = 3'd1;
+  localparam logic [2:0] Y_ONE            = 3'd2;
+  localparam logic [2:0] Y_X              = 3'd3;
+  localparam logic [1:0] OPERATION_HOLD   = 2'd0;
+  localparam logic [1:0] OPERATION_LOAD   = 2'd1;
+  localparam logic [1:0] OPERATION_ADD    = 2'd2;
+  localparam logic [1:0] OPERATION_SUB    = 2'd3;
+  localparam logic [1:0] EXPONENT_FIELD   = 2'd0;
+  localparam logic [1:0] EXPONENT_PRODUCT = 2'd1;
+  localparam logic [1:0] EXPONENT_LARGER  = 2'd2;
+  localparam logic [1:0] PRELOAD_BANK     = 2'd0;
+  localparam logic [1:0] PRELOAD_VECTOR   = 2'd1;
+  localparam logic [1:0] OUTPUT_FIELD     = 2'd0;
+  localparam logic [1:0] OUTPUT_AUTOMATIC = 2'd1;
+  localparam logic [1:0] OUTPUT_KEEP      = 2'd2;
+
+  // ==========================================================================
+  // Pairing passes
+  // ==========================================================================
+  logic                       pairing_pass;
+  logic                       pairing_issue;
+  logic                       pairing_none;
+  logic                       pairing_last;
+  logic [15:0]                pairing_read;
+  logic [15:0][4:0]           pairing_read_address;
+  logic [15:0]                pairing_write;
+  logic [15:0][4:0]           pairing_write_address;
+  logic [15:0][3:0]           pairing_write_delay;
+  logic [LANES-1:0][1:0]      pairing_vr_read;
+  logic [LANES-1:0][1:0][4:0] pairing_vr_read_word;
+  logic [LANES-1:0]           pairing_vr_write;
+  logic [LANES-1:0][4:0]      pairing_vr_write_word;
+  logic [LANES-1:0][3:0]      pairing_vr_write_delay;
+  logic                       pairing_scalar;
+  logic [4:0]                 pairing_scalar_register;
+  logic [3:0]                 pairing_scalar_write;
+  logic [3:0][4:0]            pairing_scalar_write_register;
+  logic [3:0][3:0]            pairing_scalar_write_delay;
+  logic [31:0]                pairing_exponent;
+  logic                       pairing_va_read;
+  logic [3:0]                 pairing_va_read_entry;
+  logic                       pairing_va_write;
+  logic [3:0]                 pairing_va_write_entry;
+  logic [LANES-1:0]           pf_mac_valid;
+  logic [LANES-1:0][2:0]      pf_x_select;
+  logic [LANES-1:0][1:0]      pf_x_part;
+  logic [LANES-1:0]           pf_x_conj;
+  logic [LANES-1:0][2:0]      pf_y_select;
+  logic [LANES-1:0]           pf_y_conj;
+  logic [LANES-1:0][4:0]      pf_vr_read_a;
+  logic [LANES-1:0][4:0]      pf_vr_read_b;
+  logic [LANES-1:0][1:0]      pf_pair;
+  logic [LANES-1:0][1:0]      pf_acc_index;
+  logic [LANES-1:0][1:0]      pf_acc_op;
+  logic [LANES-1:0][1:0]      pf_acc_exponent_select;
+  logic [LANES-1:0][8:0]      pf_acc_exponent;
+  logic [LANES-1:0]           pf_preload;
+  logic [LANES-1:0][1:0]      pf_preload_select;
+  logic [LANES-1:0]           pf_preload_negate;
+  logic [LANES-1:0]           pf_hermitian;
+  logic [LANES-1:0]           pf_tree;
+  logic [LANES-1:0]           pf_acc_close;
+  logic [LANES-1:0]           pf_dump;
+  logic [LANES-1:0][1:0]      pf_dump_acc;
+  logic [LANES-1:0]           pf_drive;
+  logic [LANES-1:0]           pf_vr_load;
+  logic [LANES-1:0][4:0]      pf_vr_load_index;
+  logic [LANES-1:0]           pf_norm_valid;
+  logic [LANES-1:0][1:0]      pf_norm_acc;
+  logic [LANES-1:0][1:0]      pf_norm_pair;
+  logic [LANES-1:0][1:0]      pf_norm_exponent_select;
+  logic [LANES-1:0][7:0]      pf_norm_exponent;
+  logic [LANES-1:0]           pf_norm_to_vr;
+  logic [LANES-1:0][4:0]      pf_norm_vr_index;
+  logic [LANES-1:0]           pf_register_conj;
+  logic [LANES-1:0]           pf_register_tight;
+  logic [LANES-1:0]           pf_norm_diagonal;
+  logic [LANES-1:0]           pf_read_enable;
+  logic [LANES-1:0][3:0]      pf_read_bank;
+  logic [LANES-1:0][4:0]      pf_read_address;
+  logic [LANES-1:0]           pf_write_enable;
+  logic [LANES-1:0][3:0]      pf_write_bank;
+  logic [LANES-1:0][4:0]      pf_write_address;
+  logic                       pf_scalar_read;
+  logic [4:0]                 pf_scalar_read_index;
+  logic [3:0][2:0]            pf_scalar_write_lane;
+
+  assign pairing_pass = (pass.code >= PASS_PIVOT_ENTRIES) && (pass.code <= PASS_ITERATION_END);
+
+  riftia_pairing_control #(
+    .LANES (LANES)
+  ) u_pairing_control (
+    .clk                        (clk),
+    .reset                      (reset),
+    .fresh                      (!busy_q),
+    .issue                      (pairing_issue),
+    .code                       (pass.code),
+    .a                          (pass.a[4:0]),
+    .b                          (pass.b[4:0]),
+    .c                          (pass.c[4:0]),
+    .source_count               (source_count),
+    .exponent_file              (exponent_file),
+    .none                       (pairing_none),
+    .last                       (pairing_last),
+    .want_read                  (pairing_read),
+    .want_read_address          (pairing_read_address),
+    .want_write                 (pairing_write),
+    .want_write_address         (pairing_write_address),
+    .want_write_delay           (pairing_write_delay),
+    .want_vr_read               (pairing_vr_read),
+    .want_vr_read_word          (pairing_vr_read_word),
+    .want_vr_write              (pairing_vr_write),
+    .want_vr_write_word         (pairing_vr_write_word),
+    .want_vr_write_delay        (pairing_vr_write_delay),
+    .want_scalar                (pairing_scalar),
+    .want_scalar_register       (pairing_scalar_register),
+    .want_scalar_write          (pairing_scalar_write),
+    .want_scalar_write_register (pairing_scalar_write_register),
+    .want_scalar_write_delay    (pairing_scalar_write_delay),
+    .want_exponent              (pairing_exponent),
+    .want_va_read               (pairing_va_read),
+    .want_va_read_entry         (pairing_va_read_entry),
+    .want_va_write              (pairing_va_write),
+    .want_va_write_entry        (pairing_va_write_entry),
+    .f_mac_valid                (pf_mac_valid),
+    .f_x_select                 (pf_x_select),
+    .f_x_part                   (pf_x_part),
+    .f_x_conj                   (pf_x_conj),
+    .f_y_select                 (pf_y_select),
+    .f_y_conj                   (pf_y_conj),
+    .f_vr_read_a                (pf_vr_read_a),
+    .f_vr_read_b                (pf_vr_read_b),
+    .f_pair                     (pf_pair),
+    .f_acc_index                (pf_acc_index),
+    .f_acc_op                   (pf_acc_op),
+    .f_acc_exponent_select      (pf_acc_exponent_select),
+    .f_acc_exponent             (pf_acc_exponent),
+    .f_preload                  (pf_preload),
+    .f_preload_select           (pf_preload_select),
+    .f_preload_negate           (pf_preload_negate),
+    .f_hermitian                (pf_hermitian),
+    .f_tree                     (pf_tree),
+    .f_acc_close                (pf_acc_close),
+    .f_dump                     (pf_dump),
+    .f_dump_acc                 (pf_dump_acc),
+    .f_drive                    (pf_drive),
+    .f_vr_load                  (pf_vr_load),
+    .f_vr_load_index            (pf_vr_load_index),
+    .f_norm_valid               (pf_norm_valid),
+    .f_norm_acc                 (pf_norm_acc),
+    .f_norm_pair                (pf_norm_pair),
+    .f_norm_exponent_select     (pf_norm_exponent_select),
+    .f_norm_exponent            (pf_norm_exponent),
+    .f_norm_to_vr               (pf_norm_to_vr),
+    .f_norm_vr_index            (pf_norm_vr_index),
+    .f_register_conj            (pf_register_conj),
+    .f_register_tight           (pf_register_tight),
+    .f_norm_diagonal            (pf_norm_diagonal),
+    .f_read_enable              (pf_read_enable),
+    .f_read_bank                (pf_read_bank),
+    .f_read_address             (pf_read_address),
+    .f_write_enable             (pf_write_enable),
+    .f_write_bank               (pf_write_bank),
+    .f_write_address            (pf_write_address),
+    .f_scalar_read              (pf_scalar_read),
+    .f_scalar_read_index        (pf_scalar_read_index),
+    .f_scalar_write_lane        (pf_scalar_write_lane)
+  );
 
   // ==========================================================================
   // Group of the current pass state
@@ -630,6 +1050,12 @@ module riftia_lane_control #(
   logic [3:0]                 want_va_read_entry;
   logic                       want_va_write;
   logic [3:0]                 want_va_write_entry;
+
+  item_rounds_t gram_sum;
+  item_rounds_t gram_load;
+  int           gram_part;
+  int           gram_signal;
+  int           gram_row_index;
 
   int step;
   int first;
@@ -684,6 +1110,12 @@ module riftia_lane_control #(
     following                  = pivot + 1;
     entry_row                  = 0;
 
+    gram_sum       = '0;
+    gram_load      = '0;
+    gram_part      = 0;
+    gram_signal    = 0;
+    gram_row_index = 0;
+
     step    = int'(pass.a[4:0]);
     sources = int'(source_count);
     first   = step + 1;
@@ -700,7 +1132,7 @@ module riftia_lane_control #(
       // ----------------------------------------------------------------------
       PASS_SIDE: begin
         want_scalar                                  = 1'b1;
-        want_scalar_register                         = pass.register;
+        want_scalar_register                         = pass.scalar;
         want_write[pass.bank]                        = 1'b1;
         want_write_address[pass.bank]                = pass.word + pass.a[4:0];
         want_write_delay[pass.bank]                  = 4'(NORMALISED);
@@ -720,7 +1152,7 @@ module riftia_lane_control #(
       PASS_VECTOR_HEAD: begin
         column                             = step + 1;
         want_scalar                        = 1'b1;
-        want_scalar_register               = pass.register;
+        want_scalar_register               = pass.scalar;
         want_vr_write[owner(column)]       = 1'b1;
         want_vr_write_word[owner(column)]  = role_word(column, role);
         want_vr_write_delay[owner(column)] = 4'(BROADCAST);
@@ -972,6 +1404,107 @@ module riftia_lane_control #(
       end
 
       // ----------------------------------------------------------------------
+      // Givens rotation of rows p, p+1 of W: three slots a block of L banks
+      // (capture p, low fields, high fields), the pair normalises riding on
+      // the first two slots of the next block, two closing slots
+      // ----------------------------------------------------------------------
+      PASS_VROT: begin
+        last        = (int'(count0) == 3 * BLOCKS + 1);
+        next_count0 = count0 + 5'd1;
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (int'(count0) < 3 * BLOCKS && int'(count0) % 3 != 2 && (int'(count0) / 3) * LANES + lane < 8) begin
+            want_read[8 + (int'(count0) / 3) * LANES + lane]         = 1'b1;
+            want_read_address[8 + (int'(count0) / 3) * LANES + lane] = 5'(int'(pass.a[3:0]) + int'(count0) % 3);
+          end
+          if (int'(count0) >= 3 && int'(count0) % 3 != 2 && (int'(count0) / 3 - 1) * LANES + lane < 8) begin
+            want_write[8 + (int'(count0) / 3 - 1) * LANES + lane]         = 1'b1;
+            want_write_address[8 + (int'(count0) / 3 - 1) * LANES + lane] = 5'(int'(pass.a[3:0]) + int'(count0) % 3);
+            want_write_delay[8 + (int'(count0) / 3 - 1) * LANES + lane]   = 4'(LANE_WRITE);
+          end
+        end
+      end
+
+      // ----------------------------------------------------------------------
+      // Gram row: loads, sums by signal, then the returns into [G | C]
+      // ----------------------------------------------------------------------
+      PASS_GRAM_ROW: begin
+        gram_part  = int'(phase);
+        gram_sum   = gram_sums(axis, gram_part);
+        gram_load  = gram_loads(axis, gram_part);
+        gram_row_index = int'(pass.b[1:0]);
+        last       = 1'b0;
+        case (mode)
+          MODE_ROWS: begin
+            for (int item = 0; item < 12; item++) begin
+              if (int'(gram_load.round[item]) == int'(count0)) begin
+                column = gram_element(axis, item);
+                want_read[8 + column / 2]                     = 1'b1;
+                want_read_address[8 + column / 2]             = 5'(16 + 2 * gram_row_index + column % 2);
+                want_vr_write[int'(gram_sum.place[item])]           = 1'b1;
+                want_vr_write_word[int'(gram_sum.place[item])]      = 5'(gram_sum.round[item]);
+                want_vr_write_delay[int'(gram_sum.place[item])]     = 4'(NORMALISED);
+              end
+            end
+            if (int'(count0) + 1 >= int'(gram_load.rounds)) begin
+              next_count0 = 5'd0;
+              next_count1 = 3'd0;
+              if (sources != 0) begin
+                next_mode = MODE_FLUSH;
+              end else if (gram_part == 0) begin
+                next_phase = 1'b1;
+              end else begin
+                last = 1'b1;
+              end
+            end
+          end
+          MODE_FLUSH: begin
+            want_exponent[pass.c[4:0]] = 1'b1;
+            want_va_write              = 1'b1;
+            want_va_write_entry        = 4'(8 + 4 * gram_part + int'(count1));
+            for (int item = 0; item < 12; item++) begin
+              if (int'(gram_sum.round[item]) == int'(count0)) begin
+                column = gram_partner(axis, gram_part, item);
+                want_read[8 + column / 2]                                     = 1'b1;
+                want_read_address[8 + column / 2]                             = 5'(16 + 2 * int'(count1) + column % 2);
+                want_vr_read[int'(gram_sum.place[item])][0]                          = 1'b1;
+                want_vr_read_word[int'(gram_sum.place[item])][0]                     = 5'(count0);
+              end
+            end
+            if (int'(count0) + 1 >= int'(gram_sum.rounds)) begin
+              next_count0 = 5'd0;
+              next_count1 = count1 + 3'd1;
+              if (int'(count1) + 1 >= sources) begin
+                next_count1 = 3'd0;
+                if (gram_part == 0) begin
+                  next_phase = 1'b1;
+                  next_mode  = MODE_ROWS;
+                end else begin
+                  next_mode = MODE_FINAL;
+                end
+              end
+            end
+          end
+          default: begin
+            gram_part   = (int'(count0) >= sources) ? 1 : 0;
+            gram_signal = int'(count0) - gram_part * sources;
+            column      = 4 * gram_part + gram_signal;
+            want_va_read       = 1'b1;
+            want_va_read_entry = 4'(8 + 4 * gram_part + gram_signal);
+            want_write[augmented_bank(axis, column)]         = 1'b1;
+            want_write_address[augmented_bank(axis, column)] = augmented_word(gram_row_index, column);
+            want_write_delay[augmented_bank(axis, column)]   = 4'(RETURN + 1);
+            if (column == 0) begin
+              want_scalar_write[0]          = 1'b1;
+              want_scalar_write_register[0] = (gram_row_index == 0) ? LS_PIVOT[axis][0]
+                                              : 5'(int'(LS_FACTOR[axis][0]) + gram_row_index);
+              want_scalar_write_delay[0]    = 4'(RETURN + 1);
+            end
+            last = (int'(count0) + 1 >= 2 * sources);
+          end
+        endcase
+      end
+
+      // ----------------------------------------------------------------------
       // VA return, one entry a cycle
       // ----------------------------------------------------------------------
       PASS_VA_RETURN: begin
@@ -1078,7 +1611,7 @@ module riftia_lane_control #(
                 want_vr_write_delay[lane]     = 4'(NORMALISED);
                 if (column == 1) begin
                   want_scalar_write[0]          = 1'b1;
-                  want_scalar_write_register[0] = pass.register;
+                  want_scalar_write_register[0] = pass.scalar;
                   want_scalar_write_delay[0]    = 4'(NORMALISED + 1);
                 end
               end
@@ -1131,7 +1664,7 @@ module riftia_lane_control #(
                   want_vr_write_delay[lane]      = 4'(NORMALISED);
                   if (column == step + 2) begin
                     want_scalar_write[0]          = 1'b1;
-                    want_scalar_write_register[0] = pass.register;
+                    want_scalar_write_register[0] = pass.scalar;
                     want_scalar_write_delay[0]    = 4'(NORMALISED + 1);
                   end
                 end
@@ -1168,8 +1701,8 @@ module riftia_lane_control #(
           PASS_SQUARES: begin
             want_va_write = 1'b1;
             if (count0 == 5'd0) begin
-              for (int register = 16; register < 32; register++) begin
-                want_exponent[register] = (register - 16 >= step);
+              for (int scalar = 16; scalar < 32; scalar++) begin
+                want_exponent[scalar] = (scalar - 16 >= step);
               end
             end
           end
@@ -1182,7 +1715,7 @@ module riftia_lane_control #(
           end
           PASS_SCALED_PRODUCT, PASS_Q_VECTOR: begin
             want_scalar          = 1'b1;
-            want_scalar_register = pass.register;
+            want_scalar_register = pass.scalar;
           end
           PASS_DOTS: begin
             want_va_write              = 1'b1;
@@ -1191,7 +1724,7 @@ module riftia_lane_control #(
           end
           PASS_UPDATES: begin
             want_scalar                = 1'b1;
-            want_scalar_register       = 5'(int'(pass.register) + int'(count1));
+            want_scalar_register       = 5'(int'(pass.scalar) + int'(count1));
             want_exponent[pass.b[4:0]] = 1'b1;
           end
           default: begin
@@ -1199,6 +1732,32 @@ module riftia_lane_control #(
         endcase
       end
     endcase
+
+    // pairing passes come from their own expander
+    if (pairing_pass) begin
+      none                       = pairing_none;
+      last                       = pairing_last;
+      want_read                  = pairing_read;
+      want_read_address          = pairing_read_address;
+      want_write                 = pairing_write;
+      want_write_address         = pairing_write_address;
+      want_write_delay           = pairing_write_delay;
+      want_vr_read               = pairing_vr_read;
+      want_vr_read_word          = pairing_vr_read_word;
+      want_vr_write              = pairing_vr_write;
+      want_vr_write_word         = pairing_vr_write_word;
+      want_vr_write_delay        = pairing_vr_write_delay;
+      want_scalar                = pairing_scalar;
+      want_scalar_register       = pairing_scalar_register;
+      want_scalar_write          = pairing_scalar_write;
+      want_scalar_write_register = pairing_scalar_write_register;
+      want_scalar_write_delay    = pairing_scalar_write_delay;
+      want_exponent              = pairing_exponent;
+      want_va_read               = pairing_va_read;
+      want_va_read_entry         = pairing_va_read_entry;
+      want_va_write              = pairing_va_write;
+      want_va_write_entry        = pairing_va_write_entry;
+    end
 
     if (pass.fault) begin
       none = 1'b1;
@@ -1263,6 +1822,9 @@ module riftia_lane_control #(
 
     // scalars
     if (want_scalar && !scalar_ready[want_scalar_register]) begin
+      hazard = 1'b1;
+    end
+    if (want_scalar && scalar_command_b) begin
       hazard = 1'b1;
     end
     for (int index = 0; index < 4; index++) begin
@@ -1373,9 +1935,9 @@ module riftia_lane_control #(
       end
 
       scalar_port_q <= scalar_port_q >> 1;
-      for (int register = 0; register < 32; register++) begin
-        if (scalar_wait_q[register] != 4'd0) begin
-          scalar_wait_q[register] <= scalar_wait_q[register] - 4'd1;
+      for (int scalar = 0; scalar < 32; scalar++) begin
+        if (scalar_wait_q[scalar] != 4'd0) begin
+          scalar_wait_q[scalar] <= scalar_wait_q[scalar] - 4'd1;
         end
       end
       for (int index = 0; index < 4; index++) begin
@@ -1406,25 +1968,6 @@ module riftia_lane_control #(
   end
 
   // ==========================================================================
-  // Scoreboard outputs
-  // ==========================================================================
-  always_comb begin
-    exponent_reading = '0;
-    for (int slot = 0; slot <= EXPONENT_USE; slot++) begin
-      exponent_reading = exponent_reading | exponent_use_q[slot];
-    end
-    for (int bank = 0; bank < 16; bank++) begin
-      bank_writes_pending[bank] = (landing_q[bank] != '0);
-    end
-    for (int entry = 0; entry < 16; entry++) begin
-      va_pending[entry] = (va_wait_q[entry] != 4'd0);
-    end
-    for (int register = 0; register < 32; register++) begin
-      scalar_writes_pending[register] = (scalar_wait_q[register] != 4'd0);
-    end
-  end
-
-  // ==========================================================================
   // Errors
   // ==========================================================================
   always_ff @(posedge clk) begin
@@ -1438,32 +1981,58 @@ module riftia_lane_control #(
   end
 
   // ==========================================================================
-  // Group outputs
+  // Group record
   // ==========================================================================
+  // The stores of the issued group, as the unit bench compares them with the
+  // model's groups; they drive nothing else.
+  logic                        group_valid;
+  logic [5:0]                  group_pass;
+  logic                        group_hold_next;
+  logic [15:0]                 group_bank_read;
+  logic [15:0][4:0]            group_bank_read_address;
+  logic [15:0]                 group_bank_write;
+  logic [15:0][4:0]            group_bank_write_address;
+  logic [15:0][3:0]            group_bank_write_delay;
+  logic [LANES-1:0][1:0]       group_vr_read;
+  logic [LANES-1:0][1:0][4:0]  group_vr_read_word;
+  logic [LANES-1:0]            group_vr_write;
+  logic [LANES-1:0][4:0]       group_vr_write_word;
+  logic [LANES-1:0][3:0]       group_vr_write_delay;
+  logic                        group_scalar_read;
+  logic [4:0]                  group_scalar_register;
+  logic [3:0]                  group_scalar_write;
+  logic [3:0][4:0]             group_scalar_write_register;
+  logic [3:0][3:0]             group_scalar_write_delay;
+  logic [31:0]                 group_exponent_read;
+  logic                        group_va_read;
+  logic [3:0]                  group_va_read_entry;
+  logic                        group_va_write;
+  logic [3:0]                  group_va_write_entry;
+
   always_comb begin
-    group_valid           = issue;
-    group_pass            = pass.code;
-    bank_read             = issue ? want_read : '0;
-    bank_read_address     = want_read_address;
-    bank_write            = issue ? want_write : '0;
-    bank_write_address    = want_write_address;
-    bank_write_delay      = want_write_delay;
-    vr_read               = issue ? want_vr_read : '0;
-    vr_read_word          = want_vr_read_word;
-    vr_write              = issue ? want_vr_write : '0;
-    vr_write_word         = want_vr_write_word;
-    vr_write_delay        = want_vr_write_delay;
-    scalar_read           = issue && want_scalar;
-    scalar_register       = want_scalar_register;
-    scalar_write          = issue ? want_scalar_write : '0;
-    scalar_write_register = want_scalar_write_register;
-    scalar_write_delay    = want_scalar_write_delay;
-    exponent_read         = issue ? want_exponent : '0;
-    va_read               = issue && want_va_read;
-    va_read_entry         = want_va_read_entry;
-    va_write              = issue && want_va_write;
-    va_write_entry        = want_va_write_entry;
-    group_hold_next       = issue && (want_write != '0 || want_scalar_write != '0);
+    group_valid                 = issue;
+    group_pass                  = pass.code;
+    group_bank_read             = issue ? want_read : '0;
+    group_bank_read_address     = want_read_address;
+    group_bank_write            = issue ? want_write : '0;
+    group_bank_write_address    = want_write_address;
+    group_bank_write_delay      = want_write_delay;
+    group_vr_read               = issue ? want_vr_read : '0;
+    group_vr_read_word          = want_vr_read_word;
+    group_vr_write              = issue ? want_vr_write : '0;
+    group_vr_write_word         = want_vr_write_word;
+    group_vr_write_delay        = want_vr_write_delay;
+    group_scalar_read           = issue && want_scalar;
+    group_scalar_register       = want_scalar_register;
+    group_scalar_write          = issue ? want_scalar_write : '0;
+    group_scalar_write_register = want_scalar_write_register;
+    group_scalar_write_delay    = want_scalar_write_delay;
+    group_exponent_read         = issue ? want_exponent : '0;
+    group_va_read               = issue && want_va_read;
+    group_va_read_entry         = want_va_read_entry;
+    group_va_write              = issue && want_va_write;
+    group_va_write_entry        = want_va_write_entry;
+    group_hold_next             = issue && (want_write != '0 || want_scalar_write != '0);
     for (int lane = 0; lane < LANES; lane++) begin
       if (issue && want_vr_write[lane] && want_vr_write_delay[lane] >= 4'(NORMALISED)) begin
         group_hold_next = 1'b1;
@@ -1471,8 +2040,1132 @@ module riftia_lane_control #(
     end
   end
 
-  // not built yet
-  assign covariance_done = 1'b0;
-  assign idle            = !busy_q && !incoming_valid && !fetch_active_q && (queue_count_q == 3'd0);
+  assign pairing_issue = issue && pairing_pass;
+
+  // ==========================================================================
+  // Fields of the group
+  // ==========================================================================
+  // Each lane takes at most one column of a round or column group, so the
+  // fields are formed lane by lane from the same pass state as the group.
+  operand_fields_t   [LANES-1:0] field_operand;
+  normalise_fields_t [LANES-1:0] field_normalise;
+  bank_port_t        [LANES-1:0] field_read;
+  bank_port_t        [LANES-1:0] field_write;
+  logic [LANES-1:0][3:0]         field_write_delay;
+  logic [3:0][2:0]               field_scalar_lane;
+  logic [8:0]                    field_tree_exponent;
+  logic [2:0]                    field_return_lane;
+  logic [4:0]                    field_return_word;
+  logic                          field_dfin;
+  logic                          field_diagonal;
+  logic [LANES-1:0]              field_finished;
+  logic [15:0]                   field_mask;
+  logic [8:0]                    field_exponent;
+  logic [LANES-1:0]              field_busy;
+  int                            field_step;
+  int                            field_role;
+  int                            field_first;
+  int                            field_rank;
+  int                            field_column;
+  int                            field_lane;
+  int                            field_bank;
+  int                            field_row;
+  int                            field_axis;
+  int                            field_pivot;
+  logic [31:0]                   field_batch;
+  bank_port_t                    field_return_store;
+  normalise_fields_t [LANES-1:0] field_early;
+  logic                          field_givens;
+
+  function automatic logic [8:0] wide(input logic [7:0] exponent);
+    return {exponent[7], exponent};
+  endfunction
+
+  function automatic int bank_lane(input int bank);
+    return (bank % 8) % LANES;
+  endfunction
+
+  // a word times ONE at its own exponent, normalised at that exponent: an exact copy
+  function automatic operand_fields_t copy_operand(input logic [2:0] source, input logic [4:0] word);
+    operand_fields_t fields;
+    fields                     = '0;
+    fields.mac_valid           = 1'b1;
+    fields.x_select            = source;
+    fields.vr_read_a           = word;
+    fields.y_select            = Y_ONE;
+    fields.acc_op              = OPERATION_LOAD;
+    fields.acc_exponent_select = EXPONENT_PRODUCT;
+    return fields;
+  endfunction
+
+  function automatic normalise_fields_t normalise_with(input logic [1:0] exponent_select,
+                                                       input logic [7:0] exponent);
+    normalise_fields_t fields;
+    fields                      = '0;
+    fields.norm_valid           = 1'b1;
+    fields.norm_exponent_select = exponent_select;
+    fields.norm_exponent        = exponent;
+    return fields;
+  endfunction
+
+  function automatic bank_port_t bank_access(input int bank, input logic [4:0] address);
+    bank_port_t value;
+    value.enable  = 1'b1;
+    value.bank    = 4'(bank);
+    value.address = address;
+    return value;
+  endfunction
+
+  always_comb begin
+    field_operand       = '0;
+    field_normalise     = '0;
+    field_read          = '0;
+    field_write         = '0;
+    field_write_delay   = '0;
+    field_scalar_lane   = '0;
+    field_tree_exponent = wide(exponent_file[pass.b[4:0]]);
+    field_return_lane   = '0;
+    field_return_word   = '0;
+    field_dfin          = 1'b0;
+    field_diagonal      = (pass.code == PASS_NEW_DIAGONAL);
+    field_finished      = '0;
+    field_mask          = '0;
+    field_busy          = '0;
+    field_exponent      = wide(exponent_file[pass.b[4:0]]);
+    field_step          = int'(pass.a[4:0]);
+    field_role          = field_step % 2;
+    field_first         = field_step + 1;
+    field_rank          = 0;
+    field_column        = 0;
+    field_lane          = 0;
+    field_bank          = 0;
+    field_row           = int'(row);
+    field_axis          = int'(pass.a[0]);
+    field_pivot         = int'(pass.b[1:0]);
+    field_batch         = '0;
+    field_return_store  = '0;
+    field_early         = '0;
+    field_givens        = 1'b0;
+
+    case (pass.code)
+
+      // ----------------------------------------------------------------------
+      // single groups
+      // ----------------------------------------------------------------------
+      PASS_SIDE: begin
+        field_lane                          = bank_lane(int'(pass.bank));
+        field_operand[field_lane]           = copy_operand(X_BROADCAST, 5'd0);
+        field_normalise[field_lane]         = normalise_with(OUTPUT_KEEP, 8'd0);
+        field_write[field_lane]             = bank_access(int'(pass.bank), pass.word + pass.a[4:0]);
+        field_write_delay[field_lane]       = 4'(NORMALISED);
+        if (pass.vr) begin
+          field_column                                  = int'(pass.b[3:0]);
+          field_operand[owner(field_column)].vr_load       = 1'b1;
+          field_operand[owner(field_column)].vr_load_index = role_word(field_column, field_column % 2);
+        end
+      end
+
+      PASS_DFIN: begin
+        field_read[0] = bank_access(0, 5'd0);
+        field_dfin    = 1'b1;
+      end
+
+      PASS_VECTOR_HEAD: begin
+        field_column                                   = field_step + 1;
+        field_operand[owner(field_column)].vr_load       = 1'b1;
+        field_operand[owner(field_column)].vr_load_index = role_word(field_column, field_role);
+      end
+
+      PASS_VA_RETURN: begin
+        field_column      = field_step + 1 + int'(count0);
+        field_return_lane = 3'(owner(field_column));
+        field_return_word = role_word(field_column, Q_ROLE);
+      end
+
+      // ----------------------------------------------------------------------
+      // p' = A22 v: column parts in ACC(g mod 2), row parts by the tree
+      // ----------------------------------------------------------------------
+      PASS_PRODUCT: begin
+        field_mask = group_mask(int'(group), field_step + 1);
+        if (mode == MODE_ROWS && !phase) begin
+          field_operand[owner(field_row)].drive     = 1'b1;
+          field_operand[owner(field_row)].vr_read_b = role_word(field_row, field_role);
+          for (int target = 0; target < 16; target++) begin
+            if (field_mask[target] && target >= field_row) begin
+              field_lane                                     = owner(target);
+              field_read[field_lane]                         = bank_access(target / 2, matrix_address(field_row, target));
+              field_operand[field_lane].mac_valid            = 1'b1;
+              field_operand[field_lane].x_select             = X_BANK;
+              field_operand[field_lane].x_conj               = 1'b1;
+              field_operand[field_lane].y_select             = Y_BROADCAST;
+              field_operand[field_lane].acc_index            = {1'b0, index[0]};
+              field_operand[field_lane].acc_op               = (field_row == field_step + 1) ? OPERATION_LOAD
+                                                               : OPERATION_ADD;
+              field_operand[field_lane].acc_exponent_select  = EXPONENT_FIELD;
+              field_operand[field_lane].acc_exponent         = field_exponent;
+            end
+          end
+        end
+        if (mode == MODE_ROWS && phase) begin
+          for (int target = 0; target < 16; target++) begin
+            if (field_mask[target] && target > field_row) begin
+              field_lane                                     = owner(target);
+              field_read[field_lane]                         = bank_access(target / 2, matrix_address(field_row, target));
+              field_operand[field_lane].mac_valid            = 1'b1;
+              field_operand[field_lane].x_select             = X_BANK;
+              field_operand[field_lane].y_select             = Y_VECTOR;
+              field_operand[field_lane].vr_read_b            = role_word(target, field_role);
+              field_operand[field_lane].tree                 = 1'b1;
+              field_operand[field_lane].acc_exponent_select  = EXPONENT_FIELD;
+              field_operand[field_lane].acc_exponent         = field_exponent;
+            end
+          end
+        end
+        if (!(mode == MODE_ROWS && phase) && pending_count != 4'd0) begin
+          field_lane                           = owner(int'(pending_column[0]));
+          field_operand[field_lane].dump       = 1'b1;
+          field_operand[field_lane].dump_acc   = {1'b0, pending_index[0][0]};
+        end
+      end
+
+      // ----------------------------------------------------------------------
+      // rows k+2 on: two groups an entry, v_k into row k on idle lanes
+      // ----------------------------------------------------------------------
+      PASS_SECOND_UPDATE: begin
+        field_mask = group_mask(int'(group), field_step + 3);
+        if (mode == MODE_ROWS) begin
+          for (int target = 0; target < 16; target++) begin
+            if (field_mask[target] && target > field_row) begin
+              field_lane             = owner(target);
+              field_busy[field_lane] = 1'b1;
+              field_operand[field_lane].mac_valid           = 1'b1;
+              field_operand[field_lane].x_select            = X_VECTOR;
+              field_operand[field_lane].x_conj              = 1'b1;
+              field_operand[field_lane].vr_read_a           = role_word(target, phase ? field_role : Q_ROLE);
+              field_operand[field_lane].y_select            = Y_BROADCAST;
+              field_operand[field_lane].acc_op              = OPERATION_SUB;
+              field_operand[field_lane].acc_exponent_select = EXPONENT_FIELD;
+              field_operand[field_lane].acc_exponent        = field_exponent;
+              if (!phase) begin
+                field_read[field_lane]                     = bank_access(target / 2, matrix_address(field_row, target));
+                field_operand[field_lane].preload          = 1'b1;
+                field_operand[field_lane].preload_select   = PRELOAD_BANK;
+              end else begin
+                field_normalise[field_lane]   = normalise_with(OUTPUT_FIELD, exponent_file[16 + target]);
+                field_write[field_lane]       = bank_access(target / 2, matrix_address(field_row, target));
+                field_write_delay[field_lane] = 4'(NORMALISED);
+              end
+            end
+          end
+        end
+        for (int lane = 0; lane < LANES; lane++) begin
+          field_rank = int'(waiting[lane]);
+          if (!field_busy[lane] && field_rank < lane_ranks(lane)) begin
+            field_column             = lane_column(lane, field_rank);
+            field_operand[lane]      = copy_operand(X_VECTOR, role_word(field_column, field_role));
+            field_normalise[lane]    = normalise_with(OUTPUT_KEEP, 8'd0);
+            field_write[lane]        = bank_access(field_column / 2, matrix_address(field_step, field_column));
+            field_write_delay[lane]  = 4'(NORMALISED);
+          end
+        end
+        // row operand from its own lane, also where that lane copies v_k
+        if (mode == MODE_ROWS) begin
+          field_operand[owner(field_row)].drive     = 1'b1;
+          field_operand[owner(field_row)].vr_read_b = role_word(field_row, phase ? Q_ROLE : field_role);
+        end
+      end
+
+      // ----------------------------------------------------------------------
+      // W = I, one word a lane a cycle
+      // ----------------------------------------------------------------------
+      PASS_IDENTITY: begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          field_bank = int'(count1) * LANES + lane;
+          if (field_bank < 8) begin
+            if (int'(count0) == 2 * field_bank) begin
+              field_operand[lane] = copy_operand(X_ONE, 5'd0);
+            end else if (int'(count0) == 2 * field_bank + 1) begin
+              field_operand[lane] = copy_operand(X_J, 5'd0);
+            end else begin
+              field_operand[lane] = copy_operand(X_ZERO, 5'd0);
+            end
+            field_normalise[lane]   = normalise_with(OUTPUT_KEEP, 8'd0);
+            field_write[lane]       = bank_access(8 + field_bank, count0);
+            field_write_delay[lane] = 4'(NORMALISED);
+          end
+        end
+      end
+
+      // ----------------------------------------------------------------------
+      // u_m = D w_m, the W entry taken as a real word
+      // ----------------------------------------------------------------------
+      PASS_SIGNAL_START: begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          field_bank = int'(count0) * LANES + lane;
+          if (field_bank < 8) begin
+            field_column            = 2 * field_bank + int'(phase);
+            field_write[lane]       = bank_access(8 + field_bank, 5'(16 + 2 * int'(count1) + field_column % 2));
+            field_write_delay[lane] = 4'(NORMALISED);
+            if (int'(count1) < int'(source_count)) begin
+              field_read[lane]                     = bank_access(8 + field_bank, signal_index[count1[1:0]]);
+              field_operand[lane].mac_valid           = 1'b1;
+              field_operand[lane].x_select            = X_BANK;
+              field_operand[lane].x_part              = phase ? 2'd2 : 2'd1;
+              field_operand[lane].y_select            = Y_VECTOR;
+              field_operand[lane].vr_read_b           = role_word(field_column, field_column % 2);
+              field_operand[lane].acc_op              = OPERATION_LOAD;
+              field_operand[lane].acc_exponent_select = EXPONENT_PRODUCT;
+              field_normalise[lane]                   = normalise_with(OUTPUT_AUTOMATIC, 8'd0);
+            end else begin
+              field_operand[lane]   = copy_operand(X_ZERO, 5'd0);
+              field_normalise[lane] = normalise_with(OUTPUT_KEEP, 8'd0);
+            end
+          end
+        end
+      end
+
+      // ----------------------------------------------------------------------
+      // Givens rotation: pair capture and products, normalise in c
+      // ----------------------------------------------------------------------
+      PASS_VROT: begin
+        field_givens = (int'(count0) < 3 * BLOCKS) && (int'(count0) % 3 != 0);
+        for (int lane = 0; lane < LANES; lane++) begin
+          field_bank = (int'(count0) / 3) * LANES + lane;
+          if (int'(count0) < 3 * BLOCKS && field_bank < 8) begin
+            field_operand[lane].mac_valid           = 1'b1;
+            field_operand[lane].x_select            = X_BANK;
+            field_operand[lane].pair                = 2'(int'(count0) % 3 + 1);
+            if (int'(count0) % 3 != 0) begin
+              field_operand[lane].y_select            = Y_BROADCAST;
+              field_operand[lane].y_conj              = 1'b1;
+              field_operand[lane].acc_index           = 2'(int'(count0) % 3 - 1);
+              field_operand[lane].acc_op              = OPERATION_LOAD;
+              field_operand[lane].acc_exponent_select = EXPONENT_FIELD;
+              field_operand[lane].acc_exponent        = field_exponent;
+            end
+            if (int'(count0) % 3 != 2) begin
+              field_read[lane] = bank_access(8 + field_bank, 5'(int'(pass.a[3:0]) + int'(count0) % 3));
+            end
+          end
+          field_bank = (int'(count0) / 3 - 1) * LANES + lane;
+          if (int'(count0) >= 3 && int'(count0) % 3 != 2 && field_bank < 8) begin
+            field_early[lane]           = normalise_with(OUTPUT_KEEP, 8'd0);
+            field_early[lane].norm_pair = 2'(int'(count0) % 3 + 2);
+            field_write[lane]           = bank_access(8 + field_bank, 5'(int'(pass.a[3:0]) + int'(count0) % 3));
+            field_write_delay[lane]     = 4'(LANE_WRITE);
+          end
+        end
+      end
+
+      // ----------------------------------------------------------------------
+      // Gram row: entry loads, sums into the tree, returns into [G | C]
+      // ----------------------------------------------------------------------
+      PASS_GRAM_ROW: begin
+        field_tree_exponent = wide(exponent_file[pass.c[4:0]]);
+        case (mode)
+          MODE_ROWS: begin
+            for (int item = 0; item < 12; item++) begin
+              if (int'(gram_load.round[item]) == int'(count0)) begin
+                field_lane                                = int'(gram_sum.place[item]);
+                field_column                              = gram_element(field_axis, item);
+                field_read[field_lane]                    = bank_access(8 + field_column / 2,
+                                                                        5'(16 + 2 * int'(pass.b[1:0]) + field_column % 2));
+                field_operand[field_lane]                 = copy_operand(X_BANK, 5'd0);
+                field_normalise[field_lane]               = normalise_with(OUTPUT_KEEP, 8'd0);
+                field_normalise[field_lane].norm_to_vr    = 1'b1;
+                field_normalise[field_lane].norm_vr_index = 5'(gram_sum.round[item]);
+              end
+            end
+          end
+          MODE_FLUSH: begin
+            for (int item = 0; item < 12; item++) begin
+              if (int'(gram_sum.round[item]) == int'(count0)) begin
+                field_lane                                      = int'(gram_sum.place[item]);
+                field_column                                    = gram_partner(field_axis, int'(phase), item);
+                field_read[field_lane]                          = bank_access(8 + field_column / 2,
+                                                                              5'(16 + 2 * int'(count1) + field_column % 2));
+                field_operand[field_lane].mac_valid             = 1'b1;
+                field_operand[field_lane].x_select              = X_BANK;
+                field_operand[field_lane].y_select              = Y_VECTOR;
+                field_operand[field_lane].vr_read_b             = 5'(count0);
+                field_operand[field_lane].y_conj                = 1'b1;
+                field_operand[field_lane].tree                  = 1'b1;
+                field_operand[field_lane].acc_exponent_select   = EXPONENT_FIELD;
+                field_operand[field_lane].acc_exponent          = field_tree_exponent;
+              end
+            end
+          end
+          default: begin
+            field_return_store = '{1'b1, 4'(augmented_bank(field_axis, 4 * gram_part + gram_signal)),
+                                   augmented_word(int'(pass.b[1:0]), 4 * gram_part + gram_signal)};
+          end
+        endcase
+      end
+
+      // ----------------------------------------------------------------------
+      // least squares: zero entries, pivot row copy, Gauss-Jordan step
+      // ----------------------------------------------------------------------
+      PASS_AUGMENTED_ZERO: begin
+        field_batch = bank_round(remaining, field_axis);
+        for (int entry = 0; entry < 32; entry++) begin
+          if (field_batch[entry]) begin
+            field_lane                    = pivot_lane(field_axis, entry % 8);
+            field_operand[field_lane]     = copy_operand(X_ZERO, 5'd0);
+            field_normalise[field_lane]   = normalise_with(OUTPUT_KEEP, 8'd0);
+            field_write[field_lane]       = bank_access(augmented_bank(field_axis, entry % 8),
+                                                        augmented_word(entry / 8, entry % 8));
+            field_write_delay[field_lane] = 4'(NORMALISED);
+          end
+        end
+      end
+
+      PASS_PIVOT_COPY: begin
+        field_batch = bank_round(remaining, field_axis);
+        for (int entry = 0; entry < 8; entry++) begin
+          if (field_batch[entry]) begin
+            field_lane                                = pivot_lane(field_axis, entry);
+            field_read[field_lane]                    = bank_access(augmented_bank(field_axis, entry),
+                                                                    augmented_word(0, entry));
+            field_operand[field_lane]                 = copy_operand(X_BANK, 5'd0);
+            field_normalise[field_lane]               = normalise_with(OUTPUT_KEEP, 8'd0);
+            field_normalise[field_lane].norm_to_vr    = 1'b1;
+            field_normalise[field_lane].norm_vr_index = pivot_word(field_axis, 0, entry);
+          end
+        end
+      end
+
+      PASS_ELIMINATE: begin
+        field_batch = bank_round(remaining, field_axis);
+        for (int entry = 0; entry < 8; entry++) begin
+          if (field_batch[entry]) begin
+            field_lane                    = pivot_lane(field_axis, entry);
+            field_normalise[field_lane]   = normalise_with(OUTPUT_AUTOMATIC, 8'd0);
+            field_write[field_lane]       = bank_access(augmented_bank(field_axis, entry),
+                                                        augmented_word(field_row, entry));
+            field_write_delay[field_lane] = 4'(NORMALISED);
+            if (mode == MODE_FLUSH) begin
+              field_operand[field_lane].mac_valid           = 1'b1;
+              field_operand[field_lane].x_select            = X_VECTOR;
+              field_operand[field_lane].vr_read_a           = pivot_word(field_axis, field_pivot % 2, entry);
+              field_operand[field_lane].y_select            = Y_BROADCAST;
+              field_operand[field_lane].acc_op              = OPERATION_LOAD;
+              field_operand[field_lane].acc_exponent_select = EXPONENT_PRODUCT;
+              field_normalise[field_lane].norm_to_vr        = 1'b1;
+              field_normalise[field_lane].norm_vr_index     = pivot_word(field_axis, field_pivot % 2, entry);
+            end else begin
+              field_read[field_lane]                        = bank_access(augmented_bank(field_axis, entry),
+                                                                          augmented_word(field_row, entry));
+              field_operand[field_lane].mac_valid           = 1'b1;
+              field_operand[field_lane].x_select            = X_BROADCAST;
+              field_operand[field_lane].y_select            = Y_VECTOR;
+              field_operand[field_lane].vr_read_b           = pivot_word(field_axis, field_pivot % 2, entry);
+              field_operand[field_lane].preload             = 1'b1;
+              field_operand[field_lane].preload_select      = PRELOAD_BANK;
+              field_operand[field_lane].acc_op              = OPERATION_SUB;
+              field_operand[field_lane].acc_exponent_select = EXPONENT_LARGER;
+              if (field_row == field_pivot + 1) begin
+                field_normalise[field_lane].norm_to_vr    = 1'b1;
+                field_normalise[field_lane].norm_vr_index = pivot_word(field_axis, 1 - field_pivot % 2, entry);
+              end
+            end
+            if (field_pivot + 1 < int'(source_count) && entry == field_pivot + 1) begin
+              field_scalar_lane[0] = 3'(field_lane);
+            end
+          end
+        end
+      end
+
+      // ----------------------------------------------------------------------
+      // passes by rounds of columns
+      // ----------------------------------------------------------------------
+      default: begin
+        case (pass.code)
+          PASS_ROW_ZERO:     field_first = 1;
+          PASS_SQUARES:      field_first = field_step;
+          PASS_FIRST_UPDATE: field_first = field_step + 2;
+          default:           field_first = field_step + 1;
+        endcase
+        if (pass.code == PASS_SQUARES) begin
+          field_tree_exponent = {square_exponent, 1'b0};
+        end
+
+        // row operand of the first update, broadcast from its own lane
+        if (pass.code == PASS_FIRST_UPDATE) begin
+          field_row                                 = field_step + 1;
+          field_operand[owner(field_row)].drive     = 1'b1;
+          field_operand[owner(field_row)].vr_read_b = role_word(field_row, phase ? Q_ROLE : field_role);
+        end
+
+        for (int lane = 0; lane < LANES; lane++) begin
+          field_rank   = skipped(lane, field_first) + int'(count0);
+          field_column = lane_column(lane, field_rank);
+          if (field_rank < lane_ranks(lane)) begin
+            case (pass.code)
+
+              PASS_ROW_ZERO: begin
+                field_read[lane]                     = bank_access(field_column / 2, matrix_address(0, field_column));
+                field_operand[lane]                  = copy_operand(X_BANK, 5'd0);
+                field_normalise[lane]                = normalise_with(OUTPUT_KEEP, 8'd0);
+                field_normalise[lane].norm_to_vr     = 1'b1;
+                field_normalise[lane].norm_vr_index  = role_word(field_column, 0);
+                field_normalise[lane].register_conj  = 1'b1;
+                field_normalise[lane].register_tight = 1'b1;
+                if (field_column == 1) begin
+                  field_scalar_lane[0] = 3'(lane);
+                end
+              end
+
+              PASS_SQUARES: begin
+                field_operand[lane].mac_valid           = 1'b1;
+                field_operand[lane].x_select            = X_VECTOR;
+                field_operand[lane].vr_read_a           = role_word(field_column, int'(pass.b[0]));
+                field_operand[lane].y_select            = Y_X;
+                field_operand[lane].y_conj              = 1'b1;
+                field_operand[lane].tree                = 1'b1;
+                field_operand[lane].acc_exponent_select = EXPONENT_FIELD;
+                field_operand[lane].acc_exponent        = {square_exponent, 1'b0};
+              end
+
+              PASS_SCALED_PRODUCT: begin
+                field_operand[lane].mac_valid           = 1'b1;
+                field_operand[lane].x_select            = X_VECTOR;
+                field_operand[lane].vr_read_a           = role_word(field_column, Q_ROLE);
+                field_operand[lane].y_select            = Y_BROADCAST;
+                field_operand[lane].acc_op              = OPERATION_LOAD;
+                field_operand[lane].acc_exponent_select = EXPONENT_PRODUCT;
+                field_normalise[lane]                   = normalise_with(OUTPUT_AUTOMATIC, 8'd0);
+                field_normalise[lane].norm_to_vr        = 1'b1;
+                field_normalise[lane].norm_vr_index     = role_word(field_column, Q_ROLE);
+              end
+
+              PASS_VECTOR_DOT: begin
+                field_operand[lane].mac_valid           = 1'b1;
+                field_operand[lane].x_select            = X_VECTOR;
+                field_operand[lane].vr_read_a           = role_word(field_column, field_role);
+                field_operand[lane].x_conj              = 1'b1;
+                field_operand[lane].y_select            = Y_VECTOR;
+                field_operand[lane].vr_read_b           = role_word(field_column, Q_ROLE);
+                field_operand[lane].tree                = 1'b1;
+                field_operand[lane].acc_exponent_select = EXPONENT_FIELD;
+                field_operand[lane].acc_exponent        = field_exponent;
+              end
+
+              PASS_Q_VECTOR: begin
+                field_operand[lane].mac_valid           = 1'b1;
+                field_operand[lane].x_select            = X_BROADCAST;
+                field_operand[lane].y_select            = Y_VECTOR;
+                field_operand[lane].vr_read_b           = role_word(field_column, field_role);
+                field_operand[lane].vr_read_a           = role_word(field_column, Q_ROLE);
+                field_operand[lane].preload             = 1'b1;
+                field_operand[lane].preload_select      = PRELOAD_VECTOR;
+                field_operand[lane].acc_op              = OPERATION_SUB;
+                field_operand[lane].acc_exponent_select = EXPONENT_LARGER;
+                field_normalise[lane]                   = normalise_with(OUTPUT_AUTOMATIC, 8'd0);
+                field_normalise[lane].norm_to_vr        = 1'b1;
+                field_normalise[lane].norm_vr_index     = role_word(field_column, Q_ROLE);
+              end
+
+              PASS_NEW_DIAGONAL: begin
+                field_read[lane]                        = bank_access(field_column / 2, matrix_address(field_column, field_column));
+                field_operand[lane].mac_valid           = 1'b1;
+                field_operand[lane].x_select            = X_VECTOR;
+                field_operand[lane].vr_read_a           = role_word(field_column, field_role);
+                field_operand[lane].y_select            = Y_VECTOR;
+                field_operand[lane].vr_read_b           = role_word(field_column, Q_ROLE);
+                field_operand[lane].y_conj              = 1'b1;
+                field_operand[lane].hermitian           = 1'b1;
+                field_operand[lane].preload             = 1'b1;
+                field_operand[lane].preload_select      = PRELOAD_BANK;
+                field_operand[lane].acc_op              = OPERATION_SUB;
+                field_operand[lane].acc_exponent_select = EXPONENT_FIELD;
+                field_operand[lane].acc_exponent        = field_exponent;
+                field_normalise[lane]                   = normalise_with(OUTPUT_AUTOMATIC, 8'd0);
+                field_normalise[lane].norm_diagonal     = 1'b1;
+                field_write[lane]                       = bank_access(field_column / 2, matrix_address(field_column, field_column));
+                field_write_delay[lane]                 = 4'(NORMALISED);
+                field_finished[lane]                    = (field_column == field_step + 1);
+              end
+
+              PASS_FIRST_UPDATE: begin
+                field_operand[lane].mac_valid           = 1'b1;
+                field_operand[lane].x_select            = X_VECTOR;
+                field_operand[lane].x_conj              = 1'b1;
+                field_operand[lane].vr_read_a           = role_word(field_column, phase ? field_role : Q_ROLE);
+                field_operand[lane].y_select            = Y_BROADCAST;
+                field_operand[lane].acc_op              = OPERATION_SUB;
+                field_operand[lane].acc_exponent_select = EXPONENT_FIELD;
+                field_operand[lane].acc_exponent        = field_exponent;
+                if (!phase) begin
+                  field_read[lane]                   = bank_access(field_column / 2, matrix_address(field_step + 1, field_column));
+                  field_operand[lane].preload        = 1'b1;
+                  field_operand[lane].preload_select = PRELOAD_BANK;
+                end else begin
+                  field_normalise[lane]                = normalise_with(OUTPUT_FIELD, exponent_file[16 + field_column]);
+                  field_normalise[lane].norm_to_vr     = 1'b1;
+                  field_normalise[lane].norm_vr_index  = role_word(field_column, 1 - field_role);
+                  field_normalise[lane].register_conj  = 1'b1;
+                  field_normalise[lane].register_tight = 1'b1;
+                  field_write[lane]                    = bank_access(field_column / 2, matrix_address(field_step + 1, field_column));
+                  field_write_delay[lane]              = 4'(NORMALISED);
+                  if (field_column == field_step + 2) begin
+                    field_scalar_lane[0] = 3'(lane);
+                  end
+                end
+              end
+
+              PASS_VECTOR_LOAD: begin
+                field_read[lane]                     = bank_access(field_column / 2, matrix_address(field_step, field_column));
+                field_operand[lane]                  = copy_operand(X_BANK, 5'd0);
+                field_normalise[lane]                = normalise_with(OUTPUT_KEEP, 8'd0);
+                field_normalise[lane].norm_to_vr     = 1'b1;
+                field_normalise[lane].norm_vr_index  = role_word(field_column, vector_role(field_step, field_column));
+                field_normalise[lane].register_tight = 1'b1;
+              end
+
+              PASS_DOTS: begin
+                field_read[lane]                        = bank_access(8 + field_column / 2,
+                                                               5'(16 + 2 * int'(count1) + field_column % 2));
+                field_operand[lane].mac_valid           = 1'b1;
+                field_operand[lane].x_select            = X_BANK;
+                field_operand[lane].y_select            = Y_VECTOR;
+                field_operand[lane].vr_read_b           = role_word(field_column, vector_role(field_step, field_column));
+                field_operand[lane].y_conj              = 1'b1;
+                field_operand[lane].tree                = 1'b1;
+                field_operand[lane].acc_exponent_select = EXPONENT_FIELD;
+                field_operand[lane].acc_exponent        = field_exponent;
+              end
+
+              PASS_UPDATES: begin
+                field_read[lane]                        = bank_access(8 + field_column / 2,
+                                                               5'(16 + 2 * int'(count1) + field_column % 2));
+                field_operand[lane].mac_valid           = 1'b1;
+                field_operand[lane].x_select            = X_VECTOR;
+                field_operand[lane].vr_read_a           = role_word(field_column, vector_role(field_step, field_column));
+                field_operand[lane].y_select            = Y_BROADCAST;
+                field_operand[lane].preload             = 1'b1;
+                field_operand[lane].preload_select      = PRELOAD_BANK;
+                field_operand[lane].acc_op              = OPERATION_ADD;
+                field_operand[lane].acc_exponent_select = EXPONENT_FIELD;
+                field_operand[lane].acc_exponent        = field_exponent;
+                field_normalise[lane]                   = normalise_with(OUTPUT_AUTOMATIC, 8'd0);
+                field_write[lane]                       = bank_access(8 + field_column / 2,
+                                                               5'(16 + 2 * int'(count1) + field_column % 2));
+                field_write_delay[lane]                 = 4'(NORMALISED);
+              end
+
+              default: begin
+              end
+            endcase
+          end
+        end
+      end
+    endcase
+
+    // pairing passes: fields as the expander gives them
+    if (pairing_pass) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        field_operand[lane].mac_valid            = pf_mac_valid[lane];
+        field_operand[lane].x_select             = pf_x_select[lane];
+        field_operand[lane].x_part               = pf_x_part[lane];
+        field_operand[lane].x_conj               = pf_x_conj[lane];
+        field_operand[lane].y_select             = pf_y_select[lane];
+        field_operand[lane].y_conj               = pf_y_conj[lane];
+        field_operand[lane].vr_read_a            = pf_vr_read_a[lane];
+        field_operand[lane].vr_read_b            = pf_vr_read_b[lane];
+        field_operand[lane].pair                 = pf_pair[lane];
+        field_operand[lane].acc_index            = pf_acc_index[lane];
+        field_operand[lane].acc_op               = pf_acc_op[lane];
+        field_operand[lane].acc_exponent_select  = pf_acc_exponent_select[lane];
+        field_operand[lane].acc_exponent         = pf_acc_exponent[lane];
+        field_operand[lane].preload              = pf_preload[lane];
+        field_operand[lane].preload_select       = pf_preload_select[lane];
+        field_operand[lane].preload_negate       = pf_preload_negate[lane];
+        field_operand[lane].hermitian            = pf_hermitian[lane];
+        field_operand[lane].tree                 = pf_tree[lane];
+        field_operand[lane].acc_close            = pf_acc_close[lane];
+        field_operand[lane].dump                 = pf_dump[lane];
+        field_operand[lane].dump_acc             = pf_dump_acc[lane];
+        field_operand[lane].drive                = pf_drive[lane];
+        field_operand[lane].vr_load              = pf_vr_load[lane];
+        field_operand[lane].vr_load_index        = pf_vr_load_index[lane];
+        field_normalise[lane].norm_valid           = pf_norm_valid[lane];
+        field_normalise[lane].norm_acc             = pf_norm_acc[lane];
+        field_normalise[lane].norm_pair            = pf_norm_pair[lane];
+        field_normalise[lane].norm_exponent_select = pf_norm_exponent_select[lane];
+        field_normalise[lane].norm_exponent        = pf_norm_exponent[lane];
+        field_normalise[lane].norm_to_vr           = pf_norm_to_vr[lane];
+        field_normalise[lane].norm_vr_index        = pf_norm_vr_index[lane];
+        field_normalise[lane].register_conj        = pf_register_conj[lane];
+        field_normalise[lane].register_tight       = pf_register_tight[lane];
+        field_normalise[lane].norm_diagonal        = pf_norm_diagonal[lane];
+        field_read[lane]                           = '{pf_read_enable[lane], pf_read_bank[lane], pf_read_address[lane]};
+        field_write[lane]                          = '{pf_write_enable[lane], pf_write_bank[lane], pf_write_address[lane]};
+        field_write_delay[lane]                    = want_write_delay[pf_write_bank[lane]];
+      end
+      field_scalar_lane = pf_scalar_write_lane;
+    end
+  end
+
+  // ==========================================================================
+  // Field delays
+  // ==========================================================================
+  // Operand fields go to the lanes in c = t + 1 and normalise fields in
+  // n = t + 2. The pair normalises of a vrot go in n = t + 1, so that their
+  // words land in t + 8 as the Givens rotation of revision 1 writes them.
+  // Bank writes, lane-to-scalar writes, tree totals, VA return loads and
+  // diagonal flags wait for the cycles in which their words land.
+  typedef struct packed {
+    logic       valid;
+    logic [4:0] index;
+    logic [2:0] lane;
+    logic [1:0] age;
+  } scalar_slot_t;
+
+  typedef struct packed {
+    logic       valid;
+    logic       first;
+    logic [3:0] index;
+    logic [8:0] exponent;
+  } tree_slot_t;
+
+  typedef struct packed {
+    logic       valid;
+    logic [2:0] lane;
+    logic [4:0] word;
+  } return_slot_t;
+
+  typedef struct packed {
+    logic             valid;
+    logic             start;
+    logic             last;
+    logic [LANES-1:0] finished;
+  } diagonal_slot_t;
+
+  localparam int TREE_DELAY     = 7;
+  localparam int RETURN_DELAY   = 6;
+  localparam int DIAGONAL_DELAY = NORMALISED;
+
+  operand_fields_t   [LANES-1:0]             operand_q;
+  normalise_fields_t [LANES-1:0]             normalise_stage_q;
+  normalise_fields_t [LANES-1:0]             normalise_q;
+  normalise_fields_t [LANES-1:0]             early_q;
+  logic                                      givens_q;
+  logic [45:0]                               givens_word_q;
+  bank_port_t        [LANES-1:0][RESERVE-1:0] write_slot_q;
+  scalar_slot_t      [RESERVE-1:0]           scalar_slot_q;
+  tree_slot_t        [TREE_DELAY:1]          tree_slot_q;
+  return_slot_t      [RETURN_DELAY:1]        return_slot_q;
+  bank_port_t        [RETURN + 1:1]          return_store_q;
+  diagonal_slot_t    [DIAGONAL_DELAY:1]      diagonal_slot_q;
+  logic                                      dfin_q;
+  logic                                      issued_q;
+  logic [15:0]                               touched_q;
+  logic [15:0]                               touched;
+  logic                                      tree_first_now;
+
+  // a pass's first tree total into an entry replaces the old sum
+  assign touched        = issued_q ? touched_q : '0;
+  assign tree_first_now = !touched[want_va_write_entry];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      issued_q <= 1'b0;
+    end else if (issue) begin
+      issued_q <= !last;
+    end else if (present && none) begin
+      issued_q <= 1'b0;
+    end
+    if (issue) begin
+      touched_q <= touched | (want_va_write ? 16'(1) << want_va_write_entry : 16'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      operand_q         <= '0;
+      normalise_stage_q <= '0;
+      normalise_q       <= '0;
+      early_q           <= '0;
+      givens_q          <= 1'b0;
+      write_slot_q      <= '0;
+      scalar_slot_q     <= '0;
+      tree_slot_q       <= '0;
+      return_slot_q     <= '0;
+      return_store_q    <= '0;
+      diagonal_slot_q   <= '0;
+      dfin_q            <= 1'b0;
+    end else begin
+      operand_q         <= issue ? field_operand : '0;
+      normalise_stage_q <= issue ? field_normalise : '0;
+      normalise_q       <= normalise_stage_q;
+      early_q           <= issue ? field_early : '0;
+      givens_q          <= issue && field_givens;
+      givens_word_q     <= pass.givens;
+      dfin_q            <= issue && field_dfin;
+
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int slot = 0; slot < RESERVE - 1; slot++) begin
+          write_slot_q[lane][slot] <= write_slot_q[lane][slot + 1];
+        end
+        write_slot_q[lane][RESERVE - 1] <= '0;
+        if (issue && field_write[lane].enable) begin
+          write_slot_q[lane][field_write_delay[lane] - 4'd1] <= field_write[lane];
+        end
+      end
+
+      for (int slot = 0; slot < RESERVE - 1; slot++) begin
+        scalar_slot_q[slot] <= scalar_slot_q[slot + 1];
+      end
+      scalar_slot_q[RESERVE - 1] <= '0;
+      for (int index = 0; index < 4; index++) begin
+        if (issue && want_scalar_write[index] && !want_va_read) begin
+          scalar_slot_q[want_scalar_write_delay[index] - 4'd2] <= '{1'b1, want_scalar_write_register[index],
+                                                                   field_scalar_lane[index],
+                                                                   2'(want_scalar_write_delay[index] - 4'(NORMALISED + 1))};
+        end
+      end
+
+      tree_slot_q[1] <= '{issue && want_va_write, tree_first_now, want_va_write_entry, field_tree_exponent};
+      for (int stage = 2; stage <= TREE_DELAY; stage++) begin
+        tree_slot_q[stage] <= tree_slot_q[stage - 1];
+      end
+
+      return_slot_q[1] <= '{issue && want_va_read && pass.code == PASS_VA_RETURN, field_return_lane,
+                            field_return_word};
+      return_store_q[1] <= issue ? field_return_store : '0;
+      for (int stage = 2; stage <= RETURN + 1; stage++) begin
+        return_store_q[stage] <= return_store_q[stage - 1];
+      end
+      for (int stage = 2; stage <= RETURN_DELAY; stage++) begin
+        return_slot_q[stage] <= return_slot_q[stage - 1];
+      end
+
+      diagonal_slot_q[1] <= '{issue && field_diagonal, !issued_q, last, field_finished};
+      for (int stage = 2; stage <= DIAGONAL_DELAY; stage++) begin
+        diagonal_slot_q[stage] <= diagonal_slot_q[stage - 1];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Lane outputs
+  // ==========================================================================
+  logic [LANES-1:0]  return_load;
+  normalise_fields_t normalise_lane;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      return_load[lane]          = return_slot_q[RETURN_DELAY].valid && int'(return_slot_q[RETURN_DELAY].lane) == lane;
+      mac_valid[lane]            = operand_q[lane].mac_valid;
+      x_select[lane]             = operand_q[lane].x_select;
+      x_part[lane]               = operand_q[lane].x_part;
+      x_conj[lane]               = operand_q[lane].x_conj;
+      y_select[lane]             = operand_q[lane].y_select;
+      y_conj[lane]               = operand_q[lane].y_conj;
+      vr_read_a[lane]            = operand_q[lane].vr_read_a;
+      vr_read_b[lane]            = operand_q[lane].vr_read_b;
+      pair[lane]                 = operand_q[lane].pair;
+      acc_index[lane]            = operand_q[lane].acc_index;
+      acc_op[lane]               = operand_q[lane].acc_op;
+      acc_exponent_select[lane]  = operand_q[lane].acc_exponent_select;
+      acc_exponent[lane]         = operand_q[lane].acc_exponent;
+      preload[lane]              = operand_q[lane].preload;
+      preload_select[lane]       = operand_q[lane].preload_select;
+      preload_negate[lane]       = operand_q[lane].preload_negate;
+      hermitian[lane]            = operand_q[lane].hermitian;
+      tree[lane]                 = operand_q[lane].tree;
+      acc_close[lane]            = operand_q[lane].acc_close;
+      dump[lane]                 = operand_q[lane].dump;
+      dump_acc[lane]             = operand_q[lane].dump_acc;
+      drive[lane]                = operand_q[lane].drive;
+      vr_load[lane]              = operand_q[lane].vr_load || return_load[lane];
+      vr_load_index[lane]        = return_load[lane] ? return_slot_q[RETURN_DELAY].word : operand_q[lane].vr_load_index;
+      vr_load_return[lane]       = return_load[lane];
+      normalise_lane             = early_q[lane].norm_valid ? early_q[lane] : normalise_q[lane];
+      norm_valid[lane]           = normalise_lane.norm_valid;
+      norm_acc[lane]             = normalise_lane.norm_acc;
+      norm_pair[lane]            = normalise_lane.norm_pair;
+      norm_exponent_select[lane] = normalise_lane.norm_exponent_select;
+      norm_exponent[lane]        = normalise_lane.norm_exponent;
+      norm_to_vr[lane]           = normalise_lane.norm_to_vr;
+      norm_vr_index[lane]        = normalise_lane.norm_vr_index;
+      register_conj[lane]        = normalise_lane.register_conj;
+      register_tight[lane]       = normalise_lane.register_tight;
+      norm_diagonal[lane]        = normalise_lane.norm_diagonal;
+      read_enable[lane]          = issue && field_read[lane].enable;
+      read_bank[lane]            = field_read[lane].bank;
+      read_address[lane]         = field_read[lane].address;
+      write_enable[lane]         = write_slot_q[lane][0].enable;
+      write_bank[lane]           = write_slot_q[lane][0].bank;
+      write_address[lane]        = write_slot_q[lane][0].address;
+    end
+  end
+
+  assign scalar_read        = issue && want_scalar;
+  assign scalar_read_index  = want_scalar_register;
+  assign scalar_write       = scalar_slot_q[0].valid;
+  assign scalar_write_index = scalar_slot_q[0].index;
+  assign scalar_write_lane  = scalar_slot_q[0].lane;
+  assign scalar_write_age   = scalar_slot_q[0].age;
+  assign return_read        = issue && want_va_read;
+  assign return_entry       = want_va_read_entry;
+  assign tree_first         = tree_slot_q[TREE_DELAY].first;
+  assign tree_index         = tree_slot_q[TREE_DELAY].index;
+  assign tree_exponent      = tree_slot_q[TREE_DELAY].exponent;
+  assign diagonal_start     = diagonal_slot_q[DIAGONAL_DELAY].valid && diagonal_slot_q[DIAGONAL_DELAY].start;
+  assign diagonal_last      = diagonal_slot_q[DIAGONAL_DELAY].valid && diagonal_slot_q[DIAGONAL_DELAY].last;
+  assign diagonal_finished  = diagonal_slot_q[DIAGONAL_DELAY].valid ? diagonal_slot_q[DIAGONAL_DELAY].finished : '0;
+  assign dfin_load          = dfin_q;
+
+  // not built yet: covariance
+  assign return_scalar           = issue && want_va_read && want_scalar_write[0];
+  assign return_register         = want_scalar_write_register[0];
+  assign return_write_enable     = return_store_q[RETURN + 1].enable;
+  assign return_write_bank       = return_store_q[RETURN + 1].bank;
+  assign return_write_address    = return_store_q[RETURN + 1].address;
+  assign givens_drive            = givens_q;
+  assign givens_operand          = givens_word_q;
+  assign write_covariance        = '0;
+  assign diagonal_covariance     = 1'b0;
+  assign covariance_done         = 1'b0;
+  assign loader_lane_subarray    = '0;
+  assign loader_lane_element     = '0;
+  assign loader_partner_subarray = '0;
+  assign loader_partner_element  = '0;
+
+  // ==========================================================================
+  // Stores of queued sub-programs
+  // ==========================================================================
+  // The sequencer must not let a scalar instruction overtake the lane passes
+  // queued before it. A second table port reads the words of every accepted
+  // sub-program ahead of the lanes and counts, per scalar register, VA entry
+  // and bank, the passes that will read or write it; a pass gives its counts
+  // back with its last group. An idle scanner reads the start word in the
+  // vsub cycle, and the word on the table output counts at once, so that the
+  // instruction after a one-word vsub is not held. Until a sub-program has
+  // been read through, every register counts as busy.
+  localparam int SCAN_QUEUE = 8;
+
+  logic [SCAN_QUEUE-1:0][7:0]       scan_start_q;
+  logic [SCAN_QUEUE-1:0][10:0][7:0] scan_operand_q;
+  logic [2:0]                       scan_head_q;
+  logic [2:0]                       scan_tail_q;
+  logic [3:0]                       scan_count_q;
+  logic                             scan_active_q;
+  logic                             scan_valid_q;
+  logic [7:0]                       scan_address_q;
+  logic [10:0][7:0]                 scan_run_operand_q;
+  logic [10:0][7:0]                 scan_word_operand_q;
+  logic [63:0]                      scan_word;
+  logic                             scan_end;
+  logic                             scan_continue;
+  logic                             scan_begin;
+  logic                             scan_read;
+  logic [7:0]                       scan_table_address;
+  logic                             unscanned;
+
+  riftia_r2_sub_rom #(
+    .LANES (LANES)
+  ) u_scan_table (
+    .clk     (clk),
+    .enable  (scan_read),
+    .address (scan_table_address),
+    .word    (scan_word)
+  );
+
+  logic             scan_direct;
+  logic [10:0][7:0] scan_begin_operand;
+
+  assign scan_end           = scan_valid_q && scan_word[57];
+  assign scan_continue      = scan_active_q && !scan_end;
+  assign scan_direct        = !scan_continue && (scan_count_q == 4'd0) && accept && vsub_valid;
+  assign scan_begin         = !scan_continue && (scan_count_q != 4'd0);
+  assign scan_read          = scan_continue || scan_begin || scan_direct;
+  assign scan_begin_operand = scan_direct ? vsub_operand : scan_operand_q[scan_head_q];
+  assign unscanned          = (scan_count_q != 4'd0) || scan_continue;
+
+  always_comb begin
+    if (scan_continue) begin
+      scan_table_address = scan_address_q;
+    end else if (scan_direct) begin
+      scan_table_address = vsub_start;
+    end else begin
+      scan_table_address = scan_start_q[scan_head_q];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      scan_head_q   <= '0;
+      scan_tail_q   <= '0;
+      scan_count_q  <= '0;
+      scan_active_q <= 1'b0;
+      scan_valid_q  <= 1'b0;
+    end else begin
+      if (accept && vsub_valid && !scan_direct) begin
+        scan_start_q[scan_tail_q]   <= vsub_start;
+        scan_operand_q[scan_tail_q] <= vsub_operand;
+        scan_tail_q                 <= scan_tail_q + 3'd1;
+      end
+      if (scan_begin) begin
+        scan_head_q <= scan_head_q + 3'd1;
+      end
+      if (scan_begin || scan_direct) begin
+        scan_run_operand_q <= scan_begin_operand;
+      end
+      scan_count_q  <= scan_count_q + 4'(accept && vsub_valid && !scan_direct) - 4'(scan_begin);
+      scan_valid_q  <= scan_read;
+      scan_active_q <= scan_read;
+      if (scan_read) begin
+        scan_address_q      <= scan_table_address + 8'd1;
+        scan_word_operand_q <= scan_continue ? scan_run_operand_q : scan_begin_operand;
+      end
+    end
+  end
+
+  // registers, VA entries and banks that a pass reads or writes, independent of N
+  function automatic logic [95:0] pass_effects(input logic [5:0] code, input logic [4:0] a,
+                                                input logic [4:0] c, input logic [4:0] scalar,
+                                                input logic [3:0] bank);
+    logic [31:0] reads;
+    logic [31:0] writes;
+    logic [15:0] entries;
+    logic [15:0] banks;
+    reads   = '0;
+    writes  = '0;
+    entries = '0;
+    banks   = '0;
+    case (code)
+      PASS_NEW_DIAGONAL, PASS_FIRST_UPDATE, PASS_SECOND_UPDATE: banks = 16'h00FF;
+      PASS_IDENTITY, PASS_SIGNAL_START, PASS_UPDATES, PASS_AUGMENTED_ZERO, PASS_GRAM_ROW, PASS_ELIMINATE,
+      PASS_VROT, PASS_PIVOT_ENTRIES, PASS_SIMILARITY, PASS_CORNER, PASS_ITERATION_START, PASS_ROW_PASS,
+      PASS_ITERATION_END: banks = 16'hFF00;
+      PASS_SIDE: banks[bank] = 1'b1;
+      default: begin
+      end
+    endcase
+    case (code)
+      PASS_SIDE, PASS_VECTOR_HEAD, PASS_SCALED_PRODUCT, PASS_Q_VECTOR: reads[scalar] = 1'b1;
+      PASS_ROW_ZERO, PASS_FIRST_UPDATE: writes[scalar] = 1'b1;
+      PASS_SQUARES, PASS_VECTOR_DOT: entries[0] = 1'b1;
+      PASS_PRODUCT: entries = 16'hFFFF << (int'(a) + 1);
+      PASS_DOTS: entries = 16'(4'hF) << c;
+      PASS_UPDATES: reads = 32'(4'hF) << scalar;
+      PASS_ELIMINATE: begin
+        if (a[0]) begin
+          reads  = 32'h3FC8_0000;
+          writes = 32'h3FF0_0000;
+        end else begin
+          reads  = 32'h0007_F900;
+          writes = 32'h0007_FE00;
+        end
+      end
+      PASS_GRAM_ROW: begin
+        entries = 16'hFF00;
+        writes  = 32'h03D0_7A00;
+      end
+      PASS_PIVOT_ENTRIES, PASS_SIMILARITY, PASS_CORNER, PASS_ITERATION_START, PASS_ROW_PASS,
+      PASS_ITERATION_END: begin
+        reads  = 32'h007F_FF00;
+        writes = 32'h403F_C0C0;
+      end
+      default: begin
+      end
+    endcase
+    return {banks, entries, writes, reads};
+  endfunction
+
+  logic [95:0] scan_effects;
+  logic [95:0] done_effects;
+  logic        pass_done;
+  logic signed [4:0] read_count_q [32];
+  logic signed [4:0] write_count_q [32];
+  logic signed [4:0] entry_count_q [16];
+  logic signed [4:0] bank_count_q [16];
+  logic              vrot_accept;
+
+  // a vrot is no table word, so its bank writes count from its acceptance
+  assign vrot_accept = accept && vrot_valid;
+
+  assign scan_effects = pass_effects(scan_word[63:58],
+                                     operand_value(scan_word[56:53], scan_word[52:48], scan_word_operand_q)[4:0],
+                                     operand_value(scan_word[38:35], scan_word[34:30], scan_word_operand_q)[4:0],
+                                     scan_word[20:16], scan_word[15:12]);
+  assign done_effects = pass_effects(pass.code, pass.a[4:0], pass.c[4:0], pass.scalar, pass.bank);
+  assign pass_done    = (issue && last) || (present && none);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int scalar = 0; scalar < 32; scalar++) begin
+        read_count_q[scalar]  <= '0;
+        write_count_q[scalar] <= '0;
+      end
+      for (int entry = 0; entry < 16; entry++) begin
+        entry_count_q[entry] <= '0;
+        bank_count_q[entry]  <= '0;
+      end
+    end else begin
+      for (int scalar = 0; scalar < 32; scalar++) begin
+        read_count_q[scalar]  <= read_count_q[scalar] + 5'(scan_valid_q && scan_effects[scalar])
+                                   - 5'(pass_done && done_effects[scalar]);
+        write_count_q[scalar] <= write_count_q[scalar] + 5'(scan_valid_q && scan_effects[32 + scalar])
+                                   - 5'(pass_done && done_effects[32 + scalar]);
+      end
+      for (int entry = 0; entry < 16; entry++) begin
+        entry_count_q[entry] <= entry_count_q[entry] + 5'(scan_valid_q && scan_effects[64 + entry])
+                                - 5'(pass_done && done_effects[64 + entry]);
+        bank_count_q[entry]  <= bank_count_q[entry] + 5'(scan_valid_q && scan_effects[80 + entry])
+                                + 5'(vrot_accept && entry >= 8) - 5'(pass_done && done_effects[80 + entry]);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Scoreboard outputs
+  // ==========================================================================
+  logic [3:0] quiet_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      quiet_q <= '0;
+    end else if (issue) begin
+      quiet_q <= 4'(LANE_DRAIN - 1);
+    end else if (quiet_q != 4'd0) begin
+      quiet_q <= quiet_q - 4'd1;
+    end
+  end
+
+  always_comb begin
+    exponent_reading      = '0;
+    scalar_reading        = '0;
+    scalar_writes_pending = '0;
+    va_pending            = '0;
+    lane_scalar_slots     = scalar_port_q;
+    for (int slot = 0; slot <= EXPONENT_USE; slot++) begin
+      exponent_reading = exponent_reading | exponent_use_q[slot];
+    end
+    for (int bank = 0; bank < 16; bank++) begin
+      bank_writes_pending[bank] = (landing_q[bank] != '0) || (bank_count_q[bank] > 5'sd0) || unscanned
+                                  || (scan_valid_q && scan_effects[80 + bank]);
+    end
+    for (int entry = 0; entry < 16; entry++) begin
+      va_pending[entry] = (va_wait_q[entry] != 4'd0) || (entry_count_q[entry] > 5'sd0) || unscanned
+                          || (scan_valid_q && scan_effects[64 + entry]);
+    end
+    for (int scalar = 0; scalar < 32; scalar++) begin
+      scalar_writes_pending[scalar] = (scalar_wait_q[scalar] != 4'd0) || (write_count_q[scalar] > 5'sd0)
+                                      || unscanned || (scan_valid_q && scan_effects[32 + scalar]);
+      scalar_reading[scalar]        = (read_count_q[scalar] > 5'sd0) || unscanned
+                                      || (scan_valid_q && scan_effects[scalar]);
+    end
+    for (int index = 0; index < 4; index++) begin
+      if (present && !none && want_scalar_write[index]) begin
+        lane_scalar_slots[want_scalar_write_delay[index] - 4'd1] = 1'b1;
+      end
+    end
+  end
+
+  assign idle    = !busy_q && !incoming_valid && !fetch_active_q && (queue_count_q == 3'd0);
+  assign drained = idle && (quiet_q == 4'd0);
 
 endmodule

@@ -3,6 +3,7 @@
 # run_engine_build.sh : lint elaboration of the revision-2 top level
 # ----------------------------------------------------------------------------
 # usage: bash tests/unit/r2/run_engine_build.sh  (from the repository root)
+#        RIFTIA_R2_EXTRA=<folder> to take units from another folder
 set -uo pipefail
 
 unit=engine_build
@@ -37,19 +38,36 @@ for module in $required; do
 done
 [ -z "$missing" ] || fail "(revision-2 files missing:$missing)"
 
+# RIFTIA_R2_EXTRA names a folder whose files stand in for rtl/r2 files of the
+# same name or add modules that rtl/r2 does not hold yet.
+extra=${RIFTIA_R2_EXTRA:-}
+pick() {
+  if [ -n "$extra" ] && [ -f "$extra/$1" ]; then
+    echo "$extra/$1"
+  else
+    echo "rtl/r2/$1"
+  fi
+}
+
 files=$build/files.f
 : > "$files"
 for source in rtl/*.sv; do
   name=$(basename "$source")
-  if [ -f "rtl/r2/$name" ]; then
-    echo "rtl/r2/$name" >> "$files"
+  if [ -f "rtl/r2/$name" ] || { [ -n "$extra" ] && [ -f "$extra/$name" ]; }; then
+    pick "$name" >> "$files"
   else
     echo "$source" >> "$files"
   fi
 done
 for source in rtl/r2/*.sv; do
-  [ -f "rtl/$(basename "$source")" ] || echo "$source" >> "$files"
+  [ -f "rtl/$(basename "$source")" ] || pick "$(basename "$source")" >> "$files"
 done
+if [ -n "$extra" ]; then
+  for source in "$extra"/*.sv; do
+    name=$(basename "$source")
+    [ -f "rtl/$name" ] || [ -f "rtl/r2/$name" ] || echo "$source" >> "$files"
+  done
+fi
 ls macros/*.sv "$build"/roms/*.sv >> "$files"
 
 # ============================================================================
@@ -63,7 +81,7 @@ tolerated="UNUSEDSIGNAL UNUSEDPARAM UNUSEDGENVAR UNUSEDLOOP DECLFILENAME GENUNNA
            EOFNEWLINE VARHIDDEN PROCASSINIT"
 tolerated=$(echo $tolerated)
 
-verilator --lint-only -Wall -Wno-fatal -j 2 --top-module riftia_doa -GLANES="$lanes" \
+verilator --lint-only -Wall -Wno-fatal -j 4 --top-module riftia_doa -GLANES="$lanes" \
   -Mdir "$build/lint" -f "$files" > "$log" 2>&1
 status=$?
 

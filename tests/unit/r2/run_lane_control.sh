@@ -12,6 +12,13 @@ lanes_list=${*:-2 4}
 mkdir -p "$work"
 status=0
 
+# the pairing expander, from RIFTIA_R2_EXTRA where that folder holds one
+pairing=rtl/r2/riftia_pairing_control.sv
+if [ -n "${RIFTIA_R2_EXTRA:-}" ] && [ -f "$RIFTIA_R2_EXTRA/riftia_pairing_control.sv" ]; then
+  pairing=$RIFTIA_R2_EXTRA/riftia_pairing_control.sv
+fi
+[ -f "$pairing" ] || { echo "UNIT FAIL $unit (no $pairing)"; exit 1; }
+
 for lanes in $lanes_list; do
   folder=$work/lanes$lanes
   mkdir -p "$folder"
@@ -22,9 +29,9 @@ for lanes in $lanes_list; do
   python3 tests/unit/r2/lane_control_vectors.py --lanes "$lanes" --out "$folder/trace.txt" \
     || { echo "UNIT FAIL $unit (trace, LANES=$lanes)"; exit 1; }
 
-  verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTH -Wno-lint -Wno-style \
+  verilator --binary --timing -j 4 -Wno-fatal -Wno-WIDTH -Wno-lint -Wno-style \
     -GLANES="$lanes" --top-module tb_$unit -Mdir "$folder/obj" -o tb \
-    tests/unit/r2/tb_$unit.sv rtl/r2/riftia_lane_control.sv "$folder/roms/riftia_r2_sub_rom.sv" \
+    tests/unit/r2/tb_$unit.sv rtl/r2/riftia_lane_control.sv "$pairing" "$folder/roms/riftia_r2_sub_rom.sv" \
     > "$folder/build.log" 2>&1 \
     || { tail -30 "$folder/build.log"; echo "UNIT FAIL $unit (build, LANES=$lanes)"; exit 1; }
 

@@ -225,58 +225,144 @@ module tb_lane_control;
   logic                        va_write;
   logic [3:0]                  va_write_entry;
 
+  logic [31:0]                 scalar_reading;
+  logic [15:0]                 lane_scalar_slots;
+  logic                        drained;
+
   riftia_lane_control #(
     .LANES (LANES)
   ) dut (
-    .clk                   (clk),
-    .reset                 (reset),
-    .vsub_valid            (vsub_valid),
-    .vsub_start            (vsub_start),
-    .vsub_argument         (vsub_argument),
-    .vsub_index            (vsub_index),
-    .queue_full            (queue_full),
-    .queue_started         (queue_started),
-    .idle                  (idle),
-    .error                 (error),
-    .error_address         (error_address),
-    .covariance_start      (1'b0),
-    .covariance_done       (covariance_done),
-    .scalar_ready          (scalar_ready),
-    .scalar_free           (scalar_free),
-    .scalar_port_busy      (scalar_port_busy),
-    .exponent_ready        (exponent_ready),
-    .va_free               (va_free),
-    .bank_read_busy        (bank_read_busy),
-    .source_count          (source_count),
-    .signal_index          (signal_index),
-    .va_pending            (va_pending),
-    .bank_writes_pending   (bank_writes_pending),
-    .exponent_reading      (exponent_reading),
-    .scalar_writes_pending (scalar_writes_pending),
-    .group_valid           (group_valid),
-    .group_pass            (group_pass),
-    .group_hold_next       (group_hold_next),
-    .bank_read             (bank_read),
-    .bank_read_address     (bank_read_address),
-    .bank_write            (bank_write),
-    .bank_write_address    (bank_write_address),
-    .bank_write_delay      (bank_write_delay),
-    .vr_read               (vr_read),
-    .vr_read_word          (vr_read_word),
-    .vr_write              (vr_write),
-    .vr_write_word         (vr_write_word),
-    .vr_write_delay        (vr_write_delay),
-    .scalar_read           (scalar_read),
-    .scalar_register       (scalar_register),
-    .scalar_write          (scalar_write),
-    .scalar_write_register (scalar_write_register),
-    .scalar_write_delay    (scalar_write_delay),
-    .exponent_read         (exponent_read),
-    .va_read               (va_read),
-    .va_read_entry         (va_read_entry),
-    .va_write              (va_write),
-    .va_write_entry        (va_write_entry)
+    .clk                     (clk),
+    .reset                   (reset),
+    .vsub_valid              (vsub_valid),
+    .vsub_start              (vsub_start),
+    .vsub_argument           (vsub_argument),
+    .vsub_index              (vsub_index),
+    .queue_full              (queue_full),
+    .queue_started           (queue_started),
+    .idle                    (idle),
+    .drained                 (drained),
+    .error                   (error),
+    .error_address           (error_address),
+    .vrot_valid              (1'b0),
+    .vrot_exponent           (5'd0),
+    .vrot_givens             (46'd0),
+    .vrot_position           (4'd0),
+    .covariance_start        (1'b0),
+    .covariance_start_word   (8'd0),
+    .covariance_done         (covariance_done),
+    .scalar_ready            (scalar_ready),
+    .scalar_free             (scalar_free),
+    .scalar_port_busy        (scalar_port_busy),
+    .scalar_command_b        (1'b0),
+    .exponent_ready          (exponent_ready),
+    .exponent_file           ('0),
+    .square_exponent         (8'd0),
+    .va_free                 (va_free),
+    .bank_read_busy          (bank_read_busy),
+    .source_count            (source_count),
+    .signal_index            (signal_index),
+    .va_pending              (va_pending),
+    .bank_writes_pending     (bank_writes_pending),
+    .exponent_reading        (exponent_reading),
+    .scalar_writes_pending   (scalar_writes_pending),
+    .scalar_reading          (scalar_reading),
+    .lane_scalar_slots       (lane_scalar_slots),
+    .mac_valid               (),
+    .x_select                (),
+    .x_part                  (),
+    .x_conj                  (),
+    .y_select                (),
+    .y_conj                  (),
+    .vr_read_a               (),
+    .vr_read_b               (),
+    .pair                    (),
+    .acc_index               (),
+    .acc_op                  (),
+    .acc_exponent_select     (),
+    .acc_exponent            (),
+    .preload                 (),
+    .preload_select          (),
+    .preload_negate          (),
+    .hermitian               (),
+    .tree                    (),
+    .acc_close               (),
+    .dump                    (),
+    .dump_acc                (),
+    .drive                   (),
+    .vr_load                 (),
+    .vr_load_index           (),
+    .vr_load_return          (),
+    .norm_valid              (),
+    .norm_acc                (),
+    .norm_pair               (),
+    .norm_exponent_select    (),
+    .norm_exponent           (),
+    .norm_to_vr              (),
+    .norm_vr_index           (),
+    .register_conj           (),
+    .register_tight          (),
+    .norm_diagonal           (),
+    .givens_drive            (),
+    .givens_operand          (),
+    .read_enable             (),
+    .read_bank               (),
+    .read_address            (),
+    .write_enable            (),
+    .write_bank              (),
+    .write_address           (),
+    .write_covariance        (),
+    .return_write_enable     (),
+    .return_write_bank       (),
+    .return_write_address    (),
+    .scalar_read             (),
+    .scalar_read_index       (),
+    .scalar_write            (),
+    .scalar_write_index      (),
+    .scalar_write_lane       (),
+    .scalar_write_age        (),
+    .return_read             (),
+    .return_entry            (),
+    .return_scalar           (),
+    .return_register         (),
+    .tree_first              (),
+    .tree_index              (),
+    .tree_exponent           (),
+    .diagonal_finished       (),
+    .diagonal_start          (),
+    .diagonal_last           (),
+    .diagonal_covariance     (),
+    .dfin_load               (),
+    .loader_lane_subarray    (),
+    .loader_lane_element     (),
+    .loader_partner_subarray (),
+    .loader_partner_element  ()
   );
+
+  // the group as the unit issues it
+  assign group_valid           = dut.group_valid;
+  assign group_pass            = dut.group_pass;
+  assign group_hold_next       = dut.group_hold_next;
+  assign bank_read             = dut.group_bank_read;
+  assign bank_read_address     = dut.group_bank_read_address;
+  assign bank_write            = dut.group_bank_write;
+  assign bank_write_address    = dut.group_bank_write_address;
+  assign bank_write_delay      = dut.group_bank_write_delay;
+  assign vr_read               = dut.group_vr_read;
+  assign vr_read_word          = dut.group_vr_read_word;
+  assign vr_write              = dut.group_vr_write;
+  assign vr_write_word         = dut.group_vr_write_word;
+  assign vr_write_delay        = dut.group_vr_write_delay;
+  assign scalar_read           = dut.group_scalar_read;
+  assign scalar_register       = dut.group_scalar_register;
+  assign scalar_write          = dut.group_scalar_write;
+  assign scalar_write_register = dut.group_scalar_write_register;
+  assign scalar_write_delay    = dut.group_scalar_write_delay;
+  assign exponent_read         = dut.group_exponent_read;
+  assign va_read               = dut.group_va_read;
+  assign va_read_entry         = dut.group_va_read_entry;
+  assign va_write              = dut.group_va_write;
+  assign va_write_entry        = dut.group_va_write_entry;
 
   initial begin
     clk = 1'b0;
