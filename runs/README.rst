@@ -31,7 +31,7 @@ R9   6a4d003 (1.1)        GDS, views, own checks         +20.6           0      
 S4   R9 layout            whole sign-off                 +27.6           0         +11.8          n/a          0 (deck)    as R9            r9_s4_release.rst
 R10  R9 netlist           detailed route, not kept       +14.9 (GR est)  n/r       +8.3 (GR est)  2 / 2        0           19,892 at 73%    r10_overflow.rst
 R11  R9 netlist           global route, 12 tries         +12.8 (GR est)  n/r       +12.5 (GR)     1 to 12      n/a         as R9            r11_overflow.rst
-R12  f053f67, rev. 2      synthesis                      -812 (estimate) n/r       n/a            n/a          n/a         23,034           r12_r2_block_cells.rst
+R12  f053f67, rev. 2      synthesis                      -812 (est.)     n/r       n/a            n/a          n/a         23,034           r12_r2_block_cells.rst
 ===  ===================  =============================  ==============  ========  =============  ===========  ==========  ===============  ======================
 
 Runs R8 and R8l are the last of the tries of ``r8_crossbar.rst`` (R8a to R8l), whose
