@@ -688,7 +688,9 @@ Scalar register by VA return               t+7              t+8
 =========================================  ===============  ===============
 
 A group that sends several words to scalar registers (the pairing passes) sends each
-one cycle after the one before. The normaliser reads the exponent registers of a group
+one cycle after the one before; each word is taken from its lane when the normaliser
+gives it and held until its slot. The Givens rotation of W (``vrot``) writes its words
+in t + 8, as revision 1 does, with its normalise fields in the operand cycle c. The normaliser reads the exponent registers of a group
 in t+6, so a later write of such a register (column bound unit, ``sxew``, ``sxei``) must
 land after t+6.
 
@@ -945,8 +947,58 @@ sel 11 to 15 in any operand                  As above
 Operand outside 0 to 31                      As above
 ===========================================  ==============================================
 
-Point 4 (accumulators), point 2 (covariance) and point 7 (Gram row pass) are not settled
-yet; the lane fields of the group are not yet driven.
+The pairing passes 0x20 to 0x25 are expanded by a pairing control beside the lane
+control, which gives each group's resource use and fields to the lane control's issue
+logic and delays. It settles the following points.
+
+* In a rotation round, lane l takes the pair of rank l in the round, through the bank
+  read crossbar, since the two entries of a column rotation at an odd column lie in
+  two banks.
+* A rotation takes four groups. The first two load c X1 into ACC0 and s X1 into ACC1 at
+  the product exponent, the next two rebase them to the larger exponent, with the
+  negated base for X2, and write X1 and then X2. A rebase therefore never follows a
+  write into its own accumulator in the cycle before.
+* Entry copies to scalar registers and the shift groups use lane 0 and ACC0. A copy is
+  the bank word times ONE, loaded at the product exponent and normalised at the
+  accumulator's exponent, so the copy is exact. A shift is S22 on the broadcast times
+  ONE with the bank word as preload, added or subtracted at the larger exponent and
+  normalised at the automatic exponent, which is the scalar add.
+* N comes from the pass operands, as in the model, not from the source count register.
+  A pass with N = 0 issues no group. Operands outside the 4 x 4 matrices wrap their
+  addresses and are not reported.
+* A group that sends several words to scalar registers gives them in t + 9 to t + 12,
+  one a cycle. Each word is taken from its lane in t + 9 and held until its slot.
+
+The covariance of the next detection has a control of its own beside the lane control
+(point 2). It issues in every cycle in which the current detection neither issues a
+group nor holds the cycle for a normalise, in the order of the model: the eight
+diagonal entries in batches of L, each 50 products into ACC2 with the loader's
+addresses for the next product formed one cycle ahead, then, once the column bound unit
+has no bound pending after the last diagonal write, the 64 other entries. Both written
+words of an entry are normalised from the ACC2 result register in covariance cycles in
+which the lane's normaliser is free and the bank's write port is free eight cycles
+later, the diagonal at the automatic exponent and the others at the exponent register
+of their target column. A lane holds one result register, so the words of a batch must
+all be placed before the next batch closes, which the model's placement always gives
+(at least one word a covariance cycle, at most 2 L words a batch, 50 products an
+entry); the RTL asserts it. The control drives no bound reads: the column bound unit
+starts its run of the 16 columns on the last diagonal write. Its lane fields are zero
+outside its own cycles, so the engine combines them with the lane control's.
+
+Point 4 (accumulators) is settled by section 2.1.2 for the passes above. For point 7, the
+Gram row pass reads the partner entries through the bank read crossbar into the VR words
+0 to B-1 of every lane and returns its VA entries into the eigenvector banks through the
+return write port in t + 8.
+
+The lane control reads the words of every queued sub-program ahead on a second read
+port of the sub-program table, so that the scoreboard outputs to the sequencer
+(scalar registers read and written, VA entries and bank writes pending) cover the
+sub-programs that have not started. Without it a scalar load of the pairing read
+eigenvector words that a queued pass had not yet written. The count is per pass and
+conservative: the pairing and elimination passes count fixed register ranges, and a
+register counts as busy until its sub-program has been read. An ``sxew`` of the update
+exponent therefore lands 4 to 16 cycles later than in the model in each Householder
+step, with the length of the phase unchanged.
 
 3. Schedule
 ===========
@@ -1131,6 +1183,10 @@ reset only from the third cycle on, when its acknowledge synchronizer shows the 
 side, so that an acknowledge left high by a transfer that the reset cut is seen to fall
 first (design review, row R-27). The restart delay of *Riftia-DOA Interfaces*, section
 6.7, still holds.
+
+The clock gates in front of registers that have no reset (the VR words, the scalar
+registers, the VA entries and the rotation unit's held words) open only for a write and
+stay shut during a reset.
 
 4.5 Back-pressure
 -----------------

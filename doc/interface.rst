@@ -416,8 +416,8 @@ Each domain has its own synchronous reset, which must be held low for at least f
 cycles of its clock. Each reset pin is registered twice. The ports of the domain
 close at the first edge at which the pin is sampled low, the rest of the domain is
 reset two edges later, and the ports open again only after the rest of the domain
-has left reset. Each clock gate is held open while its domain is in reset, so that
-all registers see the reset.
+has left reset. Each clock gate in front of registers with a reset is held open while
+its domain is in reset, so that all of them see the reset.
 
 7.1 Compute domain alone
 ------------------------
