@@ -474,9 +474,13 @@ on its layout. Row DR-12 is replaced by row R-9.
        than the release netlist of 108,047 before the lane control and sequencer are
        counted, against the sign-off capacity of about 110,000.
      - serious
-     - None yet. The strld1 holding register and the second normaliser of the VA
-       return are the first candidates.
-     - Unit synthesis, Engine Revision 2, section 9.
+     - The rotation unit's register files moved to a clock gate a word (49,480 cells
+       of revision 1 to 39,524). The first synthesis of the whole revision-2 block
+       (run R12) gave 153,339 cells, of which the lane control and pairing control hold
+       48,540, and missed the clock. Planned: a lane control of three stages with its
+       rounds from tables (Engine Revision 2, section 8) and the rotation unit's cuts
+       that need a model change.
+     - Unit synthesis, Engine Revision 2, sections 8 and 9; run R12.
      - open
    * - R-27
      - In revision 1, after a compute-domain reset det_ready rose 5.7 ns after its

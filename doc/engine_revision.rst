@@ -1388,7 +1388,36 @@ Total                                      about +4,000  estimate
 
 The release RTL stands at 110,585 synthesized cells against the sign-off command's
 capacity of about 110,000, so an increase of about 4,000 is a risk that the first
-synthesis of the revision decides. The VR size follows from the three words a
+synthesis of the revision decides.
+
+That synthesis (run R12, commit ``f053f67``) gave 153,339 cells and missed the clock by
+812 ps by the synthesis estimate. The estimate above missed the lane control: it holds
+48,540 cells with the pairing control, against 4,054 for revision 1, because it searches
+the least-squares rounds in the issue cycle, keeps an address and a tag for 16 slots of
+every bank, reads queued sub-programs ahead and searches the pairing rounds. The following
+table gives the measured units against the estimate.
+
+=========================================  ============  ======================================
+Unit                                       Cells         Source
+=========================================  ============  ======================================
+Lane, each, revision 1 to revision 2       +4,458        unit synthesis (commit ``f14f16f``)
+Rotation unit, revision 1 to revision 2    -9,956        unit synthesis (commit ``6b6cbfa``),
+                                                         49,480 to 39,524
+Column bound unit                          +3,410        unit synthesis
+Covariance control                         +970          unit synthesis
+Lane control with pairing control          +44,486       R12, hierarchy kept
+=========================================  ============  ======================================
+
+The rotation unit reached its figure by a clock gate for each word of its register files
+in place of a load multiplexer on every bit. Three further cuts need a change of the model
+or the program: one normaliser for the scalar pipe, ``sva`` and the VA return (about 2,200
+cells, with issue rules that never wait in the workload), ``strld1`` dropped for a load of
+S1 to S15 (about 1,050 cells, 21 cycles a detection fewer) and clock gates on the Givens
+registers (at most 2,450). A lane control of three stages (fetch, expansion from tables,
+issue against landing pipes) is estimated at 12,000 to 15,000 cells and needs the first
+group of a sub-program to issue no earlier than the second cycle after its start word is
+read (9,081 cycles a detection at two lanes in the model). The block would then stand near
+96,000 cells by the hierarchical count, which runs about 11% under the flat one. The VR size follows from the three words a
 column that the cycle model needs (section 2.1); with two words a column it would
 cost about 3,900 cells less and one idle cycle in some second update passes. The
 main table also grows if the encoded program needs more than its 1,024 words.
