@@ -427,6 +427,7 @@ class MachineR2(engine.Machine):
         self.dfin = zero
         self.dmax_final = 0
         self.current_cycles = set()
+        self.broadcast_reads = set()
         self.sub_starts = []
         self.cursor = 0
         self.prior_land = [-1] * engine.BANKS
@@ -602,6 +603,7 @@ class MachineR2(engine.Machine):
             self.vr_write_cycles.add((lane, t + delay))
         for register in scalars:
             self.scalar_last_read[register] = max(self.scalar_last_read[register], t)
+            self.broadcast_reads.add(t)
         for register, delay in scalar_writes:
             self.scalar_ready[register] = t + delay
             self.pipe_writes.add(t + delay - 1)
@@ -616,6 +618,9 @@ class MachineR2(engine.Machine):
         if writes or scalar_writes or any(delay >= NORMALISED for _, _, delay in vr_writes):
             # the normalise rides on the next cycle, which the covariance may not take
             self.current_cycles.add(t + 1)
+        # scalar words go out one a cycle and normalise as late as t + 5, and the cycle before each is held
+        for _, delay in scalar_writes:
+            self.current_cycles.add(t + delay - NORMALISED)
         self.lane_groups[kind] += 1
         self.cursor = t + 1
         self.lane_free = t + 1
@@ -750,7 +755,9 @@ class MachineR2(engine.Machine):
             if d >= engine.COLUMN_EXPONENT:
                 self._owned_by_current("XE16..31")
             when = max(when, self.exp_last_read[d] - exponent_delay + 1)
+        # read port B goes to a lane group's broadcast read before operand b
         while ((writes and when + latency - 1 in self.pipe_writes)
+               or (name in engine.SCALAR_READS_B and when in self.broadcast_reads)
                or (name == "sld" and (when, fields["bank"]) in self.ports.reads)
                or (exponent_delay is not None and when + exponent_delay in self.exponent_writes)):
             when += 1

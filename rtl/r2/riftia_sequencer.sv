@@ -19,6 +19,7 @@ module riftia_sequencer #(
   output logic [45:0]            vrot_givens,
   output logic [3:0]             vrot_position,
   input  logic                   lane_drained,
+  input  logic                   broadcast_read,
   output logic                   covariance_start,
   output logic [7:0]             covariance_start_word,
   input  logic                   covariance_done,
@@ -477,7 +478,10 @@ module riftia_sequencer #(
     end
   end
 
-  assign issue = ready;
+  // Port B serves a lane group's broadcast read before operand b. The term
+  // stays out of ready because the lane control holds a group on the bank
+  // read of sld, and load_enable from issue would close a loop through it.
+  assign issue = ready && !(reads_b && broadcast_read);
 
   // fetch advance, taken transfers and loop ends
   logic own_taken;
@@ -567,7 +571,7 @@ module riftia_sequencer #(
   assign command_exponent = (op == OP_SXN) ? exponent_q[b_index] : exponent_q[f_imm[4:0]];
 
   // scalar load through the shared bank port
-  assign load_enable  = scalar_issue && op == OP_SLD;
+  assign load_enable  = ready && op == OP_SLD;
   assign load_bank    = f_bank;
   assign load_address = 5'(f_address + (f_xmask[1] ? x_value[4:0] : 5'd0));
 

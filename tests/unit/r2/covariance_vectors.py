@@ -34,11 +34,12 @@ RUNS = [
 # Recording machine
 # ----------------------------------------------------------------------------
 class CovarianceMachine(engine_r2.MachineR2):
-    """Keeps each lane group's cycle and hold, and each covariance's results."""
+    """Keeps each lane group's cycle, the cycles that groups hold, and each covariance's results."""
 
     def __init__(self, *arguments, **options):
         super().__init__(*arguments, **options)
         self.issued = {}
+        self.held = set()
         self.covariances = []
         self.next_writes = []
         self.next_reads = []
@@ -64,7 +65,11 @@ class CovarianceMachine(engine_r2.MachineR2):
                           va_reads, va_writes, kind)
         holds = bool(writes or scalar_writes
                      or any(delay >= engine_r2.NORMALISED for _, _, delay in vr_writes))
-        self.issued[t] = self.issued.get(t, False) or holds
+        self.issued.setdefault(t, False)
+        if holds:
+            self.held.add(t + 1)
+        for _, delay in scalar_writes:
+            self.held.add(t + delay - engine_r2.NORMALISED)
         return t
 
     def _emit(self, start, slots):
@@ -100,9 +105,9 @@ class CovarianceMachine(engine_r2.MachineR2):
         record = self.covariances[-1]
         start = record["start"]
         window = range(start - 1, end + 1)
-        groups = sorted((cycle, self.issued[cycle]) for cycle in window if cycle in self.issued)
-        holds = {cycle + 1 for cycle, holds in groups if holds}
-        covered = {cycle for cycle, _ in groups} | holds
+        groups = sorted((cycle, int(cycle in self.issued) + 2 * int(cycle in self.held))
+                        for cycle in window if cycle in self.issued or cycle in self.held)
+        covered = {cycle for cycle, _ in groups}
         for cycle in range(start, end + 1):
             if (cycle in busy) != (cycle in covered):
                 raise RuntimeError("cycle %d: busy set and recorded groups differ" % cycle)

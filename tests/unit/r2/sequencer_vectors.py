@@ -9,7 +9,9 @@ workload, cut by a reset in the middle of its second detection; the second
 starts in the first cycle after that reset and holds a sweep-limit detection,
 a normal one, one with N = 0 and one with N = 4. Unit inputs are driven from
 the issue trace: a condition outside the sequencer that held an instruction
-in the model is held on its input while that instruction waits.
+in the model is held on its input while that instruction waits. The
+broadcast read is driven in every cycle in which the model places a lane
+group that reads a scalar register onto the broadcast.
 
 One line a cycle, hexadecimal fields in the order of FIELDS.
 """
@@ -31,7 +33,7 @@ import issue_trace_r2  # noqa: E402
 # ----------------------------------------------------------------------------
 FIELDS = [
     # inputs
-    "reset", "queue_full", "lane_drained", "covariance_done", "scalar_writes_pending",
+    "reset", "queue_full", "lane_drained", "broadcast_read", "covariance_done", "scalar_writes_pending",
     "scalar_reading", "lane_scalar_slots", "vr_busy", "bank_writes_pending", "exponent_reading",
     "exponent_write", "exponent_index", "rotation_count", "qr_done", "sweep_limit_hit", "qr_busy",
     "source_count", "source_index", "dmax_final", "bound_pending", "bank_read_busy",
@@ -55,7 +57,7 @@ def index_of(record, key, x_mask_bit):
     return fields[key] + (x if fields["xmask"] & x_mask_bit else 0)
 
 
-def segment(records, loads, detections, stop=None):
+def segment(records, loads, detections, broadcast_reads, stop=None):
     """Lines of one model run; model cycle m is line m + 1 of the segment."""
     last = max(record.get("issue", record["fetch"]) for record in records) + TAIL
     if stop is not None:
@@ -88,6 +90,10 @@ def segment(records, loads, detections, stop=None):
             put(cycle, "config_sweep_limit", detection.sweep_limit)
         start = record["issue"] + 1
         put(record["covariance_end"], "covariance_done", 1)
+
+    # lane groups on read port B
+    for cycle in broadcast_reads:
+        put(cycle, "broadcast_read", 1)
 
     # held values of the rotation unit
     qr_free = 0
@@ -190,9 +196,9 @@ def main():
     # the input queue offers a snapshot during each reset and in the first cycle after it
     resetting = dict(IDLE, reset=1, snapshot_available=1)
     lines = [dict(resetting) for _ in range(RESET_CYCLES)]
-    lines += segment(first_records, first.load_cycles, workload, stop=cut)
+    lines += segment(first_records, first.load_cycles, workload, first.broadcast_reads, stop=cut)
     lines += [dict(resetting) for _ in range(RESET_CYCLES)]
-    lines += segment(second_records, second.load_cycles, directed)
+    lines += segment(second_records, second.load_cycles, directed, second.broadcast_reads)
 
     if arguments.break_index:
         for line in lines:
@@ -205,7 +211,9 @@ def main():
         for line in lines:
             handle.write(" ".join("%x" % line.get(key, 0) for key in FIELDS) + "\n")
     issued = sum(1 for line in lines if line.get("issue"))
-    print("%d cycles, %d words expected to issue, cut at model cycle %d" % (len(lines), issued, cut))
+    broadcasts = sum(1 for line in lines if line.get("broadcast_read") and not line.get("reset"))
+    print("%d cycles, %d words expected to issue, %d broadcast reads, cut at model cycle %d"
+          % (len(lines), issued, broadcasts, cut))
 
 
 if __name__ == "__main__":

@@ -327,8 +327,10 @@ module tb_covariance_control #(
     for (int index = 0; index < groups; index++) begin
       if ($fscanf(handle, " %d %d", first, second) != 2)
         $fatal(1, "vectors: short group record");
-      group_at[first] = 1'b1;
-      hold_at[first]  = second[0];
+      if (second[0])
+        group_at[first] = 1'b1;
+      if (second[1])
+        hold_at[first] = 1'b1;
     end
     read_pairs("R", current_reads, table_value);
     current_read_at = table_value;
@@ -363,7 +365,7 @@ module tb_covariance_control #(
   // Cycle checks
   // ==========================================================================
   function automatic logic busy_at(input int at);
-    return group_at.exists(at) || (hold_at.exists(at - 1) && hold_at[at - 1]);
+    return group_at.exists(at) || hold_at.exists(at);
   endfunction
 
   task automatic check_cycle();
@@ -440,7 +442,7 @@ module tb_covariance_control #(
                          writes_seen, reads_seen, done_seen, last_seen));
     if (slots_seen != slots)
       mismatch($sformatf("%0d covariance cycles, model %0d", slots_seen, slots));
-    $display("%-15s %0d: start %0d end %0d, %0d cycles, %0d groups beside it, %0d words, %0s", name, index,
+    $display("%-15s %0d: start %0d end %0d, %0d cycles, %0d busy cycles beside it, %0d words, %0s", name, index,
              start_cycle, end_cycle, slots_seen, group_at.num(), word_bank.size(),
              (errors == earlier_errors) ? "match" : "MISMATCH");
   endtask
@@ -500,7 +502,7 @@ module tb_covariance_control #(
           reset            = (cycle < 2);
           covariance_start = (cycle == start_cycle);
           group_valid      = group_at.exists(cycle);
-          cycle_held       = hold_at.exists(cycle - 1) && hold_at[cycle - 1];
+          cycle_held       = hold_at.exists(cycle);
           #1;
           shared_read_grant = !(current_read_at.exists(cycle) && current_read_at[cycle][shared_read_bank[2:0]]);
           #1;

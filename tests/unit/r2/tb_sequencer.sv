@@ -16,6 +16,7 @@ module tb_sequencer;
   // ==========================================================================
   logic        queue_full;
   logic        lane_drained;
+  logic        broadcast_read;
   logic        covariance_done;
   logic [31:0] scalar_writes_pending;
   logic [31:0] scalar_reading;
@@ -110,6 +111,7 @@ module tb_sequencer;
     .vrot_givens           (vrot_givens),
     .vrot_position         (vrot_position),
     .lane_drained          (lane_drained),
+    .broadcast_read        (broadcast_read),
     .covariance_start      (covariance_start),
     .covariance_start_word (covariance_start_word),
     .covariance_done       (covariance_done),
@@ -217,6 +219,7 @@ module tb_sequencer;
   int          contexts;
   int          captures;
   int          results;
+  int          port_waits;
   logic [55:0] index_now;
   string       path;
 
@@ -227,11 +230,12 @@ module tb_sequencer;
   endtask
 
   initial begin
-    errors   = 0;
-    issued   = 0;
-    contexts = 0;
-    captures = 0;
-    results  = 0;
+    errors     = 0;
+    issued     = 0;
+    contexts   = 0;
+    captures   = 0;
+    results    = 0;
+    port_waits = 0;
     if (!$value$plusargs("vectors=%s", path)) begin
       $display("UNIT FAIL sequencer no vectors file");
       $finish;
@@ -249,8 +253,8 @@ module tb_sequencer;
 
     for (int line = 0; line < lines; line++) begin
       fields = $fscanf(handle,
-        "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n",
-        line_reset, queue_full, lane_drained, covariance_done, scalar_writes_pending,
+        "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n",
+        line_reset, queue_full, lane_drained, broadcast_read, covariance_done, scalar_writes_pending,
         scalar_reading, lane_scalar_slots, vr_busy, bank_writes_pending, exponent_reading,
         exponent_write, exponent_index, rotation_count, qr_done, sweep_limit_hit, qr_busy,
         source_count, source_index, dmax_final, bound_pending, bank_read_busy,
@@ -260,7 +264,7 @@ module tb_sequencer;
         expect_vsub_argument, check_context, expect_tag, expect_threshold, expect_source_limit,
         expect_sweep_limit, expect_snapshot_load, expect_covariance_start, expect_result,
         expect_result_flags);
-      if (fields != 45) begin
+      if (fields != 46) begin
         $display("UNIT FAIL sequencer line %0d has %0d fields", line, fields);
         $finish;
       end
@@ -281,6 +285,10 @@ module tb_sequencer;
           miss(line, $sformatf("pc %0d issued, expected %0d", dut.ir_pc_q, expect_pc));
         if (expect_issue)
           issued = issued + 1;
+
+        // operand-b words held by the broadcast read alone
+        if (broadcast_read && dut.ready && dut.reads_b)
+          port_waits = port_waits + 1;
 
         // index registers after the word
         for (int slot = 0; slot < 7; slot++) begin
@@ -329,7 +337,8 @@ module tb_sequencer;
       if (line == lines - 1) begin
         $display("lines %0d, words issued %0d, vsub captures %0d, context switches %0d, result words %0d",
                  lines, issued, captures, contexts, results);
-        if (errors == 0 && issued > 0)
+        $display("operand-b words held by a broadcast read %0d", port_waits);
+        if (errors == 0 && issued > 0 && port_waits > 0)
           $display("UNIT PASS sequencer");
         else
           $display("UNIT FAIL sequencer %0d mismatches", errors);
