@@ -434,10 +434,12 @@ on its layout. Row DR-12 is replaced by row R-9.
        file in one cycle; four workload detections at two lanes hold 41 such cycles,
        all smul of the pairing beside a shift or rotation pass.
      - moderate
-     - Planned: the group keeps the port and the instruction waits a cycle (Engine
-       Revision 2, section 2.3.1); the model does not apply the rule yet.
-     - Rotation unit bench assertion on port B (tests/unit/r2); the model's rule not
-       yet written.
+     - The group keeps the port and the instruction waits a cycle (Engine Revision 2,
+       section 2.3.1), in the model and in the sequencer. The mean at two lanes goes
+       from 9,056 to 9,058 cycles.
+     - Sequencer bench (tests/unit/r2), which holds 117 instructions on the rule and
+       fails without it; rotation unit bench assertion on port B. The engine does not
+       yet take the rule (it holds the group instead).
      - open
    * - R-23
      - A VA return (on the bus in t + 6) and a scalar broadcast of the scaled
@@ -506,9 +508,9 @@ on its layout. Row DR-12 is replaced by row R-9.
        covariance takes cycles 7148 and 7149 beside the group of cycle 7146, which
        normalises in 7148 to 7151. Only products were placed there, so no word met.
      - moderate
-     - Planned: a group holds every cycle whose next cycle carries one of its
-       normalises. The covariance control takes a hold input for each cycle, so only
-       the lane control and the model change. The model is not changed yet.
-     - Covariance control bench (tests/unit/r2), which checks that no covariance field
-       follows a held cycle; it runs on the model's holds, so it cannot see the case.
+     - A group holds every cycle whose next cycle carries one of its normalises, in
+       the model (mean unchanged at two lanes). The covariance control takes a hold
+       input for each cycle; the lane control does not yet give these holds.
+     - Covariance control bench (tests/unit/r2), which drives the model's held cycles,
+       the new ones included, and checks that no covariance field falls in one.
      - open

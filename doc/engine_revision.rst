@@ -359,13 +359,18 @@ serves operand b and the broadcast read of a lane group. The write port takes th
 scalar pipeline's result, a lane-to-scalar write and a VA return, at most one of them
 in a cycle. A word written in cycle w is read by any port from w + 1.
 
-Port B imposes one issue rule that the cycle model of section 7.3 does not yet apply:
-a scalar instruction that reads b (``sadd``, ``ssub``, ``smul``, ``smulc``, ``smax``)
-does not issue in a cycle in which a lane group reads a scalar onto the broadcast. The
-group keeps the port and the instruction waits one cycle. A group of a later ``vsub``
-never issues in the cycle of an earlier scalar instruction, so the rule can be applied
-in program order. In the workload of section 7.3 at two lanes the model issues 41 such
-pairs in four detections, all ``smul`` of the pairing beside a shift or rotation pass.
+Port B imposes one issue rule, which the cycle model of section 7.3 and the sequencer
+apply: a scalar instruction that reads b (``sadd``, ``ssub``, ``smul``, ``smulc``,
+``smax``, ``sxeb``) does not issue in a cycle in which a lane group reads a scalar onto
+the broadcast. The group keeps the port and the instruction waits one cycle; the
+sequencer takes the lane control's broadcast read of the cycle on its input
+``broadcast_read``. A group of a later ``vsub`` never issues in the cycle of an earlier
+scalar instruction, so the rule can be applied in program order. Without the rule the
+model issued 41 such pairs in four workload detections at two lanes, all ``smul`` of
+the pairing beside a shift or rotation pass. With it, and with the covariance held in
+every cycle before a normalise of a group that sends several scalar words (section
+2.6.3), the model gives 9,058, 7,977 and 7,956 cycles a detection at two, four and six
+lanes.
 
 The ports of the unit are given in the following table. The cycle t is the issue cycle
 of the instruction or of the lane group.
@@ -671,7 +676,8 @@ first cycle in which the following hold:
 
 A group that writes a bank or a scalar register, or writes VR through the normaliser,
 also holds the next cycle, in which its normaliser works, so that the covariance of the
-next detection cannot take that cycle. The results of a group issued in cycle t reach
+next detection cannot take that cycle. A group that sends several words to scalar
+registers also holds the cycle before each later normalise of its words. The results of a group issued in cycle t reach
 their stores in the cycles of the following table.
 
 =========================================  ===============  ===============

@@ -349,3 +349,30 @@ model describes only by the stores that a group touches; the latency of the VA r
 (7 cycles) and of a broadcast into VR (2), which are the model's own choices; and the
 configuration capture and back-pressure, which the model does not exercise. The RTL
 of revision 2 was not started.
+
+Issue rules from the RTL
+------------------------
+
+Writing the RTL of revision 2 added two issue rules to the model (commit ``ecb4a76``):
+a scalar instruction that reads operand b waits a cycle when a lane group reads a
+scalar onto the broadcast, since both use read port B (design review R-22), and a
+group that sends several words to scalar registers holds the cycle before each of
+their normalises against the next covariance (R-28). The report then gave the
+following means.
+
+=====  ==============  ==============
+Lanes  Before          After
+=====  ==============  ==============
+2      9,056 (12,443)  9,058 (12,446)
+4      7,975 (11,431)  7,977 (11,434)
+6      7,954 (11,437)  7,956 (11,440)
+=====  ==============  ==============
+
+Worst detections are in parentheses. Only the pairing grows, by one cycle a detection.
+At two lanes the comparison with revision 1 lists the same nine misses before and after.
+
+A lane control that expands the first group of a sub-program from its word buffer, as
+the cell count of run R12 asks, needs the first group to issue no earlier than the
+second cycle after its start word is read. In a copy of the model before these two
+rules, not kept, that rule gave 9,081 cycles a detection at two lanes (8,002 at four and 7,980 at six), and a rule
+that judges hazards a cycle early without a bypass gave 9,228.
