@@ -100,6 +100,7 @@ module riftia_engine #(
   logic                   dmax_final;
   logic [45:0]            dmax_word;
   logic [15:0]            bound_pending;
+  logic [15:0]            current_bound_pending;
   logic [15:0]            bound_read_busy;
   logic                   exponent_port_next;
   logic                   bound_exponent_write;
@@ -126,6 +127,21 @@ module riftia_engine #(
   logic                   lane_saturated;
   logic                   covariance_saturated;
 
+  // From lcov on, the column bound unit works for the next detection's
+  // covariance, so its pending bounds are hidden from the sequencer while
+  // that covariance runs. Otherwise the current detection's result words
+  // would wait for the next detection's bound run.
+  logic covariance_running_q;
+
+  always_ff @(posedge clk) begin
+    if (reset || covariance_done)
+      covariance_running_q <= 1'b0;
+    else if (covariance_start)
+      covariance_running_q <= 1'b1;
+  end
+
+  assign current_bound_pending = covariance_running_q ? 16'd0 : bound_pending;
+
   riftia_sequencer #(
     .LANES (LANES)
   ) u_sequencer (
@@ -141,6 +157,7 @@ module riftia_engine #(
     .vrot_givens           (vrot_givens),
     .vrot_position         (vrot_position),
     .lane_drained          (lane_drained),
+    .broadcast_read        (scalar_read),
     .covariance_start      (covariance_start),
     .covariance_start_word (covariance_start_word),
     .covariance_done       (covariance_done),
@@ -185,7 +202,7 @@ module riftia_engine #(
     .xbnd_column           (xbnd_column),
     .xbnd_busy             (xbnd_busy),
     .dmax_final            (dmax_final),
-    .bound_pending         (bound_pending),
+    .bound_pending         (current_bound_pending),
     .bank_read_busy        (bound_read_busy),
     .exponent_port_next    (exponent_port_next),
     .bound_exponent_write  (bound_exponent_write),
@@ -298,24 +315,27 @@ module riftia_engine #(
   logic                   diagonal_last;
   logic                   diagonal_covariance;
   logic                   dfin_load;
+  logic                   group_issue;
+  logic                   cycle_held;
 
-  // A scalar instruction that reads operand b holds the lane group that would
-  // read a scalar onto the broadcast in the same cycle, since both use read
-  // port B of the scalar registers.
-  localparam logic [5:0] OP_SADD  = 6'h15;
-  localparam logic [5:0] OP_SSUB  = 6'h16;
-  localparam logic [5:0] OP_SMUL  = 6'h17;
-  localparam logic [5:0] OP_SMULC = 6'h18;
-  localparam logic [5:0] OP_SMAX  = 6'h1A;
-
-  logic scalar_command_b;
-
-  always_comb begin
-    case (command_op)
-      OP_SADD, OP_SSUB, OP_SMUL, OP_SMULC, OP_SMAX: scalar_command_b = command_valid;
-      default:                                      scalar_command_b = 1'b0;
-    endcase
-  end
+  // fields of the current detection, joined with the covariance's below
+  logic [LANES-1:0]       control_mac_valid;
+  logic [LANES-1:0][2:0]  control_x_select;
+  logic [LANES-1:0][2:0]  control_y_select;
+  logic [LANES-1:0]       control_y_conj;
+  logic [LANES-1:0][1:0]  control_acc_index;
+  logic [LANES-1:0][1:0]  control_acc_op;
+  logic [LANES-1:0]       control_acc_close;
+  logic [LANES-1:0]       control_norm_valid;
+  logic [LANES-1:0][1:0]  control_norm_acc;
+  logic [LANES-1:0][1:0]  control_norm_exponent_select;
+  logic [LANES-1:0][7:0]  control_norm_exponent;
+  logic [LANES-1:0]       control_norm_diagonal;
+  logic [LANES-1:0]       control_write_enable;
+  logic [LANES-1:0][3:0]  control_write_bank;
+  logic [LANES-1:0][4:0]  control_write_address;
+  logic                   control_diagonal_start;
+  logic                   control_diagonal_last;
 
   // source indices are four bits, the lane control takes five
   always_comb begin
@@ -355,13 +375,11 @@ module riftia_engine #(
     .vrot_exponent              (vrot_exponent),
     .vrot_givens                (vrot_givens),
     .vrot_position              (vrot_position),
-    .covariance_start           (covariance_start),
-    .covariance_start_word      (covariance_start_word),
-    .covariance_done            (covariance_done),
+    .group_issue                (group_issue),
+    .cycle_held                 (cycle_held),
     .scalar_ready               (scalar_ready),
     .scalar_free                (scalar_free),
     .scalar_port_busy           (scalar_port_busy),
-    .scalar_command_b           (scalar_command_b),
     .exponent_ready             (exponent_ready),
     .exponent_file              (exponent_file),
     .square_exponent            (square_exponent),
@@ -375,17 +393,17 @@ module riftia_engine #(
     .scalar_writes_pending      (scalar_writes_pending),
     .scalar_reading             (scalar_reading),
     .lane_scalar_slots          (lane_scalar_slots),
-    .mac_valid                  (mac_valid),
-    .x_select                   (x_select),
+    .mac_valid                  (control_mac_valid),
+    .x_select                   (control_x_select),
     .x_part                     (x_part),
     .x_conj                     (x_conj),
-    .y_select                   (y_select),
-    .y_conj                     (y_conj),
+    .y_select                   (control_y_select),
+    .y_conj                     (control_y_conj),
     .vr_read_a                  (vr_read_a),
     .vr_read_b                  (vr_read_b),
     .pair                       (pair),
-    .acc_index                  (acc_index),
-    .acc_op                     (acc_op),
+    .acc_index                  (control_acc_index),
+    .acc_op                     (control_acc_op),
     .acc_exponent_select        (acc_exponent_select),
     .acc_exponent               (acc_exponent),
     .preload                    (preload),
@@ -393,32 +411,31 @@ module riftia_engine #(
     .preload_negate             (preload_negate),
     .hermitian                  (hermitian),
     .tree                       (tree),
-    .acc_close                  (acc_close),
+    .acc_close                  (control_acc_close),
     .dump                       (dump),
     .dump_acc                   (dump_acc),
     .drive                      (drive),
     .vr_load                    (vr_load),
     .vr_load_index              (vr_load_index),
     .vr_load_return             (vr_load_return),
-    .norm_valid                 (norm_valid),
-    .norm_acc                   (norm_acc),
+    .norm_valid                 (control_norm_valid),
+    .norm_acc                   (control_norm_acc),
     .norm_pair                  (norm_pair),
-    .norm_exponent_select       (norm_exponent_select),
-    .norm_exponent              (norm_exponent),
+    .norm_exponent_select       (control_norm_exponent_select),
+    .norm_exponent              (control_norm_exponent),
     .norm_to_vr                 (norm_to_vr),
     .norm_vr_index              (norm_vr_index),
     .register_conj              (register_conj),
     .register_tight             (register_tight),
-    .norm_diagonal              (norm_diagonal),
+    .norm_diagonal              (control_norm_diagonal),
     .givens_drive               (givens_drive),
     .givens_operand             (givens_operand),
     .read_enable                (read_enable),
     .read_bank                  (read_bank),
     .read_address               (read_address),
-    .write_enable               (write_enable),
-    .write_bank                 (write_bank),
-    .write_address              (write_address),
-    .write_covariance           (write_covariance),
+    .write_enable               (control_write_enable),
+    .write_bank                 (control_write_bank),
+    .write_address              (control_write_address),
     .return_write_enable        (return_write_enable),
     .return_write_bank          (return_write_bank),
     .return_write_address       (return_write_address),
@@ -436,15 +453,87 @@ module riftia_engine #(
     .tree_index                 (tree_index),
     .tree_exponent              (tree_exponent),
     .diagonal_finished          (diagonal_finished),
-    .diagonal_start             (diagonal_start),
-    .diagonal_last              (diagonal_last),
-    .diagonal_covariance        (diagonal_covariance),
-    .dfin_load                  (dfin_load),
-    .loader_lane_subarray       (lane_subarray),
-    .loader_lane_element        (lane_element),
-    .loader_partner_subarray    (partner_subarray),
-    .loader_partner_element     (partner_element)
+    .diagonal_start             (control_diagonal_start),
+    .diagonal_last              (control_diagonal_last),
+    .dfin_load                  (dfin_load)
   );
+
+  // ==========================================================================
+  // Covariance of the next detection
+  // ==========================================================================
+  logic [LANES-1:0]       covariance_mac_valid;
+  logic [LANES-1:0][2:0]  covariance_x_select;
+  logic [LANES-1:0][2:0]  covariance_y_select;
+  logic [LANES-1:0]       covariance_y_conj;
+  logic [LANES-1:0][1:0]  covariance_acc_index;
+  logic [LANES-1:0][1:0]  covariance_acc_op;
+  logic [LANES-1:0]       covariance_acc_close;
+  logic [LANES-1:0]       covariance_norm_valid;
+  logic [LANES-1:0][1:0]  covariance_norm_acc;
+  logic [LANES-1:0][1:0]  covariance_norm_exponent_select;
+  logic [LANES-1:0][7:0]  covariance_norm_exponent;
+  logic [LANES-1:0]       covariance_norm_diagonal;
+  logic [LANES-1:0]       covariance_write_enable;
+  logic [LANES-1:0][3:0]  covariance_write_bank;
+  logic [LANES-1:0][4:0]  covariance_write_address;
+  logic                   covariance_diagonal_start;
+  logic                   covariance_diagonal_last;
+
+  riftia_covariance_control #(
+    .LANES (LANES)
+  ) u_covariance_control (
+    .clk                  (clk),
+    .reset                (reset),
+    .covariance_start     (covariance_start),
+    .covariance_done      (covariance_done),
+    .group_valid          (group_issue),
+    .cycle_held           (cycle_held),
+    .bound_pending        (bound_pending),
+    .column_exponent      (exponent_file[31:16]),
+    .diagonal_start       (covariance_diagonal_start),
+    .diagonal_last        (covariance_diagonal_last),
+    .diagonal_covariance  (diagonal_covariance),
+    .lane_subarray        (lane_subarray),
+    .lane_element         (lane_element),
+    .partner_subarray     (partner_subarray),
+    .partner_element      (partner_element),
+    .mac_valid            (covariance_mac_valid),
+    .x_select             (covariance_x_select),
+    .y_select             (covariance_y_select),
+    .y_conj               (covariance_y_conj),
+    .acc_index            (covariance_acc_index),
+    .acc_op               (covariance_acc_op),
+    .acc_close            (covariance_acc_close),
+    .norm_valid           (covariance_norm_valid),
+    .norm_acc             (covariance_norm_acc),
+    .norm_exponent_select (covariance_norm_exponent_select),
+    .norm_exponent        (covariance_norm_exponent),
+    .norm_diagonal        (covariance_norm_diagonal),
+    .write_enable         (covariance_write_enable),
+    .write_bank           (covariance_write_bank),
+    .write_address        (covariance_write_address),
+    .write_covariance     (write_covariance)
+  );
+
+  // Both controls hold their fields at zero outside their own cycles, so the
+  // fields are joined by OR; the checks at the end catch an overlap.
+  assign mac_valid            = control_mac_valid | covariance_mac_valid;
+  assign x_select             = control_x_select | covariance_x_select;
+  assign y_select             = control_y_select | covariance_y_select;
+  assign y_conj               = control_y_conj | covariance_y_conj;
+  assign acc_index            = control_acc_index | covariance_acc_index;
+  assign acc_op               = control_acc_op | covariance_acc_op;
+  assign acc_close            = control_acc_close | covariance_acc_close;
+  assign norm_valid           = control_norm_valid | covariance_norm_valid;
+  assign norm_acc             = control_norm_acc | covariance_norm_acc;
+  assign norm_exponent_select = control_norm_exponent_select | covariance_norm_exponent_select;
+  assign norm_exponent        = control_norm_exponent | covariance_norm_exponent;
+  assign norm_diagonal        = control_norm_diagonal | covariance_norm_diagonal;
+  assign write_enable         = control_write_enable | covariance_write_enable;
+  assign write_bank           = control_write_bank | covariance_write_bank;
+  assign write_address        = control_write_address | covariance_write_address;
+  assign diagonal_start       = control_diagonal_start | covariance_diagonal_start;
+  assign diagonal_last        = control_diagonal_last | covariance_diagonal_last;
 
   // ==========================================================================
   // Banks
@@ -805,6 +894,14 @@ module riftia_engine #(
       assert ($onehot0({lane_drives, givens_drive, scalar_on_bus}))
         else $error("broadcast bus: two sources in one cycle");
       assert (!lane_error) else $error("lane control: table error at sub-program word %0d", lane_error_address);
+      assert ((control_mac_valid & covariance_mac_valid) == '0)
+        else $error("lane operand cycle taken by both detections");
+      assert ((control_norm_valid & covariance_norm_valid) == '0)
+        else $error("lane normaliser taken by both detections");
+      assert ((control_write_enable & covariance_write_enable) == '0)
+        else $error("lane bank write taken by both detections");
+      assert (!(control_diagonal_start && covariance_diagonal_start) && !(control_diagonal_last && covariance_diagonal_last))
+        else $error("diagonal run flagged by both detections");
     end
   end
 

@@ -26,16 +26,14 @@ module riftia_lane_control #(
   input  logic [45:0]                 vrot_givens,
   input  logic [3:0]                  vrot_position,
 
-  // covariance of the next detection
-  input  logic                        covariance_start,
-  input  logic [7:0]                  covariance_start_word,
-  output logic                        covariance_done,
+  // cycles taken from the covariance of the next detection
+  output logic                        group_issue,
+  output logic                        cycle_held,
 
   // readiness from the other units
   input  logic [31:0]                 scalar_ready,
   input  logic [31:0]                 scalar_free,
   input  logic [15:0]                 scalar_port_busy,
-  input  logic                        scalar_command_b,
   input  logic [31:0]                 exponent_ready,
   input  logic [31:0][7:0]            exponent_file,
   input  logic [7:0]                  square_exponent,
@@ -102,7 +100,6 @@ module riftia_lane_control #(
   output logic [LANES-1:0]            write_enable,
   output logic [LANES-1:0][3:0]       write_bank,
   output logic [LANES-1:0][4:0]       write_address,
-  output logic [LANES-1:0]            write_covariance,
   output logic                        return_write_enable,
   output logic [3:0]                  return_write_bank,
   output logic [4:0]                  return_write_address,
@@ -126,14 +123,7 @@ module riftia_lane_control #(
   output logic [LANES-1:0]            diagonal_finished,
   output logic                        diagonal_start,
   output logic                        diagonal_last,
-  output logic                        diagonal_covariance,
-  output logic                        dfin_load,
-
-  // loader read ports of the covariance
-  output logic [LANES-1:0][4:0]       loader_lane_subarray,
-  output logic [LANES-1:0][3:0]       loader_lane_element,
-  output logic [LANES-1:0][4:0]       loader_partner_subarray,
-  output logic [LANES-1:0][3:0]       loader_partner_element
+  output logic                        dfin_load
 );
 
   // ==========================================================================
@@ -456,6 +446,7 @@ module riftia_lane_control #(
   logic             push;
   logic             pop;
   logic             first_issue;
+  logic             empty_end;
 
   always_comb begin
     vsub_operand[0] = 8'd0;
@@ -494,7 +485,7 @@ module riftia_lane_control #(
         queue_head_q <= queue_head_q + 2'd1;
       end
       queue_count_q <= queue_count_q + 3'(push) - 3'(pop);
-      unstarted_q   <= unstarted_q + 3'(accept) - 3'(first_issue);
+      unstarted_q   <= unstarted_q + 3'(accept) - 3'(first_issue) - 3'(empty_end);
     end
   end
 
@@ -586,6 +577,7 @@ module riftia_lane_control #(
   typedef struct packed {
     logic [5:0]        code;
     logic              first;
+    logic              stop;
     logic              fault;
     logic [7:0]        address;
     logic signed [9:0] a;
@@ -635,6 +627,7 @@ module riftia_lane_control #(
   always_comb begin
     table_pass.code     = table_word[63:58];
     table_pass.first    = table_first_q;
+    table_pass.stop     = table_word[57] || table_vrot_q;
     table_pass.address  = table_address_q;
     table_pass.a        = operand_value(table_word[56:53], table_word[52:48], table_operand_q);
     table_pass.b        = operand_value(table_word[47:44], table_word[43:39], table_operand_q);
@@ -1824,9 +1817,6 @@ module riftia_lane_control #(
     if (want_scalar && !scalar_ready[want_scalar_register]) begin
       hazard = 1'b1;
     end
-    if (want_scalar && scalar_command_b) begin
-      hazard = 1'b1;
-    end
     for (int index = 0; index < 4; index++) begin
       if (want_scalar_write[index]
           && (!scalar_free[want_scalar_write_register[index]]
@@ -1851,6 +1841,10 @@ module riftia_lane_control #(
   assign issue       = present && !none && !hazard;
   assign consume     = !busy_q && incoming_valid;
   assign first_issue = issue && !started;
+
+  // A sub-program whose passes all issue no group (augmented_zero at N = 4)
+  // leaves the queue when its last word is passed over.
+  assign empty_end = present && none && pass.stop && !started;
 
   // pass state
   always_ff @(posedge clk) begin
@@ -2041,6 +2035,45 @@ module riftia_lane_control #(
   end
 
   assign pairing_issue = issue && pairing_pass;
+
+  // ==========================================================================
+  // Cycles held against the covariance
+  // ==========================================================================
+  // Bit d of held_q stands for cycle now + d. A group holds the cycle after it
+  // for its normalise, and a group that sends words to scalar registers one a
+  // cycle also holds the cycle before each of their later normalises. A VA
+  // return to a scalar register and a Givens rotation use no normaliser slot
+  // of their own and hold nothing more.
+  localparam int HELD = 4;
+
+  logic [HELD-1:0] held_q;
+  logic [HELD:1]   held_set;
+
+  always_comb begin
+    held_set    = '0;
+    held_set[1] = group_hold_next && pass.code != PASS_VROT;
+    for (int index = 0; index < 4; index++) begin
+      if (issue && want_scalar_write[index] && !want_va_read
+          && int'(want_scalar_write_delay[index]) > NORMALISED
+          && int'(want_scalar_write_delay[index]) <= NORMALISED + HELD) begin
+        held_set[int'(want_scalar_write_delay[index]) - NORMALISED] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      held_q <= '0;
+    end else begin
+      for (int offset = 0; offset < HELD - 1; offset++) begin
+        held_q[offset] <= held_q[offset + 1] | held_set[offset + 1];
+      end
+      held_q[HELD - 1] <= held_set[HELD];
+    end
+  end
+
+  assign group_issue = issue;
+  assign cycle_held  = held_q[0];
 
   // ==========================================================================
   // Fields of the group
@@ -2917,7 +2950,6 @@ module riftia_lane_control #(
   assign diagonal_finished  = diagonal_slot_q[DIAGONAL_DELAY].valid ? diagonal_slot_q[DIAGONAL_DELAY].finished : '0;
   assign dfin_load          = dfin_q;
 
-  // not built yet: covariance
   assign return_scalar           = issue && want_va_read && want_scalar_write[0];
   assign return_register         = want_scalar_write_register[0];
   assign return_write_enable     = return_store_q[RETURN + 1].enable;
@@ -2925,13 +2957,6 @@ module riftia_lane_control #(
   assign return_write_address    = return_store_q[RETURN + 1].address;
   assign givens_drive            = givens_q;
   assign givens_operand          = givens_word_q;
-  assign write_covariance        = '0;
-  assign diagonal_covariance     = 1'b0;
-  assign covariance_done         = 1'b0;
-  assign loader_lane_subarray    = '0;
-  assign loader_lane_element     = '0;
-  assign loader_partner_subarray = '0;
-  assign loader_partner_element  = '0;
 
   // ==========================================================================
   // Stores of queued sub-programs

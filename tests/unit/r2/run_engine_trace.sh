@@ -1,9 +1,11 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------------
-# run_engine_trace.sh : Householder phase of the engine against the model
+# run_engine_trace.sh : engine store trace against the model, store by store
 # ----------------------------------------------------------------------------
 # usage: bash tests/unit/r2/run_engine_trace.sh  (from the repository root)
 #        TRACE_CASES=<case file> TRACE_LANES=2 RIFTIA_R2_EXTRA=<folder>
+#        TRACE_MODE=covariance (the engine's own covariance, default) or standin
+#        TRACE_DETECTIONS=1 (detections back to back, covariance mode only)
 set -uo pipefail
 
 unit=engine_trace
@@ -11,6 +13,8 @@ root=$(pwd)
 build=${RIFTIA_R2_BUILD:-$root/build/r2/$unit}
 cases=${TRACE_CASES:-tests/cases/r2/workload.txt}
 lanes=${TRACE_LANES:-2}
+mode=${TRACE_MODE:-covariance}
+detections=${TRACE_DETECTIONS:-1}
 mkdir -p "$build"
 
 fail() {
@@ -18,11 +22,40 @@ fail() {
   exit 1
 }
 
+case $mode in
+  covariance) ;;
+  standin)    [ "$detections" = 1 ] || fail "(the stand-in covariance runs one detection)" ;;
+  *)          fail "(unknown TRACE_MODE $mode)" ;;
+esac
+
 # ============================================================================
-# Model trace and the covariance words it starts from
+# Model trace, the snapshots and the covariance words it starts from
 # ============================================================================
-python3 model/r2/store_trace_r2.py "$cases" --lanes "$lanes" --detections 1 --out "$build/model.txt" \
+python3 model/r2/store_trace_r2.py "$cases" --lanes "$lanes" --detections "$detections" --out "$build/model.txt" \
   > "$build/model.log" 2>&1 || { cat "$build/model.log"; fail "(model trace)"; }
+
+python3 - "$cases" "$detections" "$build/snapshots.txt" <<'PYTHON' || fail "(snapshots)"
+import sys
+sys.path.insert(0, "model/r2")
+import gen_cases_r2
+import store_trace_r2
+
+cases, count, out = sys.argv[1], int(sys.argv[2]), sys.argv[3]
+records = gen_cases_r2.read_file(cases)[:count]
+detections = store_trace_r2.detections_of(cases, count)[0]
+if len(records) < count:
+    sys.exit("%s holds %d detections" % (cases, len(records)))
+configurations = {(item.threshold, item.limit, item.sweep_limit) for item in detections}
+if len(configurations) != 1:
+    sys.exit("the detections differ in their configuration, which the bench holds fixed")
+first = detections[0]
+with open(out, "w") as handle:
+    handle.write("%04x %d %d %d\n" % (first.threshold, first.limit, first.sweep_limit, count))
+    for item, (_, beats, _) in zip(detections, records):
+        handle.write("%04x\n" % item.tag)
+        for beat in beats:
+            handle.write("%032x\n" % beat)
+PYTHON
 
 python3 - "$cases" "$build/model.txt" "$build/covariance.txt" <<'PYTHON' || fail "(covariance words)"
 import sys
@@ -51,7 +84,13 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module tb
   -Mdir "$build/sim" -o tb -f "$build/files.f" tests/unit/r2/tb_$unit.sv > "$build/sim_build.log" 2>&1 \
   || { tail -30 "$build/sim_build.log"; fail "(build)"; }
 
-timeout 600 "$build/sim/tb" +covariance="$build/covariance.txt" +out="$build/rtl.txt" > "$build/run.log" 2>&1
+if [ "$mode" = covariance ]; then
+  source_file=+snapshots="$build/snapshots.txt"
+else
+  source_file=+covariance="$build/covariance.txt"
+fi
+timeout $((600 * detections)) "$build/sim/tb" "$source_file" +out="$build/rtl.txt" +limit=$((40000 * detections)) \
+  > "$build/run.log" 2>&1
 status=$?
 grep -E '^(note|MISS|UNIT)|Error|Assertion' "$build/run.log" | head -20
 [ "$status" -eq 0 ] || fail "(simulation exit status $status)"
@@ -60,12 +99,14 @@ grep -q '^UNIT DONE' "$build/run.log" || fail "(simulation did not finish, $buil
 # ============================================================================
 # Compare, store by store
 # ============================================================================
-# The covariance words are written by the bench, so the model's covariance
-# bank writes are left out. Each store's values are compared in order and
-# the cycles apart from the values. The Householder phase runs up to the
-# first eigenvector bank write and must match; the rest of the detection is
-# compared and reported.
-python3 - "$build/model.txt" "$build/rtl.txt" <<'PYTHON'
+# Each store's values are compared in order and the cycles apart from the
+# values. With the stand-in covariance, whose words the bench writes, the
+# model's covariance bank writes are left out; the Householder phase runs up
+# to the first eigenvector bank write and must match, and the rest of the
+# detection is compared and reported. With the engine's own covariance every
+# store of every detection must match, the covariance writes and the column
+# exponents XE16 to XE31 included.
+python3 - "$build/model.txt" "$build/rtl.txt" "$mode" <<'PYTHON'
 import collections
 import sys
 
@@ -123,6 +164,27 @@ def show(name, model, unit):
             "%s at %d" % (got[1], got[0]) if got else "none"))
     return len(first)
 
+
+if sys.argv[3] == "covariance":
+    model, model_start, _ = load(sys.argv[1], False)
+    unit, unit_start, _ = load(sys.argv[2], False)
+    merged_model = {}
+    merged_unit = {}
+    for phase in (0, 1):
+        for key, values in model[phase].items():
+            merged_model.setdefault(key, []).extend(values)
+        for key, values in unit[phase].items():
+            merged_unit.setdefault(key, []).extend(values)
+    results = len(merged_model.get(("RESULT",), []))
+    if results == 0:
+        print("UNIT FAIL engine_trace (the model trace holds no result word)")
+        sys.exit(1)
+    differing = show("whole run", merged_model, merged_unit)
+    if differing:
+        print("UNIT FAIL engine_trace (%d stores differ)" % differing)
+        sys.exit(1)
+    print("UNIT PASS engine_trace")
+    sys.exit(0)
 
 model, model_start, model_length = load(sys.argv[1], True)
 unit, unit_start, unit_length = load(sys.argv[2], False)

@@ -27,6 +27,14 @@ module tb_engine_trace;
   logic [15:0]            threshold;
   logic [2:0]             source_limit;
   logic [5:0]             sweep_limit;
+  logic [LANES-1:0][45:0] lane_sample;
+  logic [LANES-1:0][45:0] partner_sample;
+  logic                   beat_valid = 1'b0;
+  logic [15:0]            beat_select = '0;
+  logic [127:0]           beat_data = '0;
+  logic                   loader_loaded;
+  logic                   standin_loaded;
+  logic                   real_covariance;
 
   always #0.5 clk = ~clk;
 
@@ -42,10 +50,10 @@ module tb_engine_trace;
     .snapshot_tag        (snapshot_tag),
     .lane_subarray       (lane_subarray),
     .lane_element        (lane_element),
-    .lane_sample         ('0),
+    .lane_sample         (lane_sample),
     .partner_subarray    (partner_subarray),
     .partner_element     (partner_element),
-    .partner_sample      ('0),
+    .partner_sample      (partner_sample),
     .config_threshold    (threshold),
     .config_source_limit (source_limit),
     .config_sweep_limit  (sweep_limit),
@@ -57,13 +65,77 @@ module tb_engine_trace;
   );
 
   // ==========================================================================
-  // Covariance of the model
+  // Loader
   // ==========================================================================
-  // The lane control does not run the covariance yet. Its matrix words are
-  // written straight into the banks, and its diagonal goes to the column
-  // bound unit as the covariance's diagonal writes would, two words a cycle,
-  // so that DMAX, DFIN and the bounds of all sixteen columns come from the
-  // unit itself.
+  // With +snapshots= the engine's own covariance control runs on the samples
+  // of the case file through the loader. With +covariance= the loader stays
+  // empty and the bench writes the model's covariance words instead.
+  riftia_loader #(
+    .LANES (LANES)
+  ) u_loader (
+    .clk              (clk),
+    .reset            (reset),
+    .scan_en          (1'b0),
+    .beat_valid       (beat_valid),
+    .beat_select      (beat_select),
+    .beat_data        (beat_data),
+    .snapshot_loaded  (loader_loaded),
+    .lane_subarray    (lane_subarray),
+    .lane_element     (lane_element),
+    .lane_sample      (lane_sample),
+    .partner_subarray (partner_subarray),
+    .partner_element  (partner_element),
+    .partner_sample   (partner_sample)
+  );
+
+  assign snapshot_loaded = real_covariance ? loader_loaded : standin_loaded;
+
+  int           snapshot_count;
+  logic [15:0]  snapshot_tags[$];
+  logic [127:0] snapshot_beats[$];
+
+  task automatic read_snapshots(input string path);
+    int           handle;
+    logic [15:0]  tag;
+    logic [127:0] beat;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      $display("UNIT FAIL engine_trace cannot open %s", path);
+      $finish;
+    end
+    void'($fscanf(handle, "%h %d %d %d", threshold, source_limit, sweep_limit, snapshot_count));
+    for (int detection = 0; detection < snapshot_count; detection++) begin
+      void'($fscanf(handle, "%h", tag));
+      snapshot_tags.push_back(tag);
+      for (int index = 0; index < 16; index++) begin
+        void'($fscanf(handle, "%h", beat));
+        snapshot_beats.push_back(beat);
+      end
+    end
+    $fclose(handle);
+  endtask
+
+  // beats of a snapshot one a cycle from the cycle after the load request
+  task automatic send_snapshot(input int detection);
+    snapshot_tag = snapshot_tags[detection];
+    @(negedge clk);
+    for (int index = 0; index < 16; index++) begin
+      beat_valid  = 1'b1;
+      beat_select = 16'd1 << index;
+      beat_data   = snapshot_beats[16 * detection + index];
+      @(negedge clk);
+    end
+    beat_valid  = 1'b0;
+    beat_select = '0;
+  endtask
+
+  // ==========================================================================
+  // Covariance of the model (stand-in)
+  // ==========================================================================
+  // The model's matrix words are written straight into the banks, and its
+  // diagonal goes to the column bound unit as the covariance's diagonal
+  // writes would, two words a cycle, so that DMAX, DFIN and the bounds of all
+  // sixteen columns come from the unit itself.
   int          covariance_bank[$];
   int          covariance_address[$];
   logic [45:0] covariance_word[$];
@@ -145,7 +217,7 @@ module tb_engine_trace;
   int          vector_writes;
   int          stop_cycle;
   int          results;
-  logic        result_last;
+  int          detections;
   logic [8:0]  va_exponent[16];
 
   always @(posedge clk) begin
@@ -182,7 +254,9 @@ module tb_engine_trace;
       if (result_push) begin
         $fdisplay(trace_handle, "%0d RESULT %016h", cycle, result_word);
         results++;
-        result_last = result_word[53];
+        if (result_word[53]) begin
+          detections++;
+        end
       end
       if (u_engine.lane_error) begin
         $display("MISS lane control table error at word %0d, cycle %0d", u_engine.lane_error_address, cycle);
@@ -210,8 +284,13 @@ module tb_engine_trace;
   int    after;
 
   initial begin
-    if (!$value$plusargs("covariance=%s", path) || !$value$plusargs("out=%s", out)) begin
-      $display("UNIT FAIL engine_trace (+covariance= and +out= are needed)");
+    real_covariance = $value$plusargs("snapshots=%s", path);
+    if (!real_covariance && !$value$plusargs("covariance=%s", path)) begin
+      $display("UNIT FAIL engine_trace (+snapshots= or +covariance= is needed)");
+      $finish;
+    end
+    if (!$value$plusargs("out=%s", out)) begin
+      $display("UNIT FAIL engine_trace (+out= is needed)");
       $finish;
     end
     if (!$value$plusargs("limit=%d", limit)) begin
@@ -220,43 +299,67 @@ module tb_engine_trace;
     if (!$value$plusargs("after=%d", after)) begin
       after = 100;
     end
-    read_covariance(path);
+    if (real_covariance) begin
+      read_snapshots(path);
+    end else begin
+      read_covariance(path);
+      snapshot_count = 1;
+    end
     trace_handle = $fopen(out, "w");
     snapshot_available = 1'b0;
-    snapshot_loaded    = 1'b0;
+    standin_loaded     = 1'b0;
     cycle              = 0;
     vector_writes      = 0;
     stop_cycle         = -1;
     results            = 0;
-    result_last        = 1'b0;
+    detections         = 0;
 
     repeat (4) @(negedge clk);
     reset = 1'b0;
     snapshot_available = 1'b1;
 
-    // load of the first snapshot, then its covariance
-    while (!snapshot_load) begin
+    if (real_covariance) begin
+      // every snapshot is waiting from the start, as in a full input queue
+      fork
+        begin
+          for (int detection = 0; detection < snapshot_count; detection++) begin
+            snapshot_available = 1'b1;
+            while (!snapshot_load) begin
+              @(negedge clk);
+            end
+            snapshot_available = (detection + 1 < snapshot_count);
+            send_snapshot(detection);
+          end
+        end
+      join_none
+    end else begin
+      // load of the first snapshot, then the stand-in covariance in place of
+      // the engine's own, which stays idle
+      force u_engine.u_covariance_control.covariance_start = 1'b0;
+      while (!snapshot_load) begin
+        @(negedge clk);
+      end
+      snapshot_available = 1'b0;
+      repeat (16) @(negedge clk);
+      standin_loaded = 1'b1;
       @(negedge clk);
+      standin_loaded = 1'b0;
+      while (!u_engine.covariance_start) begin
+        @(negedge clk);
+      end
+      run_covariance();
     end
-    snapshot_available = 1'b0;
-    repeat (16) @(negedge clk);
-    snapshot_loaded = 1'b1;
-    @(negedge clk);
-    snapshot_loaded = 1'b0;
-    while (!u_engine.covariance_start) begin
-      @(negedge clk);
-    end
-    run_covariance();
 
-    // on to the last result word of the detection, or the cycle limit
+    // on to the last result word of the last detection, or the cycle limit
     while (cycle < limit && (stop_cycle < 0 || cycle < stop_cycle)) begin
       @(negedge clk);
-      if (stop_cycle < 0 && results > 0 && result_last) begin
+      if (stop_cycle < 0 && detections >= snapshot_count) begin
         stop_cycle = cycle + after;
       end
     end
     $fclose(trace_handle);
-    $display("note: %0d cycles, %0d result words, %0d eigenvector bank writes", cycle, results, vector_writes);
+    $display("note: %0d cycles, %0d result words of %0d detections, %0d eigenvector bank writes", cycle, results,
+             detections, vector_writes);
     $display("UNIT DONE engine_trace");
     $finish;
   end

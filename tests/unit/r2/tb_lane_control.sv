@@ -188,7 +188,6 @@ module tb_lane_control;
   logic                        idle;
   logic                        error;
   logic [7:0]                  error_address;
-  logic                        covariance_done;
   logic [31:0]                 scalar_ready;
   logic [31:0]                 scalar_free;
   logic [15:0]                 scalar_port_busy;
@@ -248,13 +247,11 @@ module tb_lane_control;
     .vrot_exponent           (5'd0),
     .vrot_givens             (46'd0),
     .vrot_position           (4'd0),
-    .covariance_start        (1'b0),
-    .covariance_start_word   (8'd0),
-    .covariance_done         (covariance_done),
+    .group_issue             (),
+    .cycle_held              (),
     .scalar_ready            (scalar_ready),
     .scalar_free             (scalar_free),
     .scalar_port_busy        (scalar_port_busy),
-    .scalar_command_b        (1'b0),
     .exponent_ready          (exponent_ready),
     .exponent_file           ('0),
     .square_exponent         (8'd0),
@@ -311,7 +308,6 @@ module tb_lane_control;
     .write_enable            (),
     .write_bank              (),
     .write_address           (),
-    .write_covariance        (),
     .return_write_enable     (),
     .return_write_bank       (),
     .return_write_address    (),
@@ -331,12 +327,7 @@ module tb_lane_control;
     .diagonal_finished       (),
     .diagonal_start          (),
     .diagonal_last           (),
-    .diagonal_covariance     (),
-    .dfin_load               (),
-    .loader_lane_subarray    (),
-    .loader_lane_element     (),
-    .loader_partner_subarray (),
-    .loader_partner_element  ()
+    .dfin_load               ()
   );
 
   // the group as the unit issues it
