@@ -20,9 +20,10 @@ stands, each with the case that shows it. Rows R-15 to R-20 come from a review o
 worked the cases of bank conflicts between two overlapped detections, a reset of
 each domain alone, back-pressure at the results, a sweep-limit detection followed
 by a normal one, N = 0 beside N = 4 and the budget by phase through the revision
-and the requirements alone. The revision is not built, so these rows stay open
-until the revision's cycle model and bench cover them. Rows R-22 to R-28 record faults
-that writing the units of the revision found in its cycle model and in revision 1.
+and the requirements alone. At commit ``884bdde`` the revision-2 top-level bench passes
+its runs for these cases on the revision's RTL, which is not yet the built block, so the
+rows stay open until it is. Rows R-22 to R-30 record faults that writing the units of the
+revision found in its cycle model and in revision 1.
 
 Bench runs are named by their ``+test`` argument. The model checks are those of the
 bit-exact model and its budget report, and the flow checks run in CI on the placed
@@ -438,8 +439,9 @@ on its layout. Row DR-12 is replaced by row R-9.
        section 2.3.1), in the model and in the sequencer. The mean at two lanes goes
        from 9,056 to 9,058 cycles.
      - Sequencer bench (tests/unit/r2), which holds 117 instructions on the rule and
-       fails without it; rotation unit bench assertion on port B. The engine does not
-       yet take the rule (it holds the group instead).
+       fails without it; rotation unit bench assertion on port B; revision-2 top-level
+       bench, 17 runs, with the engine taking the lane control's broadcast read to the
+       sequencer.
      - open
    * - R-23
      - A VA return (on the bus in t + 6) and a scalar broadcast of the scaled
@@ -450,8 +452,8 @@ on its layout. Row DR-12 is replaced by row R-9.
        ``vr_load_return`` selects it for the VR load in place of the broadcast
        (Engine Revision 2, section 2.1.1). The model is unchanged.
      - Lane bench (tests/unit/r2): a directed run in which the return lands in the
-       cycle that carries tau, and random returns, at 2, 3 and 4 lanes. The top-level
-       bench has not run on revision 2.
+       cycle that carries tau, and random returns, at 2, 3 and 4 lanes; revision-2
+       top-level bench, 17 runs.
      - open
    * - R-24
      - The model records no scalar reads for strld1, so a lane write into S[a] to S[a
@@ -499,7 +501,7 @@ on its layout. Row DR-12 is replaced by row R-9.
        ring's value changed at the last ring edge of each reset. The revision-2
        crossing loads the new value in all 6,240 trials, with a restart of at most 22
        cycles after the reset ends. The revision-1 crossing loads a stale value in
-       520 of them. The revision-2 bench run compute_reset_overlap has not run.
+       520 of them. The revision-2 bench run compute_reset_overlap passes.
      - open
    * - R-28
      - A pairing group that sends up to four words to scalar registers, one a cycle
@@ -509,8 +511,31 @@ on its layout. Row DR-12 is replaced by row R-9.
        normalises in 7148 to 7151. Only products were placed there, so no word met.
      - moderate
      - A group holds every cycle whose next cycle carries one of its normalises, in
-       the model (mean unchanged at two lanes). The covariance control takes a hold
-       input for each cycle; the lane control does not yet give these holds.
+       the model (mean unchanged at two lanes) and in the lane control, which gives
+       the covariance control a hold for each cycle.
      - Covariance control bench (tests/unit/r2), which drives the model's held cycles,
-       the new ones included, and checks that no covariance field falls in one.
+       the new ones included, and checks that no covariance field falls in one;
+       engine assertions that the two controls never share a normaliser. The holds
+       of the lane control are not compared with the model's cycle by cycle.
+     - open
+   * - R-29
+     - The sequencer counts the column bound unit's pending bounds among the exponent
+       registers that ``result`` and ``vrot`` wait for, but after ``lcov`` they belong to
+       the next detection's covariance. In the overlap run detection a002 (N = 1) gave its
+       results 137 cycles late (4,739 cycles against the model's 4,602).
+     - moderate
+     - The engine hides the pending bounds from the sequencer between the start and the
+       end of the next covariance. The proper place, the sequencer, is not changed yet.
+     - Revision-2 bench run ``overlap``, which checks each detection's cycles against
+       the model.
+     - open
+   * - R-30
+     - For the Gram row pass's VA return into a scalar register (delay 8), the model's
+       rule of R-28 holds the cycle before the group (t - 1), although a VA return uses
+       no lane normaliser, and no hardware can hold a cycle that has passed.
+     - lesser
+     - None yet. The lane control holds no cycle for a VA return; only the placement of
+       the next covariance can differ, not its values.
+     - Engine store trace bench (tests/unit/r2), which compares values and reports
+       cycles.
      - open

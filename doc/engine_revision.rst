@@ -11,8 +11,9 @@ Riftia-DOA Engine Revision 2 (planned)
 
 This document specifies revision 2 of the engine of Riftia-DOA. The build of the
 repository implements revision 1, which *Riftia-DOA Specification* describes. The cycle
-model of revision 2 is complete (section 7.3). Its RTL is being written beside revision 1
-(``rtl/r2``), and section 9 gives what is built. Subsections 2.1.1 to 2.3.3 and 2.6.6 give
+model of revision 2 is complete (section 7.3). Its RTL stands beside revision 1
+(``rtl/r2``) and passes the top-level bench, but it is not yet the built block, since its
+first synthesis exceeds the sign-off capacity and misses the clock (sections 8 and 9). Subsections 2.1.1 to 2.3.3 and 2.6.6 give
 what the RTL of the units settled. Where this
 document is silent, the Specification holds. Where they differ, this document gives
 revision 2.
@@ -1449,29 +1450,44 @@ mean of at most 10,200 cycles at two lanes on the workload before any RTL change
 4. Synthesis, LANES set again from the cell count, the second RTL freeze, the outline
    at 63% utilization within the die-area goal, and the layout closed again.
 
-The following table gives what the RTL of revision 2 holds at commit ``522281c``, with the
-bench of each unit. Each bench compares the unit with the revision-2 model, and the four
-that pass run in ``make ci``.
+The following table gives what the RTL of revision 2 holds at commit ``884bdde``, with the
+bench of each unit. Each bench compares the unit with the revision-2 model. All but the
+engine benches run in ``make ci``.
 
 ====================  ==========================================================  =========================
 Unit                  Bench                                                       Result
 ====================  ==========================================================  =========================
 Lane                  Directed passes and 6,000 random cycles at 2, 3 and 4       Pass, bit-exact
-                      lanes, every control field used
+                      lanes, every control field used, VA return input
 Rotation unit         The model's scalar issue of four workload detections,       Pass, bit- and
                       every kept opcode, VA return, both read ports               cycle-exact
 Column bound unit     Bound runs of the model at 2, 4 and 6 lanes                 Pass, bit- and
                                                                                   cycle-exact
-Lane control          Groups of two workload detections at 2 to 6 lanes           Pass for 20 of 28 pass
-                                                                                  codes; Gram row, pairing
-                                                                                  and covariance not built
+Lane control          Groups of two workload detections at 2 and 4 lanes, codes   Pass, cycle-exact
+                      0x02 to 0x1B
+Pairing control       1,846 pairing passes of 94 detections at 2, 4 and 6 lanes,  Pass, bit-exact, groups
+                      groups and lanes with behavioural banks                     as the model
+Covariance control    17 covariances at 2 and 4 lanes with lanes, column bound    Pass, bit- and
+                      unit, behavioural banks and loader                          cycle-exact
 Sequencer             50,102 cycles of the model's issue, reset mid-program,      Pass; other units'
-                      sweep-limit, N = 0 and N = 4 detections                     conditions from the model
-Engine and top        Lint of the whole top, then a smoke bench                   Fail: the lane control's
-                                                                                  lane fields are missing
-Top-level bench       17 runs with revision-2 expected words                      Fail: the top does not
-                                                                                  build
+                      sweep-limit, N = 0 and N = 4 detections, port-B rule        conditions from the model
+Configuration         Compute resets of 4 to 20 cycles across transfers           Pass
+crossing
+Engine and top        Lint at 2, 4 and 6 lanes; smoke bench; store trace of       Pass; every store value
+                      eight detections at 2 lanes, three at 4, two at 6,          equal, cycles within a
+                      against the model                                           few of the model's
+Top-level bench       17 runs with revision-2 expected words, at 2 lanes          Pass, 17 of 17; workload
+                                                                                  8,856 cycles a detection
 ====================  ==========================================================  =========================
+
+The store trace of the engine bench follows the model to within a few cycles a
+detection at first and drifts to 67 cycles behind it over eight detections, mostly in
+the least-squares phases with four sources, which the conservative read-ahead of the
+lane control (section 2.6.6) accounts for in part; the cause was not confirmed. The
+workload run of the top-level bench gives 8,856 cycles a detection at two lanes, where
+the model's cycles of the same detections average 8,973, against a budget of 10,800.
+The revision is not yet the built block: its first synthesis (run R12) exceeds the
+sign-off capacity and misses the clock (section 8).
 
 Synthesis of the units alone at the slow corner (952 ps, inputs and outputs at the clock)
 gave the cells of the following table, against the same synthesis of the revision-1

@@ -770,8 +770,9 @@ chain. Meeting the budget needs that chain overlapped across columns or detectio
 The workload run of the testbench measures 22,684 cycles a detection on the RTL at
 two lanes. At that rate a 50 ms frame holds about 2,300 detections instead of 4,096.
 The budget is open, and the cycle-budget run record gives the attempts made.
-*Riftia-DOA Engine Revision 2* plans the engine that meets it: its cycle model gives
-9,056 cycles a detection at two lanes, and its RTL is not written.
+*Riftia-DOA Engine Revision 2* gives the engine that meets it: its cycle model gives
+9,058 cycles a detection at two lanes, and its RTL passes the top-level bench at 8,856
+cycles a detection, but does not yet fit the sign-off capacity or meet the clock.
 
 7.4 Givens loop
 ---------------
