@@ -132,7 +132,6 @@ module riftia_lane_control #(
   localparam int QUEUE        = 4;
   localparam int BLOCKS       = (8 + LANES - 1) / LANES;
   localparam int VR_WORDS     = 24;
-  localparam int RESERVE      = 16;
   localparam int NORMALISED   = 9;
   localparam int BROADCAST    = 2;
   localparam int RETURN       = 7;
@@ -143,6 +142,10 @@ module riftia_lane_control #(
   localparam int PENDING      = 2 * LANES;
   localparam int LANE_DRAIN   = 9;
   localparam int LANE_WRITE   = 8;
+  // Writes land at most NORMALISED (bank, VR) or NORMALISED + 4 (scalar)
+  // cycles after issue, and their frames are sized to those slots.
+  localparam int WRITE_FRAME  = NORMALISED;
+  localparam int SCALAR_FRAME = NORMALISED + 3;
 
   localparam logic [1:0] MODE_ROWS  = 2'd0;
   localparam logic [1:0] MODE_FLUSH = 2'd1;
@@ -307,37 +310,95 @@ module riftia_lane_control #(
 
   // One round of entries: at most L, one a bank and one a lane, taken in the
   // order of their banks' remaining counts, largest first, list order on a tie.
-  // Entry e is (row e/8, column e%8) of the axis; its bank is column / 2.
+  // Entry e is (row e/8, column e%8) of the axis; its bank is column / 2. The
+  // lane follows from the bank, so only the first entry left in a bank competes.
   function automatic logic [31:0] bank_round(input logic [31:0] remaining, input int axis);
-    logic [31:0]  batch;
-    logic [3:0]   banks;
+    logic [31:0]      batch;
+    logic [3:0]       considered;
     logic [LANES-1:0] lanes;
-    int           counts[4];
-    int           taken;
-    batch = '0;
-    banks = '0;
-    lanes = '0;
-    taken = 0;
+    int               counts[4];
+    int               firsts[4];
+    int               taken;
+    int               best;
+    batch      = '0;
+    considered = '0;
+    lanes      = '0;
+    taken      = 0;
     for (int bank = 0; bank < 4; bank++) begin
       counts[bank] = 0;
+      firsts[bank] = 32;
     end
     for (int entry = 0; entry < 32; entry++) begin
       if (remaining[entry]) begin
         counts[(entry % 8) / 2]++;
+        if (firsts[(entry % 8) / 2] == 32) begin
+          firsts[(entry % 8) / 2] = entry;
+        end
       end
     end
-    for (int count = 8; count >= 1; count--) begin
-      for (int entry = 0; entry < 32; entry++) begin
-        if (remaining[entry] && counts[(entry % 8) / 2] == count && taken < LANES
-            && !banks[(entry % 8) / 2] && !lanes[pivot_lane(axis, entry % 8)]) begin
-          batch[entry]                      = 1'b1;
-          banks[(entry % 8) / 2]            = 1'b1;
-          lanes[pivot_lane(axis, entry % 8)] = 1'b1;
+    for (int pick = 0; pick < 4; pick++) begin
+      best = 4;
+      for (int bank = 0; bank < 4; bank++) begin
+        if (!considered[bank] && counts[bank] > 0
+            && (best == 4 || counts[bank] > counts[best]
+                || (counts[bank] == counts[best] && firsts[bank] < firsts[best]))) begin
+          best = bank;
+        end
+      end
+      if (best < 4) begin
+        considered[best] = 1'b1;
+        if (taken < LANES && !lanes[pivot_lane(axis, 2 * best)]) begin
+          batch[firsts[best]]               = 1'b1;
+          lanes[pivot_lane(axis, 2 * best)] = 1'b1;
           taken++;
         end
       end
     end
     return batch;
+  endfunction
+
+  // Entries at the start of a least-squares pass: kind 0 zeroes [G | C]
+  // outside N x N, kind 1 is the pivot-row copy and every Gauss-Jordan row.
+  localparam int LS_SOURCES = 5;
+
+  function automatic logic [31:0] ls_start(input int kind, input int sources);
+    logic [31:0] entries;
+    for (int entry = 0; entry < 32; entry++) begin
+      if (kind == 0) begin
+        entries[entry] = (entry / 8 >= sources) || (entry % 4 >= sources);
+      end else begin
+        entries[entry] = (entry < 8) && (entry % 4 < sources);
+      end
+    end
+    return entries;
+  endfunction
+
+  function automatic logic [31:0][31:0] ls_sequence(input int kind, input int axis, input int sources);
+    logic [31:0][31:0] sequence_out;
+    logic [31:0]       rest;
+    sequence_out = '0;
+    rest         = ls_start(kind, sources);
+    for (int round = 0; round < 32; round++) begin
+      if (rest != '0) begin
+        sequence_out[round] = bank_round(rest, axis);
+        rest                = rest & ~sequence_out[round];
+      end
+    end
+    return sequence_out;
+  endfunction
+
+  function automatic logic [5:0] ls_round_count(input int kind, input int axis, input int sources);
+    logic [31:0] rest;
+    logic [5:0]  rounds_out;
+    rest       = ls_start(kind, sources);
+    rounds_out = '0;
+    for (int round = 0; round < 32; round++) begin
+      if (rest != '0) begin
+        rest       = rest & ~bank_round(rest, axis);
+        rounds_out = 6'(round + 1);
+      end
+    end
+    return rounds_out;
   endfunction
 
   // Gram row pass: the 12 partner items of axis a, part 0 (G) pairs (e, e),
@@ -683,6 +744,7 @@ module riftia_lane_control #(
   // word straight from the buffer or the table output.
   logic             busy_q;
   pass_word_t       pass_q;
+  logic [45:0]      givens_word_q;
   logic [4:0]       count0_q;
   logic [2:0]       count1_q;
   logic             phase_q;
@@ -695,7 +757,7 @@ module riftia_lane_control #(
   logic [PENDING-1:0][3:0] pending_index_q;
   logic [3:0]       pending_count_q;
   logic [LANES-1:0][3:0] waiting_q;
-  logic [31:0]      remaining_q;
+  logic [2:0]       ls_sources_q;
 
   logic [4:0]       row;
   logic [3:0]       group;
@@ -705,7 +767,7 @@ module riftia_lane_control #(
   logic [PENDING-1:0][3:0] pending_index;
   logic [3:0]       pending_count;
   logic [LANES-1:0][3:0] waiting;
-  logic [31:0]      remaining;
+  logic [2:0]       ls_sources;
 
   pass_word_t       pass;
   logic [4:0]       count0;
@@ -717,6 +779,9 @@ module riftia_lane_control #(
   always_comb begin
     if (busy_q) begin
       pass    = pass_q;
+      // The operand register took this Givens word from the pass in the cycle
+      // the pass was held, so the held copy is not kept.
+      pass.givens = givens_word_q;
       count0  = count0_q;
       count1  = count1_q;
       phase   = phase_q;
@@ -730,7 +795,7 @@ module riftia_lane_control #(
       pending_index  = pending_index_q;
       pending_count  = pending_count_q;
       waiting        = waiting_q;
-      remaining      = remaining_q;
+      ls_sources     = ls_sources_q;
     end else begin
       pass    = incoming;
       count0  = 5'd0;
@@ -754,14 +819,7 @@ module riftia_lane_control #(
       for (int lane = 0; lane < LANES; lane++) begin
         waiting[lane] = 4'(skipped(lane, int'(incoming.a[4:0]) + 1));
       end
-      remaining = '0;
-      for (int entry = 0; entry < 32; entry++) begin
-        if (incoming.code == PASS_AUGMENTED_ZERO) begin
-          remaining[entry] = (entry / 8 >= int'(source_count)) || (entry % 4 >= int'(source_count));
-        end else begin
-          remaining[entry] = (entry < 8) && (entry % 4 < int'(source_count));
-        end
-      end
+      ls_sources = source_count;
       if (incoming.code == PASS_GRAM_ROW) begin
         mode = MODE_ROWS;
       end
@@ -770,6 +828,39 @@ module riftia_lane_control #(
         row  = 5'(incoming.b[1:0]);
       end
     end
+  end
+
+  // Least-squares rounds come from tables built at elaboration. The entries
+  // left follow from the kind, the axis, the source count taken when the
+  // entries were set (pass start, or each Gauss-Jordan row) and the round in count0.
+  logic [1:0][1:0][LS_SOURCES-1:0][31:0][31:0] ls_table;
+  logic [1:0][1:0][LS_SOURCES-1:0][5:0]        ls_rounds;
+
+  for (genvar kind = 0; kind < 2; kind++) begin : ls_kind
+    for (genvar table_axis = 0; table_axis < 2; table_axis++) begin : ls_axis
+      for (genvar sources = 0; sources < LS_SOURCES; sources++) begin : ls_count
+        localparam logic [31:0][31:0] SEQUENCE = ls_sequence(kind, table_axis, sources);
+        localparam logic [5:0]        ROUNDS   = ls_round_count(kind, table_axis, sources);
+        assign ls_table[kind][table_axis][sources]  = SEQUENCE;
+        assign ls_rounds[kind][table_axis][sources] = ROUNDS;
+      end
+    end
+  end
+
+  logic        ls_copy;
+  logic [2:0]  ls_index;
+  logic [31:0] ls_batch;
+  logic [5:0]  ls_round_total;
+  logic        ls_none;
+  logic        ls_last;
+
+  always_comb begin
+    ls_copy        = (pass.code != PASS_AUGMENTED_ZERO);
+    ls_index       = (ls_sources > 3'(LS_SOURCES - 1)) ? 3'(LS_SOURCES - 1) : ls_sources;
+    ls_batch       = ls_table[ls_copy][pass.a[0]][ls_index][count0];
+    ls_round_total = ls_rounds[ls_copy][pass.a[0]][ls_index];
+    ls_none        = (ls_round_total <= 6'(count0));
+    ls_last        = (ls_round_total <= 6'(count0) + 6'd1);
   end
 
   // ==========================================================================
@@ -1016,7 +1107,7 @@ module riftia_lane_control #(
   logic [15:0]                mask;
   logic [LANES-1:0]           lane_busy;
   logic                       advance;
-  logic [31:0]                next_remaining;
+  logic [2:0]                 next_ls_sources;
   logic [31:0]                batch;
   int                         axis;
   int                         pivot;
@@ -1096,7 +1187,7 @@ module riftia_lane_control #(
     mask                       = '0;
     lane_busy                  = '0;
     advance                    = 1'b0;
-    next_remaining             = remaining;
+    next_ls_sources            = ls_sources;
     batch                      = '0;
     axis                       = int'(pass.a[0]);
     pivot                      = int'(pass.b[1:0]);
@@ -1306,10 +1397,9 @@ module riftia_lane_control #(
       // [G | C] outside N x N, zero
       // ----------------------------------------------------------------------
       PASS_AUGMENTED_ZERO: begin
-        batch          = bank_round(remaining, axis);
-        next_remaining = remaining & ~batch;
-        none           = (remaining == '0);
-        last           = (next_remaining == '0);
+        batch          = ls_batch;
+        none           = ls_none;
+        last           = ls_last;
         for (int entry = 0; entry < 32; entry++) begin
           if (batch[entry]) begin
             want_write[augmented_bank(axis, entry % 8)]         = 1'b1;
@@ -1323,10 +1413,9 @@ module riftia_lane_control #(
       // pivot row 0 into VR
       // ----------------------------------------------------------------------
       PASS_PIVOT_COPY: begin
-        batch          = bank_round(remaining, axis);
-        next_remaining = remaining & ~batch;
-        none           = (remaining == '0);
-        last           = (next_remaining == '0);
+        batch          = ls_batch;
+        none           = ls_none;
+        last           = ls_last;
         for (int entry = 0; entry < 8; entry++) begin
           if (batch[entry]) begin
             want_read[augmented_bank(axis, entry)]         = 1'b1;
@@ -1342,8 +1431,7 @@ module riftia_lane_control #(
       // Gauss-Jordan step: pivot row scaled (mode FLUSH), then each other row
       // ----------------------------------------------------------------------
       PASS_ELIMINATE: begin
-        batch          = bank_round(remaining, axis);
-        next_remaining = remaining & ~batch;
+        batch          = ls_batch;
         none           = (sources == 0);
         entry_row      = int'(row);
         want_scalar    = 1'b1;
@@ -1383,12 +1471,11 @@ module riftia_lane_control #(
 
         // next row, skipping the pivot row
         last = 1'b0;
-        if (next_remaining == '0) begin
-          next_mode = MODE_ROWS;
-          for (int entry = 0; entry < 8; entry++) begin
-            next_remaining[entry] = (entry % 4 < sources);
-          end
-          next_row = (mode == MODE_FLUSH) ? 5'd0 : row + 5'd1;
+        if (ls_last) begin
+          next_mode       = MODE_ROWS;
+          next_count0     = 5'd0;
+          next_ls_sources = source_count;
+          next_row        = (mode == MODE_FLUSH) ? 5'd0 : row + 5'd1;
           if (int'(next_row) == pivot) begin
             next_row = next_row + 5'd1;
           end
@@ -1763,13 +1850,13 @@ module riftia_lane_control #(
   // Reservations are kept in frames of the current cycle: bit d stands for
   // cycle now + d, and every frame shifts down by one each cycle.
   logic [LANES-1:0][VR_WORDS-1:0][3:0] vr_wait_q;
-  logic [LANES-1:0][RESERVE-1:0]       vr_port_q;
+  logic [LANES-1:0][WRITE_FRAME-1:0]   vr_port_q;
   logic [15:0][3:0]                    va_wait_q;
-  logic [RESERVE-1:0]                  scalar_port_q;
+  logic [SCALAR_FRAME-1:0]             scalar_port_q;
   logic [31:0][3:0]                    scalar_wait_q;
-  logic [15:0][RESERVE-1:0]            landing_q;
-  logic [15:0][RESERVE-1:0][4:0]       landing_address_q;
-  logic [15:0][RESERVE-1:0][3:0]       landing_tag_q;
+  logic [15:0][WRITE_FRAME-1:0]        landing_q;
+  logic [15:0][WRITE_FRAME-1:0][4:0]   landing_address_q;
+  logic [15:0][WRITE_FRAME-1:0][3:0]   landing_tag_q;
   logic [EXPONENT_USE:0][31:0]         exponent_use_q;
   logic [3:0]                          tag_q;
 
@@ -1788,7 +1875,7 @@ module riftia_lane_control #(
         if (bank_read_busy[bank]) begin
           hazard = 1'b1;
         end
-        for (int slot = 0; slot < RESERVE; slot++) begin
+        for (int slot = 0; slot < WRITE_FRAME; slot++) begin
           if (landing_q[bank][slot]
               && (landing_tag_q[bank][slot] != tag
                   || landing_address_q[bank][slot] == want_read_address[bank])) begin
@@ -1796,7 +1883,8 @@ module riftia_lane_control #(
           end
         end
       end
-      if (want_write[bank] && landing_q[bank][want_write_delay[bank]]) begin
+      if (want_write[bank] && int'(want_write_delay[bank]) < WRITE_FRAME
+          && landing_q[bank][want_write_delay[bank]]) begin
         hazard = 1'b1;
       end
     end
@@ -1808,7 +1896,8 @@ module riftia_lane_control #(
           hazard = 1'b1;
         end
       end
-      if (want_vr_write[lane] && vr_port_q[lane][want_vr_write_delay[lane]]) begin
+      if (want_vr_write[lane] && int'(want_vr_write_delay[lane]) < WRITE_FRAME
+          && vr_port_q[lane][want_vr_write_delay[lane]]) begin
         hazard = 1'b1;
       end
     end
@@ -1820,7 +1909,8 @@ module riftia_lane_control #(
     for (int index = 0; index < 4; index++) begin
       if (want_scalar_write[index]
           && (!scalar_free[want_scalar_write_register[index]]
-              || scalar_port_q[want_scalar_write_delay[index] - 4'd1]
+              || (int'(want_scalar_write_delay[index]) <= SCALAR_FRAME
+                  && scalar_port_q[want_scalar_write_delay[index] - 4'd1])
               || scalar_port_busy[want_scalar_write_delay[index] - 4'd1])) begin
         hazard = 1'b1;
       end
@@ -1874,7 +1964,7 @@ module riftia_lane_control #(
         pending_index_q  <= next_pending_index;
         pending_count_q  <= next_pending_count;
         waiting_q        <= next_waiting;
-        remaining_q      <= next_remaining;
+        ls_sources_q     <= next_ls_sources;
       end else if (present) begin
         busy_q    <= 1'b1;
         pass_q    <= pass;
@@ -1890,7 +1980,7 @@ module riftia_lane_control #(
         pending_index_q  <= pending_index;
         pending_count_q  <= pending_count;
         waiting_q        <= waiting;
-        remaining_q      <= remaining;
+        ls_sources_q     <= ls_sources;
       end
     end
   end
@@ -1943,7 +2033,7 @@ module riftia_lane_control #(
 
       for (int bank = 0; bank < 16; bank++) begin
         landing_q[bank]         <= landing_q[bank] >> 1;
-        for (int slot = 0; slot < RESERVE - 1; slot++) begin
+        for (int slot = 0; slot < WRITE_FRAME - 1; slot++) begin
           landing_address_q[bank][slot] <= landing_address_q[bank][slot + 1];
           landing_tag_q[bank][slot] <= landing_tag_q[bank][slot + 1];
         end
@@ -2439,7 +2529,7 @@ module riftia_lane_control #(
       // least squares: zero entries, pivot row copy, Gauss-Jordan step
       // ----------------------------------------------------------------------
       PASS_AUGMENTED_ZERO: begin
-        field_batch = bank_round(remaining, field_axis);
+        field_batch = ls_batch;
         for (int entry = 0; entry < 32; entry++) begin
           if (field_batch[entry]) begin
             field_lane                    = pivot_lane(field_axis, entry % 8);
@@ -2453,7 +2543,7 @@ module riftia_lane_control #(
       end
 
       PASS_PIVOT_COPY: begin
-        field_batch = bank_round(remaining, field_axis);
+        field_batch = ls_batch;
         for (int entry = 0; entry < 8; entry++) begin
           if (field_batch[entry]) begin
             field_lane                                = pivot_lane(field_axis, entry);
@@ -2468,7 +2558,7 @@ module riftia_lane_control #(
       end
 
       PASS_ELIMINATE: begin
-        field_batch = bank_round(remaining, field_axis);
+        field_batch = ls_batch;
         for (int entry = 0; entry < 8; entry++) begin
           if (field_batch[entry]) begin
             field_lane                    = pivot_lane(field_axis, entry);
@@ -2783,9 +2873,8 @@ module riftia_lane_control #(
   normalise_fields_t [LANES-1:0]             normalise_q;
   normalise_fields_t [LANES-1:0]             early_q;
   logic                                      givens_q;
-  logic [45:0]                               givens_word_q;
-  bank_port_t        [LANES-1:0][RESERVE-1:0] write_slot_q;
-  scalar_slot_t      [RESERVE-1:0]           scalar_slot_q;
+  bank_port_t        [LANES-1:0][WRITE_FRAME-1:0] write_slot_q;
+  scalar_slot_t      [SCALAR_FRAME-1:0]      scalar_slot_q;
   tree_slot_t        [TREE_DELAY:1]          tree_slot_q;
   return_slot_t      [RETURN_DELAY:1]        return_slot_q;
   bank_port_t        [RETURN + 1:1]          return_store_q;
@@ -2837,19 +2926,19 @@ module riftia_lane_control #(
       dfin_q            <= issue && field_dfin;
 
       for (int lane = 0; lane < LANES; lane++) begin
-        for (int slot = 0; slot < RESERVE - 1; slot++) begin
+        for (int slot = 0; slot < WRITE_FRAME - 1; slot++) begin
           write_slot_q[lane][slot] <= write_slot_q[lane][slot + 1];
         end
-        write_slot_q[lane][RESERVE - 1] <= '0;
+        write_slot_q[lane][WRITE_FRAME - 1] <= '0;
         if (issue && field_write[lane].enable) begin
           write_slot_q[lane][field_write_delay[lane] - 4'd1] <= field_write[lane];
         end
       end
 
-      for (int slot = 0; slot < RESERVE - 1; slot++) begin
+      for (int slot = 0; slot < SCALAR_FRAME - 1; slot++) begin
         scalar_slot_q[slot] <= scalar_slot_q[slot + 1];
       end
-      scalar_slot_q[RESERVE - 1] <= '0;
+      scalar_slot_q[SCALAR_FRAME - 1] <= '0;
       for (int index = 0; index < 4; index++) begin
         if (issue && want_scalar_write[index] && !want_va_read) begin
           scalar_slot_q[want_scalar_write_delay[index] - 4'd2] <= '{1'b1, want_scalar_write_register[index],
@@ -3165,7 +3254,7 @@ module riftia_lane_control #(
     scalar_reading        = '0;
     scalar_writes_pending = '0;
     va_pending            = '0;
-    lane_scalar_slots     = scalar_port_q;
+    lane_scalar_slots     = 16'(scalar_port_q);
     for (int slot = 0; slot <= EXPONENT_USE; slot++) begin
       exponent_reading = exponent_reading | exponent_use_q[slot];
     end
