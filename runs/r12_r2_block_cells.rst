@@ -80,6 +80,16 @@ With pairing rounds from a table, one Givens word in the queue and one group
 descriptor shared by the resource check and the fields, the lane control is estimated
 at 12,000 to 15,000 cells. That estimate was not built.
 
+A first step that keeps every group in its cycle followed at commit ``ea4fd8c``: the
+least-squares rounds from tables built at elaboration, the reservation frames sized to
+the latest delays (9 slots, 12 for scalars) and one Givens copy fewer. Synthesized
+alone at two lanes, the lane control of commit ``884bdde`` gave 39,266 cells, 5,950
+flip-flops and a miss of 954 ps, and that of ``ea4fd8c`` 33,093 cells, 5,052 flip-flops
+and a miss of 146 ps. The remaining path runs from the table word through the first
+group of an idle lane control into the scalar reservations, which only the rule on the
+first group removes. The top-level bench, the group bench and the engine store trace
+passed on it.
+
 Decision
 ========
 
