@@ -50,4 +50,6 @@ recorded in ``verification_saturation_mutants.rst``. The first cell count of the
 units, synthesized alone, is recorded in ``r2_unit_cells.rst``. The unit tests that kill
 the four surviving mutants, with the search at the ports that found no input for them,
 are recorded in ``mutant_survivors.rst``. R12 is the first synthesis of the whole block
-with the RTL of the engine revision.
+with the RTL of the engine revision, and R13 the first passing runs of its top-level and
+engine benches, without synthesis or layout (``r13_r2_bench.rst``). Later unit counts of
+the revision are in ``r2_unit_cells.rst``.

@@ -34,3 +34,26 @@ The lane control and the sequencer were not synthesized, and the revision's top 
 not build yet, so no count of the whole block exists. With these figures the block
 would exceed the sign-off capacity of about 110,000 cells, which design review row R-26
 keeps open.
+
+Second count
+============
+
+Three later counts used the same settings, with the unit alone at the slow corner and
+two lanes. The rotation unit of commit ``6b6cbfa`` puts each scalar register word, each
+VA entry and each held register group behind a clock gate of its own in place of a load
+multiplexer on every bit, and keeps 27 of the 46 bits of the ``strld1`` words. Its script
+counted the unit of ``f14f16f`` at 46,879 cells rather than 46,969, with the same 8,142
+flip-flops, and the same RTL varies by about 150 cells between runs.
+
+=====================  ===========  ===========  ===========  ==================
+Unit                   Before       After        Commit       Clock, estimate
+=====================  ===========  ===========  ===========  ==================
+Rotation unit          46,879       39,524       ``6b6cbfa``  met (+1 ps)
+Covariance control     none         970          ``66da2ac``  met (+2.4 ps)
+Lane control           39,266       33,093       ``ea4fd8c``  missed by 146 ps
+                                                              (954 ps before)
+=====================  ===========  ===========  ===========  ==================
+
+The lane control's count before is that of commit ``884bdde``. The revision-1 rotation
+unit gives 49,480 cells with the same script. The count of the
+whole block is run R12 (``r12_r2_block_cells.rst``).
