@@ -97,14 +97,13 @@ set ring_m5_width      0.504
 set ring_m6_width      0.544
 set ring_spacing       0.096
 set ring_offset        0.300
+# The M5 and M6 pitches are planned values, which the grid rounds to whole gcells of the global router.
 set m5_width           0.120
 set m5_spacing         0.072
 set m5_pitch           2.700
 set m5_offset          0.300
 set m6_width           0.288
-set m6_spacing         2.412
 set m6_pitch           5.400
-set m6_offset          0.900
 set m8_width           1.600
 set m9_width           1.600
 set m9_spacing         2.000

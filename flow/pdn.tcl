@@ -18,16 +18,76 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ============================================================================
+# Gcell grid
+# ============================================================================
+# The global router's gcells are 15 M2 track pitches square and start at the die origin. The core straps
+# are laid out on that grid, so that each strap and each column of rail via stacks lies inside one row or
+# one column of gcells.
+set m2_y  [[$block findTrackGrid [$tech findLayer M2]] getGridY]
+set gcell [expr {15 * (([lindex $m2_y end] - [lindex $m2_y 0]) / ([llength $m2_y] - 1))}]
+set core  [$block getCoreArea]
+
+proc gcells {length} { expr {max(1, round($length * $::dbu / $::gcell))} }
+proc um {length} { expr {double($length) / $::dbu} }
+
+# ============================================================================
 # Core grid
 # ============================================================================
-# Every M6 strap has an M8 strap of the same net right above it, so that the two layers join through via
-# stacks alone and M7 carries no strap. The VSS straps of M6 lie half a pitch from the VDD straps, which
-# leaves room for wide M8 straps.
-set m6_vdd_center [expr {$m6_offset + $m6_width / 2.0}]
-set m6_vss_center [expr {$m6_vdd_center + $m6_width + $m6_spacing}]
-set m8_offset  [expr {$m6_vdd_center - $m8_width / 2.0}]
-set m8_spacing [expr {$m6_vss_center - $m6_vdd_center - $m8_width}]
-if {$m8_offset < 0 || $m8_spacing < 0.5} { error "pdn: M8 straps of $m8_width um do not fit over the M6 straps" }
+# Each M5 strap pair, with the pads of its rail via stacks, stands in the middle of a gcell column, and the
+# pitch is the planned one rounded to whole gcells.
+set m5_pair    [expr {round((2 * $m5_width + $m5_spacing) * $dbu)}]
+set m5_columns [gcells $m5_pitch]
+set m5_first   [expr {int(ceil(double([$core xMin] + round($m5_offset * $dbu)) / $gcell))}]
+set m5_start   [expr {$m5_first * $gcell + ($gcell - $m5_pair) / 2 + round($m5_width * $dbu / 2) - [$core xMin]}]
+
+# Every M6 strap lies in the middle of a gcell row and has an M8 strap of the same net centred above it, so
+# that the two layers join through via stacks alone and M7 carries no strap. The VDD and VSS rows stand far
+# enough apart for the spacing of the wide M8 straps. Of the pitches next to the planned one, the layout is
+# taken whose straps stand farthest from the gcell rows that hold the inner edge of a bank row, because the
+# banks take most of the horizontal tracks of those rows.
+set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set edge_rows {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match $matrix_bank_pattern $name] && ![string match $vector_bank_pattern $name]} continue
+  set box [$inst getBBox]
+  lappend edge_rows [expr {([$box yMax] < $core_middle ? [$box yMax] : [$box yMin]) / $gcell}]
+}
+set edge_rows [lsort -integer -unique $edge_rows]
+
+set m8          [$tech findLayer M8]
+set m8_reach    [expr {round($m8_width * $dbu) + [$m8 getSpacing [expr {round($m8_width * $dbu)}] [$core dx]]}]
+set apart_least [expr {int(ceil(double($m8_reach) / $gcell))}]
+set first_row   [expr {int(ceil(double([$core yMin]) / $gcell))}]
+set best_score  {}
+foreach rows [lsort -integer -unique [list [expr {int(floor($m6_pitch * $dbu / $gcell))}] \
+                                          [expr {int(ceil($m6_pitch * $dbu / $gcell))}]]] {
+  for {set apart $apart_least} {$apart <= $rows - $apart_least} {incr apart} {
+    for {set phase 0} {$phase < $rows} {incr phase} {
+      set clearance $rows
+      foreach edge $edge_rows {
+        foreach strap [list $phase [expr {$phase + $apart}]] {
+          set distance [expr {($edge - $first_row - $strap) % $rows}]
+          set clearance [expr {min($clearance, $distance, $rows - $distance)}]
+        }
+      }
+      # clearance first, then the pitch nearest the planned one, even spacing and the lowest phase
+      set score [expr {$clearance * 1000000 - abs($rows * $gcell - round($m6_pitch * $dbu)) * 1000 \
+                       - abs(2 * $apart - $rows) * 50 - $phase}]
+      if {$best_score eq {} || $score > $best_score} {
+        set best_score $score
+        set m6_layout [list $rows $apart $phase $clearance]
+      }
+    }
+  }
+}
+if {$best_score eq {}} { error "pdn: M8 straps of $m8_width um do not fit a pitch of $m6_pitch um" }
+lassign $m6_layout m6_rows m6_apart m6_phase m6_clearance
+set m6_start [expr {($first_row + $m6_phase) * $gcell + $gcell / 2 - [$core yMin]}]
+set m6_gap   [expr {$m6_apart * $gcell - round($m6_width * $dbu)}]
+set m8_gap   [expr {$m6_apart * $gcell - round($m8_width * $dbu)}]
+puts [format "pdn: gcells of %.3f um, M5 pairs every %d gcells, M6 straps every %d, %d apart, %d from the bank row edges" \
+        [um $gcell] $m5_columns $m6_rows $m6_apart $m6_clearance]
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 if {$core_ring} {
@@ -40,9 +100,12 @@ if {$core_ring} {
 }
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins {*}$extend
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins {*}$extend
-add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset {*}$extend
-add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset {*}$extend
-add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m6_pitch -offset $m8_offset
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch [um [expr {$m5_columns * $gcell}]] \
+  -offset [um $m5_start] {*}$extend
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing [um $m6_gap] -pitch [um [expr {$m6_rows * $gcell}]] \
+  -offset [um $m6_start] {*}$extend
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [um $m8_gap] -pitch [um [expr {$m6_rows * $gcell}]] \
+  -offset [um $m6_start]
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
