@@ -6,7 +6,7 @@
 The program is two tables, as Riftia-DOA Engine Revision 2 gives them: the
 main schedule table of 64-bit words (the revision-1 instructions that
 revision 2 keeps, with the loop stack and index registers, plus wcov, lcov,
-vsub, xbnd, strld1, sdmax and ssign) and the lane sub-program table of
+vsub, xbnd, sdmax and ssign) and the lane sub-program table of
 section 2.4. The model runs the encoded words of both tables, so what it
 executes is what the two ROMs hold.
 
@@ -40,6 +40,17 @@ MAIN_WORDS          = engine.TABLE_WORDS
 SUB_WORDS           = 256
 SUB_WORD_BITS       = 64
 SUB_QUEUE           = 4     # lane sub-programs queued and not yet started
+WORD_BUFFER         = 2     # sub-program words read and not yet taken by the pass state
+WORD_EXPAND         = 2     # a word read in t starts its pass no earlier than t + 2
+
+# scalar write port cycles (t + delay - 1 of a group in t) that a lane pass may use
+LANE_SCALAR_SLOTS = {
+    "row_zero": {9}, "first_update": {9}, "eliminate": {9}, "gram_row": {7},
+    "pivot_entries": {9, 10, 11, 12}, "similarity": {9, 10, 11, 12}, "corner": {9, 10, 11, 12},
+    "iteration_start": {9, 10, 11, 12}, "row_pass": {9, 10, 11, 12}, "iteration_end": {9, 10, 11, 12},
+}
+# passes whose groups return VA entries through the scalar pipe's normaliser
+LANE_RETURN_PASSES = {"va_return", "gram_row"}
 VR_PER_COLUMN       = 3     # v or x, the other of them, p' / p / q
 SCALARS_R2          = 32
 VA_RETURN           = 7     # VA entry read in t is in VR from t + 7
@@ -54,6 +65,9 @@ XE_COLUMN           = engine.COLUMN_EXPONENT
 R2_LATENCY = dict(engine.SCALAR_LATENCY, sdmax=2, ssign=2)
 R2_WRITES = engine.SCALAR_WRITES | {"sdmax", "ssign"}
 R2_READS_A = engine.SCALAR_READS_A | {"ssign"}
+# the scalar pipe's normaliser takes these in t + 3, and a VA entry read in t
+# (VA return or sva) in t + 3 as well
+NORMALISED_SCALARS = {"smul", "smulc", "smag", "sadd", "ssub", "sscale", "sxn", "strst", "sva"}
 
 # ----------------------------------------------------------------------------
 # Main table encoding
@@ -64,7 +78,7 @@ R2_READS_A = engine.SCALAR_READS_A | {"ssign"}
 # sub-programs. The new instructions take free opcodes.
 REMOVED = {"load", "sst", "sxeb", "svaclr", "vmac", "vlr"}
 OPCODES_R2 = {name: code for name, code in engine.OPCODES.items() if name not in REMOVED}
-OPCODES_R2.update({"wcov": 0x0A, "lcov": 0x0B, "ssign": 0x14, "strld1": 0x2D, "sdmax": 0x2E,
+OPCODES_R2.update({"wcov": 0x0A, "lcov": 0x0B, "ssign": 0x14, "sdmax": 0x2E,
                    "vsub": 0x33, "xbnd": 0x34})
 NAMES_R2 = {code: name for name, code in OPCODES_R2.items()}
 
@@ -76,7 +90,6 @@ FIELDS_R2.update({
     "vsub":   {"start": (0, 57, 50, False), "a0": (0, 49, 44, False), "a1": (0, 43, 38, False),
                "a2": (0, 37, 32, False)},
     "xbnd":   {"x": (0, 57, 55, False), "first": (0, 54, 51, False)},
-    "strld1": engine.SCALAR_FIELDS,
     "sdmax":  engine.SCALAR_FIELDS,
     "ssign":  engine.SCALAR_FIELDS,
 })
@@ -343,9 +356,6 @@ class ProgramR2(engine.Program):
         """Column bounds of columns X[x] + first .. 15."""
         self._emit("xbnd", {"x": x, "first": first})
 
-    def strld1(self, a):
-        self.scalar("strld1", a=a)
-
     # ------------------------------------------------------------------------
     # Sub-program table
     # ------------------------------------------------------------------------
@@ -427,12 +437,18 @@ class MachineR2(engine.Machine):
         self.dfin = zero
         self.dmax_final = 0
         self.current_cycles = set()
-        self.broadcast_reads = set()
+        self.return_reads = set()
         self.sub_starts = []
         self.cursor = 0
         self.prior_land = [-1] * engine.BANKS
         self.sub_written = {}
         self.sub_first = None
+        self.fetch_free = 0
+        self.words_taken = []
+        self.none_end = -1
+        self.group_count = 0
+        self.scalar_passes = []
+        self.return_passes = []
         self.after_lcov = False
         self.next_context = None
         self.covariance = None
@@ -440,7 +456,6 @@ class MachineR2(engine.Machine):
         self.phase_marks = []
         self.lane_groups = collections.Counter()
         self.covariance_cycles = []
-        self.strld_words = None
 
     # ------------------------------------------------------------------------
     # Run
@@ -506,8 +521,6 @@ class MachineR2(engine.Machine):
                 issue = self._vsub(issue, fields)
             elif name == "xbnd":
                 issue = self._xbnd(issue, fields)
-            elif name == "strld1":
-                issue = self._strld1(issue, fields)
             elif name == "vrot":
                 issue = self._vrot(issue, fields)
             elif name == "angle":
@@ -603,7 +616,6 @@ class MachineR2(engine.Machine):
             self.vr_write_cycles.add((lane, t + delay))
         for register in scalars:
             self.scalar_last_read[register] = max(self.scalar_last_read[register], t)
-            self.broadcast_reads.add(t)
         for register, delay in scalar_writes:
             self.scalar_ready[register] = t + delay
             self.pipe_writes.add(t + delay - 1)
@@ -611,6 +623,7 @@ class MachineR2(engine.Machine):
             self.exp_last_read[register] = max(self.exp_last_read[register], t + NORMALISE_READ)
         for entry in va_reads:
             self.va_last_read[entry] = max(self.va_last_read[entry], t)
+            self.return_reads.add(t)
         for entry, delay in va_writes:
             self.va_ready[entry] = max(self.va_ready[entry], t + delay)
             self.tree_cycles.add(t + delay)
@@ -618,10 +631,13 @@ class MachineR2(engine.Machine):
         if writes or scalar_writes or any(delay >= NORMALISED for _, _, delay in vr_writes):
             # the normalise rides on the next cycle, which the covariance may not take
             self.current_cycles.add(t + 1)
-        # scalar words go out one a cycle and normalise as late as t + 5, and the cycle before each is held
-        for _, delay in scalar_writes:
-            self.current_cycles.add(t + delay - NORMALISED)
+        # scalar words go out one a cycle and normalise as late as t + 5, and the cycle before each is held;
+        # a VA return is normalised in the rotation unit and holds none
+        if not va_reads:
+            for _, delay in scalar_writes:
+                self.current_cycles.add(t + delay - NORMALISED)
         self.lane_groups[kind] += 1
+        self.group_count += 1
         self.cursor = t + 1
         self.lane_free = t + 1
         self.lane_drained = max(self.lane_drained, t + engine.LANE_DRAIN)
@@ -650,12 +666,59 @@ class MachineR2(engine.Machine):
                 if word[key + "sel"] >= len(captured):
                     raise ValueError("operand source %d at sub-program word %d" % (word[key + "sel"], address))
                 operands.append(captured[word[key + "sel"]] + word[key + "imm"])
+            taken = self.fetch_word(issue)
+            groups = self.group_count
             PASSES[name](self, operands, word)
+            self.pass_ended(taken, groups, name)
             if word["end"]:
                 break
             address += 1
         self.sub_starts.append(self.sub_first if self.sub_first is not None else self.cursor)
         return issue
+
+    def fetch_word(self, issue):
+        """Reads the next sub-program word and returns the cycle in which its pass is taken.
+
+        The table gives one word a cycle, from the vsub cycle on, while fewer than
+        WORD_BUFFER words are read and not yet taken. A pass is taken from the word
+        buffer, so no earlier than WORD_EXPAND cycles after its word is read, and
+        after the last group of the pass before it. A pass without groups takes its
+        cycle as well.
+        """
+        read = max(issue, self.fetch_free)
+        if len(self.words_taken) >= WORD_BUFFER:
+            read = max(read, self.words_taken[-WORD_BUFFER])
+        self.fetch_free = read + 1
+        taken = max(read + WORD_EXPAND, self.lane_free, self.none_end + 1)
+        self.cursor = max(self.cursor, taken)
+        return taken
+
+    def pass_ended(self, taken, groups, name):
+        """Keeps the cycles in which the pass stands in the pass state.
+
+        A pass that may send words to scalar registers holds its write port
+        slots in every such cycle against the scalar operations of the sequencer.
+        """
+        if self.group_count == groups:
+            self.none_end = max(self.none_end, taken)
+            end = taken
+        else:
+            end = self.lane_free - 1
+        self.words_taken = (self.words_taken + [taken])[-WORD_BUFFER:]
+        if name in LANE_SCALAR_SLOTS:
+            self.scalar_passes.append((taken, end, LANE_SCALAR_SLOTS[name]))
+            self.scalar_passes = self.scalar_passes[-16:]
+        if name in LANE_RETURN_PASSES:
+            self.return_passes.append((taken, end))
+            self.return_passes = self.return_passes[-16:]
+
+    def lane_slot_held(self, when, latency):
+        """True where a lane pass in its pass state holds slot latency - 1 in cycle when."""
+        return any(taken <= when <= end and latency - 1 in slots for taken, end, slots in self.scalar_passes)
+
+    def return_held(self, when):
+        """True where a pass that returns VA entries stands in the pass state in cycle when."""
+        return any(taken <= when <= end for taken, end in self.return_passes)
 
     def _covariance_word(self, fields):
         name, _ = decode_sub(self.sub_words[fields["start"]], fields["start"])
@@ -718,6 +781,30 @@ class MachineR2(engine.Machine):
     # ------------------------------------------------------------------------
     # Scalar operations of revision 2 (one operation on one word)
     # ------------------------------------------------------------------------
+    def _scalar(self, issue, name, fields):
+        """Revision 1's QR operations. strst normalises in t + 3, so it does not
+        issue while a pass that returns VA entries stands in the pass state either."""
+        if name == "strst":
+            when = self._strst_cycle(issue, fields)
+            while self.return_held(when):
+                when = self._strst_cycle(when + 1, fields)
+            issue = when
+        return super()._scalar(issue, name, fields)
+
+    def _strst_cycle(self, issue, fields):
+        """The cycle in which revision 1's issue places strst, from issue on."""
+        fields = dict({key: 0 for key in engine.SCALAR_FIELDS}, **fields)
+        x = self._x(fields["x"])
+        d = (fields["dst"] + (x if fields["xmask"] & 4 else 0)) % engine.SCALARS
+        latency = engine.SCALAR_LATENCY["strst"]
+        when = max(issue, self.rotation_free, self.qr_free, self.scalar_ready[d])
+        for low, high, end in self.lane_ranges:
+            if low <= d <= high:
+                when = max(when, end)
+        while when + latency - 1 in self.pipe_writes:
+            when += 1
+        return when
+
     def _scalar1(self, issue, name, fields):
         fields = dict({key: 0 for key in engine.SCALAR_FIELDS}, **fields)
         if fields["count"] != 0:
@@ -755,9 +842,11 @@ class MachineR2(engine.Machine):
             if d >= engine.COLUMN_EXPONENT:
                 self._owned_by_current("XE16..31")
             when = max(when, self.exp_last_read[d] - exponent_delay + 1)
-        # read port B goes to a lane group's broadcast read before operand b
+        # the normaliser and the VA read port stay with a pass that returns VA
+        # entries for as long as it stands in the pass state
         while ((writes and when + latency - 1 in self.pipe_writes)
-               or (name in engine.SCALAR_READS_B and when in self.broadcast_reads)
+               or (writes and self.lane_slot_held(when, latency))
+               or (name in NORMALISED_SCALARS and self.return_held(when))
                or (name == "sld" and (when, fields["bank"]) in self.ports.reads)
                or (exponent_delay is not None and when + exponent_delay in self.exponent_writes)):
             when += 1
@@ -787,29 +876,6 @@ class MachineR2(engine.Machine):
         self.rotation_done = max(self.rotation_done, when + latency)
         self.hold_until = when + 1
         return when
-
-    def _strld1(self, issue, fields):
-        """First group of the tridiagonal load: 16 words held in the rotation unit."""
-        a = fields["a"]
-        issue = max([issue, self.rotation_free, self.qr_free] + self.scalar_ready[a:a + 16])
-        self.strld_words = [self.scalars[a + index] for index in range(16)]
-        self.rotation_free = issue + 20
-        self.hold_until = issue + 1
-        return issue
-
-    def _tridiagonal_load(self, diagonal_base, off_base):
-        if self.strld_words is None:
-            return super()._tridiagonal_load(diagonal_base, off_base)
-        off_words = [self.scalars[(off_base + index) % engine.SCALARS] for index in range(15)]
-        words = self.strld_words + off_words
-        exponent = arith.common_exponent_for([arith.unpack(word)[0] for word in words])
-        registers = []
-        for word in words:
-            value, saturated = arith.tridiagonal_load(word, exponent)
-            self._saturate(saturated)
-            registers.append(value)
-        self.tridiagonal = arith.Tridiagonal(registers[:16], registers[16:], exponent)
-        self.strld_words = None
 
     # ------------------------------------------------------------------------
     # Two detections

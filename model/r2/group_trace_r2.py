@@ -68,7 +68,10 @@ class TraceMachine(engine_r2.MachineR2):
             self.current_pass = (word["op"], operands, address)
             record["passes"].append({"code": word["op"], "name": name, "operands": operands,
                                      "address": address, "first_group": len(self.groups)})
+            taken = self.fetch_word(issue)
+            groups = self.group_count
             engine_r2.PASSES[name](self, operands, word)
+            self.pass_ended(taken, groups, name)
             if word["end"]:
                 break
             address += 1

@@ -41,9 +41,11 @@ class TraceMachine(engine_r2.MachineR2):
         self.lane_pipe_writes = set()
         self.bound_exponent_writes = set()
         self.bound_ready = 0
+        self.bound_runs = []
         self.own_reads = set()
         self.records = []
         self.sweeps = []
+        self.return_windows = []
 
     # lane groups: scalar writes, broadcast reads and write-port cycles
     def group(self, reads=(), writes=(), vr_reads=(), vr_writes=(), scalars=(), scalar_writes=(),
@@ -57,12 +59,21 @@ class TraceMachine(engine_r2.MachineR2):
             self.lane_pipe_writes.add(t + delay - 1)
         return t
 
+    def pass_ended(self, taken, groups, name):
+        super().pass_ended(taken, groups, name)
+        if name in engine_r2.LANE_RETURN_PASSES:
+            self.return_windows.append(self.return_passes[-1])
+
     def _xbnd(self, issue, fields):
         before = set(self.exponent_writes)
         result = super()._xbnd(issue, fields)
-        self.bound_exponent_writes |= self.exponent_writes - before
-        if self.exponent_writes - before:
-            self.bound_ready = max(self.bound_ready, max(self.exponent_writes - before) + 1)
+        written = sorted(self.exponent_writes - before)
+        self.bound_exponent_writes |= set(written)
+        if written:
+            self.bound_ready = max(self.bound_ready, written[-1] + 1)
+        first = self._x(fields["x"]) + fields["first"]
+        self.bound_runs.append({"own": True, "set": issue + 1,
+                                "writes": dict(zip(range(first, 16), written))})
         return result
 
     def _sweep(self):
@@ -76,7 +87,7 @@ class TraceMachine(engine_r2.MachineR2):
     def _outside(self, name, fields):
         """{input: clear cycle or cycle list} for the instruction in the IR."""
         wait = {}
-        if name in engine_r2.R2_LATENCY or name in engine.QR_OPS or name in ("angle", "strld1"):
+        if name in engine_r2.R2_LATENCY or name in engine.QR_OPS or name == "angle":
             f = dict({key: 0 for key in engine.SCALAR_FIELDS}, **fields)
             x = self._x(f["x"])
             mask = f["xmask"]
@@ -93,9 +104,6 @@ class TraceMachine(engine_r2.MachineR2):
                 pending[d] = max(pending.get(d, 0), self.lane_scalar_ready[d])
                 wait["scalar_reading"] = {d % 32: self.lane_scalar_read[d] - latency + 2}
                 wait["latency"] = latency
-            if name == "strld1":
-                for index in range(16):
-                    pending[(a + index) % 32] = self.lane_scalar_ready[(a + index) % 32]
             if name == "strld":
                 for index in range(32):
                     pending[index] = self.lane_scalar_ready[index]
@@ -116,6 +124,9 @@ class TraceMachine(engine_r2.MachineR2):
                                                     if cycle > self.fetch)
             wait["lane_scalar_slots"] = sorted(cycle for cycle in self.lane_pipe_writes
                                                if cycle >= self.fetch)
+            # slots that a lane pass holds in every cycle in which it stands in the pass state
+            wait["lane_scalar_held"] = sorted([taken, end, sorted(slots)] for taken, end, slots in self.scalar_passes
+                                              if end >= self.fetch)
         elif name == "vsub":
             if len(self.sub_starts) >= engine_r2.SUB_QUEUE:
                 wait["queue_full"] = self.sub_starts[-engine_r2.SUB_QUEUE] + 1
@@ -211,8 +222,6 @@ class TraceMachine(engine_r2.MachineR2):
                 issue = self._vsub(issue, fields)
             elif name == "xbnd":
                 issue = self._xbnd(issue, fields)
-            elif name == "strld1":
-                issue = self._strld1(issue, fields)
             elif name == "vrot":
                 record["givens"] = self.givens_word
                 record["position"] = self.givens_row
@@ -231,7 +240,7 @@ class TraceMachine(engine_r2.MachineR2):
                 issue = self._scalar1(issue, name, fields)
                 if name == "sld":
                     self.own_reads.add((issue, fields["bank"]))
-            if name in engine.QR_OPS or name in ("srsqrt", "srecip", "strld1"):
+            if name in engine.QR_OPS or name in ("srsqrt", "srecip"):
                 record["qr_free"] = self.qr_free
             self.fetch = max(issue + 1, self.hold_until)
             if not taken:
@@ -252,7 +261,35 @@ class TraceMachine(engine_r2.MachineR2):
         return self.start_cycles
 
     def _finish_covariance(self):
-        end = super()._finish_covariance()
+        if self.covariance["end"] is not None:
+            return super()._finish_covariance()
+        ports = self.ports
+        bank_writes = []
+        bound_reads = []
+        plain_write = ports.write
+        plain_read = ports.read
+
+        def write(cycle, bank, who="current"):
+            if who == "next":
+                bank_writes.append(cycle)
+            plain_write(cycle, bank, who)
+
+        def read(cycle, bank, who="current"):
+            if who == "next":
+                bound_reads.append(cycle)
+            plain_read(cycle, bank, who)
+
+        ports.write = write
+        ports.read = read
+        try:
+            end = super()._finish_covariance()
+        finally:
+            del ports.write
+            del ports.read
+        # the covariance's first diagonal write sets every column pending
+        written = [cycle + engine_r2.BOUND_LATENCY - 1 for cycle in bound_reads]
+        self.bound_runs.append({"own": False, "set": min(bank_writes) + 1,
+                                "writes": dict(enumerate(written))})
         self._last_end = end
         return end
 

@@ -54,7 +54,8 @@ DOT         = 21
 DOT_TAU     = 22
 DOT_REAL    = 23
 K           = 24
-QR_WORDS    = 16    # S16..31, tridiagonal load in two groups
+QR_WORDS    = 16    # S16..31, diagonal of the tridiagonal load
+QR_OFF      = 1     # S1..15, its off-diagonal
 
 BT_ALPHA    = (8, 9)        # e_k, by reflector parity
 BT_TAU      = (10, 11)      # tau_k
@@ -255,10 +256,9 @@ def tridiagonal_qr(p):
     for column in range(16):
         bank, address = engine.matrix_location(column, column)
         p.sld(QR_WORDS + column, bank=bank, address=address)
-    p.strld1(QR_WORDS)
     for index in range(15):
-        p.sld(QR_WORDS + index, bank=ALPHA_BANK, address=SIDE_BASE + index)
-    p.strld(a=QR_WORDS, b=QR_WORDS)
+        p.sld(QR_OFF + index, bank=ALPHA_BANK, address=SIDE_BASE + index)
+    p.strld(a=QR_WORDS, b=QR_OFF)
     p.sqrinit()
     p.label("sweep")
     p.sqrsweep()
@@ -462,6 +462,8 @@ def codes_r2(p, count):
 
 
 def pairing(p):
+    # the tridiagonal load overwrote ONE
+    p.sldi(ONE, arith.pack(0, 0, 1 << 17))
     p.sldi(P_EPSILON, arith.pack(-59, 0, 1 << 16))
     p.sldi(P_WEIGHT, arith.pack(0, 1 << 15, 3 << 14))
     p.sldi(P_IMAGINARY, arith.pack(0, 1 << 17, 0))

@@ -100,7 +100,6 @@ module riftia_engine #(
   logic                   dmax_final;
   logic [45:0]            dmax_word;
   logic [15:0]            bound_pending;
-  logic [15:0]            current_bound_pending;
   logic [15:0]            bound_read_busy;
   logic                   exponent_port_next;
   logic                   bound_exponent_write;
@@ -127,21 +126,6 @@ module riftia_engine #(
   logic                   lane_saturated;
   logic                   covariance_saturated;
 
-  // From lcov on, the column bound unit works for the next detection's
-  // covariance, so its pending bounds are hidden from the sequencer while
-  // that covariance runs. Otherwise the current detection's result words
-  // would wait for the next detection's bound run.
-  logic covariance_running_q;
-
-  always_ff @(posedge clk) begin
-    if (reset || covariance_done)
-      covariance_running_q <= 1'b0;
-    else if (covariance_start)
-      covariance_running_q <= 1'b1;
-  end
-
-  assign current_bound_pending = covariance_running_q ? 16'd0 : bound_pending;
-
   riftia_sequencer #(
     .LANES (LANES)
   ) u_sequencer (
@@ -157,7 +141,7 @@ module riftia_engine #(
     .vrot_givens           (vrot_givens),
     .vrot_position         (vrot_position),
     .lane_drained          (lane_drained),
-    .broadcast_read        (scalar_read),
+    .return_held           (return_held),
     .covariance_start      (covariance_start),
     .covariance_start_word (covariance_start_word),
     .covariance_done       (covariance_done),
@@ -202,7 +186,7 @@ module riftia_engine #(
     .xbnd_column           (xbnd_column),
     .xbnd_busy             (xbnd_busy),
     .dmax_final            (dmax_final),
-    .bound_pending         (current_bound_pending),
+    .bound_pending         (bound_pending),
     .bank_read_busy        (bound_read_busy),
     .exponent_port_next    (exponent_port_next),
     .bound_exponent_write  (bound_exponent_write),
@@ -300,6 +284,11 @@ module riftia_engine #(
   logic [2:0]             lane_scalar_write_lane;
   logic [1:0]             lane_scalar_write_age;
   logic                   return_read;
+  logic                   broadcast_load;
+  logic                   return_held;
+  logic                   return_issued;
+  logic                   return_scalar_issued;
+  logic [4:0]             return_register_issued;
   logic [3:0]             return_entry;
   logic                   return_scalar;
   logic [4:0]             return_register;
@@ -449,6 +438,11 @@ module riftia_engine #(
     .return_entry               (return_entry),
     .return_scalar              (return_scalar),
     .return_register            (return_register),
+    .broadcast_load             (broadcast_load),
+    .return_held                (return_held),
+    .return_issued              (return_issued),
+    .return_scalar_issued       (return_scalar_issued),
+    .return_register_issued     (return_register_issued),
     .tree_first                 (tree_first),
     .tree_index                 (tree_index),
     .tree_exponent              (tree_exponent),
@@ -752,6 +746,7 @@ module riftia_engine #(
   localparam int WORD_AGES = 4;
 
   logic [WORD_AGES-1:1][LANES-1:0][45:0] register_word_q;
+  logic [WORD_AGES-1:0][LANES-1:0][45:0] register_word_aged;
   logic [45:0]                           scalar_write_word;
 
   always_ff @(posedge clk) begin
@@ -760,15 +755,13 @@ module riftia_engine #(
       register_word_q[age] <= register_word_q[age - 1];
   end
 
+  assign register_word_aged = {register_word_q, register_word};
+
   always_comb begin
     scalar_write_word = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (lane_scalar_write_lane == 3'(lane)) begin
-        if (lane_scalar_write_age == 2'd0)
-          scalar_write_word = register_word[lane];
-        else
-          scalar_write_word = register_word_q[lane_scalar_write_age][lane];
-      end
+      if (lane_scalar_write_lane == 3'(lane))
+        scalar_write_word = register_word_aged[lane_scalar_write_age][lane];
     end
   end
 
@@ -793,7 +786,6 @@ module riftia_engine #(
   // Rotation unit
   // ==========================================================================
   logic [45:0] operand_word;
-  logic        copy_busy;
   logic [9:0]  write_slots;
 
   riftia_rotation_unit u_rotation_unit (
@@ -812,16 +804,17 @@ module riftia_engine #(
     .load_word        (shared_read_word),
     .dmax_word        (dmax_word),
     .operand_word     (operand_word),
-    .broadcast_read   (scalar_read),
+    .broadcast_load   (broadcast_load),
     .broadcast_index  (scalar_read_index),
     .broadcast_word   (scalar_broadcast),
     .lane_write       (lane_scalar_write),
     .lane_write_index (lane_scalar_write_index),
     .lane_write_word  (scalar_write_word),
-    .return_read      (return_read),
+    .return_held      (return_held),
     .return_entry     (return_entry),
-    .return_scalar    (return_scalar),
-    .return_register  (return_register),
+    .return_issued    (return_issued),
+    .return_scalar    (return_scalar_issued),
+    .return_register  (return_register_issued),
     .return_valid     (return_valid),
     .return_word      (return_word),
     .tree_valid       (total_valid),
@@ -845,7 +838,6 @@ module riftia_engine #(
     .qr_busy          (qr_busy),
     .source_count     (source_count),
     .source_index     (source_index),
-    .copy_busy        (copy_busy),
     .write_slots      (write_slots),
     .saturated        (rotation_saturated)
   );
@@ -893,6 +885,8 @@ module riftia_engine #(
       assert ($onehot0(drive_valid)) else $error("two lanes drive the broadcast bus");
       assert ($onehot0({lane_drives, givens_drive, scalar_on_bus}))
         else $error("broadcast bus: two sources in one cycle");
+      assert (!(scalar_read && !broadcast_load)) else $error("lane control: broadcast read outside broadcast_load");
+      assert (!(return_read && !return_held)) else $error("lane control: VA return outside return_held");
       assert (!lane_error) else $error("lane control: table error at sub-program word %0d", lane_error_address);
       assert ((control_mac_valid & covariance_mac_valid) == '0)
         else $error("lane operand cycle taken by both detections");

@@ -318,20 +318,35 @@ module riftia_lane #(
     .product_imaginary (product_imaginary)
   );
 
-  // accumulator exponents as the exponent stage sees them: an operation
-  // writes its accumulator's exponent here at the end of c+1, so that the
-  // next operation on it aligns to the new exponent
-  logic signed [9:0] front_exponent_q [3];
+  // The exponent stage sees an accumulator's exponent as the latest operation
+  // on it set it in c+1, so that the next operation aligns to the new
+  // exponent. That is the target of the newest operation on it still in the
+  // pipe, or else the exponent of the accumulator itself.
+  logic signed [9:0] back_exponent_q [3];
+  logic signed [9:0] target_exponent_q [2:4];
+  logic [1:0]        front_index;
+  logic signed [9:0] front_exponent;
   logic signed [9:0] product_exponent;
   logic signed [9:0] preload_exponent;
   logic signed [9:0] target_exponent;
   logic              load_operation;
-  logic              accumulate_front;
+
+  // Index 3 names no accumulator (checked below) and reads entry 2, so that
+  // no read passes the end of a three-entry array.
+  assign front_index = (acc_index_q[1] == 2'd3) ? 2'd2 : acc_index_q[1];
+
+  always_comb begin
+    front_exponent = back_exponent_q[front_index];
+    for (int stage = 4; stage >= 2; stage--) begin
+      if (product_valid_q[stage] && !tree_q[stage] && acc_op_q[stage] != OPERATION_HOLD
+          && acc_index_q[stage] == front_index)
+        front_exponent = target_exponent_q[stage];
+    end
+  end
 
   assign product_exponent = 10'($signed(operand_q[45:38])) + 10'($signed(multiplier_q[45:38]));
-  assign preload_exponent = rebase_q[1] ? front_exponent_q[acc_index_q[1]] : 10'($signed(preload_word_q[45:38]));
+  assign preload_exponent = rebase_q[1] ? front_exponent : 10'($signed(preload_word_q[45:38]));
   assign load_operation   = (acc_op_q[1] == OPERATION_LOAD) || preload_q[1];
-  assign accumulate_front = product_valid_q[1] && !tree_q[1] && (acc_op_q[1] != OPERATION_HOLD);
 
   always_comb begin
     case (exponent_select_q)
@@ -341,22 +356,15 @@ module riftia_lane #(
         if (tree_q[1] || load_operation)
           target_exponent = 10'($signed(acc_exponent_q));
         else
-          target_exponent = front_exponent_q[acc_index_q[1]];
+          target_exponent = front_exponent;
       end
       default: begin
         if (tree_q[1] || load_operation)
           target_exponent = 10'($signed(acc_exponent_q));
         else
-          target_exponent = front_exponent_q[acc_index_q[1]];
+          target_exponent = front_exponent;
       end
     endcase
-  end
-
-  always_ff @(posedge gated_clk) begin
-    for (int index = 0; index < 3; index++) begin
-      if (accumulate_front && acc_index_q[1] == 2'(index))
-        front_exponent_q[index] <= target_exponent;
-    end
   end
 
   // shift = target - source exponent; the program never makes it negative
@@ -378,7 +386,6 @@ module riftia_lane #(
   logic [5:0]        product_shift_q [2:3];
   logic [5:0]        preload_shift_q [2:3];
   logic [37:0]       preload_fields_q [2:3];
-  logic signed [9:0] target_exponent_q [2:4];
 
   always_ff @(posedge gated_clk) begin
     product_shift_q[2]   <= shift_limit(product_shift);
@@ -396,90 +403,106 @@ module riftia_lane #(
   // Cycle c+3: alignment, preload, rebase
   // ==========================================================================
   logic [95:0]        accumulator_q [3];
-  logic signed [47:0] aligned_real;
-  logic signed [47:0] aligned_imaginary;
+  logic [95:0]        accumulator [4];
+  logic signed [38:0] aligned_real;
+  logic signed [38:0] aligned_imaginary;
   logic [38:0]        dropped_mask;
   logic               imaginary_dropped;
-  logic signed [47:0] addend_real_q;
-  logic signed [47:0] addend_imaginary_q;
+  logic signed [39:0] addend_real_q;
+  logic signed [38:0] addend_imaginary_q;
+  logic signed [47:0] addend_real;
+  logic signed [47:0] addend_imaginary;
 
-  assign aligned_real      = 48'(product_real) >>> product_shift_q[3];
-  assign aligned_imaginary = 48'(product_imaginary) >>> product_shift_q[3];
+  // index 3 reads accumulator 2, as for the exponents above
+  assign accumulator = '{accumulator_q[0], accumulator_q[1], accumulator_q[2], accumulator_q[2]};
+
+  assign aligned_real      = product_real >>> product_shift_q[3];
+  assign aligned_imaginary = product_imaginary >>> product_shift_q[3];
 
   // P + conj(P), each aligned: the imaginary parts cancel except that two
   // truncations leave -1 whenever the shift drops a nonzero bit
   assign dropped_mask      = (product_shift_q[3] >= 6'd39) ? {39{1'b1}} : ((39'd1 << product_shift_q[3]) - 39'd1);
   assign imaginary_dropped = |(product_imaginary & dropped_mask);
 
+  // the aligned product keeps the width of the product, one bit more when doubled
   always_ff @(posedge gated_clk) begin
     if (hermitian_q[3]) begin
-      addend_real_q      <= aligned_real <<< 1;
-      addend_imaginary_q <= imaginary_dropped ? -48'sd1 : 48'sd0;
+      addend_real_q      <= {aligned_real, 1'b0};
+      addend_imaginary_q <= imaginary_dropped ? -39'sd1 : 39'sd0;
     end else begin
-      addend_real_q      <= aligned_real;
+      addend_real_q      <= 40'(aligned_real);
       addend_imaginary_q <= aligned_imaginary;
     end
   end
 
-  // preload as a product with ONE (each field times 2^17), or the
-  // accumulator itself; a negated base uses -(x >> s) = (~x >> s) + 1
+  assign addend_real      = 48'(addend_real_q);
+  assign addend_imaginary = 48'(addend_imaginary_q);
+
+  // The base of the accumulate in c+4 is formed here. A preload is a product
+  // with ONE (each field times 2^17) or the accumulator itself, and a negated
+  // preload uses -(x >> s) = (~x >> s) + 1. Any other operation takes its
+  // accumulator as the write of c+3 leaves it.
+  logic               accumulate;
+  logic signed [47:0] sum_real;
+  logic signed [47:0] sum_imaginary;
+  logic [1:0]         base_index;
+  logic               base_forward;
+  logic [5:0]         base_shift;
   logic signed [47:0] base_real;
   logic signed [47:0] base_imaginary;
-  logic signed [47:0] preload_real_q;
-  logic signed [47:0] preload_imaginary_q;
+  logic signed [47:0] sum_base_real_q;
+  logic signed [47:0] sum_base_imaginary_q;
   logic               carry_q;
 
+  assign base_index   = (acc_index_q[3] == 2'd3) ? 2'd2 : acc_index_q[3];
+  assign base_forward = !preload_q[3] && accumulate && (acc_index_q[4] == base_index);
+  assign base_shift   = preload_q[3] ? preload_shift_q[3] : 6'd0;
+
   always_comb begin
-    if (rebase_q[3]) begin
-      base_real      = accumulator_q[acc_index_q[3]][47:0];
-      base_imaginary = accumulator_q[acc_index_q[3]][95:48];
-    end else begin
+    if (preload_q[3] && !rebase_q[3]) begin
       base_real      = $signed({{12{preload_fields_q[3][18]}}, preload_fields_q[3][18:0], 17'd0});
       base_imaginary = $signed({{12{preload_fields_q[3][37]}}, preload_fields_q[3][37:19], 17'd0});
+    end else begin
+      base_real      = accumulator_q[base_index][47:0];
+      base_imaginary = accumulator_q[base_index][95:48];
     end
-    if (preload_negate_q[3]) begin
+    if (preload_q[3] && preload_negate_q[3]) begin
       base_real      = ~base_real;
       base_imaginary = ~base_imaginary;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    preload_real_q      <= base_real >>> preload_shift_q[3];
-    preload_imaginary_q <= base_imaginary >>> preload_shift_q[3];
-    carry_q             <= (acc_op_q[3] == OPERATION_SUB) || (preload_q[3] && preload_negate_q[3]);
+    if (base_forward) begin
+      sum_base_real_q      <= sum_real;
+      sum_base_imaginary_q <= sum_imaginary;
+    end else begin
+      sum_base_real_q      <= base_real >>> base_shift;
+      sum_base_imaginary_q <= base_imaginary >>> base_shift;
+    end
+    carry_q <= (acc_op_q[3] == OPERATION_SUB) || (preload_q[3] && preload_negate_q[3]);
   end
 
   // ==========================================================================
   // Cycle c+4: accumulate, tree output
   // ==========================================================================
-  logic signed [9:0]  back_exponent_q [3];
   logic [95:0]        result_q;
   logic signed [9:0]  result_exponent_q;
   logic signed [47:0] sum_base_real;
   logic signed [47:0] sum_base_imaginary;
   logic signed [47:0] term_real;
   logic signed [47:0] term_imaginary;
-  logic signed [47:0] sum_real;
-  logic signed [47:0] sum_imaginary;
-  logic               accumulate;
   logic               load_stage;
 
   assign load_stage = (acc_op_q[4] == OPERATION_LOAD) || preload_q[4];
   assign accumulate = product_valid_q[4] && !tree_q[4] && (acc_op_q[4] != OPERATION_HOLD);
 
-  always_comb begin
-    if (load_stage) begin
-      sum_base_real      = preload_q[4] ? preload_real_q : 48'sd0;
-      sum_base_imaginary = preload_q[4] ? preload_imaginary_q : 48'sd0;
-    end else begin
-      sum_base_real      = accumulator_q[acc_index_q[4]][47:0];
-      sum_base_imaginary = accumulator_q[acc_index_q[4]][95:48];
-    end
-  end
+  assign sum_base_real      = (load_stage && !preload_q[4]) ? 48'sd0 : sum_base_real_q;
+  assign sum_base_imaginary = (load_stage && !preload_q[4]) ? 48'sd0 : sum_base_imaginary_q;
 
   // the accumulate loop: one 48-bit add with carry in per part
-  assign term_real      = (acc_op_q[4] == OPERATION_SUB) ? ~addend_real_q : addend_real_q;
-  assign term_imaginary = (acc_op_q[4] == OPERATION_SUB) ? ~addend_imaginary_q : addend_imaginary_q;
+  assign term_real      = (acc_op_q[4] == OPERATION_SUB) ? ~addend_real : addend_real;
+  assign term_imaginary = (acc_op_q[4] == OPERATION_SUB) ? ~addend_imaginary : addend_imaginary;
   assign sum_real       = sum_base_real + term_real + 48'(carry_q);
   assign sum_imaginary  = sum_base_imaginary + term_imaginary + 48'(carry_q);
 
@@ -498,8 +521,8 @@ module riftia_lane #(
 
   // tree: the aligned product, or a raw accumulator for a dump
   assign tree_valid     = dump_q[4] || (product_valid_q[4] && tree_q[4]);
-  assign tree_real      = dump_q[4] ? accumulator_q[dump_acc_q[4]][47:0] : addend_real_q;
-  assign tree_imaginary = dump_q[4] ? accumulator_q[dump_acc_q[4]][95:48] : addend_imaginary_q;
+  assign tree_real      = dump_q[4] ? accumulator[dump_acc_q[4]][47:0] : addend_real;
+  assign tree_imaginary = dump_q[4] ? accumulator[dump_acc_q[4]][95:48] : addend_imaginary;
 
   // ==========================================================================
   // Normalise control down the pipe: stage k is valid in cycle n+k
@@ -640,7 +663,7 @@ module riftia_lane #(
   assign conjugate_field     = conjugate_saturated ? 19'h3FFFF : (~normalised_word[37:19] + 19'd1);
 
   logic        word_valid_q;
-  logic [45:0] word_q;
+  logic [18:0] word_imaginary_q;
   logic        word_saturated_q;
   logic        word_diagonal_q;
   logic        word_to_vector_q;
@@ -658,7 +681,7 @@ module riftia_lane #(
   end
 
   always_ff @(posedge gated_clk) begin
-    word_q              <= normalised_word;
+    word_imaginary_q    <= normalised_word[37:19];
     word_saturated_q    <= normalised_saturated || (conj_q[6] && conjugate_saturated);
     word_diagonal_q     <= diagonal_q[6];
     word_vector_index_q <= vector_index_q[6];
@@ -669,7 +692,9 @@ module riftia_lane #(
   end
 
   assign word_valid     = word_valid_q;
-  assign word           = word_q;
+  // the conjugate changes the imaginary field alone, so the register source
+  // holds the rest of the word
+  assign word           = {register_source_q[45:38], word_imaginary_q, register_source_q[18:0]};
   assign word_saturated = word_valid_q && word_saturated_q;
   assign word_diagonal  = word_valid_q && word_diagonal_q;
 
@@ -768,6 +793,8 @@ module riftia_lane #(
       end
       assert (!(dump_q[4] && product_valid_q[4] && tree_q[4]))
         else $error("lane: tree product and dump in one cycle");
+      assert (!(dump_q[4] && dump_acc_q[4] == 2'd3))
+        else $error("lane: dump of accumulator 3, which does not exist");
       assert (!(word_to_vector_q && vector_load_q))
         else $error("lane: two VR writes in one cycle");
       assert (!vector_write || vector_write_index < 5'(VR_WORDS))

@@ -115,6 +115,11 @@ module riftia_lane_control #(
   output logic [3:0]                  return_entry,
   output logic                        return_scalar,
   output logic [4:0]                  return_register,
+  output logic                        broadcast_load,
+  output logic                        return_held,
+  output logic                        return_issued,
+  output logic                        return_scalar_issued,
+  output logic [4:0]                  return_register_issued,
   output logic                        tree_first,
   output logic [3:0]                  tree_index,
   output logic [8:0]                  tree_exponent,
@@ -131,7 +136,6 @@ module riftia_lane_control #(
   // ==========================================================================
   localparam int QUEUE        = 4;
   localparam int BLOCKS       = (8 + LANES - 1) / LANES;
-  localparam int VR_WORDS     = 24;
   localparam int NORMALISED   = 9;
   localparam int BROADCAST    = 2;
   localparam int RETURN       = 7;
@@ -258,6 +262,11 @@ module riftia_lane_control #(
     return mask;
   endfunction
 
+  // column of a lane in column group g, 16 or more where the lane has none
+  function automatic int group_column(input int group, input int lane);
+    return 2 * ((group % BLOCKS) * LANES + lane) + ((group < BLOCKS) ? 1 : 0);
+  endfunction
+
   // first column group from group on that holds a column at or above first
   function automatic int next_group(input int group, input int first);
     int found;
@@ -330,7 +339,7 @@ module riftia_lane_control #(
     end
     for (int entry = 0; entry < 32; entry++) begin
       if (remaining[entry]) begin
-        counts[(entry % 8) / 2]++;
+        counts[(entry % 8) / 2] = counts[(entry % 8) / 2] + 1;
         if (firsts[(entry % 8) / 2] == 32) begin
           firsts[(entry % 8) / 2] = entry;
         end
@@ -387,6 +396,22 @@ module riftia_lane_control #(
     return sequence_out;
   endfunction
 
+  // the round's entry of each lane: valid bit and entry
+  function automatic logic [31:0][LANES-1:0][5:0] ls_places(input int kind, input int axis, input int sources);
+    logic [31:0][31:0]           sequence_in;
+    logic [31:0][LANES-1:0][5:0] places;
+    sequence_in = ls_sequence(kind, axis, sources);
+    places      = '0;
+    for (int round = 0; round < 32; round++) begin
+      for (int entry = 0; entry < 32; entry++) begin
+        if (sequence_in[round][entry]) begin
+          places[round][pivot_lane(axis, entry % 8)] = {1'b1, 5'(entry)};
+        end
+      end
+    end
+    return places;
+  endfunction
+
   function automatic logic [5:0] ls_round_count(input int kind, input int axis, input int sources);
     logic [31:0] rest;
     logic [5:0]  rounds_out;
@@ -436,7 +461,7 @@ module riftia_lane_control #(
         end
         for (int item = 0; item < 12; item++) begin
           if (remaining[item]) begin
-            counts[bank[item]]++;
+            counts[bank[item]] = counts[bank[item]] + 1;
           end
         end
         banks = '0;
@@ -495,7 +520,6 @@ module riftia_lane_control #(
   logic [QUEUE-1:0][7:0]       queue_start_q;
   logic [QUEUE-1:0][10:0][7:0] queue_operand_q;
   logic [QUEUE-1:0]            queue_vrot_q;
-  logic [QUEUE-1:0][45:0]      queue_givens_q;
   logic [1:0]                  queue_head_q;
   logic [1:0]                  queue_tail_q;
   logic [2:0]                  queue_count_q;
@@ -519,9 +543,10 @@ module riftia_lane_control #(
     end
     entry_operand = vsub_operand;
     if (vrot_valid) begin
-      entry_operand    = '0;
-      entry_operand[8] = {4'd0, vrot_position};
-      entry_operand[9] = {3'd0, vrot_exponent};
+      entry_operand       = '0;
+      entry_operand[6:1]  = 48'(vrot_givens);
+      entry_operand[8]    = {4'd0, vrot_position};
+      entry_operand[9]    = {3'd0, vrot_exponent};
     end
   end
 
@@ -539,7 +564,6 @@ module riftia_lane_control #(
         queue_start_q[queue_tail_q]   <= vsub_start;
         queue_operand_q[queue_tail_q] <= entry_operand;
         queue_vrot_q[queue_tail_q]    <= vrot_valid;
-        queue_givens_q[queue_tail_q]  <= vrot_givens;
         queue_tail_q                  <= queue_tail_q + 2'd1;
       end
       if (pop) begin
@@ -561,6 +585,7 @@ module riftia_lane_control #(
   logic             fetch_active_q;
   logic [7:0]       fetch_address_q;
   logic [10:0][7:0] fetch_operand_q;
+  logic [7:0]       fetch_start_q;
 
   logic             table_read;
   logic [7:0]       table_address;
@@ -568,9 +593,7 @@ module riftia_lane_control #(
   logic             table_valid_q;
   logic             table_first_q;
   logic             table_vrot_q;
-  logic [45:0]      table_givens_q;
   logic [7:0]       table_address_q;
-  logic [10:0][7:0] table_operand_q;
 
   logic             table_end;
   logic             fetch_more;
@@ -580,7 +603,6 @@ module riftia_lane_control #(
   logic [1:0]       buffer_count_q;
   logic [1:0]       buffer_after;
   logic             consume;
-  logic             consume_buffer;
 
   riftia_r2_sub_rom #(
     .LANES (LANES)
@@ -595,10 +617,7 @@ module riftia_lane_control #(
   assign fetch_more = fetch_active_q && !table_end;
 
   always_comb begin
-    consume_buffer = consume && (buffer_count_q != 2'd0);
-    buffer_after   = buffer_count_q
-                     + 2'(table_valid_q && !(consume && !consume_buffer))
-                     - 2'(consume_buffer);
+    buffer_after   = buffer_count_q + 2'(table_valid_q) - 2'(consume);
     fetch_new      = !fetch_more && (queue_count_q != 3'd0 || vsub_valid && accept);
     new_start      = (queue_count_q != 3'd0) ? queue_start_q[queue_head_q] : vsub_start;
     new_operand    = (queue_count_q != 3'd0) ? queue_operand_q[queue_head_q] : vsub_operand;
@@ -621,10 +640,9 @@ module riftia_lane_control #(
         table_address_q <= table_address;
         table_first_q   <= !fetch_more;
         table_vrot_q    <= !fetch_more && (queue_count_q != 3'd0) && queue_vrot_q[queue_head_q];
-        table_givens_q  <= queue_givens_q[queue_head_q];
-        table_operand_q <= fetch_more ? fetch_operand_q : new_operand;
         if (!fetch_more) begin
           fetch_operand_q <= new_operand;
+          fetch_start_q   <= new_start;
         end
       end else if (table_end) begin
         fetch_active_q <= 1'b0;
@@ -641,9 +659,10 @@ module riftia_lane_control #(
     logic              stop;
     logic              fault;
     logic [7:0]        address;
-    logic signed [9:0] a;
-    logic signed [9:0] b;
-    logic signed [9:0] c;
+    logic [7:0]        start;
+    logic [4:0]        a;
+    logic [4:0]        b;
+    logic [4:0]        c;
     logic [4:0]        scalar;
     logic [3:0]        bank;
     logic [4:0]        word;
@@ -655,7 +674,9 @@ module riftia_lane_control #(
                                                       input logic [4:0] offset,
                                                       input logic [10:0][7:0] operands);
     logic signed [9:0] base;
-    if (select >= 4'd8) begin
+    if (select > 4'd10) begin
+      base = '0;
+    end else if (select >= 4'd8) begin
       base = 10'(operands[select]);
     end else begin
       base = 10'($signed(operands[select]));
@@ -683,16 +704,25 @@ module riftia_lane_control #(
     return (value < 10'sd0) || (value > 10'sd31);
   endfunction
 
-  pass_word_t table_pass;
+  // The operands of the word on the table output are those of its own
+  // sub-program, which fetch_operand_q holds from the read of its first word.
+  pass_word_t        table_pass;
+  logic signed [9:0] table_a;
+  logic signed [9:0] table_b;
+  logic signed [9:0] table_c;
 
   always_comb begin
+    table_a             = operand_value(table_word[56:53], table_word[52:48], fetch_operand_q);
+    table_b             = operand_value(table_word[47:44], table_word[43:39], fetch_operand_q);
+    table_c             = operand_value(table_word[38:35], table_word[34:30], fetch_operand_q);
     table_pass.code     = table_word[63:58];
     table_pass.first    = table_first_q;
     table_pass.stop     = table_word[57] || table_vrot_q;
     table_pass.address  = table_address_q;
-    table_pass.a        = operand_value(table_word[56:53], table_word[52:48], table_operand_q);
-    table_pass.b        = operand_value(table_word[47:44], table_word[43:39], table_operand_q);
-    table_pass.c        = operand_value(table_word[38:35], table_word[34:30], table_operand_q);
+    table_pass.start    = fetch_start_q;
+    table_pass.a        = table_a[4:0];
+    table_pass.b        = table_b[4:0];
+    table_pass.c        = table_c[4:0];
     table_pass.scalar   = table_word[20:16];
     table_pass.bank     = table_word[15:12];
     table_pass.word     = table_word[11:7];
@@ -701,15 +731,15 @@ module riftia_lane_control #(
     table_pass.fault    = !known_pass(table_word[63:58])
                           || table_word[56:53] > 4'd10 || table_word[47:44] > 4'd10
                           || table_word[38:35] > 4'd10
-                          || operand_fault(table_pass.a) || operand_fault(table_pass.b)
-                          || operand_fault(table_pass.c);
+                          || operand_fault(table_a) || operand_fault(table_b)
+                          || operand_fault(table_c);
     if (table_vrot_q) begin
       table_pass.code   = PASS_VROT;
-      table_pass.a      = 10'(table_operand_q[8]);
-      table_pass.b      = 10'(table_operand_q[9]);
+      table_pass.a      = fetch_operand_q[8][4:0];
+      table_pass.b      = fetch_operand_q[9][4:0];
       table_pass.c      = '0;
       table_pass.scalar = '0;
-      table_pass.givens = table_givens_q;
+      table_pass.givens = 46'(fetch_operand_q[6:1]);
       table_pass.fault  = 1'b0;
     end
   end
@@ -719,19 +749,21 @@ module riftia_lane_control #(
   pass_word_t       incoming;
   logic             incoming_valid;
 
-  assign incoming_valid = (buffer_count_q != 2'd0) || table_valid_q;
-  assign incoming       = (buffer_count_q != 2'd0) ? buffer_q[0] : table_pass;
+  // A pass is taken only from the buffer, so that no group is expanded from
+  // the table output in the cycle of its read.
+  assign incoming_valid = (buffer_count_q != 2'd0);
+  assign incoming       = buffer_q[0];
 
   always_ff @(posedge clk) begin
     if (reset) begin
       buffer_count_q <= 2'd0;
     end else begin
       buffer_count_q <= buffer_after;
-      if (consume_buffer) begin
+      if (consume) begin
         buffer_q[0] <= buffer_q[1];
       end
-      if (table_valid_q && !(consume && !consume_buffer)) begin
-        buffer_q[buffer_count_q - 2'(consume_buffer)] <= table_pass;
+      if (table_valid_q) begin
+        buffer_q[buffer_count_q - 2'(consume)] <= table_pass;
       end
     end
   end
@@ -741,7 +773,7 @@ module riftia_lane_control #(
   // ==========================================================================
   // A pass is held in the state registers only while it has groups left after
   // the current cycle; an idle lane control runs the first group of the next
-  // word straight from the buffer or the table output.
+  // word straight from the buffer.
   logic             busy_q;
   pass_word_t       pass_q;
   logic [45:0]      givens_word_q;
@@ -833,14 +865,14 @@ module riftia_lane_control #(
   // Least-squares rounds come from tables built at elaboration. The entries
   // left follow from the kind, the axis, the source count taken when the
   // entries were set (pass start, or each Gauss-Jordan row) and the round in count0.
-  logic [1:0][1:0][LS_SOURCES-1:0][31:0][31:0] ls_table;
-  logic [1:0][1:0][LS_SOURCES-1:0][5:0]        ls_rounds;
+  logic [1:0][1:0][LS_SOURCES-1:0][31:0][LANES-1:0][5:0] ls_table;
+  logic [1:0][1:0][LS_SOURCES-1:0][5:0]                   ls_rounds;
 
   for (genvar kind = 0; kind < 2; kind++) begin : ls_kind
     for (genvar table_axis = 0; table_axis < 2; table_axis++) begin : ls_axis
       for (genvar sources = 0; sources < LS_SOURCES; sources++) begin : ls_count
-        localparam logic [31:0][31:0] SEQUENCE = ls_sequence(kind, table_axis, sources);
-        localparam logic [5:0]        ROUNDS   = ls_round_count(kind, table_axis, sources);
+        localparam logic [31:0][LANES-1:0][5:0] SEQUENCE = ls_places(kind, table_axis, sources);
+        localparam logic [5:0]                  ROUNDS   = ls_round_count(kind, table_axis, sources);
         assign ls_table[kind][table_axis][sources]  = SEQUENCE;
         assign ls_rounds[kind][table_axis][sources] = ROUNDS;
       end
@@ -849,7 +881,8 @@ module riftia_lane_control #(
 
   logic        ls_copy;
   logic [2:0]  ls_index;
-  logic [31:0] ls_batch;
+  logic [LANES-1:0][5:0] ls_place;
+  logic [LANES-1:0]      ls_following;
   logic [5:0]  ls_round_total;
   logic        ls_none;
   logic        ls_last;
@@ -857,7 +890,10 @@ module riftia_lane_control #(
   always_comb begin
     ls_copy        = (pass.code != PASS_AUGMENTED_ZERO);
     ls_index       = (ls_sources > 3'(LS_SOURCES - 1)) ? 3'(LS_SOURCES - 1) : ls_sources;
-    ls_batch       = ls_table[ls_copy][pass.a[0]][ls_index][count0];
+    ls_place       = ls_table[ls_copy][pass.a[0]][ls_index][count0];
+    for (int lane = 0; lane < LANES; lane++) begin
+      ls_following[lane] = ls_place[lane][5] && (ls_place[lane][4:0] == 5'(int'(pass.b[1:0]) + 1));
+    end
     ls_round_total = ls_rounds[ls_copy][pass.a[0]][ls_index];
     ls_none        = (ls_round_total <= 6'(count0));
     ls_last        = (ls_round_total <= 6'(count0) + 6'd1);
@@ -1108,27 +1144,15 @@ module riftia_lane_control #(
   logic [LANES-1:0]           lane_busy;
   logic                       advance;
   logic [2:0]                 next_ls_sources;
-  logic [31:0]                batch;
   int                         axis;
   int                         pivot;
   int                         following;
   int                         entry_row;
 
-  logic [15:0]                want_read;
-  logic [15:0][4:0]           want_read_address;
-  logic [15:0]                want_write;
-  logic [15:0][4:0]           want_write_address;
-  logic [15:0][3:0]           want_write_delay;
-  logic [LANES-1:0][1:0]      want_vr_read;
-  logic [LANES-1:0][1:0][4:0] want_vr_read_word;
-  logic [LANES-1:0]           want_vr_write;
-  logic [LANES-1:0][4:0]      want_vr_write_word;
-  logic [LANES-1:0][3:0]      want_vr_write_delay;
   logic                       want_scalar;
   logic [4:0]                 want_scalar_register;
   logic [3:0]                 want_scalar_write;
   logic [3:0][4:0]            want_scalar_write_register;
-  logic [3:0][3:0]            want_scalar_write_delay;
   logic [31:0]                want_exponent;
   logic                       want_va_read;
   logic [3:0]                 want_va_read_entry;
@@ -1144,28 +1168,15 @@ module riftia_lane_control #(
   int step;
   int first;
   int rounds;
-  int role;
   int column;
   int rank;
   int sources;
-  int port;
 
   always_comb begin
-    want_read                  = '0;
-    want_read_address          = '0;
-    want_write                 = '0;
-    want_write_address         = '0;
-    want_write_delay           = '0;
-    want_vr_read               = '0;
-    want_vr_read_word          = '0;
-    want_vr_write              = '0;
-    want_vr_write_word         = '0;
-    want_vr_write_delay        = '0;
     want_scalar                = 1'b0;
     want_scalar_register       = '0;
     want_scalar_write          = '0;
     want_scalar_write_register = '0;
-    want_scalar_write_delay    = '0;
     want_exponent              = '0;
     want_va_read               = 1'b0;
     want_va_read_entry         = '0;
@@ -1188,7 +1199,6 @@ module riftia_lane_control #(
     lane_busy                  = '0;
     advance                    = 1'b0;
     next_ls_sources            = ls_sources;
-    batch                      = '0;
     axis                       = int'(pass.a[0]);
     pivot                      = int'(pass.b[1:0]);
     following                  = pivot + 1;
@@ -1203,11 +1213,9 @@ module riftia_lane_control #(
     step    = int'(pass.a[4:0]);
     sources = int'(source_count);
     first   = step + 1;
-    role    = step % 2;
     rounds  = 0;
     column  = 0;
     rank    = 0;
-    port    = 0;
 
     case (pass.code)
 
@@ -1217,29 +1225,15 @@ module riftia_lane_control #(
       PASS_SIDE: begin
         want_scalar                                  = 1'b1;
         want_scalar_register                         = pass.scalar;
-        want_write[pass.bank]                        = 1'b1;
-        want_write_address[pass.bank]                = pass.word + pass.a[4:0];
-        want_write_delay[pass.bank]                  = 4'(NORMALISED);
-        if (pass.vr) begin
-          column                                     = int'(pass.b[3:0]);
-          want_vr_write[owner(column)]               = 1'b1;
-          want_vr_write_word[owner(column)]          = role_word(column, column % 2);
-          want_vr_write_delay[owner(column)]         = 4'(BROADCAST);
-        end
       end
 
+      // one bank read, which the fields give
       PASS_DFIN: begin
-        want_read[0]         = 1'b1;
-        want_read_address[0] = 5'd0;
       end
 
       PASS_VECTOR_HEAD: begin
-        column                             = step + 1;
         want_scalar                        = 1'b1;
         want_scalar_register               = pass.scalar;
-        want_vr_write[owner(column)]       = 1'b1;
-        want_vr_write_word[owner(column)]  = role_word(column, role);
-        want_vr_write_delay[owner(column)] = 4'(BROADCAST);
       end
 
       // ----------------------------------------------------------------------
@@ -1252,14 +1246,6 @@ module riftia_lane_control #(
         want_exponent[pass.b[4:0]] = (mode == MODE_ROWS);
         if (mode == MODE_ROWS) begin
           if (!phase) begin
-            for (int target = 0; target < 16; target++) begin
-              if (mask[target] && target >= int'(row)) begin
-                want_read[target / 2]         = 1'b1;
-                want_read_address[target / 2] = matrix_address(int'(row), target);
-              end
-            end
-            want_vr_read[owner(int'(row))][0]      = 1'b1;
-            want_vr_read_word[owner(int'(row))][0] = role_word(int'(row), role);
             if (pending_count != 4'd0) begin
               want_va_write       = 1'b1;
               want_va_write_entry = pending_column[0];
@@ -1270,14 +1256,6 @@ module riftia_lane_control #(
               advance = 1'b1;
             end
           end else begin
-            for (int target = 0; target < 16; target++) begin
-              if (mask[target] && target > int'(row)) begin
-                want_read[target / 2]                 = 1'b1;
-                want_read_address[target / 2]         = matrix_address(int'(row), target);
-                want_vr_read[owner(target)][0]        = 1'b1;
-                want_vr_read_word[owner(target)][0]   = role_word(target, role);
-              end
-            end
             want_va_write       = 1'b1;
             want_va_write_entry = row[3:0];
             next_phase          = 1'b0;
@@ -1309,9 +1287,10 @@ module riftia_lane_control #(
         if (advance) begin
           next_row = row + 5'd1;
           if (int'(row) + 1 > highest(mask)) begin
-            for (int target = 0; target < 16; target++) begin
-              if (mask[target]) begin
-                next_pending_column[next_pending_count] = 4'(target);
+            for (int lane = 0; lane < LANES; lane++) begin
+              column = group_column(int'(group), lane);
+              if (column < 16 && column >= step + 1) begin
+                next_pending_column[next_pending_count] = 4'(column);
                 next_pending_index[next_pending_count]  = index;
                 next_pending_count                      = next_pending_count + 4'd1;
               end
@@ -1335,38 +1314,17 @@ module riftia_lane_control #(
         mask = group_mask(int'(group), step + 3);
         want_exponent[pass.b[4:0]] = (mode == MODE_ROWS);
         if (mode == MODE_ROWS) begin
-          column = int'(row);
-          want_vr_read[owner(column)][0]      = 1'b1;
-          want_vr_read_word[owner(column)][0] = role_word(column, phase ? Q_ROLE : role);
-          for (int target = 0; target < 16; target++) begin
-            if (mask[target] && target > int'(row)) begin
-              lane_busy[owner(target)] = 1'b1;
-              port                                  = int'(want_vr_read[owner(target)][0]);
-              want_vr_read[owner(target)][port]      = 1'b1;
-              want_vr_read_word[owner(target)][port] = role_word(target, phase ? role : Q_ROLE);
-              if (!phase) begin
-                want_read[target / 2]         = 1'b1;
-                want_read_address[target / 2] = matrix_address(int'(row), target);
-              end else begin
-                want_exponent[16 + target]     = 1'b1;
-                want_write[target / 2]         = 1'b1;
-                want_write_address[target / 2] = matrix_address(int'(row), target);
-                want_write_delay[target / 2]   = 4'(NORMALISED);
-              end
+          for (int lane = 0; lane < LANES; lane++) begin
+            column = group_column(int'(group), lane);
+            if (column < 16 && column >= step + 3 && column > int'(row)) begin
+              lane_busy[lane]                     = 1'b1;
+              want_exponent[{1'b1, 4'(column)}] = phase;
             end
           end
         end
         for (int lane = 0; lane < LANES; lane++) begin
-          rank = int'(waiting[lane]);
-          if (!lane_busy[lane] && rank < lane_ranks(lane)) begin
-            column                            = lane_column(lane, rank);
-            port                              = int'(want_vr_read[lane][0]);
-            want_vr_read[lane][port]          = 1'b1;
-            want_vr_read_word[lane][port]     = role_word(column, role);
-            want_write[column / 2]            = 1'b1;
-            want_write_address[column / 2]    = matrix_address(step, column);
-            want_write_delay[column / 2]      = 4'(NORMALISED);
-            next_waiting[lane]                = waiting[lane] + 4'd1;
+          if (!lane_busy[lane] && int'(waiting[lane]) < lane_ranks(lane)) begin
+            next_waiting[lane] = waiting[lane] + 4'd1;
           end
         end
         if (mode == MODE_ROWS) begin
@@ -1397,76 +1355,34 @@ module riftia_lane_control #(
       // [G | C] outside N x N, zero
       // ----------------------------------------------------------------------
       PASS_AUGMENTED_ZERO: begin
-        batch          = ls_batch;
         none           = ls_none;
         last           = ls_last;
-        for (int entry = 0; entry < 32; entry++) begin
-          if (batch[entry]) begin
-            want_write[augmented_bank(axis, entry % 8)]         = 1'b1;
-            want_write_address[augmented_bank(axis, entry % 8)] = augmented_word(entry / 8, entry % 8);
-            want_write_delay[augmented_bank(axis, entry % 8)]   = 4'(NORMALISED);
-          end
-        end
       end
 
       // ----------------------------------------------------------------------
       // pivot row 0 into VR
       // ----------------------------------------------------------------------
       PASS_PIVOT_COPY: begin
-        batch          = ls_batch;
         none           = ls_none;
         last           = ls_last;
-        for (int entry = 0; entry < 8; entry++) begin
-          if (batch[entry]) begin
-            want_read[augmented_bank(axis, entry)]         = 1'b1;
-            want_read_address[augmented_bank(axis, entry)] = augmented_word(0, entry);
-            want_vr_write[pivot_lane(axis, entry)]         = 1'b1;
-            want_vr_write_word[pivot_lane(axis, entry)]    = pivot_word(axis, 0, entry);
-            want_vr_write_delay[pivot_lane(axis, entry)]   = 4'(NORMALISED);
-          end
-        end
       end
 
       // ----------------------------------------------------------------------
       // Gauss-Jordan step: pivot row scaled (mode FLUSH), then each other row
       // ----------------------------------------------------------------------
       PASS_ELIMINATE: begin
-        batch          = ls_batch;
         none           = (sources == 0);
         entry_row      = int'(row);
         want_scalar    = 1'b1;
         if (mode == MODE_FLUSH) begin
-          want_scalar_register = LS_RECIP[axis];
+          want_scalar_register = LS_RECIP[pass.a[0]];
         end else begin
-          want_scalar_register = 5'(int'(LS_FACTOR[axis][pivot % 2]) + entry_row);
+          want_scalar_register = 5'(int'(LS_FACTOR[pass.a[0]][pass.b[0]]) + entry_row);
         end
-        for (int entry = 0; entry < 8; entry++) begin
-          if (batch[entry]) begin
-            want_vr_read[pivot_lane(axis, entry)][0]        = 1'b1;
-            want_vr_read_word[pivot_lane(axis, entry)][0]   = pivot_word(axis, pivot % 2, entry);
-            want_write[augmented_bank(axis, entry)]         = 1'b1;
-            want_write_address[augmented_bank(axis, entry)] = augmented_word(entry_row, entry);
-            want_write_delay[augmented_bank(axis, entry)]   = 4'(NORMALISED);
-            if (mode == MODE_FLUSH) begin
-              want_vr_write[pivot_lane(axis, entry)]       = 1'b1;
-              want_vr_write_word[pivot_lane(axis, entry)]  = pivot_word(axis, pivot % 2, entry);
-              want_vr_write_delay[pivot_lane(axis, entry)] = 4'(NORMALISED);
-            end else begin
-              want_read[augmented_bank(axis, entry)]         = 1'b1;
-              want_read_address[augmented_bank(axis, entry)] = augmented_word(entry_row, entry);
-              if (entry_row == following) begin
-                want_vr_write[pivot_lane(axis, entry)]       = 1'b1;
-                want_vr_write_word[pivot_lane(axis, entry)]  = pivot_word(axis, 1 - pivot % 2, entry);
-                want_vr_write_delay[pivot_lane(axis, entry)] = 4'(NORMALISED);
-              end
-            end
-          end
-        end
-        if (following < sources && batch[following]) begin
+        if (following < sources && ls_following != '0) begin
           want_scalar_write[0]          = 1'b1;
-          want_scalar_write_register[0] = (entry_row == following) ? LS_PIVOT[axis][1 - pivot % 2]
-                                          : 5'(int'(LS_FACTOR[axis][1 - pivot % 2]) + entry_row);
-          want_scalar_write_delay[0]    = 4'(NORMALISED + 1);
+          want_scalar_write_register[0] = (entry_row == following) ? LS_PIVOT[pass.a[0]][!pass.b[0]]
+                                          : 5'(int'(LS_FACTOR[pass.a[0]][!pass.b[0]]) + entry_row);
         end
 
         // next row, skipping the pivot row
@@ -1491,17 +1407,6 @@ module riftia_lane_control #(
       PASS_VROT: begin
         last        = (int'(count0) == 3 * BLOCKS + 1);
         next_count0 = count0 + 5'd1;
-        for (int lane = 0; lane < LANES; lane++) begin
-          if (int'(count0) < 3 * BLOCKS && int'(count0) % 3 != 2 && (int'(count0) / 3) * LANES + lane < 8) begin
-            want_read[8 + (int'(count0) / 3) * LANES + lane]         = 1'b1;
-            want_read_address[8 + (int'(count0) / 3) * LANES + lane] = 5'(int'(pass.a[3:0]) + int'(count0) % 3);
-          end
-          if (int'(count0) >= 3 && int'(count0) % 3 != 2 && (int'(count0) / 3 - 1) * LANES + lane < 8) begin
-            want_write[8 + (int'(count0) / 3 - 1) * LANES + lane]         = 1'b1;
-            want_write_address[8 + (int'(count0) / 3 - 1) * LANES + lane] = 5'(int'(pass.a[3:0]) + int'(count0) % 3);
-            want_write_delay[8 + (int'(count0) / 3 - 1) * LANES + lane]   = 4'(LANE_WRITE);
-          end
-        end
       end
 
       // ----------------------------------------------------------------------
@@ -1515,16 +1420,6 @@ module riftia_lane_control #(
         last       = 1'b0;
         case (mode)
           MODE_ROWS: begin
-            for (int item = 0; item < 12; item++) begin
-              if (int'(gram_load.round[item]) == int'(count0)) begin
-                column = gram_element(axis, item);
-                want_read[8 + column / 2]                     = 1'b1;
-                want_read_address[8 + column / 2]             = 5'(16 + 2 * gram_row_index + column % 2);
-                want_vr_write[int'(gram_sum.place[item])]           = 1'b1;
-                want_vr_write_word[int'(gram_sum.place[item])]      = 5'(gram_sum.round[item]);
-                want_vr_write_delay[int'(gram_sum.place[item])]     = 4'(NORMALISED);
-              end
-            end
             if (int'(count0) + 1 >= int'(gram_load.rounds)) begin
               next_count0 = 5'd0;
               next_count1 = 3'd0;
@@ -1541,15 +1436,6 @@ module riftia_lane_control #(
             want_exponent[pass.c[4:0]] = 1'b1;
             want_va_write              = 1'b1;
             want_va_write_entry        = 4'(8 + 4 * gram_part + int'(count1));
-            for (int item = 0; item < 12; item++) begin
-              if (int'(gram_sum.round[item]) == int'(count0)) begin
-                column = gram_partner(axis, gram_part, item);
-                want_read[8 + column / 2]                                     = 1'b1;
-                want_read_address[8 + column / 2]                             = 5'(16 + 2 * int'(count1) + column % 2);
-                want_vr_read[int'(gram_sum.place[item])][0]                          = 1'b1;
-                want_vr_read_word[int'(gram_sum.place[item])][0]                     = 5'(count0);
-              end
-            end
             if (int'(count0) + 1 >= int'(gram_sum.rounds)) begin
               next_count0 = 5'd0;
               next_count1 = count1 + 3'd1;
@@ -1570,14 +1456,10 @@ module riftia_lane_control #(
             column      = 4 * gram_part + gram_signal;
             want_va_read       = 1'b1;
             want_va_read_entry = 4'(8 + 4 * gram_part + gram_signal);
-            want_write[augmented_bank(axis, column)]         = 1'b1;
-            want_write_address[augmented_bank(axis, column)] = augmented_word(gram_row_index, column);
-            want_write_delay[augmented_bank(axis, column)]   = 4'(RETURN + 1);
             if (column == 0) begin
               want_scalar_write[0]          = 1'b1;
-              want_scalar_write_register[0] = (gram_row_index == 0) ? LS_PIVOT[axis][0]
-                                              : 5'(int'(LS_FACTOR[axis][0]) + gram_row_index);
-              want_scalar_write_delay[0]    = 4'(RETURN + 1);
+              want_scalar_write_register[0] = (gram_row_index == 0) ? LS_PIVOT[pass.a[0]][0]
+                                              : 5'(int'(LS_FACTOR[pass.a[0]][0]) + gram_row_index);
             end
             last = (int'(count0) + 1 >= 2 * sources);
           end
@@ -1593,9 +1475,6 @@ module riftia_lane_control #(
         last                               = (column >= 15);
         want_va_read                       = 1'b1;
         want_va_read_entry                 = 4'(column);
-        want_vr_write[owner(column)]       = 1'b1;
-        want_vr_write_word[owner(column)]  = role_word(column, Q_ROLE);
-        want_vr_write_delay[owner(column)] = 4'(RETURN);
       end
 
       // ----------------------------------------------------------------------
@@ -1605,13 +1484,6 @@ module riftia_lane_control #(
         last        = (count0 == 5'd15) && (int'(count1) == BLOCKS - 1);
         next_count0 = (count0 == 5'd15) ? 5'd0 : count0 + 5'd1;
         next_count1 = (count0 == 5'd15) ? count1 + 3'd1 : count1;
-        for (int lane = 0; lane < LANES; lane++) begin
-          if (int'(count1) * LANES + lane < 8) begin
-            want_write[8 + int'(count1) * LANES + lane]         = 1'b1;
-            want_write_address[8 + int'(count1) * LANES + lane] = count0;
-            want_write_delay[8 + int'(count1) * LANES + lane]   = 4'(NORMALISED);
-          end
-        end
       end
 
       // ----------------------------------------------------------------------
@@ -1622,20 +1494,6 @@ module riftia_lane_control #(
         next_count0 = (int'(count0) == BLOCKS - 1) ? 5'd0 : count0 + 5'd1;
         next_phase  = (int'(count0) == BLOCKS - 1) ? !phase : phase;
         next_count1 = (int'(count0) == BLOCKS - 1 && phase) ? count1 + 3'd1 : count1;
-        for (int lane = 0; lane < LANES; lane++) begin
-          if (int'(count0) * LANES + lane < 8) begin
-            column = 2 * (int'(count0) * LANES + lane) + int'(phase);
-            want_write[8 + column / 2]         = 1'b1;
-            want_write_address[8 + column / 2] = 5'(16 + 2 * int'(count1) + column % 2);
-            want_write_delay[8 + column / 2]   = 4'(NORMALISED);
-            if (int'(count1) < sources) begin
-              want_read[8 + column / 2]         = 1'b1;
-              want_read_address[8 + column / 2] = signal_index[count1[1:0]];
-              want_vr_read[lane][0]             = 1'b1;
-              want_vr_read_word[lane][0]        = role_word(column, column % 2);
-            end
-          end
-        end
       end
 
       // ----------------------------------------------------------------------
@@ -1669,12 +1527,8 @@ module riftia_lane_control #(
           end
         endcase
 
-        // row operand of the first update, broadcast from its own lane
         if (pass.code == PASS_FIRST_UPDATE) begin
-          column = step + 1;
-          want_vr_read[owner(column)][0]      = 1'b1;
-          want_vr_read_word[owner(column)][0] = role_word(column, phase ? Q_ROLE : role);
-          want_exponent[pass.b[4:0]]          = 1'b1;
+          want_exponent[pass.b[4:0]] = 1'b1;
         end
 
         for (int lane = 0; lane < LANES; lane++) begin
@@ -1684,89 +1538,19 @@ module riftia_lane_control #(
             case (pass.code)
 
               PASS_ROW_ZERO: begin
-                want_read[column / 2]         = 1'b1;
-                want_read_address[column / 2] = matrix_address(0, column);
-                want_vr_write[lane]           = 1'b1;
-                want_vr_write_word[lane]      = role_word(column, 0);
-                want_vr_write_delay[lane]     = 4'(NORMALISED);
                 if (column == 1) begin
                   want_scalar_write[0]          = 1'b1;
                   want_scalar_write_register[0] = pass.scalar;
-                  want_scalar_write_delay[0]    = 4'(NORMALISED + 1);
-                end
-              end
-
-              PASS_SQUARES: begin
-                want_vr_read[lane][0]      = 1'b1;
-                want_vr_read_word[lane][0] = role_word(column, int'(pass.b[0]));
-              end
-
-              PASS_SCALED_PRODUCT: begin
-                want_vr_read[lane][0]      = 1'b1;
-                want_vr_read_word[lane][0] = role_word(column, Q_ROLE);
-                want_vr_write[lane]        = 1'b1;
-                want_vr_write_word[lane]   = role_word(column, Q_ROLE);
-                want_vr_write_delay[lane]  = 4'(NORMALISED);
-              end
-
-              PASS_VECTOR_DOT, PASS_NEW_DIAGONAL, PASS_Q_VECTOR: begin
-                want_vr_read[lane]         = 2'b11;
-                want_vr_read_word[lane][0] = role_word(column, role);
-                want_vr_read_word[lane][1] = role_word(column, Q_ROLE);
-                if (pass.code == PASS_Q_VECTOR) begin
-                  want_vr_write[lane]       = 1'b1;
-                  want_vr_write_word[lane]  = role_word(column, Q_ROLE);
-                  want_vr_write_delay[lane] = 4'(NORMALISED);
-                end
-                if (pass.code == PASS_NEW_DIAGONAL) begin
-                  want_read[column / 2]          = 1'b1;
-                  want_read_address[column / 2]  = matrix_address(column, column);
-                  want_write[column / 2]         = 1'b1;
-                  want_write_address[column / 2] = matrix_address(column, column);
-                  want_write_delay[column / 2]   = 4'(NORMALISED);
                 end
               end
 
               PASS_FIRST_UPDATE: begin
-                port                          = int'(want_vr_read[lane][0]);
-                want_vr_read[lane][port]      = 1'b1;
-                want_vr_read_word[lane][port] = role_word(column, phase ? role : Q_ROLE);
-                if (!phase) begin
-                  want_read[column / 2]         = 1'b1;
-                  want_read_address[column / 2] = matrix_address(step + 1, column);
-                end else begin
+                if (phase) begin
                   want_exponent[16 + column]     = 1'b1;
-                  want_write[column / 2]         = 1'b1;
-                  want_write_address[column / 2] = matrix_address(step + 1, column);
-                  want_write_delay[column / 2]   = 4'(NORMALISED);
-                  want_vr_write[lane]            = 1'b1;
-                  want_vr_write_word[lane]       = role_word(column, 1 - role);
-                  want_vr_write_delay[lane]      = 4'(NORMALISED);
                   if (column == step + 2) begin
                     want_scalar_write[0]          = 1'b1;
                     want_scalar_write_register[0] = pass.scalar;
-                    want_scalar_write_delay[0]    = 4'(NORMALISED + 1);
                   end
-                end
-              end
-
-              PASS_VECTOR_LOAD: begin
-                want_read[column / 2]         = 1'b1;
-                want_read_address[column / 2] = matrix_address(step, column);
-                want_vr_write[lane]           = 1'b1;
-                want_vr_write_word[lane]      = role_word(column, vector_role(step, column));
-                want_vr_write_delay[lane]     = 4'(NORMALISED);
-              end
-
-              PASS_DOTS, PASS_UPDATES: begin
-                want_read[8 + column / 2]         = 1'b1;
-                want_read_address[8 + column / 2] = 5'(16 + 2 * int'(count1) + column % 2);
-                want_vr_read[lane][0]             = 1'b1;
-                want_vr_read_word[lane][0]        = role_word(column, vector_role(step, column));
-                if (pass.code == PASS_UPDATES) begin
-                  want_write[8 + column / 2]         = 1'b1;
-                  want_write_address[8 + column / 2] = 5'(16 + 2 * int'(count1) + column % 2);
-                  want_write_delay[8 + column / 2]   = 4'(NORMALISED);
                 end
               end
 
@@ -1817,21 +1601,10 @@ module riftia_lane_control #(
     if (pairing_pass) begin
       none                       = pairing_none;
       last                       = pairing_last;
-      want_read                  = pairing_read;
-      want_read_address          = pairing_read_address;
-      want_write                 = pairing_write;
-      want_write_address         = pairing_write_address;
-      want_write_delay           = pairing_write_delay;
-      want_vr_read               = pairing_vr_read;
-      want_vr_read_word          = pairing_vr_read_word;
-      want_vr_write              = pairing_vr_write;
-      want_vr_write_word         = pairing_vr_write_word;
-      want_vr_write_delay        = pairing_vr_write_delay;
       want_scalar                = pairing_scalar;
       want_scalar_register       = pairing_scalar_register;
       want_scalar_write          = pairing_scalar_write;
       want_scalar_write_register = pairing_scalar_write_register;
-      want_scalar_write_delay    = pairing_scalar_write_delay;
       want_exponent              = pairing_exponent;
       want_va_read               = pairing_va_read;
       want_va_read_entry         = pairing_va_read_entry;
@@ -1849,84 +1622,21 @@ module riftia_lane_control #(
   // ==========================================================================
   // Reservations are kept in frames of the current cycle: bit d stands for
   // cycle now + d, and every frame shifts down by one each cycle.
-  logic [LANES-1:0][VR_WORDS-1:0][3:0] vr_wait_q;
   logic [LANES-1:0][WRITE_FRAME-1:0]   vr_port_q;
+  logic [LANES-1:0][WRITE_FRAME-1:0][4:0] vr_word_q;
   logic [15:0][3:0]                    va_wait_q;
   logic [SCALAR_FRAME-1:0]             scalar_port_q;
   logic [31:0][3:0]                    scalar_wait_q;
-  logic [15:0][WRITE_FRAME-1:0]        landing_q;
-  logic [15:0][WRITE_FRAME-1:0][4:0]   landing_address_q;
-  logic [15:0][WRITE_FRAME-1:0][3:0]   landing_tag_q;
-  logic [EXPONENT_USE:0][31:0]         exponent_use_q;
-  logic [3:0]                          tag_q;
+  logic [31:0][2:0]                    exponent_use_q;
 
-  logic [3:0] tag;
   logic       hazard;
   logic       issue;
 
-  assign tag = started ? tag_q : tag_q + 4'd1;
-
-  always_comb begin
-    hazard = 1'b0;
-
-    // bank reads: shared port, writes of earlier sub-programs, own writes to the word
-    for (int bank = 0; bank < 16; bank++) begin
-      if (want_read[bank]) begin
-        if (bank_read_busy[bank]) begin
-          hazard = 1'b1;
-        end
-        for (int slot = 0; slot < WRITE_FRAME; slot++) begin
-          if (landing_q[bank][slot]
-              && (landing_tag_q[bank][slot] != tag
-                  || landing_address_q[bank][slot] == want_read_address[bank])) begin
-            hazard = 1'b1;
-          end
-        end
-      end
-      if (want_write[bank] && int'(want_write_delay[bank]) < WRITE_FRAME
-          && landing_q[bank][want_write_delay[bank]]) begin
-        hazard = 1'b1;
-      end
-    end
-
-    // VR words and write ports
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int port = 0; port < 2; port++) begin
-        if (want_vr_read[lane][port] && vr_wait_q[lane][want_vr_read_word[lane][port]] != 4'd0) begin
-          hazard = 1'b1;
-        end
-      end
-      if (want_vr_write[lane] && int'(want_vr_write_delay[lane]) < WRITE_FRAME
-          && vr_port_q[lane][want_vr_write_delay[lane]]) begin
-        hazard = 1'b1;
-      end
-    end
-
-    // scalars
-    if (want_scalar && !scalar_ready[want_scalar_register]) begin
-      hazard = 1'b1;
-    end
-    for (int index = 0; index < 4; index++) begin
-      if (want_scalar_write[index]
-          && (!scalar_free[want_scalar_write_register[index]]
-              || (int'(want_scalar_write_delay[index]) <= SCALAR_FRAME
-                  && scalar_port_q[want_scalar_write_delay[index] - 4'd1])
-              || scalar_port_busy[want_scalar_write_delay[index] - 4'd1])) begin
-        hazard = 1'b1;
-      end
-    end
-
-    // exponents and VA
-    if ((want_exponent & ~exponent_ready) != 32'd0) begin
-      hazard = 1'b1;
-    end
-    if (want_va_read && va_wait_q[want_va_read_entry] != 4'd0) begin
-      hazard = 1'b1;
-    end
-    if (want_va_write && !va_free[want_va_write_entry]) begin
-      hazard = 1'b1;
-    end
-  end
+  // Scalar words of a group go out one a cycle from t + 9, word i in
+  // t + 9 + i, or in t + 7 by VA return; every pass writes them in that order.
+  function automatic logic [3:0] scalar_delay(input int index, input logic va_return);
+    return va_return ? 4'(RETURN + 1) : 4'(NORMALISED + 1 + index);
+  endfunction
 
   assign issue       = present && !none && !hazard;
   assign consume     = !busy_q && incoming_valid;
@@ -1941,11 +1651,7 @@ module riftia_lane_control #(
     if (reset) begin
       busy_q    <= 1'b0;
       started_q <= 1'b1;
-      tag_q <= 4'd0;
     end else begin
-      if (first_issue) begin
-        tag_q <= tag;
-      end
       if (present && none) begin
         busy_q    <= 1'b0;
         started_q <= started;
@@ -1988,25 +1694,22 @@ module riftia_lane_control #(
   // reservations
   always_ff @(posedge clk) begin
     if (reset) begin
-      vr_wait_q      <= '0;
       vr_port_q      <= '0;
       va_wait_q      <= '0;
       scalar_port_q  <= '0;
       scalar_wait_q  <= '0;
-      landing_q      <= '0;
       exponent_use_q <= '0;
     end else begin
+      // Two writes to one VR word land in the order of their groups, so a
+      // word is ready once no later slot of its lane's write frame holds it.
       for (int lane = 0; lane < LANES; lane++) begin
-        for (int word = 0; word < VR_WORDS; word++) begin
-          if (issue && want_vr_write[lane] && int'(want_vr_write_word[lane]) == word) begin
-            vr_wait_q[lane][word] <= want_vr_write_delay[lane] - 4'd1;
-          end else if (vr_wait_q[lane][word] != 4'd0) begin
-            vr_wait_q[lane][word] <= vr_wait_q[lane][word] - 4'd1;
-          end
-        end
         vr_port_q[lane] <= vr_port_q[lane] >> 1;
-        if (issue && want_vr_write[lane]) begin
-          vr_port_q[lane][want_vr_write_delay[lane] - 4'd1] <= 1'b1;
+        for (int slot = 0; slot < WRITE_FRAME - 1; slot++) begin
+          vr_word_q[lane][slot] <= vr_word_q[lane][slot + 1];
+        end
+        if (issue && use_vr_write[lane]) begin
+          vr_port_q[lane][use_vr_write_delay[lane] - 4'd1] <= 1'b1;
+          vr_word_q[lane][use_vr_write_delay[lane] - 4'd1] <= use_vr_write_word[lane];
         end
       end
 
@@ -2026,28 +1729,18 @@ module riftia_lane_control #(
       end
       for (int index = 0; index < 4; index++) begin
         if (issue && want_scalar_write[index]) begin
-          scalar_port_q[want_scalar_write_delay[index] - 4'd2]  <= 1'b1;
-          scalar_wait_q[want_scalar_write_register[index]]      <= want_scalar_write_delay[index] - 4'd1;
+          scalar_port_q[scalar_delay(index, want_va_read) - 4'd2]  <= 1'b1;
+          scalar_wait_q[want_scalar_write_register[index]]      <= scalar_delay(index, want_va_read) - 4'd1;
         end
       end
 
-      for (int bank = 0; bank < 16; bank++) begin
-        landing_q[bank]         <= landing_q[bank] >> 1;
-        for (int slot = 0; slot < WRITE_FRAME - 1; slot++) begin
-          landing_address_q[bank][slot] <= landing_address_q[bank][slot + 1];
-          landing_tag_q[bank][slot] <= landing_tag_q[bank][slot + 1];
-        end
-        if (issue && want_write[bank]) begin
-          landing_q[bank][want_write_delay[bank] - 4'd1]         <= 1'b1;
-          landing_address_q[bank][want_write_delay[bank] - 4'd1] <= want_write_address[bank];
-          landing_tag_q[bank][want_write_delay[bank] - 4'd1] <= tag;
+      for (int register = 0; register < 32; register++) begin
+        if (issue && want_exponent[register]) begin
+          exponent_use_q[register] <= 3'(EXPONENT_USE + 1);
+        end else if (exponent_use_q[register] != 3'd0) begin
+          exponent_use_q[register] <= exponent_use_q[register] - 3'd1;
         end
       end
-
-      for (int slot = 0; slot < EXPONENT_USE; slot++) begin
-        exponent_use_q[slot] <= exponent_use_q[slot + 1];
-      end
-      exponent_use_q[EXPONENT_USE] <= issue ? want_exponent : 32'd0;
     end
   end
 
@@ -2063,107 +1756,6 @@ module riftia_lane_control #(
       error_address <= pass.address;
     end
   end
-
-  // ==========================================================================
-  // Group record
-  // ==========================================================================
-  // The stores of the issued group, as the unit bench compares them with the
-  // model's groups; they drive nothing else.
-  logic                        group_valid;
-  logic [5:0]                  group_pass;
-  logic                        group_hold_next;
-  logic [15:0]                 group_bank_read;
-  logic [15:0][4:0]            group_bank_read_address;
-  logic [15:0]                 group_bank_write;
-  logic [15:0][4:0]            group_bank_write_address;
-  logic [15:0][3:0]            group_bank_write_delay;
-  logic [LANES-1:0][1:0]       group_vr_read;
-  logic [LANES-1:0][1:0][4:0]  group_vr_read_word;
-  logic [LANES-1:0]            group_vr_write;
-  logic [LANES-1:0][4:0]       group_vr_write_word;
-  logic [LANES-1:0][3:0]       group_vr_write_delay;
-  logic                        group_scalar_read;
-  logic [4:0]                  group_scalar_register;
-  logic [3:0]                  group_scalar_write;
-  logic [3:0][4:0]             group_scalar_write_register;
-  logic [3:0][3:0]             group_scalar_write_delay;
-  logic [31:0]                 group_exponent_read;
-  logic                        group_va_read;
-  logic [3:0]                  group_va_read_entry;
-  logic                        group_va_write;
-  logic [3:0]                  group_va_write_entry;
-
-  always_comb begin
-    group_valid                 = issue;
-    group_pass                  = pass.code;
-    group_bank_read             = issue ? want_read : '0;
-    group_bank_read_address     = want_read_address;
-    group_bank_write            = issue ? want_write : '0;
-    group_bank_write_address    = want_write_address;
-    group_bank_write_delay      = want_write_delay;
-    group_vr_read               = issue ? want_vr_read : '0;
-    group_vr_read_word          = want_vr_read_word;
-    group_vr_write              = issue ? want_vr_write : '0;
-    group_vr_write_word         = want_vr_write_word;
-    group_vr_write_delay        = want_vr_write_delay;
-    group_scalar_read           = issue && want_scalar;
-    group_scalar_register       = want_scalar_register;
-    group_scalar_write          = issue ? want_scalar_write : '0;
-    group_scalar_write_register = want_scalar_write_register;
-    group_scalar_write_delay    = want_scalar_write_delay;
-    group_exponent_read         = issue ? want_exponent : '0;
-    group_va_read               = issue && want_va_read;
-    group_va_read_entry         = want_va_read_entry;
-    group_va_write              = issue && want_va_write;
-    group_va_write_entry        = want_va_write_entry;
-    group_hold_next             = issue && (want_write != '0 || want_scalar_write != '0);
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (issue && want_vr_write[lane] && want_vr_write_delay[lane] >= 4'(NORMALISED)) begin
-        group_hold_next = 1'b1;
-      end
-    end
-  end
-
-  assign pairing_issue = issue && pairing_pass;
-
-  // ==========================================================================
-  // Cycles held against the covariance
-  // ==========================================================================
-  // Bit d of held_q stands for cycle now + d. A group holds the cycle after it
-  // for its normalise, and a group that sends words to scalar registers one a
-  // cycle also holds the cycle before each of their later normalises. A VA
-  // return to a scalar register and a Givens rotation use no normaliser slot
-  // of their own and hold nothing more.
-  localparam int HELD = 4;
-
-  logic [HELD-1:0] held_q;
-  logic [HELD:1]   held_set;
-
-  always_comb begin
-    held_set    = '0;
-    held_set[1] = group_hold_next && pass.code != PASS_VROT;
-    for (int index = 0; index < 4; index++) begin
-      if (issue && want_scalar_write[index] && !want_va_read
-          && int'(want_scalar_write_delay[index]) > NORMALISED
-          && int'(want_scalar_write_delay[index]) <= NORMALISED + HELD) begin
-        held_set[int'(want_scalar_write_delay[index]) - NORMALISED] = 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      held_q <= '0;
-    end else begin
-      for (int offset = 0; offset < HELD - 1; offset++) begin
-        held_q[offset] <= held_q[offset + 1] | held_set[offset + 1];
-      end
-      held_q[HELD - 1] <= held_set[HELD];
-    end
-  end
-
-  assign group_issue = issue;
-  assign cycle_held  = held_q[0];
 
   // ==========================================================================
   // Fields of the group
@@ -2182,7 +1774,6 @@ module riftia_lane_control #(
   logic                          field_dfin;
   logic                          field_diagonal;
   logic [LANES-1:0]              field_finished;
-  logic [15:0]                   field_mask;
   logic [8:0]                    field_exponent;
   logic [LANES-1:0]              field_busy;
   int                            field_step;
@@ -2195,7 +1786,7 @@ module riftia_lane_control #(
   int                            field_row;
   int                            field_axis;
   int                            field_pivot;
-  logic [31:0]                   field_batch;
+  int                            field_entry;
   bank_port_t                    field_return_store;
   normalise_fields_t [LANES-1:0] field_early;
   logic                          field_givens;
@@ -2252,7 +1843,6 @@ module riftia_lane_control #(
     field_dfin          = 1'b0;
     field_diagonal      = (pass.code == PASS_NEW_DIAGONAL);
     field_finished      = '0;
-    field_mask          = '0;
     field_busy          = '0;
     field_exponent      = wide(exponent_file[pass.b[4:0]]);
     field_step          = int'(pass.a[4:0]);
@@ -2265,7 +1855,7 @@ module riftia_lane_control #(
     field_row           = int'(row);
     field_axis          = int'(pass.a[0]);
     field_pivot         = int'(pass.b[1:0]);
-    field_batch         = '0;
+    field_entry         = 0;
     field_return_store  = '0;
     field_early         = '0;
     field_givens        = 1'b0;
@@ -2309,14 +1899,15 @@ module riftia_lane_control #(
       // p' = A22 v: column parts in ACC(g mod 2), row parts by the tree
       // ----------------------------------------------------------------------
       PASS_PRODUCT: begin
-        field_mask = group_mask(int'(group), field_step + 1);
         if (mode == MODE_ROWS && !phase) begin
           field_operand[owner(field_row)].drive     = 1'b1;
           field_operand[owner(field_row)].vr_read_b = role_word(field_row, field_role);
-          for (int target = 0; target < 16; target++) begin
-            if (field_mask[target] && target >= field_row) begin
-              field_lane                                     = owner(target);
-              field_read[field_lane]                         = bank_access(target / 2, matrix_address(field_row, target));
+          for (int lane = 0; lane < LANES; lane++) begin
+            field_column = group_column(int'(group), lane);
+            if (field_column < 16 && field_column >= field_step + 1 && field_column >= field_row) begin
+              field_lane                                     = lane;
+              field_read[field_lane]                         = bank_access(field_column / 2,
+                                                                           matrix_address(field_row, field_column));
               field_operand[field_lane].mac_valid            = 1'b1;
               field_operand[field_lane].x_select             = X_BANK;
               field_operand[field_lane].x_conj               = 1'b1;
@@ -2330,14 +1921,16 @@ module riftia_lane_control #(
           end
         end
         if (mode == MODE_ROWS && phase) begin
-          for (int target = 0; target < 16; target++) begin
-            if (field_mask[target] && target > field_row) begin
-              field_lane                                     = owner(target);
-              field_read[field_lane]                         = bank_access(target / 2, matrix_address(field_row, target));
+          for (int lane = 0; lane < LANES; lane++) begin
+            field_column = group_column(int'(group), lane);
+            if (field_column < 16 && field_column >= field_step + 1 && field_column > field_row) begin
+              field_lane                                     = lane;
+              field_read[field_lane]                         = bank_access(field_column / 2,
+                                                                           matrix_address(field_row, field_column));
               field_operand[field_lane].mac_valid            = 1'b1;
               field_operand[field_lane].x_select             = X_BANK;
               field_operand[field_lane].y_select             = Y_VECTOR;
-              field_operand[field_lane].vr_read_b            = role_word(target, field_role);
+              field_operand[field_lane].vr_read_b            = role_word(field_column, field_role);
               field_operand[field_lane].tree                 = 1'b1;
               field_operand[field_lane].acc_exponent_select  = EXPONENT_FIELD;
               field_operand[field_lane].acc_exponent         = field_exponent;
@@ -2355,27 +1948,28 @@ module riftia_lane_control #(
       // rows k+2 on: two groups an entry, v_k into row k on idle lanes
       // ----------------------------------------------------------------------
       PASS_SECOND_UPDATE: begin
-        field_mask = group_mask(int'(group), field_step + 3);
         if (mode == MODE_ROWS) begin
-          for (int target = 0; target < 16; target++) begin
-            if (field_mask[target] && target > field_row) begin
-              field_lane             = owner(target);
+          for (int lane = 0; lane < LANES; lane++) begin
+            field_column = group_column(int'(group), lane);
+            if (field_column < 16 && field_column >= field_step + 3 && field_column > field_row) begin
+              field_lane             = lane;
               field_busy[field_lane] = 1'b1;
               field_operand[field_lane].mac_valid           = 1'b1;
               field_operand[field_lane].x_select            = X_VECTOR;
               field_operand[field_lane].x_conj              = 1'b1;
-              field_operand[field_lane].vr_read_a           = role_word(target, phase ? field_role : Q_ROLE);
+              field_operand[field_lane].vr_read_a           = role_word(field_column, phase ? field_role : Q_ROLE);
               field_operand[field_lane].y_select            = Y_BROADCAST;
               field_operand[field_lane].acc_op              = OPERATION_SUB;
               field_operand[field_lane].acc_exponent_select = EXPONENT_FIELD;
               field_operand[field_lane].acc_exponent        = field_exponent;
               if (!phase) begin
-                field_read[field_lane]                     = bank_access(target / 2, matrix_address(field_row, target));
+                field_read[field_lane]                     = bank_access(field_column / 2,
+                                                                         matrix_address(field_row, field_column));
                 field_operand[field_lane].preload          = 1'b1;
                 field_operand[field_lane].preload_select   = PRELOAD_BANK;
               end else begin
-                field_normalise[field_lane]   = normalise_with(OUTPUT_FIELD, exponent_file[16 + target]);
-                field_write[field_lane]       = bank_access(target / 2, matrix_address(field_row, target));
+                field_normalise[field_lane]   = normalise_with(OUTPUT_FIELD, exponent_file[{1'b1, 4'(field_column)}]);
+                field_write[field_lane]       = bank_access(field_column / 2, matrix_address(field_row, field_column));
                 field_write_delay[field_lane] = 4'(NORMALISED);
               end
             end
@@ -2529,69 +2123,67 @@ module riftia_lane_control #(
       // least squares: zero entries, pivot row copy, Gauss-Jordan step
       // ----------------------------------------------------------------------
       PASS_AUGMENTED_ZERO: begin
-        field_batch = ls_batch;
-        for (int entry = 0; entry < 32; entry++) begin
-          if (field_batch[entry]) begin
-            field_lane                    = pivot_lane(field_axis, entry % 8);
-            field_operand[field_lane]     = copy_operand(X_ZERO, 5'd0);
-            field_normalise[field_lane]   = normalise_with(OUTPUT_KEEP, 8'd0);
-            field_write[field_lane]       = bank_access(augmented_bank(field_axis, entry % 8),
-                                                        augmented_word(entry / 8, entry % 8));
-            field_write_delay[field_lane] = 4'(NORMALISED);
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (ls_place[lane][5]) begin
+            field_entry             = int'(ls_place[lane][4:0]);
+            field_operand[lane]     = copy_operand(X_ZERO, 5'd0);
+            field_normalise[lane]   = normalise_with(OUTPUT_KEEP, 8'd0);
+            field_write[lane]       = bank_access(augmented_bank(field_axis, field_entry % 8),
+                                                  augmented_word(field_entry / 8, field_entry % 8));
+            field_write_delay[lane] = 4'(NORMALISED);
           end
         end
       end
 
       PASS_PIVOT_COPY: begin
-        field_batch = ls_batch;
-        for (int entry = 0; entry < 8; entry++) begin
-          if (field_batch[entry]) begin
-            field_lane                                = pivot_lane(field_axis, entry);
-            field_read[field_lane]                    = bank_access(augmented_bank(field_axis, entry),
-                                                                    augmented_word(0, entry));
-            field_operand[field_lane]                 = copy_operand(X_BANK, 5'd0);
-            field_normalise[field_lane]               = normalise_with(OUTPUT_KEEP, 8'd0);
-            field_normalise[field_lane].norm_to_vr    = 1'b1;
-            field_normalise[field_lane].norm_vr_index = pivot_word(field_axis, 0, entry);
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (ls_place[lane][5]) begin
+            field_entry                         = int'(ls_place[lane][4:0]);
+            field_read[lane]                    = bank_access(augmented_bank(field_axis, field_entry),
+                                                              augmented_word(0, field_entry));
+            field_operand[lane]                 = copy_operand(X_BANK, 5'd0);
+            field_normalise[lane]               = normalise_with(OUTPUT_KEEP, 8'd0);
+            field_normalise[lane].norm_to_vr    = 1'b1;
+            field_normalise[lane].norm_vr_index = pivot_word(field_axis, 0, field_entry);
           end
         end
       end
 
       PASS_ELIMINATE: begin
-        field_batch = ls_batch;
-        for (int entry = 0; entry < 8; entry++) begin
-          if (field_batch[entry]) begin
-            field_lane                    = pivot_lane(field_axis, entry);
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (ls_place[lane][5]) begin
+            field_entry                   = int'(ls_place[lane][4:0]);
+            field_lane                    = lane;
             field_normalise[field_lane]   = normalise_with(OUTPUT_AUTOMATIC, 8'd0);
-            field_write[field_lane]       = bank_access(augmented_bank(field_axis, entry),
-                                                        augmented_word(field_row, entry));
+            field_write[field_lane]       = bank_access(augmented_bank(field_axis, field_entry),
+                                                        augmented_word(field_row, field_entry));
             field_write_delay[field_lane] = 4'(NORMALISED);
             if (mode == MODE_FLUSH) begin
               field_operand[field_lane].mac_valid           = 1'b1;
               field_operand[field_lane].x_select            = X_VECTOR;
-              field_operand[field_lane].vr_read_a           = pivot_word(field_axis, field_pivot % 2, entry);
+              field_operand[field_lane].vr_read_a           = pivot_word(field_axis, field_pivot % 2, field_entry);
               field_operand[field_lane].y_select            = Y_BROADCAST;
               field_operand[field_lane].acc_op              = OPERATION_LOAD;
               field_operand[field_lane].acc_exponent_select = EXPONENT_PRODUCT;
               field_normalise[field_lane].norm_to_vr        = 1'b1;
-              field_normalise[field_lane].norm_vr_index     = pivot_word(field_axis, field_pivot % 2, entry);
+              field_normalise[field_lane].norm_vr_index     = pivot_word(field_axis, field_pivot % 2, field_entry);
             end else begin
-              field_read[field_lane]                        = bank_access(augmented_bank(field_axis, entry),
-                                                                          augmented_word(field_row, entry));
+              field_read[field_lane]                        = bank_access(augmented_bank(field_axis, field_entry),
+                                                                          augmented_word(field_row, field_entry));
               field_operand[field_lane].mac_valid           = 1'b1;
               field_operand[field_lane].x_select            = X_BROADCAST;
               field_operand[field_lane].y_select            = Y_VECTOR;
-              field_operand[field_lane].vr_read_b           = pivot_word(field_axis, field_pivot % 2, entry);
+              field_operand[field_lane].vr_read_b           = pivot_word(field_axis, field_pivot % 2, field_entry);
               field_operand[field_lane].preload             = 1'b1;
               field_operand[field_lane].preload_select      = PRELOAD_BANK;
               field_operand[field_lane].acc_op              = OPERATION_SUB;
               field_operand[field_lane].acc_exponent_select = EXPONENT_LARGER;
               if (field_row == field_pivot + 1) begin
                 field_normalise[field_lane].norm_to_vr    = 1'b1;
-                field_normalise[field_lane].norm_vr_index = pivot_word(field_axis, 1 - field_pivot % 2, entry);
+                field_normalise[field_lane].norm_vr_index = pivot_word(field_axis, 1 - field_pivot % 2, field_entry);
               end
             end
-            if (field_pivot + 1 < int'(source_count) && entry == field_pivot + 1) begin
+            if (field_pivot + 1 < int'(source_count) && field_entry == field_pivot + 1) begin
               field_scalar_lane[0] = 3'(field_lane);
             end
           end
@@ -2723,7 +2315,7 @@ module riftia_lane_control #(
                   field_operand[lane].preload        = 1'b1;
                   field_operand[lane].preload_select = PRELOAD_BANK;
                 end else begin
-                  field_normalise[lane]                = normalise_with(OUTPUT_FIELD, exponent_file[16 + field_column]);
+                  field_normalise[lane]                = normalise_with(OUTPUT_FIELD, exponent_file[{1'b1, 4'(field_column)}]);
                   field_normalise[lane].norm_to_vr     = 1'b1;
                   field_normalise[lane].norm_vr_index  = role_word(field_column, 1 - field_role);
                   field_normalise[lane].register_conj  = 1'b1;
@@ -2823,7 +2415,7 @@ module riftia_lane_control #(
         field_normalise[lane].norm_diagonal        = pf_norm_diagonal[lane];
         field_read[lane]                           = '{pf_read_enable[lane], pf_read_bank[lane], pf_read_address[lane]};
         field_write[lane]                          = '{pf_write_enable[lane], pf_write_bank[lane], pf_write_address[lane]};
-        field_write_delay[lane]                    = want_write_delay[pf_write_bank[lane]];
+        field_write_delay[lane]                    = 4'(NORMALISED);
       end
       field_scalar_lane = pf_scalar_write_lane;
     end
@@ -2874,6 +2466,8 @@ module riftia_lane_control #(
   normalise_fields_t [LANES-1:0]             early_q;
   logic                                      givens_q;
   bank_port_t        [LANES-1:0][WRITE_FRAME-1:0] write_slot_q;
+  logic              [LANES-1:0][WRITE_FRAME-1:0] write_own_q;
+  logic              [RETURN + 1:1]          return_own_q;
   scalar_slot_t      [SCALAR_FRAME-1:0]      scalar_slot_q;
   tree_slot_t        [TREE_DELAY:1]          tree_slot_q;
   return_slot_t      [RETURN_DELAY:1]        return_slot_q;
@@ -2888,6 +2482,151 @@ module riftia_lane_control #(
   // a pass's first tree total into an entry replaces the old sum
   assign touched        = issued_q ? touched_q : '0;
   assign tree_first_now = !touched[want_va_write_entry];
+
+  // ==========================================================================
+  // VR use of the group
+  // ==========================================================================
+  // The VR reads and writes of a lane follow from its fields: port a feeds
+  // the x operand or the vector preload, port b the y operand or the drive.
+  logic [LANES-1:0][1:0]      use_vr_read;
+  logic [LANES-1:0][1:0][4:0] use_vr_read_word;
+  logic [LANES-1:0]           use_vr_write;
+  logic [LANES-1:0][4:0]      use_vr_write_word;
+  logic [LANES-1:0][3:0]      use_vr_write_delay;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      use_vr_read[lane][0]      = field_operand[lane].x_select == X_VECTOR
+                                  || (field_operand[lane].preload && field_operand[lane].preload_select == PRELOAD_VECTOR);
+      use_vr_read[lane][1]      = field_operand[lane].y_select == Y_VECTOR || field_operand[lane].drive;
+      use_vr_read_word[lane][0] = field_operand[lane].vr_read_a;
+      use_vr_read_word[lane][1] = field_operand[lane].vr_read_b;
+      use_vr_write[lane]        = 1'b0;
+      use_vr_write_word[lane]   = '0;
+      use_vr_write_delay[lane]  = '0;
+      if (field_normalise[lane].norm_to_vr) begin
+        use_vr_write[lane]       = 1'b1;
+        use_vr_write_word[lane]  = field_normalise[lane].norm_vr_index;
+        use_vr_write_delay[lane] = 4'(NORMALISED);
+      end
+      if (field_operand[lane].vr_load) begin
+        use_vr_write[lane]       = 1'b1;
+        use_vr_write_word[lane]  = field_operand[lane].vr_load_index;
+        use_vr_write_delay[lane] = 4'(BROADCAST);
+      end
+      if (pass.code == PASS_VA_RETURN && int'(field_return_lane) == lane) begin
+        use_vr_write[lane]       = 1'b1;
+        use_vr_write_word[lane]  = field_return_word;
+        use_vr_write_delay[lane] = 4'(RETURN);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Conditions of the group
+  // ==========================================================================
+  always_comb begin
+    hazard = 1'b0;
+
+    // bank reads: shared port, writes of earlier sub-programs, own writes to the word
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (field_read[lane].enable) begin
+        if (bank_read_busy[field_read[lane].bank]) begin
+          hazard = 1'b1;
+        end
+        for (int other = 0; other < LANES; other++) begin
+          for (int slot = 0; slot < WRITE_FRAME; slot++) begin
+            if (write_slot_q[other][slot].enable && write_slot_q[other][slot].bank == field_read[lane].bank
+                && !(write_own_q[other][slot] && started
+                     && write_slot_q[other][slot].address != field_read[lane].address)) begin
+              hazard = 1'b1;
+            end
+          end
+        end
+        for (int stage = 1; stage <= RETURN + 1; stage++) begin
+          if (return_store_q[stage].enable && return_store_q[stage].bank == field_read[lane].bank
+              && !(return_own_q[stage] && started
+                   && return_store_q[stage].address != field_read[lane].address)) begin
+            hazard = 1'b1;
+          end
+        end
+      end
+    end
+
+    // bank write ports in the landing cycle
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (field_write[lane].enable) begin
+        for (int other = 0; other < LANES; other++) begin
+          for (int slot = 0; slot < WRITE_FRAME; slot++) begin
+            if (int'(field_write_delay[lane]) == slot && write_slot_q[other][slot].enable
+                && write_slot_q[other][slot].bank == field_write[lane].bank) begin
+              hazard = 1'b1;
+            end
+          end
+        end
+        for (int stage = 1; stage <= RETURN; stage++) begin
+          if (int'(field_write_delay[lane]) == RETURN + 1 - stage && return_store_q[stage].enable
+              && return_store_q[stage].bank == field_write[lane].bank) begin
+            hazard = 1'b1;
+          end
+        end
+      end
+    end
+    for (int other = 0; other < LANES; other++) begin
+      if (field_return_store.enable && write_slot_q[other][RETURN + 1].enable
+          && write_slot_q[other][RETURN + 1].bank == field_return_store.bank) begin
+        hazard = 1'b1;
+      end
+    end
+
+    // VR words and write ports
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int port = 0; port < 2; port++) begin
+        for (int slot = 1; slot < WRITE_FRAME; slot++) begin
+          if (use_vr_read[lane][port] && vr_port_q[lane][slot]
+              && vr_word_q[lane][slot] == use_vr_read_word[lane][port]) begin
+            hazard = 1'b1;
+          end
+        end
+      end
+      for (int slot = 0; slot < WRITE_FRAME; slot++) begin
+        if (use_vr_write[lane] && int'(use_vr_write_delay[lane]) == slot && vr_port_q[lane][slot]) begin
+          hazard = 1'b1;
+        end
+      end
+    end
+
+    // scalars
+    if (want_scalar && !scalar_ready[want_scalar_register]) begin
+      hazard = 1'b1;
+    end
+    for (int index = 0; index < 4; index++) begin
+      if (want_scalar_write[index]
+          && (!scalar_free[want_scalar_write_register[index]]
+              || scalar_port_busy[scalar_delay(index, want_va_read) - 4'd1])) begin
+        hazard = 1'b1;
+      end
+    end
+
+    for (int index = 0; index < 4; index++) begin
+      for (int slot = 0; slot < SCALAR_FRAME; slot++) begin
+        if (want_scalar_write[index] && int'(scalar_delay(index, want_va_read)) == slot + 1 && scalar_port_q[slot]) begin
+          hazard = 1'b1;
+        end
+      end
+    end
+
+    // exponents and VA
+    if ((want_exponent & ~exponent_ready) != 32'd0) begin
+      hazard = 1'b1;
+    end
+    if (want_va_read && va_wait_q[want_va_read_entry] != 4'd0) begin
+      hazard = 1'b1;
+    end
+    if (want_va_write && !va_free[want_va_write_entry]) begin
+      hazard = 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -2910,6 +2649,8 @@ module riftia_lane_control #(
       early_q           <= '0;
       givens_q          <= 1'b0;
       write_slot_q      <= '0;
+      write_own_q       <= '0;
+      return_own_q      <= '0;
       scalar_slot_q     <= '0;
       tree_slot_q       <= '0;
       return_slot_q     <= '0;
@@ -2925,13 +2666,18 @@ module riftia_lane_control #(
       givens_word_q     <= pass.givens;
       dfin_q            <= issue && field_dfin;
 
+      // A write is marked as its own sub-program's until the first group of
+      // the next sub-program issues.
       for (int lane = 0; lane < LANES; lane++) begin
         for (int slot = 0; slot < WRITE_FRAME - 1; slot++) begin
           write_slot_q[lane][slot] <= write_slot_q[lane][slot + 1];
+          write_own_q[lane][slot]  <= write_own_q[lane][slot + 1] && !first_issue;
         end
         write_slot_q[lane][WRITE_FRAME - 1] <= '0;
+        write_own_q[lane][WRITE_FRAME - 1]  <= 1'b0;
         if (issue && field_write[lane].enable) begin
           write_slot_q[lane][field_write_delay[lane] - 4'd1] <= field_write[lane];
+          write_own_q[lane][field_write_delay[lane] - 4'd1]  <= 1'b1;
         end
       end
 
@@ -2941,9 +2687,9 @@ module riftia_lane_control #(
       scalar_slot_q[SCALAR_FRAME - 1] <= '0;
       for (int index = 0; index < 4; index++) begin
         if (issue && want_scalar_write[index] && !want_va_read) begin
-          scalar_slot_q[want_scalar_write_delay[index] - 4'd2] <= '{1'b1, want_scalar_write_register[index],
+          scalar_slot_q[scalar_delay(index, want_va_read) - 4'd2] <= '{1'b1, want_scalar_write_register[index],
                                                                    field_scalar_lane[index],
-                                                                   2'(want_scalar_write_delay[index] - 4'(NORMALISED + 1))};
+                                                                   2'(scalar_delay(index, want_va_read) - 4'(NORMALISED + 1))};
         end
       end
 
@@ -2955,8 +2701,10 @@ module riftia_lane_control #(
       return_slot_q[1] <= '{issue && want_va_read && pass.code == PASS_VA_RETURN, field_return_lane,
                             field_return_word};
       return_store_q[1] <= issue ? field_return_store : '0;
+      return_own_q[1]   <= 1'b1;
       for (int stage = 2; stage <= RETURN + 1; stage++) begin
         return_store_q[stage] <= return_store_q[stage - 1];
+        return_own_q[stage]   <= return_own_q[stage - 1] && !first_issue;
       end
       for (int stage = 2; stage <= RETURN_DELAY; stage++) begin
         return_slot_q[stage] <= return_slot_q[stage - 1];
@@ -2968,6 +2716,130 @@ module riftia_lane_control #(
       end
     end
   end
+
+  // ==========================================================================
+  // Group record
+  // ==========================================================================
+  // The stores of the issued group, as the unit bench compares them with the
+  // model's groups; they drive nothing else.
+  logic                        group_valid;
+  logic [5:0]                  group_pass;
+  logic                        group_hold_next;
+  logic [15:0]                 group_bank_read;
+  logic [15:0][4:0]            group_bank_read_address;
+  logic [15:0]                 group_bank_write;
+  logic [15:0][4:0]            group_bank_write_address;
+  logic [15:0][3:0]            group_bank_write_delay;
+  logic [LANES-1:0][1:0]       group_vr_read;
+  logic [LANES-1:0][1:0][4:0]  group_vr_read_word;
+  logic [LANES-1:0]            group_vr_write;
+  logic [LANES-1:0][4:0]       group_vr_write_word;
+  logic [LANES-1:0][3:0]       group_vr_write_delay;
+  logic                        group_scalar_read;
+  logic [4:0]                  group_scalar_register;
+  logic [3:0]                  group_scalar_write;
+  logic [3:0][4:0]             group_scalar_write_register;
+  logic [3:0][3:0]             group_scalar_write_delay;
+  logic [31:0]                 group_exponent_read;
+  logic                        group_va_read;
+  logic [3:0]                  group_va_read_entry;
+  logic                        group_va_write;
+  logic [3:0]                  group_va_write_entry;
+
+  always_comb begin
+    group_valid                 = issue;
+    group_pass                  = pass.code;
+    group_bank_read             = '0;
+    group_bank_read_address     = '0;
+    group_bank_write            = '0;
+    group_bank_write_address    = '0;
+    group_bank_write_delay      = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (issue && field_read[lane].enable) begin
+        group_bank_read[field_read[lane].bank]         = 1'b1;
+        group_bank_read_address[field_read[lane].bank] = field_read[lane].address;
+      end
+      if (issue && field_write[lane].enable) begin
+        group_bank_write[field_write[lane].bank]         = 1'b1;
+        group_bank_write_address[field_write[lane].bank] = field_write[lane].address;
+        group_bank_write_delay[field_write[lane].bank]   = field_write_delay[lane];
+      end
+    end
+    if (issue && field_return_store.enable) begin
+      group_bank_write[field_return_store.bank]         = 1'b1;
+      group_bank_write_address[field_return_store.bank] = field_return_store.address;
+      group_bank_write_delay[field_return_store.bank]   = 4'(RETURN + 1);
+    end
+    group_vr_read               = issue ? use_vr_read : '0;
+    group_vr_read_word          = use_vr_read_word;
+    group_vr_write              = issue ? use_vr_write : '0;
+    group_vr_write_word         = use_vr_write_word;
+    group_vr_write_delay        = use_vr_write_delay;
+    group_scalar_read           = issue && want_scalar;
+    group_scalar_register       = want_scalar_register;
+    group_scalar_write          = issue ? want_scalar_write : '0;
+    group_scalar_write_register = want_scalar_write_register;
+    for (int index = 0; index < 4; index++) begin
+      group_scalar_write_delay[index] = scalar_delay(index, want_va_read);
+    end
+    group_exponent_read         = issue ? want_exponent : '0;
+    group_va_read               = issue && want_va_read;
+    group_va_read_entry         = want_va_read_entry;
+    group_va_write              = issue && want_va_write;
+    group_va_write_entry        = want_va_write_entry;
+    group_hold_next             = issue && (field_return_store.enable || want_scalar_write != '0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (issue && field_write[lane].enable) begin
+        group_hold_next = 1'b1;
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (issue && use_vr_write[lane] && use_vr_write_delay[lane] >= 4'(NORMALISED)) begin
+        group_hold_next = 1'b1;
+      end
+    end
+  end
+
+  assign pairing_issue = issue && pairing_pass;
+
+  // ==========================================================================
+  // Cycles held against the covariance
+  // ==========================================================================
+  // Bit d of held_q stands for cycle now + d. A group holds the cycle after it
+  // for its normalise, and a group that sends words to scalar registers one a
+  // cycle also holds the cycle before each of their later normalises. A VA
+  // return to a scalar register and a Givens rotation use no normaliser slot
+  // of their own and hold nothing more.
+  localparam int HELD = 4;
+
+  logic [HELD-1:0] held_q;
+  logic [HELD:1]   held_set;
+
+  always_comb begin
+    held_set    = '0;
+    held_set[1] = group_hold_next && pass.code != PASS_VROT;
+    for (int index = 0; index < 4; index++) begin
+      if (issue && want_scalar_write[index] && !want_va_read
+          && int'(scalar_delay(index, want_va_read)) > NORMALISED
+          && int'(scalar_delay(index, want_va_read)) <= NORMALISED + HELD) begin
+        held_set[int'(scalar_delay(index, want_va_read)) - NORMALISED] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      held_q <= '0;
+    end else begin
+      for (int offset = 0; offset < HELD - 1; offset++) begin
+        held_q[offset] <= held_q[offset + 1] | held_set[offset + 1];
+      end
+      held_q[HELD - 1] <= held_set[HELD];
+    end
+  end
+
+  assign group_issue = issue;
+  assign cycle_held  = held_q[0];
 
   // ==========================================================================
   // Lane outputs
@@ -3047,189 +2919,63 @@ module riftia_lane_control #(
   assign givens_drive            = givens_q;
   assign givens_operand          = givens_word_q;
 
+  // The rotation unit takes no signal that depends on issue in the same cycle.
+  // It loads the broadcast register for every presented group that reads a
+  // scalar, and sees a VA return one cycle after its issue.
+  assign broadcast_load = want_scalar;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      return_issued        <= 1'b0;
+      return_scalar_issued <= 1'b0;
+    end else begin
+      return_issued        <= return_read;
+      return_scalar_issued <= return_scalar;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    return_register_issued <= return_register;
+  end
+
   // ==========================================================================
   // Stores of queued sub-programs
   // ==========================================================================
   // The sequencer must not let a scalar instruction overtake the lane passes
-  // queued before it. A second table port reads the words of every accepted
-  // sub-program ahead of the lanes and counts, per scalar register, VA entry
-  // and bank, the passes that will read or write it; a pass gives its counts
-  // back with its last group. An idle scanner reads the start word in the
-  // vsub cycle, and the word on the table output counts at once, so that the
-  // instruction after a one-word vsub is not held. Until a sub-program has
-  // been read through, every register counts as busy.
-  localparam int SCAN_QUEUE = 8;
+  // queued before it. Every scalar register, VA entry and bank counts the
+  // sub-programs accepted and not ended that read or write it, from a table
+  // of each start word's stores for any operand values. A vrot counts for the
+  // eigenvector banks.
+  logic [95:0]      accept_stores;
+  logic [95:0]      end_stores;
+  logic [95:0]      vrot_stores;
+  logic             pass_done;
+  logic             sub_end;
+  logic [95:0][2:0] store_count_q;
 
-  logic [SCAN_QUEUE-1:0][7:0]       scan_start_q;
-  logic [SCAN_QUEUE-1:0][10:0][7:0] scan_operand_q;
-  logic [2:0]                       scan_head_q;
-  logic [2:0]                       scan_tail_q;
-  logic [3:0]                       scan_count_q;
-  logic                             scan_active_q;
-  logic                             scan_valid_q;
-  logic [7:0]                       scan_address_q;
-  logic [10:0][7:0]                 scan_run_operand_q;
-  logic [10:0][7:0]                 scan_word_operand_q;
-  logic [63:0]                      scan_word;
-  logic                             scan_end;
-  logic                             scan_continue;
-  logic                             scan_begin;
-  logic                             scan_read;
-  logic [7:0]                       scan_table_address;
-  logic                             unscanned;
-
-  riftia_r2_sub_rom #(
-    .LANES (LANES)
-  ) u_scan_table (
-    .clk     (clk),
-    .enable  (scan_read),
-    .address (scan_table_address),
-    .word    (scan_word)
+  riftia_r2_sub_summary u_accept_summary (
+    .address (vsub_start),
+    .stores  (accept_stores)
   );
 
-  logic             scan_direct;
-  logic [10:0][7:0] scan_begin_operand;
+  riftia_r2_sub_summary u_end_summary (
+    .address (pass.start),
+    .stores  (end_stores)
+  );
 
-  assign scan_end           = scan_valid_q && scan_word[57];
-  assign scan_continue      = scan_active_q && !scan_end;
-  assign scan_direct        = !scan_continue && (scan_count_q == 4'd0) && accept && vsub_valid;
-  assign scan_begin         = !scan_continue && (scan_count_q != 4'd0);
-  assign scan_read          = scan_continue || scan_begin || scan_direct;
-  assign scan_begin_operand = scan_direct ? vsub_operand : scan_operand_q[scan_head_q];
-  assign unscanned          = (scan_count_q != 4'd0) || scan_continue;
-
-  always_comb begin
-    if (scan_continue) begin
-      scan_table_address = scan_address_q;
-    end else if (scan_direct) begin
-      scan_table_address = vsub_start;
-    end else begin
-      scan_table_address = scan_start_q[scan_head_q];
-    end
-  end
+  assign vrot_stores = {16'hFF00, 80'd0};
+  assign pass_done   = (issue && last) || (present && none);
+  assign sub_end     = pass_done && pass.stop;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      scan_head_q   <= '0;
-      scan_tail_q   <= '0;
-      scan_count_q  <= '0;
-      scan_active_q <= 1'b0;
-      scan_valid_q  <= 1'b0;
+      store_count_q <= '0;
     end else begin
-      if (accept && vsub_valid && !scan_direct) begin
-        scan_start_q[scan_tail_q]   <= vsub_start;
-        scan_operand_q[scan_tail_q] <= vsub_operand;
-        scan_tail_q                 <= scan_tail_q + 3'd1;
-      end
-      if (scan_begin) begin
-        scan_head_q <= scan_head_q + 3'd1;
-      end
-      if (scan_begin || scan_direct) begin
-        scan_run_operand_q <= scan_begin_operand;
-      end
-      scan_count_q  <= scan_count_q + 4'(accept && vsub_valid && !scan_direct) - 4'(scan_begin);
-      scan_valid_q  <= scan_read;
-      scan_active_q <= scan_read;
-      if (scan_read) begin
-        scan_address_q      <= scan_table_address + 8'd1;
-        scan_word_operand_q <= scan_continue ? scan_run_operand_q : scan_begin_operand;
-      end
-    end
-  end
-
-  // registers, VA entries and banks that a pass reads or writes, independent of N
-  function automatic logic [95:0] pass_effects(input logic [5:0] code, input logic [4:0] a,
-                                                input logic [4:0] c, input logic [4:0] scalar,
-                                                input logic [3:0] bank);
-    logic [31:0] reads;
-    logic [31:0] writes;
-    logic [15:0] entries;
-    logic [15:0] banks;
-    reads   = '0;
-    writes  = '0;
-    entries = '0;
-    banks   = '0;
-    case (code)
-      PASS_NEW_DIAGONAL, PASS_FIRST_UPDATE, PASS_SECOND_UPDATE: banks = 16'h00FF;
-      PASS_IDENTITY, PASS_SIGNAL_START, PASS_UPDATES, PASS_AUGMENTED_ZERO, PASS_GRAM_ROW, PASS_ELIMINATE,
-      PASS_VROT, PASS_PIVOT_ENTRIES, PASS_SIMILARITY, PASS_CORNER, PASS_ITERATION_START, PASS_ROW_PASS,
-      PASS_ITERATION_END: banks = 16'hFF00;
-      PASS_SIDE: banks[bank] = 1'b1;
-      default: begin
-      end
-    endcase
-    case (code)
-      PASS_SIDE, PASS_VECTOR_HEAD, PASS_SCALED_PRODUCT, PASS_Q_VECTOR: reads[scalar] = 1'b1;
-      PASS_ROW_ZERO, PASS_FIRST_UPDATE: writes[scalar] = 1'b1;
-      PASS_SQUARES, PASS_VECTOR_DOT: entries[0] = 1'b1;
-      PASS_PRODUCT: entries = 16'hFFFF << (int'(a) + 1);
-      PASS_DOTS: entries = 16'(4'hF) << c;
-      PASS_UPDATES: reads = 32'(4'hF) << scalar;
-      PASS_ELIMINATE: begin
-        if (a[0]) begin
-          reads  = 32'h3FC8_0000;
-          writes = 32'h3FF0_0000;
-        end else begin
-          reads  = 32'h0007_F900;
-          writes = 32'h0007_FE00;
-        end
-      end
-      PASS_GRAM_ROW: begin
-        entries = 16'hFF00;
-        writes  = 32'h03D0_7A00;
-      end
-      PASS_PIVOT_ENTRIES, PASS_SIMILARITY, PASS_CORNER, PASS_ITERATION_START, PASS_ROW_PASS,
-      PASS_ITERATION_END: begin
-        reads  = 32'h007F_FF00;
-        writes = 32'h403F_C0C0;
-      end
-      default: begin
-      end
-    endcase
-    return {banks, entries, writes, reads};
-  endfunction
-
-  logic [95:0] scan_effects;
-  logic [95:0] done_effects;
-  logic        pass_done;
-  logic signed [4:0] read_count_q [32];
-  logic signed [4:0] write_count_q [32];
-  logic signed [4:0] entry_count_q [16];
-  logic signed [4:0] bank_count_q [16];
-  logic              vrot_accept;
-
-  // a vrot is no table word, so its bank writes count from its acceptance
-  assign vrot_accept = accept && vrot_valid;
-
-  assign scan_effects = pass_effects(scan_word[63:58],
-                                     operand_value(scan_word[56:53], scan_word[52:48], scan_word_operand_q)[4:0],
-                                     operand_value(scan_word[38:35], scan_word[34:30], scan_word_operand_q)[4:0],
-                                     scan_word[20:16], scan_word[15:12]);
-  assign done_effects = pass_effects(pass.code, pass.a[4:0], pass.c[4:0], pass.scalar, pass.bank);
-  assign pass_done    = (issue && last) || (present && none);
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      for (int scalar = 0; scalar < 32; scalar++) begin
-        read_count_q[scalar]  <= '0;
-        write_count_q[scalar] <= '0;
-      end
-      for (int entry = 0; entry < 16; entry++) begin
-        entry_count_q[entry] <= '0;
-        bank_count_q[entry]  <= '0;
-      end
-    end else begin
-      for (int scalar = 0; scalar < 32; scalar++) begin
-        read_count_q[scalar]  <= read_count_q[scalar] + 5'(scan_valid_q && scan_effects[scalar])
-                                   - 5'(pass_done && done_effects[scalar]);
-        write_count_q[scalar] <= write_count_q[scalar] + 5'(scan_valid_q && scan_effects[32 + scalar])
-                                   - 5'(pass_done && done_effects[32 + scalar]);
-      end
-      for (int entry = 0; entry < 16; entry++) begin
-        entry_count_q[entry] <= entry_count_q[entry] + 5'(scan_valid_q && scan_effects[64 + entry])
-                                - 5'(pass_done && done_effects[64 + entry]);
-        bank_count_q[entry]  <= bank_count_q[entry] + 5'(scan_valid_q && scan_effects[80 + entry])
-                                + 5'(vrot_accept && entry >= 8) - 5'(pass_done && done_effects[80 + entry]);
+      for (int store = 0; store < 96; store++) begin
+        store_count_q[store] <= store_count_q[store]
+                                + 3'(accept && vsub_valid && accept_stores[store])
+                                + 3'(accept && vrot_valid && vrot_stores[store])
+                                - 3'(sub_end && (pass.code == PASS_VROT ? vrot_stores[store] : end_stores[store]));
       end
     end
   end
@@ -3249,33 +2995,65 @@ module riftia_lane_control #(
     end
   end
 
+  logic [15:0] landing;
+  logic [5:0]  held_code;
+  logic [15:0] held_slots;
+
+  // Slots t + delay - 1 that a pass may take for its scalar writes. They are
+  // held while the pass stands in the pass state, which the registers give
+  // alone, so that the sequencer's check needs nothing of the group logic.
+  function automatic logic [15:0] pass_slots(input logic [5:0] code);
+    case (code)
+      PASS_ROW_ZERO, PASS_FIRST_UPDATE, PASS_ELIMINATE: return 16'h0200;
+      PASS_GRAM_ROW: return 16'h0080;
+      PASS_PIVOT_ENTRIES, PASS_SIMILARITY, PASS_CORNER, PASS_ITERATION_START, PASS_ROW_PASS,
+      PASS_ITERATION_END: return 16'h1E00;
+      default: return 16'h0000;
+    endcase
+  endfunction
+
+  assign held_code  = busy_q ? pass_q.code : buffer_q[0].code;
+  assign held_slots = (busy_q || buffer_count_q != 2'd0) ? pass_slots(held_code) : 16'h0000;
+
+  // A pass that returns VA entries holds the VA read port and the scalar
+  // pipe's normaliser in the same cycles
+  assign return_held = (busy_q || buffer_count_q != 2'd0)
+                       && (held_code == PASS_VA_RETURN || held_code == PASS_GRAM_ROW);
+
+  always_comb begin
+    landing = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int slot = 0; slot < WRITE_FRAME; slot++) begin
+        if (write_slot_q[lane][slot].enable) begin
+          landing[write_slot_q[lane][slot].bank] = 1'b1;
+        end
+      end
+    end
+    for (int stage = 1; stage <= RETURN + 1; stage++) begin
+      if (return_store_q[stage].enable) begin
+        landing[return_store_q[stage].bank] = 1'b1;
+      end
+    end
+  end
+
   always_comb begin
     exponent_reading      = '0;
     scalar_reading        = '0;
     scalar_writes_pending = '0;
     va_pending            = '0;
-    lane_scalar_slots     = 16'(scalar_port_q);
-    for (int slot = 0; slot <= EXPONENT_USE; slot++) begin
-      exponent_reading = exponent_reading | exponent_use_q[slot];
+    lane_scalar_slots     = 16'(scalar_port_q) | held_slots;
+    for (int register = 0; register < 32; register++) begin
+      exponent_reading[register] = (exponent_use_q[register] != 3'd0);
     end
     for (int bank = 0; bank < 16; bank++) begin
-      bank_writes_pending[bank] = (landing_q[bank] != '0) || (bank_count_q[bank] > 5'sd0) || unscanned
-                                  || (scan_valid_q && scan_effects[80 + bank]);
+      bank_writes_pending[bank] = landing[bank] || (store_count_q[80 + bank] != 3'd0);
     end
     for (int entry = 0; entry < 16; entry++) begin
-      va_pending[entry] = (va_wait_q[entry] != 4'd0) || (entry_count_q[entry] > 5'sd0) || unscanned
-                          || (scan_valid_q && scan_effects[64 + entry]);
+      va_pending[entry] = (va_wait_q[entry] != 4'd0) || (store_count_q[64 + entry] != 3'd0);
     end
     for (int scalar = 0; scalar < 32; scalar++) begin
-      scalar_writes_pending[scalar] = (scalar_wait_q[scalar] != 4'd0) || (write_count_q[scalar] > 5'sd0)
-                                      || unscanned || (scan_valid_q && scan_effects[32 + scalar]);
-      scalar_reading[scalar]        = (read_count_q[scalar] > 5'sd0) || unscanned
-                                      || (scan_valid_q && scan_effects[scalar]);
-    end
-    for (int index = 0; index < 4; index++) begin
-      if (present && !none && want_scalar_write[index]) begin
-        lane_scalar_slots[want_scalar_write_delay[index] - 4'd1] = 1'b1;
-      end
+      scalar_writes_pending[scalar] = (scalar_wait_q[scalar] != 4'd0) || (store_count_q[32 + scalar] != 3'd0);
+      scalar_reading[scalar]        = (store_count_q[scalar] != 3'd0);
     end
   end
 

@@ -30,23 +30,29 @@ module riftia_loader #(
   // Channel registers
   // ==========================================================================
 
-  logic        channel_clk;
-  logic [31:0] channel [64];
+  wire  [31:0] channel [64];
 
-  // The gate enable comes from its own flop rather than from the select bits,
-  // because it must settle ahead of the gate's earlier clock.
-  riftia_clock_gate u_clock_gate (
-    .clk         (clk),
-    .enable      (beat_valid | reset),
-    .test_enable (scan_en),
-    .gated_clk   (channel_clk)
-  );
+  // Each beat has a clock gate of its own, so that a channel flop needs no hold
+  // multiplexer. The gate opens for a set select bit during beat_valid or reset.
+  for (genvar b = 0; b < 16; b++) begin : g_beat
+    logic beat_clk;
 
-  // beat b carries channels 4b to 4b+3
-  for (genvar c = 0; c < 64; c++) begin : g_channel
-    always_ff @(posedge channel_clk) begin
-      if (beat_select[c / 4])
-        channel[c] <= beat_data[32 * (c % 4) +: 32];
+    riftia_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (beat_select[b] & (beat_valid | reset)),
+      .test_enable (scan_en),
+      .gated_clk   (beat_clk)
+    );
+
+    // beat b carries channels 4b to 4b+3
+    for (genvar w = 0; w < 4; w++) begin : g_channel
+      logic [31:0] word_q;
+
+      always_ff @(posedge beat_clk) begin
+        word_q <= beat_data[32 * w +: 32];
+      end
+
+      assign channel[4 * b + w] = word_q;
     end
   end
 
@@ -74,19 +80,24 @@ module riftia_loader #(
     logic [2:0]  row;
     logic [2:0]  column;
     logic [5:0]  index_q;
-    logic [31:0] sample_q;
+    logic [31:0] sample_n_q;
+    logic [31:0] sample;
 
     // subarray s has its origin at row s/5, column s%5
     assign row    = 3'(port_subarray[p] / 5'd5 + 5'(port_element[p][3:2]));
     assign column = 3'(port_subarray[p] % 5'd5 + 5'(port_element[p][1:0]));
 
+    // The sample is held inverted because the selection tree forms the
+    // complement, which saves an inverter on each side of the register.
     always_ff @(posedge clk) begin
-      index_q  <= {row, column};
-      sample_q <= channel[index_q];
+      index_q    <= {row, column};
+      sample_n_q <= ~channel[index_q];
     end
 
+    assign sample = ~sample_n_q;
+
     // I and Q sign-extended into the two 19-bit fields, exponent 0
-    assign port_sample[p] = {8'd0, {3{sample_q[31]}}, sample_q[31:16], {3{sample_q[15]}}, sample_q[15:0]};
+    assign port_sample[p] = {8'd0, {3{sample[31]}}, sample[31:16], {3{sample[15]}}, sample[15:0]};
   end
 
 endmodule

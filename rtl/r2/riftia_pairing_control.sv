@@ -246,6 +246,10 @@ module riftia_pairing_control #(
   logic [PAIRS-1:0][1:0] second_column;
   logic [PAIRS-1:0]      batch;
   logic [PAIRS-1:0][2:0] rank;
+  logic [LANES-1:0]      lane_taken;
+  logic [LANES-1:0]      lane_axis;
+  logic [LANES-1:0][1:0] lane_row;
+  logic [LANES-1:0][1:0] lane_column;
   logic [15:0]           banks_taken;
   int                    taken;
   int                    place;
@@ -290,6 +294,10 @@ module riftia_pairing_control #(
     rank        = '0;
     banks_taken = '0;
     taken       = 0;
+    lane_taken  = '0;
+    lane_axis   = '0;
+    lane_row    = '0;
+    lane_column = '0;
     for (int pair = 0; pair < PAIRS; pair++) begin
       if (remaining[pair] && taken < LANES && !banks_taken[first_bank[pair]]
           && !banks_taken[second_bank[pair]]) begin
@@ -297,6 +305,11 @@ module riftia_pairing_control #(
         rank[pair]                     = 3'(taken);
         banks_taken[first_bank[pair]]  = 1'b1;
         banks_taken[second_bank[pair]] = 1'b1;
+        // the entry that the lane writes in the third and fourth group
+        lane_taken[taken]  = 1'b1;
+        lane_axis[taken]   = (pair >= 4);
+        lane_row[taken]    = step[0] ? second_row[pair] : first_row[pair];
+        lane_column[taken] = step[0] ? second_column[pair] : first_column[pair];
         taken++;
       end
     end
@@ -635,22 +648,27 @@ module riftia_pairing_control #(
                 f_norm_acc[lane]               = 2'(step[0]);
                 f_norm_exponent_select[lane]   = OUTPUT_AUTOMATIC;
 
-                // Entries for the rotation unit, one a cycle in round order. Slot i lands
-                // in t + 9 + i, but every lane gives its word in t + 9 only, so the word
-                // of a slot must be taken from its lane in t + 9 and held.
-                if (step[0]) begin
-                  count = int'(forward_count(pair / 4, int'(second_row[pair]), int'(second_column[pair])));
-                end else begin
-                  count = int'(forward_count(pair / 4, int'(first_row[pair]), int'(first_column[pair])));
-                end
+              end
+            end
+          end
+
+          // Entries for the rotation unit, one a cycle in round order, which is
+          // lane order. Slot i lands in t + 9 + i, but every lane gives its word
+          // in t + 9 only, so the word of a slot must be taken from its lane in
+          // t + 9 and held.
+          if (step[1]) begin
+            for (int lane_index = 0; lane_index < LANES; lane_index++) begin
+              if (lane_taken[lane_index]) begin
+                count = int'(forward_count(int'(lane_axis[lane_index]), int'(lane_row[lane_index]),
+                                           int'(lane_column[lane_index])));
                 for (int which = 0; which < 2; which++) begin
                   if (which < count && slot < SLOTS) begin
                     want_scalar_write[slot]          = 1'b1;
-                    want_scalar_write_register[slot] = step[0]
-                      ? forward_register(pair / 4, int'(second_row[pair]), int'(second_column[pair]), which)
-                      : forward_register(pair / 4, int'(first_row[pair]), int'(first_column[pair]), which);
+                    want_scalar_write_register[slot] = forward_register(int'(lane_axis[lane_index]),
+                                                                        int'(lane_row[lane_index]),
+                                                                        int'(lane_column[lane_index]), which);
                     want_scalar_write_delay[slot]    = 4'(NORMALISED + 1 + slot);
-                    f_scalar_write_lane[slot]        = 3'(lane);
+                    f_scalar_write_lane[slot]        = 3'(lane_index);
                     slot++;
                   end
                 end

@@ -22,7 +22,7 @@ module riftia_rotation_unit (
   output logic [45:0]        operand_word,
 
   // lanes: broadcast read, scalar writes
-  input  logic               broadcast_read,
+  input  logic               broadcast_load,    // a superset of the groups that read a scalar
   input  logic [4:0]         broadcast_index,
   output logic [45:0]        broadcast_word,
   input  logic               lane_write,
@@ -30,9 +30,10 @@ module riftia_rotation_unit (
   input  logic [45:0]        lane_write_word,
 
   // VA return
-  input  logic               return_read,
+  input  logic               return_held,       // the VA read port is the lane control's
   input  logic [3:0]         return_entry,
-  input  logic               return_scalar,
+  input  logic               return_issued,     // a group returned VA[entry] in the cycle before
+  input  logic               return_scalar,     // and its word goes to S[return_register]
   input  logic [4:0]         return_register,
   output logic               return_valid,
   output logic [45:0]        return_word,
@@ -63,7 +64,6 @@ module riftia_rotation_unit (
   output logic               qr_busy,
   output logic [2:0]         source_count,
   output logic [3:0][3:0]    source_index,
-  output logic               copy_busy,
   output logic [9:0]         write_slots,
   output logic               saturated
 );
@@ -82,29 +82,20 @@ module riftia_rotation_unit (
   localparam logic [5:0] OP_TRST   = 6'h27;
   localparam logic [5:0] OP_SRC    = 6'h2B;
   localparam logic [5:0] OP_XN     = 6'h2C;
-  localparam logic [5:0] OP_TRLD1  = 6'h2D;
   localparam logic [5:0] OP_DMAX   = 6'h2E;
   localparam logic [5:0] OP_ANGLE  = 6'h38;
-
-  // the Givens load addresses the held diagonal words from here up
-  localparam logic [5:0] HELD_BASE = 6'd32;
 
   // ==========================================================================
   // Operation classes
   // ==========================================================================
   logic givens_command;
   logic pipe_command;
-  logic reads_b;
-  logic copy_start;
   logic [3:0] latency;
 
   assign givens_command = (command_op == OP_TRLD) || (command_op >= 6'h28 && command_op <= 6'h2B);
   assign pipe_command   = (command_op >= 6'h10 && command_op <= 6'h1F) || command_op == OP_VA
                           || command_op == OP_XEW || command_op == OP_XEI || command_op == OP_TRST
                           || command_op == OP_XN || command_op == OP_DMAX;
-  assign reads_b        = (command_op == OP_ADD) || (command_op == OP_SUB) || (command_op == OP_MUL)
-                          || (command_op == OP_MULC) || (command_op == OP_MAX);
-  assign copy_start     = command_valid && command_op == OP_TRLD1;
 
   // scalar write latency, zero where nothing is written
   always_comb begin
@@ -128,13 +119,13 @@ module riftia_rotation_unit (
   logic       gated_clk;
   logic [3:0] activity_q;
   logic       givens_busy;
-  logic [5:0] return_active;
+  logic [6:1] return_active;
   logic       return_write_q;
 
   riftia_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (command_enable | broadcast_read | lane_write | tree_valid | return_read | (|return_active)
-                  | return_write_q | (activity_q != 4'd0) | copy_busy | givens_busy | context_start | reset),
+    .enable      (command_enable | lane_write | tree_valid | (|return_active)
+                  | return_write_q | (activity_q != 4'd0) | givens_busy | context_start | reset),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
@@ -164,39 +155,20 @@ module riftia_rotation_unit (
   assign write_slots = slots_q;
 
   // ==========================================================================
-  // Scalar registers S0..S31: read ports A and B, one write port
+  // Scalar registers S0..S31: read ports A, B and C, one write port
   // ==========================================================================
-  // port A serves operand a, the Givens load and the strld1 copy; port B
-  // serves operand b and the broadcast. The words and the held registers of
-  // this unit have clock gates of their own in place of a load multiplexer on
-  // each bit. None of these registers is reset, so their gates stay shut in
-  // reset.
+  // port A serves operand a and the Givens load, port B operand b, port C the
+  // broadcast. The words have clock gates of their own in place of a load
+  // multiplexer on each bit. None of them is reset, so their gates stay shut
+  // in reset.
   logic        givens_read;
   logic [5:0]  givens_read_index;
-  logic        copy_active_q;
-  logic [4:0]  copy_index_q;
-  logic [3:0]  copy_count_q;
   logic [4:0]  read_a_index;
-  logic [4:0]  read_b_index;
   logic [45:0] read_a;
   logic [45:0] read_b;
-  logic [45:0] held_word;
-  logic        held_read;
-  logic [45:0] givens_word_read;
+  logic [45:0] read_broadcast;
 
-  always_comb begin
-    if (givens_read)
-      read_a_index = givens_read_index[4:0];
-    else if (copy_active_q)
-      read_a_index = copy_index_q;
-    else
-      read_a_index = command_a;
-  end
-
-  assign read_b_index = broadcast_read ? broadcast_index : command_b;
-
-  assign held_read        = givens_read && givens_read_index >= HELD_BASE;
-  assign givens_word_read = held_read ? held_word : read_a;
+  assign read_a_index = givens_read ? givens_read_index[4:0] : command_a;
 
   logic        pipe_write;
   logic [4:0]  pipe_write_index;
@@ -221,9 +193,7 @@ module riftia_rotation_unit (
     end
   end
 
-  riftia_vector_file #(
-    .WORDS (32)
-  ) u_scalar_file (
+  riftia_scalar_file u_scalar_file (
     .clk          (clk),
     .scan_en      (scan_en),
     .write_enable (write_enable),
@@ -231,100 +201,46 @@ module riftia_rotation_unit (
     .write_word   (write_word),
     .read_index_a (read_a_index),
     .read_word_a  (read_a),
-    .read_index_b (read_b_index),
-    .read_word_b  (read_b)
+    .read_index_b (command_b),
+    .read_word_b  (read_b),
+    .read_index_c (broadcast_index),
+    .read_word_c  (read_broadcast)
   );
 
+  // The register also loads for a presented group that does not issue. No
+  // group uses the word after the cycle that follows its own read, and the
+  // group that issues loads its word last.
   logic broadcast_clk;
 
   riftia_clock_gate u_broadcast_gate (
     .clk         (clk),
-    .enable      (broadcast_read),
+    .enable      (broadcast_load),
     .test_enable (scan_en),
     .gated_clk   (broadcast_clk)
   );
 
   always_ff @(posedge broadcast_clk) begin
-    broadcast_word <= read_b;
+    broadcast_word <= read_broadcast;
   end
-
-  // ==========================================================================
-  // Diagonal words of strld1
-  // ==========================================================================
-  // strld1 shifts S[a..a+15] in through port A, one a cycle from its issue.
-  // The Givens load reads the diagonal in order, twice (exponents, then
-  // words), so each read takes the head and rotates it to the tail. Only the
-  // exponent and field0 are held, since the load reads nothing else.
-  logic [26:0] held_q [16];
-  logic        held_valid_q;
-  logic        held_shift;
-  logic        held_clk;
-  logic [26:0] held_input;
-
-  assign held_shift = copy_start || copy_active_q || held_read;
-  assign held_input = held_read ? held_q[0] : {read_a[45:38], read_a[18:0]};
-  assign held_word  = {held_q[0][26:19], 19'd0, held_q[0][18:0]};
-
-  riftia_clock_gate u_held_gate (
-    .clk         (clk),
-    .enable      (held_shift),
-    .test_enable (scan_en),
-    .gated_clk   (held_clk)
-  );
-
-  always_ff @(posedge held_clk) begin
-    for (int index = 0; index < 15; index++)
-      held_q[index] <= held_q[index + 1];
-    held_q[15] <= held_input;
-  end
-
-  always_ff @(posedge gated_clk) begin
-    if (reset) begin
-      copy_active_q <= 1'b0;
-      copy_count_q  <= '0;
-      held_valid_q  <= 1'b0;
-    end else if (copy_start) begin
-      copy_active_q <= 1'b1;
-      copy_count_q  <= 4'd1;
-      held_valid_q  <= 1'b1;
-    end else begin
-      if (copy_active_q) begin
-        copy_count_q <= copy_count_q + 4'd1;
-        if (copy_count_q == 4'd15)
-          copy_active_q <= 1'b0;
-      end
-      if (command_valid && command_op == OP_TRLD)
-        held_valid_q <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    if (copy_start)
-      copy_index_q <= command_a + 5'd1;
-    else if (copy_active_q)
-      copy_index_q <= copy_index_q + 5'd1;
-  end
-
-  assign copy_busy = copy_active_q;
-
-  // strld after strld1 takes d from the held words
-  logic [5:0] givens_a;
-
-  assign givens_a = held_valid_q ? HELD_BASE : {1'b0, command_a};
 
   // ==========================================================================
   // Tree accumulators VA0..VA15 and their exponents EVA0..EVA15
   // ==========================================================================
+  // The sequencer issues no sva while return_held is asserted, so the port
+  // goes to the lane control's entry then. The read register also loads in
+  // held cycles without a return, which no later stage takes.
   logic              sva_read;
+  logic              sva_read_q;
+  logic              vector_request;
   logic [3:0]        vector_index;
+  logic [3:1]        vector_stage;
+  logic [3:2]        vector_stage_q;
   logic [95:0]       vector_value;
   logic signed [8:0] vector_exponent;
-  logic              vector_read_clk;
-  logic [95:0]       vector_read_q;
-  logic signed [8:0] vector_read_exponent_q;
 
-  assign sva_read     = command_valid && command_op == OP_VA;
-  assign vector_index = return_read ? return_entry : command_a[3:0];
+  assign sva_read       = command_valid && command_op == OP_VA;
+  assign vector_request = sva_read || return_held;
+  assign vector_index   = return_held ? return_entry : command_a[3:0];
 
   riftia_va_file u_va_file (
     .clk            (clk),
@@ -340,11 +256,53 @@ module riftia_rotation_unit (
     .read_exponent  (vector_exponent)
   );
 
+  // ==========================================================================
+  // VA entry of sva or a VA return: read in t, normalised in t+3..t+5
+  // ==========================================================================
+  // The entry waits two cycles to reach the scalar pipe's normaliser beside
+  // the pipe's own cycle 3, and the sequencer keeps the two apart. It is read
+  // in t because a tree total may land in it at the end of t.
+  logic              vector_read_clk;
+  logic              vector_wait_clk;
+  logic              vector_hold_clk;
+  logic [95:0]       vector_read_q;
+  logic signed [8:0] vector_read_exponent_q;
+  logic [95:0]       vector_wait_q;
+  logic signed [8:0] vector_wait_exponent_q;
+  logic [95:0]       vector_hold_q;
+  logic signed [8:0] vector_hold_exponent_q;
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      sva_read_q     <= 1'b0;
+      vector_stage_q <= '0;
+    end else begin
+      sva_read_q     <= sva_read;
+      vector_stage_q <= vector_stage[2:1];
+    end
+  end
+
+  assign vector_stage = {vector_stage_q, sva_read_q || return_issued};
+
   riftia_clock_gate u_vector_read_gate (
     .clk         (clk),
-    .enable      (sva_read || return_read),
+    .enable      (vector_request),
     .test_enable (scan_en),
     .gated_clk   (vector_read_clk)
+  );
+
+  riftia_clock_gate u_vector_wait_gate (
+    .clk         (clk),
+    .enable      (vector_stage[1]),
+    .test_enable (scan_en),
+    .gated_clk   (vector_wait_clk)
+  );
+
+  riftia_clock_gate u_vector_hold_gate (
+    .clk         (clk),
+    .enable      (vector_stage_q[2]),
+    .test_enable (scan_en),
+    .gated_clk   (vector_hold_clk)
   );
 
   always_ff @(posedge vector_read_clk) begin
@@ -352,70 +310,51 @@ module riftia_rotation_unit (
     vector_read_exponent_q <= vector_exponent;
   end
 
+  always_ff @(posedge vector_wait_clk) begin
+    vector_wait_q          <= vector_read_q;
+    vector_wait_exponent_q <= vector_read_exponent_q;
+  end
+
+  always_ff @(posedge vector_hold_clk) begin
+    vector_hold_q          <= vector_wait_q;
+    vector_hold_exponent_q <= vector_wait_exponent_q;
+  end
+
   // ==========================================================================
-  // VA return: read in t, normalised in t+1..t+3, on the output in t+6,
-  // into a scalar register in t+7
+  // VA return: on the output in t+6, into a scalar register in t+7
   // ==========================================================================
-  // sva takes the same normaliser and delay stages, and the scalar pipe writes
-  // its word in t+5. sva and VA return never read in one cycle, so the two
-  // never meet in a stage.
   logic [6:1]  return_scalar_q;
-  logic [4:1]  sva_active_q;
   logic [4:0]  return_register_q [1:6];
-  logic [45:0] normalised_word;
-  logic        normalised_saturated;
-  logic        normalised_valid;
-  logic [45:0] return_delay_q [4:5];
-  logic        delay_saturated_q [4:5];
+  logic [45:0] vector_word;
+  logic        vector_saturated;
   logic [45:0] return_word_q;
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
-      return_active   <= '0;
-      return_scalar_q <= '0;
-      sva_active_q    <= '0;
+      return_active[6:2]   <= '0;
+      return_scalar_q[6:2] <= '0;
     end else begin
-      return_active   <= {return_active[4:0], return_read};
-      return_scalar_q <= {return_scalar_q[5:1], return_read && return_scalar};
-      sva_active_q    <= {sva_active_q[3:1], sva_read};
+      return_active[6:2]   <= return_active[5:1];
+      return_scalar_q[6:2] <= return_scalar_q[5:1];
     end
   end
 
+  assign return_active[1]   = return_issued;
+  assign return_scalar_q[1] = return_issued && return_scalar;
+
+  assign return_register_q[1] = return_register;
+
   always_ff @(posedge gated_clk) begin
-    return_register_q[1] <= return_register;
     for (int stage = 2; stage <= 6; stage++)
       return_register_q[stage] <= return_register_q[stage - 1];
   end
 
-  riftia_normalizer u_return_normalizer (
-    .clk                  (gated_clk),
-    .valid                (return_active[0] || sva_active_q[1]),
-    .value_real           ($signed(vector_read_q[47:0])),
-    .value_imaginary      ($signed(vector_read_q[95:48])),
-    .accumulator_exponent (10'(vector_read_exponent_q)),
-    .automatic_exponent   (1'b1),
-    .output_exponent      (8'sd0),
-    .valid_out            (normalised_valid),
-    .word                 (normalised_word),
-    .saturated            (normalised_saturated)
-  );
-
-  // the word waits three cycles for the broadcast slot of the group; the two
-  // delay stages shift together, which keeps every word in step
-  logic delay_clk;
   logic return_word_clk;
   logic return_write_clk;
 
-  riftia_clock_gate u_delay_gate (
-    .clk         (clk),
-    .enable      (normalised_valid || return_active[3] || sva_active_q[4]),
-    .test_enable (scan_en),
-    .gated_clk   (delay_clk)
-  );
-
   riftia_clock_gate u_return_word_gate (
     .clk         (clk),
-    .enable      (return_active[4]),
+    .enable      (return_active[5]),
     .test_enable (scan_en),
     .gated_clk   (return_word_clk)
   );
@@ -427,18 +366,11 @@ module riftia_rotation_unit (
     .gated_clk   (return_write_clk)
   );
 
-  always_ff @(posedge delay_clk) begin
-    return_delay_q[4]    <= normalised_word;
-    return_delay_q[5]    <= return_delay_q[4];
-    delay_saturated_q[4] <= normalised_saturated;
-    delay_saturated_q[5] <= delay_saturated_q[4];
-  end
-
   always_ff @(posedge return_word_clk) begin
-    return_word_q <= return_delay_q[5];
+    return_word_q <= vector_word;
   end
 
-  assign return_valid = return_active[5];
+  assign return_valid = return_active[6];
   assign return_word  = return_word_q;
 
   always_ff @(posedge gated_clk) begin
@@ -516,10 +448,14 @@ module riftia_rotation_unit (
     .immediate_word       (pipe_word_q),
     .load_word            (load_word),
     .dmax_word            (dmax_word),
-    .vector_word          (return_delay_q[5]),
-    .vector_saturated     (delay_saturated_q[5]),
     .tridiagonal_value    (pipe_tridiagonal_q),
     .tridiagonal_exponent (pipe_tridiagonal_exponent_q),
+    .vector_valid         (vector_stage_q[3]),
+    .vector_real          ($signed(vector_hold_q[47:0])),
+    .vector_imaginary     ($signed(vector_hold_q[95:48])),
+    .vector_exponent      (vector_hold_exponent_q),
+    .vector_word          (vector_word),
+    .vector_saturated     (vector_saturated),
     .rsqrt_operand        (pipe_rsqrt_operand),
     .rsqrt_root           (rsqrt_root),
     .write_valid          (pipe_write),
@@ -542,13 +478,14 @@ module riftia_rotation_unit (
   riftia_givens u_givens (
     .clk             (gated_clk),
     .reset           (reset),
+    .scan_en         (scan_en),
     .command_valid   (command_valid && givens_command),
     .command_op      (command_op),
-    .command_a       (givens_a),
+    .command_a       ({1'b0, command_a}),
     .command_b       ({1'b0, command_b}),
     .read_active     (givens_read),
     .read_index      (givens_read_index),
-    .read_word       (givens_word_read),
+    .read_word       (read_a),
     .store_index     (command_a[3:0]),
     .store_value     (store_value),
     .common_exponent (common_exponent),
@@ -595,7 +532,7 @@ module riftia_rotation_unit (
       saturated <= 1'b0;
     else
       saturated <= (pipe_write && pipe_saturated) || givens_saturated
-                   || (normalised_saturated && return_active[2]);
+                   || (vector_saturated && return_active[5]);
   end
 
   // ==========================================================================
@@ -618,24 +555,22 @@ module riftia_rotation_unit (
       assert ($countones({pipe_write, lane_write, return_write_q}) <= 1)
         else $error("rotation unit: two scalar writes in one cycle");
       assert (pipe_write == slots_q[0]) else $error("rotation unit: scalar write outside its slot");
-      assert (!(command_valid && reads_b && broadcast_read))
-        else $error("rotation unit: operand b and the broadcast on one read port");
-      assert (!(sva_read && return_read)) else $error("rotation unit: sva and VA return in one cycle");
-      assert (!(command_valid && (copy_active_q || givens_read)))
-        else $error("rotation unit: instruction during the strld1 copy or the QR load");
+      assert (!(sva_read && return_held)) else $error("rotation unit: sva while the lane control holds the VA port");
+      assert (!(sva_read_q && return_issued)) else $error("rotation unit: sva and VA return in one cycle");
+      assert (!(command_valid && givens_read)) else $error("rotation unit: instruction during the QR load");
     end
   end
 
   always @(posedge clk) begin
     if (checking && command_valid) begin
-      assert (pipe_command || givens_command || command_op == OP_TRLD1 || command_op == OP_ANGLE)
+      assert (pipe_command || givens_command || command_op == OP_ANGLE)
         else $error("rotation unit: unknown operation %h", command_op);
-      if (command_op == OP_TRLD1)
-        assert (command_a <= 5'd16) else $error("rotation unit: strld1 words beyond S31");
-      if (command_op == OP_TRLD && !held_valid_q)
+      if (command_op == OP_TRLD)
         assert (command_a <= 5'd16) else $error("rotation unit: strld d words beyond S31");
       if (command_op == OP_TRLD)
         assert (command_b <= 5'd17) else $error("rotation unit: strld e words beyond S31");
+      if (command_op == OP_TRST)
+        assert (!givens_busy) else $error("rotation unit: strst while the QR runs");
     end
   end
 

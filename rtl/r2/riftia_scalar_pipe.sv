@@ -17,10 +17,16 @@ module riftia_scalar_pipe (
   input  logic [45:0]        immediate_word,
   input  logic [45:0]        load_word,
   input  logic [45:0]        dmax_word,
-  input  logic [45:0]        vector_word,
-  input  logic               vector_saturated,
   input  logic signed [25:0] tridiagonal_value,
   input  logic [7:0]         tridiagonal_exponent,
+
+  // VA entry of sva or a VA return, in the normaliser's input cycle
+  input  logic               vector_valid,
+  input  logic signed [47:0] vector_real,
+  input  logic signed [47:0] vector_imaginary,
+  input  logic signed [8:0]  vector_exponent,
+  output logic [45:0]        vector_word,
+  output logic               vector_saturated,
 
   // shared reciprocal square root core
   output logic [23:0]        rsqrt_operand,
@@ -182,27 +188,48 @@ module riftia_scalar_pipe (
     aligned_imaginary_b_q <= $signed({imaginary_b, 17'd0, 2'd0}) >>> (7'd2 + 7'(shift_b));
   end
 
-  // multiplier operands: MAG is a * conj(a)
+  // multiplier operands: MAG is a * conj(a). In cycle 5 of srecip the
+  // multiplier squares the root instead, split as y = 2^6 h + l: it forms
+  // h * h and l * h. An op that multiplies would issue 4 cycles after the
+  // srecip, and then write in the srecip's write cycle, which the sequencer
+  // never lets it do.
+  logic               root_square;
+  logic [17:0]        root_high;
+  logic [5:0]         root_low;
+  logic signed [18:0] multiply_a_real;
+  logic signed [18:0] multiply_a_imaginary;
   logic signed [18:0] multiply_b_real;
   logic signed [18:0] multiply_b_imaginary;
   logic               multiply_conjugate;
   logic               square;
 
-  assign square               = (operation == OP_MAG);
-  assign multiply_b_real      = square ? real_a : real_b;
-  assign multiply_b_imaginary = square ? imaginary_a : imaginary_b;
-  assign multiply_conjugate   = square || (operation == OP_MULC);
+  assign square = (operation == OP_MAG);
+
+  always_comb begin
+    if (root_square) begin
+      multiply_a_real      = $signed({1'b0, root_high});
+      multiply_a_imaginary = $signed({13'd0, root_low});
+      multiply_b_real      = $signed({1'b0, root_high});
+      multiply_b_imaginary = 19'sd0;
+      multiply_conjugate   = 1'b0;
+    end else begin
+      multiply_a_real      = real_a;
+      multiply_a_imaginary = imaginary_a;
+      multiply_b_real      = square ? real_a : real_b;
+      multiply_b_imaginary = square ? imaginary_a : imaginary_b;
+      multiply_conjugate   = square || (operation == OP_MULC);
+    end
+  end
 
   logic signed [38:0] product_real;
   logic signed [38:0] product_imaginary;
 
-  riftia_cmul u_cmul (
+  riftia_scalar_multiplier u_multiplier (
     .clk               (clk),
-    .a_real            (real_a),
-    .a_imaginary       (imaginary_a),
+    .a_real            (multiply_a_real),
+    .a_imaginary       (multiply_a_imaginary),
     .b_real            (multiply_b_real),
     .b_imaginary       (multiply_b_imaginary),
-    .conjugate_a       (1'b0),
     .conjugate_b       (multiply_conjugate),
     .product_real      (product_real),
     .product_imaginary (product_imaginary)
@@ -242,9 +269,6 @@ module riftia_scalar_pipe (
   logic [5:0]         operation_q [2:4];
   logic [4:0]         destination_q [2:4];
   logic               valid_q [2:4];
-  logic signed [7:0]  exponent_a_q [2:3];
-  logic signed [7:0]  exponent_b_q [2:3];
-  logic signed [7:0]  exponent_larger_q [2:3];
   logic signed [25:0] carried_real_q [2:3];
   logic signed [18:0] carried_imaginary_q [2:3];
   logic               carried_scaled_q [2:3];
@@ -270,9 +294,6 @@ module riftia_scalar_pipe (
   always_ff @(posedge clk) begin
     operation_q[2]       <= operation;
     destination_q[2]     <= destination;
-    exponent_a_q[2]      <= exponent_a;
-    exponent_b_q[2]      <= exponent_b;
-    exponent_larger_q[2] <= exponent_larger;
     root_operand_q       <= root_operand;
     root_power_q[2]      <= root_power;
     root_zero_q[2]       <= root_zero;
@@ -280,13 +301,24 @@ module riftia_scalar_pipe (
     word_b_q             <= operand_b;
     given_exponent_q[2]  <= given_exponent;
     given_exponent_q[3]  <= given_exponent_q[2];
-    // a field carried for SCALE and XN stands for field * 2^17
+    // a field carried for SCALE and XN stands for field * 2^17; the
+    // normaliser's exponent is formed here for every operation
+    carried_real_q[2]      <= 26'(real_a);
+    carried_imaginary_q[2] <= imaginary_a;
+    carried_scaled_q[2]    <= 1'b1;
+    carried_exponent_q[2]  <= 10'(exponent_a);
     case (operation)
+      OP_MUL, OP_MULC: begin
+        carried_exponent_q[2] <= 10'(exponent_a) + 10'(exponent_b);
+      end
+      OP_MAG: begin
+        carried_exponent_q[2] <= 10'(exponent_a) + 10'(exponent_a);
+      end
+      OP_ADD, OP_SUB: begin
+        carried_exponent_q[2] <= 10'(exponent_larger);
+      end
       OP_SCALE: begin
-        carried_real_q[2]      <= 26'(real_a);
-        carried_imaginary_q[2] <= imaginary_a;
-        carried_scaled_q[2]    <= 1'b1;
-        carried_exponent_q[2]  <= 10'(exponent_a) + 10'($signed(immediate));
+        carried_exponent_q[2] <= 10'(exponent_a) + 10'($signed(immediate));
       end
       OP_TRST: begin
         carried_real_q[2]      <= tridiagonal_value;
@@ -295,17 +327,10 @@ module riftia_scalar_pipe (
         carried_exponent_q[2]  <= 10'($signed(tridiagonal_exponent)) + 10'sd9;
       end
       default: begin
-        carried_real_q[2]      <= 26'(real_a);
-        carried_imaginary_q[2] <= imaginary_a;
-        carried_scaled_q[2]    <= 1'b1;
-        carried_exponent_q[2]  <= 10'(exponent_a);
       end
     endcase
     operation_q[3]               <= operation_q[2];
     destination_q[3]             <= destination_q[2];
-    exponent_a_q[3]              <= exponent_a_q[2];
-    exponent_b_q[3]              <= exponent_b_q[2];
-    exponent_larger_q[3]         <= exponent_larger_q[2];
     carried_real_q[3]            <= carried_real_q[2];
     carried_imaginary_q[3]       <= carried_imaginary_q[2];
     carried_scaled_q[3]          <= carried_scaled_q[2];
@@ -356,24 +381,24 @@ module riftia_scalar_pipe (
   assign normalise_early = valid_q[3] && (operation_q[3] == OP_MUL || operation_q[3] == OP_MULC
                            || operation_q[3] == OP_MAG || operation_q[3] == OP_ADD || operation_q[3] == OP_SUB
                            || operation_q[3] == OP_SCALE
-                           || operation_q[3] == OP_TRST || operation_q[3] == OP_XN);
+                           || operation_q[3] == OP_TRST || operation_q[3] == OP_XN || operation_q[3] == OP_VA);
 
   always_comb begin
     case (operation_q[3])
       OP_MUL, OP_MULC: begin
         early_real      = 48'(product_real);
         early_imaginary = 48'(product_imaginary);
-        early_exponent  = 10'(exponent_a_q[3]) + 10'(exponent_b_q[3]);
+        early_exponent  = carried_exponent_q[3];
       end
       OP_MAG: begin
         early_real      = 48'(product_real);
         early_imaginary = 48'sd0;
-        early_exponent  = 10'(exponent_a_q[3]) + 10'(exponent_a_q[3]);
+        early_exponent  = carried_exponent_q[3];
       end
       OP_ADD, OP_SUB: begin
         early_real      = 48'(sum_real_q);
         early_imaginary = 48'(sum_imaginary_q);
-        early_exponent  = 10'(exponent_larger_q[3]);
+        early_exponent  = carried_exponent_q[3];
       end
       default: begin
         early_real      = carried_scaled_q[3] ? 48'($signed({carried_real_q[3][18:0], 17'd0}))
@@ -412,59 +437,133 @@ module riftia_scalar_pipe (
   assign root_write = valid_5_q && (operation_5_q == OP_RSQRT);
   assign root_word  = root_zero_q[5] ? {8'h80, 38'd0} : {root_exponent, 19'd0, 1'b0, root_mantissa};
 
-  // sva: the VA return's normaliser forms the word beside the pipe, and it
-  // arrives in cycle 5
-  logic vector_write;
+  // ==========================================================================
+  // Cycles 5 .. 9: square of the root for the reciprocal
+  // ==========================================================================
+  assign root_square = valid_5_q && (operation_5_q == OP_RECIP);
+  assign root_high   = rsqrt_root[23:6];
+  assign root_low    = rsqrt_root[5:0];
 
-  assign vector_write = valid_5_q && (operation_5_q == OP_VA);
-
-  logic [47:0]       square_low_q;
-  logic [47:0]       square_high_q;
-  logic              square_valid_q [6:7];
-  logic [4:0]        square_destination_q [6:7];
-  logic signed [9:0] square_exponent_q [6:7];
-  logic              square_zero_q [6:7];
-  logic [47:0]       square_q;
+  logic              square_valid_q [6:8];
+  logic [4:0]        square_destination_q [6:8];
+  logic signed [9:0] square_exponent_q [6:8];
+  logic              square_zero_q [6:8];
+  logic [11:0]       square_low_q [6:7];
+  logic [45:0]       square_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      square_valid_q[6] <= 1'b0;
-      square_valid_q[7] <= 1'b0;
+      for (int stage = 6; stage <= 8; stage++)
+        square_valid_q[stage] <= 1'b0;
     end else begin
-      square_valid_q[6] <= valid_5_q && (operation_5_q == OP_RECIP);
+      square_valid_q[6] <= root_square;
       square_valid_q[7] <= square_valid_q[6];
+      square_valid_q[8] <= square_valid_q[7];
     end
-    square_low_q            <= 48'(rsqrt_root * rsqrt_root[11:0]);
-    square_high_q           <= 48'(rsqrt_root * rsqrt_root[23:12]);
     square_destination_q[6] <= destination_5_q;
     square_exponent_q[6]    <= -10'sd12 - root_power_q[5];
     square_zero_q[6]        <= root_zero_q[5];
-    square_q                <= square_low_q + (square_high_q << 12);
-    square_destination_q[7] <= square_destination_q[6];
-    square_exponent_q[7]    <= square_exponent_q[6];
-    square_zero_q[7]        <= square_zero_q[6];
+    square_low_q[6]         <= 12'(root_low * root_low);
+    square_low_q[7]         <= square_low_q[6];
+    for (int stage = 7; stage <= 8; stage++) begin
+      square_destination_q[stage] <= square_destination_q[stage - 1];
+      square_exponent_q[stage]    <= square_exponent_q[stage - 1];
+      square_zero_q[stage]        <= square_zero_q[stage - 1];
+    end
+    square_q <= 46'((48'(product_real) << 12) + (48'(product_imaginary) << 7) + 48'(square_low_q[7]));
+  end
+
+  // The root lies in [2^22, 2^23), so its square has 45 or 46 bits and the
+  // automatic exponent E = Eacc + 11 + s, with s its bit 45, never clamps
+  // low. Unclamped, the field is the square rounded at 2^(28 + s), in
+  // [2^16, 2^17]. Above 127 it clamps, and the field is rounded at
+  // 2^(27 + s) when E would be 128 and saturates beyond.
+  logic               square_top;
+  logic signed [9:0]  square_exponent;
+  logic [4:0]         square_shift;
+  logic [18:0]        square_floor;
+  logic               square_half;
+  logic               square_sticky;
+  logic [19:0]        square_rounded;
+  logic               square_clamped;
+  logic               square_saturated;
+  logic [45:0]        reciprocal_word;
+
+  assign square_top      = square_q[45];
+  assign square_exponent = square_exponent_q[8] + 10'sd11 + 10'(square_top);
+  assign square_clamped  = square_exponent > 10'sd127;
+  assign square_shift    = 5'd28 + 5'(square_top) - 5'(square_exponent == 10'sd128);
+
+  always_comb begin
+    case (square_shift)
+      5'd27: begin
+        square_floor  = 19'(square_q[45:27]);
+        square_half   = square_q[26];
+        square_sticky = |square_q[25:0];
+      end
+      5'd28: begin
+        square_floor  = 19'(square_q[45:28]);
+        square_half   = square_q[27];
+        square_sticky = |square_q[26:0];
+      end
+      default: begin
+        square_floor  = 19'(square_q[45:29]);
+        square_half   = square_q[28];
+        square_sticky = |square_q[27:0];
+      end
+    endcase
+  end
+
+  assign square_rounded   = 20'(square_floor) + 20'(square_half && (square_sticky || square_floor[0]));
+  assign square_saturated = square_clamped && (square_exponent > 10'sd128 || square_rounded[18]);
+
+  always_comb begin
+    if (square_zero_q[8])
+      reciprocal_word = {8'h80, 38'd0};
+    else if (square_saturated)
+      reciprocal_word = {8'd127, 19'd0, 19'h3FFFF};
+    else if (square_clamped)
+      reciprocal_word = {8'd127, 19'd0, square_rounded[18:0]};
+    else
+      reciprocal_word = {square_exponent[7:0], 19'd0, square_rounded[18:0]};
+  end
+
+  // the word is written in cycle 9, as the normaliser's would be
+  logic        reciprocal_valid_q;
+  logic [4:0]  reciprocal_destination_q;
+  logic [45:0] reciprocal_word_q;
+  logic        reciprocal_saturated_q;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      reciprocal_valid_q <= 1'b0;
+    else
+      reciprocal_valid_q <= square_valid_q[8];
+    reciprocal_destination_q <= square_destination_q[8];
+    reciprocal_word_q        <= reciprocal_word;
+    reciprocal_saturated_q   <= square_saturated && !square_zero_q[8];
   end
 
   // ==========================================================================
-  // Normaliser: input in cycle 3 (early) or 7 (reciprocal), result 2 later
+  // Normaliser: cycle 3 of the pipe or of a VA read, result 2 later
   // ==========================================================================
-  logic               late;
+  // The sequencer issues no instruction that normalises in cycle 3 in the
+  // cycle of a VA return, and sva is one of them, so the two inputs never
+  // meet.
   logic               normalise_valid;
   logic signed [47:0] normalise_real;
   logic signed [47:0] normalise_imaginary;
   logic signed [9:0]  normalise_exponent;
-  logic [4:0]         normalise_destination;
 
-  assign late                  = square_valid_q[7];
-  assign normalise_valid       = normalise_early || late;
-  assign normalise_real        = late ? (square_zero_q[7] ? 48'sd0 : $signed(square_q)) : early_real;
-  assign normalise_imaginary   = late ? 48'sd0 : early_imaginary;
-  assign normalise_exponent    = late ? square_exponent_q[7] : early_exponent;
-  assign normalise_destination = late ? square_destination_q[7] : destination_q[3];
+  assign normalise_valid     = normalise_early || vector_valid;
+  assign normalise_real      = vector_valid ? vector_real : early_real;
+  assign normalise_imaginary = vector_valid ? vector_imaginary : early_imaginary;
+  assign normalise_exponent  = vector_valid ? 10'(vector_exponent) : early_exponent;
 
   logic        normalised_valid;
   logic [45:0] normalised_word;
   logic        normalised_saturated;
+  logic        normalised_write_q [4:5];
   logic [4:0]  normalised_destination_q [4:5];
 
   riftia_normalizer u_normalizer (
@@ -473,7 +572,7 @@ module riftia_scalar_pipe (
     .value_real           (normalise_real),
     .value_imaginary      (normalise_imaginary),
     .accumulator_exponent (normalise_exponent),
-    .automatic_exponent   (late || operation_q[3] != OP_XN),
+    .automatic_exponent   (vector_valid || operation_q[3] != OP_XN),
     .output_exponent      (given_exponent_q[3]),
     .valid_out            (normalised_valid),
     .word                 (normalised_word),
@@ -481,9 +580,19 @@ module riftia_scalar_pipe (
   );
 
   always_ff @(posedge clk) begin
-    normalised_destination_q[4] <= normalise_destination;
+    if (reset) begin
+      normalised_write_q[4] <= 1'b0;
+      normalised_write_q[5] <= 1'b0;
+    end else begin
+      normalised_write_q[4] <= normalise_early;
+      normalised_write_q[5] <= normalised_write_q[4];
+    end
+    normalised_destination_q[4] <= destination_q[3];
     normalised_destination_q[5] <= normalised_destination_q[4];
   end
+
+  assign vector_word      = normalised_word;
+  assign vector_saturated = normalised_saturated;
 
   // assertions hold once the reset has been low for two cycles, so that they
   // never judge the state before the reset has acted. The history starts as
@@ -498,8 +607,16 @@ module riftia_scalar_pipe (
   assign checking = !reset && (reset_history_q == 2'b00);
 
   always @(posedge clk) begin
-    if (checking)
-      assert (!(normalise_early && late)) else $error("scalar pipe: two normalisations in one cycle");
+    if (checking) begin
+      assert (!(normalise_early && vector_valid && operation_q[3] != OP_VA))
+        else $error("scalar pipe: a VA entry and a scalar operation in the normaliser");
+      assert (!(normalise_early && operation_q[3] == OP_VA && !vector_valid))
+        else $error("scalar pipe: sva without its VA entry");
+      assert (!normalised_write_q[5] || normalised_valid)
+        else $error("scalar pipe: write of an empty normaliser stage");
+      assert (!(root_square && valid && (operation == OP_MUL || operation == OP_MULC || operation == OP_MAG)))
+        else $error("scalar pipe: a product and the square of a root in the multiplier");
+    end
   end
 
   // ==========================================================================
@@ -507,7 +624,7 @@ module riftia_scalar_pipe (
   // ==========================================================================
   logic [4:0] writers;
 
-  assign writers = {simple_valid, maximum_valid, root_write, vector_write, normalised_valid};
+  assign writers = {simple_valid, maximum_valid, root_write, reciprocal_valid_q, normalised_write_q[5]};
 
   always_comb begin
     write_valid = |writers;
@@ -522,10 +639,10 @@ module riftia_scalar_pipe (
     end else if (root_write) begin
       write_index = destination_5_q;
       write_word  = root_word;
-    end else if (vector_write) begin
-      write_index = destination_5_q;
-      write_word  = vector_word;
-      saturated   = vector_saturated;
+    end else if (reciprocal_valid_q) begin
+      write_index = reciprocal_destination_q;
+      write_word  = reciprocal_word_q;
+      saturated   = reciprocal_saturated_q;
     end else begin
       write_index = normalised_destination_q[5];
       write_word  = normalised_word;

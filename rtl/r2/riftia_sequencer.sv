@@ -19,7 +19,7 @@ module riftia_sequencer #(
   output logic [45:0]            vrot_givens,
   output logic [3:0]             vrot_position,
   input  logic                   lane_drained,
-  input  logic                   broadcast_read,
+  input  logic                   return_held,
   output logic                   covariance_start,
   output logic [7:0]             covariance_start_word,
   input  logic                   covariance_done,
@@ -150,7 +150,6 @@ module riftia_sequencer #(
   localparam logic [5:0] OP_SGIVENS  = 6'h2A;
   localparam logic [5:0] OP_SSRC     = 6'h2B;
   localparam logic [5:0] OP_SXN      = 6'h2C;
-  localparam logic [5:0] OP_STRLD1   = 6'h2D;
   localparam logic [5:0] OP_SDMAX    = 6'h2E;
   localparam logic [5:0] OP_VROT     = 6'h32;
   localparam logic [5:0] OP_VSUB     = 6'h33;
@@ -160,7 +159,6 @@ module riftia_sequencer #(
 
   localparam int STRLD_BLOCK   = 63;
   localparam int STRLD_QR      = 65;
-  localparam int STRLD1_BLOCK  = 20;
   localparam int GIVENS_READY  = 12;
   localparam int GIVENS_LOOP   = 14;
   localparam int SOURCE_SELECT = 74;
@@ -279,6 +277,10 @@ module riftia_sequencer #(
   logic       reads_b;
   logic [3:0] latency;
   logic       writes_exponent;
+  logic       normalises;
+
+  // ops of latency 6 but srsqrt take the scalar pipe's normaliser in t + 3
+  assign normalises = (latency == 4'd6) && (op != OP_SRSQRT);
 
   always_comb begin
     writes_scalar   = 1'b0;
@@ -360,18 +362,15 @@ module riftia_sequencer #(
   logic             qr_state_ready;
   logic             exponent_settled;
   logic [31:0]      lane_busy;
-  logic [31:0]      window_mask;
+  logic [5:0]       own_bounds_q;
 
   assign qr_free          = (qr_free_q == '0) && !qr_busy;
   // an sgivens after an sgivens issues inside the unit's busy time, after the
   // loop; after any other QR op it waits for the unit to be idle
   assign givens_free      = (qr_free_q == '0) && (givens_loop_q == '0) && (givens_chain_q || !qr_busy);
   assign qr_state_ready   = !(sweep_pending_q && qr_busy);
-  assign exponent_settled = (exponent_schedule_q == '0) && (bound_pending == '0);
+  assign exponent_settled = (exponent_schedule_q == '0) && (own_bounds_q == '0);
   assign lane_busy        = pending_q | scalar_writes_pending;
-
-  // S[a] to S[a+15] of strld1
-  assign window_mask = 32'h0000FFFF << a_index;
 
   // ==========================================================================
   // Readiness
@@ -382,12 +381,10 @@ module riftia_sequencer #(
     scalar_ready_now = (rotation_block_q == '0);
     if (op == OP_SGIVENS)
       scalar_ready_now = scalar_ready_now && givens_free;
-    else if (is_qr || op == OP_SRSQRT || op == OP_SRECIP || op == OP_STRLD1)
+    else if (is_qr || op == OP_SRSQRT || op == OP_SRECIP)
       scalar_ready_now = scalar_ready_now && qr_free;
     if (op == OP_STRLD)
       scalar_ready_now = scalar_ready_now && (lane_busy == '0);
-    if (op == OP_STRLD1)
-      scalar_ready_now = scalar_ready_now && ((lane_busy & window_mask) == '0);
     if (reads_a)
       scalar_ready_now = scalar_ready_now && !lane_busy[a_index];
     if (reads_b)
@@ -400,6 +397,8 @@ module riftia_sequencer #(
     end
     if (op == OP_SVA)
       scalar_ready_now = scalar_ready_now && !vr_busy[a_index[3:0]];
+    if (normalises)
+      scalar_ready_now = scalar_ready_now && !return_held;
     if (op == OP_SDMAX)
       scalar_ready_now = scalar_ready_now && dmax_final;
     if (op == OP_SLD)
@@ -478,10 +477,7 @@ module riftia_sequencer #(
     end
   end
 
-  // Port B serves a lane group's broadcast read before operand b. The term
-  // stays out of ready because the lane control holds a group on the bank
-  // read of sld, and load_enable from issue would close a loop through it.
-  assign issue = ready && !(reads_b && broadcast_read);
+  assign issue = ready;
 
   // fetch advance, taken transfers and loop ends
   logic own_taken;
@@ -665,7 +661,7 @@ module riftia_sequencer #(
           exponent_schedule_q[0]   <= 1'b1;
           exponent_next[dst_index] = 1'b1;
         end
-        if (op != OP_STRLD1 && rotation_busy_q <= latency)
+        if (rotation_busy_q <= latency)
           rotation_busy_q <= latency - 4'd1;
         if (is_qr)
           givens_chain_q <= (op == OP_SGIVENS);
@@ -673,9 +669,6 @@ module riftia_sequencer #(
           OP_STRLD: begin
             rotation_block_q <= 7'(STRLD_BLOCK - 1);
             qr_free_q        <= 7'(STRLD_QR - 1);
-          end
-          OP_STRLD1: begin
-            rotation_block_q <= 7'(STRLD1_BLOCK - 1);
           end
           OP_SGIVENS: begin
             givens_loop_q  <= 4'(GIVENS_LOOP - 1);
@@ -705,6 +698,48 @@ module riftia_sequencer #(
   assign scalar_port_busy = pipe_schedule_q;
   assign exponent_ready   = ~(exponent_pending_q | {bound_pending, 16'd0});
   assign va_free          = '1;
+
+  // ==========================================================================
+  // Bounds of the current detection
+  // ==========================================================================
+  // result and vrot wait only for the bounds of this detection's xbnd runs.
+  // From lcov on, bound_pending also holds the next detection's covariance
+  // run, so the runs are counted here: each xbnd adds its columns, and each
+  // bound write that the unit announced as its own one cycle ahead takes one
+  // off.
+  logic       own_write_next_q;
+  logic       own_bound_write;
+  logic [4:0] xbnd_count;
+
+  assign own_bound_write = bound_exponent_write && own_write_next_q;
+  assign xbnd_count      = xbnd_valid ? 5'(5'd16 - xbnd_column) : 5'd0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      own_write_next_q <= 1'b0;
+      own_bounds_q     <= '0;
+    end else begin
+      own_write_next_q <= exponent_port_next;
+      own_bounds_q     <= own_bounds_q + 6'(xbnd_count) - 6'(own_bound_write);
+    end
+  end
+
+  // checks hold once the reset has been low for two cycles, so that they
+  // never judge the state before the reset has acted
+  logic [1:0] reset_history_q = 2'b11;
+  logic       checking;
+
+  always_ff @(posedge clk) begin
+    reset_history_q <= {reset_history_q[0], reset};
+  end
+
+  assign checking = !reset && (reset_history_q == 2'b00);
+
+  always @(posedge clk) begin
+    if (checking)
+      assert (!(own_bound_write && own_bounds_q == '0))
+        else $error("sequencer: bound write of the current detection with none outstanding");
+  end
 
   // ==========================================================================
   // Angle unit

@@ -3,11 +3,13 @@
 # ----------------------------------------------------------------------------
 """Cycle trace of the revision-2 rotation unit, from the model's scalar issue.
 
-Scalar instructions are placed and computed by MachineR2 itself (_scalar1,
-_strld1 and the QR operations), so that issue cycles, latencies and values
-are the model's. Lane traffic (broadcast reads, lane writes, tree adds, VA
-return) is placed beside them under the model's scoreboard rules and the two
-issue rules of the two read ports.
+Scalar instructions are placed and computed by MachineR2 itself (_scalar1
+and the QR operations), so that issue cycles, latencies and values are the
+model's. Lane traffic (broadcast reads, lane writes, tree adds, VA return) is
+placed beside them under the model's scoreboard rules. A VA return holds the
+VA read port and the normaliser for a window of one to four cycles around
+its issue, as a pass in the lane control's pass state does, and the
+broadcast register also loads in cycles in which no group reads a scalar.
 
 usage: rotation_unit_vectors.py COUNT SEED OUTPUT [--break-value NAME]
 """
@@ -37,8 +39,8 @@ FIELDS = [
     ("threshold", 16), ("source_limit", 4), ("sweep_limit", 6),
     ("command_valid", 1), ("command_op", 6), ("command_dst", 5), ("command_a", 5), ("command_b", 5),
     ("command_imm", 8), ("command_word", 46), ("command_exponent", 8), ("load_word", 46), ("dmax_word", 46),
-    ("broadcast_read", 1), ("broadcast_index", 5), ("lane_write", 1), ("lane_write_index", 5),
-    ("lane_write_word", 46), ("return_read", 1), ("return_entry", 4), ("return_scalar", 1),
+    ("broadcast_load", 1), ("broadcast_index", 5), ("lane_write", 1), ("lane_write_index", 5),
+    ("lane_write_word", 46), ("return_held", 1), ("return_entry", 4), ("return_scalar", 1),
     ("return_register", 5), ("tree_valid", 1), ("tree_first", 1), ("tree_index", 4), ("tree_real", 48),
     ("tree_imaginary", 48), ("tree_exponent", 9),
     ("expect_write", 1), ("expect_write_index", 5), ("expect_write_word", 46),
@@ -47,7 +49,7 @@ FIELDS = [
     ("check_operand", 1), ("expect_operand", 46), ("check_givens", 1), ("expect_givens", 46),
     ("check_qr", 1), ("expect_qr_done", 1), ("expect_rotation_count", 5),
     ("check_source", 1), ("expect_source_count", 3), ("expect_source_index", 16),
-    ("context_start", 1),
+    ("context_start", 1), ("return_issued", 1),
 ]
 WIDTHS = dict(FIELDS)
 
@@ -69,10 +71,11 @@ class Trace:
         self.cursor = START
         self.broadcast_cycles = set()
         self.broadcast_words = {}
+        self.broadcast_loads = set()
         self.return_cycles = set()
         self.tree_cycles = set()
         self.b_read_cycles = set()
-        self.sva_cycles = set()
+        self.normalise_cycles = set()
         self.write_cycles = {}
         self.counts = {}
         self.saturations = 0
@@ -111,9 +114,7 @@ class Trace:
             fields = {"dst": dst, "value": word}
         saturation_before = m.context["saturation"]
         m.context["saturation"] = False
-        if name == "strld1":
-            when = m._strld1(self.cursor, {"a": a})
-        elif name in engine.QR_OPS:
+        if name in engine.QR_OPS:
             when = m._scalar(self.cursor, name, dict(fields))
         elif name == "angle":
             when = m._angle(self.cursor, dict(fields, count=0, x=0, xmask=0))
@@ -121,7 +122,7 @@ class Trace:
             self.set(when + 1, check_operand=1, expect_operand=m.scalars[a])
         else:
             when = m._scalar1(self.cursor, name, fields)
-        if m.context["saturation"] and name not in ("strld", "strld1"):
+        if m.context["saturation"] and name != "strld":
             latency = engine_r2.R2_LATENCY.get(name, engine.SCALAR_LATENCY.get(name))
             self.saturation_cycles.add(when + latency)
         m.context["saturation"] = saturation_before or m.context["saturation"]
@@ -138,8 +139,8 @@ class Trace:
                      expect_exponent_value=arith.to_unsigned(m.exponents[dst], 8))
         if name in READS_B:
             self.b_read_cycles.add(when)
-        if name == "sva":
-            self.sva_cycles.add(when)
+        if name in engine_r2.NORMALISED_SCALARS:
+            self.normalise_cycles.add(when)
         self.counts[name] = self.counts.get(name, 0) + 1
         self.cursor = max(when + 1, m.hold_until)
         return when
@@ -186,13 +187,24 @@ class Trace:
     # ------------------------------------------------------------------------
     def broadcast(self, t, register):
         m = self.machine
-        if t in self.b_read_cycles or t in self.broadcast_cycles or m.scalar_ready[register] > t:
+        if t in self.broadcast_cycles or m.scalar_ready[register] > t:
             return False
         self.broadcast_cycles.add(t)
+        self.broadcast_loads.add(t)
         m.scalar_last_read[register] = max(m.scalar_last_read[register], t)
-        self.set(t, broadcast_read=1, broadcast_index=register)
+        self.set(t, broadcast_load=1, broadcast_index=register)
         self.broadcast_words[t] = m.scalars[register]
         self.counts["broadcast"] = self.counts.get("broadcast", 0) + 1
+        return True
+
+    def broadcast_idle(self, t):
+        """A presented group that reads a scalar and does not issue."""
+        if t in self.broadcast_cycles:
+            return False
+        self.broadcast_cycles.add(t)
+        self.broadcast_loads.add(t)
+        self.set(t, broadcast_load=1, broadcast_index=self.rng.randint(0, 31))
+        self.counts["idle broadcast load"] = self.counts.get("idle broadcast load", 0) + 1
         return True
 
     def scalar_write_allowed(self, register, port):
@@ -237,23 +249,32 @@ class Trace:
 
     def va_return(self, t, entry, register=None):
         m = self.machine
-        if t in self.sva_cycles or t in self.return_cycles or m.va_ready[entry] > t:
+        if t in self.normalise_cycles or t in self.return_cycles or m.va_ready[entry] > t:
             return False
         port = t + engine_r2.VA_RETURN
         if register is not None and not self.scalar_write_allowed(register, port):
             return False
         word, saturated = arith.normalise(m.tree[entry][0], m.tree[entry][1], m.va_exponent[entry])
         if saturated:
-            self.saturation_cycles.add(t + 4)
+            self.saturation_cycles.add(t + 6)
         m.va_last_read[entry] = max(m.va_last_read[entry], t)
+        m.return_reads.add(t)
         self.return_cycles.add(t)
-        self.set(t, return_read=1, return_entry=entry)
+        # the hold reaches back only over cycles without a normalising instruction;
+        # the model keeps later ones out of it
+        first = t - 1 if self.rng.random() < 0.3 and t - 1 not in self.normalise_cycles else t
+        last = t + self.rng.choice((0, 0, 1, 2))
+        m.return_passes = (m.return_passes + [(first, last)])[-16:]
+        for cycle in range(first, last + 1):
+            self.set(cycle, return_held=1)
+        self.set(t, return_entry=entry)
+        self.set(t + 1, return_issued=1)
         self.set(t + engine_r2.VA_RETURN - 1, check_return=1, expect_return=word)
         if register is not None:
             m.scalars[register] = word
             m.scalar_ready[register] = port + 1
             m.pipe_writes.add(port)
-            self.set(t, return_scalar=1, return_register=register)
+            self.set(t + 1, return_scalar=1, return_register=register)
             self.expect_write(port, register, word)
         self.counts["VA return"] = self.counts.get("VA return", 0) + 1
         return True
@@ -262,6 +283,8 @@ class Trace:
         rng = self.rng
         if rng.random() < 0.5:
             self.broadcast(t, rng.randint(0, 31))
+        if rng.random() < 0.3:
+            self.broadcast_idle(t + 1)
         if rng.random() < 0.15:
             self.lane_write(t, rng.randint(0, 31))
         if rng.random() < 0.4:
@@ -298,23 +321,16 @@ class Trace:
         if self.rng.random() < 0.5:
             self.broadcast(t, self.rng.randint(0, 31))
 
-    def qr_run(self, diagonal, off, strld1, threshold, limit, sweep_limit):
+    def qr_run(self, diagonal, off, diagonal_base, off_base, threshold, limit, sweep_limit):
         m = self.machine
         m.context.update(threshold=threshold, limit=limit, sweep_limit=sweep_limit)
-        held = diagonal
         common = arith.common_exponent_for([arith.unpack(word)[0] for word in diagonal + off])
         self.saturations += sum(1 for word in diagonal + off if arith.tridiagonal_load(word, common)[1])
-        if strld1:
-            for index, word in enumerate(held):
-                self.issue("sldi", dst=16 + index, word=word)
-            self.issue("strld1", a=16)
-            for index, word in enumerate(off):
-                self.issue("sldi", dst=16 + index, word=word)
-            when = self.issue("strld", a=16, b=16)
-        else:
-            for index, word in enumerate(diagonal + off):
-                self.issue("sldi", dst=index, word=word)
-            when = self.issue("strld", a=0, b=16)
+        for index, word in enumerate(diagonal):
+            self.issue("sldi", dst=diagonal_base + index, word=word)
+        for index, word in enumerate(off):
+            self.issue("sldi", dst=off_base + index, word=word)
+        when = self.issue("strld", a=diagonal_base, b=off_base)
         self.set(when, threshold=threshold, source_limit=limit + 8, sweep_limit=sweep_limit)
         self.issue("sqrinit")
         while True:
@@ -385,14 +401,22 @@ def build(count, seed, value_fault=None):
     # the pairing chain as the program issues it
     trace.pairing_chain()
 
-    # tridiagonal loads in two groups and in one, then QR
+    # reciprocals whose exponent reaches the top of the range, where the
+    # square of the root clamps or saturates
+    for exponent in (-128, -127, -126, -125, -124):
+        for mantissa in ((1 << 17), (1 << 17) + 12345, 3 << 16, (1 << 18) - 1, (1 << 16), (1 << 16) + 999):
+            trace.issue("sldi", dst=30, word=arith.pack(exponent, 0, mantissa))
+            trace.issue("srecip", dst=31, a=30)
+
+    # tridiagonal loads as the program places them and the other way round, then QR
     import numpy  # noqa: F401  (qr_words needs it)
     settings = [(0x200, 4, 40), (0xFFFF, 2, 40), (0x0001, 3, 2), (0x4000, 7, 40)]
     for run, (threshold, limit, sweep_limit) in enumerate(settings):
         diagonal, off = unit_vectors.qr_words(rng)
         if run == 1:
             off = [arith.zero_word()] * 15
-        trace.qr_run(diagonal, off, strld1=(run != 3), threshold=threshold, limit=limit, sweep_limit=sweep_limit)
+        bases = (program_r2.QR_WORDS, program_r2.QR_OFF) if run != 3 else (0, 16)
+        trace.qr_run(diagonal, off, *bases, threshold=threshold, limit=limit, sweep_limit=sweep_limit)
 
     # every register through the broadcast at the end
     cycle = max([trace.cursor] + m.scalar_ready[:32] + [c + 1 for c in trace.lines]) + 1
@@ -401,9 +425,10 @@ def build(count, seed, value_fault=None):
         cycle += 1
     end = cycle + 4
 
-    # broadcast_word holds S[index] from t + 1 up to the next broadcast read
-    reads = sorted(trace.broadcast_words)
-    for t, following in zip(reads, reads[1:] + [end - 1]):
+    # broadcast_word holds S[index] from t + 1 up to the next load of the register
+    loads = sorted(trace.broadcast_loads)
+    for t in sorted(trace.broadcast_words):
+        following = min([load for load in loads if load > t] + [end - 1])
         for hold in range(t + 1, following + 1):
             trace.set(hold, check_broadcast=1, expect_broadcast=trace.broadcast_words[t])
 
@@ -422,8 +447,9 @@ def main():
     parser.add_argument("--break-value", help="flip bit 0 of every expected result of this operation (bench self-check)")
     arguments = parser.parse_args()
     trace, lines = build(arguments.count, arguments.seed, arguments.break_value)
-    missing = [name for name in KEPT + ["strld1", "strld", "strst", "sqrinit", "sqrsweep", "sgivens", "ssrc",
-                                        "angle", "broadcast", "lane write", "tree add", "VA return"]
+    missing = [name for name in KEPT + ["strld", "strst", "sqrinit", "sqrsweep", "sgivens", "ssrc",
+                                        "angle", "broadcast", "idle broadcast load", "lane write", "tree add",
+                                        "VA return"]
                if trace.counts.get(name, 0) == 0]
     if missing:
         print("rotation_unit_vectors: nothing issued of %s" % ", ".join(missing))

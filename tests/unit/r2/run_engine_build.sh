@@ -20,7 +20,7 @@ fail() {
 # ============================================================================
 # Tables
 # ============================================================================
-python3 model/r2/rom_gen_r2.py --lanes "$lanes" "$build/roms" > "$build/roms.log" 2>&1 \
+python3 model/r2/rom_gen_r2.py "$build/roms" --lanes "$lanes" > "$build/roms.log" 2>&1 \
   || { tail -5 "$build/roms.log"; fail "(table generation)"; }
 
 # ============================================================================

@@ -19,13 +19,14 @@ module tb_rotation_unit;
   logic [45:0]     load_word;
   logic [45:0]     dmax_word;
   logic [45:0]     operand_word;
-  logic            broadcast_read;
+  logic            broadcast_load;
   logic [4:0]      broadcast_index;
   logic [45:0]     broadcast_word;
   logic            lane_write;
   logic [4:0]      lane_write_index;
   logic [45:0]     lane_write_word;
-  logic            return_read;
+  logic            return_held;
+  logic            return_issued;
   logic [3:0]      return_entry;
   logic            return_scalar;
   logic [4:0]      return_register;
@@ -52,7 +53,6 @@ module tb_rotation_unit;
   logic            qr_busy;
   logic [2:0]      source_count;
   logic [3:0][3:0] source_index;
-  logic            copy_busy;
   logic [9:0]      write_slots;
   logic            saturated;
 
@@ -63,7 +63,7 @@ module tb_rotation_unit;
   always #5 clk = !clk;
 
   // trace columns, in the order of the generator's FIELDS
-  localparam int COLUMNS = 49;
+  localparam int COLUMNS = 50;
 
   int errors = 0;
   int checks = 0;
@@ -89,8 +89,8 @@ module tb_rotation_unit;
     if ($fscanf(handle, "%d %d %d", count, columns, expected_saturations) != 3) $fatal(1, "bad trace header");
     if (columns != COLUMNS) $fatal(1, "trace has %0d columns, bench expects %0d", columns, COLUMNS);
     {command_valid, command_op, command_dst, command_a, command_b, command_imm, command_word, command_exponent,
-     load_word, dmax_word, broadcast_read, broadcast_index, lane_write, lane_write_index, lane_write_word,
-     return_read, return_entry, return_scalar, return_register, tree_valid, tree_first, tree_index, tree_real,
+     load_word, dmax_word, broadcast_load, broadcast_index, lane_write, lane_write_index, lane_write_word,
+     return_held, return_entry, return_issued, return_scalar, return_register, tree_valid, tree_first, tree_index, tree_real,
      tree_imaginary, tree_exponent, context_start} = '0;
     reset = 1'b1;
     repeat (4) @(posedge clk);
@@ -119,12 +119,12 @@ module tb_rotation_unit;
       command_exponent = field[10][7:0];
       load_word        = field[11][45:0];
       dmax_word        = field[12][45:0];
-      broadcast_read   = field[13][0];
+      broadcast_load   = field[13][0];
       broadcast_index  = field[14][4:0];
       lane_write       = field[15][0];
       lane_write_index = field[16][4:0];
       lane_write_word  = field[17][45:0];
-      return_read      = field[18][0];
+      return_held      = field[18][0];
       return_entry     = field[19][3:0];
       return_scalar    = field[20][0];
       return_register  = field[21][4:0];
@@ -135,6 +135,7 @@ module tb_rotation_unit;
       tree_imaginary   = field[26][47:0];
       tree_exponent    = field[27][8:0];
       context_start    = field[48][0];
+      return_issued    = field[49][0];
       #1;
 
       // the one scalar write port, every cycle

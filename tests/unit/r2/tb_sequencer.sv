@@ -16,7 +16,7 @@ module tb_sequencer;
   // ==========================================================================
   logic        queue_full;
   logic        lane_drained;
-  logic        broadcast_read;
+  logic        return_held;
   logic        covariance_done;
   logic [31:0] scalar_writes_pending;
   logic [31:0] scalar_reading;
@@ -36,6 +36,8 @@ module tb_sequencer;
   logic [15:0] bound_pending;
   logic [15:0] bank_read_busy;
   logic        exponent_port_next;
+  logic        bound_exponent_write;
+  logic [4:0]  bound_exponent_index;
   logic        snapshot_available;
   logic        snapshot_loaded;
   logic [15:0] snapshot_tag;
@@ -111,7 +113,7 @@ module tb_sequencer;
     .vrot_givens           (vrot_givens),
     .vrot_position         (vrot_position),
     .lane_drained          (lane_drained),
-    .broadcast_read        (broadcast_read),
+    .return_held           (return_held),
     .covariance_start      (covariance_start),
     .covariance_start_word (covariance_start_word),
     .covariance_done       (covariance_done),
@@ -159,8 +161,8 @@ module tb_sequencer;
     .bound_pending         (bound_pending),
     .bank_read_busy        (bank_read_busy),
     .exponent_port_next    (exponent_port_next),
-    .bound_exponent_write  (1'b0),
-    .bound_exponent_index  (5'd0),
+    .bound_exponent_write  (bound_exponent_write),
+    .bound_exponent_index  (bound_exponent_index),
     .bound_exponent_value  (8'd0),
     .load_enable           (load_enable),
     .load_bank             (load_bank),
@@ -210,6 +212,7 @@ module tb_sequencer;
   logic        expect_covariance_start;
   logic        expect_result;
   logic [17:0] expect_result_flags;
+  logic [5:0]  expect_own_bounds;
 
   integer      handle;
   integer      lines;
@@ -219,7 +222,8 @@ module tb_sequencer;
   int          contexts;
   int          captures;
   int          results;
-  int          port_waits;
+  int          held_waits;
+  int          foreign_bounds;
   logic [55:0] index_now;
   string       path;
 
@@ -235,7 +239,8 @@ module tb_sequencer;
     contexts   = 0;
     captures   = 0;
     results    = 0;
-    port_waits = 0;
+    held_waits = 0;
+    foreign_bounds = 0;
     if (!$value$plusargs("vectors=%s", path)) begin
       $display("UNIT FAIL sequencer no vectors file");
       $finish;
@@ -253,18 +258,19 @@ module tb_sequencer;
 
     for (int line = 0; line < lines; line++) begin
       fields = $fscanf(handle,
-        "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n",
-        line_reset, queue_full, lane_drained, broadcast_read, covariance_done, scalar_writes_pending,
+        "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n",
+        line_reset, queue_full, lane_drained, return_held, covariance_done, scalar_writes_pending,
         scalar_reading, lane_scalar_slots, vr_busy, bank_writes_pending, exponent_reading,
         exponent_write, exponent_index, rotation_count, qr_done, sweep_limit_hit, qr_busy,
         source_count, source_index, dmax_final, bound_pending, bank_read_busy,
-        exponent_port_next, snapshot_available, snapshot_loaded, snapshot_tag,
+        exponent_port_next, bound_exponent_write, bound_exponent_index, snapshot_available,
+        snapshot_loaded, snapshot_tag,
         config_threshold, config_source_limit, config_sweep_limit, result_free,
         expect_issue, expect_pc, check_index, expect_index, expect_vsub, expect_vsub_index,
         expect_vsub_argument, check_context, expect_tag, expect_threshold, expect_source_limit,
         expect_sweep_limit, expect_snapshot_load, expect_covariance_start, expect_result,
-        expect_result_flags);
-      if (fields != 46) begin
+        expect_result_flags, expect_own_bounds);
+      if (fields != 49) begin
         $display("UNIT FAIL sequencer line %0d has %0d fields", line, fields);
         $finish;
       end
@@ -286,9 +292,17 @@ module tb_sequencer;
         if (expect_issue)
           issued = issued + 1;
 
-        // operand-b words held by the broadcast read alone
-        if (broadcast_read && dut.ready && dut.reads_b)
-          port_waits = port_waits + 1;
+        // normalising words that meet a pass that returns VA entries
+        if (return_held && dut.ir_valid_q && dut.is_scalar && dut.normalises)
+          held_waits = held_waits + 1;
+
+        // bounds of this detection's xbnd runs still to be written
+        if (dut.own_bounds_q !== expect_own_bounds)
+          miss(line, $sformatf("%0d own bounds pending, expected %0d", dut.own_bounds_q, expect_own_bounds));
+
+        // result and vrot words issued while the covariance's bounds are pending
+        if (expect_issue && (dut.op == dut.OP_RESULT || dut.op == dut.OP_VROT) && bound_pending != '0)
+          foreign_bounds = foreign_bounds + 1;
 
         // index registers after the word
         for (int slot = 0; slot < 7; slot++) begin
@@ -337,8 +351,9 @@ module tb_sequencer;
       if (line == lines - 1) begin
         $display("lines %0d, words issued %0d, vsub captures %0d, context switches %0d, result words %0d",
                  lines, issued, captures, contexts, results);
-        $display("operand-b words held by a broadcast read %0d", port_waits);
-        if (errors == 0 && issued > 0 && port_waits > 0)
+        $display("cycles of a normalising word held by a VA return pass %0d", held_waits);
+        $display("result and vrot words issued beside pending bounds of the next detection %0d", foreign_bounds);
+        if (errors == 0 && issued > 0 && held_waits > 0 && foreign_bounds > 0)
           $display("UNIT PASS sequencer");
         else
           $display("UNIT FAIL sequencer %0d mismatches", errors);
