@@ -22,7 +22,7 @@ each domain alone, back-pressure at the results, a sweep-limit detection followe
 by a normal one, N = 0 beside N = 4 and the budget by phase through the revision
 and the requirements alone. At commit ``884bdde`` the revision-2 top-level bench passes
 its runs for these cases on the revision's RTL, which is not yet the built block, so the
-rows stay open until it is. Rows R-22 to R-30 record faults that writing the units of the
+rows stay open until it is. Rows R-22 to R-32 record faults that writing the units of the
 revision found in its cycle model and in revision 1.
 
 Bench runs are named by their ``+test`` argument. The model checks are those of the
@@ -435,13 +435,17 @@ on its layout. Row DR-12 is replaced by row R-9.
        file in one cycle; four workload detections at two lanes hold 41 such cycles,
        all smul of the pairing beside a shift or rotation pass.
      - moderate
-     - The group keeps the port and the instruction waits a cycle (Engine Revision 2,
-       section 2.3.1), in the model and in the sequencer. The mean at two lanes goes
-       from 9,056 to 9,058 cycles.
-     - Sequencer bench (tests/unit/r2), which holds 117 instructions on the rule and
-       fails without it; rotation unit bench assertion on port B; revision-2 top-level
-       bench, 17 runs, with the engine taking the lane control's broadcast read to the
-       sequencer.
+     - First the group kept the port and the instruction waited a cycle, which joined
+       the lane control's issue decision to the sequencer's issue and to the scalar
+       file's read port B in one cycle, and the whole block missed the clock by 540 ps
+       on that path. The broadcast now has a read port C of its own, loaded for every
+       presented group that reads a scalar (Engine Revision 2, section 2.3.1), and the
+       rule is gone from the model and the sequencer. The mean at two lanes goes from
+       9,068 to 9,067 cycles, and the port adds 1,097 cells to the rotation unit
+       synthesized alone (31,866 to 32,963).
+     - Rotation unit bench (tests/unit/r2), with broadcasts beside instructions that
+       read b and extra loads of the broadcast register; engine store trace bench;
+       revision-2 top-level bench, 17 runs.
      - open
    * - R-23
      - A VA return (on the bus in t + 6) and a scalar broadcast of the scaled
@@ -460,9 +464,12 @@ on its layout. Row DR-12 is replaced by row R-9.
        + 15] during its 16-cycle copy is not prevented, and strld without strld1
        reads a 64-word file.
      - moderate
-     - The rotation unit requires a at most 16 and b at most 17 and states the rule
-       (Engine Revision 2, section 2.3.2); the model is not changed.
-     - None yet.
+     - strld1 is removed. The program loads the diagonal into S16 to S31 and the
+       off-diagonal into S1 to S15 and issues one strld, which waits until no lane
+       write to any scalar register is in flight (Engine Revision 2, section 2.3.2),
+       in the model and in the sequencer.
+     - Rotation unit bench and sequencer bench (tests/unit/r2); revision-2 top-level
+       bench, 17 runs.
      - open
    * - R-25
      - The model normalises each covariance entry twice, the second time after the
@@ -479,12 +486,13 @@ on its layout. Row DR-12 is replaced by row R-9.
        counted, against the sign-off capacity of about 110,000.
      - serious
      - The rotation unit's register files moved to a clock gate a word (49,480 cells
-       of revision 1 to 39,524). The first synthesis of the whole revision-2 block
-       (run R12) gave 153,339 cells, of which the lane control and pairing control hold
-       48,540, and missed the clock. Planned: a lane control of three stages with its
-       rounds from tables (Engine Revision 2, section 8) and the rotation unit's cuts
-       that need a model change.
-     - Unit synthesis, Engine Revision 2, sections 8 and 9; run R12.
+       of revision 1 to 39,524), and its later cuts took it to 31,866 alone. The lane
+       control takes its passes from its word buffer and keeps landing pipes (33,093
+       to 15,620 cells alone). The loader gates each beat's channels, and the lanes
+       use a three-product multiplier. The whole block went from 153,339 cells (run
+       R12) to 104,036 and an area of 17,398.6 um2 (run R16), whose die at 63%
+       utilization is still 2.0% above the die-area goal.
+     - Unit synthesis, Engine Revision 2, sections 8 and 9; runs R12 and R16.
      - open
    * - R-27
      - In revision 1, after a compute-domain reset det_ready rose 5.7 ns after its
@@ -524,18 +532,60 @@ on its layout. Row DR-12 is replaced by row R-9.
        the next detection's covariance. In the overlap run detection a002 (N = 1) gave its
        results 137 cycles late (4,739 cycles against the model's 4,602).
      - moderate
-     - The engine hides the pending bounds from the sequencer between the start and the
-       end of the next covariance. The proper place, the sequencer, is not changed yet.
-     - Revision-2 bench run ``overlap``, which checks each detection's cycles against
-       the model.
+     - The sequencer counts the bounds of the current detection's own ``xbnd`` runs and
+       lets ``result`` and ``vrot`` wait only for them, as the model does (Engine
+       Revision 2, section 2.5). The engine passes the unit's pending bits unchanged.
+     - Sequencer bench (tests/unit/r2), whose third run replays detections a002 (N = 1)
+       and a003 of the overlap case file with the unit's pending bits and bound writes
+       driven from the model. A result word of a002 issues while a003's covariance bounds
+       are pending, and the earlier sequencer issues it 136 cycles late. The bench also
+       checks the count of own bounds in every cycle. No ``result`` or ``vrot`` of the
+       program waits for its own bounds (186 cycles of slack at least), so that wait is
+       covered only by the count. Revision-2 bench run ``overlap``, which checks each
+       detection's cycles against the model.
      - open
    * - R-30
      - For the Gram row pass's VA return into a scalar register (delay 8), the model's
        rule of R-28 holds the cycle before the group (t - 1), although a VA return uses
        no lane normaliser, and no hardware can hold a cycle that has passed.
      - lesser
-     - None yet. The lane control holds no cycle for a VA return; only the placement of
-       the next covariance can differ, not its values.
+     - The model holds no cycle for the scalar write of a VA return, as the lane control
+       does not. In the workload at two, four and six lanes and in the revision-2 case
+       files, the group before the VA return already held each of these cycles, so no
+       covariance moves and the means stay at 9,058, 7,977 and 7,956 cycles.
+     - Engine store trace bench and covariance control bench (tests/unit/r2), which
+       drives the model's held cycles; budget report and model checks unchanged.
+     - open
+   * - R-31
+     - The rule that keeps sva and the normalising scalar operations out of the cycle
+       of a VA return took the lane control's issue decision into the sequencer's
+       issue, and the return's read select, read register enable and clock gate into
+       the rotation unit, in the same cycle. The synthesized block missed the clock
+       by 540 ps on these paths, while the lane control alone meets it with 6 ps.
+     - serious
+     - A pass that returns VA entries (va_return, gram_row) holds the VA read port
+       and the normaliser in every cycle in which it stands in the pass state, a
+       hold the lane control forms from registers. The rotation unit takes the return
+       one cycle after its issue (Engine Revision 2, sections 2.3.1 and 2.6.6). Model
+       means and worst cases unchanged at two, four and six lanes.
+     - Sequencer bench (tests/unit/r2), which drives the model's held cycles and adds
+       a run with every hold lengthened by 40 cycles, which moves the issue of 2,641
+       words and fails with the hold taken out of the sequencer; rotation unit bench
+       with holds of one to four cycles around each return; engine assertion that
+       every VA return falls in a held cycle; revision-2 top-level bench, 17 runs.
+     - open
+   * - R-32
+     - The lane control counts the scalar registers, VA entries and banks that queued
+       sub-programs read or write per sub-program, from a table of each start word's
+       stores, and releases them when the sub-program ends, while the cycle model
+       releases each after its last pass. The sequencer then holds some instructions
+       longer than the model: the engine store trace runs 1 to 8 cycles behind the
+       model where it ran level, and the top-level workload run gives 8,894 cycles a
+       detection against 8,887 with the exact release.
+     - lesser
+     - None yet. Values stay exact, and the bench holds the detection cycles to the
+       model within 1% and 40 cycles. The model's rule must follow the lane control,
+       or the lane control must release per pass.
      - Engine store trace bench (tests/unit/r2), which compares values and reports
-       cycles.
+       cycles; revision-2 top-level bench, 17 runs.
      - open

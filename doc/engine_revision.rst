@@ -11,12 +11,12 @@ Riftia-DOA Engine Revision 2 (planned)
 
 This document specifies revision 2 of the engine of Riftia-DOA. The build of the
 repository implements revision 1, which *Riftia-DOA Specification* describes. The cycle
-model of revision 2 is complete (section 7.3). Its RTL stands beside revision 1
-(``rtl/r2``) and passes the top-level bench, but it is not yet the built block, since its
-first synthesis exceeds the sign-off capacity and misses the clock (sections 8 and 9). Subsections 2.1.1 to 2.3.3 and 2.6.6 give
-what the RTL of the units settled. Where this
-document is silent, the Specification holds. Where they differ, this document gives
-revision 2.
+model of revision 2 (``model/r2``, section 7.3) is the reference of its RTL, bit for bit
+and cycle for cycle. The RTL stands beside revision 1 (``rtl/r2``) and passes the
+top-level bench, but it is not yet the built block, because its die exceeds the
+die-area goal and it misses the clock (sections 8 and 9). Subsections 2.1.1 to 2.3.3
+and 2.6.6 give what the RTL of the units settled. Where this document is silent, the
+Specification holds. Where they differ, this document gives revision 2.
 
 Revision 2 exists for one target, the throughput of section 2 of the Specification:
 at most 5,200 + 11,200/LANES cycles a detection on average, 10,800 at two lanes.
@@ -331,7 +331,8 @@ Lane order and column order of DMAX differ      None in the workload
    operation on one word.
 3. VA return: the rotation unit can drive one VA entry a cycle, normalised with the
    automatic exponent, onto the broadcast, to be written into the VR of the lane that
-   owns the entry's column or into a scalar register.
+   owns the entry's column or into a scalar register. The scalar pipeline's normaliser
+   serves the VA return and ``sva`` as well (section 2.3.3).
 4. Each VA entry gets its own exponent (EVA0 to EVA15 in place of the one EVA), so
    that the dot products of two reflectors of the back-transform may be in flight at
    once. The exponents are 9 bits wide, -256 to 254, since a squared norm sums at
@@ -348,30 +349,45 @@ Lane order and column order of DMAX differ      None in the workload
    reciprocal square root cannot give the complex root:
    for h = 0.3j and bc = 0.02, z = -0.07, whose root is 0.2646j.
 
-The Givens datapath, the tridiagonal registers and the QR state are unchanged.
+The Givens datapath, the tridiagonal registers and the QR state are unchanged in
+function. The tridiagonal load reads its 31 words from S1 to S31 at once (section 5).
 
 2.3.1 Scalar register file and ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The rotation unit holds S0 to S31 in one register array with two read ports and one
-write port. Read port A serves operand a of a scalar instruction, the angle operand,
-the tridiagonal load of the Givens datapath and the copy of ``strld1``. Read port B
-serves operand b and the broadcast read of a lane group. The write port takes the
-scalar pipeline's result, a lane-to-scalar write and a VA return, at most one of them
-in a cycle. A word written in cycle w is read by any port from w + 1.
+The rotation unit holds S0 to S31 in one register array with three read ports and one
+write port. Read port A serves operand a of a scalar instruction, the angle operand
+and the tridiagonal load of the Givens datapath, read port B serves operand b, and read
+port C the broadcast. The write port takes the scalar pipeline's result, a
+lane-to-scalar write and a VA return, at most one of them in a cycle. A word written in
+cycle w is read by any port from w + 1.
 
-Port B imposes one issue rule, which the cycle model of section 7.3 and the sequencer
-apply: a scalar instruction that reads b (``sadd``, ``ssub``, ``smul``, ``smulc``,
-``smax``, ``sxeb``) does not issue in a cycle in which a lane group reads a scalar onto
-the broadcast. The group keeps the port and the instruction waits one cycle; the
-sequencer takes the lane control's broadcast read of the cycle on its input
-``broadcast_read``. A group of a later ``vsub`` never issues in the cycle of an earlier
-scalar instruction, so the rule can be applied in program order. Without the rule the
-model issued 41 such pairs in four workload detections at two lanes, all ``smul`` of
-the pairing beside a shift or rotation pass. With it, and with the covariance held in
-every cycle before a normalise of a group that sends several scalar words (section
-2.6.3), the model gives 9,058, 7,977 and 7,956 cycles a detection at two, four and six
-lanes.
+No input of the unit depends on the lane control's issue decision of the same cycle,
+because that decision ends the lane control's longest path. Port C loads the broadcast
+register in every cycle in which the group that the lane control presents reads a
+scalar, whether the group issues or not. A group that issues in t is the last to load
+the register before t + 1, the only cycle in which it uses the word, so the extra loads
+change no result. A scalar instruction that reads b never waits for a broadcast. The
+cycle model gives a mean of 9,067, 7,983 and 7,961 cycles a detection at two, four and
+six lanes, one cycle less than with the former rule of a shared port B, and three cycles
+less in the worst detection (Design Review, row R-22).
+
+The normaliser of the scalar pipeline imposes one issue rule. It takes the operands of
+``smul``, ``smulc``, ``smag``, ``sadd``, ``ssub``, ``sscale``, ``sxn`` and ``strst``
+in the third cycle after their issue, and the VA entry of ``sva`` or of a VA return
+read in cycle t in t + 3 (section 2.3.3). A pass that returns VA entries (``va_return``
+and ``gram_row``) holds the normaliser and the VA read port in every cycle in which it
+stands in the lane control's pass state, and none of these instructions, nor ``sva``,
+issues in such a cycle. The sequencer takes the hold on its input ``return_held``,
+which the lane control forms from its pass registers alone (section 2.6.6). The cycle
+model applies the same rule, which changes neither the mean nor the worst detection of
+the workload at two, four or six lanes.
+
+``srecip`` forms its word without the normaliser: the complex multiplier of the pipeline squares
+the root in the fifth cycle after the issue, and the word is rounded from the square,
+whose exponent never clamps low. A multiply issued four cycles after ``srecip`` would
+write in the cycle of the ``srecip``, which the write port never allows, so the two
+never meet in the multiplier.
 
 The ports of the unit are given in the following table. The cycle t is the issue cycle
 of the instruction or of the lane group.
@@ -379,7 +395,7 @@ of the instruction or of the lane group.
 ==============================  ===  ========  =================================================================
 Port                            Dir  Bits      Function
 ==============================  ===  ========  =================================================================
-command_valid                   in   1         Scalar, QR, ``strld1`` or ``angle`` instruction issues in t
+command_valid                   in   1         Scalar, QR or ``angle`` instruction issues in t
 command_op                      in   6         Opcode
 command_dst, _a, _b             in   5 each    Register fields after the index is added
 command_imm                     in   8         Signed immediate
@@ -388,11 +404,13 @@ command_exponent                in   8         XE[b] for ``sxn``
 load_word                       in   46        Bank word of ``sld``, in t + 1
 dmax_word                       in   46        DMAX, sampled by ``sdmax`` in t + 1
 operand_word                    out  46        S[a] in t + 1, for the angle unit
-broadcast_read, _index          in   1, 5      A lane group reads S[index] in t
-broadcast_word                  out  46        S[index] from t + 1 to the next broadcast read
+broadcast_load, _index          in   1, 5      The presented lane group reads S[index] if it issues in t
+broadcast_word                  out  46        S[index] in t + 1 for a group that issued in t
 lane_write, _index, _word       in   1, 5, 46  Lane-to-scalar write in its write cycle
-return_read, _entry             in   1, 4      A lane group returns VA[entry] in t
-return_scalar, _register        in   1, 5      The returned word also goes to S[register] in t + 7
+return_held                     in   1         A pass that returns VA entries holds the VA read port in t
+return_entry                    in   4         VA entry of the presented lane group in t
+return_issued                   in   1         In t + 1: the group of t returned VA[return_entry]
+return_scalar, return_register  in   1, 5      In t + 1: the returned word also goes to S[register] in t + 7
 return_valid, return_word       out  1, 46     Returned word in t + 6
 tree_valid, _index              in   1, 4      Tree total added into VA[index] at the end of t + 7
 tree_real, _imaginary           in   48 each   Tree total
@@ -400,7 +418,6 @@ tree_first, _exponent           in   1, 9      First add of a pass: the total re
 exponent_write, _index, _value  out  1, 5, 8   XE write of ``sxew`` and ``sxei`` in t + 1
 context_start                   in   1         ``wcov``: NSRC and IDX0 to IDX3 read zero until the next ``ssrc``
 write_slots                     out  10        Bit d: the scalar pipeline writes in the cycle d from now
-copy_busy                       out  1         ``strld1`` copy in progress
 saturated                       out  1         Pulse after a saturating result, return or tridiagonal load
 ==============================  ===  ========  =================================================================
 
@@ -423,15 +440,11 @@ Operation       Latency   Result
                           negative. The exponent and field1 of S[a] are ignored
 ``sdmax``       2         DMAX as the column bound unit holds it in the cycle after the issue
 ``sva``         6         VA[a] normalised at EVA[a] with the automatic exponent
-``strld1``      20        S[a] to S[a+15] copied, one word a cycle from the issue cycle
 ==============  ========  ========================================================================
 
-``strld1`` occupies read port A for 16 cycles, and the sequencer issues no scalar
-instruction for 20 cycles. No lane write may land in S[a] to S[a+15] in those 16
-cycles, since the model reads the 16 words in the issue cycle. The following ``strld``
-takes d from the copied words in order and e from S[b] to S[b+14]; ``strld`` without
-``strld1`` takes d from S[a] to S[a+15]. Every word lies in S0 to S31, so a is at most 16
-and b at most 17.
+``strld`` takes d from S[a] to S[a+15] and e from S[b] to S[b+14] through read port A.
+Every word lies in S0 to S31, so a is at most 16 and b at most 17. The program places d
+in S16 to S31 and e in S1 to S15.
 
 2.3.3 VA entries and VA return
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -442,11 +455,15 @@ the old sum and sets EVA from the pass (XE[b], or twice the squares exponent). L
 add with wrap at 48 bits. A total added at the end of cycle t + 7 is read from t + 8, and a
 read in the cycle of an add sees the old sum.
 
-One read port serves ``sva`` and VA return, so ``sva`` does not issue in a cycle in which
-a lane group returns a VA entry (no such cycle in the workload of section 7.3). A VA
-return reads the entry in t, normalises it at EVA with the automatic exponent in t + 1 to
-t + 3, and drives the word on return_word in t + 6, so that a lane writes it into VR in
-t + 7 and a bank in t + 8, and the rotation unit writes it into a scalar register in t + 7.
+One read port serves ``sva`` and VA return. The normaliser rule of section 2.3.1 keeps
+``sva`` out of every cycle in which a pass that returns VA entries stands in the pass
+state, and the port takes the lane control's entry in those cycles. Either reads the entry in t, holds it for
+two cycles and normalises it at EVA with the automatic exponent in the scalar pipeline's
+normaliser in t + 3 to t + 5. The entry must be read in t, because a tree total may land
+in it at the end of t. ``sva`` writes its word into a scalar register in t + 5. A VA
+return drives the word on return_word in t + 6, so that a lane writes it into VR in
+t + 7 and a bank in t + 8, and the rotation unit writes it into a scalar register in
+t + 7.
 
 return_word is a separate output from broadcast_word, and every lane takes it on an input
 of its own (vr_load_return, section 2.1.1), because the cycle model lets the VA return of
@@ -477,6 +494,35 @@ lane needs no second operand path for it, and the model needs no issue rule.
    by whole cycles as well, so that one cycle's micro-operations always come from one
    pass, whose bank use follows the ownership rules of revision 1.
 
+2.4.1 Scoreboard
+~~~~~~~~~~~~~~~~
+
+The lane control keeps the conditions of section 2.6.3 in the stores of the following
+table. The bank reads and writes of a group are checked lane by lane, from the same
+bank port fields that go to the lanes.
+
+==================================  =========================================================
+Condition                           Kept as
+==================================  =========================================================
+Bank writes in flight               Landing pipe of 9 slots for each lane write port and of 8
+                                    slots for the VA return store (bank, word, own mark),
+                                    which also drive the bank write ports
+VR words and VR write ports         Frame of 9 slots a lane (valid, word)
+Scalar write port                   Frame of 12 slots
+Scalar registers, VA entries        4-bit count of each to its last write
+Exponent registers read             3-bit count of each, to the normaliser's read in t + 6
+Stores of queued sub-programs       3-bit count of each scalar register, VA entry and bank
+                                    (section 2.6.6)
+==================================  =========================================================
+
+A bank read waits while a pipe slot holds a write to its bank of an earlier sub-program,
+or a write of its own sub-program to the same word. A write keeps its own mark until the
+first group of the next sub-program issues, and that group treats every write in flight
+as earlier. A bank write waits while a slot of another write to the same bank lands in
+the same cycle. A VR read waits while a later slot of its lane's frame holds the word.
+This equals the ready cycle of the last write to the word, because two writes to one VR
+word must land in the order of their groups, or the earlier would overwrite the later.
+
 2.5 Sequencer
 -------------
 
@@ -499,7 +545,14 @@ lane needs no second operand path for it, and the model needs no issue rule.
    scalar registers in revision 1, so that the main program may issue scalar work
    while lane sub-programs run. It also counts the lane writes in flight to each
    bank, and an instruction of another unit that reads a bank (scalar load, column
-   bound unit) waits until the count of that bank is zero.
+   bound unit) waits until the count of that bank is zero. ``result`` and ``vrot``
+   wait until the exponent writes of the current detection have landed, its own
+   ``sxew`` and ``sxei`` and the bounds of its ``xbnd`` runs. The sequencer counts
+   the columns of each ``xbnd`` that it issues and takes one off for each bound
+   write that the column bound unit announces a cycle ahead as the current
+   detection's. The unit's pending bits are not used for this wait, because from
+   the next covariance's first diagonal write on they also hold that covariance's
+   bounds (design review, row R-29).
 4. The words that the rotation unit stores in revision 1 (tau_k, e_k and D_k of the
    side words) are written by a lane micro-operation with the word on the broadcast,
    so that no scalar store meets a lane write at a bank's write port.
@@ -549,21 +602,21 @@ sldi, sld, sva, sxew, sxei, sxn (0x10 to 0x13,   the index is added (a of sva na
 0x15 to 0x1F, 0x21, 0x24, 0x25, 0x2C)            does not read a)
 sva (0x21)                                       Normalises VA[a] at its own exponent EVA[a]
 sxew, sxei (0x24, 0x25)                          Must not write XE16 to XE31 between ``lcov`` and ``wcov``
-strld (0x26)                                     After ``strld1``, takes d from the 16 words that
-                                                 ``strld1`` holds and e from S[b] to S[b+14]
+strld (0x26)                                     Takes d from S[a] to S[a+15] and e from S[b] to
+                                                 S[b+14], with a at most 16 and b at most 17
 strst, sqrinit, sqrsweep, sgivens, ssrc          None
 (0x27 to 0x2B)
 vrot, angle, result (0x32, 0x38, 0x3A)           None
 ===============================================  ==========================================================
 
-The scalar instructions, including the three new ones, share the format of the
+The scalar instructions, including the two new ones, share the format of the
 following table, except ``sldi``, which keeps dst in 57:52 and its word in 45:0.
 
 ========  =====  ==========================================================================
 Field     Bits   Use
 ========  =====  ==========================================================================
 dst       57:52  Destination register
-a         51:46  First operand register (VA entry of ``sva``, first word of ``strld1``)
+a         51:46  First operand register (VA entry of ``sva``)
 b         45:40  Second operand register
 count     39:36  Zero in revision 2
 strides   35:30  Unused in revision 2 (dstride 35:34, astride 33:32, bstride 31:30)
@@ -594,9 +647,10 @@ Name        Opcode  Fields (bits)          Operation
                     a0 49:44, a1 43:38,    X1 to X7 and the arguments a0 to a2 (unsigned)
                     a2 37:32               captured in its issue cycle. Waits while four
                                            sub-programs are queued and not started. The first
-                                           group issues no earlier than the cycle after ``vsub``
-                                           and the cycle after the last group of the previous
-                                           sub-program. The sequencer goes on.
+                                           group issues no earlier than the second cycle after
+                                           the start word is read (section 2.6.6) and the cycle
+                                           after the last group of the previous sub-program.
+                                           The sequencer goes on.
 ``xbnd``    0x34    x 57:55, first 54:51   Column bounds of columns X[x] + first to 15. The column
                                            bound unit reads a(j,j) through the bank's read port,
                                            one column a cycle in column order, from the cycle
@@ -604,10 +658,6 @@ Name        Opcode  Fields (bits)          Operation
                                            flight to that bank have landed, and writes XE(16+j)
                                            through the exponent write port. XE(16+j) is usable 6
                                            cycles after its read. The sequencer goes on.
-``strld1``  0x2D    Scalar format, a       First group of the tridiagonal load: S[a] to S[a+15]
-                                           (d) are held in the rotation unit. Issues when the 16
-                                           words are ready and the rotation unit and QR datapath
-                                           are free, and keeps the rotation unit for 20 cycles.
 ``sdmax``   0x2E    Scalar format, dst     S[dst] = DMAX, latency 2, from the cycle after DMAX is
                                            final (the cycle after the last diagonal write of a
                                            new-diagonal pass or of the covariance).
@@ -937,9 +987,16 @@ then follow.
 
 The lane control holds four sub-programs that have not started, each with its start word,
 X1 to X7 and the three arguments captured in the ``vsub`` cycle. It reads the sub-program
-table one word a cycle into a buffer of two words, and an idle lane control reads the
-start word in the ``vsub`` cycle, so that the first group can issue in the next cycle.
-Passes of a sub-program and sub-programs follow each other without an idle cycle.
+table one word a cycle, from the ``vsub`` cycle on, into a buffer of two words, and reads
+a word only while fewer than two words are read and not yet taken by the pass state. A
+pass is taken from the buffer only, no earlier than the cycle after the last group of
+the pass before it and the second cycle after its word is read, so that no group is
+expanded from the table output in the cycle of its read. An idle lane control reads
+the start word in the ``vsub`` cycle, and the first group can issue in the second cycle
+after it. A pass that issues no group also takes its cycle. Within these rules passes of
+a sub-program and sub-programs follow each other without an idle cycle. The cycle model
+applies the same rules, which cost 25 cycles a detection at two lanes against a first
+group in the cycle after ``vsub``.
 
 Point 6 of section 2.6.5 is settled as follows. An operand is formed by a 10-bit signed
 adder from P[sel] (X1 to X7 sign-extended, arguments zero-extended) and the 5-bit offset.
@@ -997,15 +1054,44 @@ Gram row pass reads the partner entries through the bank read crossbar into the 
 0 to B-1 of every lane and returns its VA entries into the eigenvector banks through the
 return write port in t + 8.
 
-The lane control reads the words of every queued sub-program ahead on a second read
-port of the sub-program table, so that the scoreboard outputs to the sequencer
-(scalar registers read and written, VA entries and bank writes pending) cover the
-sub-programs that have not started. Without it a scalar load of the pairing read
-eigenvector words that a queued pass had not yet written. The count is per pass and
-conservative: the pairing and elimination passes count fixed register ranges, and a
-register counts as busy until its sub-program has been read. An ``sxew`` of the update
-exponent therefore lands 4 to 16 cycles later than in the model in each Householder
-step, with the length of the phase unchanged.
+The scoreboard outputs to the sequencer (scalar registers read and written, VA entries
+and bank writes pending) cover the sub-programs that have not started, since a scalar
+load of the pairing would otherwise read eigenvector words that a queued pass has not
+yet written. Each scalar register, VA entry and bank keeps a count of the accepted
+sub-programs that have not ended and read or write it. A table generated with the
+sub-program table gives the stores of each start word, as the union over its passes for
+any operand values: the product pass counts VA entries 1 to 15, the dots pass all
+entries, and the elimination and pairing passes fixed register ranges. The counts rise
+in the cycle of ``vsub`` and fall with the last group of the sub-program, and a ``vrot``
+counts for the eigenvector banks. The release is therefore later than the model's exact
+cycles, which only the sequencer's timing shows, never a value. The cycle model does not
+apply this wait. On the workload of the top-level testbench it costs 7 cycles a detection
+at two lanes against counts for each pass from a second table port that reads the queued
+sub-programs ahead, which it replaces at about a sixth of the cells.
+
+A pass that may send words to scalar registers holds the scalar write port slots of the
+following table in every cycle in which it stands in the pass state, as well as the
+slots of its issued groups. The sequencer takes the held slots from registers, so that
+no path runs from the group logic into its issue. Of the scalar operations only
+``srecip`` (latency 10) meets a held slot. The cycle model applies the same rule, which
+costs 6 cycles a detection at two lanes.
+
+=====================================================  ================================
+Passes                                                 Slots t + delay - 1 held
+=====================================================  ================================
+row_zero, first_update, eliminate                      9
+gram_row                                               7
+pivot_entries, similarity, corner, iteration_start,    9 to 12
+row_pass, iteration_end
+=====================================================  ================================
+
+In the same way ``va_return`` and ``gram_row`` assert ``return_held`` in every cycle in
+which they stand in the pass state, which keeps ``sva`` and the normalising scalar
+operations out of those cycles (section 2.3.1). The lane control gives the sequencer and
+the rotation unit no output that depends on its issue decision of the same cycle. The
+broadcast load and index and the VA entry come from the presented group, and a VA return
+reaches the rotation unit on ``return_issued`` and ``return_scalar``, registered one
+cycle after the issue.
 
 3. Schedule
 ===========
@@ -1214,17 +1300,18 @@ The 32 words of the scalar register file hold the following in each phase.
 =================  ==========================================================================
 Phase              Contents
 =================  ==========================================================================
-Every phase        ZERO, ONE, TINY, MAXIMUM, PHASE, epsilon and the weight w (7 words)
+Every phase        ZERO, and outside QR ONE, TINY, MAXIMUM, PHASE, epsilon and the weight w
 Householder        alpha, abs(x0)^2, y, phase, tau, K, v0 and temporaries (12 words)
-QR                 d, then e, through 16 words into the tridiagonal registers (two loads of 16)
+QR                 d in S16 to S31 and e in S1 to S15, one load into the tridiagonal registers
 Back-transform     tau_k, c_m (4 words) and temporaries
 Least squares      Pivot reciprocal and factors (8 words)
 Pairing            The entries of M for the next rotation, c, s, shift terms (16 words)
 =================  ==========================================================================
 
-The tridiagonal load of revision 1 reads d and e from 31 scalar words at once. In
-revision 2 it reads them in two groups through 16 scalar words, which adds about 20
-cycles to QR.
+The tridiagonal load reads d and e from 31 scalar words at once, as in revision 1. It
+overwrites ONE, which the program loads again before the pairing. An earlier form of
+revision 2 loaded the words in two groups of 16 through a holding register in the
+rotation unit, which cost 21 cycles a detection and about 700 cells more.
 
 6. Arithmetic that changes
 ==========================
@@ -1277,7 +1364,7 @@ Householder        Prologue ceil(15/L) + 60. Per step, with c = ceil(m/L): produ
                    - c) and the next step's chain of 53; about 52 of pass latencies
 QR                 Revision 1's QR phase of the same detection, measured in its cycle model
                    at loop 14 (1,638 mean in the workload, attempt 4 of the cycle-budget run
-                   record), plus 20 for the tridiagonal load in two groups; W = I hidden
+                   record), plus the tridiagonal load by one strld; W = I hidden
 Source selection   74
 Back-transform     2 N ceil(16/L) + 20 start; per reflector: v_k into VR c, then 2 N c +
                    max(0, 26 - (N-1) c) + 8
@@ -1352,21 +1439,20 @@ detections 2 to 12. The covariance column is the wait at ``wcov``.
 =====  =====  ======  ======  ==========  ===========  =====  ==============  =============  =======  =======
 Lanes  Mean   Worst   Budget  Covariance  Householder  QR     Back-transform  Least squares  Pairing  Results
 =====  =====  ======  ======  ==========  ===========  =====  ==============  =============  =======  =======
-2      9,055  12,442  10,800  604         3,113        1,499  880             572            2,334    23
-4      7,974  11,430  8,000   207         2,724        1,499  720             421            2,238    23
-6      7,953  11,436  7,067   109         2,857        1,499  672             383            2,238    23
+2      9,089  12,484  10,800  604         3,121        1,499  895             579            2,336    23
+4      8,005  11,465  8,000   207         2,734        1,499  735             425            2,240    23
+6      7,983  11,470  7,067   109         2,866        1,499  687             386            2,240    23
 =====  =====  ======  ======  ==========  ===========  =====  ==============  =============  =======  =======
 
-Two lanes meet the aim of 10,200 with 1,145 cycles to spare, and four lanes meet
-their budget by 26 cycles. Six lanes miss theirs by 887, since the Householder steps
+Two lanes meet the aim of 10,200 with 1,111 cycles to spare, and four lanes miss
+their budget by 5 cycles. Six lanes miss theirs by 916, since the Householder steps
 gain nothing beyond four lanes with the column ownership of revision 1. The
 covariance of the next detection needs 1,806 lane cycles at two lanes, of which 604
-are exposed. The figures above come from the program run as an unrolled list of
-instructions. Run from its encoded tables (745 words of the 1,024 of the main table
-and 40 of the 256 of the sub-program table, with loops and index registers), every
-detection takes one cycle more, 9,056, 7,975 and 7,954 at two, four and six lanes,
-with results identical bit for bit. The cycle-budget run record gives the checks of
-the model and their results.
+are exposed. The figures above come from the program run from its encoded tables (745
+words of the 1,024 of the main table and 40 of the 256 of the sub-program table, with
+loops and index registers), with the lane control's word buffer and held scalar slots
+of section 2.6.6, which cost 25 and 6 cycles a detection at two lanes. The cycle-budget
+run record gives the checks of the model and their results.
 
 8. Cells
 ========
@@ -1416,18 +1502,48 @@ Lane control with pairing control          +44,486       R12, hierarchy kept
 =========================================  ============  ======================================
 
 The rotation unit reached its figure by a clock gate for each word of its register files
-in place of a load multiplexer on every bit. Three further cuts need a change of the model
-or the program: one normaliser for the scalar pipe, ``sva`` and the VA return (about 2,200
-cells, with issue rules that never wait in the workload), ``strld1`` dropped for a load of
-S1 to S15 (about 1,050 cells, 21 cycles a detection fewer) and clock gates on the Givens
-registers (at most 2,450). A lane control of three stages (fetch, expansion from tables,
-issue against landing pipes) is estimated at 12,000 to 15,000 cells and needs the first
-group of a sub-program to issue no earlier than the second cycle after its start word is
-read (9,081 cycles a detection at two lanes in the model). The block would then stand near
-96,000 cells by the hierarchical count, which runs about 11% under the flat one. The VR size follows from the three words a
-column that the cycle model needs (section 2.1); with two words a column it would
-cost about 3,900 cells less and one idle cycle in some second update passes. The
-main table also grows if the encoded program needs more than its 1,024 words.
+in place of a load multiplexer on every bit. The cuts of the following table took it
+further, and its last row adds the broadcast's read port of section 2.3.1. The figures are of the unit synthesized alone at the slow corner and 952 ps
+(flat), after each cut in the order made, from commit ``f7c80c9``, whose unit gives 38,703
+cells where the table above gives 39,524.
+
+============================================  ========  ===========  =========  =========
+Cut                                           Cells     Flip-flops   Slack ps   Change
+============================================  ========  ===========  =========  =========
+Commit ``f7c80c9``                            38,703    7,955        0
+Clock gates on the Givens registers           36,016    7,955        13         -2,687
+``strld1`` dropped (section 5)                35,295    7,484        6          -721
+One normaliser for the pipeline and VA        33,576    7,493        29         -1,719
+strst through read port C of the Givens unit  33,327    7,467        22         -249
+Square of the root on the complex multiplier  32,218    7,403        1          -1,109
+Three multipliers for the complex product     31,866    7,259        18         -352
+Scalar read port C for the broadcast          32,963    7,252        15         +1,097
+============================================  ========  ===========  =========  =========
+
+Each of the 31 tridiagonal registers has a clock gate of its own, and so has each group of
+held operands and products of the rotation, shift and selection. The scalar pipeline's
+normaliser takes a VA entry three cycles after its read, beside the pipeline's own third
+cycle, under the issue rule of section 2.3.1. The entry waits in two registers of 105
+bits, which cost less than a second normaliser. ``srecip`` rounds its word from the
+square of the root, which the pipeline's complex multiplier forms (section 2.3.1). The
+complex multiplier forms a b as k1 - k3 + j (k1 + k2), with k1 = Re b (Re a + Im a),
+k2 = Re a (Im b - Re b) and k3 = Im a (Re b + Im b), three exact products in place of
+four. Dropping ``strld1`` changes the program and saves 21 cycles a detection, the
+normaliser adds an issue rule to the model that waits in no cycle of the workload, and
+the other cuts keep every cycle. The first three had been estimated at about 5,700 cells
+from synthesis of unsimulated variants, and the six give 6,837. Each figure is of one
+synthesis, and a change of a few hundred cells can come from the path that the
+synthesis finds critical: with the hierarchy kept, the last row gives 32,417 cells.
+
+A lane control of three stages (fetch, expansion from tables, issue against landing
+pipes) is estimated at 12,000 to 15,000 cells and needs the first group of a sub-program
+to issue no earlier than the second cycle after its start word is read (9,081 cycles a
+detection at two lanes in the model). The block would then stand near 96,000 cells by
+the hierarchical count, which runs about 11% under the flat one. The VR size follows
+from the three words a column that the cycle model needs (section 2.1); with two words
+a column it would cost about 3,900 cells less and one idle cycle in some second update
+passes. The main table also grows if the encoded program needs more than its 1,024
+words.
 
 9. Verification and the steps to a built revision
 =================================================
@@ -1450,8 +1566,8 @@ mean of at most 10,200 cycles at two lanes on the workload before any RTL change
 4. Synthesis, LANES set again from the cell count, the second RTL freeze, the outline
    at 63% utilization within the die-area goal, and the layout closed again.
 
-The following table gives what the RTL of revision 2 holds at commit ``884bdde``, with the
-bench of each unit. Each bench compares the unit with the revision-2 model. All but the
+The following table gives what the RTL of revision 2 holds at run R16, with the bench
+of each unit. Each bench compares the unit with the revision-2 model. All but the
 engine benches run in ``make ci``.
 
 ====================  ==========================================================  =========================
@@ -1477,34 +1593,25 @@ Engine and top        Lint at 2, 4 and 6 lanes; smoke bench; store trace of     
                       eight detections at 2 lanes, three at 4, two at 6,          equal, cycles within a
                       against the model                                           few of the model's
 Top-level bench       17 runs with revision-2 expected words, at 2 lanes          Pass, 17 of 17; workload
-                                                                                  8,856 cycles a detection
+                                                                                  8,873 cycles a detection
 ====================  ==========================================================  =========================
 
-The store trace of the engine bench follows the model to within a few cycles a
-detection at first and drifts to 67 cycles behind it over eight detections, mostly in
-the least-squares phases with four sources, which the conservative read-ahead of the
-lane control (section 2.6.6) accounts for in part; the cause was not confirmed. The
-workload run of the top-level bench gives 8,856 cycles a detection at two lanes, where
-the model's cycles of the same detections average 8,973, against a budget of 10,800.
-The revision is not yet the built block: its first synthesis (run R12) exceeds the
-sign-off capacity and misses the clock (section 8).
+The store trace of the engine bench matches every stored value of the model, while its
+cycles trail the model's by up to a few tens of cycles a detection. One cause is known:
+the lane control counts the stores of queued sub-programs per sub-program and releases
+them at its end, where the model releases each register after its last pass (section
+2.6.6, design review R-32). The workload run of the top-level bench gives 8,873 cycles
+a detection at two lanes against a budget of 10,800, and the model 9,067 over the
+workload of the budget report.
 
-Synthesis of the units alone at the slow corner (952 ps, inputs and outputs at the clock)
-gave the cells of the following table, against the same synthesis of the revision-1
-unit. These are the first measured figures of section 8. The lane alone grows by 4,458
-cells, against the 5,850 that section 8 estimates for its VR and share of the additions,
-and the rotation unit shrinks by 2,704 rather than 11,920, because the ``strld1`` holding
-register (736 flip-flops), the VA return's normaliser and the sixteen VA exponents take
-back most of what the smaller scalar file frees. With the column bound unit, the three
-units add 9,622 cells at two lanes to the 108,047 of the release netlist, before the lane
-control and the sequencer are counted. The block as written would exceed the sign-off
-capacity of about 110,000 cells, so the cell budget is open.
-
-==================  ==============  ==============  ==========
-Unit                Revision 1      Revision 2      Change
-==================  ==============  ==============  ==========
-Lane (each)         10,294          14,752          +4,458
-Rotation unit       49,673          46,969          -2,704
-Column bound unit   none            3,410           +3,410
-==================  ==============  ==============  ==========
-
+Run R16 built the revision as the block in a trial copy, with the tables in place of
+the revision-1 schedule ROM. It gave 104,036 cells and an area of 17,398.6 um2 at
+synthesis, within the capacity, and a die of 217.73 x 136.08 um (29,629 um2) at 63%
+utilization, 2.0% above the die-area goal. Layout closed every own check but setup,
+which misses by 734 ps on paths from the lane control's issue into the loader, the
+bank array and the covariance control and inside the Givens datapath, and the
+equivalence check of the routed netlist did not decide within its 30 minutes. The
+revision therefore stays beside revision 1. LANES stays at two; a model study at one
+lane gave 12,802 cycles a detection against a budget of 16,400 with every result word
+unchanged, and about 10% less area, but the RTL needs 6-bit vector-register indices
+and lane-control counts for it.

@@ -771,8 +771,9 @@ The workload run of the testbench measures 22,684 cycles a detection on the RTL 
 two lanes. At that rate a 50 ms frame holds about 2,300 detections instead of 4,096.
 The budget is open, and the cycle-budget run record gives the attempts made.
 *Riftia-DOA Engine Revision 2* gives the engine that meets it: its cycle model gives
-9,058 cycles a detection at two lanes, and its RTL passes the top-level bench at 8,856
-cycles a detection, but does not yet fit the sign-off capacity or meet the clock.
+9,067 cycles a detection at two lanes, and its RTL passes the top-level bench at 8,873
+cycles a detection. Built as the block in a trial copy, it fits the sign-off capacity
+but its die exceeds the die-area goal by 2% and it misses the clock.
 
 7.4 Givens loop
 ---------------
