@@ -12,9 +12,9 @@ corner (hold), from the flow's own route check unless the run is a sign-off run.
 cell area is that of the placed cells with the register files, fill excluded, and
 ``n/r`` marks a figure that was not kept.
 
-===  ===================  =============================  ==============  ========  =============  ===========  ==========  ===============  ======================
+===  ===================  =============================  ==============  ========  =============  ===========  ==========  ===============  ===========================
 Run  RTL                  Stage reached                  Setup WNS (ps)  TNS (ps)  Hold WNS (ps)  GR overflow  Router DRC  Area (um2)       Record
-===  ===================  =============================  ==============  ========  =============  ===========  ==========  ===============  ======================
+===  ===================  =============================  ==============  ========  =============  ===========  ==========  ===============  ===========================
 R1   12:35 tree, LANES 4  synthesis                      +13 (estimate)  0         n/a            n/a          n/a         21,897           r1_first_synthesis.rst
 R2   12:35 tree, LANES 4  GDS (scan limit lifted)        +31.8           0         +12.5          n/r          0           35,604 at 73.6%  r2_first_layout.rst
 R3   13:38 tree, LANES 2  synthesis                      +19 (estimate)  0         n/a            n/a          n/a         16,690           r3_r4_two_lanes.rst
@@ -32,7 +32,10 @@ S4   R9 layout            whole sign-off                 +27.6           0      
 R10  R9 netlist           detailed route, not kept       +14.9 (GR est)  n/r       +8.3 (GR est)  2 / 2        0           19,892 at 73%    r10_overflow.rst
 R11  R9 netlist           global route, 12 tries         +12.8 (GR est)  n/r       +12.5 (GR)     1 to 12      n/a         as R9            r11_overflow.rst
 R12  f053f67, rev. 2      synthesis                      -812 (est.)     n/r       n/a            n/a          n/a         23,034           r12_r2_block_cells.rst
-===  ===================  =============================  ==============  ========  =============  ===========  ==========  ===============  ======================
+R14  R9 netlist           GDS and IR drop, 14 grids      +15.5           n/r       +12.5          3 / 0        0           20,047 at 73.8%  r14_power_grid_overflow.rst
+R15  rev. 2 trial copy    GDS, own checks, equivalence   -738.1          n/r       -5.2           99 / 131     0           22,420 at 77.2%  r15_r2_trial_build.rst
+R16  rev. 2 trial copy    GDS, own checks                -734.1          n/r       +0.5           29 / 39      0           21,820 at 77.6%  r15_r2_trial_build.rst
+===  ===================  =============================  ==============  ========  =============  ===========  ==========  ===============  ===========================
 
 Runs R8 and R8l are the last of the tries of ``r8_crossbar.rst`` (R8a to R8l), whose
 tables give every try with its overflow after the first route and after the repair;
