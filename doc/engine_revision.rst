@@ -1610,7 +1610,7 @@ synthesis, within the capacity, and a die of 217.73 x 136.08 um (29,629 um2) at 
 utilization, 2.0% above the die-area goal. Layout closed every own check but setup,
 which misses by 734 ps on paths from the lane control's issue into the loader, the
 bank array and the covariance control and inside the Givens datapath, and the
-equivalence check of the routed netlist did not decide within its 30 minutes. The
+project's equivalence check of the routed netlist did not decide. The
 revision therefore stays beside revision 1. LANES stays at two; a model study at one
 lane gave 12,802 cycles a detection against a budget of 16,400 with every result word
 unchanged, and about 10% less area, but the RTL needs 6-bit vector-register indices

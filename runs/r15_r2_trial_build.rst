@@ -82,22 +82,41 @@ The picture ``r15_layout.png`` shows the routed trial, drawn by ``make picture``
 reduced in size. The global router's tightest area lies at (38.8, 118.6) um, under the
 matrix row.
 
-Sign-off of R15
-================
+Sign-off checks
+===============
 
-The sign-off checks of the RTL and bench ran on the R15 tree, with a bench run list
-of 12 (the 17 runs joined in pairs): design 14 of 14, bench 16 of 16 and coverage 3
-of 3 passed. The mutant check had not finished after more than an hour and was
-stopped. The early sign-off of the placed R15 design gave ``SIGNOFF PARTIAL`` with
-placement, exceptions, constrained and sdc passed. The equivalence check of the routed
-R15 netlist with the RTL ended ``INCONCLUSIVE`` when its 1,800 s budget ran out, with
-28,319 compare points undecided; release 1.1 passes the same check in under a minute.
+The sign-off checks of the RTL and bench ran on the R15 tree, with a bench run list of
+12 (the 17 runs joined in pairs): design 14 of 14, bench 16 of 16 and coverage 3 of 3
+passed. The mutant check had not finished after more than an hour and was stopped. The
+early sign-off of the placed R15 design gave ``SIGNOFF PARTIAL`` with placement,
+exceptions, constrained and sdc passed. The project's equivalence check (``make
+equivalence``) of the routed R15 netlist with the RTL ended ``INCONCLUSIVE`` when its
+1,800 s budget ran out, with 28,319 compare points undecided. On R16 it ended
+``INCONCLUSIVE`` as well, finding no relation between the registers and 12,197
+registers of the reference unknown, with the advice to name the reset; release 1.1
+passes the same check in under a minute.
+
+A whole sign-off run was started on the R15 build and had not ended when this record
+was written. Of the checks it had judged, size, placement, design, structure, grid,
+crossings, LVS, equivalence (6 of 6), bench (16 of 16), electrical, parasitics and
+corners passed. Slack failed in 7 of 36 items, the worst setup at SS by 724 ps inside
+the scalar pipe and the worst hold by 4.8 ps at FF into a lane's scan input. The rtl
+check ended in an error, its reader killed with exit status -9:
+
+.. code-block:: text
+
+   FAIL  slack        29 of 36 items passed
+         fail setup/func/SS: -0.72443 ns (at least 0), u_engine.u_rotation_unit.u_scalar_pipe
+           .operation_5_q[2] to u_engine.u_rotation_unit.u_scalar_pipe.u_multiplier.first_q[37];
+           4664 of 44787 endpoints miss
+   ERROR rtl          0 of 1 items passed
+         error run: read_slang: yosys exited with -9: no output
 
 Decision
 ========
 
 Revision 2 fits the sign-off capacity and meets the cycle budget, but its die is 2.0%
-above the die-area goal, it misses setup by 734 ps and its equivalence check does not
+above the die-area goal, it misses setup by 734 ps and the project's equivalence check does not
 decide, so it does not replace revision 1, and LANES stays at two. The next work is
 the lane control's issue paths into the loader, the bank array and the covariance
 control, the Givens datapath, about 370 um2 of cell area at floorplan, and the
