@@ -1611,7 +1611,7 @@ utilization, 2.0% above the die-area goal. Layout closed every own check but set
 which misses by 734 ps on paths from the lane control's issue into the loader, the
 bank array and the covariance control and inside the Givens datapath, and the
 project's equivalence check of the routed netlist did not decide. The
-revision therefore stays beside revision 1. LANES stays at two; a model study at one
-lane gave 12,802 cycles a detection against a budget of 16,400 with every result word
-unchanged, and about 10% less area, but the RTL needs 6-bit vector-register indices
-and lane-control counts for it.
+revision therefore stays beside revision 1. LANES stays at two. The cycle model at
+one lane (run R17) gives 12,822 cycles a detection against a budget of 16,400 with
+every result word unchanged, for an estimated 10% less area, but the RTL needs 6-bit
+vector-register indices and lane-control counts for it.

@@ -56,3 +56,9 @@ are recorded in ``mutant_survivors.rst``. R12 is the first synthesis of the whol
 with the RTL of the engine revision, and R13 the first passing runs of its top-level and
 engine benches, without synthesis or layout (``r13_r2_bench.rst``). Later unit counts of
 the revision are in ``r2_unit_cells.rst``.
+
+R14 moved the power grid onto the global router's gcells on the release netlist
+(``r14_power_grid_overflow.rst``). R15 and R16 built revision 2 as the block in a trial
+copy that is not committed, R16 with the RTL of ``rtl/r2`` at commit ``5a65772`` and R15
+one step earlier (``r15_r2_trial_build.rst``). R17 ran the cycle model of the revision
+at one lane, without layout (``r17_one_lane_model.rst``).

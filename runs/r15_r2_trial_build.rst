@@ -8,13 +8,13 @@ R15 and R16, revision 2 built as the block in a copy
 
 R16 built the revision-2 engine as the whole block, through synthesis, layout to GDS
 and the project's own checks, to see whether it can replace revision 1. It ran on a
-scratch copy of the tree in which the files of ``rtl/r2`` replaced those of ``rtl/``,
-the revision-1 schedule ROM was removed and the three tables that
-``model/r2/rom_gen_r2.py`` writes were added. In ``flow/config.tcl`` the lane register groups of the
-slice placement became ``operand_q multiplier_q result_q`` and the schedule table's
-register pattern ``u_engine.u_sequencer.u_main_rom.word*/D``. The power grid is that
-of R14. Everything else, the constraints included, is that of the repository. The
-flow ran with ``make gds`` on 4 threads, LANES = 2.
+scratch copy of the tree in which the files of ``rtl/r2`` at commit ``5a65772``
+replaced those of ``rtl/``, the revision-1 schedule ROM was removed and the three
+tables that ``model/r2/rom_gen_r2.py`` writes were added. In ``flow/config.tcl`` the
+lane register groups of the slice placement became ``operand_q multiplier_q result_q``
+and the schedule table's register pattern ``u_engine.u_sequencer.u_main_rom.word*/D``.
+The power grid is that of R14. Everything else, the constraints included, is that of
+the repository. The flow ran with ``make gds`` on 4 threads, LANES = 2.
 
 R15 is the same trial one step earlier, with the reworked lane control and the
 rotation unit's cuts but before the loader's beat gates, the lanes' three-product
@@ -23,9 +23,9 @@ multiplier, the broadcast's own read port and the R14 grid. Its RTL is not kept.
 Changes since R12
 =================
 
-The following table gives the units that changed between R12 and R16, each
-synthesized alone at 952 ps with the unit script (cells, slack by the synthesis
-estimate). The loader and lane figures are areas, since the die follows the area.
+The following table gives the units that changed between R12 (commit ``f053f67``) and
+R16 (commit ``5a65772``), each synthesized alone at 952 ps with the unit script (cells,
+slack by the synthesis estimate). The loader and lane figures are areas, since the die follows the area.
 
 ==================================  =====================  =====================
 Unit                                Before                 After
