@@ -77,21 +77,29 @@ module riftia_loader #(
   assign partner_sample = port_sample[PORTS-1:LANES];
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
+    logic [4:0]  subarray_q;
+    logic [3:0]  element_q;
     logic [2:0]  row;
     logic [2:0]  column;
-    logic [5:0]  index_q;
     logic [31:0] sample_n_q;
     logic [31:0] sample;
 
+    // The port address is taken as it arrives, and the channel index is
+    // formed behind the register, so that the lane control's issue logic
+    // does not run into the division by five.
+    always_ff @(posedge clk) begin
+      subarray_q <= port_subarray[p];
+      element_q  <= port_element[p];
+    end
+
     // subarray s has its origin at row s/5, column s%5
-    assign row    = 3'(port_subarray[p] / 5'd5 + 5'(port_element[p][3:2]));
-    assign column = 3'(port_subarray[p] % 5'd5 + 5'(port_element[p][1:0]));
+    assign row    = 3'(subarray_q / 5'd5 + 5'(element_q[3:2]));
+    assign column = 3'(subarray_q % 5'd5 + 5'(element_q[1:0]));
 
     // The sample is held inverted because the selection tree forms the
     // complement, which saves an inverter on each side of the register.
     always_ff @(posedge clk) begin
-      index_q    <= {row, column};
-      sample_n_q <= ~channel[index_q];
+      sample_n_q <= ~channel[{row, column}];
     end
 
     assign sample = ~sample_n_q;
