@@ -90,6 +90,7 @@ define run_equivalence
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
 	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(FLOW_THREADS)"; \
 	  echo "budget_wall_s: 1800"; \
 	  echo "report_json: report.json"; } > $(2)/job.yaml
 	cd $$(realpath $(2)) && $(EQUIVALENCE) --config job.yaml > equivalence.log 2>&1 \
