@@ -201,7 +201,7 @@ module riftia_lane_control #(
   // Lane l owns the banks b = l, l + L, ...; its columns in rank order are
   // 2b and 2b + 1 of each bank, and role r of its rank-i column is VR word 3i + r.
   function automatic int lane_column(input int lane, input int rank);
-    return 2 * (lane + (rank / 2) * LANES) + rank % 2;
+    return 2 * (lane + (rank >> 1) * LANES) + (rank & 1);
   endfunction
 
   function automatic int lane_ranks(input int lane);
@@ -215,20 +215,36 @@ module riftia_lane_control #(
     return count;
   endfunction
 
-  function automatic int owner(input int column);
-    return (column / 2) % LANES;
+  // owner lane and VR word base of every column a pass can name (0 to 63)
+  function automatic logic [63:0][3:0] owner_table();
+    logic [63:0][3:0] owners;
+    for (int column = 0; column < 64; column++) begin
+      owners[column] = 4'((column / 2) % LANES);
+    end
+    return owners;
   endfunction
 
-  function automatic int column_rank(input int column);
-    return 2 * ((column / 2) / LANES) + column % 2;
+  function automatic logic [63:0][4:0] word_table();
+    logic [63:0][4:0] words;
+    for (int column = 0; column < 64; column++) begin
+      words[column] = 5'(3 * (2 * ((column / 2) / LANES) + column % 2));
+    end
+    return words;
+  endfunction
+
+  localparam logic [63:0][3:0] COLUMN_OWNER = owner_table();
+  localparam logic [63:0][4:0] COLUMN_WORD  = word_table();
+
+  function automatic int owner(input int column);
+    return int'(COLUMN_OWNER[column[5:0]]);
   endfunction
 
   function automatic logic [4:0] role_word(input int column, input int role);
-    return 5'(3 * column_rank(column) + role);
+    return COLUMN_WORD[column[5:0]] + 5'(role);
   endfunction
 
   // columns of the lane below first
-  function automatic int skipped(input int lane, input int first);
+  function automatic int skipped_below(input int lane, input int first);
     int count;
     count = 0;
     for (int rank = 0; rank < 8; rank++) begin
@@ -240,31 +256,114 @@ module riftia_lane_control #(
   endfunction
 
   // rounds over the columns first to 15
-  function automatic int round_count(input int first);
+  function automatic int rounds_from(input int first);
     int most;
     most = 0;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (lane_ranks(lane) - skipped(lane, first) > most) begin
-        most = lane_ranks(lane) - skipped(lane, first);
+      if (lane_ranks(lane) - skipped_below(lane, first) > most) begin
+        most = lane_ranks(lane) - skipped_below(lane, first);
       end
     end
     return most;
   endfunction
 
+  // Both counts by first; a first above 31 reads entry 31, as every column lies below 16.
+  function automatic logic [LANES-1:0][31:0][3:0] skipped_table();
+    logic [LANES-1:0][31:0][3:0] counts;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int first = 0; first < 32; first++) begin
+        counts[lane][first] = 4'(skipped_below(lane, first));
+      end
+    end
+    return counts;
+  endfunction
+
+  function automatic logic [31:0][3:0] round_table();
+    logic [31:0][3:0] counts;
+    for (int first = 0; first < 32; first++) begin
+      counts[first] = 4'(rounds_from(first));
+    end
+    return counts;
+  endfunction
+
+  localparam logic [LANES-1:0][31:0][3:0] SKIPPED       = skipped_table();
+  localparam logic [31:0][3:0]             COLUMN_ROUNDS = round_table();
+
+  function automatic logic [4:0] first_index(input int first);
+    return (first > 31) ? 5'd31 : first[4:0];
+  endfunction
+
+  function automatic int skipped(input int lane, input int first);
+    return int'(SKIPPED[lane][first_index(first)]);
+  endfunction
+
+  function automatic int round_count(input int first);
+    return int'(COLUMN_ROUNDS[first_index(first)]);
+  endfunction
+
   // column group g: parity 1 blocks first, then parity 0, blocks of L banks
-  function automatic logic [15:0] group_mask(input int group, input int first);
+  function automatic logic [15:0] group_columns(input int group);
     logic [15:0] mask;
     mask = '0;
     for (int column = 0; column < 16; column++) begin
-      mask[column] = (column % 2 == (group < BLOCKS ? 1 : 0)) && ((column / 2) / LANES == group % BLOCKS)
-                     && (column >= first);
+      mask[column] = (column % 2 == (group < BLOCKS ? 1 : 0)) && ((column / 2) / LANES == group % BLOCKS);
     end
     return mask;
   endfunction
 
   // column of a lane in column group g, 16 or more where the lane has none
-  function automatic int group_column(input int group, input int lane);
+  function automatic int lane_group_column(input int group, input int lane);
     return 2 * ((group % BLOCKS) * LANES + lane) + ((group < BLOCKS) ? 1 : 0);
+  endfunction
+
+  // columns, highest column and lane columns of every group value (0 to 15)
+  function automatic logic [15:0][15:0] group_table();
+    logic [15:0][15:0] masks;
+    for (int group = 0; group < 16; group++) begin
+      masks[group] = group_columns(group);
+    end
+    return masks;
+  endfunction
+
+  function automatic logic [15:0][4:0] group_top_table();
+    logic [15:0][4:0] tops;
+    logic [15:0]      mask;
+    for (int group = 0; group < 16; group++) begin
+      tops[group] = '0;
+      mask        = group_columns(group);
+      for (int column = 0; column < 16; column++) begin
+        if (mask[column]) begin
+          tops[group] = 5'(column);
+        end
+      end
+    end
+    return tops;
+  endfunction
+
+  function automatic logic [15:0][LANES-1:0][5:0] group_column_table();
+    logic [15:0][LANES-1:0][5:0] columns;
+    for (int group = 0; group < 16; group++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        columns[group][lane] = 6'(lane_group_column(group, lane));
+      end
+    end
+    return columns;
+  endfunction
+
+  localparam logic [15:0][15:0]            GROUP_COLUMNS = group_table();
+  localparam logic [15:0][4:0]             GROUP_TOP     = group_top_table();
+  localparam logic [15:0][LANES-1:0][5:0]  GROUP_COLUMN  = group_column_table();
+
+  function automatic logic [15:0] group_mask(input int group, input int first);
+    logic [15:0] mask;
+    for (int column = 0; column < 16; column++) begin
+      mask[column] = GROUP_COLUMNS[group[3:0]][column] && (column >= first);
+    end
+    return mask;
+  endfunction
+
+  function automatic int group_column(input int group, input int lane);
+    return int'(GROUP_COLUMN[group[3:0]][lane]);
   endfunction
 
   // first column group from group on that holds a column at or above first
@@ -272,7 +371,7 @@ module riftia_lane_control #(
     int found;
     found = GROUPS;
     for (int index = GROUPS - 1; index >= 0; index--) begin
-      if (index >= group && group_mask(index, first) != '0) begin
+      if (index >= group && GROUP_COLUMNS[index] != '0 && int'(GROUP_TOP[index]) >= first) begin
         found = index;
       end
     end
@@ -304,7 +403,7 @@ module riftia_lane_control #(
     return (4 * axis + column / 2) % LANES;
   endfunction
 
-  function automatic logic [4:0] pivot_word(input int axis, input int parity, input int column);
+  function automatic logic [4:0] pivot_region_word(input int axis, input int parity, input int column);
     int bank;
     int rank;
     bank = 4 * axis + column / 2;
@@ -315,6 +414,25 @@ module riftia_lane_control #(
       end
     end
     return 5'(2 * ((4 + LANES - 1) / LANES) * (2 * axis + parity) + 2 * rank + column % 2);
+  endfunction
+
+  // pivot words of every axis, parity and entry (0 to 31)
+  function automatic logic [1:0][1:0][31:0][4:0] pivot_table();
+    logic [1:0][1:0][31:0][4:0] words;
+    for (int axis = 0; axis < 2; axis++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        for (int column = 0; column < 32; column++) begin
+          words[axis][parity][column] = pivot_region_word(axis, parity, column);
+        end
+      end
+    end
+    return words;
+  endfunction
+
+  localparam logic [1:0][1:0][31:0][4:0] PIVOT_WORD = pivot_table();
+
+  function automatic logic [4:0] pivot_word(input int axis, input int parity, input int column);
+    return PIVOT_WORD[axis[0]][parity[0]][column[4:0]];
   endfunction
 
   // One round of entries: at most L, one a bank and one a lane, taken in the
@@ -1144,7 +1262,6 @@ module riftia_lane_control #(
   logic [LANES-1:0]           lane_busy;
   logic                       advance;
   logic [2:0]                 next_ls_sources;
-  int                         axis;
   int                         pivot;
   int                         following;
   int                         entry_row;
@@ -1158,6 +1275,19 @@ module riftia_lane_control #(
   logic [3:0]                 want_va_read_entry;
   logic                       want_va_write;
   logic [3:0]                 want_va_write_entry;
+
+  // Gram rounds by axis and part, built at elaboration
+  item_rounds_t [1:0][1:0] gram_sum_table;
+  item_rounds_t [1:0][1:0] gram_load_table;
+
+  for (genvar gram_axis = 0; gram_axis < 2; gram_axis++) begin : gram_axis_table
+    for (genvar part = 0; part < 2; part++) begin : gram_part_table
+      localparam item_rounds_t SUMS  = gram_sums(gram_axis, part);
+      localparam item_rounds_t LOADS = gram_loads(gram_axis, part);
+      assign gram_sum_table[gram_axis][part]  = SUMS;
+      assign gram_load_table[gram_axis][part] = LOADS;
+    end
+  end
 
   item_rounds_t gram_sum;
   item_rounds_t gram_load;
@@ -1199,7 +1329,6 @@ module riftia_lane_control #(
     lane_busy                  = '0;
     advance                    = 1'b0;
     next_ls_sources            = ls_sources;
-    axis                       = int'(pass.a[0]);
     pivot                      = int'(pass.b[1:0]);
     following                  = pivot + 1;
     entry_row                  = 0;
@@ -1414,8 +1543,8 @@ module riftia_lane_control #(
       // ----------------------------------------------------------------------
       PASS_GRAM_ROW: begin
         gram_part  = int'(phase);
-        gram_sum   = gram_sums(axis, gram_part);
-        gram_load  = gram_loads(axis, gram_part);
+        gram_sum   = gram_sum_table[pass.a[0]][phase];
+        gram_load  = gram_load_table[pass.a[0]][phase];
         gram_row_index = int'(pass.b[1:0]);
         last       = 1'b0;
         case (mode)
