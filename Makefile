@@ -180,8 +180,8 @@ MODEL_TESTS ?= $(wildcard tests/unit/test_*.py)
 UNIT_TESTS  ?= tests/unit/run_units.sh tests/unit/run_io_units.sh \
                tests/unit/r2/run_lane.sh tests/unit/r2/run_rotation_unit.sh tests/unit/r2/run_column_bound.sh \
                tests/unit/r2/run_lane_control.sh tests/unit/r2/run_sequencer.sh tests/unit/r2/run_config_crossing.sh \
-               tests/unit/r2/run_covariance_control.sh tests/unit/r2/run_pairing_control.sh tests/unit/r2/run_bench_r2.sh \
-               tests/unit/mutants/run_mutant_tests.sh
+               tests/unit/r2/run_covariance_control.sh tests/unit/r2/run_pairing_control.sh \
+               tests/unit/r2/run_engine_build.sh tests/unit/r2/run_bench_r2.sh
 CI_SIGNOFF  := build/signoff-ci
 
 define ci_step
@@ -193,7 +193,7 @@ endef
 
 ci:
 	@mkdir -p $(LOGS); passed=0; failed=0; stop=; \
-	$(call ci_step,model,for test in $(MODEL_TESTS); do python3 $$test || exit 1; done) \
+	$(call ci_step,model,python3 model/r2/rom_gen_r2.py rtl --check-only && for test in $(MODEL_TESTS); do python3 $$test || exit 1; done) \
 	$(call ci_step,units,for test in $(UNIT_TESTS); do bash $$test || exit 1; done) \
 	$(call ci_step,reset,$(MAKE) reset-sim) \
 	$(call ci_step,function,signoff run $(SIGNOFF_CONFIG) --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out $(CI_SIGNOFF)-function) \

@@ -5,8 +5,10 @@
     "rtl/riftia_bank_array.sv",
     "rtl/riftia_clock_gate.sv",
     "rtl/riftia_cmul.sv",
+    "rtl/riftia_column_bound.sv",
     "rtl/riftia_config_crossing.sv",
     "rtl/riftia_cordic.sv",
+    "rtl/riftia_covariance_control.sv",
     "rtl/riftia_doa.sv",
     "rtl/riftia_engine.sv",
     "rtl/riftia_event_crossing.sv",
@@ -16,6 +18,10 @@
     "rtl/riftia_lane_control.sv",
     "rtl/riftia_loader.sv",
     "rtl/riftia_normalizer.sv",
+    "rtl/riftia_pairing_control.sv",
+    "rtl/riftia_r2_main_rom.sv",
+    "rtl/riftia_r2_sub_rom.sv",
+    "rtl/riftia_r2_sub_summary.sv",
     "rtl/riftia_reduction_tree.sv",
     "rtl/riftia_result_queue.sv",
     "rtl/riftia_rf128x64.sv",
@@ -24,10 +30,13 @@
     "rtl/riftia_rotation_unit.sv",
     "rtl/riftia_rsqrt.sv",
     "rtl/riftia_rsqrt_table.sv",
+    "rtl/riftia_scalar_file.sv",
+    "rtl/riftia_scalar_multiplier.sv",
     "rtl/riftia_scalar_pipe.sv",
-    "rtl/riftia_schedule_rom.sv",
     "rtl/riftia_sequencer.sv",
-    "rtl/riftia_sync2.sv"
+    "rtl/riftia_sync2.sv",
+    "rtl/riftia_va_file.sv",
+    "rtl/riftia_vector_file.sv"
   ],
   "inc": [],
   "clocks": [
@@ -73,17 +82,19 @@
       "+test=workload",
       "+test=backpressure",
       "+test=compute_reset",
-      "+test=ring_reset",
+      "+test=ring_reset,ring_reset_overlap",
       "+test=registers",
-      "+test=framing",
+      "+test=compute_reset_overlap,framing",
       "+test=sources",
       "+test=no_source",
       "+test=saturation",
-      "+test=sweep_limit"
+      "+test=sweep_limit,sweep_next",
+      "+test=overlap,zero_four",
+      "+test=hold,single"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/esprit_program.py",
+  "model": "model/r2/engine_r2.py",
   "macros": [
     "fakeregfile_32x46",
     "fakeregfile_128x64"

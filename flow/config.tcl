@@ -134,7 +134,7 @@ set synchronizer_first_stage {*.meta}
 # ============================================================================
 set lane_pattern       {g_lane[%d].u_lane.}
 # register groups of a lane's columns, from the center of the core outward
-set lane_registers     {operand_q broadcast_q accumulator0_q accumulator1_q}
+set lane_registers     {operand_q multiplier_q result_q}
 set slice_column_gap   2.16
 set slice_track_share  0.5
 
@@ -144,7 +144,7 @@ set slice_track_share  0.5
 set place_density      0.68
 set port_buffer        BUFx2_ASAP7_75t_L
 # output registers of the schedule table, and the free sites on each side of its cells
-set schedule_table_pattern {u_engine.u_sequencer.u_schedule_rom.word*/D}
+set schedule_table_pattern {u_engine.u_sequencer.u_main_rom.word*/D}
 set schedule_table_padding 2
 
 # ============================================================================

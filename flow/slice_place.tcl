@@ -38,7 +38,7 @@ foreach lane [dict keys $lanes] {
 # Lane columns stand under the bank channels, half of them on each side of the rotation unit at the
 # center, one channel apart; more lanes than channels are spread evenly from the first to the last
 # channel. Each register group is a column of its own, bit 0 at the bottom. The groups are listed from
-# the center outward: the operand and broadcast registers take their data from the bank crossbar and the
+# the center outward: the operand and multiplier registers take their data from the bank crossbar and the
 # rotation unit at the center, so a lane west of the center has its columns in mirrored order.
 set channels {}
 foreach inst [$block getInsts] {

@@ -2,7 +2,7 @@
 # ----------------------------------------------------------------------------
 # gen_cases.py : snapshot synthesis and testbench case files
 # ----------------------------------------------------------------------------
-"""Writes tests/cases/*.txt for the testbench.
+"""Writes the revision-1 case files, tests/cases/revision_1/*.txt.
 
 Each file starts with one comment line, then the number of detections, then
 per detection a header (tag, threshold and source limit in hexadecimal; result
@@ -366,7 +366,7 @@ def write_file(path, detections, reference, first_tag, note):
 # ----------------------------------------------------------------------------
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--output", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
+    parser.add_argument("--output", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases", "revision_1"))
     parser.add_argument("--reference", choices=sorted(REFERENCES), default="exact")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--only", nargs="*", default=None, help="file names to write (default: all)")

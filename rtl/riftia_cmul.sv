@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// riftia_cmul.sv : 19x19 complex multiply, two stages
+// riftia_cmul.sv : 19x19 complex multiply, three multipliers, two stages
 // ----------------------------------------------------------------------------
 
 module riftia_cmul (
@@ -15,67 +15,50 @@ module riftia_cmul (
 );
 
   // --------------------------------------------------------------------------
-  // Stage 1: partial products
+  // Stage 1: three products
   // --------------------------------------------------------------------------
-  // Each product is split on the second operand (9 signed high bits and 10
-  // unsigned low bits) so that a stage holds only half a multiplier array.
-  logic signed [10:0] b_real_low;
-  logic signed [10:0] b_imaginary_low;
-  logic signed [8:0]  b_real_high;
-  logic signed [8:0]  b_imaginary_high;
+  // Because conj(a) b is the conjugate of a conj(b), the products form
+  // a (br + j t bi), with t = -1 when one operand alone is conjugated, and
+  // stage 2 conjugates that result for conj(a). With k1 = ar (br + t bi),
+  // k2 = bi (ar + ai) and k3 = br (ai - ar), the real part is k1 - t k2 and
+  // the imaginary part k1 + k3. Every sum and product is exact in its width,
+  // so the result is that of four multipliers.
+  logic               one_conjugate;
+  logic signed [19:0] sum_b;
+  logic signed [19:0] sum_a;
+  logic signed [19:0] difference_a;
 
-  assign b_real_low       = {1'b0, b_real[9:0]};
-  assign b_imaginary_low  = {1'b0, b_imaginary[9:0]};
-  assign b_real_high      = b_real[18:10];
-  assign b_imaginary_high = b_imaginary[18:10];
+  assign one_conjugate = conjugate_a ^ conjugate_b;
+  assign sum_b         = one_conjugate ? 20'(b_real) - 20'(b_imaginary) : 20'(b_real) + 20'(b_imaginary);
+  assign sum_a         = 20'(a_real) + 20'(a_imaginary);
+  assign difference_a  = 20'(a_imaginary) - 20'(a_real);
 
-  logic signed [29:0] rr_low_q;
-  logic signed [27:0] rr_high_q;
-  logic signed [29:0] ii_low_q;
-  logic signed [27:0] ii_high_q;
-  logic signed [29:0] ri_low_q;
-  logic signed [27:0] ri_high_q;
-  logic signed [29:0] ir_low_q;
-  logic signed [27:0] ir_high_q;
+  logic signed [38:0] first_q;
+  logic signed [38:0] second_q;
+  logic signed [38:0] third_q;
+  logic               one_conjugate_q;
   logic               conjugate_a_q;
-  logic               conjugate_b_q;
 
   always_ff @(posedge clk) begin
-    rr_low_q      <= a_real * b_real_low;
-    rr_high_q     <= a_real * b_real_high;
-    ii_low_q      <= a_imaginary * b_imaginary_low;
-    ii_high_q     <= a_imaginary * b_imaginary_high;
-    ri_low_q      <= a_real * b_imaginary_low;
-    ri_high_q     <= a_real * b_imaginary_high;
-    ir_low_q      <= a_imaginary * b_real_low;
-    ir_high_q     <= a_imaginary * b_real_high;
-    conjugate_a_q <= conjugate_a;
-    conjugate_b_q <= conjugate_b;
+    first_q         <= 39'(a_real * sum_b);
+    second_q        <= 39'(b_imaginary * sum_a);
+    third_q         <= 39'(b_real * difference_a);
+    one_conjugate_q <= one_conjugate;
+    conjugate_a_q   <= conjugate_a;
   end
 
   // --------------------------------------------------------------------------
   // Stage 2: sums with the conjugate signs
   // --------------------------------------------------------------------------
-  logic signed [38:0] rr;
-  logic signed [38:0] ii;
-  logic signed [38:0] ri;
-  logic signed [38:0] ir;
-
-  assign rr = (39'(rr_high_q) <<< 10) + 39'(rr_low_q);
-  assign ii = (39'(ii_high_q) <<< 10) + 39'(ii_low_q);
-  assign ri = (39'(ri_high_q) <<< 10) + 39'(ri_low_q);
-  assign ir = (39'(ir_high_q) <<< 10) + 39'(ir_low_q);
-
-  // conj(a) and conj(b) negate the imaginary terms; both together leave ii
   always_ff @(posedge clk) begin
-    if (conjugate_a_q ^ conjugate_b_q)
-      product_real <= rr + ii;
+    if (one_conjugate_q)
+      product_real <= first_q + second_q;
     else
-      product_real <= rr - ii;
+      product_real <= first_q - second_q;
     if (conjugate_a_q)
-      product_imaginary <= (conjugate_b_q ? -ri : ri) - ir;
+      product_imaginary <= -(first_q + third_q);
     else
-      product_imaginary <= (conjugate_b_q ? -ri : ri) + ir;
+      product_imaginary <= first_q + third_q;
   end
 
 endmodule

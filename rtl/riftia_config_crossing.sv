@@ -29,13 +29,26 @@ module riftia_config_crossing (
   // Compute side
   // ==========================================================================
 
+  // The acknowledge synchronizer shows the ring side from the third cycle
+  // after a reset. The request waits for it, so that an acknowledge left high
+  // by a transfer that the reset cut is seen to fall, and its held copy from
+  // before the reset is never taken.
+  logic [1:0] settle_q;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      settle_q <= 2'd0;
+    else if (settle_q != 2'd2)
+      settle_q <= settle_q + 2'd1;
+  end
+
   // The compute side asks again as soon as a transfer ends, so a ring write
   // or a ring reset reaches it within one round.
   always_ff @(posedge clk) begin
     if (reset) begin
       request_q  <= 1'b0;
       configured <= 1'b0;
-    end else if (!request_q && !acknowledge_sync) begin
+    end else if (!request_q && !acknowledge_sync && settle_q == 2'd2) begin
       request_q <= 1'b1;
     end else if (request_q && acknowledge_sync) begin
       request_q  <= 1'b0;

@@ -103,12 +103,12 @@ module riftia_doa #(
     .event_framing_error (event_framing_error)
   );
 
-  logic [4:0]             broadcast_subarray;
-  logic [3:0]             broadcast_element;
-  logic [45:0]            broadcast_sample;
   logic [LANES-1:0][4:0]  lane_subarray;
   logic [LANES-1:0][3:0]  lane_element;
   logic [LANES-1:0][45:0] lane_sample;
+  logic [LANES-1:0][4:0]  partner_subarray;
+  logic [LANES-1:0][3:0]  partner_element;
+  logic [LANES-1:0][45:0] partner_sample;
 
   riftia_loader #(
     .LANES (LANES)
@@ -120,12 +120,12 @@ module riftia_doa #(
     .beat_select        (beat_select),
     .beat_data          (beat_data),
     .snapshot_loaded    (snapshot_loaded),
-    .broadcast_subarray (broadcast_subarray),
-    .broadcast_element  (broadcast_element),
-    .broadcast_sample   (broadcast_sample),
     .lane_subarray      (lane_subarray),
     .lane_element       (lane_element),
-    .lane_sample        (lane_sample)
+    .lane_sample        (lane_sample),
+    .partner_subarray   (partner_subarray),
+    .partner_element    (partner_element),
+    .partner_sample     (partner_sample)
   );
 
   // ==========================================================================
@@ -148,12 +148,12 @@ module riftia_doa #(
     .snapshot_load       (snapshot_load),
     .snapshot_loaded     (snapshot_loaded),
     .snapshot_tag        (snapshot_tag),
-    .broadcast_subarray  (broadcast_subarray),
-    .broadcast_element   (broadcast_element),
-    .broadcast_sample    (broadcast_sample),
     .lane_subarray       (lane_subarray),
     .lane_element        (lane_element),
     .lane_sample         (lane_sample),
+    .partner_subarray    (partner_subarray),
+    .partner_element     (partner_element),
+    .partner_sample      (partner_sample),
     .config_threshold    (config_threshold),
     .config_source_limit (config_source_limit),
     .config_sweep_limit  (config_sweep_limit),

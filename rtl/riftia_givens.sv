@@ -5,6 +5,7 @@
 module riftia_givens (
   input  logic               clk,
   input  logic               reset,
+  input  logic               scan_en,
 
   // command in its issue cycle
   input  logic               command_valid,
@@ -73,8 +74,8 @@ module riftia_givens (
   // ==========================================================================
   // Registers and their ports
   // ==========================================================================
-  // three read ports (A and C on the diagonal, B on the off-diagonal), one for
-  // the store, and one write port on each array
+  // three read ports (A and C on the diagonal, B on the off-diagonal) and one
+  // write port on each array
   logic signed [25:0] diagonal_q [ORDER];
   logic signed [25:0] off_q [ORDER - 1];
   logic [7:0]         common_exponent_q;
@@ -95,7 +96,7 @@ module riftia_givens (
   assign port_a          = diagonal_q[port_a_index];
   assign port_b          = off_q[(port_b_index == 4'd15) ? 4'd14 : port_b_index];
   assign port_c          = diagonal_q[port_c_index];
-  assign store_value     = diagonal_q[store_index];
+  assign store_value     = port_c;
   assign common_exponent = common_exponent_q;
 
   logic               diagonal_write;
@@ -105,11 +106,41 @@ module riftia_givens (
   logic [3:0]         off_write_index;
   logic signed [25:0] off_write_value;
 
-  always_ff @(posedge clk) begin
-    if (diagonal_write)
-      diagonal_q[diagonal_write_index] <= diagonal_write_value;
-    if (off_write)
-      off_q[off_write_index] <= off_write_value;
+  // one gated clock a register in place of a load multiplexer on each bit
+  for (genvar index = 0; index < ORDER; index++) begin : g_diagonal
+    logic               word_clk;
+    logic signed [25:0] word_q;
+
+    riftia_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (diagonal_write && (diagonal_write_index == 4'(index))),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word_q <= diagonal_write_value;
+    end
+
+    assign diagonal_q[index] = word_q;
+  end
+
+  for (genvar index = 0; index < ORDER - 1; index++) begin : g_off
+    logic               word_clk;
+    logic signed [25:0] word_q;
+
+    riftia_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (off_write && (off_write_index == 4'(index))),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word_q <= off_write_value;
+    end
+
+    assign off_q[index] = word_q;
   end
 
   // ==========================================================================
@@ -380,17 +411,24 @@ module riftia_givens (
   assign shifted_x = chase_x_q <<< front_shift_q;
   assign shifted_z = chase_z_q <<< front_shift_q;
 
-  always_ff @(posedge clk) begin
-    if (front_active[1]) begin
-      if (front_zero_q) begin
-        hat_x_q      <= 20'sh40000;
-        hat_z_q      <= 20'sd0;
-        pair_shift_q <= 6'd39;
-      end else begin
-        hat_x_q      <= shifted_x[38:19];
-        hat_z_q      <= shifted_z[38:19];
-        pair_shift_q <= front_shift_q;
-      end
+  logic pair_clk;
+
+  riftia_clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (front_active[1]),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    if (front_zero_q) begin
+      hat_x_q      <= 20'sh40000;
+      hat_z_q      <= 20'sd0;
+      pair_shift_q <= 6'd39;
+    end else begin
+      hat_x_q      <= shifted_x[38:19];
+      hat_z_q      <= shifted_z[38:19];
+      pair_shift_q <= front_shift_q;
     end
   end
 
@@ -407,9 +445,20 @@ module riftia_givens (
   assign rsqrt_operand = norm_small ? norm[37:14] : norm[39:16];
   assign rsqrt_active  = front_active[4];
 
+  logic norm_clk;
+
+  riftia_clock_gate u_norm_gate (
+    .clk         (clk),
+    .enable      (front_active[4]),
+    .test_enable (scan_en),
+    .gated_clk   (norm_clk)
+  );
+
+  always_ff @(posedge norm_clk) begin
+    norm_top_q <= norm[39:16];
+  end
+
   always_ff @(posedge clk) begin
-    if (front_active[4])
-      norm_top_q <= norm[39:16];
     double_q[5] <= norm_small;
     double_q[6] <= double_q[5];
     double_q[7] <= double_q[6];
@@ -423,9 +472,17 @@ module riftia_givens (
   assign y_hat = double_q[7] ? {rsqrt_root, 1'b0} : {1'b0, rsqrt_root};
   assign y_now = front_active[7] ? y_hat : y_hat_q;
 
-  always_ff @(posedge clk) begin
-    if (front_active[7])
-      y_hat_q <= y_hat;
+  logic root_hold_clk;
+
+  riftia_clock_gate u_root_hold_gate (
+    .clk         (clk),
+    .enable      (front_active[7]),
+    .test_enable (scan_en),
+    .gated_clk   (root_hold_clk)
+  );
+
+  always_ff @(posedge root_hold_clk) begin
+    y_hat_q <= y_hat;
   end
 
   // ==========================================================================
@@ -498,15 +555,53 @@ module riftia_givens (
   end
 
   // results: p in r5, q in r6, A1 in r8, E1 in r9
-  always_ff @(posedge clk) begin
-    if (rotation_active[5])
-      p_q <= 27'(dot_result_q);
-    if (rotation_active[6])
-      q_q <= 27'(dot_result_q);
-    if (rotation_active[8])
-      diagonal_term_q <= 28'(dot_result_q);
-    if (rotation_active[9])
-      off_term_q <= 28'(dot_result_q);
+  logic p_clk;
+  logic q_clk;
+  logic diagonal_term_clk;
+  logic off_term_clk;
+
+  riftia_clock_gate u_p_gate (
+    .clk         (clk),
+    .enable      (rotation_active[5]),
+    .test_enable (scan_en),
+    .gated_clk   (p_clk)
+  );
+
+  riftia_clock_gate u_q_gate (
+    .clk         (clk),
+    .enable      (rotation_active[6]),
+    .test_enable (scan_en),
+    .gated_clk   (q_clk)
+  );
+
+  riftia_clock_gate u_diagonal_term_gate (
+    .clk         (clk),
+    .enable      (rotation_active[8]),
+    .test_enable (scan_en),
+    .gated_clk   (diagonal_term_clk)
+  );
+
+  riftia_clock_gate u_off_term_gate (
+    .clk         (clk),
+    .enable      (rotation_active[9]),
+    .test_enable (scan_en),
+    .gated_clk   (off_term_clk)
+  );
+
+  always_ff @(posedge p_clk) begin
+    p_q <= 27'(dot_result_q);
+  end
+
+  always_ff @(posedge q_clk) begin
+    q_q <= 27'(dot_result_q);
+  end
+
+  always_ff @(posedge diagonal_term_clk) begin
+    diagonal_term_q <= 28'(dot_result_q);
+  end
+
+  always_ff @(posedge off_term_clk) begin
+    off_term_q <= 28'(dot_result_q);
   end
 
   // ==========================================================================
@@ -605,22 +700,68 @@ module riftia_givens (
   assign position_17 = rotation_position[17];
   assign new_diagonal = 26'(round_even(64'(product_q), 7'd23));
 
-  always_ff @(posedge clk) begin
-    if (rotation_active[9])
-      square_q <= 26'(round_even(64'(product_q), 7'd23));
-    if (rotation_active[10])
-      sine_q <= 25'(round_even(64'(product_q), 7'd20));
-    if (rotation_active[10])
-      next_off_q <= port_b;
-    if (rotation_active[11]) begin
-      cosine_q        <= cosine;
-      givens_word     <= {8'd0, 19'(round_even(64'(sine_q), 7'd5)), 19'(round_even(64'(cosine), 7'd5))};
-      givens_position <= rotation_position[11];
-    end
-    if (rotation_active[14])
-      trace_q <= 26'(27'(rotation_a_q) + 27'(rotation_c_q) - 27'(new_diagonal));
-    if (rotation_active[16] || ((mode_q == SHIFT) && cycle_q == 7'd11))
-      root_q <= root_rounded;
+  logic square_clk;
+  logic sine_clk;
+  logic cosine_clk;
+  logic trace_clk;
+  logic root_clk;
+
+  riftia_clock_gate u_square_gate (
+    .clk         (clk),
+    .enable      (rotation_active[9]),
+    .test_enable (scan_en),
+    .gated_clk   (square_clk)
+  );
+
+  riftia_clock_gate u_sine_gate (
+    .clk         (clk),
+    .enable      (rotation_active[10]),
+    .test_enable (scan_en),
+    .gated_clk   (sine_clk)
+  );
+
+  riftia_clock_gate u_cosine_gate (
+    .clk         (clk),
+    .enable      (rotation_active[11]),
+    .test_enable (scan_en),
+    .gated_clk   (cosine_clk)
+  );
+
+  riftia_clock_gate u_trace_gate (
+    .clk         (clk),
+    .enable      (rotation_active[14]),
+    .test_enable (scan_en),
+    .gated_clk   (trace_clk)
+  );
+
+  riftia_clock_gate u_root_gate (
+    .clk         (clk),
+    .enable      (rotation_active[16] || ((mode_q == SHIFT) && cycle_q == 7'd11)),
+    .test_enable (scan_en),
+    .gated_clk   (root_clk)
+  );
+
+  always_ff @(posedge square_clk) begin
+    square_q <= 26'(round_even(64'(product_q), 7'd23));
+  end
+
+  always_ff @(posedge sine_clk) begin
+    sine_q     <= 25'(round_even(64'(product_q), 7'd20));
+    next_off_q <= port_b;
+  end
+
+  always_ff @(posedge cosine_clk) begin
+    cosine_q        <= cosine;
+    givens_word     <= {8'd0, 19'(round_even(64'(sine_q), 7'd5)), 19'(round_even(64'(cosine), 7'd5))};
+    givens_position <= rotation_position[11];
+  end
+
+  always_ff @(posedge trace_clk) begin
+    trace_q <= 26'(27'(rotation_a_q) + 27'(rotation_c_q) - 27'(new_diagonal));
+  end
+
+  always_ff @(posedge root_clk) begin
+    root_q <= root_rounded;
   end
 
   // ==========================================================================
@@ -731,17 +872,33 @@ module riftia_givens (
 
   assign sweep_operands = (mode_q == SHIFT) && cycle_q == 7'd1;
 
-  always_ff @(posedge clk) begin
-    if (sweep_operands) begin
-      shift_sum_q      <= 27'(port_a) + 27'(port_c);
-      shift_negative_q <= port_a < port_c;
-    end
-    if ((mode_q == SHIFT) && cycle_q == 7'd12) begin
-      if (shift_negative_q)
-        shift_value_q <= 27'(round_even(64'(shift_sum_q) + 64'(root_q), 7'd1));
-      else
-        shift_value_q <= 27'(round_even(64'(shift_sum_q) - 64'(root_q), 7'd1));
-    end
+  logic shift_sum_clk;
+  logic shift_value_clk;
+
+  riftia_clock_gate u_shift_sum_gate (
+    .clk         (clk),
+    .enable      (sweep_operands),
+    .test_enable (scan_en),
+    .gated_clk   (shift_sum_clk)
+  );
+
+  riftia_clock_gate u_shift_value_gate (
+    .clk         (clk),
+    .enable      ((mode_q == SHIFT) && cycle_q == 7'd12),
+    .test_enable (scan_en),
+    .gated_clk   (shift_value_clk)
+  );
+
+  always_ff @(posedge shift_sum_clk) begin
+    shift_sum_q      <= 27'(port_a) + 27'(port_c);
+    shift_negative_q <= port_a < port_c;
+  end
+
+  always_ff @(posedge shift_value_clk) begin
+    if (shift_negative_q)
+      shift_value_q <= 27'(round_even(64'(shift_sum_q) + 64'(root_q), 7'd1));
+    else
+      shift_value_q <= 27'(round_even(64'(shift_sum_q) - 64'(root_q), 7'd1));
   end
 
   // ==========================================================================
@@ -800,14 +957,38 @@ module riftia_givens (
   end
 
   // lambda_max * T, most significant bit of T first, in pass 1
-  always_ff @(posedge clk) begin
-    if (mode_q == SELECT && select_pass == 2'd0 && select_offset == 5'd17) begin
-      largest_value_q     <= best_q;
+  logic largest_take;
+  logic product_step;
+  logic largest_clk;
+  logic product_clk;
+
+  assign largest_take = mode_q == SELECT && select_pass == 2'd0 && select_offset == 5'd17;
+  assign product_step = mode_q == SELECT && select_pass == 2'd1 && select_offset < 5'd16;
+
+  riftia_clock_gate u_largest_gate (
+    .clk         (clk),
+    .enable      (largest_take),
+    .test_enable (scan_en),
+    .gated_clk   (largest_clk)
+  );
+
+  riftia_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (largest_take || product_step),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge largest_clk) begin
+    largest_value_q <= best_q;
+  end
+
+  always_ff @(posedge product_clk) begin
+    if (largest_take)
       threshold_product_q <= '0;
-    end else if (mode_q == SELECT && select_pass == 2'd1 && select_offset < 5'd16) begin
+    else
       threshold_product_q <= (threshold_product_q <<< 1)
                              + (threshold[4'd15 - select_offset[3:0]] ? 42'(largest_value_q) : 42'sd0);
-    end
   end
 
   // ==========================================================================
@@ -815,7 +996,8 @@ module riftia_givens (
   // ==========================================================================
   // A and B serve the rotation in r2 (a = d[k], b = e[k]) and B again in r10
   // (e[k+1]); C serves it in r3 (d[k+1]). Sweep, shift and selection use them
-  // while no rotation runs.
+  // while no rotation runs, and C serves the store of strst, which issues
+  // only while the datapath is idle.
   always_comb begin
     port_a_index = rotation_position[2];
     port_b_index = rotation_position[2];
@@ -836,18 +1018,36 @@ module riftia_givens (
         end
         default: begin
           port_a_index = scan_index;
+          port_c_index = store_index;
         end
       endcase
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rotation_active[2]) begin
-      rotation_a_q <= port_a;
-      rotation_b_q <= port_b;
-    end
-    if (rotation_active[3])
-      rotation_c_q <= port_c;
+  logic operands_clk;
+  logic operand_c_clk;
+
+  riftia_clock_gate u_operands_gate (
+    .clk         (clk),
+    .enable      (rotation_active[2]),
+    .test_enable (scan_en),
+    .gated_clk   (operands_clk)
+  );
+
+  riftia_clock_gate u_operand_c_gate (
+    .clk         (clk),
+    .enable      (rotation_active[3]),
+    .test_enable (scan_en),
+    .gated_clk   (operand_c_clk)
+  );
+
+  always_ff @(posedge operands_clk) begin
+    rotation_a_q <= port_a;
+    rotation_b_q <= port_b;
+  end
+
+  always_ff @(posedge operand_c_clk) begin
+    rotation_c_q <= port_c;
   end
 
   // ==========================================================================
@@ -953,21 +1153,8 @@ module riftia_givens (
         end
       end
 
-      // chase pair: the shift's, then the chase start, then each rotation's
-      if (sweep_operands) begin
-        chase_x_q <= (39'(port_a) - 39'(port_c)) <<< 12;
-        chase_z_q <= 39'(port_b) <<< 13;
-      end
-      if (mode_q == SHIFT && cycle_q == 7'd13) begin
-        chase_x_q <= (39'(port_a) - 39'(shift_value_q)) <<< 12;
-        chase_z_q <= 39'(port_b) <<< 12;
-      end
-      if (rotation_active[12]) begin
-        chase_x_q  <= 39'(round_even(64'(product_q), 7'd11));
+      if (rotation_active[12])
         position_q <= position_12 + 4'd1;
-      end
-      if (rotation_active[13])
-        chase_z_q <= (rotation_position[13] + 4'd1 < high_q) ? 39'(round_even(64'(product_q), 7'd10)) : 39'sd0;
 
       // selection: indices beyond the count read zero
       if (start_select) begin
@@ -978,6 +1165,45 @@ module riftia_givens (
         source_count              <= 3'(select_pass) + 3'd1;
       end
     end
+  end
+
+  // chase pair: the shift's, then the chase start, then each rotation's
+  logic chase_start;
+  logic chase_x_clk;
+  logic chase_z_clk;
+
+  assign chase_start = mode_q == SHIFT && cycle_q == 7'd13;
+
+  riftia_clock_gate u_chase_x_gate (
+    .clk         (clk),
+    .enable      (!reset && (sweep_operands || chase_start || rotation_active[12])),
+    .test_enable (scan_en),
+    .gated_clk   (chase_x_clk)
+  );
+
+  riftia_clock_gate u_chase_z_gate (
+    .clk         (clk),
+    .enable      (!reset && (sweep_operands || chase_start || rotation_active[13])),
+    .test_enable (scan_en),
+    .gated_clk   (chase_z_clk)
+  );
+
+  always_ff @(posedge chase_x_clk) begin
+    if (rotation_active[12])
+      chase_x_q <= 39'(round_even(64'(product_q), 7'd11));
+    else if (chase_start)
+      chase_x_q <= (39'(port_a) - 39'(shift_value_q)) <<< 12;
+    else
+      chase_x_q <= (39'(port_a) - 39'(port_c)) <<< 12;
+  end
+
+  always_ff @(posedge chase_z_clk) begin
+    if (rotation_active[13])
+      chase_z_q <= (rotation_position[13] + 4'd1 < high_q) ? 39'(round_even(64'(product_q), 7'd10)) : 39'sd0;
+    else if (chase_start)
+      chase_z_q <= 39'(port_b) <<< 12;
+    else
+      chase_z_q <= 39'(port_b) <<< 13;
   end
 
   assign front_start = start_rotation || ((mode_q == SHIFT) && cycle_q == 7'd2);

@@ -111,17 +111,21 @@ module riftia_normalizer (
   // one sign bit above the value keeps the half bit of the largest shift
   logic signed [67:0] real_extended;
   logic signed [67:0] imaginary_extended;
-  logic signed [67:0] real_shifted;
-  logic signed [67:0] imaginary_shifted;
+  logic [87:0]        real_padded;
+  logic [87:0]        imaginary_padded;
   logic [67:0]        dropped_mask;
   logic [67:0]        half_bit;
+  logic [46:0]        real_outside;
+  logic [46:0]        imaginary_outside;
 
   assign real_extended      = {real_1_q[47], real_1_q, 19'd0};
   assign imaginary_extended = {imaginary_1_q[47], imaginary_1_q, 19'd0};
-  assign real_shifted       = real_extended >>> amount_1_q;
-  assign imaginary_shifted  = imaginary_extended >>> amount_1_q;
+  assign real_padded        = {{20{real_1_q[47]}}, real_extended};
+  assign imaginary_padded   = {{20{imaginary_1_q[47]}}, imaginary_extended};
   assign dropped_mask       = (68'd1 << amount_1_q) - 68'd1;
   assign half_bit           = (amount_1_q == 7'd0) ? 68'd0 : (68'd1 << (amount_1_q - 7'd1));
+  assign real_outside       = (real_1_q[46:0] ^ {47{real_1_q[47]}}) & ~dropped_mask[46:0];
+  assign imaginary_outside  = (imaginary_1_q[46:0] ^ {47{imaginary_1_q[47]}}) & ~dropped_mask[46:0];
 
   logic               valid_2_q;
   logic signed [7:0]  exponent_2_q;
@@ -139,12 +143,12 @@ module riftia_normalizer (
   always_ff @(posedge clk) begin
     valid_2_q          <= valid_1_q;
     exponent_2_q       <= exponent_1_q;
-    real_floor_q       <= real_shifted[19:0];
-    imaginary_floor_q  <= imaginary_shifted[19:0];
-    real_fits_q        <= (&real_shifted[67:19]) || !(|real_shifted[67:19]);
-    imaginary_fits_q   <= (&imaginary_shifted[67:19]) || !(|imaginary_shifted[67:19]);
-    real_sign_q        <= real_shifted[67];
-    imaginary_sign_q   <= imaginary_shifted[67];
+    real_floor_q       <= real_padded[amount_1_q +: 20];
+    imaginary_floor_q  <= imaginary_padded[amount_1_q +: 20];
+    real_fits_q        <= !(|real_outside);
+    imaginary_fits_q   <= !(|imaginary_outside);
+    real_sign_q        <= real_1_q[47];
+    imaginary_sign_q   <= imaginary_1_q[47];
     real_round_q       <= |(real_extended & half_bit);
     imaginary_round_q  <= |(imaginary_extended & half_bit);
     real_sticky_q      <= |(real_extended & dropped_mask & ~half_bit);

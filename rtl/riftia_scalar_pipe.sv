@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// riftia_scalar_pipe.sv : scalar word operations of the rotation unit
+// riftia_scalar_pipe.sv : scalar word operations, one word each
 // ----------------------------------------------------------------------------
 
 module riftia_scalar_pipe (
@@ -9,17 +9,24 @@ module riftia_scalar_pipe (
   // operation in its first cycle, operands registered
   input  logic               valid,
   input  logic [5:0]         operation,
-  input  logic [5:0]         destination,
+  input  logic [4:0]         destination,
   input  logic [7:0]         immediate,
   input  logic [7:0]         given_exponent,
   input  logic [45:0]        operand_a,
   input  logic [45:0]        operand_b,
   input  logic [45:0]        immediate_word,
   input  logic [45:0]        load_word,
-  input  logic [95:0]        vector_value,
-  input  logic [7:0]         vector_exponent,
+  input  logic [45:0]        dmax_word,
   input  logic signed [25:0] tridiagonal_value,
   input  logic [7:0]         tridiagonal_exponent,
+
+  // VA entry of sva or a VA return, in the normaliser's input cycle
+  input  logic               vector_valid,
+  input  logic signed [47:0] vector_real,
+  input  logic signed [47:0] vector_imaginary,
+  input  logic signed [8:0]  vector_exponent,
+  output logic [45:0]        vector_word,
+  output logic               vector_saturated,
 
   // shared reciprocal square root core
   output logic [23:0]        rsqrt_operand,
@@ -27,7 +34,7 @@ module riftia_scalar_pipe (
 
   // results
   output logic               write_valid,
-  output logic [5:0]         write_index,
+  output logic [4:0]         write_index,
   output logic [45:0]        write_word,
   output logic               saturated,
   output logic               exponent_write,
@@ -42,6 +49,7 @@ module riftia_scalar_pipe (
   localparam logic [5:0] OP_NEG    = 6'h11;
   localparam logic [5:0] OP_CONJ   = 6'h12;
   localparam logic [5:0] OP_RE     = 6'h13;
+  localparam logic [5:0] OP_SIGN   = 6'h14;
   localparam logic [5:0] OP_ADD    = 6'h15;
   localparam logic [5:0] OP_SUB    = 6'h16;
   localparam logic [5:0] OP_MUL    = 6'h17;
@@ -54,14 +62,18 @@ module riftia_scalar_pipe (
   localparam logic [5:0] OP_LDI    = 6'h1E;
   localparam logic [5:0] OP_LD     = 6'h1F;
   localparam logic [5:0] OP_VA     = 6'h21;
-  localparam logic [5:0] OP_XEB    = 6'h23;
   localparam logic [5:0] OP_XEW    = 6'h24;
   localparam logic [5:0] OP_XEI    = 6'h25;
   localparam logic [5:0] OP_TRST   = 6'h27;
   localparam logic [5:0] OP_XN     = 6'h2C;
+  localparam logic [5:0] OP_DMAX   = 6'h2E;
 
   localparam logic signed [18:0] FIELD_MAX = 19'sh3FFFF;
   localparam logic signed [18:0] FIELD_MIN = -19'sh40000;
+
+  // ONE and its negation, exponent 0
+  localparam logic [45:0] ONE_WORD       = {8'd0, 19'd0, 19'h20000};
+  localparam logic [45:0] MINUS_ONE_WORD = {8'd0, 19'd0, 19'h60000};
 
   // ==========================================================================
   // Cycle 1: simple operations, alignment, operand preparation
@@ -114,11 +126,17 @@ module riftia_scalar_pipe (
       OP_RE: begin
         simple_word = {exponent_a, 19'd0, real_a};
       end
+      OP_SIGN: begin
+        simple_word = real_a[18] ? MINUS_ONE_WORD : ONE_WORD;
+      end
       OP_LDI: begin
         simple_word = immediate_word;
       end
       OP_LD: begin
         simple_word = load_word;
+      end
+      OP_DMAX: begin
+        simple_word = dmax_word;
       end
       default: begin
         simple_word  = operand_a;
@@ -170,39 +188,48 @@ module riftia_scalar_pipe (
     aligned_imaginary_b_q <= $signed({imaginary_b, 17'd0, 2'd0}) >>> (7'd2 + 7'(shift_b));
   end
 
-  // multiplier operands: MAG is a * conj(a); the bound takes m1*m2 and m1*m1
+  // multiplier operands: MAG is a * conj(a). In cycle 5 of srecip the
+  // multiplier squares the root instead, split as y = 2^6 h + l: it forms
+  // h * h and l * h. An op that multiplies would issue 4 cycles after the
+  // srecip, and then write in the srecip's write cycle, which the sequencer
+  // never lets it do.
+  logic               root_square;
+  logic [17:0]        root_high;
+  logic [5:0]         root_low;
   logic signed [18:0] multiply_a_real;
   logic signed [18:0] multiply_a_imaginary;
   logic signed [18:0] multiply_b_real;
   logic signed [18:0] multiply_b_imaginary;
   logic               multiply_conjugate;
+  logic               square;
+
+  assign square = (operation == OP_MAG);
 
   always_comb begin
-    multiply_a_real      = real_a;
-    multiply_a_imaginary = imaginary_a;
-    multiply_b_real      = real_b;
-    multiply_b_imaginary = imaginary_b;
-    multiply_conjugate   = (operation == OP_MULC);
-    if (operation == OP_MAG) begin
-      multiply_b_real      = real_a;
-      multiply_b_imaginary = imaginary_a;
-      multiply_conjugate   = 1'b1;
-    end else if (operation == OP_XEB) begin
-      multiply_a_imaginary = 19'sd0;
-      multiply_b_imaginary = real_a;
+    if (root_square) begin
+      multiply_a_real      = $signed({1'b0, root_high});
+      multiply_a_imaginary = $signed({13'd0, root_low});
+      multiply_b_real      = $signed({1'b0, root_high});
+      multiply_b_imaginary = 19'sd0;
+      multiply_conjugate   = 1'b0;
+    end else begin
+      multiply_a_real      = real_a;
+      multiply_a_imaginary = imaginary_a;
+      multiply_b_real      = square ? real_a : real_b;
+      multiply_b_imaginary = square ? imaginary_a : imaginary_b;
+      multiply_conjugate   = square || (operation == OP_MULC);
     end
   end
 
   logic signed [38:0] product_real;
   logic signed [38:0] product_imaginary;
 
-  riftia_cmul u_cmul (
+  riftia_scalar_multiplier u_multiplier (
     .clk               (clk),
     .a_real            (multiply_a_real),
     .a_imaginary       (multiply_a_imaginary),
     .b_real            (multiply_b_real),
     .b_imaginary       (multiply_b_imaginary),
-    .conjugate_a       (1'b0),
     .conjugate_b       (multiply_conjugate),
     .product_real      (product_real),
     .product_imaginary (product_imaginary)
@@ -236,46 +263,21 @@ module riftia_scalar_pipe (
     end
   end
 
-  // exponent bound: floor test of the column diagonal against max * 2^-12
-  logic signed [9:0]  floor_exponent;
-  logic signed [9:0]  exponent_gap;
-  logic [4:0]         column_shift;
-  logic [4:0]         floor_shift;
-  logic [36:0]        column_scaled;
-  logic [36:0]        floor_scaled;
-  logic               floored;
-
-  assign floor_exponent = 10'(exponent_a) - 10'sd12;
-  assign exponent_gap   = 10'(exponent_b) - floor_exponent;
-
-  // the mantissa at the larger exponent is shifted up by the gap; both are
-  // below 2^18, so a gap of 19 decides the compare as any larger one does
-  assign column_shift  = exponent_gap[9] ? 5'd0 : ((exponent_gap > 10'sd19) ? 5'd19 : 5'(exponent_gap));
-  assign floor_shift   = exponent_gap[9] ? ((exponent_gap < -10'sd19) ? 5'd19 : 5'(-exponent_gap)) : 5'd0;
-  assign column_scaled = 37'(real_b[17:0]) << column_shift;
-  assign floor_scaled  = 37'(real_a[17:0]) << floor_shift;
-
-  assign floored = real_b[18] || (real_b == 19'sd0) || (column_scaled < floor_scaled);
-
   // ==========================================================================
   // Pipeline registers of cycles 1 .. 4
   // ==========================================================================
   logic [5:0]         operation_q [2:4];
-  logic [5:0]         destination_q [2:4];
+  logic [4:0]         destination_q [2:4];
   logic               valid_q [2:4];
-  logic signed [7:0]  exponent_a_q [2:3];
-  logic signed [7:0]  exponent_b_q [2:3];
-  logic signed [7:0]  exponent_larger_q [2:3];
-  logic signed [47:0] carried_value_real_q [2:3];
-  logic signed [47:0] carried_value_imaginary_q [2:3];
+  logic signed [25:0] carried_real_q [2:3];
+  logic signed [18:0] carried_imaginary_q [2:3];
+  logic               carried_scaled_q [2:3];
   logic signed [9:0]  carried_exponent_q [2:3];
   logic [23:0]        root_operand_q;
   logic signed [9:0]  root_power_q [2:5];
   logic               root_zero_q [2:5];
-  logic               floored_q [2:3];
-  logic               nonpositive_maximum_q [2:3];
-  logic [45:0]        word_a_q [2:2];
-  logic [45:0]        word_b_q [2:2];
+  logic [45:0]        word_a_q;
+  logic [45:0]        word_b_q;
   logic [7:0]         given_exponent_q [2:3];
 
   always_ff @(posedge clk) begin
@@ -290,52 +292,49 @@ module riftia_scalar_pipe (
   end
 
   always_ff @(posedge clk) begin
-    operation_q[2]          <= operation;
-    destination_q[2]        <= destination;
-    exponent_a_q[2]         <= exponent_a;
-    exponent_b_q[2]         <= exponent_b;
-    exponent_larger_q[2]    <= exponent_larger;
-    root_operand_q          <= root_operand;
-    root_power_q[2]         <= root_power;
-    root_zero_q[2]          <= root_zero;
-    floored_q[2]            <= floored;
-    nonpositive_maximum_q[2] <= real_a[18] || (real_a == 19'sd0);
-    word_a_q[2]             <= operand_a;
-    word_b_q[2]             <= operand_b;
-    given_exponent_q[2]     <= given_exponent;
-    given_exponent_q[3]     <= given_exponent_q[2];
+    operation_q[2]       <= operation;
+    destination_q[2]     <= destination;
+    root_operand_q       <= root_operand;
+    root_power_q[2]      <= root_power;
+    root_zero_q[2]       <= root_zero;
+    word_a_q             <= operand_a;
+    word_b_q             <= operand_b;
+    given_exponent_q[2]  <= given_exponent;
+    given_exponent_q[3]  <= given_exponent_q[2];
+    // a field carried for SCALE and XN stands for field * 2^17; the
+    // normaliser's exponent is formed here for every operation
+    carried_real_q[2]      <= 26'(real_a);
+    carried_imaginary_q[2] <= imaginary_a;
+    carried_scaled_q[2]    <= 1'b1;
+    carried_exponent_q[2]  <= 10'(exponent_a);
     case (operation)
-      OP_SCALE: begin
-        carried_value_real_q[2]      <= 48'($signed({real_a, 17'd0}));
-        carried_value_imaginary_q[2] <= 48'($signed({imaginary_a, 17'd0}));
-        carried_exponent_q[2]        <= 10'(exponent_a) + 10'($signed(immediate));
+      OP_MUL, OP_MULC: begin
+        carried_exponent_q[2] <= 10'(exponent_a) + 10'(exponent_b);
       end
-      OP_XN: begin
-        carried_value_real_q[2]      <= 48'($signed({real_a, 17'd0}));
-        carried_value_imaginary_q[2] <= 48'($signed({imaginary_a, 17'd0}));
-        carried_exponent_q[2]        <= 10'(exponent_a);
+      OP_MAG: begin
+        carried_exponent_q[2] <= 10'(exponent_a) + 10'(exponent_a);
+      end
+      OP_ADD, OP_SUB: begin
+        carried_exponent_q[2] <= 10'(exponent_larger);
+      end
+      OP_SCALE: begin
+        carried_exponent_q[2] <= 10'(exponent_a) + 10'($signed(immediate));
       end
       OP_TRST: begin
-        carried_value_real_q[2]      <= 48'(tridiagonal_value);
-        carried_value_imaginary_q[2] <= 48'sd0;
-        carried_exponent_q[2]        <= 10'($signed(tridiagonal_exponent)) + 10'sd9;
+        carried_real_q[2]      <= tridiagonal_value;
+        carried_imaginary_q[2] <= 19'sd0;
+        carried_scaled_q[2]    <= 1'b0;
+        carried_exponent_q[2]  <= 10'($signed(tridiagonal_exponent)) + 10'sd9;
       end
       default: begin
-        carried_value_real_q[2]      <= $signed(vector_value[47:0]);
-        carried_value_imaginary_q[2] <= $signed(vector_value[95:48]);
-        carried_exponent_q[2]        <= 10'($signed(vector_exponent));
       end
     endcase
     operation_q[3]               <= operation_q[2];
     destination_q[3]             <= destination_q[2];
-    exponent_a_q[3]              <= exponent_a_q[2];
-    exponent_b_q[3]              <= exponent_b_q[2];
-    exponent_larger_q[3]         <= exponent_larger_q[2];
-    carried_value_real_q[3]      <= carried_value_real_q[2];
-    carried_value_imaginary_q[3] <= carried_value_imaginary_q[2];
+    carried_real_q[3]            <= carried_real_q[2];
+    carried_imaginary_q[3]       <= carried_imaginary_q[2];
+    carried_scaled_q[3]          <= carried_scaled_q[2];
     carried_exponent_q[3]        <= carried_exponent_q[2];
-    floored_q[3]                 <= floored_q[2];
-    nonpositive_maximum_q[3]     <= nonpositive_maximum_q[2];
     operation_q[4]               <= operation_q[3];
     destination_q[4]             <= destination_q[3];
     for (int stage = 3; stage <= 5; stage++) begin
@@ -367,12 +366,12 @@ module riftia_scalar_pipe (
   logic [45:0] maximum_word;
 
   assign maximum_valid = valid_q[2] && (operation_q[2] == OP_MAX);
-  assign maximum_word  = (compare_difference < 39'sd0) ? word_b_q[2] : word_a_q[2];
+  assign maximum_word  = (compare_difference < 39'sd0) ? word_b_q : word_a_q;
 
   assign rsqrt_operand = root_operand_q;
 
   // ==========================================================================
-  // Cycle 3: normaliser input; exponent bound product selection
+  // Cycle 3: normaliser input
   // ==========================================================================
   logic               normalise_early;
   logic signed [47:0] early_real;
@@ -381,89 +380,42 @@ module riftia_scalar_pipe (
 
   assign normalise_early = valid_q[3] && (operation_q[3] == OP_MUL || operation_q[3] == OP_MULC
                            || operation_q[3] == OP_MAG || operation_q[3] == OP_ADD || operation_q[3] == OP_SUB
-                           || operation_q[3] == OP_SCALE || operation_q[3] == OP_VA
-                           || operation_q[3] == OP_TRST || operation_q[3] == OP_XN);
+                           || operation_q[3] == OP_SCALE
+                           || operation_q[3] == OP_TRST || operation_q[3] == OP_XN || operation_q[3] == OP_VA);
 
   always_comb begin
     case (operation_q[3])
       OP_MUL, OP_MULC: begin
         early_real      = 48'(product_real);
         early_imaginary = 48'(product_imaginary);
-        early_exponent  = 10'(exponent_a_q[3]) + 10'(exponent_b_q[3]);
+        early_exponent  = carried_exponent_q[3];
       end
       OP_MAG: begin
         early_real      = 48'(product_real);
         early_imaginary = 48'sd0;
-        early_exponent  = 10'(exponent_a_q[3]) + 10'(exponent_a_q[3]);
+        early_exponent  = carried_exponent_q[3];
       end
       OP_ADD, OP_SUB: begin
         early_real      = 48'(sum_real_q);
         early_imaginary = 48'(sum_imaginary_q);
-        early_exponent  = 10'(exponent_larger_q[3]);
+        early_exponent  = carried_exponent_q[3];
       end
       default: begin
-        early_real      = carried_value_real_q[3];
-        early_imaginary = carried_value_imaginary_q[3];
+        early_real      = carried_scaled_q[3] ? 48'($signed({carried_real_q[3][18:0], 17'd0}))
+                                              : 48'(carried_real_q[3]);
+        early_imaginary = 48'($signed({carried_imaginary_q[3], 17'd0}));
         early_exponent  = carried_exponent_q[3];
       end
     endcase
   end
 
-  // exponent bound: bit length of the chosen product, exponents, halving
-  logic [37:0]       bound_product;
-  logic [5:0]        bound_length;
-  logic signed [9:0] bound_exponent;
-  logic [5:0]        bound_length_q;
-  logic signed [9:0] bound_exponent_q;
-  logic              bound_zero_q;
-
-  assign bound_product  = floored_q[3] ? 38'(product_imaginary) : 38'(product_real);
-  assign bound_exponent = floored_q[3] ? (10'(exponent_a_q[3]) + 10'(exponent_a_q[3]) - 10'sd12)
-                                       : (10'(exponent_a_q[3]) + 10'(exponent_b_q[3]));
-
-  always_comb begin
-    bound_length = 6'd0;
-    for (int index = 0; index < 38; index++) begin
-      if (bound_product[index])
-        bound_length = 6'(index + 1);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    bound_length_q   <= bound_length;
-    bound_exponent_q <= bound_exponent;
-    bound_zero_q     <= nonpositive_maximum_q[3];
-  end
-
-  // ==========================================================================
-  // Cycle 4: exponent bound result
-  // ==========================================================================
-  logic signed [10:0] bound_total;
-  logic signed [10:0] bound_half;
-  logic               bound_write;
-  logic [7:0]         bound_value;
-
-  assign bound_total = 11'($signed({1'b0, bound_length_q})) + 11'(bound_exponent_q) - 11'sd34;
-  assign bound_half  = (bound_total + 11'sd1) >>> 1;
-  assign bound_write = valid_q[4] && (operation_q[4] == OP_XEB);
-
-  always_comb begin
-    if (bound_zero_q || bound_half < -11'sd128)
-      bound_value = 8'h80;
-    else if (bound_half > 11'sd127)
-      bound_value = 8'd127;
-    else
-      bound_value = bound_half[7:0];
-  end
-
   // ==========================================================================
   // Cycles 5, 6: reciprocal square root result, square for the reciprocal
   // ==========================================================================
-  // the core's root lies in [2^22, 2^23) for every operand (the model's
-  // self-test checks it), so its automatic exponent is -power/2 and its
-  // mantissa the root rounded at 2^6
+  // the core's root lies in [2^22, 2^23) for every operand, so its automatic
+  // exponent is -power/2 and its mantissa the root rounded at 2^6
   logic [5:0]        operation_5_q;
-  logic [5:0]        destination_5_q;
+  logic [4:0]        destination_5_q;
   logic              valid_5_q;
   logic [17:0]       root_mantissa;
   logic signed [7:0] root_exponent;
@@ -485,54 +437,134 @@ module riftia_scalar_pipe (
   assign root_write = valid_5_q && (operation_5_q == OP_RSQRT);
   assign root_word  = root_zero_q[5] ? {8'h80, 38'd0} : {root_exponent, 19'd0, 1'b0, root_mantissa};
 
-  logic [47:0]       square_low_q;
-  logic [47:0]       square_high_q;
-  logic              square_valid_q [6:7];
-  logic [5:0]        square_destination_q [6:7];
-  logic signed [9:0] square_exponent_q [6:7];
-  logic              square_zero_q [6:7];
-  logic [47:0]       square_q;
+  // ==========================================================================
+  // Cycles 5 .. 9: square of the root for the reciprocal
+  // ==========================================================================
+  assign root_square = valid_5_q && (operation_5_q == OP_RECIP);
+  assign root_high   = rsqrt_root[23:6];
+  assign root_low    = rsqrt_root[5:0];
+
+  logic              square_valid_q [6:8];
+  logic [4:0]        square_destination_q [6:8];
+  logic signed [9:0] square_exponent_q [6:8];
+  logic              square_zero_q [6:8];
+  logic [11:0]       square_low_q [6:7];
+  logic [45:0]       square_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      square_valid_q[6] <= 1'b0;
-      square_valid_q[7] <= 1'b0;
+      for (int stage = 6; stage <= 8; stage++)
+        square_valid_q[stage] <= 1'b0;
     end else begin
-      square_valid_q[6] <= valid_5_q && (operation_5_q == OP_RECIP);
+      square_valid_q[6] <= root_square;
       square_valid_q[7] <= square_valid_q[6];
+      square_valid_q[8] <= square_valid_q[7];
     end
-    square_low_q            <= 48'(rsqrt_root * rsqrt_root[11:0]);
-    square_high_q           <= 48'(rsqrt_root * rsqrt_root[23:12]);
     square_destination_q[6] <= destination_5_q;
     square_exponent_q[6]    <= -10'sd12 - root_power_q[5];
     square_zero_q[6]        <= root_zero_q[5];
-    square_q                <= square_low_q + (square_high_q << 12);
-    square_destination_q[7] <= square_destination_q[6];
-    square_exponent_q[7]    <= square_exponent_q[6];
-    square_zero_q[7]        <= square_zero_q[6];
+    square_low_q[6]         <= 12'(root_low * root_low);
+    square_low_q[7]         <= square_low_q[6];
+    for (int stage = 7; stage <= 8; stage++) begin
+      square_destination_q[stage] <= square_destination_q[stage - 1];
+      square_exponent_q[stage]    <= square_exponent_q[stage - 1];
+      square_zero_q[stage]        <= square_zero_q[stage - 1];
+    end
+    square_q <= 46'((48'(product_real) << 12) + (48'(product_imaginary) << 7) + 48'(square_low_q[7]));
+  end
+
+  // The root lies in [2^22, 2^23), so its square has 45 or 46 bits and the
+  // automatic exponent E = Eacc + 11 + s, with s its bit 45, never clamps
+  // low. Unclamped, the field is the square rounded at 2^(28 + s), in
+  // [2^16, 2^17]. Above 127 it clamps, and the field is rounded at
+  // 2^(27 + s) when E would be 128 and saturates beyond.
+  logic               square_top;
+  logic signed [9:0]  square_exponent;
+  logic [4:0]         square_shift;
+  logic [18:0]        square_floor;
+  logic               square_half;
+  logic               square_sticky;
+  logic [19:0]        square_rounded;
+  logic               square_clamped;
+  logic               square_saturated;
+  logic [45:0]        reciprocal_word;
+
+  assign square_top      = square_q[45];
+  assign square_exponent = square_exponent_q[8] + 10'sd11 + 10'(square_top);
+  assign square_clamped  = square_exponent > 10'sd127;
+  assign square_shift    = 5'd28 + 5'(square_top) - 5'(square_exponent == 10'sd128);
+
+  always_comb begin
+    case (square_shift)
+      5'd27: begin
+        square_floor  = 19'(square_q[45:27]);
+        square_half   = square_q[26];
+        square_sticky = |square_q[25:0];
+      end
+      5'd28: begin
+        square_floor  = 19'(square_q[45:28]);
+        square_half   = square_q[27];
+        square_sticky = |square_q[26:0];
+      end
+      default: begin
+        square_floor  = 19'(square_q[45:29]);
+        square_half   = square_q[28];
+        square_sticky = |square_q[27:0];
+      end
+    endcase
+  end
+
+  assign square_rounded   = 20'(square_floor) + 20'(square_half && (square_sticky || square_floor[0]));
+  assign square_saturated = square_clamped && (square_exponent > 10'sd128 || square_rounded[18]);
+
+  always_comb begin
+    if (square_zero_q[8])
+      reciprocal_word = {8'h80, 38'd0};
+    else if (square_saturated)
+      reciprocal_word = {8'd127, 19'd0, 19'h3FFFF};
+    else if (square_clamped)
+      reciprocal_word = {8'd127, 19'd0, square_rounded[18:0]};
+    else
+      reciprocal_word = {square_exponent[7:0], 19'd0, square_rounded[18:0]};
+  end
+
+  // the word is written in cycle 9, as the normaliser's would be
+  logic        reciprocal_valid_q;
+  logic [4:0]  reciprocal_destination_q;
+  logic [45:0] reciprocal_word_q;
+  logic        reciprocal_saturated_q;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      reciprocal_valid_q <= 1'b0;
+    else
+      reciprocal_valid_q <= square_valid_q[8];
+    reciprocal_destination_q <= square_destination_q[8];
+    reciprocal_word_q        <= reciprocal_word;
+    reciprocal_saturated_q   <= square_saturated && !square_zero_q[8];
   end
 
   // ==========================================================================
-  // Normaliser: input in cycle 3 (early) or 7 (reciprocal), result 2 later
+  // Normaliser: cycle 3 of the pipe or of a VA read, result 2 later
   // ==========================================================================
-  logic              late;
-  logic              normalise_valid;
+  // The sequencer issues no instruction that normalises in cycle 3 in the
+  // cycle of a VA return, and sva is one of them, so the two inputs never
+  // meet.
+  logic               normalise_valid;
   logic signed [47:0] normalise_real;
   logic signed [47:0] normalise_imaginary;
-  logic signed [9:0] normalise_exponent;
-  logic [5:0]        normalise_destination;
+  logic signed [9:0]  normalise_exponent;
 
-  assign late                  = square_valid_q[7];
-  assign normalise_valid       = normalise_early || late;
-  assign normalise_real        = late ? (square_zero_q[7] ? 48'sd0 : $signed(square_q)) : early_real;
-  assign normalise_imaginary   = late ? 48'sd0 : early_imaginary;
-  assign normalise_exponent    = late ? square_exponent_q[7] : early_exponent;
-  assign normalise_destination = late ? square_destination_q[7] : destination_q[3];
+  assign normalise_valid     = normalise_early || vector_valid;
+  assign normalise_real      = vector_valid ? vector_real : early_real;
+  assign normalise_imaginary = vector_valid ? vector_imaginary : early_imaginary;
+  assign normalise_exponent  = vector_valid ? 10'(vector_exponent) : early_exponent;
 
   logic        normalised_valid;
   logic [45:0] normalised_word;
   logic        normalised_saturated;
-  logic [5:0]  normalised_destination_q [4:5];
+  logic        normalised_write_q [4:5];
+  logic [4:0]  normalised_destination_q [4:5];
 
   riftia_normalizer u_normalizer (
     .clk                  (clk),
@@ -540,7 +572,7 @@ module riftia_scalar_pipe (
     .value_real           (normalise_real),
     .value_imaginary      (normalise_imaginary),
     .accumulator_exponent (normalise_exponent),
-    .automatic_exponent   (late || operation_q[3] != OP_XN),
+    .automatic_exponent   (vector_valid || operation_q[3] != OP_XN),
     .output_exponent      (given_exponent_q[3]),
     .valid_out            (normalised_valid),
     .word                 (normalised_word),
@@ -548,9 +580,19 @@ module riftia_scalar_pipe (
   );
 
   always_ff @(posedge clk) begin
-    normalised_destination_q[4] <= normalise_destination;
+    if (reset) begin
+      normalised_write_q[4] <= 1'b0;
+      normalised_write_q[5] <= 1'b0;
+    end else begin
+      normalised_write_q[4] <= normalise_early;
+      normalised_write_q[5] <= normalised_write_q[4];
+    end
+    normalised_destination_q[4] <= destination_q[3];
     normalised_destination_q[5] <= normalised_destination_q[4];
   end
+
+  assign vector_word      = normalised_word;
+  assign vector_saturated = normalised_saturated;
 
   // assertions hold once the reset has been low for two cycles, so that they
   // never judge the state before the reset has acted. The history starts as
@@ -565,16 +607,24 @@ module riftia_scalar_pipe (
   assign checking = !reset && (reset_history_q == 2'b00);
 
   always @(posedge clk) begin
-    if (checking)
-      assert (!(normalise_early && late)) else $error("scalar pipe: two normalisations in one cycle");
+    if (checking) begin
+      assert (!(normalise_early && vector_valid && operation_q[3] != OP_VA))
+        else $error("scalar pipe: a VA entry and a scalar operation in the normaliser");
+      assert (!(normalise_early && operation_q[3] == OP_VA && !vector_valid))
+        else $error("scalar pipe: sva without its VA entry");
+      assert (!normalised_write_q[5] || normalised_valid)
+        else $error("scalar pipe: write of an empty normaliser stage");
+      assert (!(root_square && valid && (operation == OP_MUL || operation == OP_MULC || operation == OP_MAG)))
+        else $error("scalar pipe: a product and the square of a root in the multiplier");
+    end
   end
 
   // ==========================================================================
   // Write port: one result per cycle
   // ==========================================================================
-  logic [3:0] writers;
+  logic [4:0] writers;
 
-  assign writers = {simple_valid, maximum_valid, root_write, normalised_valid};
+  assign writers = {simple_valid, maximum_valid, root_write, reciprocal_valid_q, normalised_write_q[5]};
 
   always_comb begin
     write_valid = |writers;
@@ -589,6 +639,10 @@ module riftia_scalar_pipe (
     end else if (root_write) begin
       write_index = destination_5_q;
       write_word  = root_word;
+    end else if (reciprocal_valid_q) begin
+      write_index = reciprocal_destination_q;
+      write_word  = reciprocal_word_q;
+      saturated   = reciprocal_saturated_q;
     end else begin
       write_index = normalised_destination_q[5];
       write_word  = normalised_word;
@@ -601,8 +655,8 @@ module riftia_scalar_pipe (
       assert ($countones(writers) <= 1) else $error("scalar pipe: two results in one cycle");
   end
 
-  assign exponent_write = exponent_write_1 || bound_write;
-  assign exponent_index = exponent_write_1 ? destination[4:0] : destination_q[4][4:0];
-  assign exponent_value = exponent_write_1 ? exponent_result_1 : bound_value;
+  assign exponent_write = exponent_write_1;
+  assign exponent_index = destination;
+  assign exponent_value = exponent_result_1;
 
 endmodule

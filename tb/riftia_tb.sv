@@ -110,12 +110,20 @@ module riftia_tb;
   bit             started          = 1'b0;
 
   // Time allowed for one detection: 2.5 times the longest model cycle count
-  // of the cases loaded, at least 30 us. The model counts at four lanes.
+  // of the cases loaded, at least 30 us. The model counts at two lanes.
   real            detection_ns     = 30000.0;
 
   // A ring write reaches the compute domain within 12 ring cycles; the bench
   // waits longer before it relies on the new configuration
   localparam int  CROSSING_RING_CYCLES = 32;
+
+  // Timing against the cycle model: per detection 1% and 40 cycles. The
+  // model's detection cycles run from wcov to wcov, and the spacing of last
+  // words differs from them by the covariance waits at both ends, so a mean
+  // over a window of the workload carries up to one covariance of error.
+  localparam real MODEL_SHARE       = 0.01;
+  localparam real MODEL_CYCLES      = 40.0;
+  localparam real COVARIANCE_CYCLES = 2000.0;
 
   // Counter bookkeeping: the value and time of the last write or ring reset,
   // and windows around resets in which an increment may be lost. Flag events
@@ -395,6 +403,8 @@ module riftia_tb;
                    $rtoi((monitor.done_time[first_tag + d] - monitor.done_time[first_tag + d - 1]) / clk_period + 0.5),
                    cases[d].cycles);
       $display("INFO model mean %0.1f cycles over the same detections", model_cycles / (count - 3));
+      check_mean(span / clk_period / (count - 3), model_cycles / (count - 3), count - 3);
+      $display("INFO budget %0d cycles at %0d lanes", 5200 + 11200 / (lanes > 0 ? lanes : 2), lanes);
     end else begin
       fail("no steady-state figure");
     end
@@ -795,7 +805,7 @@ module riftia_tb;
     monitor.ready_mode = 0;
 
     // configuration change while two detections overlap: A started before it
-    // and keeps the old one, C is sent after it, B may have either
+    // and keeps the old one, C is sent after it
     for (int trial = 0; trial < 2; trial++) begin
       automatic int              pair_count = pairs.size() / 2;
       automatic detection_case_t a     = pairs[2 * ((2 * trial) % pair_count)];
@@ -804,7 +814,10 @@ module riftia_tb;
       automatic realtime         delay;
       configure(RESET_THRESHOLD, RESET_LIMIT);
       send(a, expect_one(a, 16'h0), tag, whole);
-      send(b, expect_either(b, b_new, 16'h0), tag, whole);
+      // B captures at its wcov, after A's last word, so a write in A's
+      // least squares reaches B; the later write of trial 1 may miss it
+      if (trial == 0) send(b, expect_one(b_new, 16'h0), tag, whole);
+      else send(b, expect_either(b, b_new, 16'h0), tag, whole);
       delay = (a.cycles > 0 ? a.cycles : 8000) * clk_period * (trial == 0 ? 0.7 : 0.95);
       #(delay);
       configure(b_new.threshold, b_new.limit);
@@ -885,15 +898,409 @@ module riftia_tb;
   endtask
 
   // ==========================================================================
+  // Timing against the cycle model
+  // ==========================================================================
+
+  task automatic check_mean(input real measured, input real model, input int intervals);
+    real allowed;
+    allowed = MODEL_SHARE * model + MODEL_CYCLES + COVARIANCE_CYCLES / intervals;
+    if (measured > model + allowed || measured < model - allowed)
+      fail($sformatf("mean of %0.1f cycles a detection, model %0.1f, allowed %0.1f either way",
+                     measured, model, allowed));
+  endtask
+
+  // Cycles from the last word of detection d-1 to that of d when the list
+  // runs back to back from its start, as in the model: the wcov spacing of
+  // d, plus the wait at its own wcov, less the wait at the next one
+  function automatic real model_spacing(detection_case_t current, detection_case_t following, bit last);
+    return real'(current.cycles) + real'(current.exposed) - (last ? 2.0 : real'(following.exposed));
+  endfunction
+
+  // Cycles from beat 15 of a detection sent alone to its last word: a whole
+  // covariance (the wait of the list's first detection) and its own work
+  function automatic real model_alone(detection_case_t first, detection_case_t current,
+                                      detection_case_t following, bit last);
+    return real'(first.exposed) + real'(current.cycles) - (last ? 2.0 : real'(following.exposed));
+  endfunction
+
+  task automatic check_spacing(ref detection_case_t list[$], input logic [15:0] first_tag);
+    real measured;
+    real model;
+    for (int d = 1; d < list.size(); d++) begin
+      if (!monitor.done_time.exists(first_tag + d) || !monitor.done_time.exists(first_tag + d - 1)) continue;
+      measured = (monitor.done_time[first_tag + d] - monitor.done_time[first_tag + d - 1]) / clk_period;
+      model    = model_spacing(list[d], list[(d + 1) % list.size()], d + 1 == list.size());
+      $display("INFO detection %0d: %0d cycles after the previous one, model %0d", d, $rtoi(measured + 0.5),
+               $rtoi(model + 0.5));
+      if (measured > model * (1.0 + MODEL_SHARE) + MODEL_CYCLES || measured < model * (1.0 - MODEL_SHARE) - MODEL_CYCLES)
+        fail($sformatf("detection %0d took %0d cycles after the previous one, model %0d", d,
+                       $rtoi(measured + 0.5), $rtoi(model + 0.5)));
+    end
+  endtask
+
+  // Sends one detection alone and checks that it returns in time
+  task automatic send_alone(ref detection_case_t list[$], input int d);
+    logic [15:0] tag;
+    bit          whole;
+    realtime     taken;
+    real         measured;
+    real         limit;
+    send(list[d], expect_one(list[d], 16'h0), tag, whole);
+    taken = $realtime;
+    drain(detection_ns);
+    limit = model_alone(list[0], list[d], list[(d + 1) % list.size()], d + 1 == list.size());
+    if (!monitor.done_time.exists(tag)) return;
+    measured = (monitor.done_time[tag] - taken) / clk_period;
+    $display("INFO detection %04h alone: %0d cycles from beat 15 to its last word, model %0d", tag,
+             $rtoi(measured + 0.5), $rtoi(limit + 0.5));
+    if (measured > limit * (1.0 + MODEL_SHARE) + MODEL_CYCLES)
+      fail($sformatf("detection %04h alone took %0d cycles, model %0d", tag, $rtoi(measured + 0.5),
+                     $rtoi(limit + 0.5)));
+  endtask
+
+  // ==========================================================================
+  // Run: overlap and zero_four
+  // ==========================================================================
+
+  // Detections back to back with no gap, so that each covariance runs in the
+  // lane cycles of its predecessor's back-transform, least squares and
+  // pairing. Words are bit-exact and each spacing follows the model.
+  task automatic run_back_to_back(input string name);
+    detection_case_t cases [$];
+    logic [15:0]     first_tag;
+
+    load(name, cases);
+    if (cases.size() < 2) begin
+      fail($sformatf("%s needs two detections", name));
+      return;
+    end
+    watchdog_ns = $realtime + 300000.0 + detection_ns * cases.size();
+    start_up();
+    read_identifier();
+    first_tag = next_tag;
+    foreach (cases[d]) send_plain(cases[d]);
+    drain(detection_ns * cases.size());
+    check_spacing(cases, first_tag);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: single
+  // ==========================================================================
+
+  // One detection after reset with nothing behind it: its lcov finds no
+  // slot and must not wait. The same after long gaps, with one and with no
+  // source.
+  task automatic run_single();
+    detection_case_t cases [$];
+    detection_case_t zeros [$];
+
+    load("overlap.txt", cases);
+    load("zero_four.txt", zeros);
+    if (cases.size() < 3 || zeros.size() < 2) begin
+      fail("single run needs overlap.txt and zero_four.txt");
+      return;
+    end
+    watchdog_ns = $realtime + 300000.0 + 4.0 * detection_ns;
+    start_up();
+    read_identifier();
+    send_alone(cases, 0);
+    repeat (5000) @(negedge clk);
+    send_alone(zeros, 1);
+    repeat (5000) @(negedge clk);
+    send_alone(cases, 2);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: hold
+  // ==========================================================================
+
+  // res_ready is held low from the start. Detections 0 and 1 fill the result
+  // queue, detection 2 (one source, short pairing) waits before its results,
+  // and the covariance of detection 3 must run to its end meanwhile. After
+  // the release, detection 3 follows detection 2 by its work alone. Then
+  // long stretches of res_ready low while the rest runs.
+  task automatic run_hold();
+    detection_case_t cases [$];
+    logic [15:0]     first_tag;
+    real             hold_cycles;
+    real             measured;
+    real             model;
+    realtime         deadline;
+
+    load("hold.txt", cases);
+    if (cases.size() < 6) begin
+      fail("hold run needs six detections");
+      return;
+    end
+    watchdog_ns = $realtime + 400000.0 + 3.0 * detection_ns * cases.size();
+    start_up();
+    read_identifier();
+
+    first_tag = next_tag;
+    hold_cycles = 2.0 * cases[0].exposed + cases[0].cycles + cases[1].cycles + cases[2].cycles + 2000.0;
+    monitor.ready_mode = 1;
+    fork
+      for (int d = 0; d < 4; d++) send_plain(cases[d]);
+      begin
+        #(hold_cycles * clk_period);
+        if (monitor.words_taken != 0) fail("words taken while res_ready was low");
+        if (res_valid !== 1'b1) fail("no result waiting at the end of the hold");
+        $display("INFO res_ready low for %0d cycles", $rtoi(hold_cycles));
+        monitor.ready_mode = 0;
+      end
+    join
+    drain(4.0 * detection_ns);
+
+    if (monitor.done_time.exists(first_tag + 2) && monitor.done_time.exists(first_tag + 3)) begin
+      measured = (monitor.done_time[first_tag + 3] - monitor.done_time[first_tag + 2]) / clk_period;
+      model    = real'(cases[3].cycles) - real'(cases[4].exposed);
+      $display("INFO detection 3: %0d cycles after detection 2 once released, model %0d with its covariance done",
+               $rtoi(measured + 0.5), $rtoi(model + 0.5));
+      if (measured > model * (1.0 + MODEL_SHARE) + MODEL_CYCLES)
+        fail($sformatf("detection 3 took %0d cycles after the release, model %0d: its covariance did not end in the hold",
+                       $rtoi(measured + 0.5), $rtoi(model + 0.5)));
+    end else begin
+      fail("detections 2 and 3 did not come back");
+    end
+
+    deadline = $realtime + 3.0 * detection_ns * cases.size();
+    fork
+      for (int d = 4; d < cases.size(); d++) send_plain(cases[d]);
+      begin
+        while (monitor.detections_seen < cases.size() && $realtime < deadline) begin
+          monitor.ready_mode = 1;
+          repeat (3000) @(negedge clk);
+          monitor.ready_mode    = 2;
+          monitor.ready_percent = 50;
+          repeat (200) @(negedge clk);
+        end
+        monitor.ready_mode = 0;
+      end
+    join
+    drain(detection_ns * cases.size());
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: sweep_next
+  // ==========================================================================
+
+  // A detection at a small sweep limit with a normal one right behind it.
+  // SWEEP_LIMIT goes back to 40 while the first runs, after its wcov and
+  // before its last word, so that the second captures 40 at its own wcov
+  // and starts with its flags clear.
+  task automatic run_sweep_next();
+    detection_case_t cases [$];
+
+    load("sweep_next.txt", cases);
+    if (cases.size() < 2) begin
+      fail("sweep_next run needs two detections");
+      return;
+    end
+    watchdog_ns = $realtime + 300000.0 + 3.0 * detection_ns * cases.size();
+    start_up();
+    read_identifier();
+    for (int p = 0; p + 1 < cases.size(); p += 2) begin
+      automatic detection_case_t first  = cases[p];
+      automatic detection_case_t second = cases[p + 1];
+      automatic int              taken;
+      drain(3.0 * detection_ns);
+      configure(first.threshold, first.limit, first.sweeps);
+      taken = driver.taken_time.size();
+      fork
+        begin
+          send_plain(first);
+          send_plain(second);
+        end
+        begin
+          wait (driver.taken_time.size() > taken);
+          #(0.5 * first.cycles * clk_period);
+          configure(second.threshold, second.limit, second.sweeps);
+        end
+      join
+    end
+    drain(3.0 * detection_ns);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: compute_reset_overlap
+  // ==========================================================================
+
+  // det_ready rises within the restart delay once a compute reset ends while
+  // the ring domain runs: 6 ring_clk and 12 clk cycles from r0 to the
+  // configuration, one more to det_ready
+  task automatic check_restart(input realtime ended);
+    realtime limit;
+    limit = ended + 6.0 * ring_period + 15.0 * clk_period;
+    while (det_ready !== 1'b1 && $realtime < limit + 50.0 * clk_period) @(negedge clk);
+    if (det_ready !== 1'b1) fail("det_ready did not rise after the compute reset");
+    else if ($realtime > limit)
+      fail($sformatf("det_ready rose %0.1f ns after the compute reset, restart delay %0.1f ns",
+                     $realtime - ended, limit - ended));
+    else $display("INFO det_ready rose %0.1f ns after the compute reset", $realtime - ended);
+  endtask
+
+  // Time after the last word of detection d-1 at which detection d is past
+  // its lcov, half way to its end, so that the covariance of d+1 runs
+  function automatic real inside_cycles(detection_case_t current);
+    real start;
+    start = current.lcov > 0 ? real'(current.lcov) : 0.0;
+    return start + 0.5 * (real'(current.cycles) - start);
+  endfunction
+
+  // Four-source detections at the reset configuration (even entries of
+  // reset_pairs.txt). A compute reset while detection 1 runs its least
+  // squares or pairing and the covariance of detection 2 runs beside it;
+  // detections 1 to 3 are lost. Detection 4 is offered from the first reset
+  // edge on and taken after it; it must start from a covariance of its own.
+  task automatic run_compute_reset_overlap();
+    detection_case_t pairs [$];
+    logic [15:0]     first_tag;
+    logic [31:0]     identifier;
+    bit              reset_done;
+
+    load("reset_pairs.txt", pairs);
+    if (pairs.size() < 8) begin
+      fail("compute_reset_overlap run needs eight detections");
+      return;
+    end
+    watchdog_ns = $realtime + 400000.0 + 12.0 * detection_ns;
+    start_up();
+    read_identifier();
+    ring.read_register(ADDR_ID, identifier);
+    write_counter(COUNTER_DETECTIONS, 32'd1000);
+
+    first_tag  = next_tag;
+    reset_done = 1'b0;
+    fork
+      for (int d = 0; d < 4; d++) begin
+        logic [15:0] tag;
+        bit          whole;
+        send(pairs[2 * d], expect_one(pairs[2 * d], 16'h0), tag, whole);
+      end
+      begin
+        automatic realtime ended;
+        wait (monitor.done_time.exists(first_tag));
+        #(inside_cycles(pairs[2]) * clk_period);
+        @(negedge clk);
+        $display("INFO compute reset with %0d detections outstanding", monitor.outstanding());
+        if (monitor.outstanding() < 3) fail("fewer than three detections outstanding at the compute reset");
+        fork
+          begin
+            compute_reset(4);
+            ended = $realtime;
+            reset_done = 1'b1;
+          end
+          begin
+            logic [15:0] tag;
+            bit          whole;
+            send(pairs[2], expect_one(pairs[2], 16'h0), tag, whole);
+            if (!whole) fail("detection offered through the compute reset was not taken whole");
+          end
+          begin
+            // the ring answers in its first cycle after the compute reset
+            wait (reset_done);
+            ring.expect_register(ADDR_ID, identifier);
+            ring.expect_register(ADDR_THRESHOLD, {16'h0, RESET_THRESHOLD});
+          end
+          begin
+            wait (reset_done);
+            check_restart(ended);
+          end
+        join
+      end
+    join
+    drain(2.0 * detection_ns);
+    if (monitor.detections_done != 2) fail($sformatf("%0d detections matched, expected 2", monitor.detections_done));
+
+    // back to back again after the reset
+    send_plain(pairs[0]);
+    send_plain(pairs[4]);
+    send_plain(pairs[6]);
+    drain(4.0 * detection_ns);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: ring_reset_overlap
+  // ==========================================================================
+
+  // SOURCE_LIMIT 2 written, then four snapshots back to back. A ring reset
+  // while detection 1 runs its least squares or pairing and the covariance
+  // of detection 2 runs beside it: detections 0 and 1 keep the limit of 2
+  // they captured, and detection 2 on capture the reset limit of 4 at their
+  // wcov. det_ready stays high through the reset, a beat is offered in the
+  // first clk cycle after it, and a packet whose header is sampled at m0+2
+  // is decoded.
+  task automatic run_ring_reset_overlap();
+    detection_case_t pairs [$];
+    logic [15:0]     first_tag;
+    logic [31:0]     value;
+    bit              reset_done;
+    bit              watching;
+
+    load("reset_pairs.txt", pairs);
+    if (pairs.size() < 8) begin
+      fail("ring_reset_overlap run needs eight detections");
+      return;
+    end
+    watchdog_ns = $realtime + 400000.0 + 12.0 * detection_ns;
+    start_up();
+    read_identifier();
+    configure(pairs[1].threshold, pairs[1].limit);
+
+    first_tag  = next_tag;
+    reset_done = 1'b0;
+    watching   = 1'b0;
+    fork
+      begin
+        logic [15:0] tag;
+        bit          whole;
+        send(pairs[1], expect_one(pairs[1], 16'h0), tag, whole);
+        send(pairs[3], expect_one(pairs[3], 16'h0), tag, whole);
+        send(pairs[4], expect_one(pairs[4], 16'h0), tag, whole);
+        send(pairs[6], expect_one(pairs[6], 16'h0), tag, whole);
+        wait (reset_done);
+        send(pairs[0], expect_one(pairs[0], 16'h0), tag, whole);
+      end
+      begin
+        wait (monitor.done_time.exists(first_tag));
+        #(inside_cycles(pairs[3]) * clk_period);
+        @(negedge ring_clk);
+        $display("INFO ring reset with %0d detections outstanding", monitor.outstanding());
+        if (monitor.outstanding() < 3) fail("fewer than three detections outstanding at the ring reset");
+        watching = 1'b1;
+        ring_reset(4);
+        reset_done = 1'b1;
+        @(negedge ring_clk);
+        ring.read_register(ADDR_LIMIT, value);
+        if (value !== {29'h0, RESET_LIMIT}) fail($sformatf("SOURCE_LIMIT reads %08h after the ring reset", value));
+        watching = 1'b0;
+        ring.expect_register(ADDR_THRESHOLD, {16'h0, RESET_THRESHOLD});
+      end
+      begin
+        wait (watching);
+        while (watching) begin
+          if (det_ready !== 1'b1) fail("det_ready low during a reset of the ring domain alone");
+          @(negedge clk);
+        end
+      end
+    join
+    drain(6.0 * detection_ns);
+    check_counters();
+  endtask
+
+  // ==========================================================================
   // Dispatch, watchdog and verdict
   // ==========================================================================
 
-  initial begin
-    if (!$value$plusargs("test=%s", test)) test = "workload";
-    if (!$value$plusargs("cases=%s", case_folder)) case_folder = "tests/cases";
-    $display("INFO run %s, clk period %0.3f ns", test, clk_period);
-
-    case (test)
+  // A run list such as +test=single,hold runs its parts one after another
+  // in one simulation.
+  task automatic run_named(input string name);
+    case (name)
       "workload"     : run_workload();
       "backpressure" : run_backpressure();
       "compute_reset": run_compute_reset();
@@ -929,8 +1336,33 @@ module riftia_tb;
         run_file("sweep_limit.txt");
         check_counters();
       end
-      default        : fail($sformatf("unknown run %s", test));
+      "overlap"               : run_back_to_back("overlap.txt");
+      "zero_four"             : run_back_to_back("zero_four.txt");
+      "single"                : run_single();
+      "hold"                  : run_hold();
+      "sweep_next"            : run_sweep_next();
+      "compute_reset_overlap" : run_compute_reset_overlap();
+      "ring_reset_overlap"    : run_ring_reset_overlap();
+      default        : fail($sformatf("unknown run %s", name));
     endcase
+
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("cases=%s", case_folder)) case_folder = "tests/cases";
+    $display("INFO run %s, clk period %0.3f ns", test, clk_period);
+
+    begin
+      int start;
+      start = 0;
+      for (int position = 0; position <= test.len(); position++) begin
+        if (position == test.len() || test[position] == ",") begin
+          run_named(test.substr(start, position - 1));
+          start = position + 1;
+        end
+      end
+    end
 
     finish_run();
   end

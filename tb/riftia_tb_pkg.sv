@@ -47,6 +47,8 @@ package riftia_tb_pkg;
     logic [5:0]          sweeps;
     logic [2:0]          words;
     logic [31:0]         cycles;
+    logic [31:0]         exposed;
+    logic signed [31:0]  lcov;
     logic [15:0][127:0]  beats;
     logic [3:0][63:0]    expected;
   } detection_case_t;
@@ -98,8 +100,9 @@ package riftia_tb_pkg;
   // ==========================================================================
 
   // The first line is a comment, then the detection count, then for each
-  // detection a header line (tag, threshold, limit, words, cycles and an
-  // optional sweep limit), 16 beats and the expected words. Returns the
+  // detection a header line (tag, threshold, limit, words, cycles, and
+  // optionally the sweep limit, the covariance cycles exposed at wcov and the
+  // cycles from wcov to lcov), 16 beats and the expected words. Returns the
   // number read, or -1 on a format error.
   function automatic int read_cases(input string path, ref detection_case_t list[$]);
     int              handle;
@@ -108,6 +111,9 @@ package riftia_tb_pkg;
     int              words;
     int              cycles;
     int              sweeps;
+    int              exposed;
+    int              lcov;
+    int              fields;
     string           line;
     logic [15:0]     tag;
     logic [15:0]     threshold;
@@ -138,7 +144,13 @@ package riftia_tb_pkg;
         void'($fgets(line, handle));
         status = $sscanf(line, "%h %h %h %d %d", tag, threshold, limit, words, cycles);
       end
+      // a line shorter than the format returns -1, so each length is tried
       if ($sscanf(line, "%h %h %h %d %d %d", tag, threshold, limit, words, cycles, sweeps) != 6) sweeps = 40;
+      fields = $sscanf(line, "%h %h %h %d %d %d %d %d", tag, threshold, limit, words, cycles, sweeps, exposed, lcov);
+      if (fields != 8) begin
+        exposed = 0;
+        lcov    = -1;
+      end
       if (status < 5 || words < 1 || words > 4) begin
         $display("ERROR %s: bad header of detection %0d", path, index);
         $fclose(handle);
@@ -151,6 +163,8 @@ package riftia_tb_pkg;
       entry.sweeps    = sweeps[5:0];
       entry.words     = words[2:0];
       entry.cycles    = cycles;
+      entry.exposed   = exposed;
+      entry.lcov      = lcov;
 
       for (int b = 0; b < 16; b++) begin
         status = $fscanf(handle, "%h", beat);

@@ -287,13 +287,13 @@ def alone_failures(name, detections, grouped, lanes, model):
 # ----------------------------------------------------------------------------
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("folder", nargs="?", default=os.path.join(ROOT, "tests", "cases", "r2"))
+    parser.add_argument("folder", nargs="?", default=os.path.join(ROOT, "tests", "cases"))
     parser.add_argument("--model", choices=sorted(MODELS), default="r2",
                         help="r1 writes the revision-2 runs' files from revision 1, for the bench's own check")
     parser.add_argument("--lanes", type=int, default=2)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--only", nargs="*", default=None, help="file names to write (default: all)")
-    parser.add_argument("--revision-1", dest="revision_1", default=os.path.join(ROOT, "tests", "cases"),
+    parser.add_argument("--revision-1", dest="revision_1", default=os.path.join(ROOT, "tests", "cases", "revision_1"),
                         help="folder of the revision-1 files to compare with")
     parser.add_argument("--alone", action="store_true", help="also run each detection alone and compare")
     arguments = parser.parse_args()

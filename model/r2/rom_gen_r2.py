@@ -17,7 +17,6 @@ import engine_r2   # noqa: E402
 import program_r2  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(HERE))
-RTL = os.path.join(ROOT, "rtl")
 GENERATOR = "model/r2/rom_gen_r2.py"
 LANE_RANGE = range(2, 7)
 
@@ -225,15 +224,6 @@ def render(name, tables):
     return "\n".join(lines)
 
 
-def output_folder(path):
-    # revision 2 is not built, so the block must not read these files
-    folder = os.path.realpath(path)
-    rtl = os.path.realpath(RTL)
-    if folder == rtl or folder.startswith(rtl + os.sep):
-        raise SystemExit("refused: %s lies in rtl/, which the built block reads" % path)
-    return folder
-
-
 def file_of(folder, name):
     return os.path.join(folder, TABLES[name][0] + ".sv")
 
@@ -310,13 +300,13 @@ def check(folder, lanes, tables):
 # ----------------------------------------------------------------------------
 def main():
     parser = argparse.ArgumentParser(description="write and check the revision-2 table ROMs")
-    parser.add_argument("folder", help="output folder, outside rtl/ (for example build/<name>/r2_roms)")
+    parser.add_argument("folder", help="output folder (rtl for the built block)")
     parser.add_argument("--lanes", type=int, nargs="+", default=list(LANE_RANGE), choices=list(LANE_RANGE),
                         help="lane counts whose tables the files hold (default: all)")
     parser.add_argument("--check-only", action="store_true", help="compare the files in the folder, write nothing")
     arguments = parser.parse_args()
 
-    folder = output_folder(arguments.folder)
+    folder = os.path.realpath(arguments.folder)
     counts = sorted(set(arguments.lanes))
     tables = {lanes: model_tables(lanes) for lanes in counts}
     if not arguments.check_only:

@@ -329,7 +329,7 @@ def detections_of(path, count=None):
 
 def main():
     parser = argparse.ArgumentParser(description="store write trace of the revision-2 cycle model")
-    parser.add_argument("cases", help="case file, as tests/cases/r2/*.txt")
+    parser.add_argument("cases", help="case file, as tests/cases/*.txt")
     parser.add_argument("--lanes", type=int, default=2)
     parser.add_argument("--detections", type=int, default=None, help="first detections only")
     parser.add_argument("--out", required=True, help="trace file")

@@ -16,13 +16,11 @@ mkdir -p "$work"
 case $unit in
   cmul)            sources="rtl/riftia_cmul.sv" ;;
   normalizer)      sources="rtl/riftia_normalizer.sv" ;;
-  lane)            sources="rtl/riftia_lane.sv rtl/riftia_cmul.sv rtl/riftia_normalizer.sv rtl/riftia_clock_gate.sv macros/ICGx1_ASAP7_75t_L.sv" ;;
   reduction_tree)  sources="rtl/riftia_reduction_tree.sv" ;;
   cordic)          sources="rtl/riftia_cordic.sv" ;;
   angle_unit)      sources="rtl/riftia_angle_unit.sv rtl/riftia_cordic.sv rtl/riftia_clock_gate.sv macros/ICGx1_ASAP7_75t_L.sv" ;;
   rsqrt)           sources="rtl/riftia_rsqrt.sv rtl/riftia_rsqrt_table.sv" ;;
   givens)          sources="rtl/riftia_givens.sv rtl/riftia_rsqrt.sv rtl/riftia_rsqrt_table.sv" ;;
-  rotation_unit)   sources="rtl/riftia_rotation_unit.sv rtl/riftia_givens.sv rtl/riftia_rsqrt.sv rtl/riftia_rsqrt_table.sv rtl/riftia_scalar_pipe.sv rtl/riftia_normalizer.sv rtl/riftia_cmul.sv rtl/riftia_clock_gate.sv macros/ICGx1_ASAP7_75t_L.sv" ;;
   *) echo "unknown unit $unit"; exit 2 ;;
 esac
 

@@ -12,13 +12,10 @@ failed=0
 runs=(
   "cmul 5000 1"
   "normalizer 20000 2"
-  "lane 20000 3"
   "reduction_tree 5000 4"
   "rsqrt 50000 5"
   "cordic 3000 6"
   "angle_unit 40 7"
-  "rotation_unit 400 8"
-  "rotation_unit 400 9"
 )
 
 for run in "${runs[@]}"; do

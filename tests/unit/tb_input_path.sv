@@ -30,6 +30,7 @@ module tb_input_path;
   logic                   event_framing_error;
   logic [4:0]             broadcast_subarray = '0;
   logic [3:0]             broadcast_element = '0;
+  logic [LANES-1:0][45:0] partner_sample;
   logic [45:0]            broadcast_sample;
   logic [LANES-1:0][4:0]  lane_subarray = '0;
   logic [LANES-1:0][3:0]  lane_element = '0;
@@ -73,13 +74,24 @@ module tb_input_path;
     .beat_select        (beat_select),
     .beat_data          (beat_data),
     .snapshot_loaded    (snapshot_loaded),
-    .broadcast_subarray (broadcast_subarray),
-    .broadcast_element  (broadcast_element),
-    .broadcast_sample   (broadcast_sample),
     .lane_subarray      (lane_subarray),
     .lane_element       (lane_element),
-    .lane_sample        (lane_sample)
+    .lane_sample        (lane_sample),
+    .partner_subarray   ({LANES{broadcast_subarray}}),
+    .partner_element    ({LANES{broadcast_element}}),
+    .partner_sample     (partner_sample)
   );
+
+  // Every partner port reads the address of the former broadcast port. The
+  // checks below take the last one, and each other one must agree with it.
+  assign broadcast_sample = partner_sample[LANES-1];
+
+  always @(negedge clk) begin
+    for (int lane = 0; lane < LANES - 1; lane++) begin
+      if (partner_sample[lane] !== partner_sample[LANES-1])
+        fail($sformatf("partner port %0d differs from partner port %0d", lane, LANES - 1));
+    end
+  end
 
   // ==========================================================================
   // Scoreboard

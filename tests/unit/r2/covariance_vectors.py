@@ -169,7 +169,7 @@ def main():
     with open(arguments.out, "w") as handle:
         handle.write("%d %d\n" % (arguments.lanes, len(RUNS)))
         for name, count in RUNS:
-            detections = detections_of(os.path.join(ROOT, "tests", "cases", "r2", name), count)
+            detections = detections_of(os.path.join(ROOT, "tests", "cases", name), count)
             machine = CovarianceMachine(program_r2.build_program(arguments.lanes), arguments.lanes)
             machine.run(detections)
             write_run(handle, name, machine)

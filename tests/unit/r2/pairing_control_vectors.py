@@ -138,7 +138,7 @@ def words(values, bits=46):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--lanes", type=int, default=2)
-    parser.add_argument("--cases", default=os.path.join(ROOT, "tests", "cases", "r2"))
+    parser.add_argument("--cases", default=os.path.join(ROOT, "tests", "cases"))
     parser.add_argument("--files", nargs="*", default=CASES)
     parser.add_argument("--detections", type=int, default=0, help="detections a file, 0 for all")
     parser.add_argument("--out", required=True)

@@ -2,22 +2,17 @@
 # ----------------------------------------------------------------------------
 # run_bench_r2.sh : top-level testbench runs on the revision-2 RTL
 # ----------------------------------------------------------------------------
-# usage: bash tests/unit/r2/run_bench_r2.sh [--revision 1] [--cases DIR] [RUN ...]
+# usage: bash tests/unit/r2/run_bench_r2.sh [--cases DIR] [RUN ...]
 #
-# Files of rtl/r2 replace those of rtl/ with the same name, and tb/r2 those of
-# tb/. With --revision 1 the bench is built on the revision-1 RTL alone, as a
-# check of the bench itself. Every run prints one line; the last line is
-# BENCH R2 PASS only when the build and every run passed.
+# Every run prints one line; the last line is BENCH R2 PASS only when the
+# build and every run passed.
 set -uo pipefail
 
-revision=2
-cases=tests/cases/r2
-lanes=2
+cases=tests/cases
 run_seconds=${RIFTIA_RUN_SECONDS:-900}
 runs=()
 while [ $# -gt 0 ]; do
   case $1 in
-    --revision) revision=$2; shift 2 ;;
     --cases)    cases=$2; shift 2 ;;
     *)          runs+=("$1"); shift ;;
   esac
@@ -28,7 +23,7 @@ if [ ${#runs[@]} -eq 0 ]; then
 fi
 
 build=${RIFTIA_R2_BUILD:-build/r2/bench}
-label="revision $revision"
+label="revision 2"
 mkdir -p "$build"
 
 verdict() {
@@ -46,38 +41,10 @@ fail_all() {
 # ============================================================================
 # Sources
 # ============================================================================
-# a file of the revision-2 folder replaces the file of the same name
-overlay() {
-  local base=$1
-  local over=$2
-  local file
-  for file in "$base"/*.sv; do
-    if [ -z "$over" ] || [ ! -e "$over/$(basename "$file")" ]; then
-      echo "$file"
-    fi
-  done
-  if [ -n "$over" ]; then
-    ls "$over"/*.sv
-  fi
-}
-
-if [ "$revision" = 2 ]; then
-  if ! ls rtl/r2/*.sv > /dev/null 2>&1; then
-    fail_all "rtl/r2 holds no RTL"
-  fi
-  roms=$build/roms
-  python3 model/r2/rom_gen_r2.py "$roms" --lanes "$lanes" > "$build/roms.log" 2>&1 \
-    || { tail -5 "$build/roms.log"; fail_all "table ROMs not written"; }
-  rtl=$(overlay rtl rtl/r2; ls "$roms"/*.sv)
-elif [ "$revision" = 1 ]; then
-  rtl=$(overlay rtl "")
-else
-  fail_all "unknown revision $revision"
-fi
-
 # the package first, the top last
-bench=$(overlay tb tb/r2 | grep -v -e reset_x.sv -e riftia_tb_pkg.sv -e '/riftia_tb.sv$')
-bench="tb/r2/riftia_tb_pkg.sv $bench tb/r2/riftia_tb.sv"
+rtl=$(ls rtl/*.sv)
+bench=$(ls tb/*.sv | grep -v -e reset_x.sv -e riftia_tb_pkg.sv -e '/riftia_tb.sv$')
+bench="tb/riftia_tb_pkg.sv $bench tb/riftia_tb.sv"
 
 [ -d "$cases" ] || fail_all "no case folder $cases"
 

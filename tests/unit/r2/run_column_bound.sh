@@ -9,7 +9,7 @@ unit=column_bound
 seed=${1:-1}
 root=$(pwd)
 work=${RIFTIA_R2_BUILD:-$root/build/r2/$unit}
-sources="rtl/r2/riftia_column_bound.sv rtl/riftia_clock_gate.sv macros/ICGx1_ASAP7_75t_L.sv"
+sources="rtl/riftia_column_bound.sv rtl/riftia_clock_gate.sv macros/ICGx1_ASAP7_75t_L.sv"
 failed=""
 
 for lanes in 2 4 6; do

@@ -8,7 +8,7 @@ set -uo pipefail
 unit=config_crossing
 root=$(pwd)
 work=${RIFTIA_R2_BUILD:-$root/build/r2/$unit}
-crossing=${1:-rtl/r2/riftia_config_crossing.sv}
+crossing=${1:-rtl/riftia_config_crossing.sv}
 mkdir -p "$work"
 
 verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTH --top-module tb_$unit -Mdir "$work/obj" -o tb \

@@ -9,8 +9,8 @@ unit=covariance_control
 root=$(pwd)
 work=${RIFTIA_R2_BUILD:-$root/build/r2/$unit}
 lanes_list=${*:-2 4}
-sources="rtl/r2/riftia_covariance_control.sv rtl/r2/riftia_lane.sv rtl/r2/riftia_vector_file.sv
-         rtl/r2/riftia_column_bound.sv rtl/r2/riftia_cmul.sv rtl/r2/riftia_normalizer.sv
+sources="rtl/riftia_covariance_control.sv rtl/riftia_lane.sv rtl/riftia_vector_file.sv
+         rtl/riftia_column_bound.sv rtl/riftia_cmul.sv rtl/riftia_normalizer.sv
          rtl/riftia_clock_gate.sv macros/ICGx1_ASAP7_75t_L.sv"
 failed=""
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------------
-# run_engine_build.sh : lint elaboration of the revision-2 top level
+# run_engine_build.sh : lint elaboration of the top level
 # ----------------------------------------------------------------------------
 # usage: bash tests/unit/r2/run_engine_build.sh  (from the repository root)
 #        RIFTIA_R2_EXTRA=<folder> to take units from another folder
@@ -18,57 +18,27 @@ fail() {
 }
 
 # ============================================================================
-# Tables
-# ============================================================================
-python3 model/r2/rom_gen_r2.py "$build/roms" --lanes "$lanes" > "$build/roms.log" 2>&1 \
-  || { tail -5 "$build/roms.log"; fail "(table generation)"; }
-
-# ============================================================================
 # Sources
 # ============================================================================
-# A revision-2 file replaces the revision-1 file of the same name. Every unit
-# that revision 2 changes must be present, or the top would quietly elaborate
-# with its revision-1 module.
-required="riftia_doa riftia_engine riftia_loader riftia_bank_array riftia_sequencer
-          riftia_lane_control riftia_lane riftia_rotation_unit riftia_scalar_pipe
-          riftia_column_bound"
-missing=
-for module in $required; do
-  [ -f "rtl/r2/$module.sv" ] || missing="$missing $module"
-done
-[ -z "$missing" ] || fail "(revision-2 files missing:$missing)"
-
-# RIFTIA_R2_EXTRA names a folder whose files stand in for rtl/r2 files of the
-# same name or add modules that rtl/r2 does not hold yet.
+# RIFTIA_R2_EXTRA names a folder whose files stand in for rtl/ files of the
+# same name or add modules that rtl/ does not hold yet.
 extra=${RIFTIA_R2_EXTRA:-}
-pick() {
-  if [ -n "$extra" ] && [ -f "$extra/$1" ]; then
-    echo "$extra/$1"
-  else
-    echo "rtl/r2/$1"
-  fi
-}
-
 files=$build/files.f
 : > "$files"
 for source in rtl/*.sv; do
   name=$(basename "$source")
-  if [ -f "rtl/r2/$name" ] || { [ -n "$extra" ] && [ -f "$extra/$name" ]; }; then
-    pick "$name" >> "$files"
+  if [ -n "$extra" ] && [ -f "$extra/$name" ]; then
+    echo "$extra/$name" >> "$files"
   else
     echo "$source" >> "$files"
   fi
 done
-for source in rtl/r2/*.sv; do
-  [ -f "rtl/$(basename "$source")" ] || pick "$(basename "$source")" >> "$files"
-done
 if [ -n "$extra" ]; then
   for source in "$extra"/*.sv; do
-    name=$(basename "$source")
-    [ -f "rtl/$name" ] || [ -f "rtl/r2/$name" ] || echo "$source" >> "$files"
+    [ -f "rtl/$(basename "$source")" ] || echo "$source" >> "$files"
   done
 fi
-ls macros/*.sv "$build"/roms/*.sv >> "$files"
+ls macros/*.sv >> "$files"
 
 # ============================================================================
 # Lint

@@ -11,7 +11,7 @@ set -uo pipefail
 unit=engine_trace
 root=$(pwd)
 build=${RIFTIA_R2_BUILD:-$root/build/r2/$unit}
-cases=${TRACE_CASES:-tests/cases/r2/workload.txt}
+cases=${TRACE_CASES:-tests/cases/workload.txt}
 lanes=${TRACE_LANES:-2}
 mode=${TRACE_MODE:-covariance}
 detections=${TRACE_DETECTIONS:-1}

@@ -9,7 +9,7 @@ unit=lane
 seed=${1:-1}
 root=$(pwd)
 work=${RIFTIA_R2_BUILD:-$root/build/r2/$unit}
-sources="rtl/r2/riftia_lane.sv rtl/r2/riftia_vector_file.sv rtl/r2/riftia_cmul.sv rtl/r2/riftia_normalizer.sv
+sources="rtl/riftia_lane.sv rtl/riftia_vector_file.sv rtl/riftia_cmul.sv rtl/riftia_normalizer.sv
          rtl/riftia_clock_gate.sv macros/ICGx1_ASAP7_75t_L.sv"
 failed=""
 

@@ -13,7 +13,7 @@ mkdir -p "$work"
 status=0
 
 # the pairing expander, from RIFTIA_R2_EXTRA where that folder holds one
-pairing=rtl/r2/riftia_pairing_control.sv
+pairing=rtl/riftia_pairing_control.sv
 if [ -n "${RIFTIA_R2_EXTRA:-}" ] && [ -f "$RIFTIA_R2_EXTRA/riftia_pairing_control.sv" ]; then
   pairing=$RIFTIA_R2_EXTRA/riftia_pairing_control.sv
 fi
@@ -31,7 +31,7 @@ for lanes in $lanes_list; do
 
   verilator --binary --timing -j 4 -Wno-fatal -Wno-WIDTH -Wno-lint -Wno-style \
     -GLANES="$lanes" --top-module tb_$unit -Mdir "$folder/obj" -o tb \
-    tests/unit/r2/tb_$unit.sv rtl/r2/riftia_lane_control.sv "$pairing" "$folder/roms/riftia_r2_sub_rom.sv" \
+    tests/unit/r2/tb_$unit.sv rtl/riftia_lane_control.sv "$pairing" "$folder/roms/riftia_r2_sub_rom.sv" \
     "$folder/roms/riftia_r2_sub_summary.sv" \
     > "$folder/build.log" 2>&1 \
     || { tail -30 "$folder/build.log"; echo "UNIT FAIL $unit (build, LANES=$lanes)"; exit 1; }

@@ -12,8 +12,8 @@ root=$(pwd)
 work=${RIFTIA_R2_BUILD:-$root/build/r2/$unit}
 lanes_list=${*:-2 4 6}
 detections=${RIFTIA_PAIRING_DETECTIONS:-0}
-sources="rtl/r2/riftia_pairing_control.sv rtl/r2/riftia_lane.sv rtl/r2/riftia_vector_file.sv rtl/r2/riftia_cmul.sv
-         rtl/r2/riftia_normalizer.sv rtl/riftia_clock_gate.sv macros/ICGx1_ASAP7_75t_L.sv"
+sources="rtl/riftia_pairing_control.sv rtl/riftia_lane.sv rtl/riftia_vector_file.sv rtl/riftia_cmul.sv
+         rtl/riftia_normalizer.sv rtl/riftia_clock_gate.sv macros/ICGx1_ASAP7_75t_L.sv"
 failed=""
 
 # vectors of all lane counts at once, one process each

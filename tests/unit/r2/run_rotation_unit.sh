@@ -10,9 +10,9 @@ count=${1:-3000}
 seed=${2:-1}
 root=$(pwd)
 work=${RIFTIA_R2_BUILD:-$root/build/r2/$unit}
-sources="rtl/r2/riftia_rotation_unit.sv rtl/r2/riftia_scalar_pipe.sv rtl/r2/riftia_va_file.sv
-         rtl/r2/riftia_scalar_file.sv rtl/r2/riftia_givens.sv rtl/riftia_rsqrt.sv rtl/riftia_rsqrt_table.sv
-         rtl/r2/riftia_normalizer.sv rtl/r2/riftia_scalar_multiplier.sv rtl/riftia_clock_gate.sv macros/ICGx1_ASAP7_75t_L.sv"
+sources="rtl/riftia_rotation_unit.sv rtl/riftia_scalar_pipe.sv rtl/riftia_va_file.sv
+         rtl/riftia_scalar_file.sv rtl/riftia_givens.sv rtl/riftia_rsqrt.sv rtl/riftia_rsqrt_table.sv
+         rtl/riftia_normalizer.sv rtl/riftia_scalar_multiplier.sv rtl/riftia_clock_gate.sv macros/ICGx1_ASAP7_75t_L.sv"
 mkdir -p "$work"
 
 if ! python3 tests/unit/r2/rotation_unit_vectors.py "$count" "$seed" "$work/vectors.txt" > "$work/vectors.log" 2>&1; then

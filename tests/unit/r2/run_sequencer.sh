@@ -26,7 +26,7 @@ if ! python3 tests/unit/r2/sequencer_vectors.py "$work/vectors.txt" --lanes $lan
 fi
 cat "$work/vectors.log"
 
-sources="rtl/r2/riftia_sequencer.sv $work/roms/riftia_r2_main_rom.sv"
+sources="rtl/riftia_sequencer.sv $work/roms/riftia_r2_main_rom.sv"
 if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTH --assert --top-module tb_$unit -GLANES=$lanes \
      -Mdir "$work/obj" -o tb tests/unit/r2/tb_$unit.sv $sources > "$work/build.log" 2>&1; then
   tail -30 "$work/build.log"
