@@ -153,6 +153,8 @@ set schedule_table_padding 2
 set cts_buffers        {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set cts_root_buffer    BUFx16f_ASAP7_75t_L
 set bank_clock_levels  2
+# Setup repair aims 20 ps past the clock, which the step from the router's estimate to extraction takes.
+set setup_margin       20
 set hold_margin        15
 set port_hold_margin   20
 

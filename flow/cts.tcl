@@ -119,7 +119,7 @@ set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
 detailed_placement
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -14,7 +14,7 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -congestion_report_file $build/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # Setup repair buffers long nets for their delay alone and can leave a slew above the limit once the wires
