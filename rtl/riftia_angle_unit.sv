@@ -63,9 +63,24 @@ module riftia_angle_unit (
       target_q <= angle_index;
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (cordic_done)
-      codes_q[target_q] <= cordic_code;
+  // one gate per code register, opened by the done pulse for its target
+  for (genvar slot = 0; slot < 8; slot++) begin : g_code
+    logic        code_clk;
+    logic [15:0] code_n_q;
+
+    riftia_clock_gate u_code_gate (
+      .clk         (clk),
+      .enable      (cordic_done & (target_q == 3'(slot))),
+      .test_enable (scan_en),
+      .gated_clk   (code_clk)
+    );
+
+    // held inverted, which saves the inverter behind the CORDIC's code flops
+    always_ff @(posedge code_clk) begin
+      code_n_q <= ~cordic_code;
+    end
+
+    assign codes_q[slot] = ~code_n_q;
   end
 
   assign angle_busy = cordic_busy || cordic_done;
@@ -103,12 +118,25 @@ module riftia_angle_unit (
       result_valid <= result_request;
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (result_request) begin
-      result_word <= {result_exponent, result_saturation, result_sweep, result_last || result_empty,
-                      result_empty ? 3'd0 : result_count, result_empty ? 2'd0 : result_index, result_tag,
-                      elevation, azimuth};
-    end
+  // the result word loads on a request only
+  logic word_clk;
+
+  riftia_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (result_request),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  // the angle codes are held inverted, so that the output needs no inverter
+  logic [31:0] angles_n_q;
+
+  always_ff @(posedge word_clk) begin
+    result_word[63:32] <= {result_exponent, result_saturation, result_sweep, result_last || result_empty,
+                           result_empty ? 3'd0 : result_count, result_empty ? 2'd0 : result_index, result_tag};
+    angles_n_q         <= ~{elevation, azimuth};
   end
+
+  assign result_word[31:0] = ~angles_n_q;
 
 endmodule

@@ -62,12 +62,14 @@ module riftia_bank_array #(
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
+      // address and data are free while their enable is low, so they
+      // default to a requester's fields instead of zero
       read_enable[bank]    = 1'b0;
-      read_address[bank]   = '0;
+      read_address[bank]   = shared_read_address;
       read_count[bank]     = '0;
       write_enable[bank]   = 1'b0;
-      write_address[bank]  = '0;
-      write_data[bank]     = '0;
+      write_address[bank]  = return_write_address;
+      write_data[bank]     = return_write_word;
       write_count[bank]    = '0;
       current_access[bank] = 1'b0;
       next_write[bank]     = 1'b0;

@@ -221,31 +221,59 @@ module riftia_column_bound #(
   assign finished_any = |entry_finished_q;
 
   logic entry_any;
+  logic dmax_clk;
 
   assign entry_any = |entry_valid_q;
 
-  always_ff @(posedge gated_clk) begin
+  // DMAX loads on a pass entry or a reset only
+  riftia_clock_gate u_dmax_gate (
+    .clk         (clk),
+    .enable      (entry_any | entry_start_q | reset),
+    .test_enable (scan_en),
+    .gated_clk   (dmax_clk)
+  );
+
+  always_ff @(posedge dmax_clk) begin
     if (reset) begin
       dmax_q     <= ZERO_WORD;
       dmax_key_q <= 28'sd0;
+    end else begin
+      dmax_q     <= maximum_word;
+      dmax_key_q <= maximum_key;
+    end
+  end
+
+  // DFIN loads on a DFIN word, a covariance pass entry, a larger finished
+  // word or a reset only
+  logic dfin_clk;
+  logic dfin_from_entry;
+  logic dfin_from_maximum;
+  logic dfin_from_finished;
+
+  assign dfin_from_entry    = entry_dfin_q;
+  assign dfin_from_maximum  = entry_covariance_q && (entry_any || entry_start_q);
+  assign dfin_from_finished = finished_any && finished_key > dfin_key_q;
+
+  riftia_clock_gate u_dfin_gate (
+    .clk         (clk),
+    .enable      (dfin_from_entry | dfin_from_maximum | dfin_from_finished | reset),
+    .test_enable (scan_en),
+    .gated_clk   (dfin_clk)
+  );
+
+  always_ff @(posedge dfin_clk) begin
+    if (reset) begin
       dfin_q     <= ZERO_WORD;
       dfin_key_q <= 28'sd0;
+    end else if (dfin_from_entry) begin
+      dfin_q     <= entry_word_q[0];
+      dfin_key_q <= entry_key_q[0];
+    end else if (dfin_from_maximum) begin
+      dfin_q     <= maximum_word;
+      dfin_key_q <= maximum_key;
     end else begin
-      if (entry_any || entry_start_q) begin
-        dmax_q     <= maximum_word;
-        dmax_key_q <= maximum_key;
-      end
-
-      if (entry_dfin_q) begin
-        dfin_q     <= entry_word_q[0];
-        dfin_key_q <= entry_key_q[0];
-      end else if (entry_covariance_q && (entry_any || entry_start_q)) begin
-        dfin_q     <= maximum_word;
-        dfin_key_q <= maximum_key;
-      end else if (finished_any && finished_key > dfin_key_q) begin
-        dfin_q     <= finished_word;
-        dfin_key_q <= finished_key;
-      end
+      dfin_q     <= finished_word;
+      dfin_key_q <= finished_key;
     end
   end
 
@@ -442,39 +470,37 @@ module riftia_column_bound #(
                           + 10'(maximum_exponent) - 10'sd46;
   end
 
-  // r + 3: product
-  logic [35:0]       product_q;
-  logic              floored_3_q;
-  logic              zero_bound_3_q;
-  logic signed [9:0] product_exponent_3_q;
-  logic signed [9:0] floor_total_3_q;
-
-  always_ff @(posedge gated_clk) begin
-    product_q            <= (36'(product_high_q) << 10) + 36'(product_low_q);
-    floored_3_q          <= floored_q;
-    zero_bound_3_q       <= zero_bound_q;
-    product_exponent_3_q <= product_exponent_q;
-    floor_total_3_q      <= floor_total_q;
-  end
-
-  // r + 4: bit length, halving and clamp
+  // r + 3: product, its bit length and the total
+  logic [35:0]        product;
   logic [5:0]         product_length;
   logic signed [10:0] total;
-  logic signed [10:0] half;
-  logic [7:0]         bound;
+  logic signed [10:0] total_q;
+  logic               zero_bound_3_q;
+
+  assign product = (36'(product_high_q) << 10) + 36'(product_low_q);
 
   always_comb begin
     product_length = 6'd0;
     for (int index = 0; index < 36; index++) begin
-      if (product_q[index])
+      if (product[index])
         product_length = 6'(index + 1);
     end
   end
 
   // totals carry the +1 of the rounding up, so half = ceil(L + E1 + E2 - 34) / 2
-  assign total = floored_3_q ? 11'(floor_total_3_q)
-                             : 11'($signed({1'b0, product_length})) + 11'(product_exponent_3_q);
-  assign half  = total >>> 1;
+  assign total = floored_q ? 11'(floor_total_q)
+                           : 11'($signed({1'b0, product_length})) + 11'(product_exponent_q);
+
+  always_ff @(posedge gated_clk) begin
+    total_q        <= total;
+    zero_bound_3_q <= zero_bound_q;
+  end
+
+  // r + 4: halving and clamp
+  logic signed [10:0] half;
+  logic [7:0]         bound;
+
+  assign half = total_q >>> 1;
 
   always_comb begin
     if (zero_bound_3_q || half < -11'sd128)
@@ -562,13 +588,22 @@ module riftia_column_bound #(
   logic [15:0] run_columns_q;
   logic [15:0] pending_clear;
 
+  logic run_clk;
+
   assign run_tag_next = (pending_set != '0) ? !run_tag_q : run_tag_q;
 
-  always_ff @(posedge gated_clk) begin
+  riftia_clock_gate u_run_gate (
+    .clk         (clk),
+    .enable      ((pending_set != '0) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (run_clk)
+  );
+
+  always_ff @(posedge run_clk) begin
     if (reset) begin
       run_tag_q     <= 1'b0;
       run_columns_q <= '0;
-    end else if (pending_set != '0) begin
+    end else begin
       run_tag_q     <= !run_tag_q;
       run_columns_q <= pending_set;
     end

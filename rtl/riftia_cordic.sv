@@ -83,9 +83,10 @@ module riftia_cordic (
 
   assign busy = (state_q != IDLE);
 
+  // Loaded every cycle without a hold path. The fields are used only in
+  // PREPARE, which always follows the start cycle.
   always_ff @(posedge clk) begin
-    if (start && state_q == IDLE)
-      fields_q <= operand[37:0];
+    fields_q <= operand[37:0];
   end
 
   // --------------------------------------------------------------------------
@@ -129,8 +130,14 @@ module riftia_cordic (
   assign y_step = y_q >>> step_q;
 
   always_ff @(posedge clk) begin
-    if (state_q == PREPARE) begin
+    if (state_q == PREPARE)
       zero_q <= is_zero;
+  end
+
+  // The vector and angle step outside ITERATE as well, since PREPARE reloads
+  // them and ROUND reads the angle before its own step lands.
+  always_ff @(posedge clk) begin
+    if (state_q == PREPARE) begin
       if (real_shifted < 19'sd0) begin
         x_q     <= -(24'(real_shifted) <<< 3);
         y_q     <= -(24'(imaginary_shifted) <<< 3);
@@ -140,7 +147,7 @@ module riftia_cordic (
         y_q     <= 24'(imaginary_shifted) <<< 3;
         angle_q <= 22'd0;
       end
-    end else if (state_q == ITERATE) begin
+    end else begin
       if (!y_q[23]) begin
         x_q     <= x_q + y_step;
         y_q     <= y_q - x_step;

@@ -337,6 +337,10 @@ module riftia_covariance_control #(
   } write_t;
 
   write_t write_q [1:WRITE_DELAY];
+  write_t write_out;
+
+  // the last stage in true polarity
+  assign write_out = (WRITE_DELAY % 2 == 0) ? ~write_q[WRITE_DELAY] : write_q[WRITE_DELAY];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -350,7 +354,7 @@ module riftia_covariance_control #(
           if (last_close)
             state_q <= STATE_DIAGONAL_TAIL;
         STATE_DIAGONAL_TAIL:
-          if (write_q[WRITE_DELAY].last_diagonal)
+          if (write_out.last_diagonal)
             state_q <= STATE_BOUNDS;
         STATE_BOUNDS:
           if (take_product)
@@ -359,7 +363,7 @@ module riftia_covariance_control #(
           if (last_close)
             state_q <= STATE_OFF_TAIL;
         STATE_OFF_TAIL:
-          if (write_q[WRITE_DELAY].last_off)
+          if (write_out.last_off)
             state_q <= STATE_IDLE;
         default:
           state_q <= STATE_IDLE;
@@ -382,13 +386,15 @@ module riftia_covariance_control #(
     placed_write.last_off      = slot && offer_last && (state_q == STATE_OFF_TAIL);
   end
 
+  // Every stage holds the complement of the stage before it, so that the
+  // flops of the delay line chain without an inverter between them.
   always_ff @(posedge clk) begin
     if (reset) begin
       for (int stage = 1; stage <= WRITE_DELAY; stage++) begin
-        write_q[stage].enable        <= '0;
-        write_q[stage].first         <= 1'b0;
-        write_q[stage].last_diagonal <= 1'b0;
-        write_q[stage].last_off      <= 1'b0;
+        write_q[stage].enable        <= (stage % 2 == 0) ? '1 : '0;
+        write_q[stage].first         <= (stage % 2 == 0);
+        write_q[stage].last_diagonal <= (stage % 2 == 0);
+        write_q[stage].last_off      <= (stage % 2 == 0);
       end
     end else begin
       write_q[1].enable        <= placed_write.enable;
@@ -396,10 +402,10 @@ module riftia_covariance_control #(
       write_q[1].last_diagonal <= placed_write.last_diagonal;
       write_q[1].last_off      <= placed_write.last_off;
       for (int stage = 2; stage <= WRITE_DELAY; stage++) begin
-        write_q[stage].enable        <= write_q[stage - 1].enable;
-        write_q[stage].first         <= write_q[stage - 1].first;
-        write_q[stage].last_diagonal <= write_q[stage - 1].last_diagonal;
-        write_q[stage].last_off      <= write_q[stage - 1].last_off;
+        write_q[stage].enable        <= ~write_q[stage - 1].enable;
+        write_q[stage].first         <= ~write_q[stage - 1].first;
+        write_q[stage].last_diagonal <= ~write_q[stage - 1].last_diagonal;
+        write_q[stage].last_off      <= ~write_q[stage - 1].last_off;
       end
     end
   end
@@ -409,9 +415,9 @@ module riftia_covariance_control #(
     write_q[1].address  <= placed_write.address;
     write_q[1].diagonal <= placed_write.diagonal;
     for (int stage = 2; stage <= WRITE_DELAY; stage++) begin
-      write_q[stage].bank     <= write_q[stage - 1].bank;
-      write_q[stage].address  <= write_q[stage - 1].address;
-      write_q[stage].diagonal <= write_q[stage - 1].diagonal;
+      write_q[stage].bank     <= ~write_q[stage - 1].bank;
+      write_q[stage].address  <= ~write_q[stage - 1].address;
+      write_q[stage].diagonal <= ~write_q[stage - 1].diagonal;
     end
   end
 
@@ -444,7 +450,7 @@ module riftia_covariance_control #(
     if (reset)
       done_q <= 1'b0;
     else
-      done_q <= write_q[WRITE_DELAY].last_off;
+      done_q <= write_out.last_off;
   end
 
   // ==========================================================================
@@ -468,16 +474,16 @@ module riftia_covariance_control #(
       norm_exponent_select[lane] = norm_diagonal[lane] ? OUTPUT_AUTOMATIC : 2'd0;
       norm_exponent[lane]        = (write_q[1].enable[lane] && !write_q[1].diagonal) ? exponent_q[lane] : 8'd0;
 
-      write_enable[lane]         = write_q[WRITE_DELAY].enable[lane];
-      write_covariance[lane]     = write_q[WRITE_DELAY].enable[lane];
-      write_bank[lane]           = write_q[WRITE_DELAY].enable[lane] ? {1'b0, write_q[WRITE_DELAY].bank[lane]} : 4'd0;
-      write_address[lane]        = write_q[WRITE_DELAY].enable[lane] ? write_q[WRITE_DELAY].address[lane] : 5'd0;
+      write_enable[lane]         = write_out.enable[lane];
+      write_covariance[lane]     = write_out.enable[lane];
+      write_bank[lane]           = write_out.enable[lane] ? {1'b0, write_out.bank[lane]} : 4'd0;
+      write_address[lane]        = write_out.enable[lane] ? write_out.address[lane] : 5'd0;
     end
   end
 
-  assign diagonal_start      = write_q[WRITE_DELAY].first;
-  assign diagonal_last       = write_q[WRITE_DELAY].last_diagonal;
-  assign diagonal_covariance = (write_q[WRITE_DELAY].enable != '0) && write_q[WRITE_DELAY].diagonal;
+  assign diagonal_start      = write_out.first;
+  assign diagonal_last       = write_out.last_diagonal;
+  assign diagonal_covariance = (write_out.enable != '0) && write_out.diagonal;
   assign covariance_done     = done_q;
 
   // ==========================================================================

@@ -117,12 +117,13 @@ module riftia_input_queue (
     end
   end
 
+  // Data and tag load every cycle without a hold path. They are used only
+  // after an accepted beat (write_enable_q, tag_write_q), whose cycle always
+  // loads them.
   always_ff @(posedge clk) begin
     write_address_q <= {write_slot, start ? 4'd0 : write_beat};
-    if (det_valid) begin
-      write_data_q <= det_data;
-      tag_q        <= det_tag;
-    end
+    write_data_q    <= det_data;
+    tag_q           <= det_tag;
   end
 
   // tag of each slot

@@ -61,10 +61,18 @@ module riftia_reduction_tree #(
     end
   end
 
+  // The totals are held inverted, so that neither the pair registers nor the
+  // outputs need an inverter.
+  logic [47:0] total_real_n_q;
+  logic [47:0] total_imaginary_n_q;
+
   always_ff @(posedge clk) begin
-    total_real      <= sum_real;
-    total_imaginary <= sum_imaginary;
+    total_real_n_q      <= ~sum_real;
+    total_imaginary_n_q <= ~sum_imaginary;
   end
+
+  assign total_real      = ~total_real_n_q;
+  assign total_imaginary = ~total_imaginary_n_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -96,21 +96,49 @@ module riftia_ring_slice #(
 
   // a read copies the whole register at its address byte, so that its four
   // data bytes come from one value even while a counter carries
-  always_ff @(posedge ring_clk) begin
-    if (byte_index == 3'd1) begin
-      address_q <= ring_in_data;
-      if (read_hit_q)
-        holding_q <= read_value;
+  logic address_clk;
+  logic holding_clk;
+
+  riftia_clock_gate u_address_gate (
+    .clk         (ring_clk),
+    .enable      (byte_index == 3'd1),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  riftia_clock_gate u_holding_gate (
+    .clk         (ring_clk),
+    .enable      ((byte_index == 3'd1) & read_hit_q),
+    .test_enable (scan_en),
+    .gated_clk   (holding_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    address_q <= ring_in_data;
+  end
+
+  always_ff @(posedge holding_clk) begin
+    holding_q <= read_value;
+  end
+
+  // write data bytes 0 to 2, one gate each
+  for (genvar index = 0; index < 3; index++) begin : g_write_byte
+    logic byte_clk;
+
+    riftia_clock_gate u_byte_gate (
+      .clk         (ring_clk),
+      .enable      (write_hit_q & (byte_index == 3'(index + 2))),
+      .test_enable (scan_en),
+      .gated_clk   (byte_clk)
+    );
+
+    logic [7:0] byte_q;
+
+    always_ff @(posedge byte_clk) begin
+      byte_q <= ring_in_data;
     end
 
-    if (write_hit_q) begin
-      if (byte_index == 3'd2)
-        write_low_q[7:0] <= ring_in_data;
-      if (byte_index == 3'd3)
-        write_low_q[15:8] <= ring_in_data;
-      if (byte_index == 3'd4)
-        write_low_q[23:16] <= ring_in_data;
-    end
+    assign write_low_q[8 * index +: 8] = byte_q;
   end
 
   assign commit      = write_hit_q & (byte_index == 3'd5);
@@ -151,7 +179,6 @@ module riftia_ring_slice #(
   // Registers and counters
   // ==========================================================================
 
-  logic        register_clk;
   logic [15:0] threshold_q;
   logic [2:0]  source_limit_q;
   logic [5:0]  sweep_limit_q;
@@ -161,59 +188,157 @@ module riftia_ring_slice #(
   logic [31:0] sweep_limits_q;
   logic [31:0] saturations_q;
 
-  riftia_clock_gate u_clock_gate (
+  logic write_threshold;
+  logic write_source_limit;
+  logic write_sweep_limit;
+  logic write_detections;
+  logic write_results;
+  logic write_framing_errors;
+  logic write_sweep_limits;
+  logic write_saturations;
+
+  assign write_threshold      = commit & (address_q == ADDRESS_THRESHOLD);
+  assign write_source_limit   = commit & (address_q == ADDRESS_SOURCE_LIMIT);
+  assign write_sweep_limit    = commit & (address_q == ADDRESS_SWEEP_LIMIT);
+  assign write_detections     = commit & (address_q == ADDRESS_DETECTIONS);
+  assign write_results        = commit & (address_q == ADDRESS_RESULTS);
+  assign write_framing_errors = commit & (address_q == ADDRESS_FRAMING_ERRORS);
+  assign write_sweep_limits   = commit & (address_q == ADDRESS_SWEEP_LIMITS);
+  assign write_saturations    = commit & (address_q == ADDRESS_SATURATIONS);
+
+  // one gate per register, so that none needs a hold path
+  logic threshold_clk;
+  logic source_limit_clk;
+  logic sweep_limit_clk;
+  logic detections_clk;
+  logic results_clk;
+  logic framing_errors_clk;
+  logic sweep_limits_clk;
+  logic saturations_clk;
+
+  riftia_clock_gate u_threshold_gate (
     .clk         (ring_clk),
-    .enable      (commit | increment_valid | ring_reset),
+    .enable      (write_threshold | ring_reset),
     .test_enable (scan_en),
-    .gated_clk   (register_clk)
+    .gated_clk   (threshold_clk)
   );
 
-  // A write in the same cycle as an increment wins and the increment is lost.
-  always_ff @(posedge register_clk) begin
-    if (ring_reset) begin
-      threshold_q      <= 16'h0200;
-      source_limit_q   <= 3'd4;
-      sweep_limit_q    <= 6'd40;
-      detections_q     <= 32'd0;
-      results_q        <= 32'd0;
+  riftia_clock_gate u_source_limit_gate (
+    .clk         (ring_clk),
+    .enable      (write_source_limit | ring_reset),
+    .test_enable (scan_en),
+    .gated_clk   (source_limit_clk)
+  );
+
+  riftia_clock_gate u_sweep_limit_gate (
+    .clk         (ring_clk),
+    .enable      (write_sweep_limit | ring_reset),
+    .test_enable (scan_en),
+    .gated_clk   (sweep_limit_clk)
+  );
+
+  riftia_clock_gate u_detections_gate (
+    .clk         (ring_clk),
+    .enable      (write_detections | increment_valid | ring_reset),
+    .test_enable (scan_en),
+    .gated_clk   (detections_clk)
+  );
+
+  riftia_clock_gate u_results_gate (
+    .clk         (ring_clk),
+    .enable      (write_results | increment_valid | ring_reset),
+    .test_enable (scan_en),
+    .gated_clk   (results_clk)
+  );
+
+  riftia_clock_gate u_framing_errors_gate (
+    .clk         (ring_clk),
+    .enable      (write_framing_errors | increment_valid | ring_reset),
+    .test_enable (scan_en),
+    .gated_clk   (framing_errors_clk)
+  );
+
+  riftia_clock_gate u_sweep_limits_gate (
+    .clk         (ring_clk),
+    .enable      (write_sweep_limits | increment_valid | ring_reset),
+    .test_enable (scan_en),
+    .gated_clk   (sweep_limits_clk)
+  );
+
+  riftia_clock_gate u_saturations_gate (
+    .clk         (ring_clk),
+    .enable      (write_saturations | increment_valid | ring_reset),
+    .test_enable (scan_en),
+    .gated_clk   (saturations_clk)
+  );
+
+  // configuration
+  always_ff @(posedge threshold_clk) begin
+    if (ring_reset)
+      threshold_q <= 16'h0200;
+    else
+      threshold_q <= write_value[15:0];
+  end
+
+  always_ff @(posedge source_limit_clk) begin
+    if (ring_reset)
+      source_limit_q <= 3'd4;
+    else
+      source_limit_q <= write_value[2:0];
+  end
+
+  always_ff @(posedge sweep_limit_clk) begin
+    if (ring_reset)
+      sweep_limit_q <= 6'd40;
+    else
+      sweep_limit_q <= write_value[5:0];
+  end
+
+  // counters: a write in the same cycle as an increment wins and the
+  // increment is lost
+  always_ff @(posedge detections_clk) begin
+    if (ring_reset)
+      detections_q <= 32'd0;
+    else if (write_detections)
+      detections_q <= write_value;
+    else
+      detections_q <= detections_q + 32'(increment_detections);
+  end
+
+  always_ff @(posedge results_clk) begin
+    if (ring_reset)
+      results_q <= 32'd0;
+    else if (write_results)
+      results_q <= write_value;
+    else
+      results_q <= results_q + 32'(increment_results);
+  end
+
+  always_ff @(posedge framing_errors_clk) begin
+    if (ring_reset)
       framing_errors_q <= 32'd0;
-      sweep_limits_q   <= 32'd0;
-      saturations_q    <= 32'd0;
-    end else begin
-      if (commit && address_q == ADDRESS_THRESHOLD)
-        threshold_q <= write_value[15:0];
+    else if (write_framing_errors)
+      framing_errors_q <= write_value;
+    else
+      framing_errors_q <= framing_errors_q + 32'(increment_framing_errors);
+  end
 
-      if (commit && address_q == ADDRESS_SOURCE_LIMIT)
-        source_limit_q <= write_value[2:0];
+  always_ff @(posedge sweep_limits_clk) begin
+    if (ring_reset)
+      sweep_limits_q <= 32'd0;
+    else if (write_sweep_limits)
+      sweep_limits_q <= write_value;
+    else
+      sweep_limits_q <= sweep_limits_q + 32'(increment_sweep_limits);
+  end
 
-      if (commit && address_q == ADDRESS_SWEEP_LIMIT)
-        sweep_limit_q <= write_value[5:0];
-
-      if (commit && address_q == ADDRESS_DETECTIONS)
-        detections_q <= write_value;
-      else if (increment_valid)
-        detections_q <= detections_q + 32'(increment_detections);
-
-      if (commit && address_q == ADDRESS_RESULTS)
-        results_q <= write_value;
-      else if (increment_valid)
-        results_q <= results_q + 32'(increment_results);
-
-      if (commit && address_q == ADDRESS_FRAMING_ERRORS)
-        framing_errors_q <= write_value;
-      else if (increment_valid)
-        framing_errors_q <= framing_errors_q + 32'(increment_framing_errors);
-
-      if (commit && address_q == ADDRESS_SWEEP_LIMITS)
-        sweep_limits_q <= write_value;
-      else if (increment_valid)
-        sweep_limits_q <= sweep_limits_q + 32'(increment_sweep_limits);
-
-      if (commit && address_q == ADDRESS_SATURATIONS)
-        saturations_q <= write_value;
-      else if (increment_valid)
-        saturations_q <= saturations_q + 32'(increment_saturations);
-    end
+  always_ff @(posedge saturations_clk) begin
+    if (ring_reset)
+      saturations_q <= 32'd0;
+    else if (write_saturations)
+      saturations_q <= write_value;
+    else
+      saturations_q <= saturations_q + 32'(increment_saturations);
   end
 
   always_comb begin
