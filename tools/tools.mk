@@ -54,6 +54,9 @@ export CTS_TOOL_OPTIONS := -max_skew 30
 run_layout = @echo "layout stage $(1), log $(2)"; $(3) $(LAYOUT) -threads $(FLOW_THREADS) -no_splash -exit -log $(2) flow/$(1).tcl > /dev/null 2>&1 \
              || { tail -30 $(2); exit 1; }
 
+# settings of the router's own for the repair on extracted routes, read by flow/eco.tcl
+export ECO_SETTINGS := tools/eco_settings.tcl
+
 # a project script that reads a database in the layout tool
 run_layout_script = $(LAYOUT) -threads $(FLOW_THREADS) -no_splash -exit $(1)
 
