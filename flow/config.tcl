@@ -27,7 +27,7 @@ proc read_stage {stage} {
   read_corner_libraries
   read_db $::build/$stage.odb
   set ::scan_enable_free 1
-  set ::clock_tree_built [expr {$stage in {cts route finish}}]
+  set ::clock_tree_built [expr {$stage in {cts route eco finish}}]
   read_sdc $::func_sdc
   if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
   source $::env(PLATFORM_DIR)/setRC.tcl
@@ -155,6 +155,8 @@ set cts_root_buffer    BUFx16f_ASAP7_75t_L
 set bank_clock_levels  2
 # Setup repair aims 20 ps past the clock, which the step from the router's estimate to extraction takes.
 set setup_margin       20
+# The repair on extracted routes aims 5 ps past the clock, for the step from the tree's views to sign-off.
+set eco_setup_margin   5
 set hold_margin        15
 set port_hold_margin   20
 
