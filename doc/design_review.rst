@@ -20,16 +20,16 @@ stands, each with the case that shows it. Rows R-15 to R-20 come from a review o
 worked the cases of bank conflicts between two overlapped detections, a reset of
 each domain alone, back-pressure at the results, a sweep-limit detection followed
 by a normal one, N = 0 beside N = 4 and the budget by phase through the revision
-and the requirements alone. At commit ``884bdde`` the revision-2 top-level bench passes
-its runs for these cases on the revision's RTL, which is not yet the built block, so the
-rows stay open until it is. Rows R-22 to R-32 record faults that writing the units of the
-revision found in its cycle model and in revision 1.
+and the requirements alone. Revision 2 is the built block from commit ``84e5fbe``, and
+its top-level bench runs for these cases in the sign-off bench check. Rows R-22 to R-32
+record faults that writing the units of the revision found in its cycle model and in
+revision 1, and rows R-33 and R-34 faults of the revision built as the block.
 
 Bench runs are named by their ``+test`` argument. The model checks are those of the
 bit-exact model and its budget report, and the flow checks run in CI on the placed
 and routed design. A row is open while its fault or a covering test remains, and
 passed once all its covering tests have passed on the complete RTL at two lanes and
-on its layout. Row DR-12 is replaced by row R-9.
+on its layout. Row DR-12 is replaced by row R-9, and row R-14 by row R-34.
 
 .. list-table::
    :header-rows: 1
@@ -318,12 +318,12 @@ on its layout. Row DR-12 is replaced by row R-9.
        The mutant check runs only benches of the block's top, so the engine unit
        bench, with its own schedule, cannot count. Unit benches at two lanes drive
        the conditions directly (run record *Surviving mutants and unit tests*).
-     - Mutant check: 29 of 30 caught (one proved equivalent) and 17 of 20 in
-       control logic (two proved equivalent). ``tests/unit/mutants``: the bank
-       array bench kills mutants 28 and 100, the lane control bench kills 99 and,
-       through the unit's internal counts, 97; each was seen to fail on a copy of
-       the RTL with the mutation written in.
-     - open
+     - Mutant check of revision 1: 29 of 30 caught (one proved equivalent) and 17 of
+       20 in control logic (two proved equivalent). Unit benches of the revision-1
+       bank array and lane control killed mutants 28, 100, 99 and 97; each was seen to
+       fail on a copy of the RTL with the mutation written in. They left the
+       repository with revision 1, whose bank array and lane control they drive.
+     - replaced by R-34
    * - R-15
      - After a reset one detection arrives and nothing follows. It reaches the
        load of the next detection (lcov) after its back-transform, no slot of the
@@ -336,9 +336,9 @@ on its layout. Row DR-12 is replaced by row R-9.
        takes the covariance if it has ended, waits if it runs, and otherwise
        waits for a slot and runs the load and the whole covariance. After a reset
        the program starts at wcov (Engine Revision 2, section 2.5).
-     - Planned: revision-2 cycle model with a single detection after a gap, and a
-       bench run of one detection after reset on the revision-2 RTL.
-     - open
+     - Revision-2 cycle model with a single detection after a gap; bench run
+       ``single`` (one detection after reset) on the built block.
+     - passed
    * - R-16
      - At four sources and two lanes, [G | C] of both axes needs all 64 words 24
        to 31 of the eigenvector banks, and the map first given put rows 0 and 1
@@ -352,10 +352,10 @@ on its layout. Row DR-12 is replaced by row R-9.
        the pivot row is copied to VR before each elimination; lane cycles are
        shared between the detections and between passes by whole cycles only
        (sections 2.4 and 4.1).
-     - Bank-port and ownership assertions of the revision-2 cycle model: held in
-       every run of its checks (cycle-budget run record, attempt 5). Planned: the
-       bank array assertion in every bench run of the revision-2 RTL.
-     - open
+     - Bank-port and ownership assertions of the revision-2 cycle model, held in
+       every run of its checks (cycle-budget run record, attempt 5); the bank array
+       assertions, live in every bench run of the built block.
+     - passed
    * - R-17
      - The Wilkinson shift of the pairing with one reciprocal square root: for h =
        0.3j and bc = 0.02, z = h^2 + bc = -0.07, the core returns zero for a
@@ -368,8 +368,9 @@ on its layout. Row DR-12 is replaced by row R-9.
        square root first planned cannot give a complex root.
      - Revision-2 cycle model against the floating-point reference, 40 detections
        at each of five noise levels: median 0 to 1 code, passed (cycle-budget run
-       record, attempt 5). Planned: the same bench runs on the revision-2 RTL.
-     - open
+       record, attempt 5); every bench run of the built block bit-exact against that
+       model.
+     - passed
    * - R-18
      - Detections A and B are queued. While A is in its least squares, after B's
        load has started, the threshold is set to 0xFFFF. The Interfaces document
@@ -381,8 +382,8 @@ on its layout. Row DR-12 is replaced by row R-9.
        the previous detection's last result word; the tag stays captured at the
        end of the load (section 4.3). The sentence of the Interfaces document on
        the start of the load changes with the revision.
-     - Planned: bench run ``registers`` on the revision-2 RTL.
-     - open
+     - Bench run ``registers`` on the built block.
+     - passed
    * - R-19
      - The first budget formulas counted one product an off-diagonal entry in the
        Householder product, where each needs two, and left out the pass that adds
@@ -393,11 +394,10 @@ on its layout. Row DR-12 is replaced by row R-9.
      - serious
      - The formulas of section 7.1 count these terms. The revision's cycle model,
        not the formulas, decides the budget before any RTL changes.
-     - Budget report of the revision-2 cycle model: 9,055, 7,974 and 7,953 cycles
-       at two, four and six lanes, with the program not yet encoded (cycle-budget
-       run record, attempt 5). Planned: the same report from encoded tables, and
-       the bench's workload figure on the revision-2 RTL.
-     - open
+     - Budget report of the revision-2 cycle model from its encoded tables: 9,067,
+       7,983 and 7,961 cycles at two, four and six lanes; the workload run of the built
+       block, 8,873 cycles a detection at two lanes.
+     - passed
    * - R-20
      - Lesser points of the same review: DMAX per lane with no rule joining the
        lanes or covering the finished columns; no producer of step 0's row in
@@ -414,8 +414,9 @@ on its layout. Row DR-12 is replaced by row R-9.
        lcov; wcov waits for the covariance only; the load in two groups of 16; x
        and p' overwritten in place; sweep count cleared at QR start; side words by
        a lane micro-op.
-     - Planned: the revision-2 cycle model.
-     - open
+     - The revision-2 cycle model and its checks; every bench run of the built
+       block bit-exact against it.
+     - passed
    * - R-21
      - A study of the revision-2 arithmetic against the floating-point reference
        (200 detections at each noise level of the accuracy check) found detection
@@ -446,7 +447,7 @@ on its layout. Row DR-12 is replaced by row R-9.
      - Rotation unit bench (tests/unit/r2), with broadcasts beside instructions that
        read b and extra loads of the broadcast register; engine store trace bench;
        revision-2 top-level bench, 17 runs.
-     - open
+     - passed
    * - R-23
      - A VA return (on the bus in t + 6) and a scalar broadcast of the scaled
        product's tau fall in one cycle 136 times in four workload detections, while
@@ -458,7 +459,7 @@ on its layout. Row DR-12 is replaced by row R-9.
      - Lane bench (tests/unit/r2): a directed run in which the return lands in the
        cycle that carries tau, and random returns, at 2, 3 and 4 lanes; revision-2
        top-level bench, 17 runs.
-     - open
+     - passed
    * - R-24
      - The model records no scalar reads for strld1, so a lane write into S[a] to S[a
        + 15] during its 16-cycle copy is not prevented, and strld without strld1
@@ -470,7 +471,7 @@ on its layout. Row DR-12 is replaced by row R-9.
        in the model and in the sequencer.
      - Rotation unit bench and sequencer bench (tests/unit/r2); revision-2 top-level
        bench, 17 runs.
-     - open
+     - passed
    * - R-25
      - The model normalises each covariance entry twice, the second time after the
        next entry has begun to accumulate, which one ACC2 cannot hold.
@@ -478,7 +479,7 @@ on its layout. Row DR-12 is replaced by row R-9.
      - An ACC2 result register in each lane (Engine Revision 2, section 2.1.2), 96
        flip-flops a lane.
      - Lane bench, covariance pass (tests/unit/r2).
-     - open
+     - passed
    * - R-26
      - Synthesis of the revision-2 units alone gives +4,458 cells a lane, -2,704 in
        the rotation unit and 3,410 in the column bound unit, 9,622 more at two lanes
@@ -489,18 +490,20 @@ on its layout. Row DR-12 is replaced by row R-9.
        of revision 1 to 39,524), and its later cuts took it to 31,866 alone. The lane
        control takes its passes from its word buffer and keeps landing pipes (33,093
        to 15,620 cells alone). The loader gates each beat's channels, and the lanes
-       use a three-product multiplier. The whole block went from 153,339 cells (run
-       R12) to 104,036 and an area of 17,398.6 um2 (run R16), whose die at 63%
-       utilization is still 2.0% above the die-area goal.
-     - Unit synthesis, Engine Revision 2, sections 8 and 9; runs R12 and R16.
-     - open
+       use a three-product multiplier. Clock gates in nine units, registers free to
+       merge and high-effort synthesis took the block to 100,629 cells and 16,968.8
+       um2, whose die at 63% utilization is 28,927 um2 against the goal of 29,044
+       (run R19).
+     - Unit synthesis, Engine Revision 2, sections 8 and 9; runs R12, R16, R18 and
+       R19; the sign-off size check and die-area goal.
+     - passed
    * - R-27
      - In revision 1, after a compute-domain reset det_ready rose 5.7 ns after its
        release, sooner than a configuration round trip through the crossing, because
        the crossing takes the acknowledge and held copy left from before the reset
        instead of requesting again as the Interfaces document, section 9, says.
      - lesser
-     - Revision 2 (``rtl/r2``): the compute side raises its first request only from
+     - Revision 2: the compute side raises its first request only from
        the third cycle after the reset, once the acknowledge synchronizer shows the
        ring side, and so waits for a stale acknowledge to fall. Revision 1 is
        unchanged.
@@ -510,7 +513,7 @@ on its layout. Row DR-12 is replaced by row R-9.
        crossing loads the new value in all 6,240 trials, with a restart of at most 22
        cycles after the reset ends. The revision-1 crossing loads a stale value in
        520 of them. The revision-2 bench run compute_reset_overlap passes.
-     - open
+     - passed
    * - R-28
      - A pairing group that sends up to four words to scalar registers, one a cycle
        (iteration_end), normalises in t + 2 to t + 5, but the cycle model holds only
@@ -525,7 +528,7 @@ on its layout. Row DR-12 is replaced by row R-9.
        the new ones included, and checks that no covariance field falls in one;
        engine assertions that the two controls never share a normaliser. The holds
        of the lane control are not compared with the model's cycle by cycle.
-     - open
+     - passed
    * - R-29
      - The sequencer counts the column bound unit's pending bounds among the exponent
        registers that ``result`` and ``vrot`` wait for, but after ``lcov`` they belong to
@@ -543,7 +546,7 @@ on its layout. Row DR-12 is replaced by row R-9.
        program waits for its own bounds (186 cycles of slack at least), so that wait is
        covered only by the count. Revision-2 bench run ``overlap``, which checks each
        detection's cycles against the model.
-     - open
+     - passed
    * - R-30
      - For the Gram row pass's VA return into a scalar register (delay 8), the model's
        rule of R-28 holds the cycle before the group (t - 1), although a VA return uses
@@ -555,7 +558,7 @@ on its layout. Row DR-12 is replaced by row R-9.
        covariance moves and the means stay at 9,058, 7,977 and 7,956 cycles.
      - Engine store trace bench and covariance control bench (tests/unit/r2), which
        drives the model's held cycles; budget report and model checks unchanged.
-     - open
+     - passed
    * - R-31
      - The rule that keeps sva and the normalising scalar operations out of the cycle
        of a VA return took the lane control's issue decision into the sequencer's
@@ -573,7 +576,7 @@ on its layout. Row DR-12 is replaced by row R-9.
        words and fails with the hold taken out of the sequencer; rotation unit bench
        with holds of one to four cycles around each return; engine assertion that
        every VA return falls in a held cycle; revision-2 top-level bench, 17 runs.
-     - open
+     - passed
    * - R-32
      - The lane control counts the scalar registers, VA entries and banks that queued
        sub-programs read or write per sub-program, from a table of each start word's
@@ -588,4 +591,45 @@ on its layout. Row DR-12 is replaced by row R-9.
        or the lane control must release per pass.
      - Engine store trace bench (tests/unit/r2), which compares values and reports
        cycles; revision-2 top-level bench, 17 runs.
+     - open
+   * - R-33
+     - Built as the block, revision 2 missed setup by 734 ps in every unit (run R16),
+       its equivalence check ran out of its budget, and the sign-off command's RTL
+       reader was killed, while each unit met the clock alone. The lane control called
+       the Gram-row round scheduler with run-time axis and part bits, so that the whole
+       search was built as logic: 112,357 coarse cells against 2,500 or fewer for every
+       other unit. The synthesis of the flat block could not meet that path and slowed
+       every other path to the same miss.
+     - serious
+     - The run-time calls of the round, column, group, skip and pivot functions became
+       tables built at elaboration (9,952 coarse cells), the pairing control's round
+       selection is formed slot by slot in parallel, and the loader registers its port
+       address ahead of the channel index. The flat block then met the clock by the
+       synthesis estimate to within 14 ps.
+     - Runs R18 and R19; lane control and pairing control unit benches; the
+       equivalence check of the routed netlist in CI; the sign-off RTL reader and
+       mutant check, which completed on the built block in S5 (the RTL check itself
+       fails there on merged registers, as the README lists).
+     - passed
+   * - R-34
+     - Eight mutants of the sign-off draw survive every bench run of the built block
+       (S5): in the column bound's run start, the sequencer's lane saturation input,
+       the scalar file's word 27 clock gate, a product bit of the scalar multiplier,
+       the pairing control's fresh condition, and in the lane control a VR read
+       interlock, a bank read enable of matrix bank 0 and a scalar write slot
+       interlock. The top-level runs never saturate a lane, never hold a pairing pass
+       word, and never read a bank word again from a port that another read has
+       moved.
+     - minor
+     - Unit benches in ``tests/unit/mutants``, run by ``make ci``: bank read ports,
+       the column bound's pending bits across overlapping runs, the scalar file's
+       writes, exact scalar products, held pairing passes, the lane control trace
+       with the pairing passes compared, and forced lane saturations at the block
+       top. Each passes on the RTL and was seen to fail on a copy with its mutation
+       written in by hand.
+     - ``tests/unit/mutants/run_mutant_tests.sh``. The mutant check counts benches of
+       the block's top only, so the survivors stay in its count. The column bound
+       bench drives a mutant of an earlier draw (its run columns), not the run-start
+       mutant of S5, and 25 of 48 single-instance forms of the scalar write slot
+       interlock are killed by no bench.
      - open

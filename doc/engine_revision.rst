@@ -2,21 +2,19 @@
 ..  engine_revision.rst : engine revision 2, planned changes and budget
 ..  ---------------------------------------------------------------------------
 
-========================================
-Riftia-DOA Engine Revision 2 (planned)
-========================================
+============================
+Riftia-DOA Engine Revision 2
+============================
 
 1. Status and scope
 ===================
 
-This document specifies revision 2 of the engine of Riftia-DOA. The build of the
-repository implements revision 1, which *Riftia-DOA Specification* describes. The cycle
-model of revision 2 (``model/r2``, section 7.3) is the reference of its RTL, bit for bit
-and cycle for cycle. The RTL stands beside revision 1 (``rtl/r2``) and passes the
-top-level bench, but it is not yet the built block, because its die exceeds the
-die-area goal and it misses the clock (sections 8 and 9). Subsections 2.1.1 to 2.3.3
-and 2.6.6 give what the RTL of the units settled. Where this document is silent, the
-Specification holds. Where they differ, this document gives revision 2.
+This document specifies revision 2 of the engine of Riftia-DOA, which the block
+implements; revision 1 is the engine that *Riftia-DOA Specification* describes. The
+cycle model of revision 2 (``model/r2``, section 7.3) is the reference of its RTL, bit
+for bit and cycle for cycle. Subsections 2.1.1 to 2.3.3 and 2.6.6 give what the RTL of
+the units settled. Where this document is silent, the Specification holds. Where they
+differ, this document gives revision 2.
 
 Revision 2 exists for one target, the throughput of section 2 of the Specification:
 at most 5,200 + 11,200/LANES cycles a detection on average, 10,800 at two lanes.
@@ -1559,12 +1557,14 @@ mean of at most 10,200 cycles at two lanes on the workload before any RTL change
    (done, section 7.3). The sub-program words name whole passes, so the lane control
    needs one expansion for each of the 28 pass codes and the covariance, which section
    2.6 specifies. The table generator of the model (``model/r2/rom_gen_r2.py``) writes
-   both tables as ROM modules for one lane count into a build folder, never into the
-   RTL, and fails on any word of the written files that differs from the model.
+   the tables as ROM modules for every lane count into ``rtl/``, where they are
+   committed, and fails on any word of the written files that differs from the model;
+   ``make ci`` runs it in its checking mode.
 3. RTL of the changes with unit benches, then the top-level bench bit-exact in every
    run, and a run for each case of the review.
 4. Synthesis, LANES set again from the cell count, the second RTL freeze, the outline
-   at 63% utilization within the die-area goal, and the layout closed again.
+   at 63% utilization within the die-area goal, and the layout closed again (done
+   but for setup, run R19).
 
 The following table gives what the RTL of revision 2 holds at run R16, with the bench
 of each unit. Each bench compares the unit with the revision-2 model. All but the
@@ -1604,14 +1604,14 @@ them at its end, where the model releases each register after its last pass (sec
 a detection at two lanes against a budget of 10,800, and the model 9,067 over the
 workload of the budget report.
 
-Run R16 built the revision as the block in a trial copy, with the tables in place of
-the revision-1 schedule ROM. It gave 104,036 cells and an area of 17,398.6 um2 at
-synthesis, within the capacity, and a die of 217.73 x 136.08 um (29,629 um2) at 63%
-utilization, 2.0% above the die-area goal. Layout closed every own check but setup,
-which misses by 734 ps on paths from the lane control's issue into the loader, the
-bank array and the covariance control and inside the Givens datapath, and the
-project's equivalence check of the routed netlist did not decide. The
-revision therefore stays beside revision 1. LANES stays at two. The cycle model at
-one lane (run R17) gives 12,822 cycles a detection against a budget of 16,400 with
-every result word unchanged, for an estimated 10% less area, but the RTL needs 6-bit
-vector-register indices and lane-control counts for it.
+Run R16 built the revision as the block in a trial copy and missed setup by 734 ps in
+every unit. Run R18 traced that to the lane control, whose Gram-row round scheduler,
+called with run-time arguments, elaborated into about 100,000 coarse cells; once its
+rounds and the other run-time calls became tables built at elaboration, the flat block
+met the clock by the synthesis estimate (design review, row R-33). The revision is the
+built block from commit ``84e5fbe``, and the RTL of commit ``a0e6a37`` is the second RTL
+freeze: 100,629 cells and 16,968.8 um2 at synthesis, and a die of 215.14 x 134.46 um
+(28,927 um2) at 63% utilization, within the die-area goal (run R19). LANES stays at
+two, the lowest value of its range. The cycle model at one lane (run R17) gives 12,822
+cycles a detection against a budget of 16,400 with every result word unchanged, but the
+RTL needs 6-bit vector-register indices and lane-control counts for it.

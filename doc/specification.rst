@@ -767,13 +767,12 @@ and a 16-element vector operation holds the sequencer for 16 cycles. The Househo
 steps take about 9,200 cycles at two lanes and shrink little with more lanes,
 because each column needs its norm, reciprocal square root and reciprocal in one
 chain. Meeting the budget needs that chain overlapped across columns or detections.
-The workload run of the testbench measures 22,684 cycles a detection on the RTL at
-two lanes. At that rate a 50 ms frame holds about 2,300 detections instead of 4,096.
-The budget is open, and the cycle-budget run record gives the attempts made.
-*Riftia-DOA Engine Revision 2* gives the engine that meets it: its cycle model gives
-9,067 cycles a detection at two lanes, and its RTL passes the top-level bench at 8,873
-cycles a detection. Built as the block in a trial copy, it fits the sign-off capacity
-but its die exceeds the die-area goal by 2% and it misses the clock.
+The workload run of the testbench measured 22,684 cycles a detection on the RTL of
+this engine at two lanes, so that a 50 ms frame held about 2,300 detections instead of
+4,096, and the cycle-budget run record gives the attempts made on it. The block
+implements the engine of *Riftia-DOA Engine Revision 2* instead, which meets the
+budget: its cycle model gives 9,067 cycles a detection at two lanes, and the workload
+run of the testbench measures 8,873.
 
 7.4 Givens loop
 ---------------
@@ -902,12 +901,13 @@ shift in 11 us a pattern at 100 MHz. The ring chain holds 337.
 
 The die is a rectangle 1.6 times as wide as it is tall, with a margin of 2.16 um
 (eight rows) around the core. The core is sized so that the synthesized cells and
-the banks fill 63% of it. Synthesis at two lanes of the release RTL (release 1.1,
-whose bank read crossbar is joined by row) gives 14,927 um2 of cells, measured on
-their abstracts, and 2,196 um2 of banks, and so a core of 209.52 by 129.60 um and a
-die of 213.84 by 133.92 um (28,637 um2). The first RTL freeze gave 15,151 um2 of
-cells and a die of 215.57 by 134.73 um. After placement, the clock tree and repair
-the cells fill 73.3% of the free core (run R9). The bank sizes are those of the kit's abstracts, as the
+the banks fill 63% of it. At the second RTL freeze, with engine revision 2 at two
+lanes (commit ``a0e6a37``), synthesis gives 15,100 um2 of cells, measured on their
+abstracts, and 2,196 um2 of banks, and so a core of 210.82 by 130.14 um and a die of
+215.14 by 134.46 um (28,927 um2, run R19). The first RTL freeze, with revision 1, gave
+15,151 um2 of cells and a die of 215.57 by 134.73 um, whose area is the die-area goal.
+After placement, the clock tree and repair the cells fill 78.2% of the core (run
+R19). The bank sizes are those of the kit's abstracts, as the
 following table gives.
 
 ===================  ================  =======  =====  ==========
