@@ -40,6 +40,9 @@ R18k  rev. 2 trial copy    GDS, own checks                -12.0           n/r   
 R19   a0e6a37, LANES 2     GDS, views, own checks         -26.7           n/r       +5.3           48 / 49      0           21,455 at 78.2%  r19_r2_block.rst
 R19b  a0e6a37, LANES 2     GDS after ECO, not kept        -23.5 (ECO)     n/r       +8.0 (ECO)     15 / 14      n/r         n/r              r19_r2_block.rst
 R19c  e087a65, LANES 2     GDS, views, own checks         -16.6           n/r       +11.6          n/r          0           22,073 at 78.5%  r19_r2_block.rst
+R19d  R19 netlist          global route, stopped          -46.6 (GR est)  n/r       +1.8 (GR est)  n/r          n/a         n/r              r19_r2_block.rst
+R19e  R19 netlist          global route, stopped          -50.7 (GR est)  n/r       +4.2 (GR est)  n/r          n/a         n/r              r19_r2_block.rst
+R19f  lane control only    unit synthesis                 -35 (estimate)  n/r       n/a            n/a          n/a         2,924 (unit)     r19_r2_block.rst
 S5    R19 layout, 6a228f8  whole sign-off                 -16.4           -1,299    +5.2           n/a          0 (deck)    as R19           r19_r2_block.rst
 ====  ===================  =============================  ==============  ========  =============  ===========  ==========  ===============  ===========================
 
@@ -71,5 +74,7 @@ at one lane, without layout (``r17_one_lane_model.rst``). R18 traced the setup m
 R16 to the lane control's elaborated form in synthesis runs on trial copies, two of
 them laid out (``r18_r2_timing_study.rst``). From R19 on, revision 2 is the block
 (``r19_r2_block.rst``); R19b laid out the netlist of R19 again with other repair
-margins and the ECO stage, and R19c the netlist with the registers kept by name. S5 is
-the whole sign-off run on the layout of R19.
+margins and the ECO stage, and R19c the netlist with the registers kept by name. R19d
+(tree skew bound of 70 ps) and R19e (``busy_q`` clocked one buffer early) were stopped
+at global route, and R19f is the lookahead lane control synthesized alone with 300 ps
+at its ports. S5 is the whole sign-off run on the layout of R19.

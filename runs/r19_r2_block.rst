@@ -137,8 +137,8 @@ Clock skew (clk), insertion               38.7 ps, 313 to 352 ps
 Keeping the registers costs 2.4% of the die, 2.0% more than the goal allows, so the
 block keeps the merged registers of R19 and the RTL check stays open.
 
-Lookahead of the lane control
-=============================
+Lookahead of the lane control (R19f)
+====================================
 
 A lane control that forms the group that can issue one cycle ahead, with its state,
 and takes the inputs of other units in the issue cycle through held selectors, was
@@ -152,8 +152,8 @@ die allows. It is not used.
 Trials not kept
 ===============
 
-Two more layouts of the R19 netlist were started from its scan-stitched database and
-stopped once their global routes were worse than R19's: with the tree's skew bound
+Two more layouts of the R19 netlist, R19d and R19e, were started from its scan-stitched
+database and stopped once their global routes were worse than R19's: with the tree's skew bound
 raised from 30 to 70 ps, setup read -42.3 ps after the tree and -46.6 ps at global
 route, and with ``busy_q`` hung one buffer up the clock tree (its input had 44 ps to
 spare), -40.7 and -50.7 ps, the worst paths then in the lanes' complex multipliers and
