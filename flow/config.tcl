@@ -27,7 +27,7 @@ proc read_stage {stage} {
   read_corner_libraries
   read_db $::build/$stage.odb
   set ::scan_enable_free 1
-  set ::clock_tree_built [expr {$stage in {cts route eco finish}}]
+  set ::clock_tree_built [expr {$stage in {cts route eco vt_swap finish}}]
   read_sdc $::func_sdc
   if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
   source $::env(PLATFORM_DIR)/setRC.tcl
@@ -159,6 +159,25 @@ set setup_margin       20
 set eco_setup_margin   5
 set hold_margin        15
 set port_hold_margin   20
+# Useful skew on the routed block (flow/eco.tcl): a register is clocked one buffer earlier where that gains
+# at least early_clock_gain ps on the worse of its two sides and leaves early_clock_hold_guard ps of hold at
+# its outputs, in up to early_clock_rounds rounds and by up to early_clock_steps buffers a register. At
+# most early_clock_limit registers are hung on one net ahead of its leaf buffers, so that the net's own
+# delay to those buffers stays as built. The ECO's hold repair then restores eco_hold_margin.
+set early_clock_limit      12
+set early_clock_gain       3
+set early_clock_rounds     6
+set early_clock_steps      2
+set early_clock_hold_guard 0
+set eco_hold_margin        5
+# The threshold swaps (flow/threshold.tcl) leave cells with under vt_swap_hold_guard ps of hold slack
+# alone and keep the SLVT share a point under the cell check's limit of 28%. The last swap, on the wires
+# of the ECO (flow/vt_swap.tcl), aims vt_swap_aim ps past the clock at the slow corner and fails if the
+# worst hold ends under vt_swap_hold_floor ps.
+set vt_swap_aim         8
+set vt_swap_hold_guard  10
+set vt_swap_hold_floor  2
+set vt_swap_slvt_share  0.27
 
 # ============================================================================
 # Routing and finish

@@ -5,7 +5,7 @@
 source flow/config.tcl
 # nothing is repaired here, so the reports read the port budgets as written
 unset port_hold_margin
-read_stage eco
+read_stage vt_swap
 
 # ============================================================================
 # Fill
