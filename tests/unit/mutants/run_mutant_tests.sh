@@ -18,6 +18,7 @@ ran=0
 benches=(
   "bank_array_reads riftia_bank_array.sv riftia_rf32x46.sv macros/fakeregfile_32x46.sv"
   "column_bound_pending riftia_column_bound.sv riftia_clock_gate.sv macros/ICGx1_ASAP7_75t_L.sv"
+  "column_bound_run_start riftia_column_bound.sv riftia_clock_gate.sv macros/ICGx1_ASAP7_75t_L.sv"
   "scalar_file_writes riftia_scalar_file.sv riftia_clock_gate.sv macros/ICGx1_ASAP7_75t_L.sv"
   "scalar_multiplier_products riftia_scalar_multiplier.sv"
   "pairing_control_held riftia_pairing_control.sv riftia_lane.sv riftia_vector_file.sv riftia_cmul.sv
