@@ -628,8 +628,12 @@ on its layout. Row DR-12 is replaced by row R-9, and row R-14 by row R-34.
        top. Each passes on the RTL and was seen to fail on a copy with its mutation
        written in by hand.
      - ``tests/unit/mutants/run_mutant_tests.sh``. The mutant check counts benches of
-       the block's top only, so the survivors stay in its count. The column bound
-       bench drives a mutant of an earlier draw (its run columns), not the run-start
-       mutant of S5, and 25 of 48 single-instance forms of the scalar write slot
-       interlock are killed by no bench.
+       the block's top only, so the survivors stay in its count. The run-start mutant
+       of the column bound makes both column bound benches fail (``column_bound_pending``
+       with 76,912 mismatches, ``column_bound_run_start`` with 170,589), and 25 of 48
+       single-instance forms of the scalar write slot interlock are killed by no
+       bench. No bench drives a covariance end that arrives while a bound run still
+       reads, other than at its column-15 read. Read from the RTL and not tested, the
+       column bound then starts no covariance run and keeps no record of the end; the
+       program is not known to allow that overlap.
      - open

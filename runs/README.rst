@@ -44,6 +44,10 @@ R19d  R19 netlist          global route, stopped          -46.6 (GR est)  n/r   
 R19e  R19 netlist          global route, stopped          -50.7 (GR est)  n/r       +4.2 (GR est)  n/r          n/a         n/r              r19_r2_block.rst
 R19f  lane control only    unit synthesis                 -35 (estimate)  n/r       n/a            n/a          n/a         2,924 (unit)     r19_r2_block.rst
 S5    R19 layout, 6a228f8  whole sign-off                 -16.4           -1,299    +5.2           n/a          0 (deck)    as R19           r19_r2_block.rst
+R20   f315ace, LANES 2     GDS, own checks, slack, rtl    -2.2            n/r       +10.8          11 / 49      0           21,510 at 78.4%  r20_useful_skew.rst
+R20b  R19 netlist          GDS, not kept                  -19.5           n/r       +10.3          7 / 9        n/r         n/r              r20_useful_skew.rst
+R20c  R20b placement       global route, 3 more passes    -43.4 (GR est)  n/r       +4.3 (GR est)  9 to 16      n/a         n/r              r20_useful_skew.rst
+R20d  R19 netlist          GDS after ECO, not kept        -2.1 (ECO)      n/r       +9.9 (ECO)     11 / 49      n/r         n/r              r20_useful_skew.rst
 ====  ===================  =============================  ==============  ========  =============  ===========  ==========  ===============  ===========================
 
 Runs R8 and R8l are the last of the tries of ``r8_crossbar.rst`` (R8a to R8l), whose
@@ -77,4 +81,7 @@ them laid out (``r18_r2_timing_study.rst``). From R19 on, revision 2 is the bloc
 margins and the ECO stage, and R19c the netlist with the registers kept by name. R19d
 (tree skew bound of 70 ps) and R19e (``busy_q`` clocked one buffer early) were stopped
 at global route, and R19f is the lookahead lane control synthesized alone with 300 ps
-at its ports. S5 is the whole sign-off run on the layout of R19.
+at its ports. S5 is the whole sign-off run on the layout of R19. R20 is the netlist of
+R19 laid out with the threshold swap and useful skew of the ECO stage, and its layout
+passed the sign-off slack and RTL checks; R20b to R20d are trials on the overflow and
+the ECO's aims that were not kept (``r20_useful_skew.rst``).
