@@ -48,6 +48,7 @@ R20   f315ace, LANES 2     GDS, own checks, slack, rtl    -2.2            n/r   
 R20b  R19 netlist          GDS, not kept                  -19.5           n/r       +10.3          7 / 9        n/r         n/r              r20_useful_skew.rst
 R20c  R20b placement       global route, 3 more passes    -43.4 (GR est)  n/r       +4.3 (GR est)  9 to 16      n/a         n/r              r20_useful_skew.rst
 R20d  R19 netlist          GDS after ECO, not kept        -2.1 (ECO)      n/r       +9.9 (ECO)     11 / 49      n/r         n/r              r20_useful_skew.rst
+S6    R20 layout, e2e9f6a  sign-off, stopped unfinished   pass            n/r       pass           n/a          n/r         as R20           r20_useful_skew.rst
 ====  ===================  =============================  ==============  ========  =============  ===========  ==========  ===============  ===========================
 
 Runs R8 and R8l are the last of the tries of ``r8_crossbar.rst`` (R8a to R8l), whose
@@ -84,4 +85,5 @@ at global route, and R19f is the lookahead lane control synthesized alone with 3
 at its ports. S5 is the whole sign-off run on the layout of R19. R20 is the netlist of
 R19 laid out with the threshold swap and useful skew of the ECO stage, and its layout
 passed the sign-off slack and RTL checks; R20b to R20d are trials on the overflow and
-the ECO's aims that were not kept (``r20_useful_skew.rst``).
+the ECO's aims that were not kept, and S6 is a whole sign-off run of the R20 layout that
+was stopped before it ended (``r20_useful_skew.rst``).

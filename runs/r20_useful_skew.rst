@@ -83,6 +83,38 @@ on the R20 layout then passed its registers and bank inputs (2,175 s), with 934 
 The list is that of S5's report, so a synthesis that merges other registers makes the
 check fail again until the list is renewed.
 
+S6, whole sign-off of the R20 layout
+=====================================
+
+S6 is ``make signoff`` with 8 threads for the flow and ``-j 4 --record`` for the sign-off,
+from a clean clone of commit ``e2e9f6a`` with the synthesized netlist of R20 in place
+(same content, so synthesis was not rerun). Its flow rebuilt the layout of R20 exactly
+(same cell counts and slacks in every stage log), and the own checks, scan shift
+simulation, reset simulation and equivalence passed. The sign-off run had not ended when
+this record was written and was stopped there. These checks had passed by then:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 44 s
+   PASS  structure    6 of 6 items passed, 66 s
+   PASS  design       14 of 14 items passed, 159 s
+   PASS  lvs          7 of 7 items passed, 329 s
+   PASS  crossings    4 of 4 items passed, 714 s
+   PASS  equiv        6 of 6 items passed, 767 s
+   PASS  electrical   13 of 13 items passed, 1335 s
+   PASS  slack        36 of 36 items passed, 1340 s
+   PASS  corners      11 of 11 items passed, 1340 s
+   PASS  power        4 of 4 items passed, 1514 s
+   PASS  coverage     3 of 3 items passed, 1637 s
+   PASS  ir           2 of 2 items passed, 1810 s
+   PASS  clocks       16 of 16 items passed, 2838 s
+   PASS  sdc          23 of 23 items passed, 2838 s
+   PASS  bench        16 of 16 items passed, 2878 s
+
+Size, grid, parasitics, macros, exceptions and constrained passed as well. DRC, routing,
+RTL, gate-level simulation, mutants, goals and record had not reported, so S6 gives no
+verdict and recorded no figures.
+
 Trials not kept
 ===============
 
