@@ -32,10 +32,16 @@ proc judge {item text} {
 # ============================================================================
 # Router violations
 # ============================================================================
-set report $build/route_drc.rpt
-if {![file exists $report]} { error "route_check: no router report $report" }
-set violations [regexp -all -line {^violation type} [read [open $report]]]
-if {$violations} { judge violations "$violations router violations in $report" } else { puts "pass no router violation" }
+# The ECO stage routes again the nets of every cell that it adds, resizes or moves, so a stage after it is
+# judged on both detailed routes.
+set reports route_drc.rpt
+if {$stage ne "route"} { lappend reports eco_drc.rpt }
+foreach name $reports {
+  set report $build/$name
+  if {![file exists $report]} { error "route_check: no router report $report" }
+  set violations [regexp -all -line {^violation type} [read [open $report]]]
+  if {$violations} { judge violations "$violations router violations in $report" } else { puts "pass no router violation in $name" }
+}
 
 # ============================================================================
 # Banks
