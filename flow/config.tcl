@@ -133,8 +133,9 @@ set synchronizer_first_stage {*.meta}
 # Slice placement
 # ============================================================================
 set lane_pattern       {g_lane[%d].u_lane.}
-# register groups of a lane's columns, from the center of the core outward
-set lane_registers     {operand_q multiplier_q result_q}
+# register groups of a lane's columns, from the center of the core outward: the lane operand, the
+# broadcast operand and the three accumulators
+set lane_registers     {operand_q multiplier_q accumulator_q[0] accumulator_q[1] accumulator_q[2]}
 set slice_column_gap   2.16
 set slice_track_share  0.5
 

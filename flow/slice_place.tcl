@@ -18,7 +18,7 @@ set lanes {}
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
   foreach group $lane_registers {
-    set pattern "(^|\\.)[string map {. \\. [ \\[ ] \\] %d (\\d+)} $lane_pattern]${group}\\\[(\\d+)\\\](\\\$.*)?$"
+    set pattern "(^|\\.)[string map {. \\. [ \\[ ] \\] %d (\\d+)} $lane_pattern][string map {[ \\[ ] \\]} $group]\\\[(\\d+)\\\](\\\$.*)?$"
     if {[regexp $pattern $name -> prefix lane bit]} {
       dict set lanes $lane $group $bit $inst
     }

@@ -31,13 +31,25 @@ foreach line $expected {
   }
 }
 
-# every register of the scripted groups has a line, so none was left to the placer
+# Every lane operand, broadcast operand and accumulator register has a line, so none was left to the
+# placer. The groups are those that the placement must script, whatever the flow settings list.
+set required {operand_q multiplier_q {accumulator_q\[\d\]}}
 set unscripted 0
+set found {}
 foreach inst [$block getInsts] {
   set name [regsub {\$.*$} [string map {\\ {}} [$inst getName]] {}]
-  foreach group $lane_registers {
-    if {[regexp "g_lane\\\[\\d+\\\]\\.u_lane\\.${group}\\\[\\d+\\\]$" $name]} {
+  foreach group $required {
+    if {[regexp "g_lane\\\[(\\d+)\\\]\\.u_lane\\.${group}\\\[\\d+\\\]$" $name -> lane]} {
+      dict incr found "$lane $group"
       if {![dict exists $scripted [string map {\\ {}} [$inst getName]]]} { incr unscripted }
+    }
+  }
+}
+foreach lane [dict keys $lanes] {
+  foreach group $required {
+    if {![dict exists $found "$lane $group"]} {
+      puts "SLICE CHECK FAIL: lane $lane has no register of the group $group"
+      exit 1
     }
   }
 }
