@@ -948,16 +948,24 @@ the snapshot banks. The angle unit and the result queue sit at the east edge bes
 the res_* ports, and the ring slice at the south edge beside its ports. Tap cells
 stand every 25 um.
 
-Before global placement, a placement script puts each lane's operand_q, broadcast_q,
-accumulator0_q and accumulator1_q registers in bit order in that lane's column and
-fixes them, 284 flip-flops a lane. Each register group forms a column of its own,
-bit 0 at the bottom. Every register sends three nets sideways (data in, data out and
-its scan link), so the bits of a column are spaced by whole rows, such that the
-columns take at most half of the horizontal tracks of a row that global routing
-counts above the pin-access layer. That gives one bit every three rows. The
-columns of lanes west of the center are in mirrored order, so that the operand and
-broadcast registers face the crossbar and the rotation unit. A check of the routed
-database then finds each scripted register at its scripted site.
+Before global placement, a placement script puts each lane's operand registers and
+accumulators in bit order in that lane's column and fixes them. These are the lane
+operand operand_q and the broadcast operand multiplier_q of 46 bits each, and the
+three accumulators accumulator_q[0] to accumulator_q[2] of 96 bits each, 380
+flip-flops a lane. The register result_q, which only holds a closed sum, is left to
+the placer. Each register group forms a column of its own, bit 0 at the bottom, so
+a lane has five columns 2.16 um apart. Every register sends three nets sideways
+(data in, data out and its scan link), so the bits of a column are spaced by whole
+rows. At most half of the horizontal tracks of a row that global routing counts
+above the pin-access layer (8.6 tracks a row) would need one bit every four rows, and
+an accumulator column would then not fit between the bank rows, so the script takes
+the largest spacing that fits, one bit every three rows. The five columns then take
+58% of those tracks in the rows beside the operand columns and the three
+accumulator columns 35% above and below them. The columns of lanes west of the
+center are in mirrored order, so that the operand registers face the crossbar and
+the rotation unit. A check of the routed database then finds each scripted register
+at its scripted site, and every lane operand, broadcast operand and accumulator
+register among the scripted ones.
 
 The bank read crossbar is built in two levels: each bank row chooses one word for
 each requester (both lanes and the shared read port) among its eight banks, and the
