@@ -7,10 +7,14 @@
 The files of the revision-1 runs keep their names, detections and format, and
 take their expected words and cycles from the revision-2 model. The files of
 the revision-2 runs add two header fields: the covariance cycles exposed at
-the detection's wcov, and the cycles from its wcov to its lcov.
+the detection's wcov, and the cycles from its wcov to its lcov. The
+Householder file adds a third, the exponent of the largest eigenvalue of the
+exact covariance, which is found apart from the model; it is written only
+when the model runs all its detections and agrees with that exponent.
 """
 
 import argparse
+import math
 import os
 import sys
 
@@ -173,6 +177,113 @@ def sources_of(detection):
 
 
 # ----------------------------------------------------------------------------
+# Householder cases
+# ----------------------------------------------------------------------------
+# Column 1 of every row, (I, Q) of rows 0 to 7. Its covariance has four
+# distinct eigenvalues, each of multiplicity four, the largest 0.38239.
+COLUMN_ONE = [(25019, 30690), (5969, -19836), (24690, 17923), (12520, 20410),
+              (-12181, -9397), (-24492, -16824), (26506, -8254), (8461, -30418)]
+
+# Three channels, (channel, I, Q)
+THREE_CHANNELS = [(1, 25151, -27428), (54, -19435, -22545), (60, -11327, -12996)]
+
+HOUSEHOLDER_FILE = "householder.txt"
+HOUSEHOLDER_TAG  = 0xF000
+
+# The largest eigenvalue must sit at least this share inside its octave, so
+# that the rounding of QR cannot move it across a power of two.
+OCTAVE_MARGIN = 2.0 ** -6
+
+
+def halved(value):
+    """value / 2, rounded half to even."""
+    return round(value / 2)
+
+
+def householder():
+    """(detection, designed exponent or None) of the Householder run, in the order sent."""
+    column = list(ALL_ZERO)
+    half = list(ALL_ZERO)
+    for row, (real, imag) in enumerate(COLUMN_ONE):
+        column[8 * row + 1] = (real, imag)
+        half[8 * row + 1] = (halved(real), halved(imag))
+    three = list(ALL_ZERO)
+    for channel, real, imag in THREE_CHANNELS:
+        three[channel] = (real, imag)
+    return [(Detection("householder_column", column), -1),
+            (Detection("householder_column_half", half), -3),
+            (Detection("householder_three_channels", three), None)]
+
+
+def exact_covariance(channels):
+    """Forward-backward covariance of the snapshot in floating point, samples times 2^-17."""
+    snapshot = gen_cases.to_complex(channels).reshape(8, 8) / 2.0 ** 17
+    covariance = np.zeros((16, 16), dtype=complex)
+    for origin in range(25):
+        row, column = divmod(origin, 5)
+        forward = np.array([snapshot[row + k // 4, column + k % 4] for k in range(16)])
+        backward = np.conj(forward[::-1])
+        covariance += np.outer(forward, forward.conj()) + np.outer(backward, backward.conj())
+    return covariance
+
+
+def largest_exponent(channels):
+    """Exponent of the largest eigenvalue as a normalised word, -128 for zero, and its place in the octave.
+
+    A normalised positive word has its mantissa in [2^16, 2^17), so a value in
+    [2^(E-1), 2^E) has exponent E.
+    """
+    largest = float(np.linalg.eigvalsh(exact_covariance(channels))[-1])
+    if largest <= 0.0:
+        return -128, 0.5
+    exponent = math.floor(math.log2(largest)) + 1
+    return exponent, largest / 2.0 ** (exponent - 1) - 1.0
+
+
+def householder_file(folder, lanes):
+    """Writes the Householder case file, or nothing with the list of failures."""
+    designed = householder()
+    detections = [detection for detection, _ in designed]
+    tags = [HOUSEHOLDER_TAG + offset for offset in range(len(detections))]
+    failures = []
+
+    exponents = []
+    for detection, exponent in designed:
+        found, place = largest_exponent(detection.channels)
+        if exponent is not None and found != exponent:
+            failures.append("%s: largest eigenvalue at exponent %d, designed for %d" % (detection.name, found,
+                                                                                      exponent))
+        if not OCTAVE_MARGIN <= place <= 1.0 - OCTAVE_MARGIN:
+            failures.append("%s: largest eigenvalue within %.4f of a power of two" % (detection.name,
+                                                                                    min(place, 1.0 - place)))
+        exponents.append(found)
+
+    try:
+        grouped, timings = run_r2(model_detections(detections, tags), lanes)
+        failures += alone_failures(HOUSEHOLDER_FILE, model_detections(detections, tags), grouped, lanes, run_r2)
+    except (AssertionError, ArithmeticError, RuntimeError, ValueError) as error:
+        return failures + ["%s: the model stopped: %s: %s" % (HOUSEHOLDER_FILE, type(error).__name__, error)]
+
+    for detection, words, exponent in zip(detections, grouped, exponents):
+        fields = [esprit_program.decode_word(word) for word in words]
+        found = sorted(set(field[7] for field in fields))
+        if found != [exponent]:
+            failures.append("%s: exponent field %s, largest eigenvalue at %d" % (
+                detection.name, " ".join("%d" % value for value in found), exponent))
+        if any(field[5] or field[6] for field in fields):
+            failures.append("%s: a flag is set, none designed" % detection.name)
+    if failures:
+        return failures
+
+    note = "revision-2 model, %d lanes, exponents from the exact covariance" % lanes
+    write_file(os.path.join(folder, HOUSEHOLDER_FILE), detections, grouped, timings, tags, note, True, exponents)
+    for detection, tag, words, timing, exponent in zip(detections, tags, grouped, timings, exponents):
+        print("%-17s %04x %-26s count %d cycles %5d exponent %d" % (
+            HOUSEHOLDER_FILE, tag, detection.name, esprit_program.decode_word(words[0])[3], timing.cycles, exponent))
+    return []
+
+
+# ----------------------------------------------------------------------------
 # Case sets: (file, builder, index of the random stream, first tag, revision-2 run)
 # ----------------------------------------------------------------------------
 REVISION_1_SETS = [
@@ -214,13 +325,15 @@ def design_failures(name, detections, grouped):
     return failures
 
 
-def write_file(path, detections, grouped, timings, tags, note, extended):
+def write_file(path, detections, grouped, timings, tags, note, extended, exponents=None):
     lines = ["// Generated by %s (%s). Do not edit." % (GENERATOR, note), "%d" % len(detections)]
-    for detection, tag, words, timing in zip(detections, tags, grouped, timings):
+    for index, (detection, tag, words, timing) in enumerate(zip(detections, tags, grouped, timings)):
         header = "%04x %04x %x %d %d %d" % (tag, detection.threshold, detection.limit, len(words), timing.cycles,
                                             detection.sweep_limit)
         if extended:
             header += " %d %d" % (timing.exposed, timing.lcov)
+        if exponents is not None:
+            header += " %d" % exponents[index]
         lines.append(header)
         for word in gen_cases.beats(detection.channels):
             lines.append("%032x" % word)
@@ -306,6 +419,16 @@ def main():
                                             arguments.lanes, arguments.seed)
     failures = []
     table = []
+
+    # The Householder file goes first, and a failure there writes no file at all
+    if arguments.model == "r2" and (arguments.only is None or HOUSEHOLDER_FILE in arguments.only):
+        failures = householder_file(arguments.folder, arguments.lanes)
+        if failures:
+            for line in failures:
+                print("FAIL " + line)
+            print("Case files of %s: FAIL (%d), no file written" % (note, len(failures)))
+            return 1
+
     for (name, builder, stream, first_tag), extended in sets:
         if arguments.only is not None and name not in arguments.only:
             continue
