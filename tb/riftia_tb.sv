@@ -1294,6 +1294,71 @@ module riftia_tb;
   endtask
 
   // ==========================================================================
+  // Run: householder
+  // ==========================================================================
+
+  // Sparse snapshots whose covariance has four-fold eigenvalues: one column
+  // of the array, the same at half scale, and three lone channels. Each is
+  // sent alone after its own reset at the reset configuration. Besides the
+  // words of the model, every word's exponent field must equal the exponent
+  // of the largest eigenvalue of the exact covariance, which the case file
+  // gives apart from the words, and no flag may be set.
+  localparam int  HOUSEHOLDER_DETECTIONS = 3;
+
+  bit             exponent_watch = 1'b0;
+  logic [7:0]     exponent_expected [logic [15:0]];
+  int             exponent_words    [logic [15:0]];
+
+  always @(posedge clk) begin
+    if (exponent_watch && rst_n === 1'b1 && res_valid === 1'b1 && res_ready === 1'b1) begin
+      automatic logic [15:0] tag = res_data[47:32];
+      if (!exponent_expected.exists(tag)) begin
+        fail($sformatf("word of tag %04h, which was not sent", tag));
+      end else begin
+        exponent_words[tag] = exponent_words[tag] + 1;
+        if (res_data[63:56] !== exponent_expected[tag])
+          fail($sformatf("tag %04h: exponent field %0d, largest covariance eigenvalue at %0d", tag,
+                         $signed(res_data[63:56]), $signed(exponent_expected[tag])));
+        if (res_data[55:54] !== 2'b00)
+          fail($sformatf("tag %04h: sweep_limit %b saturation %b, no flag expected", tag, res_data[54],
+                         res_data[55]));
+      end
+    end
+  end
+
+  task automatic run_householder();
+    detection_case_t cases [$];
+
+    load("householder.txt", cases);
+    if (cases.size() != HOUSEHOLDER_DETECTIONS)
+      fail($sformatf("householder.txt holds %0d detections, %0d expected", cases.size(), HOUSEHOLDER_DETECTIONS));
+    if (cases.size() == 0) return;
+    foreach (cases[d]) begin
+      if (!cases[d].has_exponent) fail($sformatf("householder.txt detection %0d gives no exponent", d));
+      if (cases[d].threshold != RESET_THRESHOLD || cases[d].limit != RESET_LIMIT || cases[d].sweeps != RESET_SWEEPS)
+        fail($sformatf("householder.txt detection %0d is not at the reset configuration", d));
+    end
+    watchdog_ns = $realtime + 300000.0 + 2.0 * detection_ns * cases.size();
+
+    exponent_watch = 1'b1;
+    foreach (cases[d]) begin
+      start_up();
+      if (d == 0) read_identifier();
+      exponent_expected[next_tag] = cases[d].exponent;
+      exponent_words[next_tag]    = 0;
+      send_plain(cases[d]);
+      $display("INFO tag %04h: beat 15 taken at %0.1f ns", next_tag - 16'd1, driver.taken_time[$]);
+      drain(detection_ns);
+    end
+    repeat (10) @(negedge clk);
+    exponent_watch = 1'b0;
+
+    foreach (exponent_words[tag])
+      if (exponent_words[tag] == 0) fail($sformatf("tag %04h: no word came back for the exponent check", tag));
+    check_counters();
+  endtask
+
+  // ==========================================================================
   // Dispatch, watchdog and verdict
   // ==========================================================================
 
@@ -1343,6 +1408,7 @@ module riftia_tb;
       "sweep_next"            : run_sweep_next();
       "compute_reset_overlap" : run_compute_reset_overlap();
       "ring_reset_overlap"    : run_ring_reset_overlap();
+      "householder"           : run_householder();
       default        : fail($sformatf("unknown run %s", name));
     endcase
 

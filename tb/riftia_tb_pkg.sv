@@ -49,6 +49,8 @@ package riftia_tb_pkg;
     logic [31:0]         cycles;
     logic [31:0]         exposed;
     logic signed [31:0]  lcov;
+    logic                has_exponent;
+    logic signed [7:0]   exponent;
     logic [15:0][127:0]  beats;
     logic [3:0][63:0]    expected;
   } detection_case_t;
@@ -101,9 +103,10 @@ package riftia_tb_pkg;
 
   // The first line is a comment, then the detection count, then for each
   // detection a header line (tag, threshold, limit, words, cycles, and
-  // optionally the sweep limit, the covariance cycles exposed at wcov and the
-  // cycles from wcov to lcov), 16 beats and the expected words. Returns the
-  // number read, or -1 on a format error.
+  // optionally the sweep limit, the covariance cycles exposed at wcov, the
+  // cycles from wcov to lcov and the exponent of the largest covariance
+  // eigenvalue), 16 beats and the expected words. Returns the number read,
+  // or -1 on a format error.
   function automatic int read_cases(input string path, ref detection_case_t list[$]);
     int              handle;
     int              status;
@@ -113,7 +116,9 @@ package riftia_tb_pkg;
     int              sweeps;
     int              exposed;
     int              lcov;
+    int              exponent;
     int              fields;
+    int              exponent_fields;
     string           line;
     logic [15:0]     tag;
     logic [15:0]     threshold;
@@ -145,26 +150,35 @@ package riftia_tb_pkg;
         status = $sscanf(line, "%h %h %h %d %d", tag, threshold, limit, words, cycles);
       end
       // a line shorter than the format returns -1, so each length is tried
+      exponent_fields = $sscanf(line, "%h %h %h %d %d %d %d %d %d", tag, threshold, limit, words, cycles, sweeps,
+                                exposed, lcov, exponent);
       if ($sscanf(line, "%h %h %h %d %d %d", tag, threshold, limit, words, cycles, sweeps) != 6) sweeps = 40;
       fields = $sscanf(line, "%h %h %h %d %d %d %d %d", tag, threshold, limit, words, cycles, sweeps, exposed, lcov);
       if (fields != 8) begin
         exposed = 0;
         lcov    = -1;
       end
+      if (exponent_fields == 9 && (exponent < -128 || exponent > 127)) begin
+        $display("ERROR %s: exponent %0d of detection %0d out of range", path, exponent, index);
+        $fclose(handle);
+        return -1;
+      end
       if (status < 5 || words < 1 || words > 4) begin
         $display("ERROR %s: bad header of detection %0d", path, index);
         $fclose(handle);
         return -1;
       end
-      entry           = '0;
-      entry.tag       = tag;
-      entry.threshold = threshold;
-      entry.limit     = limit[2:0];
-      entry.sweeps    = sweeps[5:0];
-      entry.words     = words[2:0];
-      entry.cycles    = cycles;
-      entry.exposed   = exposed;
-      entry.lcov      = lcov;
+      entry              = '0;
+      entry.tag          = tag;
+      entry.threshold    = threshold;
+      entry.limit        = limit[2:0];
+      entry.sweeps       = sweeps[5:0];
+      entry.words        = words[2:0];
+      entry.cycles       = cycles;
+      entry.exposed      = exposed;
+      entry.lcov         = lcov;
+      entry.has_exponent = (exponent_fields == 9);
+      entry.exponent     = (exponent_fields == 9) ? 8'(exponent) : 8'sd0;
 
       for (int b = 0; b < 16; b++) begin
         status = $fscanf(handle, "%h", beat);
