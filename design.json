@@ -87,7 +87,7 @@
       "+test=compute_reset_overlap,framing",
       "+test=sources",
       "+test=no_source",
-      "+test=saturation",
+      "+test=saturation,householder",
       "+test=sweep_limit,sweep_next",
       "+test=overlap,zero_four",
       "+test=hold,single"

@@ -19,7 +19,7 @@ while [ $# -gt 0 ]; do
 done
 if [ ${#runs[@]} -eq 0 ]; then
   runs=(workload backpressure compute_reset ring_reset registers framing sources no_source saturation
-        sweep_limit overlap zero_four single hold sweep_next compute_reset_overlap ring_reset_overlap)
+        sweep_limit overlap zero_four single hold sweep_next compute_reset_overlap ring_reset_overlap householder)
 fi
 
 build=${RIFTIA_R2_BUILD:-build/r2/bench}
