@@ -23,7 +23,7 @@ by a normal one, N = 0 beside N = 4 and the budget by phase through the revision
 and the requirements alone. Revision 2 is the built block from commit ``84e5fbe``, and
 its top-level bench runs for these cases in the sign-off bench check. Rows R-22 to R-32
 record faults that writing the units of the revision found in its cycle model and in
-revision 1, and rows R-33 and R-34 faults of the revision built as the block.
+revision 1, and rows R-33 to R-35 faults of the revision built as the block.
 
 Bench runs are named by their ``+test`` argument. The model checks are those of the
 bit-exact model and its budget report, and the flow checks run in CI on the placed
@@ -636,4 +636,22 @@ on its layout. Row DR-12 is replaced by row R-9, and row R-14 by row R-34.
        reads, other than at its column-15 read. Read from the RTL and not tested, the
        column bound then starts no covariance run and keeps no record of the end; the
        program is not known to allow that overlap.
+     - open
+   * - R-35
+     - A snapshot that carries array column 1 alone, with rows 0 to 7 at
+       25019+30690j, 5969-19836j, 24690+17923j, 12520+20410j, -12181-9397j,
+       -24492-16824j, 26506-8254j and 8461-30418j, returns at the reset
+       configuration four words with exponent 0, where the largest covariance
+       eigenvalue of 0.38239 gives -1, and elevation codes of 11838 to 12208,
+       where the floating-point reference gives 11855 for all four. The same
+       column at half scale returns exponent -3, as it should. Channels 1, 54 and
+       60 alone, at 25151-27428j, -19435-22545j and -11327-12996j, stop the model
+       at a negative alignment shift, and in the RTL the lane assertion that the
+       product exponent stays at or below the accumulator exponent fails at two
+       and at six lanes.
+     - serious
+     - The exponents of the Householder sums are taken from their terms.
+     - ``householder``, which also holds every word's exponent field to that of
+       the largest eigenvalue of the exact covariance and allows no flag; the
+       Householder model test in ``tests/unit``.
      - open
