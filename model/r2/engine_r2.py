@@ -1113,20 +1113,20 @@ def row_zero(m, x0_register):
 
 
 def squares(m, first, role):
-    """|x(j)|^2 of columns first..15 into VA_NORM, exact squares aligned to 2E (E: largest column exponent)."""
+    """|x(j)|^2 of columns first..15 into VA_NORM, exact squares aligned to 2E (E: largest exponent of x).
+
+    The words x(j) are tight, so E is the exponent of the row itself. The pass
+    starts once every word of the row is in VR, since E is final only then.
+    """
     columns = list(range(first, 16))
     role %= 2
-    registers = [XE_COLUMN + column for column in columns]
-    exponent = 2 * max(m.exponents[register] for register in registers)
-    if not -256 <= exponent <= 254:
-        raise ValueError("norm accumulator exponent %d out of range" % exponent)
+    exponent = 2 * max(arith.unpack(vr_value(m, column, role))[0] for column in columns)
+    m.cursor = max([m.cursor] + [m.vr_ready[lane][word] for lane, word in (vr(m, column, role) for column in columns)])
     m.tree[VA_NORM] = (0, 0)
     m.va_exponent[VA_NORM] = exponent
-    first = True
     for batch in rounds(m.lanes, columns):
-        m.group(vr_reads=[vr(m, column, role) for column in batch], exps=registers if first else [],
+        m.group(vr_reads=[vr(m, column, role) for column in batch],
                 va_writes=[(VA_NORM, engine.LANE_TREE + 1)], kind="squares")
-        first = False
         terms = [aligned_product(vr_value(m, column, role), vr_value(m, column, role), exponent,
                                  conjugate_b=True) for column in batch]
         m.tree[VA_NORM] = add_pairs(m.tree[VA_NORM], *terms)
