@@ -39,12 +39,10 @@ module riftia_column_bound #(
   output logic                   exponent_write,
   output logic [4:0]             exponent_index,
   output logic [7:0]             exponent_value,
-  output logic                   exponent_port_next,
-  output logic [7:0]             square_exponent
+  output logic                   exponent_port_next
 );
 
   localparam logic [45:0]       ZERO_WORD     = {8'h80, 38'd0};
-  localparam logic signed [7:0] ZERO_EXPONENT = -8'sd128;
 
   // ==========================================================================
   // Clock gate
@@ -291,7 +289,6 @@ module riftia_column_bound #(
   logic [4:0] waiting_column_q;
   logic       request_q;
   logic [3:0] column_q;
-  logic       first_read_q;
   logic       covariance_run_q;
   logic       request_tag_q;
   logic       run_tag_q;
@@ -323,7 +320,6 @@ module riftia_column_bound #(
       waiting_column_q <= '0;
       request_q        <= 1'b0;
       column_q         <= '0;
-      first_read_q     <= 1'b0;
       covariance_run_q <= 1'b0;
       request_tag_q    <= 1'b0;
     end else begin
@@ -341,7 +337,6 @@ module riftia_column_bound #(
         token_q          <= token_q;
         request_q        <= 1'b1;
         column_q         <= 4'd0;
-        first_read_q     <= 1'b1;
         covariance_run_q <= 1'b1;
         request_tag_q    <= run_tag_next;
       end else if (run_start) begin
@@ -349,16 +344,14 @@ module riftia_column_bound #(
         waiting_q        <= 1'b0;
         request_q        <= !run_column[4];
         column_q         <= run_column[3:0];
-        first_read_q     <= 1'b1;
         covariance_run_q <= 1'b0;
         request_tag_q    <= run_tag_next;
       end else begin
         if (pass_end)
           token_q <= 1'b1;
         if (advance) begin
-          request_q    <= (column_q != 4'd15);
-          column_q     <= column_q + 4'd1;
-          first_read_q <= 1'b0;
+          request_q <= (column_q != 4'd15);
+          column_q  <= column_q + 4'd1;
         end
       end
     end
@@ -384,7 +377,6 @@ module riftia_column_bound #(
   // r + 1: diagonal word from the bank
   logic        read_valid_q;
   logic [3:0]  read_column_q;
-  logic        read_first_q;
   logic        read_covariance_q;
   logic        read_tag_q;
 
@@ -396,7 +388,6 @@ module riftia_column_bound #(
     else
       read_valid_q <= advance;
     read_column_q     <= column_q;
-    read_first_q      <= first_read_q;
     read_covariance_q <= covariance_run_q;
     read_tag_q        <= request_tag_q;
   end
@@ -456,7 +447,6 @@ module riftia_column_bound #(
   logic signed [9:0] floor_total_q;
   logic              bound_valid_q [2:4];
   logic [3:0]        bound_column_q [2:4];
-  logic              bound_first_q [2:4];
   logic              bound_covariance_q [2:4];
   logic              bound_tag_q [2:4];
 
@@ -521,24 +511,20 @@ module riftia_column_bound #(
       bound_valid_q[4] <= bound_valid_q[3];
     end
     bound_column_q[2]     <= read_column_q;
-    bound_first_q[2]      <= read_first_q;
     bound_covariance_q[2] <= read_covariance_q;
     bound_tag_q[2]        <= read_tag_q;
     for (int stage = 3; stage <= 4; stage++) begin
       bound_column_q[stage]     <= bound_column_q[stage - 1];
-      bound_first_q[stage]      <= bound_first_q[stage - 1];
       bound_covariance_q[stage] <= bound_covariance_q[stage - 1];
       bound_tag_q[stage]        <= bound_tag_q[stage - 1];
     end
   end
 
-  // r + 5: exponent register write, squares exponent
+  // r + 5: exponent register write
   logic              write_q;
   logic [3:0]        write_column_q;
-  logic              write_first_q;
   logic              write_tag_q;
   logic signed [7:0] write_value_q;
-  logic signed [7:0] square_q;
 
   always_ff @(posedge gated_clk) begin
     if (reset)
@@ -546,25 +532,14 @@ module riftia_column_bound #(
     else
       write_q <= bound_valid_q[4];
     write_column_q <= bound_column_q[4];
-    write_first_q  <= bound_first_q[4];
     write_tag_q    <= bound_tag_q[4];
     write_value_q  <= bound;
-  end
-
-  always_ff @(posedge gated_clk) begin
-    if (reset)
-      square_q <= ZERO_EXPONENT;
-    else if (write_q && write_first_q)
-      square_q <= ZERO_EXPONENT;
-    else if (write_q && write_value_q > square_q)
-      square_q <= write_value_q;
   end
 
   assign exponent_write     = write_q;
   assign exponent_index     = {1'b1, write_column_q};
   assign exponent_value     = write_value_q;
   assign exponent_port_next = bound_valid_q[4] && !bound_covariance_q[4];
-  assign square_exponent    = square_q;
 
   // ==========================================================================
   // Bounds in flight

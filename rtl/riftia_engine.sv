@@ -105,7 +105,7 @@ module riftia_engine #(
   logic                   bound_exponent_write;
   logic [4:0]             bound_exponent_index;
   logic [7:0]             bound_exponent_value;
-  logic [7:0]             square_exponent;
+  logic [LANES-1:0][7:0]  register_exponent;
 
   logic                   load_enable;
   logic [3:0]             load_bank;
@@ -371,7 +371,7 @@ module riftia_engine #(
     .scalar_port_busy           (scalar_port_busy),
     .exponent_ready             (exponent_ready),
     .exponent_file              (exponent_file),
-    .square_exponent            (square_exponent),
+    .register_exponent          (register_exponent),
     .va_free                    (va_free),
     .bank_read_busy             (group_read_busy),
     .source_count               (source_count),
@@ -609,8 +609,7 @@ module riftia_engine #(
     .exponent_write      (bound_exponent_write),
     .exponent_index      (bound_exponent_index),
     .exponent_value      (bound_exponent_value),
-    .exponent_port_next  (exponent_port_next),
-    .square_exponent     (square_exponent)
+    .exponent_port_next  (exponent_port_next)
   );
 
   // ==========================================================================
@@ -677,6 +676,10 @@ module riftia_engine #(
   logic [LANES-1:0][47:0] tree_real;
   logic [LANES-1:0][47:0] tree_imaginary;
   logic [LANES-1:0][45:0] register_word;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_register_exponent
+    assign register_exponent[lane] = register_word[lane][45:38];
+  end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     riftia_lane u_lane (

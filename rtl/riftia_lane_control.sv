@@ -36,7 +36,7 @@ module riftia_lane_control #(
   input  logic [15:0]                 scalar_port_busy,
   input  logic [31:0]                 exponent_ready,
   input  logic [31:0][7:0]            exponent_file,
-  input  logic [7:0]                  square_exponent,
+  input  logic [LANES-1:0][7:0]       register_exponent,
   input  logic [15:0]                 va_free,
   input  logic [15:0]                 bank_read_busy,
   input  logic [2:0]                  source_count,
@@ -150,6 +150,7 @@ module riftia_lane_control #(
   // cycles after issue, and their frames are sized to those slots.
   localparam int WRITE_FRAME  = NORMALISED;
   localparam int SCALAR_FRAME = NORMALISED + 3;
+  localparam logic signed [7:0] ZERO_EXPONENT = -8'sd128;
 
   localparam logic [1:0] MODE_ROWS  = 2'd0;
   localparam logic [1:0] MODE_FLUSH = 2'd1;
@@ -1693,11 +1694,6 @@ module riftia_lane_control #(
         case (pass.code)
           PASS_SQUARES: begin
             want_va_write = 1'b1;
-            if (count0 == 5'd0) begin
-              for (int scalar = 16; scalar < 32; scalar++) begin
-                want_exponent[scalar] = (scalar - 16 >= step);
-              end
-            end
           end
           PASS_VECTOR_DOT: begin
             want_va_write              = 1'b1;
@@ -1757,6 +1753,8 @@ module riftia_lane_control #(
   logic [SCALAR_FRAME-1:0]             scalar_port_q;
   logic [31:0][3:0]                    scalar_wait_q;
   logic [31:0][2:0]                    exponent_use_q;
+  logic [LANES-1:0][WRITE_FRAME-1:0]   row_port_q;
+  logic signed [7:0]                   row_exponent_q;
 
   logic       hazard;
   logic       issue;
@@ -1816,6 +1814,50 @@ module riftia_lane_control #(
         pending_count_q  <= pending_count;
         waiting_q        <= waiting;
         ls_sources_q     <= ls_sources;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Row exponent
+  // ==========================================================================
+  // The squares pass aligns at twice the largest exponent of the tight words
+  // x(j) that the row pass before it writes into VR. Each such write is marked
+  // in a frame beside the VR frame, and its exponent is taken from the lane's
+  // register word in its write cycle, when the mark stands in slot 0. The
+  // squares pass waits until no mark is left, one cycle after the last word is
+  // readable, so that the register and not the comparison feeds its fields. The
+  // first group of a row pass starts the register again.
+  logic [LANES-1:0]  use_row_write;
+  logic              row_start;
+  logic signed [7:0] row_exponent_next;
+
+  always_comb begin
+    row_start = issue && (pass.code == PASS_ROW_ZERO || pass.code == PASS_FIRST_UPDATE)
+                && count0 == 5'd0 && !phase;
+    for (int lane = 0; lane < LANES; lane++) begin
+      use_row_write[lane] = (pass.code == PASS_ROW_ZERO || pass.code == PASS_FIRST_UPDATE)
+                            && field_normalise[lane].norm_to_vr && field_normalise[lane].register_tight;
+    end
+    row_exponent_next = row_start ? ZERO_EXPONENT : row_exponent_q;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (row_port_q[lane][0] && $signed(register_exponent[lane]) > row_exponent_next) begin
+        row_exponent_next = $signed(register_exponent[lane]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      row_port_q     <= '0;
+      row_exponent_q <= ZERO_EXPONENT;
+    end else begin
+      row_exponent_q <= row_exponent_next;
+      for (int lane = 0; lane < LANES; lane++) begin
+        row_port_q[lane] <= row_port_q[lane] >> 1;
+        if (issue && use_row_write[lane]) begin
+          row_port_q[lane][NORMALISED - 1] <= 1'b1;
+        end
       end
     end
   end
@@ -2330,7 +2372,7 @@ module riftia_lane_control #(
           default:           field_first = field_step + 1;
         endcase
         if (pass.code == PASS_SQUARES) begin
-          field_tree_exponent = {square_exponent, 1'b0};
+          field_tree_exponent = {row_exponent_q, 1'b0};
         end
 
         // row operand of the first update, broadcast from its own lane
@@ -2367,7 +2409,7 @@ module riftia_lane_control #(
                 field_operand[lane].y_conj              = 1'b1;
                 field_operand[lane].tree                = 1'b1;
                 field_operand[lane].acc_exponent_select = EXPONENT_FIELD;
-                field_operand[lane].acc_exponent        = {square_exponent, 1'b0};
+                field_operand[lane].acc_exponent        = {row_exponent_q, 1'b0};
               end
 
               PASS_SCALED_PRODUCT: begin
@@ -2720,6 +2762,15 @@ module riftia_lane_control #(
       end
       for (int slot = 0; slot < WRITE_FRAME; slot++) begin
         if (use_vr_write[lane] && int'(use_vr_write_delay[lane]) == slot && vr_port_q[lane][slot]) begin
+          hazard = 1'b1;
+        end
+      end
+    end
+
+    // the squares pass waits for the whole row, whose exponent it uses
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int slot = 0; slot < WRITE_FRAME; slot++) begin
+        if (pass.code == PASS_SQUARES && row_port_q[lane][slot]) begin
           hazard = 1'b1;
         end
       end

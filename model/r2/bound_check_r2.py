@@ -6,10 +6,9 @@
 
 The unit starts an xbnd run in the cycle after the last write of the
 new-diagonal pass before it and reads one column a cycle without other
-waits, forms the squares exponent ESQ from the bounds of its last run, and
-holds DMAX and DFIN from the lane writes. The workload is run twice at each
-lane count: once by the model as it stands, with the checks below, and
-once with the xbnd and squares rules of the unit in place of the model's.
+waits, and holds DMAX and DFIN from the lane writes. The workload is run
+twice at each lane count: once by the model as it stands, with the checks
+below, and once with the xbnd rule of the unit in place of the model's.
 Both runs must give the same cycles and result words.
 """
 
@@ -40,7 +39,6 @@ class Recorder:
     def __init__(self):
         self.faults = []
         self.runs = 0
-        self.squares = 0
         self.diagonal_passes = 0
         self.tie_orders = 0
         self.bound_reads = set()
@@ -50,14 +48,13 @@ class Recorder:
 
 def instrumented(lanes, recorder, unit_rules):
     """A MachineR2 that records the bound unit's events; with unit_rules the
-    xbnd and squares passes follow the unit's rules instead of the model's."""
+    xbnd runs follow the unit's rule instead of the model's."""
 
     class Machine(engine_r2.MachineR2):
 
         def __init__(self, *arguments, **keywords):
             super().__init__(*arguments, **keywords)
             self.passes_since_run = 0
-            self.last_run = None
             self.in_covariance_bounds = False
 
         def _xbnd(self, issue, fields):
@@ -77,8 +74,6 @@ def instrumented(lanes, recorder, unit_rules):
                 if reads != expected:
                     recorder.faults.append("xbnd at %d: reads %s, unit reads %s" % (issue, reads, expected))
             recorder.bound_reads.update(reads)
-            bounds = {column: self.exponents[XE_COLUMN + column] for column in range(first, 16)}
-            self.last_run = (first, bounds, start + 16 - first - 1 + engine_r2.BOUND_LATENCY)
             return issue
 
         def _unit_run(self, first, start):
@@ -100,16 +95,7 @@ def instrumented(lanes, recorder, unit_rules):
             when = super()._scalar1(issue, name, fields)
             if name == "sld":
                 recorder.scalar_loads.add(when)
-            if name in ("sxew", "sxei"):
-                register = fields["dst"] + (self._x(fields["x"]) if fields.get("xmask", 0) & 4 else 0)
-                if register >= XE_COLUMN:
-                    self.last_run = None
             return when
-
-        def _start_covariance(self, detection, issue):
-            super()._start_covariance(detection, issue)
-            bounds = {column: self.exponents[XE_COLUMN + column] for column in range(16)}
-            self.covariance_run = bounds
 
         def _finish_covariance(self):
             state = self.covariance
@@ -123,12 +109,10 @@ def instrumented(lanes, recorder, unit_rules):
                     recorder.covariance_writes.add(cycle + engine_r2.BOUND_LATENCY - 1)
                 if reads != [reads[0] + index for index in range(16)] or reads[0] != self.dmax_final + 1:
                     recorder.faults.append("covariance bound reads %s after diagonal %d" % (reads, self.dmax_final))
-                self.pending_covariance_run = (0, self.covariance_run, reads[-1] + engine_r2.BOUND_LATENCY)
             return end
 
         def _wcov(self, issue):
             issue = super()._wcov(issue)
-            self.last_run = self.pending_covariance_run
             self.passes_since_run = 0
             return issue
 
@@ -136,10 +120,9 @@ def instrumented(lanes, recorder, unit_rules):
 
 
 def wrap_passes(recorder, unit_rules):
-    """New-diagonal and squares passes with the unit's checks."""
+    """New-diagonal passes with the unit's checks."""
     passes = dict(engine_r2.PASSES)
     new_diagonal = passes["new_diagonal"]
-    squares = passes["squares"]
 
     def checked_diagonal(m, o, w):
         recorder.diagonal_passes += 1
@@ -155,21 +138,7 @@ def wrap_passes(recorder, unit_rules):
         if maximum != m.dmax:
             recorder.tie_orders += 1
 
-    def checked_squares(m, o, w):
-        recorder.squares += 1
-        first = o[0]
-        model = max(m.exponents[XE_COLUMN + column] for column in range(first, 16))
-        run = m.last_run
-        if run is None or run[0] + 1 != first:
-            recorder.faults.append("squares from column %d without a bound run from column %d" % (first, first - 1))
-        else:
-            unit = max(run[1][column] for column in range(first, 16))
-            if unit != model:
-                recorder.faults.append("squares from %d: E %d, unit ESQ %d" % (first, model, unit))
-        squares(m, o, w)
-
     passes["new_diagonal"] = checked_diagonal
-    passes["squares"] = checked_squares
     return passes
 
 
@@ -198,10 +167,10 @@ def main():
 
     detections = budget_r2.workload(arguments.detections, arguments.seed)
     failures = []
-    print("%-6s %-8s %-8s %-8s %-8s %-6s %-8s %-9s %-10s %s" % (
-        "lanes", "mean", "worst", "unit", "unit", "runs", "squares", "tie order", "sld meets", "exponent"))
-    print("%-6s %-8s %-8s %-8s %-8s %-6s %-8s %-9s %-10s %s" % (
-        "", "model", "model", "mean", "worst", "", "", "differs", "bound read", "port meets"))
+    print("%-6s %-8s %-8s %-8s %-8s %-6s %-9s %-10s %s" % (
+        "lanes", "mean", "worst", "unit", "unit", "runs", "tie order", "sld meets", "exponent"))
+    print("%-6s %-8s %-8s %-8s %-8s %-6s %-9s %-10s %s" % (
+        "", "model", "model", "mean", "worst", "", "differs", "bound read", "port meets"))
     for lanes in arguments.lanes:
         model, found = run(lanes, detections, False)
         unit, unit_found = run(lanes, detections, True)
@@ -211,8 +180,8 @@ def main():
         unit_mean = sum(unit_cycles) / len(unit_cycles)
         shared = len(found.bound_reads & found.scalar_loads)
         exponent_port = len(found.covariance_writes & model.exponent_writes)
-        print("%-6d %-8.0f %-8d %-8.0f %-8d %-6d %-8d %-9d %-10d %d" % (
-            lanes, mean, max(cycles), unit_mean, max(unit_cycles), found.runs, found.squares,
+        print("%-6d %-8.0f %-8d %-8.0f %-8d %-6d %-9d %-10d %d" % (
+            lanes, mean, max(cycles), unit_mean, max(unit_cycles), found.runs,
             found.tie_orders, shared, exponent_port))
         failures += ["L=%d model: %s" % (lanes, fault) for fault in found.faults]
         failures += ["L=%d unit rules: %s" % (lanes, fault) for fault in unit_found.faults]
@@ -220,8 +189,8 @@ def main():
             failures.append("L=%d: unit rules change the cycles a detection" % lanes)
         if model.results != unit.results:
             failures.append("L=%d: unit rules change the result words" % lanes)
-        if found.runs == 0 or found.squares == 0:
-            failures.append("L=%d: no xbnd run or squares pass seen" % lanes)
+        if found.runs == 0:
+            failures.append("L=%d: no xbnd run seen" % lanes)
         if shared:
             failures.append("L=%d: %d cycles in which a scalar load and a bound read share the read port"
                             % (lanes, shared))

@@ -1115,13 +1115,14 @@ def row_zero(m, x0_register):
 def squares(m, first, role):
     """|x(j)|^2 of columns first..15 into VA_NORM, exact squares aligned to 2E (E: largest exponent of x).
 
-    The words x(j) are tight, so E is the exponent of the row itself. The pass
-    starts once every word of the row is in VR, since E is final only then.
+    The words x(j) are tight, so E is the exponent of the row itself. The lane
+    control takes E from the words in their VR write cycles, so the pass starts
+    one cycle after the last word of the row can be read.
     """
     columns = list(range(first, 16))
     role %= 2
     exponent = 2 * max(arith.unpack(vr_value(m, column, role))[0] for column in columns)
-    m.cursor = max([m.cursor] + [m.vr_ready[lane][word] for lane, word in (vr(m, column, role) for column in columns)])
+    m.cursor = max([m.cursor] + [m.vr_ready[lane][word] + 1 for lane, word in (vr(m, column, role) for column in columns)])
     m.tree[VA_NORM] = (0, 0)
     m.va_exponent[VA_NORM] = exponent
     for batch in rounds(m.lanes, columns):

@@ -28,7 +28,6 @@ module tb_column_bound_pending;
   logic [4:0]             exponent_index;
   logic [7:0]             exponent_value;
   logic                   exponent_port_next;
-  logic [7:0]             square_exponent;
 
   always #1.0 clk = ~clk;
 
@@ -61,8 +60,7 @@ module tb_column_bound_pending;
     .exponent_write      (exponent_write),
     .exponent_index      (exponent_index),
     .exponent_value      (exponent_value),
-    .exponent_port_next  (exponent_port_next),
-    .square_exponent     (square_exponent)
+    .exponent_port_next  (exponent_port_next)
   );
 
   // ==========================================================================

@@ -8,8 +8,7 @@ usage: column_bound_vectors.py LANES SEED OUTPUT
 
 Values come from the revision-2 cycle model: DMAX and DFIN from its
 start_dmax and track_diagonal, the xbnd reads and bounds from its _xbnd,
-the squares exponent from the largest column exponent that its squares pass
-takes, and the covariance bounds from the rule of its covariance (maximum in
+and the covariance bounds from the rule of its covariance (maximum in
 column order, bound reads from the cycle after the last diagonal write).
 """
 
@@ -37,7 +36,6 @@ FIELD_MIN = arith.FIELD_MIN
 # care bits of the checked outputs that are not defined in every cycle
 CARE_DMAX   = 1
 CARE_FINAL  = 2
-CARE_SQUARE = 4
 CARE_ALL    = 8
 
 
@@ -140,8 +138,7 @@ class Trace:
                 valid = sum(1 << lane for lane in i.get("words", {}))
                 finished = sum(1 << lane for lane in i.get("finished", ()))
                 words = [i.get("words", {}).get(lane, 0) for lane in range(lanes)]
-                care = ((CARE_DMAX if "dmax" in e else 0) | (CARE_FINAL if "final" in e else 0)
-                        | (CARE_SQUARE if "square" in e else 0) | CARE_ALL)
+                care = (CARE_DMAX if "dmax" in e else 0) | (CARE_FINAL if "final" in e else 0) | CARE_ALL
                 if i.get("reset") or cycle < 3:
                     care = 0
                 read = e.get("read")
@@ -156,7 +153,7 @@ class Trace:
                     care, 1 if read else 0, read[0] if read else 0, read[1] if read else 0, busy,
                     1 if write else 0, write[0] if write else 0, (write[1] & 0xFF) if write else 0,
                     e.get("port_next", 0), e.get("dmax", 0) & mask, e.get("final", 0),
-                    e.get("square", 0) & 0xFF, e.get("pending", 0)]
+                    e.get("pending", 0)]
                 handle.write(" ".join("%x" % value for value in fields) + "\n")
 
 
@@ -173,7 +170,6 @@ class Scenario:
         self.pending = {}          # column -> (set cycle, clear cycle)
         self.dmax_from = None      # cycle from which dmax_word holds the final DMAX
         self.final_from = None
-        self.square = None         # (from cycle, value)
         for cycle in range(3):
             self.trace.put(cycle, reset=1)
         self.quiet_from = 3
@@ -185,8 +181,6 @@ class Scenario:
             self.trace.expect_range(self.dmax_from, until, dmax=m.dmax)
         if self.final_from is not None:
             self.trace.expect_range(self.final_from, until, final=1)
-        if self.square is not None:
-            self.trace.expect_range(self.square[0], until, square=self.square[1])
 
     def pending_bits(self, first, last):
         for cycle in range(first, last + 1):
@@ -224,9 +218,6 @@ class Scenario:
             self.pending[column][-1] = (self.pending[column][-1][0], cycle + LATENCY)
             placed.append(cycle)
             cycle += 1
-        if first <= 14:
-            square = max(m.exponents[XE_COLUMN + column] for column in range(first + 1, 16))
-            self.square = (placed[-1] + LATENCY, square)
         return placed[-1] + LATENCY
 
     # ------------------------------------------------------------------------
@@ -250,7 +241,7 @@ class Scenario:
         cycle = self.cycle
         first_write = cycle
         self.close_holds(first_write)
-        self.dmax_from = self.final_from = self.square = None
+        self.dmax_from = self.final_from = None
         for column in range(16):
             self.pending.setdefault(column, []).append((first_write + 1, 10 ** 9))
         for batch in range(0, 8, self.lanes):
@@ -395,11 +386,10 @@ class Scenario:
         m.dfin = ZERO
         self.dmax_from = quiet
         self.final_from = quiet
-        self.square = (quiet, -128)
         self.quiet_from = quiet
         self.cycle = quiet
         self.close_holds(quiet)
-        self.dmax_from = self.final_from = self.square = None
+        self.dmax_from = self.final_from = None
 
     def finish(self):
         self.close_holds(self.cycle + 4)

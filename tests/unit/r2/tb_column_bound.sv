@@ -8,7 +8,6 @@ module tb_column_bound #(
 
   localparam int CARE_DMAX   = 1;
   localparam int CARE_FINAL  = 2;
-  localparam int CARE_SQUARE = 4;
   localparam int CARE_ALL    = 8;
 
   logic                   clk = 1'b0;
@@ -38,7 +37,6 @@ module tb_column_bound #(
   logic [4:0]             exponent_index;
   logic [7:0]             exponent_value;
   logic                   exponent_port_next;
-  logic [7:0]             square_exponent;
 
   riftia_column_bound #(.LANES(LANES)) dut (.*);
 
@@ -57,7 +55,6 @@ module tb_column_bound #(
     logic        port_next;
     logic [45:0] dmax;
     logic        final_flag;
-    logic [7:0]  square;
     logic [15:0] pending;
   } expected_t;
 
@@ -96,8 +93,6 @@ module tb_column_bound #(
       mismatch(cycle, "dmax_word", 64'(dmax_word), 64'(e.dmax));
     if ((e.care & CARE_FINAL) != 0 && dmax_final !== e.final_flag)
       mismatch(cycle, "dmax_final", 64'(dmax_final), 64'(e.final_flag));
-    if ((e.care & CARE_SQUARE) != 0 && square_exponent !== e.square)
-      mismatch(cycle, "square_exponent", 64'(square_exponent), 64'(e.square));
   endtask
 
   initial begin
@@ -153,8 +148,8 @@ module tb_column_bound #(
       // expected outputs of the cycle
       fields += $fscanf(handle, "%h %h %h %h %h", e.care, e.request, e.bank, e.address, e.busy);
       fields += $fscanf(handle, "%h %h %h %h", e.write, e.index, e.value, e.port_next);
-      fields += $fscanf(handle, "%h %h %h %h", e.dmax, e.final_flag, e.square, e.pending);
-      if (fields != 12 + LANES + 13)
+      fields += $fscanf(handle, "%h %h %h", e.dmax, e.final_flag, e.pending);
+      if (fields != 12 + LANES + 12)
         $fatal(1, "trace line %0d has %0d fields", cycle + 2, fields);
 
       #1;

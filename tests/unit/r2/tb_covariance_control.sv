@@ -175,7 +175,6 @@ module tb_covariance_control #(
   logic [4:0]  exponent_index;
   logic [7:0]  exponent_value;
   logic        exponent_port_next;
-  logic [7:0]  square_exponent;
 
   riftia_column_bound #(.LANES(LANES)) u_column_bound (
     .clk                 (clk),
@@ -204,8 +203,7 @@ module tb_covariance_control #(
     .exponent_write      (exponent_write),
     .exponent_index      (exponent_index),
     .exponent_value      (exponent_value),
-    .exponent_port_next  (exponent_port_next),
-    .square_exponent     (square_exponent)
+    .exponent_port_next  (exponent_port_next)
   );
 
   always_ff @(posedge clk) begin

@@ -254,7 +254,7 @@ module tb_lane_control;
     .scalar_port_busy        (scalar_port_busy),
     .exponent_ready          (exponent_ready),
     .exponent_file           ('0),
-    .square_exponent         (8'd0),
+    .register_exponent       ('0),
     .va_free                 (va_free),
     .bank_read_busy          (bank_read_busy),
     .source_count            (source_count),
