@@ -1818,50 +1818,6 @@ module riftia_lane_control #(
     end
   end
 
-  // ==========================================================================
-  // Row exponent
-  // ==========================================================================
-  // The squares pass aligns at twice the largest exponent of the tight words
-  // x(j) that the row pass before it writes into VR. Each such write is marked
-  // in a frame beside the VR frame, and its exponent is taken from the lane's
-  // register word in its write cycle, when the mark stands in slot 0. The
-  // squares pass waits until no mark is left, one cycle after the last word is
-  // readable, so that the register and not the comparison feeds its fields. The
-  // first group of a row pass starts the register again.
-  logic [LANES-1:0]  use_row_write;
-  logic              row_start;
-  logic signed [7:0] row_exponent_next;
-
-  always_comb begin
-    row_start = issue && (pass.code == PASS_ROW_ZERO || pass.code == PASS_FIRST_UPDATE)
-                && count0 == 5'd0 && !phase;
-    for (int lane = 0; lane < LANES; lane++) begin
-      use_row_write[lane] = (pass.code == PASS_ROW_ZERO || pass.code == PASS_FIRST_UPDATE)
-                            && field_normalise[lane].norm_to_vr && field_normalise[lane].register_tight;
-    end
-    row_exponent_next = row_start ? ZERO_EXPONENT : row_exponent_q;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (row_port_q[lane][0] && $signed(register_exponent[lane]) > row_exponent_next) begin
-        row_exponent_next = $signed(register_exponent[lane]);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      row_port_q     <= '0;
-      row_exponent_q <= ZERO_EXPONENT;
-    end else begin
-      row_exponent_q <= row_exponent_next;
-      for (int lane = 0; lane < LANES; lane++) begin
-        row_port_q[lane] <= row_port_q[lane] >> 1;
-        if (issue && use_row_write[lane]) begin
-          row_port_q[lane][NORMALISED - 1] <= 1'b1;
-        end
-      end
-    end
-  end
-
   // reservations
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -2689,6 +2645,50 @@ module riftia_lane_control #(
         use_vr_write[lane]       = 1'b1;
         use_vr_write_word[lane]  = field_return_word;
         use_vr_write_delay[lane] = 4'(RETURN);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Row exponent
+  // ==========================================================================
+  // The squares pass aligns at twice the largest exponent of the tight words
+  // x(j) that the row pass before it writes into VR. Each such write is marked
+  // in a frame beside the VR frame, and its exponent is taken from the lane's
+  // register word in its write cycle, when the mark stands in slot 0. The
+  // squares pass waits until no mark is left, one cycle after the last word is
+  // readable, so that the register and not the comparison feeds its fields. The
+  // first group of a row pass starts the register again.
+  logic [LANES-1:0]  use_row_write;
+  logic              row_start;
+  logic signed [7:0] row_exponent_next;
+
+  always_comb begin
+    row_start = issue && (pass.code == PASS_ROW_ZERO || pass.code == PASS_FIRST_UPDATE)
+                && count0 == 5'd0 && !phase;
+    for (int lane = 0; lane < LANES; lane++) begin
+      use_row_write[lane] = (pass.code == PASS_ROW_ZERO || pass.code == PASS_FIRST_UPDATE)
+                            && field_normalise[lane].norm_to_vr && field_normalise[lane].register_tight;
+    end
+    row_exponent_next = row_start ? ZERO_EXPONENT : row_exponent_q;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (row_port_q[lane][0] && $signed(register_exponent[lane]) > row_exponent_next) begin
+        row_exponent_next = $signed(register_exponent[lane]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      row_port_q     <= '0;
+      row_exponent_q <= ZERO_EXPONENT;
+    end else begin
+      row_exponent_q <= row_exponent_next;
+      for (int lane = 0; lane < LANES; lane++) begin
+        row_port_q[lane] <= row_port_q[lane] >> 1;
+        if (issue && use_row_write[lane]) begin
+          row_port_q[lane][NORMALISED - 1] <= 1'b1;
+        end
       end
     end
   end

@@ -39,6 +39,7 @@ MAXIMUM     = 6
 X0          = 7
 Y           = 8
 Y_SQUARED   = 9
+X0_Y        = 10
 ROOT_Y      = 11
 PHASE_X0    = 12
 ABS_X0      = 13
@@ -176,13 +177,15 @@ def chain(p):
     """Scalar chain of one step from x0 and the squared norm in VA (section 3.2, item 1)."""
     p.sadd(Y, X0, TINY)
     p.smag(Y_SQUARED, Y)
+    # abs(x0) is taken as x0 conj(y) / abs(y) = x0 conj(ph), complex, so that
+    # v0 = ph alpha + x0 and tau = 1/(alpha Re(alpha + x0 conj(ph))) match for
+    # any ph that TINY moves
+    p.smulc(X0_Y, X0, Y)
     p.sva(NORM, VA_NORM)
     p.srsqrt(ROOT_Y, Y_SQUARED)
     p.srsqrt(ROOT_NORM, NORM)
     p.smul(PHASE_X0, Y, ROOT_Y)
-    # abs(x0) is taken as x0 conj(ph), complex, so that v0 = ph alpha + x0 and tau
-    # = 1/(alpha Re(alpha + x0 conj(ph))) match for any ph that TINY moves
-    p.smulc(ABS_X0, X0, PHASE_X0)
+    p.smul(ABS_X0, X0_Y, ROOT_Y)
     p.smul(ALPHA, NORM, ROOT_NORM)
     p.sadd(ALPHA_X0, ALPHA, ABS_X0)
     p.smul(ALPHA_MAX, ALPHA, MAXIMUM)
