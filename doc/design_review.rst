@@ -23,7 +23,7 @@ by a normal one, N = 0 beside N = 4 and the budget by phase through the revision
 and the requirements alone. Revision 2 is the built block from commit ``84e5fbe``, and
 its top-level bench runs for these cases in the sign-off bench check. Rows R-22 to R-32
 record faults that writing the units of the revision found in its cycle model and in
-revision 1, and rows R-33 and R-34 faults of the revision built as the block.
+revision 1, and rows R-33 to R-35 faults of the revision built as the block.
 
 Bench runs are named by their ``+test`` argument. The model checks are those of the
 bit-exact model and its budget report, and the flow checks run in CI on the placed
@@ -636,4 +636,23 @@ on its layout. Row DR-12 is replaced by row R-9, and row R-14 by row R-34.
        reads, other than at its column-15 read. Read from the RTL and not tested, the
        column bound then starts no covariance run and keeps no record of the end; the
        program is not known to allow that overlap.
+     - open
+   * - R-35
+     - A detection whose only non-zero channels are 8r+1, r = 0 to 7 (one array column
+       at full scale), gives exponent 0 where the covariance's eigenvalues give -1: the
+       tridiagonal's largest eigenvalue is 47% high. Channels 1, 54 and 60 alone drive the product pass of step 3 with products
+       104 bits above its accumulator, which the lane clamps. The squares of a row were
+       aligned at twice its largest column exponent, a bound from the diagonal, while
+       rows of a covariance with repeated eigenvalues are rounding residue far below
+       it; alpha came out low or zero and tau did not match v. The form abs(x0) =
+       x0^2/abs(x0 + tiny) put tau off v by up to tiny/alpha in the same rows.
+     - serious
+     - The squares pass aligns at twice the largest exponent of the row's own words,
+       which the lane control takes from the VR writes of the row, and the chain takes
+       x0 conj(ph) for abs(x0), which keeps the reflector unitary for any phase. The
+       other exponents of a step keep their bounds, which hold once alpha comes from
+       the row (Engine Revision 2, section 6).
+     - ``tests/unit/test_householder_similarity.py`` (244 snapshots, eigenvalues within
+       2e-4 of lambda_max, no negative shift); engine store trace of the failing
+       snapshots; top-level bench runs of the two cases.
      - open

@@ -27,7 +27,7 @@ The following stay as they are: the units of section 1.1 of the Specification, t
 eighteen macros, the number formats of section 4.1, the lane pipeline of section 5.2,
 the Givens loop of section 5.3, the reciprocal square root, the angle unit, the
 ports and registers of *Riftia-DOA Interfaces*, and the rule that the block is
-bit-exact against the reference model. Section 6 lists the three points at which the
+bit-exact against the reference model. Section 6 lists the points at which the
 arithmetic of revision 2 differs from revision 1; the reference model changes with
 them, so that revision 2 is bit-exact against the new model.
 
@@ -282,23 +282,7 @@ Where the floor applies, the bound is ceil((len(m1^2) + 2 E1 - 46) / 2). The bit
 of m1^2 is 2 len(m1) - 1 or 2 len(m1), and both give the same bound, so no square is
 formed. A DMAX of zero or below gives the exponent -128.
 
-2.2.5 Squares exponent
-~~~~~~~~~~~~~~~~~~~~~~
-
-The squares pass takes E as the largest XE(16+j) over its columns (section 6, item 1).
-The unit forms it as a register ESQ, the largest bound that its last run wrote other than
-that of the run's first column. ESQ takes each bound in the cycle of its write, so ESQ is
-usable in the cycle in which the last column exponent of the run is, and the squares pass
-starts in the cycle that the cycle model gives. The squares pass takes E = ESQ and EVA0 =
-2 ESQ.
-
-The rule holds for the program of section 3. The prologue squares columns 1 to 15 after
-the covariance run of columns 0 to 15, and the first update pass of step k squares
-columns k+2 to 15 after the ``xbnd`` of columns k+1 to 15. A program that writes XE16 to
-XE31 with ``sxew`` or ``sxei`` between a run and its squares pass, or squares other
-columns, must not use ESQ.
-
-2.2.6 Checks
+2.2.5 Checks
 ~~~~~~~~~~~~
 
 The following table gives the checks of these rules against the cycle model on the
@@ -312,8 +296,7 @@ after the later of its issue and the pass's     exception; no bank write or expo
 last diagonal write, one a cycle                read delays a read
 Covariance bound reads from the cycle after     Every detection
 the last diagonal write, one a cycle
-E of every squares pass equals ESQ              168 passes at each lane count
-Cycles a detection with these rules             9,056, 7,975 and 7,954 (mean), the same
+Cycles a detection with these rules             9,185, 8,075 and 8,045 (mean), the same
                                                 as the model, results identical
 Scalar load and bound read in one cycle         None
 Lane order and column order of DMAX differ      None in the workload
@@ -365,10 +348,10 @@ because that decision ends the lane control's longest path. Port C loads the bro
 register in every cycle in which the group that the lane control presents reads a
 scalar, whether the group issues or not. A group that issues in t is the last to load
 the register before t + 1, the only cycle in which it uses the word, so the extra loads
-change no result. A scalar instruction that reads b never waits for a broadcast. The
-cycle model gives a mean of 9,067, 7,983 and 7,961 cycles a detection at two, four and
-six lanes, one cycle less than with the former rule of a shared port B, and three cycles
-less in the worst detection (Design Review, row R-22).
+change no result. A scalar instruction that reads b never waits for a broadcast. In the
+cycle model this takes one cycle off the mean at two, four and six lanes against the
+former rule of a shared port B, and three cycles off the worst detection (Design Review,
+row R-22).
 
 The normaliser of the scalar pipeline imposes one issue rule. It takes the operands of
 ``smul``, ``smulc``, ``smag``, ``sadd``, ``ssub``, ``sscale``, ``sxn`` and ``strst``
@@ -449,7 +432,8 @@ in S16 to S31 and e in S1 to S15.
 
 VA0 to VA15 keep two 48-bit parts each, and EVA0 to EVA15 a 9-bit exponent each, -256 to
 254. The lane control marks the first tree total of a pass into an entry, which replaces
-the old sum and sets EVA from the pass (XE[b], or twice the squares exponent). Later totals
+the old sum and sets EVA from the pass (XE[b], or twice the row exponent of section 2.6.6
+for the squares pass). Later totals
 add with wrap at 48 bits. A total added at the end of cycle t + 7 is read from t + 8, and a
 read in the cycle of an add sees the old sum.
 
@@ -506,6 +490,7 @@ Bank writes in flight               Landing pipe of 9 slots for each lane write 
                                     slots for the VA return store (bank, word, own mark),
                                     which also drive the bank write ports
 VR words and VR write ports         Frame of 9 slots a lane (valid, word)
+Row words of the squares pass       Frame of 9 slots a lane (valid), beside the VR frame
 Scalar write port                   Frame of 12 slots
 Scalar registers, VA entries        4-bit count of each to its last write
 Exponent registers read             3-bit count of each, to the normaliser's read in t + 6
@@ -519,7 +504,8 @@ first group of the next sub-program issues, and that group treats every write in
 as earlier. A bank write waits while a slot of another write to the same bank lands in
 the same cycle. A VR read waits while a later slot of its lane's frame holds the word.
 This equals the ready cycle of the last write to the word, because two writes to one VR
-word must land in the order of their groups, or the earlier would overwrite the later.
+word must land in the order of their groups, or the earlier would overwrite the later. A
+squares group waits while any slot of the row frame of any lane holds a write.
 
 2.5 Sequencer
 -------------
@@ -788,10 +774,10 @@ Code  Pass             Operands         Computes                                
 0x04  row_zero         reg              x(j) = conj a(0,j) at the automatic          R(1)                    Matrix banks (row 0), role 0, S[reg]      VR +9, S +10
                                         exponent into role 0, j = 1 to 15; x(1)
                                         also into S[reg]
-0x05  squares          a, b             VA0 = sum of abs(x(j))^2 over j >= a, from   R(a)                    Role (b mod 2), one read a column for     VA +8
-                                        role (b mod 2), exact squares at 2E, where                           both factors; XE(16+j), j >= a (read by
-                                        E is the largest XE(16+j), j >= a; EVA0 =                            the first group); tree into VA0
-                                        2E, within -256 to 254
+0x05  squares          a, b             VA0 = sum of abs(x(j))^2 over j >= a, from   R(a), from the cycle    Role (b mod 2), one read a column for     VA +8
+                                        role (b mod 2), exact squares at 2E, where   after the last x(j) is  both factors; the row exponent; tree
+                                        E is the largest exponent of the words       ready                   into VA0
+                                        x(j), j >= a; EVA0 = 2E, within -256 to 254
 0x06  vector_head      a; reg           v0 = S[reg] into role (k mod 2) of column    1                       Broadcast S[reg]                          VR +2
                                         k+1
 0x07  product          a, b             p'(j) = sum over i of conj a(i,j) v(i) for   Sum over the column     Matrix banks; role (k mod 2), v(i) on     VA +8
@@ -966,8 +952,8 @@ then follow.
 2. The covariance. Its word carries no operand, and the model places its products,
    writes, write-only cycles and bound reads after the fact at ``wcov``, from the lane
    cycles that the current detection left free.
-3. The largest column exponent E of the squares pass, which the model reads from up to
-   15 exponent registers at once. No unit of section 2 forms it.
+3. The exponent E of the squares pass, the largest exponent of the words x(j), which the
+   model reads from up to 15 VR words at once.
 4. The accumulator that each group uses. The model holds two column parts of the product
    pass, the two sums of a rotation pair, and an update entry across its two groups,
    without naming ACC0 or ACC1.
@@ -1083,6 +1069,16 @@ pivot_entries, similarity, corner, iteration_start,    9 to 12
 row_pass, iteration_end
 =====================================================  ================================
 
+Point 3 of section 2.6.5 is settled as follows. The lane control keeps a row exponent
+register. The first group of a ``row_zero`` or ``first_update`` pass sets it to -128, and
+every tight VR write of such a pass (the words x(j)) raises it to the exponent of the
+lane's register word in the write cycle, t + 9 for a group issued in t, when its mark
+stands in slot 0 of the row frame (section 2.4.1). A squares group waits until the frame
+holds no mark, the cycle after the last word x(j) can be read, and takes E from the
+register, so that no comparison lies between the lanes' register words and the fields of
+the group. The cycle model starts the squares pass in the same cycle. No other pass
+writes tight words into VR between a row pass and its squares pass.
+
 In the same way ``va_return`` and ``gram_row`` assert ``return_held`` in every cycle in
 which they stand in the pass state, which keeps ``sva`` and the normalising scalar
 operations out of those cycles (section 2.3.1). The lane control gives the sequencer and
@@ -1127,14 +1123,16 @@ DFIN from a(0,0). For k > 0
 the row x = conj(a(k, k+1..15)) is written in step k-1 by the first pass of the
 rank-two update, which updates row k before the
 other rows, writes each new entry to its bank and its conjugate to the VR of its lane
-as x(j), and sends abs(x(j))^2 to the reduction tree, which sums the squared norm into
-a VA entry. The step then runs these passes:
+as x(j). Once the whole row is in VR, a squares pass sends abs(x(j))^2 to the
+reduction tree, which sums the squared norm into a VA entry at twice the largest
+exponent of the row (section 6, item 1). The step then runs these passes:
 
 1. Scalar chain: the squared norm from VA, its reciprocal square root, alpha, the
-   phase of x0 + tiny, abs(x0), v0 = ph (abs(x0) + alpha), tau = 1/(alpha (alpha +
-   abs(x0))), D(k+1), b_k and the side words. v0 goes into the VR of the lane that
-   owns column k+1; x0 reaches the scalar register file by the lane-to-scalar write
-   of revision 1. The chain runs while the lanes finish the update of step k-1.
+   phase ph of x0 + tiny, c = x0 conj(ph), v0 = ph (alpha + c), tau = 1/(alpha Re(alpha
+   + c)), D(k+1), b_k and the side words (section 6, item 2). v0 goes into the VR of
+   the lane that owns column k+1; x0 reaches the scalar register file by the
+   lane-to-scalar write of revision 1. The chain runs while the lanes finish the
+   update of step k-1.
 2. Product pass: p' = A22 v as in revision 1, one pass over all column groups, with
    v(i) on the lane broadcast and v(j) in VR. The lane parts of p' are added into VA
    one lane a cycle, since the tree adds into one VA entry a cycle, in the tree-free
@@ -1299,7 +1297,7 @@ The 32 words of the scalar register file hold the following in each phase.
 Phase              Contents
 =================  ==========================================================================
 Every phase        ZERO, and outside QR ONE, TINY, MAXIMUM, PHASE, epsilon and the weight w
-Householder        alpha, abs(x0)^2, y, phase, tau, K, v0 and temporaries (12 words)
+Householder        alpha, x0, y, phase, tau, K, v0 and temporaries (12 words)
 QR                 d in S16 to S31 and e in S1 to S15, one load into the tridiagonal registers
 Back-transform     tau_k, c_m (4 words) and temporaries
 Least squares      Pivot reciprocal and factors (8 words)
@@ -1316,22 +1314,79 @@ rotation unit, which cost 21 cycles a detection and about 700 cells more.
 
 1. The squared norm abs(x)^2 of a Householder row is the sum in the reduction tree
    of the exact squares, each aligned (by truncation, section 4.10 of the
-   Specification) to the accumulator exponent 2 E, where E is the largest column
-   exponent of the row, and one normalisation. Revision 1 sums
-   normalised squares in the scalar pipeline with truncated adds. The exponent of the
-   row, not of the largest diagonal, keeps small rows exact (the failure of the tree
-   norm noted in the cycle-budget run record came from the largest diagonal).
-2. The dot products K and v_k^H u_m are tree sums of aligned products with one
-   normalisation, where revision 1 adds normalised products. The sum for K is taken
-   at the exponent of the largest diagonal plus 8, the bound that revision 1 uses
-   for the update.
-3. The Wilkinson shift of the pairing takes its root as in section 2.3, with the
+   Specification) to the accumulator exponent 2E, where E is the largest exponent of
+   the words x(j) of the row, and one normalisation. The words x(j) stand in VR at
+   their automatic exponent, so E is the size of the row itself: the largest square
+   keeps at least 30 bits above the alignment step, and the truncation of 15 squares
+   costs less than 2^-26 of the sum. Revision 1 sums normalised squares in the scalar
+   pipeline with truncated adds. A column exponent is a bound from the diagonal, not
+   the size of the row. On a covariance with repeated eigenvalues the rows left after
+   the first steps are rounding residue 2^-15 to 2^-20 under their column exponents,
+   and squares aligned at twice the column exponent lose most or all of their bits,
+   which leaves alpha low or zero, tau out of step with v and the reflector far from
+   unitary.
+2. The scalar chain takes c = x0 conj(ph), a complex word formed as x0 conj(y) times
+   1/abs(y), where the Specification takes abs(x0), with ph = y/abs(y) the phase of y
+   = x0 + tiny. Then v0 = ph (alpha + c) = ph alpha + x0, and the reciprocal, which
+   reads the real part, gives tau = 1/(alpha Re(alpha + c)). Since abs(v)^2 = abs(x)^2 - abs(x0)^2 + abs(alpha + c)^2 = 2 alpha
+   (alpha + Re c), tau abs(v)^2 = 2 holds to rounding for any ph of unit magnitude,
+   and the reflector is unitary however far tiny turns the phase. The turn only
+   leaves x(j) Im(c) / (alpha + Re c) in the reduced row, at most tiny (2^-24 of the
+   largest diagonal entry) in size. The form abs(x0) = x0^2 / abs(y) put tau off
+   2/abs(v)^2 by up to tiny/alpha, which reaches 7 x 10^-4 in rows of rounding
+   residue.
+3. The dot products K and v_k^H u_m are tree sums of aligned products with one
+   normalisation, where revision 1 adds normalised products.
+
+4. The Wilkinson shift of the pairing takes its root as in section 2.3, with the
    rounding of each of its operations, where revision 1 takes five reciprocal square
    roots.
-4. The element-wise work that moves to the lanes (p = tau p', q = p - K v, the new
+5. The element-wise work that moves to the lanes (p = tau p', q = p - K v, the new
    diagonal, the Gauss-Jordan scaling and elimination and the pairing rotations)
    aligns its terms to the larger exponent of the two and normalises once, where
    revision 1 rounds each scalar operation.
+
+The other exponents of a Householder step and of the back-transform are bounds, which
+hold once alpha is formed from its own row. Every product of a sum then has an
+exponent at or below that of its accumulator, and the bound costs no more than a few
+bits of the 48-bit sum. Each exponent is given in the following table, with the reason
+why no alignment shift is below zero. E(w) is the exponent of a word w, MAX the largest
+diagonal entry and A22 the trailing block of the step, whose norm is at most 15 MAX
+(its trace, to rounding).
+
+================================  =======================  =============================================
+Sum                               Accumulator exponent     Largest product exponent
+================================  =======================  =============================================
+Product pass p' = A22 v           E(alpha MAX) + 3         XE(16+j) <= E(MAX) + 1, E(v(i)) <= E(alpha) +
+                                                           1 since abs(v(i)) <= alpha + abs(x0), and
+                                                           E(alpha) + E(MAX) <= E(alpha MAX) + 1
+K = tau/2 Re(v^H p)               E(MAX) + 8               abs(v(j) p(j)) <= tau abs(v)^2 abs(A22) =
+                                                           2 abs(A22) <= 30 MAX, so E(v(j)) + E(p(j))
+                                                           <= E(MAX) + 7
+Rank-two update and diagonal      E(MAX) + 8               abs(q) <= tau abs(A22) abs(v), so
+                                                           abs(v(i) q(j)) <= 30 MAX as for K
+Back-transform v_k^H u_m          E(alpha_k) + 3           abs(u_m(j)) <= 1, so E(u_m(j)) <= 1, and
+                                                           E(v_k(j)) <= E(alpha_k) + 1
+================================  =======================  =============================================
+
+The accumulator step of the product pass is then at most 2^-27 of alpha MAX, and that
+of K and of the update 2^-26 of MAX. The update writes its entries at their column
+exponents, whose step is at least 2^-23 of MAX (the floor of section 4.4 of the
+Specification), so its truncation stays under half a stored step. The diagonal keeps
+the accumulator's step, and K adds at most 2^-22 of MAX to any entry of the update.
+
+Each step is therefore a similarity to the rounding of its stored words. The model
+test of the Householder phase (``tests/unit/test_householder_similarity.py``) checks
+this on two directed columns (one of them at half scale), two three-channel
+snapshots and 240 random sparse snapshots (one to three channels, or one or two
+array columns, at full scale or of one LSB). Every snapshot must pass without an
+alignment shift below zero, and each eigenvalue of the loaded tridiagonal must lie
+within 2 x 10^-4 of lambda_max of the covariance's. The tolerance follows from the
+rounding of the stored words: each of the 14 steps rounds every entry of A22 by at
+most 2^-17 of MAX <= lambda_max, one step moves an eigenvalue by about sqrt(15)
+such roundings, and 14 independent steps add to sqrt(14 x 15) x 2^-17 = 1.1 x
+10^-4, taken twice for margin (an estimate, not a bound). The model gives at most
+9.1 x 10^-5.
 
 The rounding points of section 4.10 of the Specification gain these rows: tree sum of
 a norm or dot product, truncation at alignment, wraps at 48 bits; normalisation of a
@@ -1437,13 +1492,13 @@ detections 2 to 12. The covariance column is the wait at ``wcov``.
 =====  =====  ======  ======  ==========  ===========  =====  ==============  =============  =======  =======
 Lanes  Mean   Worst   Budget  Covariance  Householder  QR     Back-transform  Least squares  Pairing  Results
 =====  =====  ======  ======  ==========  ===========  =====  ==============  =============  =======  =======
-2      9,089  12,484  10,800  604         3,121        1,499  895             579            2,336    23
-4      8,005  11,465  8,000   207         2,734        1,499  735             425            2,240    23
-6      7,983  11,470  7,067   109         2,866        1,499  687             386            2,240    23
+2      9,185  12,527  10,800  604         3,188        1,520  895             579            2,335    23
+4      8,075  11,482  8,000   207         2,775        1,520  735             425            2,239    23
+6      8,045  11,479  7,067   109         2,899        1,520  687             386            2,239    23
 =====  =====  ======  ======  ==========  ===========  =====  ==============  =============  =======  =======
 
-Two lanes meet the aim of 10,200 with 1,111 cycles to spare, and four lanes miss
-their budget by 5 cycles. Six lanes miss theirs by 916, since the Householder steps
+Two lanes meet the aim of 10,200 with 1,015 cycles to spare, and four lanes miss
+their budget by 75 cycles. Six lanes miss theirs by 978, since the Householder steps
 gain nothing beyond four lanes with the column ownership of revision 1. The
 covariance of the next detection needs 1,806 lane cycles at two lanes, of which 604
 are exposed. The figures above come from the program run from its encoded tables (745
@@ -1566,9 +1621,9 @@ mean of at most 10,200 cycles at two lanes on the workload before any RTL change
    at 63% utilization within the die-area goal, and the layout closed again (done
    but for setup, run R19).
 
-The following table gives what the RTL of revision 2 holds at run R16, with the bench
-of each unit. Each bench compares the unit with the revision-2 model. All but the
-engine benches run in ``make ci``.
+The following table gives the bench of each unit of revision 2. Each bench compares
+the unit with the revision-2 model. All but the engine store trace run in ``make ci``,
+and every one passes on the RTL of this document.
 
 ====================  ==========================================================  =========================
 Unit                  Bench                                                       Result
@@ -1591,17 +1646,18 @@ Configuration         Compute resets of 4 to 20 cycles across transfers         
 crossing
 Engine and top        Lint at 2, 4 and 6 lanes; smoke bench; store trace of       Pass; every store value
                       eight detections at 2 lanes, three at 4, two at 6,          equal, cycles within a
-                      against the model                                           few of the model's
+                      against the model, and of the four snapshots of the         few of the model's
+                      Householder model test (section 6) at 2, 4 and 6 lanes
 Top-level bench       17 runs with revision-2 expected words, at 2 lanes          Pass, 17 of 17; workload
-                                                                                  8,873 cycles a detection
+                                                                                  9,008 cycles a detection
 ====================  ==========================================================  =========================
 
 The store trace of the engine bench matches every stored value of the model, while its
 cycles trail the model's by up to a few tens of cycles a detection. One cause is known:
 the lane control counts the stores of queued sub-programs per sub-program and releases
 them at its end, where the model releases each register after its last pass (section
-2.6.6, design review R-32). The workload run of the top-level bench gives 8,873 cycles
-a detection at two lanes against a budget of 10,800, and the model 9,067 over the
+2.6.6, design review R-32). The workload run of the top-level bench gives 9,008 cycles
+a detection at two lanes against a budget of 10,800, and the model 9,185 over the
 workload of the budget report.
 
 Run R16 built the revision as the block in a trial copy and missed setup by 734 ps in

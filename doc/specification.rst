@@ -144,19 +144,24 @@ exponent of section 4.4.
 
 Householder step k (0 to 13) works on x = A(k+1..15, k), the conjugate of row k
 right of the diagonal, and on the trailing block A22 = A(k+1..15, k+1..15). With
-alpha = abs(x) and the phase ph = y / abs(y) of y = x0 + tiny, where tiny is 2^-24
-of the largest diagonal entry so that a zero x0 gets the phase 1, it forms::
+alpha = abs(x), the phase ph = y / abs(y) of y = x0 + tiny, where tiny is 2^-24 of
+the largest diagonal entry so that a zero x0 gets the phase 1, and c = x0 conj(ph),
+which is abs(x0) where tiny leaves the phase exact, it forms::
 
-    v   = x, with v0 replaced by ph (abs(x0) + alpha)
-    tau = 1 / (alpha (alpha + abs(x0)))
+    v   = x, with v0 replaced by ph (alpha + c) = ph alpha + x0
+    tau = 1 / (alpha Re(alpha + c))
     p   = tau A22 v
     K   = tau/2 Re(v^H p)
     q   = p - K v
     A22 = A22 - v q^H - q v^H
 
-and the subdiagonal entry b_k = -ph alpha. Where alpha is zero, tau is zero and the
-reflector is the identity. After step 13, b_14 is A(15,14). The matrix is then the
-Hermitian tridiagonal with diagonal A(k,k) and subdiagonal b_k.
+and the subdiagonal entry b_k = -ph alpha. Since abs(v)^2 = 2 alpha Re(alpha + c),
+the reflector I - tau v v^H is unitary to rounding for any phase that tiny gives.
+Where alpha is zero, tau is zero and the reflector is the identity. The squared norm
+is summed at twice the largest exponent of the words of x, and the exponents of the
+other sums of a step are chosen so that no product is aligned with a negative shift
+(Riftia-DOA Engine Revision 2, section 6). After step 13, b_14 is A(15,14). The
+matrix is then the Hermitian tridiagonal with diagonal A(k,k) and subdiagonal b_k.
 
 The phase scaling D = diag(D_0 ... D_15) with D_0 = 1 and D_(k+1) = D_k b_k /
 abs(b_k) = -D_k ph turns the subdiagonal into the real e_k = abs(b_k) = alpha, so
@@ -771,8 +776,8 @@ The workload run of the testbench measured 22,684 cycles a detection on the RTL 
 this engine at two lanes, so that a 50 ms frame held about 2,300 detections instead of
 4,096, and the cycle-budget run record gives the attempts made on it. The block
 implements the engine of *Riftia-DOA Engine Revision 2* instead, which meets the
-budget: its cycle model gives 9,067 cycles a detection at two lanes, and the workload
-run of the testbench measures 8,873.
+budget: its cycle model gives 9,185 cycles a detection at two lanes, and the workload
+run of the testbench measures 9,008.
 
 7.4 Givens loop
 ---------------
