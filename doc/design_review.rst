@@ -643,15 +643,25 @@ on its layout. Row DR-12 is replaced by row R-9, and row R-14 by row R-34.
        -24492-16824j, 26506-8254j and 8461-30418j, returns at the reset
        configuration four words with exponent 0, where the largest covariance
        eigenvalue of 0.38239 gives -1, and elevation codes of 11838 to 12208,
-       where the floating-point reference gives 11855 for all four. The same
-       column at half scale returns exponent -3, as it should. Channels 1, 54 and
-       60 alone, at 25151-27428j, -19435-22545j and -11327-12996j, stop the model
-       at a negative alignment shift, and in the RTL the lane assertion that the
-       product exponent stays at or below the accumulator exponent fails at two
-       and at six lanes.
+       where the floating-point reference gives 11855 for all four. Channels 1, 54
+       and 60 alone, at 25151-27428j, -19435-22545j and -11327-12996j, stop the
+       model at a negative alignment shift in the product pass of step 3, and in
+       the RTL the lane assertion that the product exponent stays at or below the
+       accumulator exponent fails at two and at six lanes. The squares of a row
+       were aligned at twice its largest column exponent, a bound from the
+       diagonal, while rows of a covariance with repeated eigenvalues are rounding
+       residue far below it, so alpha came out low or zero and tau did not match v.
+       The form abs(x0) = x0^2/abs(x0 + tiny) put tau off v by up to tiny/alpha in
+       the same rows.
      - serious
-     - The exponents of the Householder sums are taken from their terms.
-     - ``householder``, which also holds every word's exponent field to that of
-       the largest eigenvalue of the exact covariance and allows no flag; the
-       Householder model test in ``tests/unit``.
+     - The squares pass aligns at twice the largest exponent of the row's own
+       words, which the lane control takes from the VR writes of the row, and the
+       chain takes x0 conj(ph) for abs(x0), which keeps the reflector unitary for
+       any phase. The other exponents of a step keep their bounds, which hold once
+       alpha comes from the row (Engine Revision 2, section 6).
+     - Bench run ``householder``, which checks the words of both snapshots and of
+       the column at half scale, and holds every word's exponent field to that of
+       the largest eigenvalue of the exact covariance with no flag;
+       ``tests/unit/test_householder_similarity.py`` (244 snapshots, eigenvalues
+       within 2e-4 of lambda_max, no negative shift).
      - open
