@@ -288,11 +288,16 @@ on its layout. Row DR-12 is replaced by row R-9, and row R-14 by row R-34.
        denominator of about 2^-64, so the reciprocal of its squared magnitude
        (79956 * 2^-145) clips at exponent 127.
      - moderate
-     - The detection is case two_lsb_channels of the saturation case file. The
-       saturation run checks its result words, flag included, and the
-       SATURATIONS counter against the model. It passed on the RTL at two lanes.
-       The flag comes from the rotation unit's reciprocal, so the saturation
-       report of the lanes' normalisers still has no input that sets it.
+     - The detection is case two_lsb_channels of the saturation case file. In
+       engine revision 2 its pairing shift takes no reciprocal that clips, and it
+       returns saturation 0, as the model does. The case three_lsb_channels of the
+       same file (channel 11 at -1, channel 47 at +1, channel 61 at 1 + j) sets the
+       flag in revision 2, where the reciprocal of abs(h + sigma root)^2 in the
+       Wilkinson shift of the pairing clips at exponent 127. The saturation run
+       checks the result words of both, flag included, and the SATURATIONS
+       counter against the model, and passed on the RTL at two lanes. The flag
+       comes from the rotation unit's reciprocal, so the saturation report of the
+       lanes' normalisers still has no input that sets it.
      - ``saturation``.
      - open
    * - R-14

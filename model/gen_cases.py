@@ -299,12 +299,18 @@ def saturation(rng):
     one = [Source(-11000, 13000, 46000.0)]
     cases.append(Detection("one_source_clipped", synthesize(one, 0.0, rng), sources=one))
 
-    # Two single-LSB channels leave the pairing step a Wilkinson denominator
-    # near 2^-64, and its reciprocal clips at exponent 127
+    # Single-LSB channels leave the pairing a Wilkinson denominator so small that
+    # its reciprocal clips at exponent 127: the first pair in revision 1 only,
+    # the three channels in revision 2
     sparse = [(0, 0)] * 64
     sparse[27] = (-1, 1)
     sparse[52] = (1, 0)
     cases.append(Detection("two_lsb_channels", sparse))
+    sparse = [(0, 0)] * 64
+    sparse[11] = (-1, 0)
+    sparse[47] = (1, 0)
+    sparse[61] = (1, 1)
+    cases.append(Detection("three_lsb_channels", sparse))
     return cases
 
 
