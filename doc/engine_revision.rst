@@ -1248,12 +1248,11 @@ at its end. ``wcov`` copies context 2 into the current context and captures the
 threshold, source limit and sweep limit from the compute copy of the configuration.
 ``wcov`` follows the last result word of n in program order, so a detection captures
 its configuration at the point that section 6.6 of the Interfaces document gives,
-after the previous detection has queued its last result word. The sentence of that
-section on the start of the snapshot load changes: the load of n+1 may start at
-``lcov`` of n. A saturation in the covariance of n+1 sets the flag of context 2, not
-that of n. The sweep count is cleared at the start of QR, as in revision 1. A
-sweep-limit detection therefore carries its flag only in its own words, and the next
-detection starts with its flags clear.
+after the previous detection has queued its last result word. A saturation in the
+covariance of n+1 sets the flag of context 2, not that of n. The sweep count is
+cleared at the start of QR, as in revision 1. A sweep-limit detection therefore
+carries its flag only in its own words, and the next detection starts with its flags
+clear.
 
 4.4 Resets
 ----------

@@ -134,7 +134,7 @@ det_data bits  Field
 127:112        Q of channel 4b+3
 =============  =================
 
-Each field is a 16-bit two's complement sample.
+Each field is a 16-bit two's complement sample, and the value of a channel is I + jQ.
 
 4.2 Handshake
 -------------
@@ -236,8 +236,10 @@ threshold (section 6.4), at most the source limit and never above 4.
 A word is transferred at a rising edge of ``clk`` at which ``res_valid`` and
 ``res_ready`` are both high. Once ``res_valid`` is high it stays high, and
 ``res_data`` stays unchanged, until the word is transferred, unless the compute
-domain is reset. ``res_ready`` may be low for any length of time. Words then wait in
-the result queue of eight words, processing stops before the result phase of a
+domain is reset. A word queued into an empty result queue is shown on
+``res_valid`` and ``res_data`` from the clk edge that queues it. ``res_ready`` may be
+low for any length of time. Words then wait in the result queue of eight words, which
+include the word shown on ``res_data``, processing stops before the result phase of a
 detection until four words are free, and the input queue fills until ``det_ready``
 falls. No word and no tag is lost.
 
@@ -384,10 +386,11 @@ events of each kind can wait while the ring domain is in reset.
 The compute domain keeps a copy of the three configuration registers, which it
 refreshes continuously. It requests the values, the ring domain copies the registers
 when it sees the request, and the copy is loaded when they arrive. Each detection
-captures the copy, together with its tag, when its snapshot load starts, and uses
-the captured values up to its last result word. The snapshot load of a detection
-starts after its beat 15 has been transferred and after the previous detection has
-queued its last result word.
+captures the copy when it starts processing, and uses the captured values up to its
+last result word. A detection starts processing after its beat 15 has been
+transferred and after the previous detection has queued its last result word. Its
+snapshot may be loaded earlier, while the previous detection is still processed, and
+its tag is taken at the end of that load.
 
 6.7 Crossing delays
 -------------------
@@ -463,12 +466,13 @@ the sequence is as follows:
   began earlier passes unchanged, and the next slice ignores it because it follows a
   no-operation header.
 * The compute copy of the configuration takes the reset values of the configuration
-  registers within the configuration delay, and detections whose snapshot load
-  starts after that use them.
+  registers within the configuration delay, and detections that start processing
+  after that use them.
 
 Events that the compute domain counts during the reset are added to the counters
-after it, up to 255 of each kind. A handover that is in flight when the reset begins
-may be lost. A counter read in the first packet after the reset returns zero plus
+within the count delay from m0+2. Up to 255 of each kind are added, together with
+those of a handover already raised when the reset began, and later ones are lost
+(of 301 framing errors during a reset, 256 are added). A counter read in the first packet after the reset returns zero plus
 the events that have arrived since.
 
 7.3 Both domains
@@ -501,10 +505,10 @@ slot, memory or port, or states that their order is free.
    * - Requests
      - Outcome
    * - A ring write to a configuration register while a detection is processed
-     - The detection keeps the values it captured. A detection whose snapshot load
-       starts more than the configuration delay after the write uses the new
-       value. For one that starts within the configuration delay the order is
-       free, and it uses either the old or the new value.
+     - The detection keeps the values it captured. A detection that starts
+       processing (section 6.6) more than the configuration delay after the write
+       uses the new value. For one that starts within the configuration delay the
+       order is free, and it uses either the old or the new value.
    * - Two ring writes to configuration registers within the configuration delay
      - The compute copy ends with the last written values. A detection may capture
        the values between the two writes or skip them.
