@@ -256,15 +256,18 @@ def identity_failures(results, reference):
 # Report
 # ----------------------------------------------------------------------------
 def main():
+    global GIVENS_LOOP
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--detections", type=int, default=12)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--lanes", type=int, nargs="*", default=list(LANE_COUNTS))
     parser.add_argument("--checks", action="store_true", help="also run the comparisons and checks")
+    parser.add_argument("--givens-loop", type=int, default=GIVENS_LOOP, help="cycles of the Givens loop")
     parser.add_argument("--accuracy", type=int, default=40, help="detections per noise level")
     parser.add_argument("--dump", help="with --checks: write the result words of every case set to this file")
     parser.add_argument("--against", help="with --checks: result words that every case set must equal bit for bit")
     arguments = parser.parse_args()
+    GIVENS_LOOP = arguments.givens_loop
 
     failures = []
     if (arguments.dump or arguments.against) and not arguments.checks:
