@@ -213,6 +213,29 @@ invariance between subarrays shifted by one column (azimuth) or by one row
 (elevation). Its conversion to a physical angle depends on the array spacing and is
 done outside the block.
 
+The reference model defines each code bit for bit, and the block returns exactly
+the model's codes. Against the exact ESPRIT phases of the covariance, computed in
+floating point, the codes of the accuracy check (40 detections of one to four
+separated sources at each noise level, noise as the standard deviation of I and Q)
+lie within the errors of the following table. The error of a detection is the
+largest over its sources and both axes.
+
+===========  ============  ===============  ============
+Noise (LSB)  Median code   90th percentile  Worst code
+             error         (codes)          error
+===========  ============  ===============  ============
+300          1             1                8
+100          0.5           2                27
+30           0             1                1
+10           0.5           1                6
+3            1             1                1
+===========  ============  ===============  ============
+
+The worst error at a noise of 100 LSB belongs to a source that the threshold counts
+among the noise eigenvalues, whose codes follow any rounding. The accuracy check is
+part of the budget report of *Riftia-DOA Engine Revision 2* (section 7.3), at two
+lanes.
+
 The tag, count, flags and exponent are the same in all words of a detection. The
 exponent field belongs to the detection, not to the word's source, and gives the
 power of two of the largest eigenvalue of the covariance as the specification

@@ -1107,9 +1107,9 @@ Result wait point            4 free words           One detection of four source
 Event counts                 8 bits                 About 50 results can fall in one crossing time
 Angle code step              pi/32768               16-bit code over one turn of phase
 Counter width                32 bits                DETECTIONS wraps after 14.6 hours at 4,096 per 50 ms
-Givens loop                  14 of 15 cycles        About 34 cycles a detection for each cycle (7.4)
-Cycle margin at two lanes    -12,136 cycles         22,936 against 10,800, the budget is open (7.4)
-Frame margin at two lanes    -79%                   22,936 against 12,817 cycles a detection
+Givens loop                  14 of 15 cycles        About 71 cycles a detection at two lanes for each cycle
+Cycle margin at two lanes    1,615 cycles           9,185 in the cycle model against 10,800
+Frame margin at two lanes    28%                    9,185 against 12,817 cycles a detection
 Scan chain length            1,100                  17,353 flip-flops on clk over 16, up to the next 50
 M7 tracks for signals        2 of 3                 One track in three reserved (10.5)
 ===========================  =====================  ==================================================
@@ -1137,14 +1137,18 @@ scan_en at 0.
 
 Two weaknesses are known:
 
-* Only one input is known to set the saturation flag: two channels of one LSB
-  (channel 27 at -1 + j and channel 52 at +1), whose pairing step meets a Wilkinson
-  denominator near 2^-64, so that the rotation unit's reciprocal clips at exponent
-  127. Full-scale random and checkerboard snapshots, one channel at full scale, a
-  single LSB, clipped two-source inputs, near-coincident sources, very low noise and
-  240 random detections with source amplitudes up to 40,000 LSB leave the flag
-  clear once the column exponent floor of section 4.4 is in place. No input is known
-  that saturates a lane's normaliser, so that report path has no test at the ports.
+* Few inputs are known to set the saturation flag. Channel 11 at -1, channel 47 at
+  +1 and channel 61 at 1 + j, with every other channel zero, set it: the Wilkinson
+  shift of the pairing meets a denominator abs(h + sigma root)^2 so small that the
+  rotation unit's reciprocal of it clips at exponent 127. The saturation run checks
+  that input. Channel 27 at -1 + j with channel 52 at +1 set the flag in revision 1
+  only, and return saturation 0 in engine revision 2, whose pairing shift takes no
+  reciprocal that clips there. Full-scale random and checkerboard snapshots, one
+  channel at full scale, a single LSB, clipped two-source inputs, near-coincident
+  sources, very low noise and 240 random detections with source amplitudes up to
+  40,000 LSB leave the flag clear once the column exponent floor of section 4.4 is
+  in place. No input is known that saturates a lane's normaliser, so that report
+  path has no test at the ports.
 * Four mutants of the sign-off draw survive at two lanes. Two change nothing that
   can be seen at the ports, and two need a held lane register load or two
   eigenvector banks read at different addresses in one cycle, which the two-lane
@@ -1154,5 +1158,10 @@ Two weaknesses are known:
   all four (``tests/unit/mutants``). One of them, the lane control's idle write
   counts, is caught only by reading the counts inside the unit.
 
-No input found needs more than 30 QR sweeps either, and the sweep-limit run lowers
+Full-scale random snapshots need at most 32 QR sweeps. A snapshot with one array
+column or one to three channels active has eigenvalues of multiplicity four or more,
+and QR can need far more sweeps. Of 100 random snapshots of each kind, three with one
+column and one with a few channels had not converged after 63 sweeps, the largest
+SWEEP_LIMIT, and the next largest count was 57 (``model/r2/sweep_count_r2.py``). Such
+snapshots are flagged at the reset value of 40. The sweep-limit run lowers
 SWEEP_LIMIT to 3.
