@@ -819,9 +819,9 @@ next edge, which leaves 0.952 * 0.45 - 0.029 = 0.400 ns from the register to the
 pin, and res_ready has the same 0.400 ns to its first register. The ring ports have
 2.0 ns each way at 4.0 ns. Each port is therefore met by a register next to its pin.
 Every output comes straight from a register, and res_ready only selects between next
-values that are already computed. On the extracted wires of the routed block the
-worst setup slack is 24.6 ps and the worst hold slack 13.2 ps, at the slow and the
-fast corner.
+values that are already computed. The worst setup and hold slack of each layout on
+its extracted wires, at the slow and the fast corner, stand in the run table
+(``runs/README.rst``).
 
 8.3 Reset structure
 -------------------
@@ -894,9 +894,9 @@ The length limit of the clk chains follows from the netlist::
     limit = ceil(flip-flops on clk / 16), rounded up to the next multiple of 50
 
 The flow derives the limit from the netlist and prints it, and its check holds the
-chains to the balance and to that limit. The routed block has 17,353 flip-flops on
-clk, so the limit is 1,100, and its chains hold 1,078 to 1,085 flip-flops, which
-shift in 11 us a pattern at 100 MHz. The ring chain holds 337.
+chains to the balance and to that limit. The routed block of run R21 has 20,414
+flip-flops on clk, so the limit is 1,300, and its chains hold 1,274 to 1,276
+flip-flops, which shift in 12.8 us a pattern at 100 MHz. The ring chain holds 337.
 
 10. Floorplan, power grid and clock tree
 ========================================
@@ -911,8 +911,8 @@ lanes (commit ``a0e6a37``), synthesis gives 15,100 um2 of cells, measured on the
 abstracts, and 2,196 um2 of banks, and so a core of 210.82 by 130.14 um and a die of
 215.14 by 134.46 um (28,927 um2, run R19). The first RTL freeze, with revision 1, gave
 15,151 um2 of cells and a die of 215.57 by 134.73 um, whose area is the die-area goal.
-After placement, the clock tree and repair the cells fill 78.2% of the core (run
-R19). The bank sizes are those of the kit's abstracts, as the
+After placement, the clock tree and repair the cells fill 78.6% of the core (run
+R21). The bank sizes are those of the kit's abstracts, as the
 following table gives.
 
 ===================  ================  =======  =====  ==========
@@ -989,11 +989,10 @@ table, the fan-in of its output registers, keep two free sites on each side, sin
 the table's own wires overflowed inside its cloud of gates. After the repair on
 global routes the repaired netlist is routed again from the start. Global routing
 keeps 8 of the 8.9 M6 tracks of an edge (a cut of 10%) and cuts M2 by 50%, M3 by 30%
-and M4, M5 and M7 by 15%. The first global route of the release build leaves an
-overflow of 2 tracks at the eigenvector row, where its read data and the write data
-of the lanes share the band above the row, and the route after the repair leaves 4
-(run R9); detailed routing resolves them with no violation. Release 1.0, with one
-16-way crossbar, left 25 tracks.
+and M4, M5 and M7 by 15%. The first global route of run R21 leaves an overflow of
+25 tracks and the route after the repair 26, one track on most edges and most of
+them beside the register columns of the lanes, where the five columns take 58% of
+the horizontal tracks. Detailed routing resolves them with no violation.
 
 10.4 Pins
 ---------
@@ -1065,17 +1064,17 @@ root. The bank clock pins are taken off the clock before the tree is built, beca
 the tree builder would give the banks a tree of their own, clocked well before the
 registers. Afterwards each bank gets a buffer beside its pins, fed two levels above
 the nearest ungated leaf of the register tree, so that the bank is clocked about
-when its registers are. In the release build (run R9) the clk tree reaches its
-17,353 registers 274 to 319 ps after the pin, a skew of 45 ps, and the banks within
--23 to +19 ps of the register mean. The ring_clk tree reaches its 337 registers 151
-to 154 ps after the pin. The ring_clk tree serves only the ring slice and the ring halves
+when its registers are. In run R21 the clk tree reaches its 20,414 registers 261
+to 323 ps after the pin, a skew of 62 ps, and the banks within -18 to +6 ps of the
+register mean. The ring_clk tree reaches its 337 registers 169 to 176 ps after the
+pin. The ring_clk tree serves only the ring slice and the ring halves
 of the crossings.
 
 10.8 Cells
 ----------
 
 The flow uses LVT cells, and SLVT cells only on paths that need them, at most 28% of
-all cells. The release build has 16.8% (run R9). RVT cells are read only for the port driver
+all cells. Run R21 has 23.4%. RVT cells are read only for the port driver
 of the constraints. Synthesis does not use the smallest drive strengths, latches,
 negative-edge flip-flops, flip-flops with an asynchronous set or reset, or DFFHQx4,
 which has no scan twin. Scan flip-flops enter only by the scan swap, and clock gates
@@ -1110,7 +1109,7 @@ Counter width                32 bits                DETECTIONS wraps after 14.6 
 Givens loop                  14 of 15 cycles        About 71 cycles a detection at two lanes for each cycle
 Cycle margin at two lanes    1,615 cycles           9,185 in the cycle model against 10,800
 Frame margin at two lanes    28%                    9,185 against 12,817 cycles a detection
-Scan chain length            1,100                  17,353 flip-flops on clk over 16, up to the next 50
+Scan chain length            1,300                  20,414 flip-flops on clk over 16, up to the next 50
 M7 tracks for signals        2 of 3                 One track in three reserved (10.5)
 ===========================  =====================  ==================================================
 
