@@ -1327,16 +1327,15 @@ rotation unit, which cost 21 cycles a detection and about 700 cells more.
 2. The scalar chain takes c = x0 conj(ph), a complex word formed as x0 conj(y) times
    1/abs(y), where the Specification takes abs(x0), with ph = y/abs(y) the phase of y
    = x0 + tiny. Then v0 = ph (alpha + c) = ph alpha + x0, and the reciprocal, which
-   reads the real part, gives tau = 1/(alpha Re(alpha + c)). Since abs(v)^2 = abs(x)^2 - abs(x0)^2 + abs(alpha + c)^2 = 2 alpha
-   (alpha + Re c), tau abs(v)^2 = 2 holds to rounding for any ph of unit magnitude,
-   and the reflector is unitary however far tiny turns the phase. The turn only
-   leaves x(j) Im(c) / (alpha + Re c) in the reduced row, at most tiny (2^-24 of the
-   largest diagonal entry) in size. The form abs(x0) = x0^2 / abs(y) put tau off
+   reads the real part, gives tau = 1/(alpha Re(alpha + c)). Since abs(v)^2 =
+   abs(x)^2 - abs(x0)^2 + abs(alpha + c)^2 = 2 alpha (alpha + Re c), tau abs(v)^2 = 2
+   holds to rounding for any ph of unit magnitude, and the reflector is unitary
+   however far tiny turns the phase. The turn only leaves x(j) Im(c) / (alpha + Re c)
+   in the reduced row, at most tiny (2^-24 of the largest diagonal entry) in size. The form abs(x0) = x0^2 / abs(y) put tau off
    2/abs(v)^2 by up to tiny/alpha, which reaches 7 x 10^-4 in rows of rounding
    residue.
 3. The dot products K and v_k^H u_m are tree sums of aligned products with one
    normalisation, where revision 1 adds normalised products.
-
 4. The Wilkinson shift of the pairing takes its root as in section 2.3, with the
    rounding of each of its operations, where revision 1 takes five reciprocal square
    roots.
