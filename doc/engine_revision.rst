@@ -1318,12 +1318,9 @@ rotation unit, which cost 21 cycles a detection and about 700 cells more.
    their automatic exponent, so E is the size of the row itself: the largest square
    keeps at least 30 bits above the alignment step, and the truncation of 15 squares
    costs less than 2^-26 of the sum. Revision 1 sums normalised squares in the scalar
-   pipeline with truncated adds. A column exponent is a bound from the diagonal, not
-   the size of the row. On a covariance with repeated eigenvalues the rows left after
-   the first steps are rounding residue 2^-15 to 2^-20 under their column exponents,
-   and squares aligned at twice the column exponent lose most or all of their bits,
-   which leaves alpha low or zero, tau out of step with v and the reflector far from
-   unitary.
+   pipeline with truncated adds. The column exponents are not used here, because they
+   are bounds from the diagonal, and the rows of a covariance with repeated
+   eigenvalues can lie 2^-15 to 2^-20 under them.
 2. The scalar chain takes c = x0 conj(ph), a complex word formed as x0 conj(y) times
    1/abs(y), where the Specification takes abs(x0), with ph = y/abs(y) the phase of y
    = x0 + tiny. Then v0 = ph (alpha + c) = ph alpha + x0, and the reciprocal, which
@@ -1331,9 +1328,7 @@ rotation unit, which cost 21 cycles a detection and about 700 cells more.
    abs(x)^2 - abs(x0)^2 + abs(alpha + c)^2 = 2 alpha (alpha + Re c), tau abs(v)^2 = 2
    holds to rounding for any ph of unit magnitude, and the reflector is unitary
    however far tiny turns the phase. The turn only leaves x(j) Im(c) / (alpha + Re c)
-   in the reduced row, at most tiny (2^-24 of the largest diagonal entry) in size. The form abs(x0) = x0^2 / abs(y) put tau off
-   2/abs(v)^2 by up to tiny/alpha, which reaches 7 x 10^-4 in rows of rounding
-   residue.
+   in the reduced row, at most tiny (2^-24 of the largest diagonal entry) in size.
 3. The dot products K and v_k^H u_m are tree sums of aligned products with one
    normalisation, where revision 1 adds normalised products.
 4. The Wilkinson shift of the pairing takes its root as in section 2.3, with the
