@@ -1658,9 +1658,9 @@ every unit. Run R18 traced that to the lane control, whose Gram-row round schedu
 called with run-time arguments, elaborated into about 100,000 coarse cells; once its
 rounds and the other run-time calls became tables built at elaboration, the flat block
 met the clock by the synthesis estimate (design review, row R-33). The revision is the
-built block from commit ``84e5fbe``, and the RTL of commit ``a0e6a37`` is the second RTL
-freeze: 100,629 cells and 16,968.8 um2 at synthesis, and a die of 215.14 x 134.46 um
-(28,927 um2) at 63% utilization, within the die-area goal (run R19). LANES stays at
+built block from commit ``84e5fbe``. With the Householder exponents of section 6 (run
+R21, commit ``4d83fb1``) synthesis gives 100,829 cells and 17,011.8 um2, and a die of
+215.57 x 134.73 um (29,044 um2) at 63% utilization, at the die-area goal. LANES stays at
 two, the lowest value of its range. The cycle model at one lane (run R17) gives 12,822
 cycles a detection against a budget of 16,400 with every result word unchanged, but the
 RTL needs 6-bit vector-register indices and lane-control counts for it.

@@ -906,14 +906,14 @@ flip-flops, which shift in 12.8 us a pattern at 100 MHz. The ring chain holds 33
 
 The die is a rectangle 1.6 times as wide as it is tall, with a margin of 2.16 um
 (eight rows) around the core. The core is sized so that the synthesized cells and
-the banks fill 63% of it. At the second RTL freeze, with engine revision 2 at two
-lanes (commit ``a0e6a37``), synthesis gives 15,100 um2 of cells, measured on their
-abstracts, and 2,196 um2 of banks, and so a core of 210.82 by 130.14 um and a die of
-215.14 by 134.46 um (28,927 um2, run R19). The first RTL freeze, with revision 1, gave
-15,151 um2 of cells and a die of 215.57 by 134.73 um, whose area is the die-area goal.
-After placement, the clock tree and repair the cells fill 78.6% of the core (run
-R21). The bank sizes are those of the kit's abstracts, as the
-following table gives.
+the banks fill 63% of it. With engine revision 2 at two lanes and the Householder
+exponents of *Riftia-DOA Engine Revision 2*, section 6 (run R21, commit ``4d83fb1``),
+synthesis gives 15,143 um2 of cells, measured on their abstracts, and 2,196 um2 of
+banks, and so a core of 211.25 by 130.41 um and a die of 215.57 by 134.73 um (29,044
+um2). The first RTL freeze, with revision 1, gave 15,151 um2 of cells and the same
+die, whose area is the die-area goal. After placement, the clock tree and repair the
+cells fill 78.6% of the core (run R21). The bank sizes are those of the kit's
+abstracts, as the following table gives.
 
 ===================  ================  =======  =====  ==========
 Macro                Size (um)         Area     Count  Total area
