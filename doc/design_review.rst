@@ -668,5 +668,6 @@ on its layout. Row DR-12 is replaced by row R-9, and row R-14 by row R-34.
        the column at half scale, and holds every word's exponent field to that of
        the largest eigenvalue of the exact covariance with no flag;
        ``tests/unit/test_householder_similarity.py`` (244 snapshots, eigenvalues
-       within 2e-4 of lambda_max, no negative shift).
-     - open
+       within 2e-4 of lambda_max, no negative shift). Both passed on the RTL at two
+       lanes, and the bench run on both netlists of the R21 layout (sign-off run S7).
+     - passed
