@@ -49,6 +49,10 @@ R20b  R19 netlist          GDS, not kept                  -19.5           n/r   
 R20c  R20b placement       global route, 3 more passes    -43.4 (GR est)  n/r       +4.3 (GR est)  9 to 16      n/a         n/r              r20_useful_skew.rst
 R20d  R19 netlist          GDS after ECO, not kept        -2.1 (ECO)      n/r       +9.9 (ECO)     11 / 49      n/r         n/r              r20_useful_skew.rst
 S6    R20 layout, e2e9f6a  sign-off, stopped unfinished   pass            n/r       pass           n/a          n/r         as R20           r20_useful_skew.rst
+S6b   R20 layout           drc, routing, gatesim only     n/a             n/a       n/a            n/a          0 (deck)    as R20           r21_householder_mend.rst
+R20e  R20 netlist          GDS, own checks, not kept      -13.1           n/r       +5.9           12 / 17      0           n/r              r21_householder_mend.rst
+R21   4d83fb1, LANES 2     GDS, own checks                +5.6            n/r       +10.9          25 / 26      0           21,659 at 78.6%  r21_householder_mend.rst
+S7    R21 layout, 718baaf  whole sign-off                 +14.2           0         +11.7          n/a          0 (deck)    as R21           r21_householder_mend.rst
 ====  ===================  =============================  ==============  ========  =============  ===========  ==========  ===============  ===========================
 
 Runs R8 and R8l are the last of the tries of ``r8_crossbar.rst`` (R8a to R8l), whose
@@ -87,3 +91,9 @@ R19 laid out with the threshold swap and useful skew of the ECO stage, and its l
 passed the sign-off slack and RTL checks; R20b to R20d are trials on the overflow and
 the ECO's aims that were not kept, and S6 is a whole sign-off run of the R20 layout that
 was stopped before it ended (``r20_useful_skew.rst``).
+
+S6b ran the sign-off checks that S6 had not reached on the R20 layout, in the working
+tree; its gate-level result is not counted, since case files changed under it. R20e put
+the lane accumulators into the slice columns on the R20 netlist, and R21 is the mended
+Householder RTL laid out with them; S7 is the whole sign-off run on the layout of R21,
+which it rebuilt identically (``r21_householder_mend.rst``).
