@@ -17,7 +17,7 @@ names its run. The block now implements engine revision 2 (run R21 and sign-off 
 S7): its outline is 215.568 by 134.730 um, and its pin positions, strap positions,
 insertion delays and power differ from the tables below, which have not been
 measured again on it. The rules of this document, the ports and their budgets are
-unchanged. The block is not signed off.
+unchanged. The block is signed off on that layout (run S8).
 
 1. Views
 ========

@@ -53,6 +53,7 @@ S6b   R20 layout           drc, routing, gatesim only     n/a             n/a   
 R20e  R20 netlist          GDS, own checks, not kept      -13.1           n/r       +5.9           12 / 17      0           n/r              r21_householder_mend.rst
 R21   4d83fb1, LANES 2     GDS, own checks                +5.6            n/r       +10.9          25 / 26      0           21,659 at 78.6%  r21_householder_mend.rst
 S7    R21 layout, 718baaf  whole sign-off                 +14.2           0         +11.7          n/a          0 (deck)    as R21           r21_householder_mend.rst
+S8    R21 layout, b35b8a7  whole sign-off, PASS           +14.2           0         +11.7          n/a          0 (deck)    as R21           r21_householder_mend.rst
 ====  ===================  =============================  ==============  ========  =============  ===========  ==========  ===============  ===========================
 
 Runs R8 and R8l are the last of the tries of ``r8_crossbar.rst`` (R8a to R8l), whose
@@ -95,5 +96,6 @@ was stopped before it ended (``r20_useful_skew.rst``).
 S6b ran the sign-off checks that S6 had not reached on the R20 layout, in the working
 tree; its gate-level result is not counted, since case files changed under it. R20e put
 the lane accumulators into the slice columns on the R20 netlist, and R21 is the mended
-Householder RTL laid out with them; S7 is the whole sign-off run on the layout of R21,
-which it rebuilt identically (``r21_householder_mend.rst``).
+Householder RTL laid out with them; S7 and S8 are whole sign-off runs on the layout of
+R21, which each rebuilt identically, and S8 ended with ``SIGNOFF PASS``
+(``r21_householder_mend.rst``).

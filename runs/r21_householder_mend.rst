@@ -3,7 +3,7 @@
 ..  ---------------------------------------------------------------------------
 
 =================================================================
-R21 and S7, the Householder exponent mend and the lane columns
+R21, S7 and S8, the Householder exponent mend and the lane columns
 =================================================================
 
 Two snapshots showed that the Householder reduction of engine revision 2 was not a
@@ -149,3 +149,27 @@ working tree passed it.
 The figures are recorded in ``runs/signoff.csv`` and the record's pending row is
 removed (commit ``b35b8a7``). Nothing was left unchecked by the run but the items that
 it reports as not applicable.
+
+S8 is ``make signoff FLOW_THREADS=8 SIGNOFF_FLAGS="-j 4"`` from a clean clone of commit
+``b35b8a7``, which adds the recorded figures and removes the record's pending row. It
+rebuilt the same layout in 99 minutes, passed every own check, the scan shift
+simulation in both simulators, the four-state reset simulation and the equivalence of
+the routed netlist with the RTL, and the sign-off command ended as follows:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 1553 s
+   PASS  routing      6 of 6 items passed, 4056 s
+   PASS  drc          3 of 3 items passed, 4067 s
+   PASS  gatesim      24 of 24 items passed, 4302 s
+   PASS  mutants      2 of 2 items passed, 4903 s
+   PASS  rtl          7 of 7 items passed, 5118 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS riftia_doa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal those of S7. The clone stood beside the locked limits, so the lock
+check compared them. The DRC deck ran, as in S7, on 62 of the die's 308 windows, which
+the command draws, and 62,306 markers of the 14 rules that stock blocks break too were
+not judged.
