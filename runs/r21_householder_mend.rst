@@ -2,9 +2,9 @@
 ..  r21_householder_mend.rst : Householder mend, lane accumulator columns, layout
 ..  ---------------------------------------------------------------------------
 
-=================================================================
+==================================================================
 R21, S7 and S8, the Householder exponent mend and the lane columns
-=================================================================
+==================================================================
 
 Two snapshots showed that the Householder reduction of engine revision 2 was not a
 similarity. Array column 1 alone (rows 0 to 7 at 25019+30690j, 5969-19836j,
