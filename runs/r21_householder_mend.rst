@@ -56,6 +56,34 @@ Lanes                    Before     After   Budget
 Bench workload, 2 lanes  8,873      9,008   10,800
 =======================  =========  ======  =================================
 
+Model studies
+=============
+
+Three runs of the mended model at two lanes give the revision-2 figures of the
+Specification and the Interfaces document, on commit ``a09ce27`` (the model of
+``8ef7eac`` and ``39a041c``, with the studies' options).
+
+* ``model/r2/budget_r2.py --checks``: 9,185, 8,075 and 8,045 cycles a detection at two,
+  four and six lanes; the accuracy check (40 detections at each noise level, seed 21)
+  gives a median code error of 1, 0.5, 0, 0.5 and 1, a 90th percentile of 1, 2, 1, 1
+  and 1 and a worst of 8, 27, 1, 6 and 1 at noises of 300, 100, 30, 10 and 3 LSB. The
+  report ends with its 27 listed differences to revision 1, as before the mend, and its
+  checks on bad inputs failed as they must.
+* ``model/r2/budget_r2.py --lanes 2 --givens-loop 15``: 9,256 cycles a detection against
+  9,185 with the loop at 14, so each cycle of the loop costs 71.
+* ``model/r2/sweep_count_r2.py`` (100 snapshots of each kind, SWEEP_LIMIT 63):
+
+  =======  =========  ======  =======  ============
+  Kind     Snapshots  Median  Largest  Above 63
+  =======  =========  ======  =======  ============
+  full     100        27      32       0
+  column   100        23      57       3
+  sparse   100        0       27       1
+  =======  =========  ======  =======  ============
+
+  The column-1 snapshot that revision 2 flagged at SWEEP_LIMIT 40 to 42 before the
+  mend needs exactly 40 sweeps after it and is not flagged at 40.
+
 Layout
 ======
 
