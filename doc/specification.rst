@@ -1157,7 +1157,7 @@ Two weaknesses are known:
   all four (``tests/unit/mutants``). One of them, the lane control's idle write
   counts, is caught only by reading the counts inside the unit.
 
-Full-scale random snapshots need at most 32 QR sweeps. A snapshot with one array
+Full-scale random snapshots have needed up to 34 QR sweeps. A snapshot with one array
 column or one to three channels active has eigenvalues of multiplicity four or more,
 and QR can need far more sweeps. Of 100 random snapshots of each kind, three with one
 column and one with a few channels had not converged after 63 sweeps, the largest
