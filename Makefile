@@ -183,7 +183,8 @@ UNIT_TESTS  ?= tests/unit/run_units.sh tests/unit/run_io_units.sh \
                tests/unit/r2/run_lane.sh tests/unit/r2/run_rotation_unit.sh tests/unit/r2/run_column_bound.sh \
                tests/unit/r2/run_lane_control.sh tests/unit/r2/run_sequencer.sh tests/unit/r2/run_config_crossing.sh \
                tests/unit/r2/run_covariance_control.sh tests/unit/r2/run_pairing_control.sh \
-               tests/unit/r2/run_engine_build.sh tests/unit/r2/run_bench_r2.sh tests/unit/mutants/run_mutant_tests.sh
+               tests/unit/r2/run_engine_build.sh tests/unit/r2/run_engine_cycles.sh tests/unit/r2/run_bench_r2.sh \
+               tests/unit/mutants/run_mutant_tests.sh
 CI_SIGNOFF  := build/signoff-ci
 
 define ci_step

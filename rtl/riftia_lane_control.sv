@@ -137,6 +137,9 @@ module riftia_lane_control #(
   localparam int QUEUE        = 4;
   localparam int BLOCKS       = (8 + LANES - 1) / LANES;
   localparam int NORMALISED   = 9;
+  // rows of A22 that the first update pass takes: row k+1, then the rows whose
+  // groups issue while the last words of row k+1 pass the normaliser
+  localparam int FIRST_ROWS   = (LANES >= 5) ? 3 : 2;
   localparam int BROADCAST    = 2;
   localparam int RETURN       = 7;
   localparam int TREE         = 8;
@@ -171,6 +174,7 @@ module riftia_lane_control #(
   localparam logic [5:0] PASS_NEW_DIAGONAL   = 6'h0C;
   localparam logic [5:0] PASS_FIRST_UPDATE   = 6'h0D;
   localparam logic [5:0] PASS_SECOND_UPDATE  = 6'h0E;
+  localparam logic [5:0] PASS_VECTOR_ROW     = 6'h0F;
   localparam logic [5:0] PASS_IDENTITY       = 6'h10;
   localparam logic [5:0] PASS_SIGNAL_START   = 6'h11;
   localparam logic [5:0] PASS_VECTOR_LOAD    = 6'h12;
@@ -806,7 +810,7 @@ module riftia_lane_control #(
   function automatic logic known_pass(input logic [5:0] code);
     case (code)
       PASS_SIDE, PASS_DFIN, PASS_ROW_ZERO, PASS_SQUARES, PASS_VECTOR_HEAD, PASS_PRODUCT,
-      PASS_VA_RETURN, PASS_SECOND_UPDATE,
+      PASS_VA_RETURN, PASS_SECOND_UPDATE, PASS_VECTOR_ROW,
       PASS_SCALED_PRODUCT, PASS_VECTOR_DOT, PASS_Q_VECTOR, PASS_NEW_DIAGONAL,
       PASS_FIRST_UPDATE, PASS_IDENTITY, PASS_SIGNAL_START, PASS_VECTOR_LOAD, PASS_DOTS,
       PASS_UPDATES, PASS_AUGMENTED_ZERO, PASS_PIVOT_COPY, PASS_ELIMINATE, PASS_GRAM_ROW:
@@ -910,6 +914,13 @@ module riftia_lane_control #(
   logic [LANES-1:0][3:0] waiting_q;
   logic [2:0]       ls_sources_q;
 
+  // columns of v_k that the last second update pass left, for vector_row: the
+  // step and each lane's rank from which its columns are left
+  logic                  left_valid_q;
+  logic [4:0]            left_step_q;
+  logic [LANES-1:0][3:0] left_rank_q;
+  int                    left_rounds;
+
   logic [4:0]       row;
   logic [3:0]       group;
   logic [3:0]       index;
@@ -959,9 +970,9 @@ module riftia_lane_control #(
       pending_count  = 4'd0;
       index          = 4'd0;
       if (incoming.code == PASS_SECOND_UPDATE) begin
-        row   = 5'(incoming.a[4:0] + 5'd2);
-        group = 4'(next_group(0, int'(incoming.a[4:0]) + 3));
-        mode  = (next_group(0, int'(incoming.a[4:0]) + 3) == GROUPS) ? MODE_LEFT : MODE_ROWS;
+        row   = 5'(int'(incoming.a[4:0]) + 1 + FIRST_ROWS);
+        group = 4'(next_group(0, int'(incoming.a[4:0]) + 2 + FIRST_ROWS));
+        mode  = (next_group(0, int'(incoming.a[4:0]) + 2 + FIRST_ROWS) == GROUPS) ? MODE_LEFT : MODE_ROWS;
       end else begin
         row   = 5'(incoming.a[4:0] + 5'd1);
         group = 4'(next_group(0, int'(incoming.a[4:0]) + 1));
@@ -1438,15 +1449,16 @@ module riftia_lane_control #(
       end
 
       // ----------------------------------------------------------------------
-      // rows k+2 on of A22, two groups an entry; idle lanes move v_k to row k
+      // rows of A22 below the first update pass's, two groups an entry; idle
+      // lanes move v_k to row k, and the columns left wait for vector_row
       // ----------------------------------------------------------------------
       PASS_SECOND_UPDATE: begin
-        mask = group_mask(int'(group), step + 3);
+        mask = group_mask(int'(group), step + 2 + FIRST_ROWS);
         want_exponent[pass.b[4:0]] = (mode == MODE_ROWS);
         if (mode == MODE_ROWS) begin
           for (int lane = 0; lane < LANES; lane++) begin
             column = group_column(int'(group), lane);
-            if (column < 16 && column >= step + 3 && column > int'(row)) begin
+            if (column < 16 && column >= step + 2 + FIRST_ROWS && column > int'(row)) begin
               lane_busy[lane]                     = 1'b1;
               want_exponent[{1'b1, 4'(column)}] = phase;
             end
@@ -1462,23 +1474,24 @@ module riftia_lane_control #(
           if (phase) begin
             next_row = row + 5'd1;
             if (int'(row) + 1 >= highest(mask)) begin
-              next_group_index = 4'(next_group(int'(group) + 1, step + 3));
-              next_row         = 5'(step + 2);
-              if (next_group(int'(group) + 1, step + 3) == GROUPS) begin
+              next_group_index = 4'(next_group(int'(group) + 1, step + 2 + FIRST_ROWS));
+              next_row         = 5'(step + 1 + FIRST_ROWS);
+              if (next_group(int'(group) + 1, step + 2 + FIRST_ROWS) == GROUPS) begin
                 next_mode = MODE_LEFT;
               end
             end
           end
         end
-        last = 1'b1;
-        for (int lane = 0; lane < LANES; lane++) begin
-          if (int'(next_waiting[lane]) < lane_ranks(lane)) begin
-            last = 1'b0;
-          end
-        end
-        if (next_mode == MODE_ROWS) begin
-          last = 1'b0;
-        end
+        none = (mode != MODE_ROWS);
+        last = (next_mode != MODE_ROWS);
+      end
+
+      // ----------------------------------------------------------------------
+      // the columns of v_k that the last second update left, into row k
+      // ----------------------------------------------------------------------
+      PASS_VECTOR_ROW: begin
+        none = !left_valid_q || (left_rounds == 0);
+        last = (int'(count0) + 1 >= left_rounds);
       end
 
       // ----------------------------------------------------------------------
@@ -1633,17 +1646,25 @@ module riftia_lane_control #(
         case (pass.code)
           PASS_ROW_ZERO:     first = 1;
           PASS_SQUARES:      first = step;
-          PASS_FIRST_UPDATE: first = step + 2;
+          PASS_FIRST_UPDATE: first = int'(row) + 1;
           default:           first = step + 1;
         endcase
         rounds = round_count(first);
 
         case (pass.code)
+          // row k+1 (count1 0), then the next rows of FIRST_ROWS that have
+          // columns; the row register holds the row, from a + 1 at the start
           PASS_FIRST_UPDATE: begin
             none        = (rounds == 0);
             last        = (int'(count0) == rounds - 1) && phase;
             next_phase  = !phase;
             next_count0 = phase ? count0 + 5'd1 : count0;
+            if (last && int'(count1) < FIRST_ROWS - 1 && round_count(int'(row) + 2) != 0) begin
+              last        = 1'b0;
+              next_count0 = 5'd0;
+              next_count1 = count1 + 3'd1;
+              next_row    = row + 5'd1;
+            end
           end
           PASS_DOTS, PASS_UPDATES: begin
             none        = (rounds == 0) || (sources == 0);
@@ -1815,6 +1836,31 @@ module riftia_lane_control #(
         waiting_q        <= waiting;
         ls_sources_q     <= ls_sources;
       end
+    end
+  end
+
+  // The second update pass keeps the ranks its moves reached when it ends, and
+  // the vector_row pass that moves the rest clears them when it ends.
+  always_comb begin
+    left_rounds = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_ranks(lane) - int'(left_rank_q[lane]) > left_rounds) begin
+        left_rounds = lane_ranks(lane) - int'(left_rank_q[lane]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      left_valid_q <= 1'b0;
+      left_step_q  <= '0;
+      left_rank_q  <= '0;
+    end else if (present && pass.code == PASS_SECOND_UPDATE && ((issue && last) || none)) begin
+      left_valid_q <= 1'b1;
+      left_step_q  <= pass.a[4:0];
+      left_rank_q  <= none ? waiting : next_waiting;
+    end else if (present && pass.code == PASS_VECTOR_ROW && ((issue && last) || none)) begin
+      left_valid_q <= 1'b0;
     end
   end
 
@@ -2072,13 +2118,14 @@ module riftia_lane_control #(
       end
 
       // ----------------------------------------------------------------------
-      // rows k+2 on: two groups an entry, v_k into row k on idle lanes
+      // rows below the first update pass's: two groups an entry, v_k into row
+      // k on idle lanes
       // ----------------------------------------------------------------------
       PASS_SECOND_UPDATE: begin
         if (mode == MODE_ROWS) begin
           for (int lane = 0; lane < LANES; lane++) begin
             field_column = group_column(int'(group), lane);
-            if (field_column < 16 && field_column >= field_step + 3 && field_column > field_row) begin
+            if (field_column < 16 && field_column >= field_step + 2 + FIRST_ROWS && field_column > field_row) begin
               field_lane             = lane;
               field_busy[field_lane] = 1'b1;
               field_operand[field_lane].mac_valid           = 1'b1;
@@ -2116,6 +2163,22 @@ module riftia_lane_control #(
         if (mode == MODE_ROWS) begin
           field_operand[owner(field_row)].drive     = 1'b1;
           field_operand[owner(field_row)].vr_read_b = role_word(field_row, phase ? Q_ROLE : field_role);
+        end
+      end
+
+      // ----------------------------------------------------------------------
+      // the columns of v_k left by the last second update, a column a lane
+      // ----------------------------------------------------------------------
+      PASS_VECTOR_ROW: begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          field_rank = int'(left_rank_q[lane]) + int'(count0);
+          if (field_rank < lane_ranks(lane)) begin
+            field_column             = lane_column(lane, field_rank);
+            field_operand[lane]      = copy_operand(X_VECTOR, role_word(field_column, int'(left_step_q) % 2));
+            field_normalise[lane]    = normalise_with(OUTPUT_KEEP, 8'd0);
+            field_write[lane]        = bank_access(field_column / 2, matrix_address(int'(left_step_q), field_column));
+            field_write_delay[lane]  = 4'(NORMALISED);
+          end
         end
       end
 
@@ -2324,16 +2387,17 @@ module riftia_lane_control #(
         case (pass.code)
           PASS_ROW_ZERO:     field_first = 1;
           PASS_SQUARES:      field_first = field_step;
-          PASS_FIRST_UPDATE: field_first = field_step + 2;
+          PASS_FIRST_UPDATE: field_first = int'(row) + 1;
           default:           field_first = field_step + 1;
         endcase
         if (pass.code == PASS_SQUARES) begin
           field_tree_exponent = {row_exponent_q, 1'b0};
         end
 
-        // row operand of the first update, broadcast from its own lane
+        // row operand of the first update, broadcast from its own lane: row
+        // k+1, then the rows below it
         if (pass.code == PASS_FIRST_UPDATE) begin
-          field_row                                 = field_step + 1;
+          field_row                                 = int'(row);
           field_operand[owner(field_row)].drive     = 1'b1;
           field_operand[owner(field_row)].vr_read_b = role_word(field_row, phase ? Q_ROLE : field_role);
         end
@@ -2438,19 +2502,22 @@ module riftia_lane_control #(
                 field_operand[lane].acc_exponent_select = EXPONENT_FIELD;
                 field_operand[lane].acc_exponent        = field_exponent;
                 if (!phase) begin
-                  field_read[lane]                   = bank_access(field_column / 2, matrix_address(field_step + 1, field_column));
+                  field_read[lane]                   = bank_access(field_column / 2, matrix_address(field_row, field_column));
                   field_operand[lane].preload        = 1'b1;
                   field_operand[lane].preload_select = PRELOAD_BANK;
                 end else begin
-                  field_normalise[lane]                = normalise_with(OUTPUT_FIELD, exponent_file[{1'b1, 4'(field_column)}]);
-                  field_normalise[lane].norm_to_vr     = 1'b1;
-                  field_normalise[lane].norm_vr_index  = role_word(field_column, 1 - field_role);
-                  field_normalise[lane].register_conj  = 1'b1;
-                  field_normalise[lane].register_tight = 1'b1;
-                  field_write[lane]                    = bank_access(field_column / 2, matrix_address(field_step + 1, field_column));
-                  field_write_delay[lane]              = 4'(NORMALISED);
-                  if (field_column == field_step + 2) begin
-                    field_scalar_lane[0] = 3'(lane);
+                  field_normalise[lane]   = normalise_with(OUTPUT_FIELD, exponent_file[{1'b1, 4'(field_column)}]);
+                  field_write[lane]       = bank_access(field_column / 2, matrix_address(field_row, field_column));
+                  field_write_delay[lane] = 4'(NORMALISED);
+                  // row k+1 alone is the next x, into VR and x0 into S
+                  if (count1 == 3'd0) begin
+                    field_normalise[lane].norm_to_vr     = 1'b1;
+                    field_normalise[lane].norm_vr_index  = role_word(field_column, 1 - field_role);
+                    field_normalise[lane].register_conj  = 1'b1;
+                    field_normalise[lane].register_tight = 1'b1;
+                    if (field_column == field_step + 2) begin
+                      field_scalar_lane[0] = 3'(lane);
+                    end
                   end
                 end
               end
@@ -2665,7 +2732,7 @@ module riftia_lane_control #(
 
   always_comb begin
     row_start = issue && (pass.code == PASS_ROW_ZERO || pass.code == PASS_FIRST_UPDATE)
-                && count0 == 5'd0 && !phase;
+                && count0 == 5'd0 && count1 == 3'd0 && !phase;
     for (int lane = 0; lane < LANES; lane++) begin
       use_row_write[lane] = (pass.code == PASS_ROW_ZERO || pass.code == PASS_FIRST_UPDATE)
                             && field_normalise[lane].norm_to_vr && field_normalise[lane].register_tight;

@@ -78,6 +78,37 @@ def cycle_report(runs, lanes):
                               "groups": machine.lane_groups}
 
 
+STEP_PASSES = ("product", "first_update", "second_update", "vector_row")
+
+
+def step_groups(lanes, detection):
+    """Groups of the Householder passes of STEP_PASSES at each step k, from one
+    detection (the counts do not depend on the data). vector_row counts under
+    the step whose columns it moves."""
+    counts = collections.defaultdict(collections.Counter)
+    originals = dict(engine_r2.PASSES)
+
+    def counted(name, function):
+        def run(machine, operands, word):
+            before = machine.group_count
+            if name == "vector_row":
+                step = machine.vector_left[0] if machine.vector_left is not None else None
+            else:
+                step = operands[0]
+            function(machine, operands, word)
+            if step is not None:
+                counts[step][name] += machine.group_count - before
+        return run
+
+    try:
+        for name in STEP_PASSES:
+            engine_r2.PASSES[name] = counted(name, originals[name])
+        program_r2.run([detection], lanes, GIVENS_LOOP)
+    finally:
+        engine_r2.PASSES.update(originals)
+    return counts
+
+
 # ----------------------------------------------------------------------------
 # Comparison with revision 1
 # ----------------------------------------------------------------------------
@@ -300,6 +331,15 @@ def main():
     for lanes in arguments.lanes:
         groups = reports[lanes][2]["groups"]
         print("%-6d " % lanes + " ".join("%-11.0f" % (groups[kind] / len(runs)) for kind in kinds))
+    print()
+    print("Householder groups a step k: R(k+1) rounds, then the groups of %s, at %s lanes"
+          % (", ".join(STEP_PASSES), ", ".join(str(lanes) for lanes in arguments.lanes)))
+    steps = {lanes: step_groups(lanes, runs[0]) for lanes in arguments.lanes}
+    print("%-4s %-14s " % ("k", "R(k+1)") + " ".join("%-14s" % name for name in STEP_PASSES))
+    for step in range(14):
+        cells = [", ".join(str(len(engine_r2.rounds(lanes, range(step + 1, 16)))) for lanes in arguments.lanes)]
+        cells += [", ".join(str(steps[lanes][step][name]) for lanes in arguments.lanes) for name in STEP_PASSES]
+        print("%-4d " % step + " ".join("%-14s" % cell for cell in cells))
     print()
     print("Tables (limits: main %d words of %d bits, sub-programs %d words of %d bits)" % (
         engine_r2.MAIN_WORDS, engine.WORD_BITS, engine_r2.SUB_WORDS, engine_r2.SUB_WORD_BITS))

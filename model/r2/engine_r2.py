@@ -127,8 +127,9 @@ SUB_OPS = {
     "vector_dot":      (0x0A, "ab",  ""),                        # v^H p to VA, exponent XE[b]
     "q_vector":        (0x0B, "a",   "reg"),                     # q = p - S[reg] v
     "new_diagonal":    (0x0C, "ab",  ""),                        # new diagonal and DMAX, exponent XE[b]
-    "first_update":    (0x0D, "ab",  "reg"),                     # row a + 1, conj to VR, x0 to S[reg]
-    "second_update":   (0x0E, "ab",  ""),                        # rows a + 2 on, v_a into row a
+    "first_update":    (0x0D, "ab",  "reg"),                     # rows a + 1 (conj to VR, x0 to S[reg]) on, first_rows
+    "second_update":   (0x0E, "ab",  ""),                        # the other rows of A22, v_a into row a
+    "vector_row":      (0x0F, "",    ""),                        # the rest of v into row k of the last second_update
     "identity":        (0x10, "",    ""),                        # W = I
     "signal_start":    (0x11, "",    ""),                        # u_m = D w_m
     "vector_load":     (0x12, "a",   ""),                        # v_a from row a to VR
@@ -456,6 +457,7 @@ class MachineR2(engine.Machine):
         self.phase_marks = []
         self.lane_groups = collections.Counter()
         self.covariance_cycles = []
+        self.vector_left = None
 
     # ------------------------------------------------------------------------
     # Run
@@ -1330,11 +1332,22 @@ def entry_update(m, k, row, batch, update_exponent, first_row, gaps=((), ()), x0
                 m.scalars[x0_register] = x
 
 
+def first_rows(lanes):
+    """Rows of A22 that the first update pass takes: row k+1, then one row below
+    it, or two from five lanes on, whose groups issue while the last words x(j)
+    of row k+1 pass the normaliser, which the squares pass after it waits for."""
+    return 3 if lanes >= 5 else 2
+
+
 def first_update(m, k, update_exponent, x0_register):
-    """Row k+1 of A22, its conjugate into VR as the next x, x0 into S."""
+    """Row k+1 of A22, its conjugate into VR as the next x, x0 into S; then the
+    other rows of first_rows(m.lanes)."""
     row = k + 1
     for batch in rounds(m.lanes, range(row + 1, 16)):
         entry_update(m, k, row, batch, update_exponent, True, x0_register=x0_register)
+    for row in range(k + 2, k + 1 + first_rows(m.lanes)):
+        for batch in rounds(m.lanes, range(row + 1, 16)):
+            entry_update(m, k, row, batch, update_exponent, False)
 
 
 def vector_row(m, k, columns):
@@ -1344,12 +1357,14 @@ def vector_row(m, k, columns):
 
 
 def second_update(m, k, update_exponent):
-    """Rows k+2 and on of A22, with v_k moved into row k of the triangle by the
-    lanes that the triangle leaves idle; what is left goes at the end."""
+    """The rows of A22 below those of the first update pass, with v_k moved into
+    row k of the triangle by the lanes that the triangle leaves idle; the
+    columns left are kept for the vector_row pass."""
+    top = k + 1 + first_rows(m.lanes)
     waiting = {lane: [column for column in range(k + 1, 16) if owner(m.lanes, column) == lane]
                for lane in range(m.lanes)}
-    for group in column_blocks(m.lanes, range(k + 3, 16)):
-        for row in range(k + 2, max(group)):
+    for group in column_blocks(m.lanes, range(top + 1, 16)):
+        for row in range(top, max(group)):
             active = [column for column in group if column > row]
             busy = {owner(m.lanes, column) for column in active}
             gaps = ([], [])
@@ -1358,8 +1373,17 @@ def second_update(m, k, update_exponent):
                     if lane not in busy and waiting[lane]:
                         columns.append(waiting[lane].pop(0))
             entry_update(m, k, row, active, update_exponent, False, gaps)
+    m.vector_left = (k, [column for lane in range(m.lanes) for column in waiting[lane]])
+
+
+def vector_row_left(m):
+    """The columns of v_k that the last second update pass left, into row k of
+    the triangle, a column a lane a group; no group when none are kept."""
+    if m.vector_left is None:
+        return
+    k, left = m.vector_left
+    m.vector_left = None
     role = k % 2
-    left = [column for lane in range(m.lanes) for column in waiting[lane]]
     for batch in rounds(m.lanes, left):
         m.group(vr_reads=[vr(m, column, role) for column in batch],
                 writes=[location(k, column) + (NORMALISED,) for column in batch], kind="vector row")
@@ -1876,6 +1900,7 @@ PASSES = {
     "new_diagonal":    lambda m, o, w: new_diagonal(m, o[0], o[1]),
     "first_update":    lambda m, o, w: first_update(m, o[0], o[1], w["reg"]),
     "second_update":   lambda m, o, w: second_update(m, o[0], o[1]),
+    "vector_row":      lambda m, o, w: vector_row_left(m),
     "identity":        lambda m, o, w: identity(m),
     "signal_start":    lambda m, o, w: signal_start(m),
     "vector_load":     lambda m, o, w: vector_load(m, o[0]),

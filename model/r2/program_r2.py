@@ -126,9 +126,12 @@ def subprograms(p):
                               ("squares", {"a": operand(0, 1), "b": operand()})])
     p.subprogram("product", [("vector_head", {"a": step, "reg": V0}),
                              ("product", {"a": step, "b": operand(0, XE_PRODUCT)})])
+    # the rest of v of the step before goes into its triangle row under the K
+    # chain, before the side word of D_j, which takes the VR word of one of them
     p.subprogram("product_finish", [("va_return", {"a": step}),
                                     ("scaled_product", {"a": step, "reg": TAU}),
                                     ("vector_dot", {"a": step, "b": operand(0, XE_DOT)}),
+                                    ("vector_row", {}),
                                     side(TAU, TAU_BANK, step),
                                     side(ALPHA, ALPHA_BANK, step),
                                     side(PHASE, PHASE_BANK, after, after)])
@@ -138,7 +141,8 @@ def subprograms(p):
                                   ("squares", {"a": operand(X_STEP, 2), "b": after})])
     p.subprogram("first_update_last", [("first_update", {"a": step, "b": exponent, "reg": X0})])
     p.subprogram("second_update", [("second_update", {"a": step, "b": exponent})])
-    p.subprogram("tail_side_words", [side(ALPHA, ALPHA_BANK, operand(0, 14)),
+    p.subprogram("tail_side_words", [("vector_row", {}),
+                                      side(ALPHA, ALPHA_BANK, operand(0, 14)),
                                       side(PHASE, PHASE_BANK, operand(0, 15), operand(0, 15))])
 
     # QR and back-transform
@@ -189,12 +193,15 @@ def chain(p):
     p.smul(ALPHA, NORM, ROOT_NORM)
     p.sadd(ALPHA_X0, ALPHA, ABS_X0)
     p.smul(ALPHA_MAX, ALPHA, MAXIMUM)
-    p.smul(HALF_NORM_V, ALPHA, ALPHA_X0)
     p.smul(V0, PHASE_X0, ALPHA_X0)
+    p.sxew(XE_PRODUCT, ALPHA_MAX, imm=3)
+    # the product pass needs only v0 and its exponent, so it is queued here and
+    # starts while the rest of the chain runs
+    p.vsub("product")
+    p.smul(HALF_NORM_V, ALPHA, ALPHA_X0)
     p.smul(PHASE_NEXT, PHASE, PHASE_X0)
     p.srecip(TAU, HALF_NORM_V)
     p.sneg(PHASE, PHASE_NEXT)
-    p.sxew(XE_PRODUCT, ALPHA_MAX, imm=3)
 
 
 def householder_step(p, parity, last=False):
@@ -203,7 +210,6 @@ def householder_step(p, parity, last=False):
 
     # reflector of step k, p' = A22 v, p and v^H p
     chain(p)
-    p.vsub("product")
     p.vsub("product_finish")
 
     # K, q and the new diagonal, then the column bounds

@@ -56,7 +56,7 @@ PAIRING = ("pivot_entries", "similarity", "corner", "iteration_start", "row_pass
 
 def pass_stores(name, word):
     reads = writes = entries = banks = 0
-    if name in ("new_diagonal", "first_update", "second_update"):
+    if name in ("new_diagonal", "first_update", "second_update", "vector_row"):
         banks = LOW_BANKS
     if name in ("identity", "signal_start", "updates", "augmented_zero", "gram_row", "eliminate") + PAIRING:
         banks = HIGH_BANKS
