@@ -919,7 +919,7 @@ module riftia_lane_control #(
   logic                  left_valid_q;
   logic [4:0]            left_step_q;
   logic [LANES-1:0][3:0] left_rank_q;
-  int                    left_rounds;
+  logic                  left_none;
 
   logic [4:0]       row;
   logic [3:0]       group;
@@ -980,6 +980,11 @@ module riftia_lane_control #(
       end
       for (int lane = 0; lane < LANES; lane++) begin
         waiting[lane] = 4'(skipped(lane, int'(incoming.a[4:0]) + 1));
+      end
+      // vector_row continues the moves of the last second update pass
+      if (incoming.code == PASS_VECTOR_ROW) begin
+        mode    = MODE_LEFT;
+        waiting = left_rank_q;
       end
       ls_sources = source_count;
       if (incoming.code == PASS_GRAM_ROW) begin
@@ -1450,9 +1455,10 @@ module riftia_lane_control #(
 
       // ----------------------------------------------------------------------
       // rows of A22 below the first update pass's, two groups an entry; idle
-      // lanes move v_k to row k, and the columns left wait for vector_row
+      // lanes move v_k to row k, and the columns left wait for vector_row,
+      // which moves them as the same pass with no rows left
       // ----------------------------------------------------------------------
-      PASS_SECOND_UPDATE: begin
+      PASS_SECOND_UPDATE, PASS_VECTOR_ROW: begin
         mask = group_mask(int'(group), step + 2 + FIRST_ROWS);
         want_exponent[pass.b[4:0]] = (mode == MODE_ROWS);
         if (mode == MODE_ROWS) begin
@@ -1482,16 +1488,18 @@ module riftia_lane_control #(
             end
           end
         end
-        none = (mode != MODE_ROWS);
-        last = (next_mode != MODE_ROWS);
-      end
-
-      // ----------------------------------------------------------------------
-      // the columns of v_k that the last second update left, into row k
-      // ----------------------------------------------------------------------
-      PASS_VECTOR_ROW: begin
-        none = !left_valid_q || (left_rounds == 0);
-        last = (int'(count0) + 1 >= left_rounds);
+        if (pass.code == PASS_SECOND_UPDATE) begin
+          none = (mode != MODE_ROWS);
+          last = (next_mode != MODE_ROWS);
+        end else begin
+          none = !left_valid_q || left_none;
+          last = 1'b1;
+          for (int lane = 0; lane < LANES; lane++) begin
+            if (int'(next_waiting[lane]) < lane_ranks(lane)) begin
+              last = 1'b0;
+            end
+          end
+        end
       end
 
       // ----------------------------------------------------------------------
@@ -1842,10 +1850,10 @@ module riftia_lane_control #(
   // The second update pass keeps the ranks its moves reached when it ends, and
   // the vector_row pass that moves the rest clears them when it ends.
   always_comb begin
-    left_rounds = 0;
+    left_none = 1'b1;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (lane_ranks(lane) - int'(left_rank_q[lane]) > left_rounds) begin
-        left_rounds = lane_ranks(lane) - int'(left_rank_q[lane]);
+      if (int'(left_rank_q[lane]) < lane_ranks(lane)) begin
+        left_none = 1'b0;
       end
     end
   end
@@ -2119,9 +2127,13 @@ module riftia_lane_control #(
 
       // ----------------------------------------------------------------------
       // rows below the first update pass's: two groups an entry, v_k into row
-      // k on idle lanes
+      // k on idle lanes; vector_row moves the rest, of the step it keeps
       // ----------------------------------------------------------------------
-      PASS_SECOND_UPDATE: begin
+      PASS_SECOND_UPDATE, PASS_VECTOR_ROW: begin
+        if (pass.code == PASS_VECTOR_ROW) begin
+          field_step = int'(left_step_q);
+          field_role = field_step % 2;
+        end
         if (mode == MODE_ROWS) begin
           for (int lane = 0; lane < LANES; lane++) begin
             field_column = group_column(int'(group), lane);
@@ -2163,22 +2175,6 @@ module riftia_lane_control #(
         if (mode == MODE_ROWS) begin
           field_operand[owner(field_row)].drive     = 1'b1;
           field_operand[owner(field_row)].vr_read_b = role_word(field_row, phase ? Q_ROLE : field_role);
-        end
-      end
-
-      // ----------------------------------------------------------------------
-      // the columns of v_k left by the last second update, a column a lane
-      // ----------------------------------------------------------------------
-      PASS_VECTOR_ROW: begin
-        for (int lane = 0; lane < LANES; lane++) begin
-          field_rank = int'(left_rank_q[lane]) + int'(count0);
-          if (field_rank < lane_ranks(lane)) begin
-            field_column             = lane_column(lane, field_rank);
-            field_operand[lane]      = copy_operand(X_VECTOR, role_word(field_column, int'(left_step_q) % 2));
-            field_normalise[lane]    = normalise_with(OUTPUT_KEEP, 8'd0);
-            field_write[lane]        = bank_access(field_column / 2, matrix_address(int'(left_step_q), field_column));
-            field_write_delay[lane]  = 4'(NORMALISED);
-          end
         end
       end
 
