@@ -43,6 +43,11 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN
 # Floorplan
 # ============================================================================
 set core_utilization   0.63
+# The outline is that of the RTL freeze, whose synthesized cells (15,151 um2 on their abstracts) and banks
+# fill the core at core_utilization; it is the die-area goal. Later netlists keep the outline, since their
+# area moves by a few tenths of a percent from build to build, and the floorplan check holds their cells
+# and banks within one point of core_utilization.
+set freeze_cell_area   15151.0
 set die_aspect         1.6
 set core_margin        2.16
 set row_height         0.270

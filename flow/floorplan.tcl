@@ -21,8 +21,8 @@ proc snap_down {value step} { expr {floor($value / $step + 1e-9) * $step} }
 # ============================================================================
 # Outline
 # ============================================================================
-# The core holds the synthesized cells and the banks at the planned utilization. The die is 1.6 times as
-# wide as it is tall, with a margin of whole rows around the core.
+# The core holds the cells of the RTL freeze and the banks at the planned utilization. The die is 1.6
+# times as wide as it is tall, with a margin of whole rows around the core.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -34,7 +34,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_area [expr {($freeze_cell_area + $macro_area) / $core_utilization}]
 
 # (1.6 h - 2 m)(h - 2 m) = core area, solved for the die height h
 set a $die_aspect
@@ -47,8 +47,9 @@ set core_width  [snap [expr {$core_area / $core_height}] $macro_step_x]
 set die_width   [expr {$core_width + 2.0 * $core_margin}]
 set die_height  [expr {$core_height + 2.0 * $core_margin}]
 
-puts [format "floorplan: cells %.1f um2, banks %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um (%.3f:1)" \
-        $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {$die_width / $die_height}]]
+puts [format "floorplan: cells %.1f um2 (%.1f at the RTL freeze), banks %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um (%.3f:1), cells and banks fill %.1f%%" \
+        $cell_area $freeze_cell_area $macro_area $core_width $core_height $die_width $die_height \
+        [expr {$die_width / $die_height}] [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 set figures [open $build/floorplan_figures.txt w]
 puts $figures "cell_area $cell_area"
