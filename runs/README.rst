@@ -54,6 +54,10 @@ R20e  R20 netlist          GDS, own checks, not kept      -13.1           n/r   
 R21   4d83fb1, LANES 2     GDS, own checks                +5.6            n/r       +10.9          25 / 26      0           21,659 at 78.6%  r21_householder_mend.rst
 S7    R21 layout, 718baaf  whole sign-off                 +14.2           0         +11.7          n/a          0 (deck)    as R21           r21_householder_mend.rst
 S8    R21 layout, b35b8a7  whole sign-off, PASS           +14.2           0         +11.7          n/a          0 (deck)    as R21           r21_householder_mend.rst
+R22   103f098, earlier     GDS, own checks, not kept      -1.7            n/r       n/r            n/r          0           n/r              r22_householder_schedule.rst
+R22b  103f098, LANES 2     GDS, die over goal, not kept   +7.5            n/r       +10.2          47 / 61      0           n/r at 78.2%     r22_householder_schedule.rst
+R23   02cb545, LANES 2     GDS, own checks                +6.7            n/r       +13.6          35 / 43      0           21,752 at 79.0%  r22_householder_schedule.rst
+S9    R23 layout, 02cb545  whole sign-off, PASS           +14.8           0         +12.9          n/a          0 (deck)    as R23           r22_householder_schedule.rst
 ====  ===================  =============================  ==============  ========  =============  ===========  ==========  ===============  ===========================
 
 Runs R8 and R8l are the last of the tries of ``r8_crossbar.rst`` (R8a to R8l), whose
@@ -99,3 +103,8 @@ the lane accumulators into the slice columns on the R20 netlist, and R21 is the 
 Householder RTL laid out with them; S7 and S8 are whole sign-off runs on the layout of
 R21, which each rebuilt identically, and S8 ended with ``SIGNOFF PASS``
 (``r21_householder_mend.rst``).
+
+R22 and R22b laid out the Householder schedule change, R22 before its row register
+(setup missed) and R22b with it, whose die came out one placement step wider than the
+die-area goal; R23 lays out the RTL of ``40885c3`` in the outline of the RTL freeze, and S9
+is the whole sign-off run on it (``r22_householder_schedule.rst``).
