@@ -23,7 +23,7 @@ by a normal one, N = 0 beside N = 4 and the budget by phase through the revision
 and the requirements alone. Revision 2 is the built block from commit ``84e5fbe``, and
 its top-level bench runs for these cases in the sign-off bench check. Rows R-22 to R-32
 record faults that writing the units of the revision found in its cycle model and in
-revision 1, and rows R-33 to R-35 faults of the revision built as the block.
+revision 1, and rows R-33 to R-36 faults of the revision built as the block.
 
 Bench runs are named by their ``+test`` argument. The model checks are those of the
 bit-exact model and its budget report, and the flow checks run in CI on the placed
@@ -670,4 +670,24 @@ on its layout. Row DR-12 is replaced by row R-9, and row R-14 by row R-34.
        ``tests/unit/test_householder_similarity.py`` (244 snapshots, eigenvalues
        within 2e-4 of lambda_max, no negative shift). Both passed on the RTL at two
        lanes, and the bench run on both netlists of the R21 layout (sign-off run S7).
+     - passed
+   * - R-36
+     - With the squares of a row aligned at the row's own exponent, the squares
+       pass of every Householder step waits until the last word x(j) of the row
+       can be read, and no group issued in that wait. The budget report gave
+       9,185, 8,075 and 8,045 cycles a detection at two, four and six lanes,
+       against 9,089, 8,005 and 7,983 listed before, and the engine store trace
+       of the same detections 8,098 and 8,067 at four and six lanes.
+     - moderate
+     - The first update pass also takes the row below row k+1 (two rows from five
+       lanes on), whose groups fill the wait; the program queues the product pass
+       as soon as v0 and its exponent are set; the columns of v_k that the second
+       update pass leaves go in a pass of their own under the next step's K chain.
+       The alignment rule and every value stay as they were (Engine Revision 2,
+       sections 3.2 and 7.3).
+     - ``tests/unit/test_cycle_budget.py`` (budget report at or under 9,089, 8,005
+       and 7,983: 9,026, 7,950 and 7,940) and ``tests/unit/r2/run_engine_cycles.sh``
+       (RTL at or under 8,005 and 7,983 at four and six lanes: 7,974 and 7,963).
+       Both fail on the RTL and program before the fix, and pass in CI on the RTL of
+       sign-off run S9.
      - passed

@@ -240,7 +240,7 @@ final flag, which is low from the first write of a pass to its last and while an
 The unit does not wait for the lane writes in flight to the bank that it reads. The
 writes of the passes before the ``xbnd`` land by the last diagonal write, since the lanes
 issue in order. The writes of later passes may be in flight, and waiting for them would
-delay the run beyond the cycle model (the first update pass writes the row k+1 into the
+delay the run beyond the cycle model (the first update pass writes rows k+1 on into the
 same banks in those cycles).
 
 2.2.3 Reads and holds
@@ -296,7 +296,7 @@ after the later of its issue and the pass's     exception; no bank write or expo
 last diagonal write, one a cycle                read delays a read
 Covariance bound reads from the cycle after     Every detection
 the last diagonal write, one a cycle
-Cycles a detection with these rules             9,185, 8,075 and 8,045 (mean), the same
+Cycles a detection with these rules             9,026, 7,950 and 7,940 (mean), the same
                                                 as the model, results identical
 Scalar load and bound read in one cycle         None
 Lane order and column order of DMAX differ      None in the workload
@@ -807,20 +807,26 @@ Code  Pass             Operands         Computes                                
                                         DMAX keeps the larger, DFIN takes
                                         a(k+1, k+1) where larger (exact compare of
                                         the real parts)
-0x0D  first_update     a, b; reg        Row i = k+1 of A22: a(i,j) = a(i,j) - v(i)   2 R(k+2), two a round   Matrix banks; v(i), then q(i), on the     Bank +10,
-                                        conj q(j) - q(i) conj v(j), j = k+2 to 15,                           lane broadcast from the lane of column    VR +9, S +10
-                                        accumulated at XE[b] and written at                                  i; roles 2 and (k mod 2) of column j;
-                                        XE(16+j); the conjugate at the automatic                             role (1 - k mod 2) written; XE[b],
-                                        exponent into role (1 - k mod 2) as the                              XE(16+j); S[reg]
-                                        next x; the entry of column k+2 also into
-                                        S[reg]
-0x0E  second_update    a, b             Rows k+2 to 14 of A22 as first_update,       2 x (sum over the       As first_update, without the VR and       Bank +10
+0x0D  first_update     a, b; reg        Rows i = k+1 to k+F of A22 (F = 2, or 3      2 R(i+1) a row i, two   Matrix banks; v(i), then q(i), on the     Bank +10, VR
+                                        from L = 5): a(i,j) = a(i,j) - v(i) conj     a round                 lane broadcast from the lane of column    +9, S +10
+                                        q(j) - q(i) conj v(j), j = i+1 to 15,                                i; roles 2 and (k mod 2) of column j;
+                                        accumulated at XE[b] and written at                                  role (1 - k mod 2) written; XE[b],
+                                        XE(16+j); the conjugate of row k+1 at the                            XE(16+j); S[reg]
+                                        automatic exponent into role (1 - k mod 2)
+                                        as the next x; the entry of column k+2 also
+                                        into S[reg]
+0x0E  second_update    a, b             Rows k+F+1 to 14 of A22 as first_update,     2 x (sum over the       As first_update, without the VR and       Bank +10
                                         without the VR and scalar writes, by column  column groups G of      scalar writes; role (k mod 2) of idle
-                                        groups (as product) of columns k+3 to 15,    columns k+3 to 15 of    lanes
-                                        in rounds of the columns j > i; lanes idle   (max G - k - 2)), plus
-                                        in a group move v_k(j) from role (k mod 2)   the rounds of the v_k
-                                        into a(k,j), j = k+1 to 15, and groups of    words left (table
-                                        their own move the rest                      below)
+                                        groups (as product) of columns k+F+2 to 15,  columns k+F+2 to 15 of  lanes
+                                        in rounds of the columns j > i; lanes idle   (max G - k - F - 1))
+                                        in a group move v_k(j) from role (k mod 2)
+                                        into a(k,j), j = k+1 to 15, and the columns
+                                        left are kept for vector_row
+0x0F  vector_row       None             The columns of v_k that the last             The rounds of the       Matrix banks (row k); role (k mod 2)      Bank +10
+                                        second_update pass kept, from role (k mod    columns kept (table
+                                        2) into a(k,j), k being that pass's step, a  below)
+                                        column a lane a group; no group where it
+                                        kept none
 0x10  identity         None             W = I in words 0 to 15 of the eigenvector    16 ceil(8/L)            Eigenvector banks (writes); ONE, j and    Bank +10
                                         banks: word 2b of bank 8+b holds ONE, word                           ZERO formed in the lane, not taken
                                         2b+1 holds the word j, the rest zero; lane                           from the broadcast
@@ -891,29 +897,30 @@ Code  Pass             Operands         Computes                                
 ====  ===============  ===============  ===========================================  ======================  ========================================  ==============
 
 The passes whose groups depend on more than R take the counts of the following table at
-each Householder step k. R(k+1) also gives the scaled product, the dot product, q, the
-new diagonal and the vector load, and the first update pass takes 2 R(k+2), which is
-twice the entry of the next step (2 at step 13).
+each Householder step k, which the budget report prints. vector_row stands under the
+step whose columns it moves; it runs in the next step's product_finish sub-program, and
+for step 13 in the sub-program of the last side words. R(k+1) also gives the scaled
+product, the dot product, q, the new diagonal and the vector load.
 
-====  ===============  ===============  ===============
-Step  R(k+1)           product          second_update
-k     L = 2, 4, 6      L = 2, 4, 6      L = 2, 4, 6
-====  ===============  ===============  ===============
-0     8, 4, 4          130, 84, 98      112, 72, 84
-1     8, 4, 4          115, 76, 90      98, 64, 76
-2     7, 4, 3          99, 68, 82       85, 56, 68
-3     6, 4, 2          86, 61, 74       72, 48, 60
-4     6, 4, 2          74, 54, 66       60, 40, 52
-5     6, 4, 2          63, 47, 58       50, 34, 44
-6     5, 3, 2          51, 37, 50       41, 29, 36
-7     4, 2, 2          42, 32, 42       32, 24, 28
-8     4, 2, 2          34, 27, 34       24, 20, 20
-9     4, 2, 2          27, 23, 27       18, 16, 16
-10    3, 2, 2          19, 18, 19       13, 12, 12
-11    2, 2, 2          14, 14, 14       8, 8, 8
-12    2, 2, 2          9, 9, 9          4, 4, 4
-13    2, 2, 2          5, 5, 5          2, 2, 2
-====  ===============  ===============  ===============
+====  ===============  ===============  ===============  ===============  ===============
+Step  R(k+1)           product          first_update     second_update    vector_row
+k     L = 2, 4, 6      L = 2, 4, 6      L = 2, 4, 6      L = 2, 4, 6      L = 2, 4, 6
+====  ===============  ===============  ===============  ===============  ===============
+0     8, 4, 4          130, 84, 98      30, 16, 18       90, 60, 68       8, 4, 0
+1     8, 4, 4          115, 76, 90      26, 16, 14       78, 52, 60       8, 4, 0
+2     7, 4, 3          99, 68, 82       24, 16, 12       66, 44, 52       7, 4, 0
+3     6, 4, 2          86, 61, 74       24, 16, 12       54, 36, 44       6, 4, 0
+4     6, 4, 2          74, 54, 66       22, 14, 12       44, 30, 36       6, 4, 0
+5     6, 4, 2          63, 47, 58       18, 10, 12       36, 26, 28       6, 4, 0
+6     5, 3, 2          51, 37, 50       16, 8, 12        28, 22, 20       5, 3, 0
+7     4, 2, 2          42, 32, 42       16, 8, 12        20, 18, 14       4, 2, 2
+8     4, 2, 2          34, 27, 34       14, 8, 12        14, 14, 10       4, 2, 2
+9     4, 2, 2          27, 23, 27       10, 8, 12        10, 10, 6        4, 2, 2
+10    3, 2, 2          19, 18, 19       8, 8, 12         6, 6, 2          3, 2, 2
+11    2, 2, 2          14, 14, 14       8, 8, 10         2, 2, 0          2, 2, 2
+12    2, 2, 2          9, 9, 9          6, 6, 6          0, 0, 0          2, 2, 2
+13    2, 2, 2          5, 5, 5          2, 2, 2          0, 0, 0          2, 2, 2
+====  ===============  ===============  ===============  ===============  ===============
 
 The least-squares passes keep the pivot rows in VR by the layout of the following
 table, with Z = 2 ceil(4/L) words a region. The Gram row pass uses words 0 to B-1 of
@@ -1070,8 +1077,9 @@ row_pass, iteration_end
 =====================================================  ================================
 
 Point 3 of section 2.6.5 is settled as follows. The lane control keeps a row exponent
-register. The first group of a ``row_zero`` or ``first_update`` pass sets it to -128, and
-every tight VR write of such a pass (the words x(j)) raises it to the exponent of the
+register. The first group of a ``row_zero`` pass, or of row k+1 in a ``first_update``
+pass, sets it to -128, and every tight VR write of such a pass (the words x(j), which
+only row k+1 writes) raises it to the exponent of the
 lane's register word in the write cycle, t + 9 for a group issued in t, when its mark
 stands in slot 0 of the row frame (section 2.4.1). A squares group waits until the frame
 holds no mark, the cycle after the last word x(j) can be read, and takes E from the
@@ -1123,7 +1131,9 @@ DFIN from a(0,0). For k > 0
 the row x = conj(a(k, k+1..15)) is written in step k-1 by the first pass of the
 rank-two update, which updates row k before the
 other rows, writes each new entry to its bank and its conjugate to the VR of its lane
-as x(j). Once the whole row is in VR, a squares pass sends abs(x(j))^2 to the
+as x(j). The same pass then updates the row below it (the two rows below it from five
+lanes on), whose groups issue while the last words x(j) pass the normaliser. Once the
+whole row is in VR, a squares pass sends abs(x(j))^2 to the
 reduction tree, which sums the squared norm into a VA entry at twice the largest
 exponent of the row (section 6, item 1). The step then runs these passes:
 
@@ -1132,7 +1142,9 @@ exponent of the row (section 6, item 1). The step then runs these passes:
    + c)), D(k+1), b_k and the side words (section 6, item 2). v0 goes into the VR of
    the lane that owns column k+1; x0 reaches the scalar register file by the
    lane-to-scalar write of revision 1. The chain runs while the lanes finish the
-   update of step k-1.
+   update of step k-1. The product pass needs only v0 and its exponent, so the
+   program queues it as soon as both are set, and the chain forms tau, D(k+1) and
+   b_k while it runs.
 2. Product pass: p' = A22 v as in revision 1, one pass over all column groups, with
    v(i) on the lane broadcast and v(j) in VR. The lane parts of p' are added into VA
    one lane a cycle, since the tree adds into one VA entry a cycle, in the tree-free
@@ -1143,10 +1155,13 @@ exponent of the row (section 6, item 1). The step then runs these passes:
    p(j) - K v(j) into VR.
 4. New diagonal: each lane forms a(j,j) - 2 Re(v(j) conj(q(j))) for its columns,
    writes it back and updates DMAX. The column bound unit then forms the exponents.
-5. Update, first pass: row k+1 of A22, as above, so that step k+1 may start.
+5. Update, first pass: row k+1 of A22, as above, so that step k+1 may start, and the
+   row or two rows below it.
 6. Update, second pass: the remaining rows, at two cycles an entry as revision 1. The
-   vector v_k goes into row k of the triangle from VR in cycles of its own, since at
-   two and four lanes the lane of the higher bank has no idle cycle in this pass.
+   vector v_k goes into row k of the triangle from VR on the lanes that a group of
+   this pass leaves idle. The columns left, on the lanes of the higher banks, which
+   have no idle cycle in this pass at two and four lanes, go in a pass of their own
+   (vector_row) in step k+1, after its dot product, where the lanes wait for K.
 
 Step k+1's scalar chain (item 1) runs under item 6 of step k, so that a step costs its
 lane passes plus the latencies between them, and the chain only where it is longer
@@ -1407,7 +1422,10 @@ Householder        Prologue ceil(15/L) + 60. Per step, with c = ceil(m/L): produ
                    (two products an off-diagonal entry), lane parts into VA c + 7, VA return
                    m, p c, dot c, K 21, q c, diagonal c, bounds m + 6, first update pass
                    2 c, its squares c + 7, then the larger of the second update pass 2 (g(m)
-                   - c) and the next step's chain of 53; about 52 of pass latencies
+                   - c) and the next step's chain of 53; about 52 of pass latencies. These
+                   are the terms of the estimate; the passes of the built program, rows
+                   below k+1 in the first update pass among them, are those of section
+                   2.6.4
 QR                 Revision 1's QR phase of the same detection, measured in its cycle model
                    at loop 14 (1,638 mean in the workload, attempt 4 of the cycle-budget run
                    record), plus the tridiagonal load by one strld; W = I hidden
@@ -1485,17 +1503,21 @@ detections 2 to 12. The covariance column is the wait at ``wcov``.
 =====  =====  ======  ======  ==========  ===========  =====  ==============  =============  =======  =======
 Lanes  Mean   Worst   Budget  Covariance  Householder  QR     Back-transform  Least squares  Pairing  Results
 =====  =====  ======  ======  ==========  ===========  =====  ==============  =============  =======  =======
-2      9,185  12,527  10,800  604         3,188        1,520  895             579            2,335    23
-4      8,075  11,482  8,000   207         2,775        1,520  735             425            2,239    23
-6      8,045  11,479  7,067   109         2,899        1,520  687             386            2,239    23
+2      9,026  12,368  10,800  604         3,028        1,521  895             579            2,335    23
+4      7,950  11,357  8,000   207         2,649        1,521  735             425            2,239    23
+6      7,940  11,374  7,067   109         2,793        1,521  687             386            2,239    23
 =====  =====  ======  ======  ==========  ===========  =====  ==============  =============  =======  =======
 
-Two lanes meet the aim of 10,200 with 1,015 cycles to spare, and four lanes miss
-their budget by 75 cycles. Six lanes miss theirs by 978, since the Householder steps
-gain nothing beyond four lanes with the column ownership of revision 1. The
+Two lanes meet the aim of 10,200 with 1,174 cycles to spare, and four lanes meet
+their budget with 50 cycles to spare. Six lanes miss theirs by 873, since the
+Householder steps gain nothing beyond four lanes with the column ownership of revision
+1. The project's tests hold the report at or under 9,089, 8,005 and 7,983 cycles a
+detection at two, four and six lanes (``tests/unit/test_cycle_budget.py``), and the RTL
+at or under 8,005 and 7,983 at four and six lanes, over the same detections in the
+engine store trace (``tests/unit/r2/run_engine_cycles.sh``). The
 covariance of the next detection needs 1,806 lane cycles at two lanes, of which 604
 are exposed. The figures above come from the program run from its encoded tables (745
-words of the 1,024 of the main table and 40 of the 256 of the sub-program table, with
+words of the 1,024 of the main table and 42 of the 256 of the sub-program table, with
 loops and index registers), with the lane control's word buffer and held scalar slots
 of section 2.6.6, which cost 25 and 6 cycles a detection at two lanes. The cycle-budget
 run record gives the checks of the model and their results.
@@ -1615,8 +1637,9 @@ mean of at most 10,200 cycles at two lanes on the workload before any RTL change
    but for setup, run R19).
 
 The following table gives the bench of each unit of revision 2. Each bench compares
-the unit with the revision-2 model. All but the engine store trace run in ``make ci``,
-and every one passes on the RTL of this document.
+the unit with the revision-2 model. All run in ``make ci``, the engine store trace as
+the cycle check of section 7.3 at four and six lanes, and every one passes on the RTL
+of this document.
 
 ====================  ==========================================================  =========================
 Unit                  Bench                                                       Result
@@ -1639,28 +1662,32 @@ Configuration         Compute resets of 4 to 20 cycles across transfers         
 crossing
 Engine and top        Lint at 2, 4 and 6 lanes; smoke bench; store trace of       Pass; every store value
                       eight detections at 2 lanes, three at 4, two at 6,          equal, cycles within a
-                      against the model, and of the four snapshots of the         few of the model's
-                      Householder model test (section 6) at 2, 4 and 6 lanes
-Top-level bench       17 runs with revision-2 expected words, at 2 lanes          Pass, 17 of 17; workload
-                                                                                  9,008 cycles a detection
+                      against the model, of the four snapshots of the             few tens of the model's
+                      Householder model test (section 6) at 2, 4 and 6 lanes,
+                      and of fourteen workload detections at 4 and 6 lanes
+                      (cycle check, section 7.3)
+Top-level bench       18 runs with revision-2 expected words, at 2 lanes          Pass, 18 of 18; workload
+                                                                                  8,869 cycles a detection
 ====================  ==========================================================  =========================
 
 The store trace of the engine bench matches every stored value of the model, while its
 cycles trail the model's by up to a few tens of cycles a detection. One cause is known:
 the lane control counts the stores of queued sub-programs per sub-program and releases
 them at its end, where the model releases each register after its last pass (section
-2.6.6, design review R-32). The workload run of the top-level bench gives 9,008 cycles
-a detection at two lanes against a budget of 10,800, and the model 9,185 over the
-workload of the budget report.
+2.6.6, design review R-32), which costs about 23 cycles a detection at four and six
+lanes in the cycle check (38 at two lanes over the same detections). The workload run of the top-level bench gives
+8,869 cycles a detection at two lanes against a budget of 10,800, and the model 9,026
+over the workload of the budget report.
 
 Run R16 built the revision as the block in a trial copy and missed setup by 734 ps in
 every unit. Run R18 traced that to the lane control, whose Gram-row round scheduler,
 called with run-time arguments, elaborated into about 100,000 coarse cells; once its
 rounds and the other run-time calls became tables built at elaboration, the flat block
 met the clock by the synthesis estimate (design review, row R-33). The revision is the
-built block from commit ``84e5fbe``. With the Householder exponents of section 6 (run
-R21, commit ``4d83fb1``) synthesis gives 100,829 cells and 17,011.8 um2, and a die of
-215.57 x 134.73 um (29,044 um2) at 63% utilization, at the die-area goal. LANES stays at
+built block from commit ``84e5fbe``. With the Householder schedule of section 3.2 (run
+R23, commit ``02cb545``) synthesis gives 101,314 cells and 17,083.3 um2, which with the
+banks fill 63.2% of the core of the RTL freeze, in its die of 215.57 x 134.73 um (29,044
+um2), the die-area goal. LANES stays at
 two, the lowest value of its range. The cycle model at one lane (run R17) gives 12,822
 cycles a detection against a budget of 16,400 with every result word unchanged, but the
 RTL needs 6-bit vector-register indices and lane-control counts for it.

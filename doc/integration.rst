@@ -13,11 +13,11 @@ across it on the reserved M7 tracks.
 
 The figures in this document come from the build of release 1.1, run R9, and from
 the whole sign-off run on it, S4, which implemented engine revision 1. Each figure
-names its run. The block now implements engine revision 2 (run R21 and sign-off run
-S7): its outline is 215.568 by 134.730 um, and its pin positions, strap positions,
+names its run. The block now implements engine revision 2 (run R23 and sign-off run
+S9): its outline is 215.568 by 134.730 um, and its pin positions, strap positions,
 insertion delays and power differ from the tables below, which have not been
 measured again on it. The rules of this document, the ports and their budgets are
-unchanged. The block is signed off on that layout (run S8).
+unchanged. The block is signed off on that layout (run S9).
 
 1. Views
 ========

@@ -776,8 +776,8 @@ The workload run of the testbench measured 22,684 cycles a detection on the RTL 
 this engine at two lanes, so that a 50 ms frame held about 2,300 detections instead of
 4,096, and the cycle-budget run record gives the attempts made on it. The block
 implements the engine of *Riftia-DOA Engine Revision 2* instead, which meets the
-budget: its cycle model gives 9,185 cycles a detection at two lanes, and the workload
-run of the testbench measures 9,008.
+budget: its cycle model gives 9,026 cycles a detection at two lanes, and the workload
+run of the testbench measures 8,869.
 
 7.4 Givens loop
 ---------------
@@ -894,8 +894,8 @@ The length limit of the clk chains follows from the netlist::
     limit = ceil(flip-flops on clk / 16), rounded up to the next multiple of 50
 
 The flow derives the limit from the netlist and prints it, and its check holds the
-chains to the balance and to that limit. The routed block of run R21 has 20,414
-flip-flops on clk, so the limit is 1,300, and its chains hold 1,274 to 1,276
+chains to the balance and to that limit. The routed block of run R23 has 20,426
+flip-flops on clk, so the limit is 1,300, and its chains hold 1,270 to 1,278
 flip-flops, which shift in 12.8 us a pattern at 100 MHz. The ring chain holds 337.
 
 10. Floorplan, power grid and clock tree
@@ -905,15 +905,16 @@ flip-flops, which shift in 12.8 us a pattern at 100 MHz. The ring chain holds 33
 ------------
 
 The die is a rectangle 1.6 times as wide as it is tall, with a margin of 2.16 um
-(eight rows) around the core. The core is sized so that the synthesized cells and
-the banks fill 63% of it. With engine revision 2 at two lanes and the Householder
-exponents of *Riftia-DOA Engine Revision 2*, section 6 (run R21, commit ``4d83fb1``),
-synthesis gives 15,143 um2 of cells, measured on their abstracts, and 2,196 um2 of
-banks, and so a core of 211.25 by 130.41 um and a die of 215.57 by 134.73 um (29,044
-um2). The first RTL freeze, with revision 1, gave 15,151 um2 of cells and the same
-die, whose area is the die-area goal. After placement, the clock tree and repair the
-cells fill 78.6% of the core (run R21). The bank sizes are those of the kit's
-abstracts, as the following table gives.
+(eight rows) around the core. The core is that of the first RTL freeze, whose 15,151
+um2 of synthesized cells, measured on their abstracts, and 2,196 um2 of banks fill 63%
+of a core of 211.25 by 130.41 um, in a die of 215.57 by 134.73 um (29,044 um2), the
+die-area goal. Every later netlist keeps that outline, since a netlist's area moves by
+a few tenths of a percent from build to build, and the floorplan check holds its cells
+and banks within one point of 63%. With engine revision 2 at two lanes (run R23,
+commit ``02cb545``) synthesis gives 15,214 um2 of cells, which with the banks fill
+63.2% of the core. After placement, the clock tree and repair the cells fill 79.0% of
+the core (run R23). The bank sizes are those of the kit's abstracts, as the following
+table gives.
 
 ===================  ================  =======  =====  ==========
 Macro                Size (um)         Area     Count  Total area
@@ -989,10 +990,11 @@ table, the fan-in of its output registers, keep two free sites on each side, sin
 the table's own wires overflowed inside its cloud of gates. After the repair on
 global routes the repaired netlist is routed again from the start. Global routing
 keeps 8 of the 8.9 M6 tracks of an edge (a cut of 10%) and cuts M2 by 50%, M3 by 30%
-and M4, M5 and M7 by 15%. The first global route of run R21 leaves an overflow of
-25 tracks and the route after the repair 26, one track on most edges and most of
-them beside the register columns of the lanes, where the five columns take 58% of
-the horizontal tracks. Detailed routing resolves them with no violation.
+and M4, M5 and M7 by 15%. The first global route of run R23 leaves an overflow of
+35 tracks and the route after the repair 43 on 42 edges, one track on all but one;
+35 of those edges are horizontal ones along the west side of the register columns of
+lane 0, where the five columns take 58% of the horizontal tracks. Detailed routing
+resolves them with no violation.
 
 10.4 Pins
 ---------
@@ -1064,9 +1066,9 @@ root. The bank clock pins are taken off the clock before the tree is built, beca
 the tree builder would give the banks a tree of their own, clocked well before the
 registers. Afterwards each bank gets a buffer beside its pins, fed two levels above
 the nearest ungated leaf of the register tree, so that the bank is clocked about
-when its registers are. In run R21 the clk tree reaches its 20,414 registers 261
-to 323 ps after the pin, a skew of 62 ps, and the banks within -18 to +6 ps of the
-register mean. The ring_clk tree reaches its 337 registers 169 to 176 ps after the
+when its registers are. In run R23 the clk tree reaches its 20,426 registers 267
+to 330 ps after the pin, a skew of 63 ps, and the banks within -19 to +19 ps of the
+register mean. The ring_clk tree reaches its 337 registers 151 to 155 ps after the
 pin. The ring_clk tree serves only the ring slice and the ring halves
 of the crossings.
 
@@ -1074,7 +1076,7 @@ of the crossings.
 ----------
 
 The flow uses LVT cells, and SLVT cells only on paths that need them, at most 28% of
-all cells. Run R21 has 23.4%. RVT cells are read only for the port driver
+all cells. Run R23 has 25.5%. RVT cells are read only for the port driver
 of the constraints. Synthesis does not use the smallest drive strengths, latches,
 negative-edge flip-flops, flip-flops with an asynchronous set or reset, or DFFHQx4,
 which has no scan twin. Scan flip-flops enter only by the scan swap, and clock gates
@@ -1107,9 +1109,9 @@ Event counts                 8 bits                 About 50 results can fall in
 Angle code step              pi/32768               16-bit code over one turn of phase
 Counter width                32 bits                DETECTIONS wraps after 14.6 hours at 4,096 per 50 ms
 Givens loop                  14 of 15 cycles        About 71 cycles a detection at two lanes for each cycle
-Cycle margin at two lanes    1,615 cycles           9,185 in the cycle model against 10,800
-Frame margin at two lanes    28%                    9,185 against 12,817 cycles a detection
-Scan chain length            1,300                  20,414 flip-flops on clk over 16, up to the next 50
+Cycle margin at two lanes    1,774 cycles           9,026 in the cycle model against 10,800
+Frame margin at two lanes    30%                    9,026 against 12,817 cycles a detection
+Scan chain length            1,300                  20,426 flip-flops on clk over 16, up to the next 50
 M7 tracks for signals        2 of 3                 One track in three reserved (10.5)
 ===========================  =====================  ==================================================
 
