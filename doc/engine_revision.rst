@@ -1508,19 +1508,19 @@ Lanes  Mean   Worst   Budget  Covariance  Householder  QR     Back-transform  Le
 6      7,940  11,374  7,067   109         2,793        1,521  687             386            2,239    23
 =====  =====  ======  ======  ==========  ===========  =====  ==============  =============  =======  =======
 
-Two lanes meet the aim of 10,200 with 1,174 cycles to spare, and four lanes meet
-their budget with 50 cycles to spare. Six lanes miss theirs by 873, since the
-Householder steps gain nothing beyond four lanes with the column ownership of revision
-1. The project's tests hold the report at or under 9,089, 8,005 and 7,983 cycles a
-detection at two, four and six lanes (``tests/unit/test_cycle_budget.py``), and the RTL
-at or under 8,005 and 7,983 at four and six lanes, over the same detections in the
-engine store trace (``tests/unit/r2/run_engine_cycles.sh``). The
+Two lanes meet the aim of 10,200 with 1,174 cycles to spare, and four lanes meet their
+budget on that workload with 50 cycles to spare. Six lanes miss theirs by 873, since
+the Householder steps gain nothing beyond four lanes with the column ownership of
+revision 1. The project's tests hold the report at or under 9,089, 8,005 and 7,983
+cycles a detection at two, four and six lanes (``tests/unit/test_cycle_budget.py``),
+and the RTL at or under 8,005 and 7,983 at four and six lanes, over the same
+detections in the engine store trace (``tests/unit/r2/run_engine_cycles.sh``). The
 covariance of the next detection needs 1,806 lane cycles at two lanes, of which 604
 are exposed. The figures above come from the program run from its encoded tables (745
 words of the 1,024 of the main table and 42 of the 256 of the sub-program table, with
 loops and index registers), with the lane control's word buffer and held scalar slots
-of section 2.6.6, which cost 25 and 6 cycles a detection at two lanes. The cycle-budget
-run record gives the checks of the model and their results.
+of section 2.6.6, which cost 25 and 6 cycles a detection at two lanes. The
+cycle-budget run record gives the checks of the model and their results.
 
 8. Cells
 ========

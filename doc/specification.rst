@@ -753,9 +753,10 @@ which gives 10,800 cycles at two lanes, 8,000 at four and 7,067 at six.
 
 The cycle model of the schedule gives the length of each detection, cycle for cycle
 as the RTL runs it. Its budget report (``model/budget.py``) runs twelve detections
-of the workload set, most of them with four sources, and gives the mean cycles in
-steady state of the following table, with the Givens loop at 12 cycles. The phase
-columns leave out the few cycles between phases, which the totals include.
+of the workload set, with one to four sources, five of them with four, and gives the
+mean cycles in steady state of the following table, with the Givens loop at 12
+cycles. The phase columns leave out the few cycles between phases, which the totals
+include.
 
 =====  ====  ==========  ===========  =====  ==============  =============  =======  =======  ======  ======
 Lanes  Load  Covariance  Householder  QR     Back-transform  Least squares  Pairing  Results  Total   Budget
