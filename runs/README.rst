@@ -108,3 +108,7 @@ R22 and R22b laid out the Householder schedule change, R22 before its row regist
 (setup missed) and R22b with it, whose die came out one placement step wider than the
 die-area goal; R23 lays out the RTL of ``40885c3`` in the outline of the RTL freeze, and S9
 is the whole sign-off run on it (``r22_householder_schedule.rst``).
+
+R24 ran the cycle models, without RTL or layout, on the budget workload and on three
+workloads with more four-source detections, and bound the four-lane figure to the budget
+workload (``r24_workload_mix_model.rst``).
